@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second review of the plan added cases
+S1 to S3. Each row gives the failing case, its severity, the fix now in the
+specification and the bench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Each beat reserved entries in every per-bank queue it might reach, so with
+       credit loops of 5 to 12 cycles and 8-entry queues a beat was accepted only
+       every 2 to 6 cycles, about 0.2 keys per lane per cycle.
+     - serious
+     - Messages wait at three points only, each an in-order FIFO bypassed when
+       empty and sized for its own credit loop; the beat port takes credits from
+       the beat FIFO and the reorder buffer.
+     - ``workload`` (keys_per_lane_cycle), ``one_bank``
+   * - R2
+     - One definition in flight at a time: a beat of two series definitions and
+       two lookups waited about 11 cycles for the allocator, so it left after 26
+       cycles, and a burst ran at 0.02 definitions a cycle.
+     - serious
+     - Definitions flow like lookups. Underlying IDs come from a queue of
+       reserved IDs in the composer; series IDs are attached at the crossbar and
+       returned by the slice when unused.
+     - ``forwarding`` (latency bound on definition bursts), ``full``
+   * - R3
+     - With one hash for bank and row, 1,024 roots in 1,024 buckets of two left
+       about 106 roots without a place.
+     - serious
+     - A row hash per way, a stash of 16, and a cuckoo-walk relocation engine of
+       up to 16 steps; sized by model/root_fill.py.
+     - ``roots``
+   * - R4
+     - An insert's bypass entry was dropped when its write landed, but a
+       same-key lookup two cycles behind had read the old row and compared later,
+       so it missed.
+     - serious
+     - A bypass entry stays until its write has landed and every read issued
+       before the landing has compared.
+     - ``forwarding``, model/slice_pipe.m
+   * - R5
+     - The stage table did not count the macro's own input register, so the
+       planned 15 stages were really 17.
+     - serious
+     - The SRAM access is a stage; extraction is one stage, the root hash shares
+       the issue stage, and a complete head beat passes straight to the output
+       register: 15 stages.
+     - ``workload`` (latency_cycles)
+   * - R6
+     - Correct-and-replay looped on a stuck bit while holding its bank, and a
+       single soft error took 18 cycles or more.
+     - serious
+     - Correction in line at a fixed stage; the write-back runs off the message
+       path and is dropped if the row was written since its read.
+     - ``errors``
+   * - R7
+     - After a BIST run the allocator was not reset, so a reload of 1,000 roots
+       accepted 24; a BIST start could switch the SRAMs under live traffic.
+     - serious
+     - A BIST start holds the beat port, drains the reorder buffer and the
+       composer, then sets ``bist_mode``; the clear after BIST also resets the
+       allocator, stash and bypasses.
+     - ``bist``
+   * - R8
+     - ``clk`` and ``rst_n`` on the west edge could not cross the composer, since
+       the top routes only vertical M7 over a partition.
+     - serious
+     - Both enter from the south edge at the channel between composer and
+       slices; a strip of top area along the die edges holds the port buffers.
+     - top floorplan check and global route
+   * - R9
+     - Placeholder SRAM power of 4 mW a macro and one feed point a bump at 50 um
+       gave about 5.7% drop against the top's 2.0% share.
+     - serious
+     - SRAM power is the specification's estimate alone (build-time copies of
+       the views without power tables, kept typical); bumps at 40 um pitch or
+       less, each given as feed points along its straps.
+     - sign-off power and ir checks at every level
+   * - R10
+     - With ``LANES`` below 4 a beat could not leave on four lanes in one cycle.
+     - minor
+     - Four result lanes always, one per slot; the composer issues at most
+       ``LANES`` messages a cycle.
+     - bench at the chosen ``LANES``
+   * - R11
+     - An exact one-gate rule at SRAM inputs left no room for hold repair (about
+       40 ps against 58 ps needed at the fast corner).
+     - minor
+     - The rule counts logic gates; buffers and delay cells may be added.
+     - floorplan and netlist check (one-gate rule)
+   * - R12
+     - A correction write-back could erase an insert into the same row.
+     - minor
+     - Part of R6: the write-back is dropped if the row was written since.
+     - ``errors``, ``forwarding``, model/slice_pipe.m
+   * - R13
+     - The catch-all port budget timed ``scan_out`` at 2 ns against the 677.9 ps
+       clock in ``func`` and ``bist``.
+     - minor
+     - False paths with reasons on the scan ports in those modes, which observe
+       them only in shift.
+     - sign-off sdc, constrained and exceptions checks
+   * - R14
+     - A slice outline of 195 x 195 um could not hold two rows of strike macros
+       and the expiry row.
+     - minor
+     - Outlines derived from trial synthesis (doc/floorplan.rst).
+     - floorplan check at the first placement
+   * - S1
+     - A relocation write and a definition in flight could each take the same
+       empty slot, since N's read sampled the slot before the engine wrote V into
+       it, so one of the two roots was overwritten and lost for good.
+     - serious
+     - Relocation writes enter the composer's bypass under the inserts' rule,
+       and every insert and relocation step decides on its read merged with the
+       bypass.
+     - model/composer_pipe.m, ``roots``
+   * - S2
+     - At start of day about 61 of 1,024 new roots find both slots taken; with
+       relocation limited to bank cycles that messages leave free, the stash of
+       16 filled and about 45 roots were refused although the table had room.
+     - serious
+     - While a walk is under way and the stash holds 12 or more roots (counting
+       root definitions in flight), the issue stage holds new messages and gives
+       every bank cycle to the engine.
+     - ``roots``, model/composer_pipe.m
+   * - S3
+     - The top's IR-drop check had no stated source for the SRAM current: the
+       partition limits add 92.0 mW of SRAM estimates, the top's none, so the
+       2.0% check could pass on a grid never loaded with it.
+     - serious
+     - The top's sign-off configuration loads each partition with its own
+       signed-off power, SRAM estimates included (the default for a hardened
+       block), and the top's power report is checked to contain the 92 mW.
+     - top sign-off power and ir checks

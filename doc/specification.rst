@@ -1,0 +1,676 @@
+Option series index specification
+=================================
+
+The option series index turns each message of the market data feed into a
+14-bit series ID. A 512-bit beat from the feed receive unit carries up to four
+messages. The key composer partition (``sidx_composer``) extracts a 91-bit key
+from each message and resolves the root symbol to a 10-bit underlying ID in
+its root table. A crossbar in the top (``sidx_top``) steers each key to one of
+four index slices (``sidx_slice``), chosen by the underlying ID. The slice
+finds the expiry in the underlying's expiry row and then the series in its
+strike table. The top restores beat order and drives the results on four
+result lanes at the east edge. Definition messages on the same stream insert
+roots, expiries and series.
+
+The core clock ``clk`` runs at 1.475 GHz (677.9 ps). The register port runs on
+its own asynchronous ``reg_clk`` at 250 MHz. Ports and registers as seen from
+outside are listed in the interface description (doc/interface.rst); this
+document states the behaviour and the implementation plan.
+
+Sizing parameters
+-----------------
+
+``LANES`` is the number of messages that the composer issues per cycle (2 to
+4). A slice has ``PORTS = (LANES + 1) / 2`` request ports. Both are constants
+of the package ``sidx_pkg``, so that no partition is instantiated with a
+parameter override. There are always four result lanes, one per message slot.
+
+Messages
+--------
+
+A beat is accepted on the rising edge of ``clk`` at which ``beat_valid`` and
+``beat_ready`` are both high. Byte ``i`` of the beat is ``beat_data[8*i+7:8*i]``.
+Slot ``s`` (0 to 3) holds a message when ``beat_msg_valid[s]`` is high. Its
+record is the 16 bytes that start at byte ``beat_msg_offset[6*s+5:6*s]``, and
+its type is ``beat_msg_type[2*s+1:2*s]``. Bytes beyond byte 63 read as zero,
+which only an offset above 48 can reach. Records may overlap.
+
+.. list-table:: Record layout (byte offsets within the record, multi-byte fields little-endian)
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0 to 5
+     - root symbol, character 0 first, ASCII, padded with spaces
+   * - 6 to 7
+     - expiry: bits 14:0 are a day number; bit 15 is ignored
+   * - 8 to 11
+     - bits 26:0 strike in thousandths; bit 31 put (1) or call (0); the rest is ignored
+   * - 12 to 13
+     - sequence tag, returned with the result
+   * - 14 to 15
+     - ignored
+
+.. list-table:: Message types
+   :header-rows: 1
+
+   * - Code
+     - Type
+   * - 0
+     - lookup
+   * - 1
+     - root definition
+   * - 2
+     - expiry definition
+   * - 3
+     - series definition
+
+The key is 91 bits, ``{root[47:0], expiry[14:0], strike[26:0], put}``, where
+``root[8*i+7:8*i]`` is character ``i`` (character 0 in ``root[7:0]``). A root
+whose six bytes are not all 7-bit ASCII (a byte with bit 7 set) is not looked
+up: a lookup answers miss and a definition is refused, and the NONASCII
+counter counts the message. An expiry of zero cannot be stored, so a lookup
+with expiry zero answers miss and an expiry or series definition with expiry
+zero is refused.
+
+Results
+-------
+
+Every beat with at least one valid slot produces exactly one result cycle, in
+which ``res_valid`` equals the beat's ``beat_msg_valid``. Lane ``s`` carries
+the result of slot ``s``: ``res_hit[s]``, ``res_id[14*s+13:14*s]`` and
+``res_seq[16*s+15:16*s]`` (the record's sequence tag). Beats with no valid slot
+are accepted and produce nothing. Results leave in the order in which their
+beats were accepted. The result ports have no flow control.
+
+.. list-table:: Result of each message type
+   :header-rows: 1
+
+   * - Type
+     - ``res_hit``
+     - ``res_id``
+   * - lookup
+     - 1 if the whole key is in the index
+     - the series ID; 0 on a miss
+   * - root definition
+     - 1 if the root was inserted or was already present
+     - the underlying ID in bits 9:0 (bits 13:10 zero); 0 if refused
+   * - expiry definition
+     - 1 if the expiry was inserted or was already present
+     - underlying ID in bits 13:4, the expiry's field index in bits 3:0; 0 if refused
+   * - series definition
+     - 1 if the series was inserted or was already present
+     - the series ID; 0 if refused
+
+A definition of a key that is already present is answered as if it had been
+inserted, with the existing ID. It changes nothing.
+
+A definition is refused (``res_hit`` 0, ``res_id`` 0) when:
+
+* its root is not 7-bit ASCII, or its expiry is zero (expiry and series);
+* root: all 1,024 underlying IDs are taken, or both its slots are taken and the
+  stash is full after the relocation engine has run out of moves;
+* expiry: its root is not present, or all 16 fields of the underlying's expiry
+  row hold other expiries;
+* series: its root or its expiry is not present, all eight candidate entries
+  hold other series, or all 16,384 series IDs are taken.
+
+Latency and throughput
+----------------------
+
+A message that meets no conflict on its way has its result sampled by the
+receiver 15 rising edges after the edge that accepted its beat (the limit is
+17). The index sustains one message per lane per cycle when the messages of
+each beat use different root banks and different slices; a beat is then
+accepted every cycle.
+
+Underlying and series IDs
+-------------------------
+
+The top allocator hands out IDs, and IDs are never freed until the tables are
+cleared (after reset, after a BIST run and by the CLEAR control bit).
+
+Underlying IDs are handed out in order: the n-th new root since the last clear
+gets underlying ID n-1. Bits 1:0 of the underlying ID select the slice and bits
+9:2 the underlying's expiry row within it.
+
+A series definition takes a series ID as it crosses the crossbar: the oldest
+returned ID if any is waiting, else the next new one (0 to 16,383). When the
+slice finds the series already present, or refuses it, it returns the ID it
+was given. So series IDs of accepted definitions are unique, and after every
+definition has been answered the IDs in use are exactly 0 to SERIES_NEXT-1
+except the SERIES_RETURNED ones that wait for reuse. Among definitions in
+flight at the same time the order of series IDs is free.
+
+An expiry definition takes the first empty field (lowest index) of its row.
+
+Ordering and forwarding
+-----------------------
+
+Every message of one key, and every message that depends on an earlier
+definition (same root), uses the same root bank, the same slice and the same
+expiry macro, and each wait point issues in beat order. So per-key order
+holds: a message sees the effect of every definition accepted before it. In
+particular, an insert is visible to a lookup of the same key one cycle behind
+it, and to a lookup in a younger slot of the same beat. Two definitions of the
+same new key in one beat give the same ID, the second being answered as
+already present.
+
+Tables
+------
+
+Root table (composer)
+~~~~~~~~~~~~~~~~~~~~~
+
+Four banks of two ways of 256 rows, held in eight ``fakeram_256x64`` macros
+(macro ``2*bank + way``), and a stash of 16 roots in flip-flops. The bank comes
+from one hash of the root and each way's row from its own hash. A root word is
+a SEC-DED (64,57) codeword of these data bits:
+
+.. list-table:: Root word data bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 41:0
+     - root, 7 bits a character, character ``i`` in bits ``7*i+6:7*i``
+   * - 51:42
+     - underlying ID
+   * - 52
+     - valid
+   * - 56:53
+     - zero
+
+Expiry table (slice)
+~~~~~~~~~~~~~~~~~~~~
+
+One 256-bit row per underlying of the slice, in four ``fakeram7_64x256``
+macros: macro ``uid[3:2]``, address ``uid[9:4]``. Field ``f`` (0 to 15) is
+bits ``16*f+15:16*f``: the expiry in bits 14:0 and a parity bit in bit 15 that
+makes the 16 bits even. An all-zero field is empty. A field with bad parity is
+never matched, is not empty, and is counted in PARITY each time a compare reads
+it.
+
+Strike table (slice)
+~~~~~~~~~~~~~~~~~~~~
+
+Four banks of four ways of 256 rows, two entries a row, in sixteen
+``fakeram_256x128`` macros (macro ``4*bank + way``). Entry 0 is bits 63:0 and
+entry 1 bits 127:64 of the row. An entry is a SEC-DED (64,57) codeword of:
+
+.. list-table:: Strike entry data bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - local underlying, ``uid[9:2]``
+   * - 11:8
+     - expiry field index
+   * - 38:12
+     - strike
+   * - 39
+     - put
+   * - 53:40
+     - series ID
+   * - 54
+     - valid
+   * - 56:55
+     - zero
+
+The key's bank and one row per way come from hashes of the whole key. The
+eight entries of those four rows are the key's candidates. A series
+definition takes the first empty candidate, in order way 0 entry 0, way 0
+entry 1, way 1 entry 0 and so on.
+
+Hashes
+~~~~~~
+
+Every hash is linear over GF(2): bit ``j`` of a hash is the parity of the input
+ANDed with mask ``j``. The masks come from the 64-bit xorshift generator
+``s ^= s << 13; s ^= s >> 7; s ^= s << 17`` (all modulo 2^64), started at
+``s = 0x9E3779B97F4A7C15`` and stepped before each output. The first 18
+outputs, each ANDed with 2^42-1, are the root masks. Each of the next 34 pairs
+of outputs ``(high, low)`` gives a strike mask ``((high << 64) | low)`` ANDed
+with 2^91-1.
+
+.. list-table:: Hash functions
+   :header-rows: 1
+
+   * - Hash
+     - Input
+     - Masks
+   * - root bank, bits 1:0
+     - 42-bit root
+     - root masks 0 and 1
+   * - root row of way ``w``, bits 7:0
+     - 42-bit root
+     - root masks ``2+8*w`` to ``9+8*w``
+   * - strike bank, bits 1:0
+     - 91-bit key
+     - strike masks 0 and 1
+   * - strike row of way ``w``, bits 7:0
+     - 91-bit key
+     - strike masks ``2+8*w`` to ``9+8*w``
+
+scripts/gen_hash_pkg.py writes the masks into rtl/sidx_hash_pkg.sv.
+
+SEC-DED code
+~~~~~~~~~~~~
+
+The (64,57) code is an extended Hamming code. Codeword bit 0 is the overall
+parity. Bits 1 to 63 form a Hamming (63,57) code: check bit ``2^k`` (k = 0 to
+5) is the parity of every bit ``j`` with bit ``k`` of ``j`` set, and the 57
+data bits fill the other positions in ascending order, data bit 0 at position
+3. Bit 0 makes the parity of all 64 bits even, so the all-zero word is a valid
+codeword and clearing a table writes zeros.
+
+On a read, a single-bit error is corrected in line and counted in CORRECTED
+(once for each message or relocation step whose read held one). A double error
+reads as an empty word and is counted in UNCORRECTED. Correction happens at a
+fixed stage, so an error costs no latency. The corrected word is written back
+later, in a cycle that no message uses, and the write-back is dropped when the
+row has been written since it was read. A stuck bit is therefore corrected on
+every read, without a replay.
+
+Root stash and relocation
+-------------------------
+
+A new root goes to the first empty of its two slots (way 0 first). If both are
+taken it goes into the stash at once, and the relocation engine then moves it
+into the table with a cuckoo walk. A walk step takes the carried root ``R``
+and its next way ``w``, reads ``R``'s slot in way ``w``, and writes ``R``
+there. If the slot was empty the walk ends and the stash entry is freed;
+otherwise the evicted root takes ``R``'s place in the stash entry and the next
+step tries its slot in the other way. A walk begins at way 0 and gives up after
+16 steps; the root then in hand stays in the stash, which every lookup
+searches.
+
+Each step is a read and a write of one bank, issued like a message. Steps use
+bank cycles that messages leave free. While some stash entry still has a walk
+under way and the stash holds 12 or more roots (counting root definitions
+between issue and compare), the issue stage holds back new messages and gives
+every bank cycle to the engine. Root writes by the engine go through the
+composer's bypass under the same rule as inserts, and each step decides on its
+read merged with the bypass, so a walk and a definition in flight cannot
+overwrite each other.
+
+The sizes come from a Monte Carlo run of this placement over 2,000 sets of
+1,024 distinct random roots of one to six capital letters (model/root_fill.py):
+before relocation, up to 77 roots (mean 61) found both slots taken; after walks
+of at most 16 steps, at most 10 stayed in the stash. A stash of 16 therefore
+places every root of such sets.
+
+Pipeline
+--------
+
+Every stage ends at a register. An SRAM access is a stage of its own, because
+the macro registers its inputs. Edge E0 is the edge that accepts the beat.
+
+.. list-table:: Stages of a conflict-free message
+   :header-rows: 1
+
+   * - Stage
+     - Register loaded at
+     - Level
+     - Work
+   * - 1
+     - E0
+     - composer
+     - beat register at the west edge
+   * - 2
+     - E1
+     - composer
+     - extraction (byte shift by the offset), field decode, beat descriptor to the reorder buffer
+   * - 3
+     - E2
+     - composer
+     - root hashes; in-order issue into the per-macro address registers
+   * - 4
+     - E3
+     - composer
+     - root SRAM access
+   * - 5
+     - E4
+     - composer
+     - read registers beside the macros
+   * - 6
+     - E5
+     - composer
+     - SEC-DED correction; strike hashes
+   * - 7
+     - E6
+     - composer
+     - way, stash and bypass compare; insert decision; key output register
+   * - 8
+     - E7
+     - top
+     - crossbar register in the spine; series ID attached
+   * - 9
+     - E8
+     - slice
+     - slice input register
+   * - 10
+     - E9
+     - slice
+     - in-order issue into the expiry and strike address registers
+   * - 11
+     - E10
+     - slice
+     - expiry and strike SRAM access
+   * - 12
+     - E11
+     - slice
+     - read registers beside the macros
+   * - 13
+     - E12
+     - slice
+     - SEC-DED correction; expiry parity, bypass merge and compare; expiry insert decision
+   * - 14
+     - E13
+     - slice
+     - entry compare with the expiry index; bypass compare; series insert decision; result register
+   * - 15
+     - E14
+     - top
+     - reorder buffer; a head beat completed by this cycle's results passes straight to the output register
+
+The receiver samples the output register at E15.
+
+Every SRAM input pin is driven by a register through exactly one logic gate,
+the BIST multiplexer in the SRAM wrapper. Buffers and hold delay cells may be
+added on that path. Every SRAM output goes to a register in the wrapper,
+beside the macro's pin edge, before any logic.
+
+Wait points and credits
+-----------------------
+
+Messages wait at three points only: the composer's issue (stage 3), the
+crossbar (stage 8) and the slice's issue (stage 10). Each has a FIFO in front
+of it that is bypassed when empty, and each issues in beat order, so a message
+that cannot issue holds back every younger one. Each FIFO returns credits to
+the stage before it, and is deep enough for its credit loop at full rate, so
+no stall crosses more than one stage.
+
+* Composer issue: a FIFO of beats. ``beat_ready`` is a register. It is high when
+  the composer's beat FIFO and the reorder buffer (32 beats) both have room for
+  every beat that could be accepted before the next update, the tables are
+  clear and ``beat_hold`` is low. Per cycle the issue stage takes messages of
+  the head beat in slot order, at most ``LANES``, stopping at the first message
+  whose root bank is already used this cycle or reserved for a write.
+* Crossbar: a FIFO of messages in the top. The composer issues a message only
+  with a crossbar credit for it, since a message cannot stop between stages 3
+  and 7. Per cycle the crossbar takes messages in order, at most ``LANES``,
+  stopping at the first whose slice has no free port or no credit left.
+* Slice issue: a FIFO of messages in each slice. Per cycle the slice takes at
+  most ``PORTS`` messages in order, stopping at the first whose expiry macro or
+  strike bank is used this cycle or reserved for a write.
+
+A wait because of a bank, macro or port counts in CONFLICTS, once per wait
+point and cycle.
+
+Root definitions and misses need no slice bank. They cross the crossbar to the
+slice of their underlying ID (root definitions) or of their slot number (misses
+and refusals) as pass-through messages with their result already set, and
+take the same path and stages as every other message.
+
+Conflicts, writes and the bypass
+--------------------------------
+
+A bank takes one access a cycle. A definition's write uses its bank (root
+bank, expiry macro or strike bank) in a fixed later cycle, which the issue
+stage reserves when it issues the definition: four cycles after issue for root
+and strike writes, three for expiry writes. A write is a read-modify-write of
+the whole row, built from the row as read, corrected and merged with the
+bypass.
+
+The composer and each slice keep every committed insert in a bypass from the
+cycle in which it is decided until its write has landed and every read issued
+before that landing has been compared. A message that compares in that window
+merges the bypass entries of its rows into what it read. This makes an insert
+visible one cycle behind, and lets a second insert into the same row see the
+first. Relocation writes enter the composer's bypass in the same way.
+
+Clear, reset and BIST
+---------------------
+
+After a core reset, after every BIST run and on the CLEAR control bit, each
+partition clears its tables (256 writes of zeros through the functional side
+of every macro), the stash, the bypasses and its FIFOs, and the top clears the
+allocator, the reorder buffer and the crossbar. ``beat_ready`` stays low until
+every partition reports its clear done.
+
+Core reset alone (``rst_n``)
+   Every message in flight is dropped and produces no result. The register
+   port does not acknowledge a request until the core's reset has ended, and
+   then completes it. Counters are zeroed.
+
+Register port reset alone (``reg_rst_n``)
+   A register access under way is abandoned: ``reg_ack`` goes low and stays
+   low until the reset has ended. A write whose core side had already acted
+   stays done. Message traffic goes on undisturbed.
+
+A BIST run is started by the BIST_START control bit. The top holds
+``beat_ready`` low, waits until the reorder buffer and the composer are empty,
+sets ``bist_mode`` on every partition, and then starts every partition's BIST
+controller. Each controller runs March C- on all of its macros in parallel
+(10 operations a row: 2,560 cycles for 256-row macros, 640 for the 64-row
+ones) and reports done and pass or fail. When all are done the top drops
+``bist_mode``, clears the tables and the allocator, and accepts beats again.
+STATUS holds the result until the next run.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``: the master raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable, the index
+raises ``reg_ack`` (with ``reg_rdata`` for a read) once the access is done, the
+master drops ``reg_req``, and the index drops ``reg_ack``. The request is
+carried into the core domain through two-flop synchronizers with its data held,
+and the acknowledge back the same way. The register map is in the interface
+description.
+
+Partitions
+----------
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - SRAM macros
+   * - top
+     - ``sidx_top``
+     - 1
+     - none of its own
+   * - key composer
+     - ``sidx_composer``
+     - ``u_composer``
+     - 8 ``fakeram_256x64``
+   * - index slice
+     - ``sidx_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 16 ``fakeram_256x128``, 4 ``fakeram7_64x256``
+
+The composer's ports, with ``L = LANES``:
+
+.. list-table:: ``sidx_composer`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock; raw asynchronous reset, synchronized inside
+   * - ``beat_valid``, ``beat_data``, ``beat_msg_valid``, ``beat_msg_offset``, ``beat_msg_type``
+     - in
+     - 1, 512, 4, 24, 8
+     - beat port, as at the top
+   * - ``beat_ready``
+     - out
+     - 1
+     - registered ready
+   * - ``beat_hold``
+     - in
+     - 1
+     - from the top: accept no beat
+   * - ``beat_retire``
+     - in
+     - 1
+     - one reorder-buffer entry freed this cycle
+   * - ``key_beat_valid``, ``key_beat_tag``, ``key_beat_mask``, ``key_beat_type``, ``key_beat_seq``
+     - out
+     - 1, 5, 4, 8, 64
+     - beat descriptor at stage 2: reorder-buffer entry, valid slots, their types and sequence tags
+   * - ``key_valid``
+     - out
+     - L
+     - key lane valid at stage 7
+   * - ``key_tag``
+     - out
+     - 7L
+     - beat tag (bits 6:2) and slot (bits 1:0)
+   * - ``key_type``
+     - out
+     - 2L
+     - message type
+   * - ``key_pass``
+     - out
+     - L
+     - the result is already set (root definition, root miss, refusal)
+   * - ``key_hit``, ``key_id``
+     - out
+     - L, 14L
+     - the set result for a pass-through message
+   * - ``key_uid``
+     - out
+     - 10L
+     - underlying ID
+   * - ``key_expiry``, ``key_strike``, ``key_put``
+     - out
+     - 15L, 27L, L
+     - key fields
+   * - ``key_sbank``, ``key_srow``
+     - out
+     - 2L, 32L
+     - strike bank and the four way rows (way ``w`` in bits ``8*w+7:8*w``)
+   * - ``key_credit``
+     - in
+     - 3
+     - crossbar FIFO entries freed this cycle
+   * - ``alloc_root_valid``, ``alloc_root_id``
+     - in
+     - 4, 40
+     - reserved underlying IDs pushed into the composer's queue, in order
+   * - ``alloc_root_last``
+     - in
+     - 1
+     - no further ID will be pushed (all 1,024 are out)
+   * - ``alloc_root_taken``
+     - out
+     - 3
+     - queue entries taken this cycle
+   * - ``bist_mode``, ``bist_start``, ``bist_clear``
+     - in
+     - 1 each
+     - BIST side of the SRAM multiplexers; start March C-; clear the tables
+   * - ``bist_done``, ``bist_fail``, ``bist_ready``, ``bist_idle``
+     - out
+     - 1 each
+     - March done; a miscompare seen; tables clear; nothing in flight
+   * - ``stat_conflict``, ``stat_corrected``, ``stat_uncorrected``, ``stat_nonascii``, ``stat_stash``
+     - out
+     - 1, 3, 3, 3, 5
+     - counter events this cycle; stash entries in use
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 40, 40
+     - scan chains (outputs low until stitching)
+
+The slice's ports, with ``P = PORTS``. Port 0 is older than port 1 in a cycle.
+
+.. list-table:: ``sidx_slice`` ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock; raw asynchronous reset, synchronized inside
+   * - ``req_valid``, ``req_tag``, ``req_type``, ``req_pass``, ``req_hit``, ``req_id``
+     - in
+     - P, 7P, 2P, P, P, 14P
+     - request; ``req_id`` is the set result of a pass-through or the series ID given to a series definition
+   * - ``req_uid``, ``req_expiry``, ``req_strike``, ``req_put``, ``req_sbank``, ``req_srow``
+     - in
+     - 10P, 15P, 27P, P, 2P, 32P
+     - key fields and strike hashes
+   * - ``req_credit``
+     - out
+     - 2
+     - slice FIFO entries freed this cycle
+   * - ``rsp_valid``, ``rsp_tag``, ``rsp_hit``, ``rsp_id``
+     - out
+     - P, 7P, P, 14P
+     - result at stage 14
+   * - ``alloc_ret_valid``, ``alloc_ret_id``
+     - out
+     - P, 14P
+     - series IDs returned
+   * - ``bist_mode``, ``bist_start``, ``bist_clear``
+     - in
+     - 1 each
+     - as for the composer
+   * - ``bist_done``, ``bist_fail``, ``bist_ready``
+     - out
+     - 1 each
+     - as for the composer
+   * - ``stat_conflict``, ``stat_corrected``, ``stat_uncorrected``, ``stat_parity``
+     - out
+     - 1, 2, 2, 2
+     - counter events this cycle
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 32, 32
+     - scan chains
+
+The top wires the composer's chains to ``scan_in[39:0]`` and ``scan_out[39:0]``,
+slice ``n``'s to bits ``40+32*n`` upwards, and its own 24 chains to the top bits
+(200 chains in all).
+
+Wrappers
+--------
+
+SRAMs, clock gates and synchronizers are instantiated through wrappers:
+``sidx_sram_256x64``, ``sidx_sram_256x128`` and ``sidx_sram_64x256`` (macro,
+BIST multiplexer and read register), ``sidx_clock_gate`` (the kit's
+``ICGx1_ASAP7_75t_R``, with ``scan_en`` as its test enable) and ``sidx_sync``
+(two flip-flops). Clock gates enable the storage of the FIFOs, the reorder
+buffer and the stash.
+
+Macro instances
+---------------
+
+The wrappers stand directly in the partition's module, and the macro inside
+each wrapper is ``u_ram``. So the macros are, within ``u_composer``,
+``u_root_b<bank>_w<way>.u_ram`` (bank 0 to 3, way 0 and 1); within each
+``u_slice<n>``, ``u_strike_b<bank>_w<way>.u_ram`` (bank and way 0 to 3) and
+``u_expiry<m>.u_ram`` (m 0 to 3). The bench package ``sidx_fault_pkg`` plants
+stuck bits and bit flips in the macro models by these paths (the end of the
+model's hierarchical name, with escape characters removed).
+
+Scan
+----
+
+Full scan replaces every flip-flop with a scan flip-flop after the floorplan
+and stitches chains by location after global placement: at most 400 flip-flops
+a chain, within one partition and one clock domain, never ending on a
+synchronizer's first stage. The scan ports stand in the RTL of every level,
+outputs tied low until stitching. Shift runs at 200 MHz with ``scan_en`` high.
