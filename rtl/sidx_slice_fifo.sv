@@ -1,0 +1,177 @@
+module sidx_slice_fifo
+  import sidx_pkg::*;
+  import sidx_slice_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   flush,
+  input  logic                   scan_en,
+
+  input  logic [PORTS-1:0]       req_valid,
+  input  logic [7*PORTS-1:0]     req_tag,
+  input  logic [2*PORTS-1:0]     req_type,
+  input  logic [PORTS-1:0]       req_pass,
+  input  logic [PORTS-1:0]       req_hit,
+  input  logic [14*PORTS-1:0]    req_id,
+  input  logic [10*PORTS-1:0]    req_uid,
+  input  logic [15*PORTS-1:0]    req_expiry,
+  input  logic [27*PORTS-1:0]    req_strike,
+  input  logic [PORTS-1:0]       req_put,
+  input  logic [2*PORTS-1:0]     req_sbank,
+  input  logic [32*PORTS-1:0]    req_srow,
+
+  input  logic [1:0]             taken,
+  output logic [PORTS-1:0]       head_valid,
+  output message_t               head [PORTS]
+);
+
+  localparam int DEPTH = SLICE_FIFO_DEPTH;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  message_t                arriving [PORTS];
+  logic [PORTS-1:0]        arriving_valid;
+  message_t                incoming [PORTS];
+  logic [PORTS-1:0]        incoming_valid;
+  logic [1:0]              incoming_count;
+
+  message_t                entry [DEPTH];
+  logic [DEPTH-1:0]        entry_write;
+  logic [DEPTH-1:0]        entry_clk;
+  message_t                entry_data [DEPTH];
+  logic [DEPTH-1:0]        write_pointer;
+  logic [DEPTH-1:0]        read_pointer;
+  logic [COUNT_BITS-1:0]   count;
+  logic [DEPTH-1:0]        write_at [PORTS];
+  logic [DEPTH-1:0]        read_at [PORTS];
+  message_t                stored [PORTS];
+
+  // decode each request port
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic passes;
+      arriving_valid[p] = req_valid[p];
+      arriving[p].tag = req_tag[7*p +: 7];
+      arriving[p].kind = req_type[2*p +: 2];
+      arriving[p].pass = req_pass[p];
+      arriving[p].hit = req_hit[p];
+      arriving[p].id = req_id[14*p +: 14];
+      arriving[p].uid = req_uid[10*p +: 10];
+      arriving[p].expiry = req_expiry[15*p +: 15];
+      arriving[p].strike = req_strike[27*p +: 27];
+      arriving[p].put = req_put[p];
+      arriving[p].sbank = req_sbank[2*p +: 2];
+      arriving[p].srow = req_srow[32*p +: 32];
+
+      // a root definition is always a pass-through message
+      passes = req_pass[p] || (arriving[p].kind == TYPE_ROOT);
+      arriving[p].reads_expiry = !passes;
+      arriving[p].reads_strike = !passes && (arriving[p].kind == TYPE_LOOKUP || arriving[p].kind == TYPE_SERIES);
+      arriving[p].writes_expiry = !passes && (arriving[p].kind == TYPE_EXPIRY);
+      arriving[p].writes_strike = !passes && (arriving[p].kind == TYPE_SERIES);
+      arriving[p].macro_select = 4'b0001 << arriving[p].uid[3:2];
+      arriving[p].bank_select = 4'b0001 << arriving[p].sbank;
+    end
+  end
+
+  // input register, a lone message comes on port 0
+  always_ff @(posedge clk) begin
+    incoming <= arriving;
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      incoming_valid <= '0;
+    end else begin
+      incoming_valid <= arriving_valid;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!flush) begin
+      assert ((arriving_valid & (arriving_valid + 1'b1)) == '0)
+        else $error("slice request ports are not filled from port 0");
+      assert (int'(count) + int'(incoming_count) <= DEPTH)
+        else $error("slice fifo overflow, the credits do not match its depth");
+    end
+  end
+`endif
+
+  assign incoming_count = 2'($countones(incoming_valid));
+
+  // every arriving message is written, and one that issues at once is
+  // passed over by the read pointer in the same cycle
+  always_comb begin
+    for (int k = 0; k < PORTS; k++) begin
+      write_at[k] = (write_pointer << k) | (write_pointer >> (DEPTH - k));
+      read_at[k] = (read_pointer << k) | (read_pointer >> (DEPTH - k));
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_write[i] = 1'b0;
+      entry_data[i] = incoming[0];
+      for (int k = 0; k < PORTS; k++) begin
+        if (incoming_valid[k] && write_at[k][i]) begin
+          entry_write[i] = 1'b1;
+          entry_data[i] = incoming[k];
+        end
+      end
+    end
+  end
+
+  // entry storage
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    sidx_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_write[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[i])
+    );
+
+    message_t value;
+
+    always_ff @(posedge entry_clk[i]) begin
+      value <= entry_data[i];
+    end
+
+    assign entry[i] = value;
+  end
+
+  // pointers
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      write_pointer <= DEPTH'(1);
+      read_pointer <= DEPTH'(1);
+      count <= '0;
+    end else begin
+      write_pointer <= (write_pointer << incoming_count) | (write_pointer >> (DEPTH - int'(incoming_count)));
+      read_pointer <= (read_pointer << taken) | (read_pointer >> (DEPTH - int'(taken)));
+      count <= count + COUNT_BITS'(incoming_count) - COUNT_BITS'(taken);
+    end
+  end
+
+  // heads: stored entries first, then the input register
+  always_comb begin
+    for (int k = 0; k < PORTS; k++) begin
+      stored[k] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        stored[k] = stored[k] | ({$bits(message_t){read_at[k][i]}} & entry[i]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < PORTS; k++) begin
+      head[k] = stored[k];
+      head_valid[k] = count > COUNT_BITS'(k);
+      for (int j = 0; j <= k; j++) begin
+        if (count == COUNT_BITS'(k - j)) begin
+          head[k] = incoming[j];
+          head_valid[k] = incoming_valid[j];
+        end
+      end
+    end
+  end
+
+endmodule
