@@ -17,7 +17,7 @@ package sidx_pkg;
   localparam logic [1:0] TYPE_SERIES = 2'd3;
 
   // queue depths
-  localparam int BEAT_FIFO_DEPTH = 8;
+  localparam int BEAT_FIFO_DEPTH = 4;
   localparam int XBAR_FIFO_DEPTH = 32;
   localparam int SLICE_FIFO_DEPTH = 12;
   localparam int ROB_DEPTH = 32;

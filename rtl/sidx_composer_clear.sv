@@ -1,0 +1,33 @@
+module sidx_composer_clear (
+  input  logic       clk,
+  input  logic       reset,
+  input  logic       bist_mode,
+  input  logic       bist_clear,
+  input  logic       start,
+
+  output logic       clearing,
+  output logic [7:0] row,
+  output logic       ready
+);
+
+  // One row of all eight macros a cycle. The clear starts a cycle after the
+  // request, which drops ready at once.
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      clearing <= 1'b1;
+      row <= '0;
+    end else if (clearing) begin
+      clearing <= row != 8'hff;
+      row <= row + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= !clearing && !start && !bist_clear && !bist_mode;
+    end
+  end
+
+endmodule
