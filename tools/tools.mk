@@ -1,0 +1,8 @@
+export FLOW_HOME ?= /opt/orfs/flow
+
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAY_OUT = env LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -exit -no_init -threads 4
+VIEW = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 4
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
