@@ -642,7 +642,7 @@ The slice's ports, with ``P = PORTS``. Port 0 is older than port 1 in a cycle.
      - scan chains
 
 The top wires the composer's chains to ``scan_in[39:0]`` and ``scan_out[39:0]``,
-slice ``n``'s to bits ``40+32*n`` upwards, and its own 24 chains to the top bits
+slice ``n``'s to bits ``40+32*n`` upwards, and its own 32 chains to the top bits
 (200 chains in all).
 
 Wrappers

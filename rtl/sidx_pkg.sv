@@ -7,7 +7,7 @@ package sidx_pkg;
   // scan chains per level
   localparam int COMPOSER_CHAINS = 40;
   localparam int SLICE_CHAINS = 32;
-  localparam int TOP_CHAINS = 24;
+  localparam int TOP_CHAINS = 32;
   localparam int SCAN_CHAINS = COMPOSER_CHAINS + 4 * SLICE_CHAINS + TOP_CHAINS;
 
   // message types

@@ -1,0 +1,287 @@
+Floorplan
+=========
+
+The die holds the key composer as a strip along the west edge over its full
+height, and the four index slices as a 2 x 2 array east of it. A horizontal
+spine between the two slice rows holds the top's own logic: the crossbar at
+its west end, the allocator and the register block in the middle, and the
+reorder buffer at its east end beside the result pins. Slices 0 and 1 stand
+above the spine, and slices 2 and 3 below it, mirrored about the x axis, so
+that every slice's pins face the spine. A strip of top area 5.4 um wide runs
+along every die edge for the port buffers, and plain channels of 9.9 um
+separate the partitions.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Macro area
+     - Room for cells
+   * - slice
+     - 187.38 x 235.44
+     - 185.22 x 233.28
+     - 28,696 um2
+     - 14,512 um2
+   * - composer
+     - 44.82 x 503.28
+     - 42.66 x 501.12
+     - 5,618 um2
+     - 15,760 um2
+   * - top
+     - 450.20 x 514.08
+     - 448.04 x 511.92
+     - partitions
+     - spine, channels and edge strips
+
+The core of a partition is its die less a margin of 1.08 um (four rows). The
+room for cells is the core area less the macro area, which is the
+denominator of the utilization limit.
+
+Sizing
+------
+
+The outlines are set from the synthesized cell area as intervals, after
+"Floorplanning Before the IP Exists" (sections on interval floorplans and on
+growth slack). A partition's cell area is not one number early on: it grows
+from the synthesized netlist by the scan swap, the taps and the repair of
+placement, clock tree and routing, and it moves whenever the RTL does. The
+outline is therefore chosen for an interval of cell area, with the room for
+cells set so that the lower end of the interval meets the 66% utilization
+limit at placement, and the upper end stays routable.
+
+.. list-table:: Cell area from synthesis to placement
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Synthesized cell area
+     - Placed cell area, taps included
+     - Growth
+   * - slice
+     - 54,456
+     - 7,727 um2
+     - 9,706 um2
+     - 1.26
+   * - composer
+     - 59,453
+     - 8,745 um2
+     - 10,629 um2
+     - 1.22
+   * - top
+     - 45,009
+     - 7,315 um2
+     - 9,443 um2
+     - 1.29
+
+The growth from synthesis to placement is 1.22 to 1.29: the
+scan flip-flops are 0.073 um2 larger than the plain ones (about 0.07 of the
+cell area where a fifth of the cells are flip-flops), the taps and end caps
+add about 0.03, and placement repair 0.08 to 0.12. The clock tree, hold
+repair at the SRAM inputs (50 ps of hold on every pin) and the routing repair
+are expected to add another 0.05 to 0.15 up to the final database.
+
+The room for cells is set so that the placed cell area fills 66% to 68% of
+it, so a partition meets the limit at placement and ends near 70% to 77%. At
+the figures above the slice stands at 66.9% and the composer at 67.4%. The growth slack of a
+partition is the cell area it can still gain before its utilization reaches
+80%, taken here as the upper end of the interval: 1,900 um2 (20%) for the
+slice and 2,000 um2 (19%) for the composer. Within that slack the outlines,
+and so the top, stay as they are. Note that 80% is an assumption, not a
+measured limit: the placed slice already overflows in a trial global route at
+66% (runs/slice-congestion.rst).
+
+The die of the top is a longest path through the floorplan in each
+direction, monotone in every partition's width and height, so its range
+follows from the two ends of the partitions' intervals. The height is fixed by
+the slices' macro stacks and the spine, and grows with neither partition's
+cell area. The width grows with both. The aspect ratio of 1.142 therefore
+falls as the partitions grow, and its slack to the 1.15 limit is the width the
+die may lose: 3.2 um, or 1.6 um of slice width. A partition that shrinks by
+more than that must give up utilization, not width.
+
+Slice
+-----
+
+Inside a slice the four expiry macros stand nearest the spine and the sixteen
+strike macros in two rows of eight above them. Each strike way has a vertical
+channel of its own, 8.6 um wide, between a pair of macros whose pin edges face
+it: the left macro of the pair is mirrored (MY), the right one is upright
+(R0). Banks 0 and 1 of the way form the lower row and banks 2 and 3 the upper
+row, so the 4:1 bank selection of each way stays inside its channel. Each
+expiry macro stands under the backs of two pairs with its pins on one channel.
+Channel 3 has the fourth expiry macro, which reaches 16.5 um past the strike
+columns, and the logic column above it runs the full height of the strike
+rows.
+
+.. list-table:: Slice, from the spine side upwards
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Contents
+   * - bottom band
+     - 3.24 um
+     - port registers along the pins
+   * - expiry row
+     - 46.8 um
+     - ``u_expiry0`` to ``u_expiry3``, R0, pins on channels 0 to 3
+   * - lower strike row
+     - 84 um
+     - banks 0 (MY) and 1 (R0) of every way
+   * - middle band
+     - 14.04 um
+     - the compare and result logic that draws on all four ways
+   * - upper strike row
+     - 84 um
+     - banks 2 (MY) and 3 (R0) of every way
+   * - top margin
+     - 1.08 um
+     - rows
+
+The width is ``3 * (2 * 16.72 + 8.6) + 16.72 + 8.6 + 33.25 + 0.5`` um, the
+last term being the halo beside the fourth expiry macro, rounded up to the
+site grid.
+
+The middle band was set from the congestion of trial global routes on the
+placed slice. Without it, and with 5.4 um at the bottom, the ports' logic and
+the compare logic crowded the bottom band and the channels (110,800 tracks of
+overflow). A middle band moves the compare logic between the rows and gives
+its wires horizontal layers across the channels. The band heights trade
+against each other, since the top's aspect ratio bounds the slice's height
+(runs/slice-congestion.rst).
+
+Composer
+--------
+
+The composer's eight root macros stand against the west edge, banks 0 and 1
+in a stack of four above the middle and banks 2 and 3 below it, each bank's
+two ways together. They are mirrored (MY) so that their pin edges face the
+logic column along the east side. The middle, 165 um high, holds the
+extraction logic between the beat pins on the west edge and the key pins on
+the east edge.
+
+The composer's height is that of the die less the two edge strips, which is
+twice the slice height plus the 32.4 um spine, and its width follows from its
+room for cells.
+
+Top
+---
+
+.. list-table:: Top, west to east and south to north
+   :header-rows: 1
+
+   * - Part
+     - Size
+   * - edge strips
+     - 5.4 um on every side
+   * - composer
+     - 44.82 um wide
+   * - channel between the composer and the slices
+     - 9.9 um, where ``clk`` and ``rst_n`` rise from the south edge
+   * - slice columns
+     - 187.38 um each, with a 9.9 um channel between them
+   * - slice rows
+     - 235.44 um each, with the 32.4 um spine between them
+
+Over a partition the top routes on M7 only, which is vertical, so no top net
+crosses the composer from west to east. The beat pins therefore face the
+composer's own beat pins on the west edge, and ``clk`` and ``rst_n`` enter from
+the south into the channel between the composer and the slices.
+
+Pins
+----
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Level
+     - Ports
+     - Side
+     - Layer
+   * - slice
+     - every port, ``req_*`` west of the middle and ``rsp_*``, ``alloc_*`` east of it
+     - south, facing the spine
+     - M5
+   * - composer
+     - ``beat_valid``, ``beat_data``, ``beat_msg_*``, ``beat_ready``
+     - west, 65 um either side of the middle
+     - M4, M6
+   * - composer
+     - ``key_*`` facing the spine, ``clk`` and ``rst_n`` beside them, ``alloc_*``, ``bist_*``, ``stat_*``, ``beat_hold``, ``beat_retire`` above, ``scan_*`` below
+     - east
+     - M4, M6
+   * - top
+     - ``beat_*``
+     - west, facing the composer's beat pins
+     - M4, M6
+   * - top
+     - ``res_*``
+     - east, at the spine
+     - M4, M6
+   * - top
+     - ``clk``, ``rst_n``
+     - south, in the channel between the composer and the slices
+     - M5, M7
+   * - top
+     - ``reg_*``, ``scan_en``, the top's own scan chains
+     - south, under the channel between slices 2 and 3
+     - M5, M7
+   * - top
+     - scan chains of the composer and of each slice column
+     - south, under the partition they serve
+     - M5, M7
+
+Keep-outs
+---------
+
+Every macro has a halo of 0.5 um beside it and 0.27 um (one row) above and
+below it. The SRAM pins lie on M4 at the macro edge, and the router reaches
+them on M4 from the channel, so a wider halo would only take room from the
+channels. The partitions at the top have the same halo.
+
+Power grid
+----------
+
+.. list-table:: Supply straps
+   :header-rows: 1
+
+   * - Layer
+     - Partitions
+     - Top
+   * - M1, M2
+     - rails on every row
+     - rails on every row of the spine, channels and strips
+   * - M5
+     - 0.12 um every 5.4 um, and the same across every SRAM down to its M4 rails
+     - 0.12 um every 5.4 um outside the partitions
+   * - M6
+     - 0.288 um every 5.4 um, the supply pins
+     - 0.288 um every 5.4 um outside the partitions
+   * - M7
+     -
+     - 0.544 um every 10.8 um, over everything, joined to the partitions' M6 pins
+   * - M8, M9
+     -
+     - 1.6 um every 40 um, the mesh under the bumps
+
+The vias between M6 and M7 use a cut pitch of 0.34 um by 0.08 um, and those
+between M8 and M9 one of 0.114 um, because the default arrays break the cut
+spacing rules of the kit.
+
+Checks
+------
+
+``scripts/check_floorplan.py --level LEVEL build/LEVEL/3_place.def`` holds a
+placed level to these rules. It checks utilization against the 66% floor,
+plain channels against 10 um, the top's aspect ratio against 1.15, the SLVT
+share against 35% of the cells (and no LVT), pin sides, legal macro
+orientations with their keep-outs and clear pin edges, the routing layers (M6
+in a partition, M7 at the top, supplies to M9), the scan chains (every scan
+flip-flop on exactly one chain of at most 400, one clock, not ending on a
+synchronizer's first stage, from ``scan_in[i]`` to ``scan_out[i]``) and the
+one-gate rule at the SRAM inputs. Buffers, delay cells and inverter pairs
+count as wire in that rule, and an inverter straight after a flip-flop counts
+as the flip-flop's true output, because the ASAP7 scan flip-flops have only
+QN.

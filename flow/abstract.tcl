@@ -1,0 +1,24 @@
+source flow/common.tcl
+set corner $::env(CORNER)
+
+read_libraries $corner
+read_db $build/3_place.odb
+
+# timing views come from constraints without driving cells, which would be counted into every arc
+set constraints [open constraints/$level.sdc]
+set text [read $constraints]
+close $constraints
+set kept [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_cell}]
+set abstract_sdc [open $build/abstract.sdc w]
+puts $abstract_sdc [join $kept "\n"]
+close $abstract_sdc
+set ::SIGNOFF_MODE func
+set ::env(SIGNOFF_MODE) func
+read_sdc $build/abstract.sdc
+set_layer_values
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}

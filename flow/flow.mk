@@ -1,0 +1,94 @@
+LEVELS := sidx_slice sidx_composer sidx_top
+PARTITIONS := sidx_slice sidx_composer
+SRAMS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
+SRAM_VIEWS := $(SRAMS:%=build/sram/%.lib)
+RTL := $(sort $(wildcard rtl/*.sv))
+RTL_sidx_slice := $(filter-out rtl/sidx_composer% rtl/sidx_top%,$(RTL)) $(wildcard rtl/*_pkg.sv)
+RTL_sidx_composer := $(filter-out rtl/sidx_slice% rtl/sidx_top%,$(RTL)) $(wildcard rtl/*_pkg.sv)
+RTL_sidx_top := $(filter-out rtl/sidx_slice_% rtl/sidx_composer_%,$(RTL)) $(wildcard rtl/*_pkg.sv)
+STAGE_SCRIPTS := flow/common.tcl
+TIMED = /usr/bin/time -f 'elapsed %e s, peak %M kB'
+
+.PHONY: FORCE $(PARTITIONS:%=abstract-%) $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) route-$(level) check-$(level))
+
+$(LEVELS:%=synth-%): synth-%: build/%/synth.v
+$(LEVELS:%=floorplan-%): floorplan-%: build/%/2_floorplan.odb
+$(LEVELS:%=place-%): place-%: build/%/3_place.odb build/%/3_place_timing_func.txt build/%/3_place_timing_bist.txt build/%/3_place.png \
+    build/%/3_place_congestion.log
+$(LEVELS:%=cts-%): cts-%: build/%/4_cts.odb
+$(LEVELS:%=route-%): route-%: build/%/5_route.odb
+$(LEVELS:%=check-%): check-%: build/%/3_place.odb
+	python3 scripts/check_floorplan.py --level $* build/$*/3_place.def
+
+# sram views without their placeholder power
+build/sram/%.lib: scripts/strip_sram_power.py
+	python3 scripts/strip_sram_power.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+# stamps change only when the content of a stage's inputs does
+build/%/synth.stamp: FORCE
+	@python3 scripts/stamp.py $@ $(sort $(RTL_$*)) constraints/$*.sdc tools/synth.tcl $(SRAM_VIEWS) "$(SYNTH_VERSION)"
+
+build/%/floorplan.stamp: build/%/synth.v FORCE
+	@python3 scripts/stamp.py $@ $< constraints/$*.sdc $(STAGE_SCRIPTS) flow/floorplan.tcl flow/floorplan_$*.tcl \
+	    flow/taps.tcl flow/pdn_partition.tcl flow/pdn_top.tcl flow/scan_swap.tcl $(SRAM_VIEWS) \
+	    $(if $(filter sidx_top,$*),$(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lef build/$(partition)/$(partition)_SS.lib)) \
+	    "$(LAYOUT_VERSION)"
+
+build/%/place.stamp: build/%/2_floorplan.odb FORCE
+	@python3 scripts/stamp.py $@ build/$*/2_floorplan.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl "$(LAYOUT_VERSION)"
+
+build/%/cts.stamp: build/%/3_place.odb FORCE
+	@python3 scripts/stamp.py $@ build/$*/3_place.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/cts.tcl tools/layout_hooks.tcl "$(LAYOUT_VERSION)"
+
+build/%/route.stamp: build/%/4_cts.odb FORCE
+	@python3 scripts/stamp.py $@ build/$*/4_cts.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/route.tcl "$(LAYOUT_VERSION)"
+
+build/%/abstract.stamp: build/%/3_place.odb FORCE
+	@python3 scripts/stamp.py $@ build/$*/3_place.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/abstract.tcl "$(LAYOUT_VERSION)"
+
+# stages
+build/%/synth.v: build/%/synth.stamp $(SRAM_VIEWS)
+	mkdir -p build/$*
+	$(TIMED) $(SYNTHESIZE) $* build/$* > build/$*/synth.log 2>&1 || (tail -20 build/$*/synth.log; false)
+
+build/%/2_floorplan.odb: build/%/floorplan.stamp
+	LEVEL=$* $(TIMED) $(LAY_OUT) flow/floorplan.tcl > build/$*/floorplan.log 2>&1 || (tail -20 build/$*/floorplan.log; false)
+
+build/%/3_place.odb: build/%/place.stamp
+	LEVEL=$* $(TIMED) $(LAY_OUT) flow/place.tcl > build/$*/place.log 2>&1 || (tail -20 build/$*/place.log; false)
+
+build/%/3_place_timing_func.txt: build/%/3_place.odb
+	LEVEL=$* STAGE=3_place MODE=func $(LAY_OUT) flow/report_timing.tcl > build/$*/3_place_timing_func.log 2>&1 || (tail -20 build/$*/3_place_timing_func.log; false)
+
+build/%/3_place_timing_bist.txt: build/%/3_place.odb
+	LEVEL=$* STAGE=3_place MODE=bist $(LAY_OUT) flow/report_timing.tcl > build/$*/3_place_timing_bist.log 2>&1 || (tail -20 build/$*/3_place_timing_bist.log; false)
+
+build/%/3_place_congestion.log: build/%/3_place.odb flow/congestion.tcl
+	LEVEL=$* $(TIMED) $(LAY_OUT) flow/congestion.tcl > $@.part 2>&1 || (tail -20 $@.part; false)
+	mv $@.part $@
+
+build/%/3_place.png: build/%/3_place.odb flow/image.tcl
+	LEVEL=$* STAGE=3_place $(VIEW) flow/image.tcl > build/$*/3_place_image.log 2>&1 || (tail -20 build/$*/3_place_image.log; false)
+
+# one session a corner, so that no view takes another corner's delays
+define abstract_rule
+abstract-$(1): build/$(1)/$(1).lef
+build/$(1)/$(1).lef: build/$(1)/abstract.stamp
+	for corner in SS FF TT; do \
+	    LEVEL=$(1) CORNER=$$$$corner $$(TIMED) $$(LAY_OUT) flow/abstract.tcl > build/$(1)/abstract_$$$$corner.log 2>&1 || \
+	        { tail -20 build/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	done
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call abstract_rule,$(partition))))
+
+build/%/4_cts.odb: build/%/cts.stamp
+	LEVEL=$* $(TIMED) $(LAY_OUT) flow/cts.tcl > build/$*/cts.log 2>&1 || (tail -20 build/$*/cts.log; false)
+
+build/%/5_route.odb: build/%/route.stamp
+	LEVEL=$* $(TIMED) $(LAY_OUT) flow/route.tcl > build/$*/route.log 2>&1 || (tail -20 build/$*/route.log; false)
+
+# the top is laid out on the placed partitions' abstracts
+build/sidx_top/floorplan.stamp: $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lef)
+
+.PRECIOUS: build/%/synth.stamp build/%/floorplan.stamp build/%/place.stamp build/%/cts.stamp build/%/route.stamp build/%/abstract.stamp \
+    build/%/synth.v build/%/2_floorplan.odb build/%/3_place.odb build/%/4_cts.odb build/%/5_route.odb

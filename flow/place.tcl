@@ -1,0 +1,41 @@
+source flow/common.tcl
+
+read_libraries SS
+read_db $build/2_floorplan.odb
+read_constraints func
+bar_cells
+set_layer_values
+
+# global placement
+global_placement -timing_driven -routability_driven -density 0.72
+
+# scan chains by location; at the top only the scan inputs that no partition
+# takes are its own, and the last of them holds the register port's flops
+if {$level eq "sidx_top"} {
+    set own {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        if {[regexp {^scan_in\[(\d+)\]$} [$port getName] -> index] && ![llength [[$port getNet] getITerms]]} {
+            lappend own $index
+        }
+    }
+    set own [lsort -integer $own]
+    set scan_ports [dict create clk [lrange $own 0 end-1] reg_clk [lindex $own end]]
+}
+source flow/scan_stitch.tcl
+
+# slew, load and fanout repair, scan enable tree included
+estimate_parasitics -placement
+repair_design
+
+# setup repair, so that placed timing shows the logic and the floorplan
+repair_timing -setup -repair_tns 100
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+save_stage 3_place
