@@ -133,8 +133,12 @@ Ports
 
 A beat transfer happens at a rising edge of ``clk`` with ``beat_valid`` and
 ``beat_ready`` both high. ``beat_ready`` does not depend on ``beat_valid`` in
-the same cycle. While ``rst_n`` is low, and until the tables are clear after
-it, ``beat_ready`` is low and ``res_valid`` is zero.
+the same cycle. The core logic resets synchronously through a two-flop
+synchronizer, so from the third rising edge of ``clk`` after ``rst_n`` falls,
+and until the tables are clear after ``rst_n`` rises, ``beat_ready`` is low and
+``res_valid`` is zero. A beat taken in the two edges before that is dropped
+with the rest of the traffic in flight. The same holds for ``reg_rst_n`` and
+``reg_ack`` on ``reg_clk``.
 
 Register handshake
 ------------------
@@ -145,6 +149,8 @@ the index drops ``reg_ack``. A new request may start once ``reg_ack`` is low.
 ``reg_rdata`` is valid while ``reg_ack`` is high after a read, and is zero after
 a write. While either ``reg_rst_n`` or the core reset is in effect, ``reg_ack``
 stays low; a request held across the end of a core reset completes after it.
+Such a request is performed after the reset even if the core had performed it
+before, so a write held across a core reset can act twice.
 Accesses are taken one at a time, so two accesses never meet on one register.
 
 Registers

@@ -119,7 +119,7 @@ Latency and throughput
 ----------------------
 
 A message that meets no conflict on its way has its result sampled by the
-receiver 15 rising edges after the edge that accepted its beat (the limit is
+receiver 16 rising edges after the edge that accepted its beat (the limit is
 17). The index sustains one message per lane per cycle when the messages of
 each beat use different root banks and different slices; a beat is then
 accepted every cycle.
@@ -341,41 +341,49 @@ the macro registers its inputs. Edge E0 is the edge that accepts the beat.
    * - 7
      - E6
      - composer
-     - way, stash and bypass compare; insert decision; key output register
+     - compare with both ways, the stash and the bypass
    * - 8
      - E7
-     - top
-     - crossbar register in the spine; series ID attached
+     - composer
+     - insert decision; key output register
    * - 9
      - E8
-     - slice
-     - slice input register
+     - top
+     - crossbar register in the spine; series ID attached
    * - 10
      - E9
      - slice
-     - in-order issue into the expiry and strike address registers
+     - slice input register
    * - 11
      - E10
      - slice
-     - expiry and strike SRAM access
+     - in-order issue into the expiry and strike address registers
    * - 12
      - E11
      - slice
-     - read registers beside the macros
+     - expiry and strike SRAM access
    * - 13
      - E12
      - slice
-     - SEC-DED correction; expiry parity, bypass merge and compare; expiry insert decision
+     - read registers beside the macros
    * - 14
      - E13
      - slice
-     - entry compare with the expiry index; bypass compare; series insert decision; result register
+     - SEC-DED correction; expiry parity, bypass merge and compare; expiry insert decision
    * - 15
      - E14
+     - slice
+     - entry compare with the expiry index; bypass compare; series insert decision; result register
+   * - 16
+     - E15
      - top
      - reorder buffer; a head beat completed by this cycle's results passes straight to the output register
 
-The receiver samples the output register at E15.
+The receiver samples the output register at E16, so a conflict-free
+message takes 16 edges against the limit of 17. The composer's compare and
+insert decision take two stages (7 and 8), since one root is compared against
+both ways, 16 stash entries and the bypass, and the decision then orders the
+lanes' inserts; this uses one of the two spare stages of the plan.
 
 Every SRAM input pin is driven by a register through exactly one logic gate,
 the BIST multiplexer in the SRAM wrapper. Buffers and hold delay cells may be
@@ -386,7 +394,7 @@ Wait points and credits
 -----------------------
 
 Messages wait at three points only: the composer's issue (stage 3), the
-crossbar (stage 8) and the slice's issue (stage 10). Each has a FIFO in front
+crossbar (stage 9) and the slice's issue (stage 11). Each has a FIFO in front
 of it that is bypassed when empty, and each issues in beat order, so a message
 that cannot issue holds back every younger one. Each FIFO returns credits to
 the stage before it, and is deep enough for its credit loop at full rate, so
@@ -400,7 +408,7 @@ no stall crosses more than one stage.
   whose root bank is already used this cycle or reserved for a write.
 * Crossbar: a FIFO of messages in the top. The composer issues a message only
   with a crossbar credit for it, since a message cannot stop between stages 3
-  and 7. Per cycle the crossbar takes messages in order, at most ``LANES``,
+  and 8. Per cycle the crossbar takes messages in order, at most ``LANES``,
   stopping at the first whose slice has no free port or no credit left.
 * Slice issue: a FIFO of messages in each slice. Per cycle the slice takes at
   most ``PORTS`` messages in order, stopping at the first whose expiry macro or
@@ -419,8 +427,15 @@ Conflicts, writes and the bypass
 
 A bank takes one access a cycle. A definition's write uses its bank (root
 bank, expiry macro or strike bank) in a fixed later cycle, which the issue
-stage reserves when it issues the definition: four cycles after issue for root
-and strike writes, three for expiry writes. A write is a read-modify-write of
+stage reserves when it issues the definition: five cycles after issue for
+root writes (definitions and relocation steps), four for strike writes and
+three for expiry writes. A root definition or relocation step also keeps its
+bank from every other message and step in the cycle after its issue, so that
+no decision has to forward the one just before it. A bank therefore takes at
+most one root definition every two cycles: a burst of root definitions on one
+bank meets conflicts, which count in CONFLICTS, and is not bound by the
+latency limit of conflict-free messages. Expiry and series definitions, which
+read their tables in the composer, issue there like lookups. A write is a read-modify-write of
 the whole row, built from the row as read, corrected and merged with the
 bypass.
 
@@ -441,7 +456,9 @@ allocator, the reorder buffer and the crossbar. ``beat_ready`` stays low until
 every partition reports its clear done.
 
 Core reset alone (``rst_n``)
-   Every message in flight is dropped and produces no result. The register
+   The reset takes effect at the third rising edge of ``clk`` after ``rst_n``
+   falls, through each level's two-flop reset synchronizer. Every message in
+   flight is dropped and produces no result. The register
    port does not acknowledge a request until the core's reset has ended, and
    then completes it. Counters are zeroed.
 
@@ -529,7 +546,7 @@ The composer's ports, with ``L = LANES``:
    * - ``key_valid``
      - out
      - L
-     - key lane valid at stage 7
+     - key lane valid at stage 8
    * - ``key_tag``
      - out
      - 7L
@@ -619,7 +636,7 @@ The slice's ports, with ``P = PORTS``. Port 0 is older than port 1 in a cycle.
    * - ``rsp_valid``, ``rsp_tag``, ``rsp_hit``, ``rsp_id``
      - out
      - P, 7P, P, 14P
-     - result at stage 14
+     - result at stage 15
    * - ``alloc_ret_valid``, ``alloc_ret_id``
      - out
      - P, 14P
