@@ -135,7 +135,11 @@ gets underlying ID n-1. Bits 1:0 of the underlying ID select the slice and bits
 9:2 the underlying's expiry row within it.
 
 A series definition takes a series ID as it crosses the crossbar: the oldest
-returned ID if any is waiting, else the next new one (0 to 16,383). When the
+returned ID if any is waiting, else the next new one (0 to 16,383). A series
+definition that the composer has already answered (missing root, expiry zero,
+non-ASCII root) takes no ID. When no ID is left, a series definition is
+refused at the crossbar, even if the series is present. ROOTS counts the roots
+inserted since the last clear. When the
 slice finds the series already present, or refuses it, it returns the ID it
 was given. So series IDs of accepted definitions are unique, and after every
 definition has been answered the IDs in use are exactly 0 to SERIES_NEXT-1
@@ -188,8 +192,9 @@ One 256-bit row per underlying of the slice, in four ``fakeram7_64x256``
 macros: macro ``uid[3:2]``, address ``uid[9:4]``. Field ``f`` (0 to 15) is
 bits ``16*f+15:16*f``: the expiry in bits 14:0 and a parity bit in bit 15 that
 makes the 16 bits even. An all-zero field is empty. A field with bad parity is
-never matched, is not empty, and is counted in PARITY each time a compare reads
-it.
+never matched and is not empty. PARITY counts each message whose expiry read
+found at least one field with bad parity. Messages that the composer answers
+itself (a missing root, expiry zero, a non-ASCII root) read no expiry row.
 
 Strike table (slice)
 ~~~~~~~~~~~~~~~~~~~~
@@ -269,8 +274,10 @@ On a read, a single-bit error is corrected in line and counted in CORRECTED
 (once for each message or relocation step whose read held one). A double error
 reads as an empty word and is counted in UNCORRECTED. Correction happens at a
 fixed stage, so an error costs no latency. The corrected word is written back
-later, in a cycle that no message uses, and the write-back is dropped when the
-row has been written since it was read. A stuck bit is therefore corrected on
+later, in a cycle in which its bank has no issue and no reserved write, and the
+write-back is dropped when the row has been written since it was read. Under
+steady traffic to one bank the write-back can wait indefinitely; correction on
+every read keeps the answers right meanwhile. A stuck bit is therefore corrected on
 every read, without a replay.
 
 Root stash and relocation
@@ -284,7 +291,7 @@ there. If the slot was empty the walk ends and the stash entry is freed;
 otherwise the evicted root takes ``R``'s place in the stash entry and the next
 step tries its slot in the other way. A walk begins at way 0 and gives up after
 16 steps; the root then in hand stays in the stash, which every lookup
-searches.
+searches, and its walk is not tried again before the next clear.
 
 Each step is a read and a write of one bank, issued like a message. Steps use
 bank cycles that messages leave free. While some stash entry still has a walk
@@ -295,11 +302,12 @@ composer's bypass under the same rule as inserts, and each step decides on its
 read merged with the bypass, so a walk and a definition in flight cannot
 overwrite each other.
 
-The sizes come from a Monte Carlo run of this placement over 2,000 sets of
-1,024 distinct random roots of one to six capital letters (model/root_fill.py):
-before relocation, up to 77 roots (mean 61) found both slots taken; after walks
-of at most 16 steps, at most 10 stayed in the stash. A stash of 16 therefore
-places every root of such sets.
+The sizes come from a Monte Carlo run of this placement (model/root_fill.py)
+over 2,000 sets of 1,024 distinct roots, each drawn uniformly from all strings
+of one to six capital letters, with every walk finished before the next insert:
+without relocation a mean of 61.4 roots and at most 83 find both slots taken;
+after walks of at most 16 steps at most 11 stay in the stash (9 to 11 over
+other seeds). A stash of 16 therefore places every root of such sets.
 
 Pipeline
 --------
@@ -453,7 +461,8 @@ After a core reset, after every BIST run and on the CLEAR control bit, each
 partition clears its tables (256 writes of zeros through the functional side
 of every macro), the stash, the bypasses and its FIFOs, and the top clears the
 allocator, the reorder buffer and the crossbar. ``beat_ready`` stays low until
-every partition reports its clear done.
+every partition reports its clear done. STATUS.CLEAR_BUSY is high during
+every clear: after a core reset, after a BIST run and on CLEAR.
 
 Core reset alone (``rst_n``)
    The reset takes effect at the third rising edge of ``clk`` after ``rst_n``

@@ -6,7 +6,13 @@ import os
 
 PACKAGES = ["rtl/sidx_pkg.sv", "rtl/sidx_hash_pkg.sv"]
 MACROS = ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x256"]
-BENCH_FILES = ["tb/sidx_fault_pkg.sv", "model/sidx_model_pkg.sv", "tb/sidx_tb_pkg.sv", "tb/sidx_tb.sv"]
+BENCH_FILES = [
+    "tb/sidx_fault_pkg.sv",
+    "model/sidx_model_pkg.sv",
+    "tb/sidx_tb_if.sv",
+    "tb/sidx_tb_pkg.sv",
+    "tb/sidx_tb.sv",
+]
 PLUSARGS = [
     "+test=workload",
     "+test=forwarding",
@@ -17,7 +23,8 @@ PLUSARGS = [
     "+test=resets",
     "+test=regs",
     "+test=full",
-    "+test=random +seed=1",
+    "+test=stash",
+    "+test=random",
 ]
 
 
@@ -55,6 +62,7 @@ def design(top, files, bench_files, instance=None):
         ] if top == "sidx_top" else [{"port": "clk", "period_ns": 0.6779, "target_ns": 0.6779}],
         "reset": {"port": "rst_n", "active": "low", "sync": False},
         "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": False}] if top == "sidx_top" else [],
+        "bench": bench,
         "spec": "doc/specification.rst",
         "model": "model/sidx_model_pkg.sv",
         "macros": MACROS,

@@ -1,0 +1,62 @@
+include = "signoff/sidx_composer.limits.toml"
+design = "designs/sidx_composer.json"
+patience = 3
+
+[files]
+synth = "build/sidx_composer/synth.v"
+def = "build/sidx_composer/6_final.def"
+gds = "build/sidx_composer/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sidx_composer.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/sidx_composer.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sidx_composer.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+lib = { typical = "build/sram/fakeram_256x64.lib" }
+model = ["tb/sidx_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# partition budgets, derived in the budgets document: the top's share of each cycle
+[[timing.port]]
+name = ["beat_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.280]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["key_credit*", "alloc_root_valid*", "alloc_root_id*", "alloc_root_last", "bist_*", "rst_n"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.428]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["key_*", "alloc_root_taken*", "bist_*", "stat_*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.478]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

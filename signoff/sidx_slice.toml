@@ -1,0 +1,58 @@
+include = "signoff/sidx_slice.limits.toml"
+design = "designs/sidx_slice.json"
+patience = 3
+
+[files]
+synth = "build/sidx_slice/synth.v"
+def = "build/sidx_slice/6_final.def"
+gds = "build/sidx_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sidx_slice.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/sidx_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sidx_slice.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+lib = { typical = "build/sram/fakeram_256x128.lib" }
+model = ["tb/sidx_fault_pkg.sv", "tb/models/fakeram_256x128.sv"]
+[[macro]]
+name = "fakeram7_64x256"
+lib = { typical = "build/sram/fakeram7_64x256.lib" }
+model = ["tb/sidx_fault_pkg.sv", "tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# partition budgets, derived in the budgets document: the top's share of each cycle
+[[timing.port]]
+name = ["req_*", "bist_*", "rst_n"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.428]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rsp_*", "req_credit*", "alloc_ret_*", "bist_*", "stat_*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.478]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

@@ -1,0 +1,2333 @@
+package sidx_tb_pkg;
+
+  import sidx_hash_pkg::*;
+  import sidx_model_pkg::*;
+  import sidx_fault_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int LATENCY_LIMIT = 17;
+  localparam int STAGES = 15;
+  localparam int HANG_CYCLES = 4000;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int MARCH_CYCLES = 2560;
+  localparam bit [31:0] ID_VALUE = 32'h5349_4458;
+
+  localparam bit [15:0] REG_ID = 16'h0000;
+  localparam bit [15:0] REG_CONTROL = 16'h0004;
+  localparam bit [15:0] REG_STATUS = 16'h0008;
+  localparam bit [15:0] REG_ROOTS = 16'h000C;
+  localparam bit [15:0] REG_SERIES_NEXT = 16'h0010;
+  localparam bit [15:0] REG_SERIES_RETURNED = 16'h0014;
+  localparam bit [15:0] REG_STASH = 16'h0018;
+  localparam bit [15:0] REG_LOOKUPS = 16'h0020;
+  localparam bit [15:0] REG_HITS = 16'h0024;
+  localparam bit [15:0] REG_CONFLICTS = 16'h0028;
+  localparam bit [15:0] REG_CORRECTED = 16'h002C;
+  localparam bit [15:0] REG_UNCORRECTED = 16'h0030;
+  localparam bit [15:0] REG_PARITY = 16'h0034;
+  localparam bit [15:0] REG_REFUSED = 16'h0038;
+  localparam bit [15:0] REG_NONASCII = 16'h003C;
+
+  localparam bit [31:0] BIST_START = 32'h1;
+  localparam bit [31:0] CLEAR = 32'h2;
+  localparam bit [31:0] COUNTERS_CLEAR = 32'h4;
+
+  localparam bit [31:0] STATUS_READY = 32'h001;
+  localparam bit [31:0] STATUS_CLEAR_BUSY = 32'h002;
+  localparam bit [31:0] STATUS_BIST_BUSY = 32'h004;
+  localparam bit [31:0] STATUS_BIST_DONE = 32'h008;
+  localparam bit [31:0] STATUS_BIST_FAIL = 32'h010;
+  localparam bit [31:0] STATUS_FAIL_COMPOSER = 32'h020;
+
+  // xorshift, so that a run repeats whatever the simulator seeds
+  class sidx_random;
+    bit [63:0] state;
+
+    function new(int seed);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed) * 64'hBF58_476D_1CE4_E5B9;
+      if (state == 0) begin
+        state = 1;
+      end
+      void'(next());
+    endfunction
+
+    function bit [63:0] next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state;
+    endfunction
+
+    function int below(int limit);
+      if (limit <= 1) begin
+        return 0;
+      end
+      return int'(next() % 64'(limit));
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+  endclass
+
+  function automatic bit [47:0] root_of(string text);
+    bit [47:0] root;
+    root = {6{8'h20}};
+    for (int i = 0; i < 6 && i < text.len(); i++) begin
+      root[8*i +: 8] = text[i];
+    end
+    return root;
+  endfunction
+
+  function automatic bit [47:0] random_root(sidx_random random, int shortest = 1, int longest = 6);
+    bit [47:0] root;
+    int length;
+    root = {6{8'h20}};
+    length = shortest + random.below(longest - shortest + 1);
+    for (int i = 0; i < length; i++) begin
+      root[8*i +: 8] = 8'(65 + random.below(26));
+    end
+    return root;
+  endfunction
+
+  function automatic sidx_key_t make_key(bit [47:0] root, int expiry, int strike, bit put);
+    sidx_key_t key;
+    key.root = root;
+    key.expiry = 15'(expiry);
+    key.strike = 27'(strike);
+    key.put = put;
+    return key;
+  endfunction
+
+  // one 16-byte record, bytes past the beat dropped
+  function automatic void put_record(sidx_beat beat, int slot, int offset, bit [1:0] kind, sidx_key_t key,
+                                     bit [15:0] seq, bit [15:0] expiry_high = 0, bit [3:0] strike_spare = 0,
+                                     bit [15:0] tail = 0);
+    bit [7:0] record[16];
+    bit [15:0] expiry_word;
+    bit [31:0] strike_word;
+    for (int i = 0; i < 6; i++) begin
+      record[i] = key.root[8*i +: 8];
+    end
+    expiry_word = {expiry_high[15], key.expiry};
+    strike_word = {key.put, strike_spare, key.strike};
+    record[6] = expiry_word[7:0];
+    record[7] = expiry_word[15:8];
+    for (int i = 0; i < 4; i++) begin
+      record[8 + i] = strike_word[8*i +: 8];
+    end
+    record[12] = seq[7:0];
+    record[13] = seq[15:8];
+    record[14] = tail[7:0];
+    record[15] = tail[15:8];
+    for (int i = 0; i < 16; i++) begin
+      if (offset + i <= 63) begin
+        beat.data[8*(offset + i) +: 8] = record[i];
+      end
+    end
+    beat.msg_valid[slot] = 1'b1;
+    beat.offset[6*slot +: 6] = 6'(offset);
+    beat.msg_type[2*slot +: 2] = kind;
+  endfunction
+
+  // slot s at byte 16*s
+  function automatic void add_message(sidx_beat beat, int slot, bit [1:0] kind, sidx_key_t key, bit [15:0] seq);
+    put_record(beat, slot, 16 * slot, kind, key, seq);
+  endfunction
+
+  function automatic string macro_root(int bank, int way);
+    return $sformatf("u_composer.u_root_b%0d_w%0d.u_ram", bank, way);
+  endfunction
+
+  function automatic string macro_strike(int slice, int bank, int way);
+    return $sformatf("u_slice%0d.u_strike_b%0d_w%0d.u_ram", slice, bank, way);
+  endfunction
+
+  function automatic string macro_expiry(int slice, int macro);
+    return $sformatf("u_slice%0d.u_expiry%0d.u_ram", slice, macro);
+  endfunction
+
+  // vectors over the low width bits that every mask maps to zero
+  function automatic void hash_kernel(input bit [90:0] masks[$], input int width, output bit [90:0] basis[$]);
+    bit [90:0] matrix[$];
+    int pivot_column[$];
+    int rank;
+    int found;
+    bit [90:0] swap;
+    bit [90:0] vector;
+    bit is_pivot;
+    basis.delete();
+    foreach (masks[j]) begin
+      matrix.push_back(masks[j] & ((91'b1 << width) - 1));
+    end
+    rank = 0;
+    for (int column = 0; column < width && rank < matrix.size(); column++) begin
+      found = -1;
+      for (int r = rank; r < matrix.size(); r++) begin
+        if (matrix[r][column]) begin
+          found = r;
+          break;
+        end
+      end
+      if (found < 0) begin
+        continue;
+      end
+      swap = matrix[rank];
+      matrix[rank] = matrix[found];
+      matrix[found] = swap;
+      for (int r = 0; r < matrix.size(); r++) begin
+        if (r != rank && matrix[r][column]) begin
+          matrix[r] ^= matrix[rank];
+        end
+      end
+      pivot_column.push_back(column);
+      rank++;
+    end
+    for (int column = 0; column < width; column++) begin
+      is_pivot = 1'b0;
+      foreach (pivot_column[r]) begin
+        if (pivot_column[r] == column) begin
+          is_pivot = 1'b1;
+        end
+      end
+      if (is_pivot) begin
+        continue;
+      end
+      vector = '0;
+      vector[column] = 1'b1;
+      for (int r = 0; r < rank; r++) begin
+        if (matrix[r][column]) begin
+          vector[pivot_column[r]] = 1'b1;
+        end
+      end
+      basis.push_back(vector);
+    end
+  endfunction
+
+  // keys that share the strike bank and every way row differ only in expiry, strike and put
+  function automatic void strike_kernel(output bit [90:0] basis[$]);
+    bit [90:0] masks[$];
+    for (int j = 0; j < 34; j++) begin
+      masks.push_back(STRIKE_MASK[j]);
+    end
+    hash_kernel(masks, 43, basis);
+  endfunction
+
+  // roots that share the root bank and both way rows
+  function automatic void root_kernel(output bit [90:0] basis[$]);
+    bit [90:0] masks[$];
+    for (int j = 0; j < 18; j++) begin
+      masks.push_back(91'(ROOT_MASK[j]));
+    end
+    hash_kernel(masks, 42, basis);
+  endfunction
+
+  function automatic bit [47:0] root_from_bits(bit [41:0] bits);
+    bit [47:0] root;
+    for (int i = 0; i < 6; i++) begin
+      root[8*i +: 8] = {1'b0, bits[7*i +: 7]};
+    end
+    return root;
+  endfunction
+
+  class sidx_bench;
+
+    virtual sidx_tb_if vif;
+
+    // run settings
+    string      test_name;
+    int         seed;
+    real        period_ns;
+    real        reg_period_ns;
+    real        reg_phase_ns;
+    int         cycle_limit;
+    bit         trace;
+
+    sidx_model  model;
+    sidx_random random;
+
+    // sampled outputs
+    event       clock_tick;
+    event       reg_tick;
+    bit         beat_ready_now;
+    bit [3:0]   result_valid;
+    bit [3:0]   result_hit;
+    bit [55:0]  result_id;
+    bit [63:0]  result_seq;
+    bit         reg_ack_now;
+    bit [31:0]  reg_rdata_now;
+
+    // scoreboard
+    longint     cycle;
+    int         errors;
+    bit         checking;
+    bit         finished;
+    sidx_beat   pending[$];
+    sidx_beat   outstanding[$];
+    sidx_beat   offered;
+    bit         offering;
+    bit         accepted_now;
+    bit         driver_noise;
+    bit         clear_due;
+    longint     accepted_beats;
+    longint     first_accept_after;
+    longint     result_beats;
+    longint     last_progress;
+    int         latency_max;
+    int         bounded_latency_max;
+    int         normal_latency;
+    longint     window_offer_cycles;
+    longint     window_results;
+    int         window_latency_max;
+    longint     stall_cycles;
+    bit         core_in_reset;
+    int         reg_core_grace;
+    bit         reg_ack_seen;
+    bit         reg_req_seen;
+    int         reg_accesses;
+    bit [15:0]  next_seq;
+
+    // stimulus tables
+    bit [47:0]  used_roots[bit [47:0]];
+    bit [47:0]  grid_root[$];
+    int         grid_expiry[$];
+    int         grid_expiries;
+    sidx_key_t  grid_series[$];
+    sidx_key_t  combo_series[4][4][$];
+    int         history_strike[4][$];
+    int         history_expiry[4][$];
+
+    function new(virtual sidx_tb_if bus);
+      vif = bus;
+      if (!$value$plusargs("test=%s", test_name)) begin
+        test_name = "workload";
+      end
+      trace = $test$plusargs("trace");
+      if (!$value$plusargs("seed=%d", seed)) begin
+        seed = 1;
+      end
+      if (!$value$plusargs("period_ns=%f", period_ns)) begin
+        period_ns = 0.6779;
+      end
+      if (!$value$plusargs("reg_period_ns=%f", reg_period_ns)) begin
+        reg_period_ns = 4.0;
+      end
+      reg_phase_ns = 1.37;
+      cycle_limit = (test_name == "full" || test_name == "bist") ? 60000 : 30000;
+      random = new(seed);
+      model = new();
+    endfunction
+
+    function void fail(string text);
+      errors++;
+      if (errors <= 100) begin
+        $display("BENCH FAIL %s cycle %0d (%0.3f ns): %s", test_name, cycle, $realtime, text);
+      end
+    endfunction
+
+    function void note(string text);
+      $display("note %s cycle %0d: %s", test_name, cycle, text);
+    endfunction
+
+    function void on_clock_fall();
+      if (accepted_now) begin
+        offering = 1'b0;
+        accepted_now = 1'b0;
+      end
+      if (!offering && pending.size() > 0) begin
+        if (pending[0].gap > 0) begin
+          pending[0].gap--;
+        end else begin
+          offered = pending.pop_front();
+          offering = 1'b1;
+        end
+      end
+      vif.beat_valid = offering;
+      if (offering) begin
+        vif.beat_data = offered.data;
+        vif.beat_msg_valid = offered.msg_valid;
+        vif.beat_msg_offset = offered.offset;
+        vif.beat_msg_type = offered.msg_type;
+      end else if (driver_noise) begin
+        for (int i = 0; i < 8; i++) begin
+          vif.beat_data[64*i +: 64] = random.next();
+        end
+        vif.beat_msg_valid = 4'(random.next());
+        vif.beat_msg_offset = 24'(random.next());
+        vif.beat_msg_type = 8'(random.next());
+      end
+    endfunction
+
+    function void on_clock(bit ready, bit [3:0] valid, bit [3:0] hit, bit [55:0] id, bit [63:0] seq);
+      cycle = cycle + 1;
+      beat_ready_now = ready;
+      result_valid = valid;
+      result_hit = hit;
+      result_id = id;
+      result_seq = seq;
+      if (checking && !finished) begin
+        if (!vif.rst_n && beat_ready_now) begin
+          fail("beat_ready high while rst_n is low");
+        end
+        if (vif.beat_valid && beat_ready_now) begin
+          accept_offered();
+        end
+        if (offering && offered.window) begin
+          window_offer_cycles++;
+        end
+        if (offering && !beat_ready_now) begin
+          stall_cycles++;
+        end
+        check_results();
+        if (outstanding.size() > 0 && cycle - last_progress > HANG_CYCLES) begin
+          fail($sformatf("no result for %0d cycles with %0d beats outstanding", HANG_CYCLES, outstanding.size()));
+          finish_run();
+        end
+        if (cycle > cycle_limit) begin
+          fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+          finish_run();
+        end
+      end
+      -> clock_tick;
+    endfunction
+
+    function void accept_offered();
+      accepted_now = 1'b1;
+      offered.accept_cycle = cycle;
+      if (clear_due) begin
+        if (outstanding.size() != 0) begin
+          fail($sformatf("beat %s accepted while %0d beats from before the clear were still outstanding",
+                         offered.label, outstanding.size()));
+        end
+        model.clear();
+        clear_due = 1'b0;
+      end
+      if (first_accept_after == 0) begin
+        first_accept_after = cycle;
+      end
+      model.accept(offered);
+      accepted_beats++;
+      if (outstanding.size() == 0) begin
+        last_progress = cycle;
+      end
+      if (offered.msg_valid != 0) begin
+        outstanding.push_back(offered);
+      end
+    endfunction
+
+    function void check_results();
+      sidx_beat beat;
+      int latency;
+      string error;
+      if (result_valid == 4'b0000) begin
+        return;
+      end
+      if (outstanding.size() == 0) begin
+        fail($sformatf("result with no beat outstanding (res_valid %b)", result_valid));
+        return;
+      end
+      beat = outstanding.pop_front();
+      last_progress = cycle;
+      result_beats++;
+      beat.result_cycle = cycle;
+      latency = int'(cycle - beat.accept_cycle);
+      if (result_valid != beat.msg_valid) begin
+        fail($sformatf("beat %s: res_valid %b, expected %b", beat.label, result_valid, beat.msg_valid));
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (beat.msg_valid[lane] && result_valid[lane]) begin
+          error = model.check(beat.outcome[lane], result_hit[lane], result_id[14*lane +: 14], result_seq[16*lane +: 16]);
+          if (error != "") begin
+            fail($sformatf("beat %s lane %0d: %s", beat.label, lane, error));
+          end
+        end
+      end
+      if (trace) begin
+        $display("trace %s accepted %0d latency %0d", beat.label, beat.accept_cycle, latency);
+      end
+      if (latency > latency_max) begin
+        latency_max = latency;
+      end
+      if (beat.bounded) begin
+        if (latency > bounded_latency_max) begin
+          bounded_latency_max = latency;
+        end
+        if (latency > LATENCY_LIMIT) begin
+          fail($sformatf("beat %s: latency %0d edges, limit %0d", beat.label, latency, LATENCY_LIMIT));
+        end
+        if (beat.timed && latency != normal_latency) begin
+          fail($sformatf("beat %s: latency %0d edges, %0d without the fault", beat.label, latency, normal_latency));
+        end
+      end
+      if (beat.window) begin
+        window_results += $countones(beat.msg_valid);
+        if (latency > window_latency_max) begin
+          window_latency_max = latency;
+        end
+      end
+    endfunction
+
+    function void on_reg_clock(bit ack, bit [31:0] rdata);
+      reg_ack_now = ack;
+      reg_rdata_now = rdata;
+      if (checking && !finished) begin
+        if (!vif.reg_rst_n && reg_ack_now) begin
+          fail("reg_ack high while reg_rst_n is low");
+        end
+        if (core_in_reset) begin
+          if (reg_core_grace > 0) begin
+            reg_core_grace--;
+          end else if (reg_ack_now) begin
+            fail("reg_ack high while rst_n is low");
+          end
+        end
+        if (vif.reg_rst_n && reg_ack_now && !reg_ack_seen && !reg_req_seen) begin
+          fail("reg_ack rose with no request");
+        end
+        if (vif.reg_rst_n && !reg_ack_now && reg_ack_seen && reg_req_seen && !core_in_reset) begin
+          fail("reg_ack fell while reg_req was still high");
+        end
+      end
+      reg_ack_seen = reg_ack_now;
+      reg_req_seen = vif.reg_req;
+      -> reg_tick;
+    endfunction
+
+    // register access, four-phase
+    task reg_access(input bit write, input bit [15:0] address, input bit [31:0] data,
+                    output bit [31:0] read_data, input int timeout = 400);
+      int waited;
+      @(negedge vif.reg_clk);
+      vif.reg_we = write;
+      vif.reg_addr = address;
+      vif.reg_wdata = data;
+      vif.reg_req = 1'b1;
+      waited = 0;
+      do begin
+        @(reg_tick);
+        waited++;
+      end while (!reg_ack_now && waited < timeout);
+      read_data = reg_rdata_now;
+      if (!reg_ack_now) begin
+        fail($sformatf("no reg_ack within %0d reg_clk cycles for %s of %04h", timeout, write ? "write" : "read", address));
+        read_data = 32'hDEAD_BEEF;
+      end else if (write && reg_rdata_now != 0) begin
+        fail($sformatf("reg_rdata %08h after a write of %04h, expected 0", reg_rdata_now, address));
+      end
+      @(negedge vif.reg_clk);
+      vif.reg_req = 1'b0;
+      vif.reg_we = 1'b0;
+      waited = 0;
+      do begin
+        @(reg_tick);
+        waited++;
+        if (reg_ack_now && read_data != reg_rdata_now && !write) begin
+          fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high", read_data, reg_rdata_now));
+        end
+      end while (reg_ack_now && waited < timeout);
+      if (reg_ack_now) begin
+        fail($sformatf("reg_ack still high %0d reg_clk cycles after reg_req fell", timeout));
+      end
+      reg_accesses++;
+    endtask
+
+    task reg_read(input bit [15:0] address, output bit [31:0] data);
+      reg_access(1'b0, address, 0, data);
+    endtask
+
+    task reg_write(input bit [15:0] address, input bit [31:0] data);
+      bit [31:0] ignored;
+      reg_access(1'b1, address, data, ignored);
+    endtask
+
+    task reg_expect(input bit [15:0] address, input bit [31:0] value, input string what);
+      bit [31:0] data;
+      reg_read(address, data);
+      if (data != value) begin
+        fail($sformatf("%s: register %04h reads %08h (%0d), expected %08h (%0d)", what, address, data, data, value, value));
+      end
+    endtask
+
+    // counters against the checked results
+    task check_counters(input string what, input int corrected = 0, input int uncorrected = 0);
+      bit [31:0] data;
+      reg_expect(REG_LOOKUPS, 32'(model.lookups), {what, ", LOOKUPS"});
+      reg_expect(REG_HITS, 32'(model.hits), {what, ", HITS"});
+      reg_expect(REG_REFUSED, 32'(model.refused), {what, ", REFUSED"});
+      reg_expect(REG_NONASCII, 32'(model.nonascii), {what, ", NONASCII"});
+      reg_expect(REG_PARITY, 32'(model.parity), {what, ", PARITY"});
+      reg_expect(REG_CORRECTED, 32'(corrected), {what, ", CORRECTED"});
+      reg_expect(REG_UNCORRECTED, 32'(uncorrected), {what, ", UNCORRECTED"});
+      reg_expect(REG_ROOTS, 32'(model.roots), {what, ", ROOTS"});
+      check_series(what);
+      reg_read(REG_STASH, data);
+      if (data > 16) begin
+        fail($sformatf("%s: STASH reads %0d, more than 16 entries", what, data));
+      end else if (model.both_taken == 0 && data != 0) begin
+        fail($sformatf("%s: STASH reads %0d though no root found both its slots taken", what, data));
+      end
+    endtask
+
+    // the run reached the case it was built for
+    function void expect_reason(sidx_beat beat, int slot, string reason);
+      if (beat.outcome[slot] == null || beat.outcome[slot].reason != reason) begin
+        fail($sformatf("beat %s slot %0d: the model gives \"%s\", the run was built for \"%s\"", beat.label, slot,
+                       (beat.outcome[slot] == null) ? "nothing" : beat.outcome[slot].reason, reason));
+      end
+    endfunction
+
+    task expect_conflicts(inout bit [31:0] conflicts, input string what);
+      bit [31:0] now;
+      reg_read(REG_CONFLICTS, now);
+      note($sformatf("%s: CONFLICTS %0d to %0d", what, conflicts, now));
+      if (now != conflicts) begin
+        fail($sformatf("%s: CONFLICTS moved by %0d over traffic without bank conflicts", what, now - conflicts));
+      end
+      conflicts = now;
+    endtask
+
+    task check_series(input string what);
+      bit [31:0] next;
+      bit [31:0] returned;
+      string error;
+      reg_read(REG_SERIES_NEXT, next);
+      reg_read(REG_SERIES_RETURNED, returned);
+      error = model.check_series_registers(int'(next), int'(returned));
+      if (error != "") begin
+        fail({what, ": ", error});
+      end
+    endtask
+
+    // traffic helpers
+    function bit [15:0] take_seq();
+      next_seq = next_seq + 16'h1;
+      return next_seq;
+    endfunction
+
+    function sidx_beat new_beat(string label, int gap = 0, bit bounded = 1'b0);
+      sidx_beat beat;
+      beat = new();
+      beat.label = label;
+      beat.gap = gap;
+      beat.bounded = bounded;
+      return beat;
+    endfunction
+
+    function void message(sidx_beat beat, int slot, bit [1:0] kind, sidx_key_t key);
+      add_message(beat, slot, kind, key, take_seq());
+    endfunction
+
+    function void send(sidx_beat beat);
+      pending.push_back(beat);
+    endfunction
+
+    // a beat of one message
+    function sidx_beat lone_beat(string label, bit [1:0] kind, sidx_key_t key, int gap = 0,
+                                 bit bounded = 1'b0, int slot = 0);
+      sidx_beat beat;
+      beat = new_beat(label, gap, bounded);
+      message(beat, slot, kind, key);
+      send(beat);
+      return beat;
+    endfunction
+
+    function void single(string label, bit [1:0] kind, sidx_key_t key, int gap = 0, bit bounded = 1'b0);
+      void'(lone_beat(label, kind, key, gap, bounded));
+    endfunction
+
+    // a lone lookup that must take the normal latency
+    function void timed_lookup(string label, sidx_key_t key, int gap);
+      sidx_beat beat;
+      beat = lone_beat(label, LOOKUP, key, gap, 1'b1);
+      beat.timed = 1'b1;
+    endfunction
+
+    task wait_cycles(int count);
+      repeat (count) @(clock_tick);
+    endtask
+
+    task quiesce(int extra = 24);
+      while (pending.size() > 0 || offering || outstanding.size() > 0) begin
+        @(clock_tick);
+        if (finished) begin
+          return;
+        end
+      end
+      wait_cycles(extra);
+    endtask
+
+    task wait_accepted(longint count);
+      while (accepted_beats < count) begin
+        @(clock_tick);
+      end
+    endtask
+
+    task wait_ready(input string what, input int limit = 20000);
+      bit [31:0] status;
+      int polls;
+      polls = 0;
+      do begin
+        reg_read(REG_STATUS, status);
+        polls++;
+      end while (!status[0] && polls * reg_period_ns < limit * period_ns);
+      if (!status[0]) begin
+        fail($sformatf("%s: STATUS.READY still low after %0d cycles (STATUS %08h)", what, limit, status));
+      end
+    endtask
+
+    function bit [47:0] fresh_root(int bank = -1, int shortest = 1);
+      bit [47:0] root;
+      do begin
+        root = random_root(random, shortest, 6);
+      end while (used_roots.exists(root) || (bank >= 0 && int'(root_bank(root)) != bank));
+      used_roots[root] = root;
+      return root;
+    endfunction
+
+    function void shuffle4(ref int order[4]);
+      for (int i = 3; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random.below(i + 1);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+    endfunction
+
+    // grid of roots: uid u has slice u%4 and root bank (u + u/4 + u/16) % 4
+    function int grid_bank(int uid);
+      return (uid + uid / 4 + uid / 16) % 4;
+    endfunction
+
+    function sidx_key_t grid_key(int uid, int expiry_index, int strike, bit put);
+      return make_key(grid_root[uid], grid_expiry[uid * grid_expiries + expiry_index], strike, put);
+    endfunction
+
+    task setup_grid(int roots, int expiries, int strikes);
+      sidx_beat beat;
+      sidx_key_t key;
+      int base;
+      base = grid_root.size();
+      grid_expiries = expiries;
+      for (int uid = base; uid < base + roots; uid += 4) begin
+        beat = new_beat($sformatf("grid root %0d", uid));
+        for (int slice = 0; slice < 4; slice++) begin
+          grid_root.push_back(fresh_root(grid_bank(uid + slice)));
+          message(beat, slice, ROOT_DEF, make_key(grid_root[uid + slice], 0, 0, 0));
+        end
+        send(beat);
+      end
+      for (int uid = base; uid < base + roots; uid++) begin
+        for (int index = 0; index < expiries; index++) begin
+          grid_expiry.push_back(18000 + 97 * index + random.below(90));
+        end
+      end
+      for (int index = 0; index < expiries; index++) begin
+        for (int uid = base; uid < base + roots; uid += 4) begin
+          beat = new_beat($sformatf("grid expiry %0d.%0d", uid, index));
+          for (int slice = 0; slice < 4; slice++) begin
+            message(beat, slice, EXPIRY_DEF, grid_key(uid + slice, index, 0, 0));
+          end
+          send(beat);
+        end
+      end
+      for (int index = 0; index < expiries; index++) begin
+        for (int strike = 0; strike < strikes; strike++) begin
+          for (int uid = base; uid < base + roots; uid += 4) begin
+            beat = new_beat($sformatf("grid series %0d.%0d.%0d", uid, index, strike));
+            for (int slice = 0; slice < 4; slice++) begin
+              key = grid_key(uid + slice, index, 1000 * (20 + random.below(400)) + 500 * random.below(2),
+                             random.below(2));
+              message(beat, slice, SERIES_DEF, key);
+              grid_series.push_back(key);
+              combo_series[slice][grid_bank(uid + slice)].push_back(key);
+            end
+            send(beat);
+          end
+        end
+      end
+      quiesce();
+    endtask
+
+    function int grid_uid_of(sidx_key_t key);
+      foreach (grid_root[uid]) begin
+        if (grid_root[uid] == key.root) begin
+          return uid;
+        end
+      end
+      return -1;
+    endfunction
+
+    // write history per slice, to keep full-rate streams free of bank conflicts
+    function void history_clear();
+      for (int slice = 0; slice < 4; slice++) begin
+        history_strike[slice].delete();
+        history_expiry[slice].delete();
+      end
+    endfunction
+
+    // a strike write lands four cycles after issue and an expiry write three, with a cycle of margin each way
+    function bit history_allows(int slice, int strike_bank_value, int expiry_macro);
+      int size;
+      size = history_strike[slice].size();
+      for (int distance = 3; distance <= 5; distance++) begin
+        if (strike_bank_value >= 0 && size >= distance && history_strike[slice][size - distance] == strike_bank_value) begin
+          return 1'b0;
+        end
+      end
+      size = history_expiry[slice].size();
+      for (int distance = 2; distance <= 4; distance++) begin
+        if (expiry_macro >= 0 && size >= distance && history_expiry[slice][size - distance] == expiry_macro) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function void history_push(int slice, int strike_write, int expiry_write);
+      history_strike[slice].push_back(strike_write);
+      history_expiry[slice].push_back(expiry_write);
+    endfunction
+
+    // four lookups on four root banks and four slices
+    function sidx_beat lookup_beat(string label, int miss_percent, bit window);
+      sidx_beat beat;
+      sidx_key_t key;
+      int banks[4];
+      int slots[4];
+      int pick;
+      beat = new_beat(label, 0, 1'b1);
+      beat.window = window;
+      for (int i = 0; i < 4; i++) begin
+        banks[i] = i;
+        slots[i] = i;
+      end
+      shuffle4(banks);
+      shuffle4(slots);
+      for (int slice = 0; slice < 4; slice++) begin
+        pick = random.below(combo_series[slice][banks[slice]].size());
+        key = combo_series[slice][banks[slice]][pick];
+        if (random.chance(miss_percent)) begin
+          key.strike = key.strike + 27'd1;
+        end
+        message(beat, slots[slice], LOOKUP, key);
+      end
+      return beat;
+    endfunction
+
+    // runs
+    task test_workload();
+      bit [31:0] conflicts_before;
+      bit [31:0] conflicts_after;
+      int window;
+      real rate;
+      window = 2400;
+      setup_grid(64, 2, 4);
+      reg_read(REG_CONFLICTS, conflicts_before);
+      window_offer_cycles = 0;
+      window_results = 0;
+      window_latency_max = 0;
+      for (int i = 0; i < window; i++) begin
+        send(lookup_beat($sformatf("window %0d", i), 6, 1'b1));
+      end
+      quiesce();
+      reg_read(REG_CONFLICTS, conflicts_after);
+      if (conflicts_after != conflicts_before) begin
+        fail($sformatf("CONFLICTS moved from %0d to %0d over a conflict-free window", conflicts_before, conflicts_after));
+      end
+      rate = real'(window_results) / (4.0 * real'(window_offer_cycles));
+      $display("FIGURE keys_per_lane_cycle %0.4f", rate);
+      $display("FIGURE latency_cycles %0d", window_latency_max);
+      note($sformatf("window of %0d offered cycles, %0d results", window_offer_cycles, window_results));
+      if (window_offer_cycles < 2000) begin
+        fail($sformatf("window of %0d cycles is shorter than 2,000", window_offer_cycles));
+      end
+      if (rate < 0.999) begin
+        fail($sformatf("keys_per_lane_cycle %0.4f below 0.999", rate));
+      end
+      if (window_latency_max > LATENCY_LIMIT) begin
+        fail($sformatf("latency_cycles %0d above %0d", window_latency_max, LATENCY_LIMIT));
+      end
+      if (window_latency_max != STAGES) begin
+        fail($sformatf("conflict-free latency %0d edges, the stage table gives %0d", window_latency_max, STAGES));
+      end
+      check_counters("after the window");
+    endtask
+
+    task test_forwarding();
+      bit [31:0] conflicts;
+      sidx_beat beat;
+      sidx_beat marks[$];
+      int distances[$];
+      sidx_key_t key;
+      sidx_key_t other;
+      sidx_key_t keys[$];
+      bit [47:0] root;
+      bit [47:0] new_roots[$];
+      int banks[4];
+      int slots[4];
+      int expiry_count[int];
+      int new_expiries[int][$];
+      int uid;
+      int macro;
+      int tries;
+      int slice;
+      int bank;
+      int way;
+      int row;
+      int slot;
+
+      setup_grid(64, 1, 2);
+      reg_read(REG_CONFLICTS, conflicts);
+
+      // root definitions at full rate, in bursts of four beats
+      for (int burst = 0; burst < 4; burst++) begin
+        for (int b = 0; b < 4; b++) begin
+          beat = new_beat($sformatf("root burst %0d.%0d", burst, b), (b == 0) ? 6 : 0, 1'b1);
+          for (int i = 0; i < 4; i++) begin
+            banks[i] = i;
+          end
+          shuffle4(banks);
+          for (int s = 0; s < 4; s++) begin
+            root = fresh_root(banks[s]);
+            new_roots.push_back(root);
+            message(beat, s, ROOT_DEF, make_key(root, 0, 0, 0));
+          end
+          send(beat);
+        end
+      end
+      quiesce();
+      expect_conflicts(conflicts, "root definition bursts");
+
+      // expiry definitions at full rate
+      history_clear();
+      for (int b = 0; b < 64; b++) begin
+        beat = new_beat($sformatf("expiry stream %0d", b), 0, 1'b1);
+        for (int i = 0; i < 4; i++) begin
+          banks[i] = i;
+          slots[i] = i;
+        end
+        shuffle4(banks);
+        shuffle4(slots);
+        for (int s = 0; s < 4; s++) begin
+          tries = 0;
+          do begin
+            macro = random.below(4);
+            uid = s + 4 * macro + 16 * ((banks[s] - s - macro + 8) % 4);
+            tries++;
+          end while ((!history_allows(s, -1, macro) || (expiry_count.exists(uid) && expiry_count[uid] >= 12)) && tries < 64);
+          if (!expiry_count.exists(uid)) begin
+            expiry_count[uid] = 0;
+          end
+          expiry_count[uid]++;
+          new_expiries[uid].push_back(21000 + 13 * expiry_count[uid] + uid);
+          message(beat, slots[s], EXPIRY_DEF, make_key(grid_root[uid], new_expiries[uid][$], 0, 0));
+          beat.label = $sformatf("%s s%0d:u%0d:m%0d:b%0d:sl%0d", beat.label, s, uid, macro, banks[s], slots[s]);
+          history_push(s, -1, macro);
+        end
+        send(beat);
+      end
+      quiesce();
+      expect_conflicts(conflicts, "expiry definition stream");
+
+      // series definitions at full rate
+      history_clear();
+      for (int b = 0; b < 128; b++) begin
+        beat = new_beat($sformatf("series stream %0d", b), 0, 1'b1);
+        for (int i = 0; i < 4; i++) begin
+          banks[i] = i;
+          slots[i] = i;
+        end
+        shuffle4(banks);
+        shuffle4(slots);
+        for (int s = 0; s < 4; s++) begin
+          do begin
+            macro = random.below(4);
+            uid = s + 4 * macro + 16 * ((banks[s] - s - macro + 8) % 4);
+          end while (!new_expiries.exists(uid));
+          tries = 0;
+          do begin
+            key = make_key(grid_root[uid], new_expiries[uid][random.below(new_expiries[uid].size())],
+                           random.below(1 << 26), random.below(2));
+            tries++;
+          end while (!history_allows(s, int'(strike_bank(key)), macro) && tries < 100);
+          message(beat, slots[s], SERIES_DEF, key);
+          keys.push_back(key);
+          history_push(s, int'(strike_bank(key)), -1);
+        end
+        send(beat);
+      end
+
+      quiesce();
+      expect_conflicts(conflicts, "series definition stream");
+
+      // mixed definitions and lookups at full rate, root definitions only of present roots
+      for (int b = 0; b < 96; b++) begin
+        beat = new_beat($sformatf("mixed stream %0d", b), 0, 1'b1);
+        for (int i = 0; i < 4; i++) begin
+          banks[i] = i;
+          slots[i] = i;
+        end
+        shuffle4(banks);
+        shuffle4(slots);
+        for (int s = 0; s < 4; s++) begin
+          int kind;
+          int expiry_write;
+          int strike_write;
+          tries = 0;
+          do begin
+            macro = random.below(4);
+            uid = s + 4 * macro + 16 * ((banks[s] - s - macro + 8) % 4);
+            kind = random.below(4);
+            key = make_key(grid_root[uid], grid_expiry[uid * grid_expiries], random.below(1 << 26), random.below(2));
+            if (kind == 0 && new_expiries.exists(uid)) begin
+              key = keys[random.below(keys.size())];
+              key.root = grid_root[uid];
+              key.expiry = 15'(new_expiries[uid][random.below(new_expiries[uid].size())]);
+            end
+            if (kind == 2) begin
+              key.expiry = 15'(23000 + random.below(5000));
+            end
+            expiry_write = (kind == 2) ? macro : -1;
+            strike_write = (kind == 3) ? int'(strike_bank(key)) : -1;
+            tries++;
+          end while (!history_allows(s, int'(strike_bank(key)), macro) && tries < 200);
+          message(beat, slots[s], 2'(kind), key);
+          beat.label = $sformatf("%s s%0d:k%0d:u%0d:m%0d:sb%0d:sl%0d", beat.label, s, kind, uid, macro, strike_bank(key), slots[s]);
+          history_push(s, strike_write, expiry_write);
+        end
+        send(beat);
+      end
+      quiesce();
+      expect_conflicts(conflicts, "mixed stream");
+      note($sformatf("full-rate definition streams: largest latency %0d edges", bounded_latency_max));
+
+      // lookups 1 to 4 cycles behind a series insert, with empty or busy beats between
+      for (int distance = 1; distance <= 4; distance++) begin
+        for (int busy = 0; busy < 2; busy++) begin
+          uid = 4 * random.below(16) + random.below(4);
+          key = grid_key(uid, 0, 30_000_000 + 1000 * distance + 100 * busy, busy);
+          beat = new_beat($sformatf("insert %0d behind %0d", distance, busy), 12, 1'b1);
+          message(beat, 0, SERIES_DEF, key);
+          send(beat);
+          marks.push_back(beat);
+          distances.push_back(0);
+          for (int b = 1; b < distance; b++) begin
+            beat = busy ? lookup_beat($sformatf("between %0d", b), 0, 1'b0) : new_beat("empty");
+            send(beat);
+          end
+          beat = new_beat($sformatf("lookup %0d behind", distance));
+          message(beat, random.below(4), LOOKUP, key);
+          send(beat);
+          marks.push_back(beat);
+          distances.push_back(distance);
+        end
+      end
+
+      // a root, then an expiry, then a series, each 1 to 4 cycles behind the one before
+      for (int distance = 1; distance <= 4; distance++) begin
+        root = fresh_root();
+        key = make_key(root, 25000 + distance, 4_000_000 + distance, 1'b0);
+        beat = new_beat($sformatf("root then expiry %0d", distance), 12, 1'b1);
+        message(beat, 0, ROOT_DEF, key);
+        send(beat);
+        for (int b = 1; b < distance; b++) begin
+          send(new_beat("empty"));
+        end
+        beat = new_beat($sformatf("expiry %0d behind root", distance));
+        message(beat, 1, EXPIRY_DEF, key);
+        send(beat);
+        for (int b = 1; b < distance; b++) begin
+          send(new_beat("empty"));
+        end
+        beat = new_beat($sformatf("series %0d behind expiry", distance));
+        message(beat, 2, SERIES_DEF, key);
+        send(beat);
+        for (int b = 1; b < distance; b++) begin
+          send(new_beat("empty"));
+        end
+        beat = new_beat($sformatf("lookup %0d behind series", distance));
+        message(beat, 3, LOOKUP, key);
+        send(beat);
+      end
+
+      // one beat: root, expiry, series and lookup of one new key
+      for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
+        root = fresh_root();
+        key = make_key(root, 26000 + repeat_index, 5_000_000, repeat_index[0]);
+        beat = new_beat($sformatf("chain in one beat %0d", repeat_index), 8);
+        message(beat, 0, ROOT_DEF, key);
+        message(beat, 1, EXPIRY_DEF, key);
+        message(beat, 2, SERIES_DEF, key);
+        message(beat, 3, LOOKUP, key);
+        send(beat);
+      end
+
+      // two definitions of one new key in one beat
+      root = fresh_root();
+      key = make_key(root, 27000, 6_000_000, 1'b1);
+      beat = new_beat("root twice", 8);
+      message(beat, 1, ROOT_DEF, key);
+      message(beat, 3, ROOT_DEF, key);
+      send(beat);
+      beat = new_beat("expiry twice");
+      message(beat, 0, EXPIRY_DEF, key);
+      message(beat, 2, EXPIRY_DEF, key);
+      send(beat);
+      beat = new_beat("series twice");
+      message(beat, 0, SERIES_DEF, key);
+      message(beat, 1, SERIES_DEF, key);
+      message(beat, 2, LOOKUP, key);
+      send(beat);
+      quiesce();
+
+      // two and three inserts into one strike row in consecutive cycles
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
+        uid = 4 * random.below(16) + random.below(4);
+        key = grid_key(uid, 0, 40_000_000 + random.below(1 << 20), 1'b0);
+        keys.delete();
+        keys.push_back(key);
+        while (keys.size() < 3) begin
+          other = key;
+          other.strike = 27'(random.below(1 << 26));
+          other.put = random.below(2);
+          if (strike_bank(other) == strike_bank(key) && strike_row(other, 0) == strike_row(key, 0)) begin
+            keys.push_back(other);
+          end
+        end
+        for (int i = 0; i < 3; i++) begin
+          if (i == 2 && repeat_index == 0) begin
+            break;
+          end
+          beat = new_beat($sformatf("row insert %0d.%0d", repeat_index, i), (i == 0) ? 12 : 0, 1'b1);
+          message(beat, random.below(4), SERIES_DEF, keys[i]);
+          send(beat);
+        end
+        beat = new_beat($sformatf("row lookups %0d", repeat_index));
+        message(beat, 0, LOOKUP, keys[0]);
+        message(beat, 1, LOOKUP, keys[1]);
+        message(beat, 2, LOOKUP, keys[2]);
+        send(beat);
+        beat = new_beat($sformatf("row lookups again %0d", repeat_index), 10);
+        message(beat, 0, LOOKUP, keys[0]);
+        message(beat, 1, LOOKUP, keys[1]);
+        message(beat, 2, LOOKUP, keys[2]);
+        send(beat);
+        quiesce(4);
+        if (model.series_place(keys[0], slice, bank, way, row, slot) && (way != 0 || row != int'(strike_row(keys[0], 0)))) begin
+          note($sformatf("row insert %0d: first key was placed in way %0d, not the shared row", repeat_index, way));
+        end
+      end
+
+      // two expiry inserts into one row back to back, and in one beat
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+        root = fresh_root();
+        key = make_key(root, 0, 7_000_000, 1'b0);
+        single($sformatf("fresh root %0d", repeat_index), ROOT_DEF, key, 8);
+        quiesce(4);
+        for (int i = 0; i < 2; i++) begin
+          key.expiry = 15'(28000 + 2 * i + repeat_index);
+          beat = new_beat($sformatf("expiry row insert %0d.%0d", repeat_index, i), (i == 0) ? 8 : 0, repeat_index == 0);
+          message(beat, 0, EXPIRY_DEF, key);
+          if (repeat_index == 1) begin
+            other = key;
+            other.expiry = 15'(29000 + i);
+            message(beat, 1, EXPIRY_DEF, other);
+          end
+          send(beat);
+        end
+        for (int i = 0; i < 2; i++) begin
+          key.expiry = 15'(28000 + 2 * i + repeat_index);
+          single($sformatf("expiry row series %0d.%0d", repeat_index, i), SERIES_DEF, key);
+          single($sformatf("expiry row lookup %0d.%0d", repeat_index, i), LOOKUP, key);
+        end
+      end
+      quiesce();
+
+      // accepted one cycle apart as driven
+      for (int i = 0; i < marks.size(); i += 2) begin
+        if (marks[i + 1].accept_cycle - marks[i].accept_cycle != distances[i + 1]) begin
+          fail($sformatf("%s was accepted %0d cycles behind its insert, not %0d", marks[i + 1].label,
+                         marks[i + 1].accept_cycle - marks[i].accept_cycle, distances[i + 1]));
+        end
+      end
+      check_counters("after forwarding");
+    endtask
+
+    task test_one_bank();
+      sidx_beat beat;
+      sidx_key_t key;
+      sidx_key_t keys[$];
+      bit [47:0] roots[$];
+      int users[$];
+      bit [31:0] conflicts;
+      int uid;
+      int kind;
+
+      // every root on root bank 0, traffic only on the roots of slice 0
+      for (int uid_base = 0; uid_base < 24; uid_base += 4) begin
+        beat = new_beat("bank 0 roots");
+        for (int s = 0; s < 4; s++) begin
+          roots.push_back(fresh_root(0));
+          message(beat, s, ROOT_DEF, make_key(roots[$], 0, 0, 0));
+        end
+        send(beat);
+      end
+      for (int u = 0; u < 24; u += 4) begin
+        users.push_back(u);
+      end
+      foreach (users[i]) begin
+        beat = new_beat("bank 0 expiries");
+        for (int e = 0; e < 3; e++) begin
+          message(beat, e, EXPIRY_DEF, make_key(roots[users[i]], 20000 + e, 0, 0));
+        end
+        send(beat);
+      end
+      foreach (users[i]) begin
+        for (int e = 0; e < 3; e++) begin
+          beat = new_beat("bank 0 series");
+          for (int s = 0; s < 4; s++) begin
+            do begin
+              key = make_key(roots[users[i]], 20000 + e, random.below(1 << 26), random.below(2));
+            end while (s < 2 && strike_bank(key) != 0);
+            keys.push_back(key);
+            message(beat, s, SERIES_DEF, key);
+          end
+          send(beat);
+        end
+      end
+
+      // full beats on one bank and one slice
+      for (int b = 0; b < 300; b++) begin
+        beat = new_beat($sformatf("one bank %0d", b));
+        for (int s = 0; s < 4; s++) begin
+          kind = random.below(20);
+          key = keys[random.below(keys.size())];
+          if (kind < 12) begin
+            message(beat, s, LOOKUP, key);
+          end else if (kind < 14) begin
+            key.strike = 27'(random.below(1 << 26));
+            message(beat, s, LOOKUP, key);
+          end else if (kind < 17) begin
+            key.strike = 27'(random.below(1 << 26));
+            keys.push_back(key);
+            message(beat, s, SERIES_DEF, key);
+          end else if (kind < 18) begin
+            message(beat, s, SERIES_DEF, key);
+          end else if (kind < 19) begin
+            key.expiry = 15'(20000 + random.below(6));
+            message(beat, s, EXPIRY_DEF, key);
+          end else begin
+            message(beat, s, ROOT_DEF, key);
+          end
+        end
+        send(beat);
+      end
+      quiesce();
+      reg_read(REG_CONFLICTS, conflicts);
+      note($sformatf("%0d stalled offer cycles, CONFLICTS %0d", stall_cycles, conflicts));
+      if (conflicts == 0) begin
+        fail("CONFLICTS stayed 0 with every message on one root bank");
+      end
+      check_counters("after one bank");
+    endtask
+
+    task test_roots();
+      sidx_beat beat;
+      bit [47:0] roots[$];
+      sidx_key_t key;
+      bit [31:0] data;
+      int order[$];
+
+      // 1,024 roots at full rate
+      for (int i = 0; i < 1024; i++) begin
+        roots.push_back(fresh_root());
+        order.push_back(i);
+      end
+      for (int i = 0; i < 1024; i += 4) begin
+        beat = new_beat($sformatf("root %0d", i));
+        for (int s = 0; s < 4; s++) begin
+          message(beat, s, ROOT_DEF, make_key(roots[i + s], 0, 0, 0));
+        end
+        send(beat);
+      end
+      quiesce(200);
+      reg_read(REG_STASH, data);
+      note($sformatf("%0d roots found both slots taken; STASH reads %0d", model.both_taken, data));
+      reg_expect(REG_ROOTS, 1024, "after 1,024 roots");
+      if (model.refused != 0) begin
+        fail($sformatf("%0d of 1,024 distinct roots were refused", model.refused));
+      end
+
+      // every root again, answered as present with its ID
+      for (int i = 1023; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random.below(i + 1);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+      for (int i = 0; i < 1024; i += 4) begin
+        beat = new_beat($sformatf("root again %0d", i));
+        for (int s = 0; s < 4; s++) begin
+          message(beat, s, ROOT_DEF, make_key(roots[order[i + s]], 0, 0, 0));
+        end
+        send(beat);
+      end
+
+      // some looked up through an expiry and a series
+      for (int i = 0; i < 64; i++) begin
+        key = make_key(roots[order[i]], 30000 + i, 100 * i + 7, i[0]);
+        beat = new_beat($sformatf("root use %0d", i));
+        message(beat, 0, EXPIRY_DEF, key);
+        message(beat, 1, SERIES_DEF, key);
+        message(beat, 2, LOOKUP, key);
+        send(beat);
+      end
+      quiesce();
+
+      // the 1,025th root, a non-ASCII root and a present root
+      key = make_key(fresh_root(), 0, 0, 0);
+      beat = new_beat("root 1025");
+      message(beat, 0, ROOT_DEF, key);
+      message(beat, 1, ROOT_DEF, make_key(roots[17], 0, 0, 0));
+      key.root[15] = 1'b1;
+      message(beat, 2, ROOT_DEF, key);
+      message(beat, 3, LOOKUP, make_key(roots[order[5]], 30005, 507, 1'b1));
+      send(beat);
+      quiesce();
+      if (model.refused != 2) begin
+        fail($sformatf("model refused %0d roots at the end, expected 2", model.refused));
+      end
+      check_counters("after 1,025 roots");
+    endtask
+
+    // twenty roots on the same two slots: two in the table, sixteen in the stash, two refused
+    task test_stash();
+      sidx_beat beat;
+      sidx_beat last;
+      bit [90:0] basis[$];
+      bit [41:0] bits;
+      bit [47:0] roots[$];
+      bit [47:0] root;
+      sidx_key_t key;
+      bit [31:0] data;
+
+      setup_grid(16, 1, 1);
+      root_kernel(basis);
+      bits = root_bits(fresh_root(-1, 6));
+      for (int combination = 0; roots.size() < 20; combination++) begin
+        root = bits;
+        for (int i = 0; i < basis.size(); i++) begin
+          if (combination[i]) begin
+            root ^= 48'(basis[i]);
+          end
+        end
+        root = root_from_bits(root[41:0]);
+        if (!used_roots.exists(root)) begin
+          used_roots[root] = root;
+          roots.push_back(root);
+        end
+      end
+      foreach (roots[i]) begin
+        if (root_bank(roots[i]) != root_bank(roots[0]) || root_row(roots[i], 0) != root_row(roots[0], 0)
+            || root_row(roots[i], 1) != root_row(roots[0], 1)) begin
+          fail("root kernel gave a root with other slots");
+        end
+      end
+
+      // at full rate, so that walks and new roots meet
+      for (int i = 0; i < 20; i += 4) begin
+        beat = new_beat($sformatf("colliding roots %0d", i));
+        for (int s = 0; s < 4; s++) begin
+          message(beat, s, ROOT_DEF, make_key(roots[i + s], 0, 0, 0));
+        end
+        send(beat);
+      end
+      last = beat;
+      // these wait while the walks hold the issue stage
+      for (int i = 0; i < 16; i++) begin
+        beat = lookup_beat($sformatf("lookups beside the walks %0d", i), 10, 1'b0);
+        beat.bounded = 1'b0;
+        send(beat);
+      end
+      quiesce(400);
+      expect_reason(last, 1, "root inserted");
+      expect_reason(last, 2, "stash full");
+      expect_reason(last, 3, "stash full");
+      reg_expect(REG_STASH, 32'(model.stash.size()), "STASH with the colliding roots");
+      if (model.stash.size() != 16) begin
+        fail($sformatf("model holds %0d roots in the stash, expected 16", model.stash.size()));
+      end
+
+      // every placed root found again, in the stash or the table
+      for (int i = 0; i < 20; i += 4) begin
+        beat = new_beat($sformatf("colliding roots again %0d", i));
+        for (int s = 0; s < 4; s++) begin
+          message(beat, s, ROOT_DEF, make_key(roots[19 - i - s], 0, 0, 0));
+        end
+        send(beat);
+      end
+      for (int i = 0; i < 18; i++) begin
+        key = make_key(roots[i], 15000 + i, 3000 + i, i[0]);
+        beat = new_beat($sformatf("colliding root use %0d", i));
+        message(beat, 0, EXPIRY_DEF, key);
+        message(beat, 1, SERIES_DEF, key);
+        message(beat, 2, LOOKUP, key);
+        send(beat);
+      end
+
+      // other slots still take roots
+      for (int i = 0; i < 8; i++) begin
+        single("root beside a full stash", ROOT_DEF, make_key(fresh_root(), 0, 0, 0));
+      end
+      quiesce(200);
+      check_counters("with a full stash");
+      reg_expect(REG_STASH, 16, "STASH stays full");
+    endtask
+
+    // faults at the positions the table formats give
+    task test_errors();
+      sidx_beat beat;
+      sidx_key_t key;
+      sidx_key_t other;
+      sidx_key_t keys[8];
+      bit [31:0] counter;
+      bit [47:0] roots[$];
+      int corrected;
+      int uncorrected;
+      int uid;
+      int bank;
+      int way;
+      int row;
+      int slice;
+      int slot;
+      int slot_bank[$];
+      int slot_row[$];
+      bit clash;
+
+      // roots whose slots are all apart, so each sits in way 0
+      while (roots.size() < 16) begin
+        bit [47:0] root;
+        root = fresh_root(grid_bank(roots.size()));
+        clash = 1'b0;
+        foreach (roots[i]) begin
+          if (root_bank(roots[i]) == root_bank(root)
+              && (root_row(roots[i], 0) == root_row(root, 0) || root_row(roots[i], 1) == root_row(root, 1))) begin
+            clash = 1'b1;
+          end
+        end
+        if (!clash) begin
+          roots.push_back(root);
+        end
+      end
+      for (int u = 0; u < 16; u += 4) begin
+        beat = new_beat("error roots");
+        for (int s = 0; s < 4; s++) begin
+          message(beat, s, ROOT_DEF, make_key(roots[u + s], 0, 0, 0));
+        end
+        send(beat);
+      end
+      for (int u = 0; u < 16; u++) begin
+        beat = new_beat("error expiries");
+        message(beat, 0, EXPIRY_DEF, make_key(roots[u], 22000, 0, 0));
+        message(beat, 1, EXPIRY_DEF, make_key(roots[u], 22001, 0, 0));
+        send(beat);
+      end
+      for (int u = 0; u < 8; u++) begin
+        keys[u] = make_key(roots[u], 22000 + (u % 2), 1_000_000 + 1000 * u, u[0]);
+        single("error series", SERIES_DEF, keys[u]);
+        single("error series", SERIES_DEF, make_key(roots[u], 22001, 2_000_000 + 1000 * u, 1'b0));
+      end
+      quiesce();
+      if (model.both_taken != 0) begin
+        fail("a root of the error run found both slots taken");
+      end
+
+      // normal latency of a lone lookup
+      beat = lone_beat("clean lookup", LOOKUP, keys[0], 0, 1'b1);
+      quiesce();
+      normal_latency = int'(beat.result_cycle - beat.accept_cycle);
+      note($sformatf("lone lookup latency %0d edges", normal_latency));
+      corrected = 0;
+      uncorrected = 0;
+
+      // stuck bits in both root slots of one root: once per message
+      void'(model.root_place(keys[1].root, bank, way, row));
+      fault_add_stuck(macro_root(bank, 0), row, secded_position(ROOT_VALID_BIT), 1'b0);
+      fault_add_stuck(macro_root(bank, 1), int'(root_row(keys[1].root, 1)), secded_position(ROOT_VALID_BIT), 1'b1);
+      for (int i = 0; i < 3; i++) begin
+        timed_lookup("root stuck", keys[1], 20);
+      end
+      timed_lookup("root stuck", keys[1], 20);
+      timed_lookup("root stuck", keys[1], 0);
+      quiesce();
+      corrected += 5;
+      check_counters("root stuck bits", corrected, uncorrected);
+      fault_clear();
+      single("after root stuck", LOOKUP, keys[1], 0, 1'b1);
+      quiesce(40);
+      reg_read(REG_CORRECTED, counter);
+      if (counter != corrected && counter != corrected + 1) begin
+        fail($sformatf("CORRECTED %0d after the first clean read, expected %0d or %0d", counter, corrected, corrected + 1));
+      end
+      corrected = int'(counter);
+      single("after root stuck", LOOKUP, keys[1], 0, 1'b1);
+      quiesce();
+      check_counters("root read after the write-back", corrected, uncorrected);
+
+      // single flip in a root word, written back
+      void'(model.root_place(keys[2].root, bank, way, row));
+      fault_add_flip(macro_root(bank, way), row, secded_position(3));
+      wait_cycles(4);
+      timed_lookup("root flip", keys[2], 0);
+      quiesce(40);
+      corrected += 1;
+      check_counters("root flip", corrected, uncorrected);
+      timed_lookup("root flip", keys[2], 0);
+      quiesce();
+      check_counters("root flip written back", corrected, uncorrected);
+
+      // double error in a root word reads as empty
+      void'(model.root_place(keys[3].root, bank, way, row));
+      fault_add_flip(macro_root(bank, way), row, secded_position(0));
+      fault_add_flip(macro_root(bank, way), row, secded_position(1));
+      wait_cycles(4);
+      model.forget_root(keys[3].root);
+      timed_lookup("root double", keys[3], 0);
+      timed_lookup("root double", keys[3], 20);
+      quiesce();
+      uncorrected += 2;
+      check_counters("root double error", corrected, uncorrected);
+      single("root over double error", ROOT_DEF, keys[3], 0, 1'b0);
+      single("root over double error", EXPIRY_DEF, keys[3], 0, 1'b0);
+      single("root over double error", SERIES_DEF, keys[3], 20, 1'b0);
+      single("root over double error", LOOKUP, keys[3], 20, 1'b0);
+      quiesce();
+
+      // the expiry definition one cycle behind reads the row before the root write lands
+      uncorrected += 2;
+      check_counters("root rewritten over a double error", corrected, uncorrected);
+
+      // stuck bit in a strike entry
+      void'(model.series_place(keys[4], slice, bank, way, row, slot));
+      fault_add_stuck(macro_strike(slice, bank, way), row, 64 * slot + secded_position(ENTRY_VALID_BIT), 1'b0);
+      for (int i = 0; i < 4; i++) begin
+        timed_lookup("strike stuck", keys[4], (i < 2) ? 20 : 0);
+      end
+      quiesce();
+      corrected += 4;
+      check_counters("strike stuck bit", corrected, uncorrected);
+      fault_clear();
+      single("after strike stuck", LOOKUP, keys[4], 0, 1'b1);
+      quiesce(40);
+      reg_read(REG_CORRECTED, counter);
+      if (counter != corrected && counter != corrected + 1) begin
+        fail($sformatf("CORRECTED %0d after the first clean strike read, expected %0d or %0d", counter, corrected, corrected + 1));
+      end
+      corrected = int'(counter);
+      single("after strike stuck", LOOKUP, keys[4], 0, 1'b1);
+      quiesce();
+      check_counters("strike read after the write-back", corrected, uncorrected);
+
+      // single flip in a strike entry
+      void'(model.series_place(keys[5], slice, bank, way, row, slot));
+      fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + secded_position(20));
+      wait_cycles(4);
+      timed_lookup("strike flip", keys[5], 0);
+      quiesce(40);
+      corrected += 1;
+      timed_lookup("strike flip", keys[5], 0);
+      quiesce();
+      check_counters("strike flip", corrected, uncorrected);
+
+      // a write-back must not undo an insert into the same row
+      key = make_key(roots[8], 22000, 5_000_000, 1'b0);
+      single("write-back row", SERIES_DEF, key, 0, 1'b0);
+      quiesce(4);
+      void'(model.series_place(key, slice, bank, way, row, slot));
+      other = key;
+      do begin
+        other.strike = 27'(5_000_001 + random.below(1 << 24));
+      end while (strike_bank(other) != strike_bank(key) || strike_row(other, 0) != strike_row(key, 0));
+      if (way != 0) begin
+        fail("write-back test key was not placed in way 0");
+      end
+      fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + secded_position(30));
+      wait_cycles(4);
+      timed_lookup("write-back lookup", key, 0);
+      single("insert behind a write-back", SERIES_DEF, other, 0, 1'b1);
+      single("after the write-back", LOOKUP, other, 20, 1'b1);
+      single("after the write-back", LOOKUP, key, 20, 1'b1);
+      quiesce();
+      corrected += 2;
+      check_counters("insert into a row with a pending write-back", corrected, uncorrected);
+
+      // double error in a strike entry reads as empty, and the next insert takes the entry again
+      void'(model.series_place(keys[6], slice, bank, way, row, slot));
+      fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + 5);
+      fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + 40);
+      wait_cycles(4);
+      model.forget_entry(slice, bank, way, row, slot);
+      timed_lookup("strike double", keys[6], 0);
+      timed_lookup("strike double", keys[6], 0);
+      quiesce();
+      uncorrected += 2;
+      check_counters("strike double error", corrected, uncorrected);
+      single("series over double error", SERIES_DEF, keys[6], 0, 1'b1);
+      quiesce();
+      single("series over double error", LOOKUP, keys[6], 0, 1'b1);
+      quiesce();
+      uncorrected += 1;
+      check_counters("series rewritten over a double error", corrected, uncorrected);
+
+      // parity error in an expiry field
+      void'(model.find_root(keys[7].root, uid));
+      begin
+        int field;
+        field = model.find_field(uid, keys[7].expiry);
+        fault_add_flip(macro_expiry(uid % 4, (uid >> 2) % 4), uid >> 4, 16 * field + 3);
+        wait_cycles(4);
+        model.spoil_field(uid, field);
+      end
+      timed_lookup("expiry parity", keys[7], 0);
+      key = make_key(keys[7].root, 22000 + 22001 - keys[7].expiry, 2_000_000 + 7000, 1'b0);
+      timed_lookup("expiry parity", key, 20);
+      single("expiry over parity error", EXPIRY_DEF, keys[7], 20);
+      single("expiry over parity error", SERIES_DEF, keys[7], 0);
+      single("expiry over parity error", LOOKUP, keys[7], 0);
+      quiesce();
+      check_counters("expiry parity error", corrected, uncorrected);
+      fault_clear();
+    endtask
+
+    task test_bist();
+      sidx_beat beat;
+      bit [31:0] status;
+      bit [47:0] roots[$];
+      longint ack_cycle;
+      int kind;
+      sidx_key_t key;
+
+      setup_grid(64, 2, 2);
+
+      // mid-traffic start
+      for (int b = 0; b < 400; b++) begin
+        beat = new_beat($sformatf("bist traffic %0d", b));
+        for (int s = 0; s < 4; s++) begin
+          key = grid_series[random.below(grid_series.size())];
+          kind = random.below(8);
+          if (kind == 7) begin
+            key.strike = 27'(random.below(1 << 26));
+            message(beat, s, SERIES_DEF, key);
+          end else begin
+            message(beat, s, LOOKUP, key);
+          end
+        end
+        send(beat);
+      end
+      wait_accepted(accepted_beats + 120);
+      reg_write(REG_CONTROL, BIST_START);
+      ack_cycle = cycle;
+      clear_due = 1'b1;
+      first_accept_after = 0;
+      reg_read(REG_STATUS, status);
+      if ((status & (STATUS_READY | STATUS_BIST_BUSY)) != STATUS_BIST_BUSY) begin
+        fail($sformatf("STATUS %08h during BIST, expected BIST_BUSY without READY", status));
+      end
+      wait_ready("first BIST run");
+      reg_expect(REG_STATUS, STATUS_READY | STATUS_BIST_DONE, "after a passing BIST run");
+      quiesce();
+      if (first_accept_after - ack_cycle < MARCH_CYCLES) begin
+        fail($sformatf("a beat was accepted %0d cycles after BIST_START, before March C- could finish",
+                       first_accept_after - ack_cycle));
+      end
+
+      // tables are empty afterwards
+      for (int i = 0; i < 8; i++) begin
+        single("after BIST", LOOKUP, grid_series[random.below(grid_series.size())]);
+      end
+      quiesce();
+      reg_expect(REG_ROOTS, 0, "ROOTS after BIST");
+      reg_expect(REG_SERIES_NEXT, 0, "SERIES_NEXT after BIST");
+
+      // stuck bits in one slice macro and one composer macro, BIST and CLEAR written together
+      fault_add_stuck(macro_strike(2, 1, 3), 77, 5, 1'b1);
+      fault_add_stuck(macro_root(3, 0), 200, 9, 1'b0);
+      single("before failing BIST", ROOT_DEF, make_key(fresh_root(), 0, 0, 0));
+      quiesce();
+      reg_write(REG_CONTROL, BIST_START | CLEAR);
+      clear_due = 1'b1;
+      reg_expect(REG_STATUS, STATUS_BIST_BUSY, "STATUS while the second BIST run is under way");
+      wait_ready("second BIST run");
+      reg_expect(REG_STATUS, STATUS_READY | STATUS_BIST_DONE | STATUS_BIST_FAIL | STATUS_FAIL_COMPOSER | (STATUS_FAIL_COMPOSER << 3),
+                 "after a BIST run with faults in the composer and slice 2");
+
+      // reload of 1,024 roots gives IDs from 0, with the stuck bits still in place
+      single("after failing BIST", LOOKUP, grid_series[0]);
+      for (int i = 0; i < 1024; i++) begin
+        roots.push_back(fresh_root());
+      end
+      for (int i = 0; i < 1024; i += 4) begin
+        beat = new_beat($sformatf("reload %0d", i));
+        for (int s = 0; s < 4; s++) begin
+          message(beat, s, ROOT_DEF, make_key(roots[i + s], 0, 0, 0));
+        end
+        send(beat);
+      end
+      quiesce();
+      reg_expect(REG_ROOTS, 1024, "ROOTS after the reload");
+      reg_expect(REG_STATUS, STATUS_READY | STATUS_BIST_DONE | STATUS_BIST_FAIL | STATUS_FAIL_COMPOSER | (STATUS_FAIL_COMPOSER << 3),
+                 "STATUS holds the BIST result");
+      fault_clear();
+    endtask
+
+    task core_reset_assert();
+      vif.rst_n = 1'b0;
+      core_in_reset = 1'b1;
+      reg_core_grace = 2;
+      outstanding.delete();
+      clear_due = 1'b0;
+      model.clear();
+      model.clear_counters();
+    endtask
+
+    task test_resets();
+      sidx_beat beat;
+      bit [31:0] data;
+      longint release_cycle;
+      longint accepted_before;
+      longint stalls_before;
+      bit access_done;
+      bit [31:0] access_data;
+      realtime access_end;
+      realtime reset_end;
+
+      setup_grid(16, 2, 2);
+
+      // core reset in mid-traffic, with a register read across it
+      for (int b = 0; b < 200; b++) begin
+        send(lookup_beat($sformatf("before core reset %0d", b), 10, 1'b0));
+      end
+      wait_accepted(accepted_beats + 60);
+      access_done = 1'b0;
+      fork
+        begin
+          bit [31:0] value;
+          reg_read(REG_ID, value);
+          access_data = value;
+          access_end = $realtime;
+          access_done = 1'b1;
+        end
+      join_none
+      @(reg_tick);
+      @(clock_tick);
+      #(period_ns * 0.3);
+      core_reset_assert();
+      pending.delete();
+      if (!offering || accepted_now) begin
+        send(lookup_beat("offered across core reset", 0, 1'b0));
+      end
+      repeat (24) begin
+        @(clock_tick);
+        if (result_valid != 0) begin
+          fail("res_valid set during core reset");
+        end
+      end
+      #(period_ns * 0.4);
+      vif.rst_n = 1'b1;
+      reset_end = $realtime;
+      core_in_reset = 1'b0;
+      release_cycle = cycle;
+      first_accept_after = 0;
+      while (!access_done) begin
+        @(clock_tick);
+      end
+      if (access_data != ID_VALUE) begin
+        fail($sformatf("register read across the core reset returned %08h", access_data));
+      end
+      if (access_end < reset_end) begin
+        fail("register read across the core reset completed before the reset ended");
+      end
+      reg_read(REG_STATUS, data);
+      if ((data & (STATUS_READY | STATUS_CLEAR_BUSY)) != STATUS_CLEAR_BUSY) begin
+        fail($sformatf("STATUS %08h while the tables clear after a core reset, expected CLEAR_BUSY without READY", data));
+      end
+      quiesce();
+      if (first_accept_after == 0) begin
+        fail("the beat offered across the core reset was not taken after the reset ended");
+      end else if (first_accept_after - release_cycle < CLEAR_CYCLES) begin
+        fail($sformatf("beat offered across the reset accepted %0d cycles after it, before the clear could finish",
+                       first_accept_after - release_cycle));
+      end
+      check_counters("after core reset");
+
+      // the tables start again from empty
+      grid_root.delete();
+      grid_expiry.delete();
+      grid_series.delete();
+      for (int s = 0; s < 4; s++) begin
+        for (int b = 0; b < 4; b++) begin
+          combo_series[s][b].delete();
+        end
+      end
+      setup_grid(16, 2, 2);
+
+      // a read issued while the core is in reset
+      fork
+        begin
+          bit [31:0] value;
+          #(period_ns * 2.3);
+          reg_read(REG_ID, value);
+          access_data = value;
+          access_end = $realtime;
+          access_done = 1'b1;
+        end
+      join_none
+      access_done = 1'b0;
+      @(clock_tick);
+      #(period_ns * 0.6);
+      core_reset_assert();
+      repeat (80) @(clock_tick);
+      #(period_ns * 0.2);
+      vif.rst_n = 1'b1;
+      reset_end = $realtime;
+      core_in_reset = 1'b0;
+      while (!access_done) begin
+        @(clock_tick);
+      end
+      if (access_data != ID_VALUE || access_end < reset_end) begin
+        fail($sformatf("read held during the core reset returned %08h at %0.1f ns, reset ended at %0.1f ns",
+                       access_data, access_end, reset_end));
+      end
+      wait_ready("after the second core reset");
+      grid_root.delete();
+      grid_expiry.delete();
+      grid_series.delete();
+      for (int s = 0; s < 4; s++) begin
+        for (int b = 0; b < 4; b++) begin
+          combo_series[s][b].delete();
+        end
+      end
+      setup_grid(16, 2, 2);
+
+      // register port reset in mid-access, traffic runs on
+      for (int b = 0; b < 300; b++) begin
+        send(lookup_beat($sformatf("across port reset %0d", b), 10, 1'b1));
+      end
+      wait_accepted(accepted_beats + 40);
+      accepted_before = accepted_beats;
+      stalls_before = stall_cycles;
+      @(negedge vif.reg_clk);
+      vif.reg_addr = REG_LOOKUPS;
+      vif.reg_we = 1'b0;
+      vif.reg_req = 1'b1;
+      @(reg_tick);
+      #(reg_period_ns * 0.3);
+      vif.reg_rst_n = 1'b0;
+      vif.reg_req = 1'b0;
+      repeat (6) begin
+        @(reg_tick);
+        if (reg_ack_now) begin
+          fail("reg_ack high during register port reset");
+        end
+      end
+      #(reg_period_ns * 0.2);
+      vif.reg_rst_n = 1'b1;
+      reg_expect(REG_ID, ID_VALUE, "first access after the register port reset");
+      reg_expect(REG_STATUS, STATUS_READY, "second access after the register port reset");
+      if (stall_cycles != stalls_before) begin
+        fail($sformatf("beat_ready dropped for %0d cycles around the register port reset", stall_cycles - stalls_before));
+      end
+      if (accepted_beats - accepted_before < 20) begin
+        fail("traffic stopped during the register port reset");
+      end
+      quiesce();
+      check_counters("after the register port reset");
+    endtask
+
+    task test_regs();
+      sidx_beat beat;
+      sidx_key_t key;
+      bit [31:0] data;
+      bit [31:0] conflicts;
+      bit [31:0] lookups;
+      bit [15:0] unmapped[$];
+      int uid;
+
+      // identity and reset values
+      reg_expect(REG_ID, ID_VALUE, "ID");
+      reg_expect(16'h0003, ID_VALUE, "ID at byte address 3");
+      reg_expect(REG_STATUS, STATUS_READY, "STATUS after reset");
+      reg_expect(REG_CONTROL, 0, "CONTROL reads 0");
+      for (bit [15:0] address = REG_ROOTS; address <= REG_NONASCII; address += 4) begin
+        reg_expect(address, 0, "register after reset");
+      end
+      unmapped = '{16'h001C, 16'h0040, 16'h0044, 16'h0080, 16'h0100, 16'h1000, 16'h1008, 16'h8004, 16'hFFFC};
+      foreach (unmapped[i]) begin
+        reg_expect(unmapped[i], 0, "unmapped address");
+      end
+
+      // traffic that moves every counter but the error ones
+      setup_grid(16, 2, 2);
+      for (int b = 0; b < 40; b++) begin
+        send(lookup_beat($sformatf("regs lookups %0d", b), 25, 1'b0));
+      end
+      key = grid_series[3];
+      key.root[23] = 1'b1;
+      beat = new_beat("regs odd messages", 4);
+      message(beat, 0, LOOKUP, key);
+      message(beat, 1, SERIES_DEF, key);
+      message(beat, 2, EXPIRY_DEF, make_key(fresh_root(), 20000, 0, 0));
+      message(beat, 3, SERIES_DEF, grid_series[5]);
+      send(beat);
+      key = grid_series[6];
+      key.expiry = 0;
+      beat = new_beat("regs expiry zero");
+      message(beat, 0, LOOKUP, key);
+      message(beat, 1, EXPIRY_DEF, key);
+      message(beat, 2, SERIES_DEF, key);
+      message(beat, 3, ROOT_DEF, grid_series[7]);
+      send(beat);
+      quiesce();
+      check_counters("after register traffic");
+
+      // conflicts of each wait point, one beat at a time
+      reg_read(REG_CONFLICTS, conflicts);
+      beat = new_beat("root bank conflict", 4);
+      message(beat, 0, LOOKUP, combo_series[0][0][0]);
+      message(beat, 1, LOOKUP, combo_series[1][0][0]);
+      send(beat);
+      quiesce();
+      conflicts += 1;
+      reg_expect(REG_CONFLICTS, conflicts, "one root bank conflict");
+      beat = new_beat("expiry macro conflict", 4);
+      message(beat, 0, LOOKUP, grid_key(0, 0, 111, 1'b0));
+      message(beat, 1, LOOKUP, grid_key(0, 1, 222, 1'b0));
+      send(beat);
+      quiesce();
+      conflicts += 1;
+      reg_expect(REG_CONFLICTS, conflicts, "one expiry macro conflict");
+      beat = new_beat("slice port conflict", 4);
+      begin
+        int banks_used[int];
+        for (int i = 0; i < 3; i++) begin
+          do begin
+            key = grid_key(4 * i, 0, random.below(1 << 26), 1'b0);
+          end while (banks_used.exists(int'(strike_bank(key))));
+          banks_used[int'(strike_bank(key))] = 1;
+          message(beat, i, LOOKUP, key);
+        end
+      end
+      send(beat);
+      quiesce();
+      conflicts += 1;
+      reg_expect(REG_CONFLICTS, conflicts, "one slice port conflict");
+
+      // write reservations: root and strike writes four cycles after issue, expiry writes three
+      for (int distance = 1; distance <= 5; distance++) begin
+        sidx_key_t lookup_key;
+        sidx_key_t definition;
+        for (int table_kind = 0; table_kind < 3; table_kind++) begin
+          lookup_key = combo_series[1][table_kind][0];
+          definition = lookup_key;
+          if (table_kind == 0) begin
+            definition = make_key(fresh_root(int'(root_bank(lookup_key.root))), 0, 0, 0);
+          end else if (table_kind == 1) begin
+            definition.expiry = 15'(12000 + distance);
+          end else begin
+            do begin
+              definition.strike = 27'(random.below(1 << 26));
+            end while (strike_bank(definition) != strike_bank(lookup_key));
+          end
+          beat = new_beat($sformatf("reservation %0d at %0d", table_kind, distance), 20);
+          message(beat, 0, (table_kind == 0) ? ROOT_DEF : (table_kind == 1) ? EXPIRY_DEF : SERIES_DEF, definition);
+          send(beat);
+          for (int b = 1; b < distance; b++) begin
+            send(new_beat("empty"));
+          end
+          single($sformatf("behind reservation %0d at %0d", table_kind, distance), LOOKUP, lookup_key);
+          quiesce();
+          if ((table_kind == 1) ? (distance == 3) : (distance == 4)) begin
+            conflicts += 1;
+          end
+          reg_expect(REG_CONFLICTS, conflicts, $sformatf("%s write, lookup %0d cycles behind its definition",
+                                                         (table_kind == 0) ? "root" : (table_kind == 1) ? "expiry" : "strike", distance));
+          reg_read(REG_CONFLICTS, conflicts);
+        end
+      end
+
+      // writes to read-only and unmapped registers change nothing
+      reg_write(REG_ID, 32'hFFFF_FFFF);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      reg_write(REG_ROOTS, 0);
+      reg_write(REG_SERIES_NEXT, 0);
+      reg_write(REG_LOOKUPS, 0);
+      reg_write(REG_CONFLICTS, 0);
+      foreach (unmapped[i]) begin
+        reg_write(unmapped[i], 32'h7);
+      end
+      reg_expect(REG_ID, ID_VALUE, "ID after writes");
+      reg_expect(REG_STATUS, STATUS_READY, "STATUS after writes");
+      reg_expect(REG_CONFLICTS, conflicts, "CONFLICTS after writes");
+      check_counters("after writes to read-only and unmapped registers");
+
+      // counters clear, tables stay
+      reg_write(16'h0006, COUNTERS_CLEAR);
+      model.clear_counters();
+      for (bit [15:0] address = REG_LOOKUPS; address <= REG_NONASCII; address += 4) begin
+        reg_expect(address, 0, "counter after COUNTERS_CLEAR");
+      end
+      single("after COUNTERS_CLEAR", LOOKUP, grid_series[0]);
+      quiesce();
+      check_counters("after COUNTERS_CLEAR");
+      reg_expect(REG_ROOTS, 32'(model.roots), "ROOTS after COUNTERS_CLEAR");
+
+      // clear, with a BIST start written during it
+      reg_read(REG_LOOKUPS, lookups);
+      reg_write(REG_CONTROL, CLEAR);
+      clear_due = 1'b1;
+      reg_read(REG_STATUS, data);
+      if ((data & (STATUS_READY | STATUS_CLEAR_BUSY)) != STATUS_CLEAR_BUSY) begin
+        fail($sformatf("STATUS %08h during the clear, expected CLEAR_BUSY without READY", data));
+      end
+      reg_write(REG_CONTROL, BIST_START);
+      wait_ready("clear");
+      reg_expect(REG_STATUS, STATUS_READY, "BIST_START during a clear is ignored");
+      reg_expect(REG_ROOTS, 0, "ROOTS after CLEAR");
+      reg_expect(REG_SERIES_NEXT, 0, "SERIES_NEXT after CLEAR");
+      reg_expect(REG_LOOKUPS, lookups, "LOOKUPS survive CLEAR");
+      single("after CLEAR", LOOKUP, grid_series[0]);
+      single("after CLEAR", ROOT_DEF, grid_series[9]);
+      quiesce();
+      check_counters("after CLEAR");
+    endtask
+
+    task test_full();
+      sidx_beat beat;
+      sidx_beat row_full;
+      sidx_beat marks[$];
+      sidx_key_t key;
+      sidx_key_t base;
+      sidx_key_t keys[$];
+      bit [90:0] basis[$];
+      bit [47:0] row_root;
+      bit [47:0] set_root;
+      bit [31:0] next;
+      bit [31:0] returned;
+      int expiries[int];
+      int uid;
+      int remaining;
+      int banks[4];
+      int slots[4];
+      int macro;
+      int tries;
+      int first_id;
+
+      setup_grid(16, 4, 1);
+      row_root = fresh_root();
+      set_root = fresh_root();
+      beat = new_beat("full roots");
+      message(beat, 0, ROOT_DEF, make_key(row_root, 0, 0, 0));
+      message(beat, 1, ROOT_DEF, make_key(set_root, 0, 0, 0));
+      send(beat);
+
+      // sixteen expiries fill a row, the 17th is refused
+      for (int i = 0; i < 16; i += 4) begin
+        beat = new_beat("expiry row");
+        for (int s = 0; s < 4; s++) begin
+          message(beat, s, EXPIRY_DEF, make_key(row_root, 100 + 3 * (i + s), 0, 0));
+        end
+        send(beat);
+      end
+      beat = new_beat("expiry 17");
+      row_full = beat;
+      message(beat, 0, EXPIRY_DEF, make_key(row_root, 999, 0, 0));
+      message(beat, 1, EXPIRY_DEF, make_key(row_root, 100 + 3 * 9, 0, 0));
+      message(beat, 2, SERIES_DEF, make_key(row_root, 999, 5, 0));
+      message(beat, 3, SERIES_DEF, make_key(row_root, 100 + 3 * 15, 5, 0));
+      send(beat);
+      quiesce();
+
+      // nine series sharing all eight candidate entries
+      strike_kernel(basis);
+      base = make_key(set_root, 4321, 777_000, 1'b0);
+      keys.push_back(base);
+      for (int combination = 1; combination < (1 << basis.size()) && keys.size() < 9; combination++) begin
+        key = base;
+        for (int i = 0; i < basis.size(); i++) begin
+          if (combination[i]) begin
+            key = sidx_key_t'(91'(key) ^ basis[i]);
+          end
+        end
+        if (key.expiry != 0 && (expiries.size() < 15 || expiries.exists(int'(key.expiry)))) begin
+          keys.push_back(key);
+          expiries[int'(key.expiry)] = 1;
+        end
+      end
+      expiries[int'(base.expiry)] = 1;
+      foreach (expiries[expiry]) begin
+        single("set expiry", EXPIRY_DEF, make_key(set_root, expiry, 0, 0));
+      end
+      foreach (keys[i]) begin
+        if (strike_bank(keys[i]) != strike_bank(base) || strike_row(keys[i], 3) != strike_row(base, 3)) begin
+          fail("strike kernel gave a key with other candidate rows");
+        end
+      end
+      for (int i = 0; i < 9; i++) begin
+        marks.push_back(lone_beat($sformatf("set series %0d", i), SERIES_DEF, keys[i], 0));
+      end
+      single("set series again", SERIES_DEF, keys[4], 0);
+      single("set lookup", LOOKUP, keys[8], 0);
+      single("set lookup", LOOKUP, keys[7], 0);
+      quiesce();
+      expect_reason(marks[7], 0, "series inserted");
+      expect_reason(marks[8], 0, "candidate entries full");
+      expect_reason(row_full, 0, "expiry row full");
+
+      // returned IDs are handed out first
+      reg_read(REG_SERIES_NEXT, next);
+      reg_read(REG_SERIES_RETURNED, returned);
+      check_series("before returns");
+      for (int i = 0; i < 3; i++) begin
+        single("present series", SERIES_DEF, grid_series[i], 20);
+      end
+      quiesce();
+      check_series("after lone returns");
+      beat = new_beat("three present series");
+      for (int s = 0; s < 3; s++) begin
+        message(beat, s, SERIES_DEF, combo_series[s][s][0]);
+      end
+      send(beat);
+      quiesce();
+      check_series("after three returns in one beat");
+      reg_read(REG_SERIES_NEXT, next);
+      reg_read(REG_SERIES_RETURNED, returned);
+      if (returned == 0) begin
+        fail("SERIES_RETURNED is 0 after definitions of present series");
+      end
+      first_id = model.ids_used;
+      for (int i = 0; i < int'(returned) + 1; i++) begin
+        key = grid_series[i];
+        key.strike = 27'(90_000_000 + i);
+        single("reuse", SERIES_DEF, key, 20);
+      end
+      quiesce();
+      reg_expect(REG_SERIES_NEXT, next + 1, "SERIES_NEXT after the returned IDs were used");
+      reg_expect(REG_SERIES_RETURNED, 0, "SERIES_RETURNED after the returned IDs were used");
+      check_series("after reuse");
+
+      // every series ID taken
+      remaining = SERIES_IDS - model.series_inserted;
+      while (remaining > 0 && !finished) begin
+        history_clear();
+        for (int b = 0; b < (remaining + 3) / 4; b++) begin
+          beat = new_beat($sformatf("fill %0d", b));
+          for (int i = 0; i < 4; i++) begin
+            banks[i] = i;
+            slots[i] = i;
+          end
+          shuffle4(banks);
+          shuffle4(slots);
+          for (int s = 0; s < 4; s++) begin
+            if (4 * b + s >= remaining) begin
+              continue;
+            end
+            uid = s + 4 * ((banks[s] - s + 8) % 4);
+            macro = (uid >> 2) % 4;
+            tries = 0;
+            do begin
+              key = grid_key(uid, random.below(4), random.below(1 << 27), random.below(2));
+              tries++;
+            end while (!history_allows(s, int'(strike_bank(key)), macro) && tries < 100);
+            message(beat, slots[s], SERIES_DEF, key);
+            history_push(s, int'(strike_bank(key)), -1);
+          end
+          send(beat);
+        end
+        quiesce();
+        remaining = SERIES_IDS - model.series_inserted;
+      end
+      reg_expect(REG_SERIES_NEXT, SERIES_IDS, "SERIES_NEXT with every ID taken");
+      reg_expect(REG_SERIES_RETURNED, 0, "SERIES_RETURNED with every ID taken");
+      key = grid_series[1];
+      key.strike = 27'(120_000_000);
+      beat = lone_beat("series 16385", SERIES_DEF, key, 10);
+      single("present series when full", SERIES_DEF, grid_series[2], 10);
+      single("lookup when full", LOOKUP, grid_series[2], 10);
+      quiesce();
+      expect_reason(beat, 0, "series IDs exhausted");
+      check_counters("with every series ID taken");
+    endtask
+
+    task test_random();
+      sidx_beat beat;
+      sidx_key_t key;
+      bit [47:0] roots[$];
+      int expiries[$];
+      int strikes[$];
+      int offsets[4];
+      int style;
+      int kind;
+
+      driver_noise = 1'b1;
+      for (int i = 0; i < 20; i++) begin
+        roots.push_back(fresh_root());
+      end
+      roots.push_back(root_of("A"));
+      roots.push_back({8'h20, 8'h20, 8'h20, 8'h20, 8'h42, 8'h01});
+      for (int i = 0; i < 3; i++) begin
+        key.root = fresh_root();
+        key.root[8 * random.below(6) + 7] = 1'b1;
+        roots.push_back(key.root);
+      end
+      for (int i = 0; i < 5; i++) begin
+        expiries.push_back(1 + random.below(32767));
+      end
+      expiries.push_back(0);
+      expiries.push_back(32767);
+      for (int i = 0; i < 6; i++) begin
+        strikes.push_back(random.below(1 << 27));
+      end
+      strikes.push_back(0);
+
+      for (int b = 0; b < 2000; b++) begin
+        beat = new_beat($sformatf("random %0d", b));
+        style = random.below(10);
+        beat.gap = (style < 6) ? 0 : (style < 9) ? 1 + random.below(4) : 12;
+        for (int i = 0; i < 4; i++) begin
+          offsets[i] = 16 * i;
+        end
+        if (random.chance(25)) begin
+          shuffle4(offsets);
+        end
+        for (int s = 0; s < 4; s++) begin
+          if (random.chance(15)) begin
+            continue;
+          end
+          kind = random.below(20);
+          key = make_key(roots[random.below(roots.size())], expiries[random.below(expiries.size())],
+                         strikes[random.below(strikes.size())], random.below(2));
+          put_record(beat, s, random.chance(10) ? random.below(64) : offsets[s],
+                     (kind < 9) ? LOOKUP : (kind < 12) ? ROOT_DEF : (kind < 15) ? EXPIRY_DEF : SERIES_DEF,
+                     key, 16'(random.next()), 16'(random.next()), 4'(random.next()), 16'(random.next()));
+        end
+        send(beat);
+      end
+      quiesce();
+      driver_noise = 1'b0;
+      check_counters("after random traffic");
+    endtask
+
+    // end of a run
+    function void finish_run();
+      if (finished) begin
+        return;
+      end
+      finished = 1'b1;
+      note($sformatf("%0d beats accepted, %0d result beats, largest latency %0d edges, %0d register accesses",
+                     accepted_beats, result_beats, latency_max, reg_accesses));
+      note($sformatf("checked %0d lookups (%0d hits), %0d refused definitions, %0d non-ASCII messages",
+                     model.lookups, model.hits, model.refused, model.nonascii));
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0 && outstanding.size() == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        if (outstanding.size() != 0) begin
+          $display("BENCH FAIL %s: %0d beats never answered", test_name, outstanding.size());
+        end
+        $display("BENCH FAIL %s: %0d checks failed", test_name, errors);
+      end
+      $finish(0);
+    endfunction
+
+    task run();
+      longint release_cycle;
+
+      // quiet inputs
+      cycle = 0;
+      errors = 0;
+      checking = 1'b0;
+      finished = 1'b0;
+      offering = 1'b0;
+      accepted_now = 1'b0;
+      driver_noise = 1'b0;
+      clear_due = 1'b0;
+      accepted_beats = 0;
+      first_accept_after = 0;
+      result_beats = 0;
+      last_progress = 0;
+      latency_max = 0;
+      bounded_latency_max = 0;
+      normal_latency = 0;
+      stall_cycles = 0;
+      core_in_reset = 1'b0;
+      reg_core_grace = 0;
+      reg_ack_seen = 1'b0;
+      reg_req_seen = 1'b0;
+      reg_accesses = 0;
+      next_seq = 16'h0;
+      vif.beat_valid = 1'b0;
+      vif.beat_data = '0;
+      vif.beat_msg_valid = '0;
+      vif.beat_msg_offset = '0;
+      vif.beat_msg_type = '0;
+      vif.reg_req = 1'b0;
+      vif.reg_we = 1'b0;
+      vif.reg_addr = '0;
+      vif.reg_wdata = '0;
+      vif.scan_en = 1'b0;
+      vif.scan_in = '0;
+      vif.rst_n = 1'b1;
+      vif.reg_rst_n = 1'b1;
+
+      // both resets from time zero
+      #0.1;
+      vif.rst_n = 1'b0;
+      vif.reg_rst_n = 1'b0;
+      core_in_reset = 1'b1;
+      repeat (3) @(clock_tick);
+      checking = 1'b1;
+      repeat (8) @(clock_tick);
+      #(period_ns * 0.4);
+      vif.rst_n = 1'b1;
+      core_in_reset = 1'b0;
+      release_cycle = cycle;
+      repeat (2) @(reg_tick);
+      #(reg_period_ns * 0.3);
+      vif.reg_rst_n = 1'b1;
+      while (!beat_ready_now && cycle - release_cycle < 4000) begin
+        @(clock_tick);
+      end
+      if (!beat_ready_now) begin
+        fail("beat_ready never rose after reset");
+        finish_run();
+      end else if (cycle - release_cycle < CLEAR_CYCLES) begin
+        fail($sformatf("beat_ready rose %0d cycles after reset, before a clear of 256 rows could finish",
+                       cycle - release_cycle));
+      end
+
+      case (test_name)
+        "workload": test_workload();
+        "forwarding": test_forwarding();
+        "one_bank": test_one_bank();
+        "roots": test_roots();
+        "stash": test_stash();
+        "errors": test_errors();
+        "bist": test_bist();
+        "resets": test_resets();
+        "regs": test_regs();
+        "full": test_full();
+        "random": test_random();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      quiesce(8);
+      finish_run();
+    endtask
+  endclass
+
+endpackage
