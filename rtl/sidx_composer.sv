@@ -67,6 +67,7 @@ module sidx_composer
   logic                             rst_n_sync;
   logic                             reset;
   logic                             clearing;
+  logic                             clear_done;
   logic [7:0]                       clear_row;
   logic                             flush;
   logic                             enable;
@@ -74,14 +75,12 @@ module sidx_composer
   logic                             accept;
   logic                             beat_clock;
   logic                             valid_1;
-  logic [511:0]                     data_1;
+  logic [3:0][511:0]                data_1;
   logic [3:0]                       msg_valid_1;
-  logic [23:0]                      offset_1;
+  logic [3:0][3:0][7:0]             coarse_1;
+  logic [3:0][3:0][7:0]             fine_1;
   logic [7:0]                       type_1;
 
-  logic [63:0][1:0]                 bank_table;
-  logic [63:0]                      nonascii_table;
-  logic [63:0]                      expiry_zero_table;
   slot_t [3:0]                      slot;
   logic [3:0]                       slot_nonascii;
   logic [3:0][15:0]                 slot_seq;
@@ -93,10 +92,8 @@ module sidx_composer
   logic                             fifo_room;
   logic                             rob_room;
 
-  logic                             stage_clock;
-  logic                             valid_2;
-  beat_t                            beat_2;
-  head_t                            head_next;
+  beat_t                            extracted;
+  beat_t                            head_beat;
   logic                             head_valid;
   head_t                            head;
   logic                             head_done;
@@ -123,6 +120,7 @@ module sidx_composer
 
   logic [3:0]                       slot_valid_3;
   message_t [3:0]                   slot_message_3;
+  logic [3:0][33:0]                 slot_strike_3;
   logic [LANES-1:0]                 valid_4;
   message_t [LANES-1:0]             lane_4;
   logic [LANES-1:0]                 valid_5;
@@ -132,8 +130,7 @@ module sidx_composer
   logic [LANES-1:0]                 valid_7;
   message_t [LANES-1:0]             lane_7;
   logic [LANES-1:0]                 found_7;
-  logic [LANES-1:0][2:0][9:0]       found_uid_7;
-  logic [LANES-1:0][9:0]            found_id_7;
+  logic [LANES-1:0][9:0]            found_uid_7;
   logic [LANES-1:0][1:0]            taken_7;
 
   logic                             step_valid_3;
@@ -144,46 +141,50 @@ module sidx_composer
   step_t                            step_5;
   logic                             step_valid_6;
   logic [ENTRY_BITS-1:0]            step_entry_6;
-  logic                             step_way_6;
+  logic [3:0]                       step_bank_6;
   logic [7:0]                       step_row_6;
   logic                             step_valid_7;
   logic [ENTRY_BITS-1:0]            step_entry_7;
-  logic                             step_way_7;
+  logic [3:0]                       step_bank_7;
   logic [7:0]                       step_row_7;
-  logic [41:0]                      step_root_6;
-  logic [9:0]                       step_uid_6;
-  logic [7:0]                       step_other_row_6;
-  logic [41:0]                      step_root_7;
-  logic [9:0]                       step_uid_7;
-  logic [7:0]                       step_other_row_7;
+  logic [41:0]                      step_root_5;
+  logic [CHECK_BITS-1:0]            step_check_5;
+  logic [9:0]                       step_uid_5;
+  logic [7:0]                       step_other_row_5;
 
   logic [3:0][1:0]                  func_ce;
   logic [3:0][1:0]                  func_we;
   logic [3:0][1:0][7:0]             func_addr;
   logic [3:0][63:0]                 func_wdata;
   logic [3:0][1:0][63:0]            rd_data;
-  logic                             bist_ce;
-  logic                             bist_we;
-  logic [7:0]                       bist_addr;
-  logic [63:0]                      bist_wdata;
+  logic [3:0]                       bist_ce;
+  logic [3:0]                       bist_we;
+  logic [3:0][7:0]                  bist_addr;
+  logic [3:0][63:0]                 bist_wdata;
+  logic [3:0]                       bist_bank_done;
+  logic [3:0]                       bist_bank_fail;
 
-  logic [3:0][1:0]                  word_message;
   logic [3:0][1:0]                  word_corrected;
   logic [3:0][1:0]                  word_uncorrectable;
-  logic [3:0][1:0][7:0]             word_row;
-  logic [3:0][1:0][56:0]            word_data;
-  word_t [3:0][1:0]                 word;
+  logic [3:0]                       scrub_ready;
 
-  logic [3:0][LANES-1:0]            op_lane_6;
-  logic [3:0]                       op_step_6;
-  logic [3:0][1:0]                  step_select_6;
-  logic [LANES-1:0][63:0]           root_code_6;
-  logic [63:0]                      step_code_6;
-  logic [63:0]                      step_code;
-  logic [3:0][63:0]                 op_code_next;
+  logic [3:0][LANES-1:0]            bank_lane_5;
+  logic [3:0]                       bank_step_5;
+  logic [3:0][41:0]                 bank_root;
+  logic [3:0][CHECK_BITS-1:0]       bank_root_check;
+  logic [LANES-1:0][3:0]            lane_bank_6;
+  logic [3:0]                       bank_found;
+  logic [3:0][9:0]                  bank_found_uid;
+  logic [3:0][1:0]                  bank_taken;
   logic [3:0][LANES-1:0]            op_lane;
-  logic [3:0]                       op_step;
-  logic [3:0][63:0]                 op_code;
+  logic [3:0]                       define_commit;
+  logic [3:0][RANK_BITS-1:0]        define_rank;
+  logic [LANES-1:0][3:0]            lane_bank_7;
+  logic [LANES-1:0][9:0]            stash_found_uid_7;
+  logic [3:0]                       bank_evicted;
+  logic [3:0][41:0]                 bank_evicted_root;
+  logic [3:0][9:0]                  bank_evicted_uid;
+  logic [3:0][7:0]                  bank_evicted_row;
 
   logic [STASH_DEPTH-1:0]           stash_used;
   logic [STASH_DEPTH-1:0][41:0]     stash_root;
@@ -200,25 +201,36 @@ module sidx_composer
   logic [9:0]                       read_uid;
   logic [7:0]                       read_other_row;
 
-  bypass_t [3:0][BYPASS_AGES-1:0]   bypass;
-  bypass_t [3:0]                    commit;
-
   logic [LANES-1:0]                 queue_ready;
   logic [LANES-1:0][9:0]            queue_id;
-  logic [LANES-1:0][63:0]           uid_code;
+  logic [LANES-1:0][CHECK_BITS-1:0] queue_check;
 
+  logic [LANES-1:0]                 stash_found;
+  logic [LANES-1:0][9:0]            stash_found_uid;
+  logic [LANES-1:0][STASH_DEPTH-1:0] stash_match_6;
+  logic [STASH_DEPTH-1:0]           stash_written;
   logic [LANES-1:0]                 found;
-  logic [LANES-1:0][2:0][9:0]       found_uid;
   logic [LANES-1:0][1:0]            taken;
   logic                             evicted;
   logic [41:0]                      evicted_root;
   logic [9:0]                       evicted_uid;
   logic [7:0]                       evicted_row;
-  logic [LANES-1:0][1:0]            strike_bank_7;
-  logic [LANES-1:0][31:0]           strike_rows_7;
+  logic [3:0][33:0]                 strike_slot;
+  logic [LANES-1:0][33:0]           strike_4;
+  logic [LANES-1:0][33:0]           strike_5;
+  logic [LANES-1:0][33:0]           strike_6;
+  logic [LANES-1:0][33:0]           strike_7;
+  logic [LANES-1:0][1:0][16:0]      hash_key_4;
+  logic [LANES-1:0][1:0][16:0]      hash_key_5;
+  logic [LANES-1:0][1:0][16:0]      hash_key_6;
+  logic [LANES-1:0][1:0][33:0]      part_5;
+  logic [LANES-1:0][1:0][33:0]      part_6;
+  logic [LANES-1:0][1:0][33:0]      part_7;
+  logic [LANES-1:0][1:0][20:0]      stash_key_4;
+  logic [LANES-1:0][1:0][20:0]      stash_key_5;
+  logic [LANES-1:0][STASH_DEPTH-1:0] stash_low_5;
 
   logic [LANES-1:0]                 table_write;
-  logic [LANES-1:0]                 table_way;
   logic [LANES-1:0]                 stash_write;
   logic [LANES-1:0][RANK_BITS-1:0]  stash_rank;
   logic [LANES-1:0][RANK_BITS-1:0]  id_rank;
@@ -230,24 +242,13 @@ module sidx_composer
   logic [LANES-1:0]                 result_hit;
   logic [LANES-1:0][13:0]           result_id;
   logic [LANES-1:0][9:0]            result_uid;
-  logic [LANES-1:0][1:0]            strike_bank_6;
-  logic [LANES-1:0][31:0]           strike_rows_6;
 
   logic [LANES-1:0]                 alloc;
   logic [LANES-1:0][RANK_BITS-1:0]  alloc_rank;
   message_t [LANES-1:0]             alloc_message;
   logic [LANES-1:0][9:0]            alloc_uid;
 
-  logic [3:0][1:0]                  bank_write;
-  logic [3:0][7:0]                  bank_write_row0;
-  logic [3:0][7:0]                  bank_write_row1;
-  logic [3:0][63:0]                 bank_write_code;
-
-  logic                             scrub_ready;
-  logic [1:0]                       scrub_bank;
-  logic                             scrub_way;
-  logic [7:0]                       scrub_row;
-  logic [63:0]                      scrub_code;
+  logic [STASH_COUNT_BITS-1:0]      stash_count_q;
 
   // reset and clear
   sidx_reset_sync u_reset_sync (
@@ -278,7 +279,8 @@ module sidx_composer
     .start      (clear),
     .clearing   (clearing),
     .row        (clear_row),
-    .ready      (bist_ready)
+    .ready      (clear_done),
+    .ready_pin  (bist_ready)
   );
 
   assign flush = reset || clearing;
@@ -294,11 +296,21 @@ module sidx_composer
     .gated_clk (beat_clock)
   );
 
+  // The data pins go straight into the beat register, one copy for each
+  // slot's shifter. Each offset is decoded on its way in, into one-hot
+  // eight-byte steps and bytes, four copies of each.
   always_ff @(posedge beat_clock) begin
-    data_1 <= beat_data;
+    for (int s = 0; s < 4; s++) begin
+      data_1[s] <= beat_data;
+    end
     msg_valid_1 <= beat_msg_valid;
-    offset_1 <= beat_msg_offset;
     type_1 <= beat_msg_type;
+    for (int s = 0; s < 4; s++) begin
+      for (int c = 0; c < 4; c++) begin
+        coarse_1[s][c] <= 8'b1 << beat_msg_offset[6*s + 3 +: 3];
+        fine_1[s][c] <= 8'b1 << beat_msg_offset[6*s +: 3];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -310,51 +322,30 @@ module sidx_composer
   end
 
   // stage 2: extraction and beat descriptor
-  sidx_composer_beat_scan u_scan (
-    .beat        (data_1),
-    .bank        (bank_table),
-    .nonascii    (nonascii_table),
-    .expiry_zero (expiry_zero_table)
-  );
-
   for (genvar s = 0; s < 4; s++) begin : g_slot
     sidx_composer_extract u_extract (
-      .beat              (data_1),
-      .bank_table        (bank_table),
-      .nonascii_table    (nonascii_table),
-      .expiry_zero_table (expiry_zero_table),
-      .valid             (msg_valid_1[s]),
-      .kind              (type_1[2*s +: 2]),
-      .offset            (offset_1[6*s +: 6]),
-      .slot              (slot[s]),
-      .nonascii          (slot_nonascii[s]),
-      .seq               (slot_seq[s])
+      .beat     (data_1[s]),
+      .valid    (msg_valid_1[s]),
+      .kind     (type_1[2*s +: 2]),
+      .coarse   (coarse_1[s]),
+      .fine     (fine_1[s]),
+      .slot     (slot[s]),
+      .nonascii (slot_nonascii[s]),
+      .seq      (slot_seq[s])
     );
   end
 
   assign beat_push = valid_1 && |msg_valid_1;
-
-  sidx_clock_gate u_stage_gate (
-    .clk       (clk),
-    .enable    (beat_push),
-    .scan_en   (scan_en),
-    .gated_clk (stage_clock)
-  );
-
-  always_ff @(posedge stage_clock) begin
-    beat_2.tag <= beat_tag;
-    beat_2.slot <= slot;
-  end
+  assign extracted.tag = beat_tag;
+  assign extracted.slot = slot;
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      valid_2 <= 1'b0;
       key_beat_valid <= 1'b0;
       beat_tag <= '0;
       nonascii_2 <= '0;
       stat_nonascii <= '0;
     end else begin
-      valid_2 <= beat_push;
       key_beat_valid <= beat_push;
       if (beat_push) begin
         beat_tag <= beat_tag + 1'b1;
@@ -371,10 +362,11 @@ module sidx_composer
     key_beat_seq <= slot_seq;
   end
 
-  // Ready covers the beats in stages 1 and 2 and one more accepted at this
-  // edge. Issued beats and retired entries count from the next cycle on. The
-  // port flop drives its pin alone, and a copy serves the logic inside.
-  assign fifo_room = fifo_count + FIFO_COUNT_BITS'(valid_1) + FIFO_COUNT_BITS'(valid_2) + FIFO_COUNT_BITS'(ready)
+  // Ready covers the beat in stage 1 and one more accepted at this edge; a
+  // beat leaving stage 2 is already in the fifo count. Issued beats and
+  // retired entries count from the next cycle on. The port flop drives its
+  // pin alone, and a copy serves the logic inside.
+  assign fifo_room = fifo_count + FIFO_COUNT_BITS'(valid_1) + FIFO_COUNT_BITS'(ready)
                    < FIFO_COUNT_BITS'(BEAT_FIFO_DEPTH);
   assign rob_room = rob_credit > ROB_BITS'(valid_1) + ROB_BITS'(ready);
 
@@ -387,43 +379,42 @@ module sidx_composer
     end else begin
       retire <= beat_retire;
       rob_credit <= rob_credit - ROB_BITS'(beat_push) + ROB_BITS'(retire);
-      ready <= bist_ready && !bist_clear && !beat_hold && fifo_room && rob_room;
-      beat_ready <= bist_ready && !bist_clear && !beat_hold && fifo_room && rob_room;
+      ready <= clear_done && !bist_clear && !beat_hold && fifo_room && rob_room;
+      beat_ready <= clear_done && !bist_clear && !beat_hold && fifo_room && rob_room;
     end
   end
 
-  // stage 3: row hashes and in-order issue
-  always_comb begin
-    head_next.tag = beat_2.tag;
-    head_next.slot = beat_2.slot;
-    head_next.banks = '0;
-    head_next.same_bank = '0;
-    for (int s = 0; s < 4; s++) begin
-      head_next.row0[s] = root_row(beat_2.slot[s].root, 1'b0);
-      head_next.row1[s] = root_row(beat_2.slot[s].root, 1'b1);
-      if (beat_2.slot[s].lookup) begin
-        head_next.banks[beat_2.slot[s].bank] = 1'b1;
-      end
-      for (int j = 0; j < s; j++) begin
-        head_next.same_bank[j][s] = beat_2.slot[j].lookup && beat_2.slot[s].lookup
-                                 && beat_2.slot[j].bank == beat_2.slot[s].bank;
-      end
-    end
-  end
-
+  // stage 3: the head beat, its bank use and the check bits of its roots
   sidx_composer_beat_fifo #(
     .DEPTH (BEAT_FIFO_DEPTH)
   ) u_fifo (
     .clk        (clk),
     .flush      (flush),
     .scan_en    (scan_en),
-    .push       (valid_2),
-    .push_data  (head_next),
+    .push       (beat_push),
+    .push_data  (extracted),
     .pop        (head_done),
     .head_valid (head_valid),
-    .head       (head),
+    .head       (head_beat),
     .count      (fifo_count)
   );
+
+  always_comb begin
+    head.tag = head_beat.tag;
+    head.slot = head_beat.slot;
+    head.banks = '0;
+    head.same_bank = '0;
+    for (int s = 0; s < 4; s++) begin
+      head.check[s] = data_check({4'b0, 1'b1, 10'b0, head_beat.slot[s].root});
+      if (head_beat.slot[s].lookup) begin
+        head.banks[head_beat.slot[s].bank] = 1'b1;
+      end
+      for (int j = 0; j < s; j++) begin
+        head.same_bank[j][s] = head_beat.slot[j].lookup && head_beat.slot[s].lookup
+                            && head_beat.slot[j].bank == head_beat.slot[s].bank;
+      end
+    end
+  end
 
   // The claim counts stash roots and root definitions past stage 3, as of
   // this edge. A definition joins when it leaves stage 3, and one that took
@@ -471,7 +462,6 @@ module sidx_composer
     .next_way        (next_way),
     .next_row        (next_row),
     .scrub_ready     (scrub_ready),
-    .scrub_bank      (scrub_bank),
     .bank_message    (bank_message),
     .bank_read       (bank_read),
     .bank_row0       (bank_row0),
@@ -481,6 +471,7 @@ module sidx_composer
     .bank_reserved   (bank_reserved),
     .slot_valid      (slot_valid_3),
     .slot_message    (slot_message_3),
+    .slot_strike     (slot_strike_3),
     .step_valid      (step_valid_3),
     .step            (step_3),
     .step_take       (step_take),
@@ -499,12 +490,28 @@ module sidx_composer
     end
   end
 
+  // The strike hash is built a fifth of the key a stage, from stage 3 to
+  // stage 7, each part from its own two copies of the key bits, one for
+  // each half of the hash. The copies and the stash keys keep the fanout off
+  // the lanes. The second part is added to each slot's first.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      strike_slot[s] = slot_strike_3[s] ^ strike_hash({8'b0, slot_message_3[s].root[33:17], 17'b0}, 15'b0, 27'b0, 1'b0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
       lane_4[k] <= '0;
+      strike_4[k] <= '0;
+      hash_key_4[k] <= '0;
+      stash_key_4[k] <= '0;
       for (int s = 0; s < 4; s++) begin
         if (slot_valid_3[s] && $countones(slot_valid_3 & ((4'b0001 << s) - 1'b1)) == k) begin
           lane_4[k] <= slot_message_3[s];
+          strike_4[k] <= strike_slot[s];
+          hash_key_4[k] <= {2{slot_message_3[s].root[41:34], slot_message_3[s].expiry[8:0]}};
+          stash_key_4[k] <= {2{slot_message_3[s].root[20:0]}};
         end
       end
     end
@@ -531,41 +538,6 @@ module sidx_composer
     end
   end
 
-  // stage 6 encodes each lane's root and hashes its key for later stages
-  for (genvar k = 0; k < LANES; k++) begin : g_lane
-    logic [63:0] code;
-    logic [1:0]  bank;
-    logic [31:0] rows;
-
-    // the code is linear, so the id part is added once the id is known
-    sidx_secded_enc u_enc (
-      .data ({4'b0, 1'b1, 10'b0, lane_5[k].root}),
-      .code (code)
-    );
-
-    sidx_composer_strike_hash u_strike_hash (
-      .root   (lane_5[k].root),
-      .expiry (lane_5[k].expiry),
-      .strike (lane_5[k].strike),
-      .put    (lane_5[k].put),
-      .bank   (bank),
-      .rows   (rows)
-    );
-
-    always_ff @(posedge clk) begin
-      root_code_6[k] <= code;
-      strike_bank_6[k] <= bank;
-      strike_rows_6[k] <= rows;
-    end
-  end
-
-  // the carried root of a step stays put while the step is in flight
-  always_ff @(posedge clk) begin
-    step_root_6 <= read_root;
-    step_uid_6 <= read_uid;
-    step_other_row_6 <= read_other_row;
-  end
-
   always_ff @(posedge clk) begin
     lane_5 <= lane_4;
     lane_6 <= lane_5;
@@ -573,11 +545,64 @@ module sidx_composer
     step_4 <= step_3;
     step_5 <= step_4;
     step_entry_6 <= step_5.entry;
-    step_way_6 <= step_5.way;
+    step_bank_6 <= 4'b0001 << step_5.bank;
     step_row_6 <= step_5.row;
     step_entry_7 <= step_entry_6;
-    step_way_7 <= step_way_6;
+    step_bank_7 <= step_bank_6;
     step_row_7 <= step_row_6;
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int c = 0; c < 2; c++) begin
+        part_5[k][c] = strike_hash({hash_key_4[k][c][16:9], 34'b0}, {6'b0, hash_key_4[k][c][8:0]}, 27'b0, 1'b0);
+        part_6[k][c] = strike_hash(42'b0, {hash_key_5[k][c][16:11], 9'b0}, {16'b0, hash_key_5[k][c][10:0]}, 1'b0);
+        part_7[k][c] = strike_hash(42'b0, 15'b0, {hash_key_6[k][c][16:1], 11'b0}, hash_key_6[k][c][0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      strike_5[k] <= strike_4[k] ^ {part_5[k][1][33:17], part_5[k][0][16:0]};
+      hash_key_5[k] <= {2{lane_4[k].expiry[14:9], lane_4[k].strike[10:0]}};
+      strike_6[k] <= strike_5[k] ^ {part_6[k][1][33:17], part_6[k][0][16:0]};
+      hash_key_6[k] <= {2{lane_5[k].strike[26:11], lane_5[k].put}};
+      strike_7[k] <= strike_6[k] ^ {part_7[k][1][33:17], part_7[k][0][16:0]};
+      stash_key_5[k] <= {2{lane_4[k].root[41:21]}};
+    end
+  end
+
+  // The carried root of a step stays put while the step is in flight, so it
+  // is read a stage early.
+  always_ff @(posedge clk) begin
+    step_root_5 <= read_root;
+    step_check_5 <= data_check({4'b0, 1'b1, 10'b0, read_root});
+    step_uid_5 <= read_uid;
+    step_other_row_5 <= read_other_row;
+  end
+
+  // each bank gets the root of the message or step that read it
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      bank_step_5[b] <= step_valid_4 && step_4.bank == 2'(b);
+      for (int k = 0; k < LANES; k++) begin
+        bank_lane_5[b][k] <= valid_4[k] && lane_4[k].lookup && lane_4[k].bank == 2'(b);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_root[b] = bank_step_5[b] ? step_root_5 : '0;
+      bank_root_check[b] = bank_step_5[b] ? step_check_5 : '0;
+      for (int k = 0; k < LANES; k++) begin
+        if (bank_lane_5[b][k]) begin
+          bank_root[b] = bank_root[b] | lane_5[k].root;
+          bank_root_check[b] = bank_root_check[b] | lane_5[k].check;
+        end
+      end
+    end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -595,33 +620,31 @@ module sidx_composer
       .step_way           (next_way[b]),
       .step_row           (next_row[b]),
       .scrub              (bank_scrub[b]),
-      .scrub_way          (scrub_way),
-      .scrub_row          (scrub_row),
-      .scrub_code         (scrub_code),
+      .scrub_ready        (scrub_ready[b]),
       .reserved           (bank_reserved[b]),
-      .write              (bank_write[b]),
-      .write_row0         (bank_write_row0[b]),
-      .write_row1         (bank_write_row1[b]),
-      .write_code         (bank_write_code[b]),
+      .root               (bank_root[b]),
+      .root_check         (bank_root_check[b]),
+      .step_uid           (step_uid_5),
+      .step_other_row     (step_other_row_5),
+      .found              (bank_found[b]),
+      .found_uid          (bank_found_uid[b]),
+      .taken              (bank_taken[b]),
+      .define_commit      (define_commit[b]),
+      .define_rank        (define_rank[b]),
+      .queue_id           (queue_id),
+      .queue_check        (queue_check),
+      .evicted            (bank_evicted[b]),
+      .evicted_root       (bank_evicted_root[b]),
+      .evicted_uid        (bank_evicted_uid[b]),
+      .evicted_row        (bank_evicted_row[b]),
+      .word_corrected     (word_corrected[b]),
+      .word_uncorrectable (word_uncorrectable[b]),
       .func_ce            (func_ce[b]),
       .func_we            (func_we[b]),
       .func_addr          (func_addr[b]),
       .func_wdata         (func_wdata[b]),
-      .rd_data            (rd_data[b]),
-      .word_message       (word_message[b]),
-      .word_corrected     (word_corrected[b]),
-      .word_uncorrectable (word_uncorrectable[b]),
-      .word_row           (word_row[b]),
-      .word_data          (word_data[b])
+      .rd_data            (rd_data[b])
     );
-  end
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      for (int w = 0; w < 2; w++) begin
-        word[b][w] = word_t'(word_data[b][w][52:0]);
-      end
-    end
   end
 
   // root macros, macro 2*bank+way
@@ -633,10 +656,10 @@ module sidx_composer
     .func_we    (func_we[0][0]),
     .func_addr  (func_addr[0][0]),
     .func_wdata (func_wdata[0]),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
+    .bist_ce    (bist_ce[0]),
+    .bist_we    (bist_we[0]),
+    .bist_addr  (bist_addr[0]),
+    .bist_wdata (bist_wdata[0]),
     .rd_data    (rd_data[0][0])
   );
 
@@ -648,10 +671,10 @@ module sidx_composer
     .func_we    (func_we[0][1]),
     .func_addr  (func_addr[0][1]),
     .func_wdata (func_wdata[0]),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
+    .bist_ce    (bist_ce[0]),
+    .bist_we    (bist_we[0]),
+    .bist_addr  (bist_addr[0]),
+    .bist_wdata (bist_wdata[0]),
     .rd_data    (rd_data[0][1])
   );
 
@@ -663,10 +686,10 @@ module sidx_composer
     .func_we    (func_we[1][0]),
     .func_addr  (func_addr[1][0]),
     .func_wdata (func_wdata[1]),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
+    .bist_ce    (bist_ce[1]),
+    .bist_we    (bist_we[1]),
+    .bist_addr  (bist_addr[1]),
+    .bist_wdata (bist_wdata[1]),
     .rd_data    (rd_data[1][0])
   );
 
@@ -678,10 +701,10 @@ module sidx_composer
     .func_we    (func_we[1][1]),
     .func_addr  (func_addr[1][1]),
     .func_wdata (func_wdata[1]),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
+    .bist_ce    (bist_ce[1]),
+    .bist_we    (bist_we[1]),
+    .bist_addr  (bist_addr[1]),
+    .bist_wdata (bist_wdata[1]),
     .rd_data    (rd_data[1][1])
   );
 
@@ -693,10 +716,10 @@ module sidx_composer
     .func_we    (func_we[2][0]),
     .func_addr  (func_addr[2][0]),
     .func_wdata (func_wdata[2]),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
+    .bist_ce    (bist_ce[2]),
+    .bist_we    (bist_we[2]),
+    .bist_addr  (bist_addr[2]),
+    .bist_wdata (bist_wdata[2]),
     .rd_data    (rd_data[2][0])
   );
 
@@ -708,10 +731,10 @@ module sidx_composer
     .func_we    (func_we[2][1]),
     .func_addr  (func_addr[2][1]),
     .func_wdata (func_wdata[2]),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
+    .bist_ce    (bist_ce[2]),
+    .bist_we    (bist_we[2]),
+    .bist_addr  (bist_addr[2]),
+    .bist_wdata (bist_wdata[2]),
     .rd_data    (rd_data[2][1])
   );
 
@@ -723,10 +746,10 @@ module sidx_composer
     .func_we    (func_we[3][0]),
     .func_addr  (func_addr[3][0]),
     .func_wdata (func_wdata[3]),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
+    .bist_ce    (bist_ce[3]),
+    .bist_we    (bist_we[3]),
+    .bist_addr  (bist_addr[3]),
+    .bist_wdata (bist_wdata[3]),
     .rd_data    (rd_data[3][0])
   );
 
@@ -738,30 +761,43 @@ module sidx_composer
     .func_we    (func_we[3][1]),
     .func_addr  (func_addr[3][1]),
     .func_wdata (func_wdata[3]),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
+    .bist_ce    (bist_ce[3]),
+    .bist_we    (bist_we[3]),
+    .bist_addr  (bist_addr[3]),
+    .bist_wdata (bist_wdata[3]),
     .rd_data    (rd_data[3][1])
   );
 
+  // One march engine a bank keeps the bist side of each macro pair local.
+  // The engines run in step, so done and fail are joined at the pins.
+  for (genvar b = 0; b < 4; b++) begin : g_bist
+    sidx_bist_march #(
+      .NUM       (2),
+      .ROWS_LOG2 (8),
+      .WIDTH     (64)
+    ) u_bist (
+      .clk        (clk),
+      .rst_n      (rst_n_sync),
+      .start      (start),
+      .bist_ce    (bist_ce[b]),
+      .bist_we    (bist_we[b]),
+      .bist_addr  (bist_addr[b]),
+      .bist_wdata (bist_wdata[b]),
+      .rd_data    (rd_data[b]),
+      .done       (bist_bank_done[b]),
+      .fail       (bist_bank_fail[b])
+    );
+  end
 
-  sidx_bist_march #(
-    .NUM       (8),
-    .ROWS_LOG2 (8),
-    .WIDTH     (64)
-  ) u_bist (
-    .clk        (clk),
-    .rst_n      (rst_n_sync),
-    .start      (start),
-    .bist_ce    (bist_ce),
-    .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_wdata (bist_wdata),
-    .rd_data    (rd_data),
-    .done       (bist_done),
-    .fail       (bist_fail)
-  );
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+    end else begin
+      bist_done <= &bist_bank_done;
+      bist_fail <= |bist_bank_fail;
+    end
+  end
 
   // words read this cycle with an error, one count a bank
   always_ff @(posedge clk) begin
@@ -774,111 +810,83 @@ module sidx_composer
     end
   end
 
-  // stage 7: compare with the ways, the stash and the bypass
-  sidx_secded_enc u_step_enc (
-    .data ({4'b0, 1'b1, step_uid_6, step_root_6}),
-    .code (step_code_6)
-  );
-
-  for (genvar k = 0; k < LANES; k++) begin : g_compare
-    sidx_composer_compare u_compare (
-      .bank        (lane_6[k].bank),
-      .root        (lane_6[k].root),
-      .row0        (lane_6[k].row0),
-      .row1        (lane_6[k].row1),
-      .word        (word),
-      .stash_used  (stash_used),
-      .stash_root  (stash_root),
-      .stash_uid   (stash_uid),
-      .bypass      (bypass),
-      .found       (found[k]),
-      .found_uid   (found_uid[k]),
-      .taken       (taken[k])
-    );
-  end
-
-  sidx_composer_relocate u_relocate (
-    .clk          (clk),
-    .select       (step_select_6),
-    .way          (step_way_6),
-    .row          (step_row_6),
-    .word         (word),
-    .bypass       (bypass),
-    .evicted      (evicted),
-    .evicted_root (evicted_root),
-    .evicted_uid  (evicted_uid),
-    .evicted_row  (evicted_row)
-  );
-
-  // Each bank's operation in stage 7 and the step's word are selected by
-  // registers loaded a cycle ahead.
+  // The stash is compared early, half the root at stage 5 and half at stage
+  // 6, and an entry written since the first half is left out. A root that
+  // left the stash or was written into it in those two cycles is in the
+  // bypass or in the word as read, so the three sources still cover every
+  // root.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      op_step_6[b] <= step_valid_5 && step_5.bank == 2'(b);
-      for (int k = 0; k < LANES; k++) begin
-        op_lane_6[b][k] <= valid_5[k] && lane_5[k].define && lane_5[k].bank == 2'(b);
-      end
-      for (int w = 0; w < 2; w++) begin
-        step_select_6[b][w] <= step_5.bank == 2'(b) && step_5.way == w[0];
+    for (int k = 0; k < LANES; k++) begin
+      for (int e = 0; e < STASH_DEPTH; e++) begin
+        stash_low_5[k][e] <= stash_used[e] && stash_root[e][20:0] == stash_key_4[k][e / (STASH_DEPTH / 2)];
+        stash_match_6[k][e] <= stash_low_5[k][e] && !stash_written[e]
+                            && stash_root[e][41:21] == stash_key_5[k][e / (STASH_DEPTH / 2)];
       end
     end
   end
 
-  // encoded word of each bank's write, but for the id of a new root
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      op_code_next[b] = '0;
-      for (int k = 0; k < LANES; k++) begin
-        if (op_lane_6[b][k]) begin
-          op_code_next[b] = op_code_next[b] | root_code_6[k];
+    for (int k = 0; k < LANES; k++) begin
+      stash_found[k] = 1'b0;
+      stash_found_uid[k] = '0;
+      for (int e = 0; e < STASH_DEPTH; e++) begin
+        if (stash_match_6[k][e] && !stash_written[e]) begin
+          stash_found[k] = 1'b1;
+          stash_found_uid[k] = stash_found_uid[k] | stash_uid[e];
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (flush) begin
-      op_lane <= '0;
-      op_step <= '0;
-    end else begin
-      op_lane <= op_lane_6;
-      op_step <= op_step_6;
+    for (int k = 0; k < LANES; k++) begin
+      for (int b = 0; b < 4; b++) begin
+        lane_bank_6[k][b] <= valid_5[k] && lane_5[k].lookup && lane_5[k].bank == 2'(b);
+      end
+    end
+  end
+
+  // Stage 7: each lane takes its bank's compare. The id found waits in the
+  // bank and is taken at stage 8, since only the result needs it.
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      found[k] = stash_found[k];
+      taken[k] = '0;
+      for (int b = 0; b < 4; b++) begin
+        if (lane_bank_6[k][b]) begin
+          found[k] = found[k] | bank_found[b];
+          taken[k] = taken[k] | bank_taken[b];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    op_code <= op_code_next;
     found_7 <= found;
-    found_uid_7 <= found_uid;
     taken_7 <= taken;
-    strike_bank_7 <= strike_bank_6;
-    strike_rows_7 <= strike_rows_6;
-    step_code <= step_code_6;
-    step_root_7 <= step_root_6;
-    step_uid_7 <= step_uid_6;
-    step_other_row_7 <= step_other_row_6;
+    lane_bank_7 <= lane_bank_6;
+    stash_found_uid_7 <= stash_found_uid;
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < LANES; k++) begin
+        op_lane[b][k] <= valid_6[k] && lane_6[k].define && lane_6[k].bank == 2'(b);
+      end
+    end
   end
-
-  sidx_composer_scrub u_scrub (
-    .clk          (clk),
-    .flush        (flush),
-    .read_message (word_message),
-    .corrected    (word_corrected),
-    .read_row     (word_row),
-    .read_data    (word_data),
-    .bypass       (bypass),
-    .issue        (|bank_scrub),
-    .ready        (scrub_ready),
-    .bank         (scrub_bank),
-    .way          (scrub_way),
-    .row          (scrub_row),
-    .code         (scrub_code)
-  );
 
   // stage 8: insert decision
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      found_id_7[k] = found_uid_7[k][0] | found_uid_7[k][1] | found_uid_7[k][2];
+      found_uid_7[k] = stash_found_uid_7[k];
+      for (int b = 0; b < 4; b++) begin
+        if (lane_bank_7[k][b]) begin
+          found_uid_7[k] = found_uid_7[k] | bank_found_uid[b];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
       stash_need[k] = valid_7[k] && lane_7[k].define && !found_7[k] && taken_7[k][0] && taken_7[k][1];
     end
   end
@@ -887,13 +895,12 @@ module sidx_composer
     .valid       (valid_7),
     .message     (lane_7),
     .found       (found_7),
-    .found_uid   (found_id_7),
+    .found_uid   (found_uid_7),
     .taken       (taken_7),
     .stash_ready (stash_ready),
     .queue_ready (queue_ready),
     .queue_id    (queue_id),
     .table_write (table_write),
-    .table_way   (table_way),
     .stash_write (stash_write),
     .stash_rank  (stash_rank),
     .id_rank     (id_rank),
@@ -906,49 +913,34 @@ module sidx_composer
     .uid         (result_uid)
   );
 
-  // writes into the reserved bank cycles, and the bypass entries
+  // each bank's part of the decision, for its reserved write and bypass entry
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [63:0] code;
-      bank_write[b] = '0;
-      bank_write_row0[b] = '0;
-      bank_write_row1[b] = '0;
-      code = '0;
-      commit[b] = '0;
+      define_commit[b] = 1'b0;
+      define_rank[b] = '0;
       for (int k = 0; k < LANES; k++) begin
         if (op_lane[b][k]) begin
-          bank_write[b][table_way[k]] = table_write[k];
-          bank_write_row0[b] = bank_write_row0[b] | lane_7[k].row0;
-          bank_write_row1[b] = bank_write_row1[b] | lane_7[k].row1;
-          code = code | uid_code[id_rank[k]];
-          commit[b].valid = commit[b].valid | table_write[k] | stash_write[k];
-          commit[b].uid = commit[b].uid | new_uid[k];
-          commit[b].root = commit[b].root | lane_7[k].root;
+          define_commit[b] = define_commit[b] | table_write[k] | stash_write[k];
+          define_rank[b] = define_rank[b] | id_rank[k];
         end
       end
-      if (op_step[b]) begin
-        bank_write[b][step_way_7] = 1'b1;
-        bank_write_row0[b] = step_way_7 ? step_other_row_7 : step_row_7;
-        bank_write_row1[b] = step_way_7 ? step_row_7 : step_other_row_7;
-        commit[b].valid = 1'b1;
-        commit[b].uid = step_uid_7;
-        commit[b].root = step_root_7;
-        code = step_code;
-      end
-      bank_write_code[b] = op_code[b] ^ code;
-      commit[b].slot = |bank_write[b];
-      commit[b].way = bank_write[b][1];
-      commit[b].row0 = bank_write_row0[b];
-      commit[b].row1 = bank_write_row1[b];
     end
   end
 
-  sidx_composer_bypass u_bypass (
-    .clk    (clk),
-    .flush  (flush),
-    .commit (commit),
-    .entry  (bypass)
-  );
+  // the root evicted by the step, from its bank
+  always_comb begin
+    evicted = |bank_evicted;
+    evicted_root = '0;
+    evicted_uid = '0;
+    evicted_row = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (step_bank_7[b]) begin
+        evicted_root = evicted_root | bank_evicted_root[b];
+        evicted_uid = evicted_uid | bank_evicted_uid[b];
+        evicted_row = evicted_row | bank_evicted_row[b];
+      end
+    end
+  end
 
   // stash roots decided at this edge are written at the next
   always_ff @(posedge clk) begin
@@ -984,7 +976,7 @@ module sidx_composer
     .step_uid         (evicted_uid),
     .step_row         (evicted_row),
     .step_other_row   (step_row_7),
-    .read_entry       (step_5.entry),
+    .read_entry       (step_4.entry),
     .read_root        (read_root),
     .read_uid         (read_uid),
     .read_other_row   (read_other_row),
@@ -995,6 +987,7 @@ module sidx_composer
     .used             (stash_used),
     .root             (stash_root),
     .uid              (stash_uid),
+    .written          (stash_written),
     .walk_any         (walk_any),
     .used_count       (stash_count)
   );
@@ -1007,7 +1000,7 @@ module sidx_composer
     .taken      (taken_last),
     .head_ready (queue_ready),
     .head_id    (queue_id),
-    .head_code  (uid_code)
+    .head_check (queue_check)
   );
 
   // key register
@@ -1034,19 +1027,22 @@ module sidx_composer
       key_expiry[15*k +: 15] <= lane_7[k].expiry;
       key_strike[27*k +: 27] <= lane_7[k].strike;
       key_put[k] <= lane_7[k].put;
-      key_sbank[2*k +: 2] <= strike_bank_7[k];
-      key_srow[32*k +: 32] <= strike_rows_7[k];
+      key_sbank[2*k +: 2] <= strike_7[k][1:0];
+      key_srow[32*k +: 32] <= strike_7[k][33:2];
     end
   end
 
   // status
   always_ff @(posedge clk) begin
     if (reset) begin
+      stash_count_q <= '0;
       stat_stash <= '0;
       bist_idle <= 1'b0;
     end else begin
-      stat_stash <= 5'(stash_count);
-      bist_idle <= !valid_1 && !valid_2 && !head_valid && slot_valid_3 == '0 && valid_4 == '0
+      // a second flop lets the port flop stand at its pin
+      stash_count_q <= stash_count;
+      stat_stash <= 5'(stash_count_q);
+      bist_idle <= !valid_1 && !head_valid && slot_valid_3 == '0 && valid_4 == '0
                 && valid_5 == '0 && valid_6 == '0 && valid_7 == '0 && key_valid == '0
                 && !step_valid_3 && !step_valid_4 && !step_valid_5 && !step_valid_6 && !step_valid_7;
     end

@@ -1,7 +1,7 @@
 module sidx_composer_beat_fifo
   import sidx_composer_pkg::*;
 #(
-  parameter int DEPTH = 8,
+  parameter int DEPTH = 4,
   parameter int COUNT_BITS = $clog2(DEPTH + 1)
 ) (
   input  logic                  clk,
@@ -9,26 +9,39 @@ module sidx_composer_beat_fifo
   input  logic                  scan_en,
 
   input  logic                  push,
-  input  head_t                 push_data,
+  input  beat_t                 push_data,
   input  logic                  pop,
 
   output logic                  head_valid,
-  output head_t                 head,
+  output beat_t                 head,
   output logic [COUNT_BITS-1:0] count
 );
 
-  logic [DEPTH-1:0] write_select;
-  logic [DEPTH-1:0] read_select;
-  logic [DEPTH-1:0] issue_select;
-  logic             empty;
-  head_t            entry [DEPTH];
-  head_t            stored_head;
+  localparam int STORE = DEPTH - 1;
+  localparam int STORE_BITS = $clog2(DEPTH);
 
-  // Every beat from stage 2 is written, also one that issues from the
-  // bypass at once, so the entry clock enables wait for no issue decision.
-  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+  logic [STORE-1:0]      write_select;
+  logic [STORE-1:0]      read_select;
+  logic [STORE_BITS-1:0] stored;
+  logic                  free;
+  logic                  refill;
+  logic                  keep;
+  logic                  head_clock;
+  beat_t                 entry [STORE];
+  beat_t                 stored_head;
+
+  // The head beat stands in a register of its own, so that issue reads
+  // registers only. It is refilled from the store, or straight from stage 2
+  // when the store is empty. Every beat from stage 2 is written into the
+  // store, also one that goes to the head at once, so the entry clock
+  // enables wait for no issue decision.
+  assign free = !head_valid || pop;
+  assign refill = free && stored != '0;
+  assign keep = push && !(free && stored == '0);
+
+  for (genvar e = 0; e < STORE; e++) begin : g_entry
     logic  entry_clock;
-    head_t stored;
+    beat_t value;
 
     sidx_clock_gate u_gate (
       .clk       (clk),
@@ -38,63 +51,52 @@ module sidx_composer_beat_fifo
     );
 
     always_ff @(posedge entry_clock) begin
-      stored <= push_data;
+      value <= push_data;
     end
 
-    assign entry[e] = stored;
+    assign entry[e] = value;
+  end
+
+  always_comb begin
+    stored_head = '0;
+    for (int e = 0; e < STORE; e++) begin
+      if (read_select[e]) begin
+        stored_head = stored_head | entry[e];
+      end
+    end
+  end
+
+  sidx_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (free),
+    .scan_en   (scan_en),
+    .gated_clk (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head <= stored != '0 ? stored_head : push_data;
   end
 
   always_ff @(posedge clk) begin
     if (flush) begin
-      write_select <= DEPTH'(1);
-      read_select <= DEPTH'(1);
-      issue_select <= DEPTH'(1);
-      count <= '0;
-      empty <= 1'b1;
+      head_valid <= 1'b0;
+      write_select <= STORE'(1);
+      read_select <= STORE'(1);
+      stored <= '0;
     end else begin
-      if (push) begin
-        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      if (free) begin
+        head_valid <= stored != '0 || push;
       end
-      if (pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-        issue_select <= {issue_select[DEPTH-2:0], issue_select[DEPTH-1]};
+      if (keep) begin
+        write_select <= {write_select[STORE-2:0], write_select[STORE-1]};
       end
-      count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
-      empty <= count + COUNT_BITS'(push) == COUNT_BITS'(pop);
+      if (refill) begin
+        read_select <= {read_select[STORE-2:0], read_select[STORE-1]};
+      end
+      stored <= stored + STORE_BITS'(keep) - STORE_BITS'(refill);
     end
   end
 
-  // The fields that issue decides on are read by a copy of the pointer,
-  // which keeps the wide message fields off their select.
-  always_comb begin
-    stored_head = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      if (read_select[e]) begin
-        stored_head.tag = stored_head.tag | entry[e].tag;
-        for (int s = 0; s < 4; s++) begin
-          stored_head.slot[s].kind = stored_head.slot[s].kind | entry[e].slot[s].kind;
-          stored_head.slot[s].root = stored_head.slot[s].root | entry[e].slot[s].root;
-          stored_head.slot[s].expiry = stored_head.slot[s].expiry | entry[e].slot[s].expiry;
-          stored_head.slot[s].strike = stored_head.slot[s].strike | entry[e].slot[s].strike;
-          stored_head.slot[s].put = stored_head.slot[s].put | entry[e].slot[s].put;
-        end
-      end
-      if (issue_select[e]) begin
-        for (int s = 0; s < 4; s++) begin
-          stored_head.slot[s].valid = stored_head.slot[s].valid | entry[e].slot[s].valid;
-          stored_head.slot[s].lookup = stored_head.slot[s].lookup | entry[e].slot[s].lookup;
-          stored_head.slot[s].define = stored_head.slot[s].define | entry[e].slot[s].define;
-          stored_head.slot[s].bank = stored_head.slot[s].bank | entry[e].slot[s].bank;
-        end
-        stored_head.row0 = stored_head.row0 | entry[e].row0;
-        stored_head.row1 = stored_head.row1 | entry[e].row1;
-        stored_head.same_bank = stored_head.same_bank | entry[e].same_bank;
-        stored_head.banks = stored_head.banks | entry[e].banks;
-      end
-    end
-  end
-
-  assign head_valid = push || !empty;
-  assign head = empty ? push_data : stored_head;
+  assign count = COUNT_BITS'(head_valid) + COUNT_BITS'(stored);
 
 endmodule

@@ -7,7 +7,8 @@ module sidx_composer_clear (
 
   output logic       clearing,
   output logic [7:0] row,
-  output logic       ready
+  output logic       ready,
+  output logic       ready_pin
 );
 
   // One row of all eight macros a cycle. The clear starts a cycle after the
@@ -22,11 +23,14 @@ module sidx_composer_clear (
     end
   end
 
+  // the port flop drives its pin alone
   always_ff @(posedge clk) begin
     if (reset) begin
       ready <= 1'b0;
+      ready_pin <= 1'b0;
     end else begin
       ready <= !clearing && !start && !bist_clear && !bist_mode;
+      ready_pin <= !clearing && !start && !bist_clear && !bist_mode;
     end
   end
 

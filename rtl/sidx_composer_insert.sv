@@ -14,7 +14,6 @@ module sidx_composer_insert
   input  logic [LANES-1:0][9:0]           queue_id,
 
   output logic [LANES-1:0]                table_write,
-  output logic [LANES-1:0]                table_way,
   output logic [LANES-1:0]                stash_write,
   output logic [LANES-1:0][RANK_BITS-1:0] stash_rank,
   output logic [LANES-1:0][RANK_BITS-1:0] id_rank,
@@ -57,7 +56,6 @@ module sidx_composer_insert
         id_count = id_count + 1'b1;
       end
       table_write[k] = commit[k] && !full[k];
-      table_way[k] = taken[k][0];
       stash_write[k] = commit[k] && full[k];
       new_uid[k] = queue_id[id_rank[k]];
     end

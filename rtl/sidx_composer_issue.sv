@@ -27,9 +27,8 @@ module sidx_composer_issue
   input  logic [3:0]                   next_way,
   input  logic [3:0][7:0]              next_row,
 
-  // waiting correction write-back
-  input  logic                         scrub_ready,
-  input  logic [1:0]                   scrub_bank,
+  // correction write-back waiting in each bank
+  input  logic [3:0]                   scrub_ready,
 
   // bank accesses loaded at this edge
   output logic [3:0]                   bank_message,
@@ -43,6 +42,7 @@ module sidx_composer_issue
   // stage 3 register, one place per slot
   output logic [3:0]                   slot_valid,
   output message_t [3:0]               slot_message,
+  output logic [3:0][33:0]             slot_strike,
   output logic                         step_valid,
   output step_t                        step,
 
@@ -137,8 +137,8 @@ module sidx_composer_issue
       bank_message[b] = run && head_valid && head.banks[b];
       for (int s = 0; s < 4; s++) begin
         if (pending[s] && head.slot[s].lookup && slot_bank[s][b] && !seen) begin
-          bank_row0[b] = head.row0[s];
-          bank_row1[b] = head.row1[s];
+          bank_row0[b] = head.slot[s].row0;
+          bank_row1[b] = head.slot[s].row1;
           seen = 1'b1;
         end
         if (go[s] && head.slot[s].lookup && slot_bank[s][b]) begin
@@ -174,7 +174,7 @@ module sidx_composer_issue
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_scrub[b] = enable && scrub_ready && scrub_bank == 2'(b) && !bank_message[b] && !reserved[0][b] && !bank_step[b];
+      bank_scrub[b] = enable && scrub_ready[b] && !bank_message[b] && !reserved[0][b];
     end
   end
 
@@ -189,9 +189,10 @@ module sidx_composer_issue
       message[s].lookup = head.slot[s].lookup;
       message[s].define = head.slot[s].define;
       message[s].bank = head.slot[s].bank;
-      message[s].row0 = head.row0[s];
-      message[s].row1 = head.row1[s];
+      message[s].row0 = head.slot[s].row0;
+      message[s].row1 = head.slot[s].row1;
       message[s].root = head.slot[s].root;
+      message[s].check = head.check[s];
       message[s].expiry = head.slot[s].expiry;
       message[s].strike = head.slot[s].strike;
       message[s].put = head.slot[s].put;
@@ -225,8 +226,12 @@ module sidx_composer_issue
     end
   end
 
+  // the first fifth of each slot's strike hash
   always_ff @(posedge clk) begin
     slot_message <= message;
+    for (int s = 0; s < 4; s++) begin
+      slot_strike[s] <= strike_hash({25'b0, head.slot[s].root[16:0]}, 15'b0, 27'b0, 1'b0);
+    end
     step <= step_next;
   end
 

@@ -9,6 +9,8 @@ package sidx_composer_pkg;
     logic        lookup;
     logic        define;
     logic [1:0]  bank;
+    logic [7:0]  row0;
+    logic [7:0]  row1;
     logic [41:0] root;
     logic [14:0] expiry;
     logic [26:0] strike;
@@ -20,12 +22,12 @@ package sidx_composer_pkg;
     slot_t [3:0] slot;
   } beat_t;
 
-  // beat as held in the fifo, with what issue needs precomputed
+  // head beat with what issue needs from it and the check bits of each
+  // root's word
   typedef struct packed {
     logic [4:0]       tag;
     slot_t [3:0]      slot;
-    logic [3:0][7:0]  row0;
-    logic [3:0][7:0]  row1;
+    logic [3:0][6:0]  check;
     logic [3:0][3:0]  same_bank;
     logic [3:0]       banks;
   } head_t;
@@ -41,6 +43,7 @@ package sidx_composer_pkg;
     logic [7:0]  row0;
     logic [7:0]  row1;
     logic [41:0] root;
+    logic [6:0]  check;
     logic [14:0] expiry;
     logic [26:0] strike;
     logic        put;
@@ -92,6 +95,10 @@ package sidx_composer_pkg;
   // one beat issues at most four root definitions, so the stash never overflows
   localparam int HOLD_LEVEL = STASH_DEPTH - 4;
 
+  // codeword positions of the check bits, overall parity first
+  localparam int CHECK_BITS = 7;
+  localparam int CHECK_POSITION [CHECK_BITS] = '{0, 1, 2, 4, 8, 16, 32};
+
   // root hashes
   function automatic logic [1:0] root_bank(logic [41:0] root);
     logic [1:0] bank;
@@ -107,6 +114,87 @@ package sidx_composer_pkg;
       row[j] = ^(root & sidx_hash_pkg::ROOT_MASK[way ? 10 + j : 2 + j]);
     end
     return row;
+  endfunction
+
+  // Strike hash of a key; bits 1:0 are the bank and bits 33:2 the four way
+  // rows. It is linear, so parts of the key can be hashed in different
+  // stages and added.
+  function automatic logic [33:0] strike_hash(logic [41:0] root, logic [14:0] expiry, logic [26:0] strike, logic put);
+    logic [90:0] key;
+    logic [33:0] hash;
+    key = '0;
+    for (int i = 0; i < 6; i++) begin
+      key[43 + 8*i +: 7] = root[7*i +: 7];
+    end
+    key[42:28] = expiry;
+    key[27:1] = strike;
+    key[0] = put;
+    for (int j = 0; j < 34; j++) begin
+      hash[j] = ^(key & sidx_hash_pkg::STRIKE_MASK[j]);
+    end
+    return hash;
+  endfunction
+
+  // root word data bits at their codeword positions, check bits left zero
+  function automatic logic [63:0] code_data(logic [56:0] data);
+    logic [63:0] code;
+    int index;
+    code = '0;
+    index = 0;
+    for (int position = 3; position < 64; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        code[position] = data[index];
+        index++;
+      end
+    end
+    return code;
+  endfunction
+
+  function automatic logic [CHECK_BITS-1:0] code_check(logic [63:0] code);
+    logic [CHECK_BITS-1:0] check;
+    for (int i = 0; i < CHECK_BITS; i++) begin
+      check[i] = code[CHECK_POSITION[i]];
+    end
+    return check;
+  endfunction
+
+  // Masks of the check bits over the data bits, the same code as the shared
+  // encoder. Each check bit is then one flat parity.
+  function automatic logic [CHECK_BITS-1:0][56:0] check_masks();
+    logic [CHECK_BITS-1:0][56:0] mask;
+    int index;
+    mask = '0;
+    index = 0;
+    for (int position = 3; position < 64; position++) begin
+      if ((position & (position - 1)) != 0) begin
+        mask[0][index] = ($countones(position) % 2) == 0;
+        for (int k = 0; k < 6; k++) begin
+          mask[k + 1][index] = position[k];
+        end
+        index++;
+      end
+    end
+    return mask;
+  endfunction
+
+  localparam logic [CHECK_BITS-1:0][56:0] CHECK_MASK = check_masks();
+
+  function automatic logic [CHECK_BITS-1:0] data_check(logic [56:0] data);
+    logic [CHECK_BITS-1:0] check;
+    for (int i = 0; i < CHECK_BITS; i++) begin
+      check[i] = ^(data & CHECK_MASK[i]);
+    end
+    return check;
+  endfunction
+
+  // codeword from its data bits and its check bits
+  function automatic logic [63:0] code_join(logic [56:0] data, logic [CHECK_BITS-1:0] check);
+    logic [63:0] code;
+    code = code_data(data);
+    for (int i = 0; i < CHECK_BITS; i++) begin
+      code[CHECK_POSITION[i]] = check[i];
+    end
+    return code;
   endfunction
 
 endpackage

@@ -1,5 +1,6 @@
 module sidx_composer_root_queue
   import sidx_pkg::*;
+  import sidx_composer_pkg::*;
 #(
   parameter int TAKE_BITS = $clog2(LANES + 1)
 ) (
@@ -12,7 +13,7 @@ module sidx_composer_root_queue
 
   output logic [LANES-1:0]       head_ready,
   output logic [LANES-1:0][9:0]  head_id,
-  output logic [LANES-1:0][63:0] head_code
+  output logic [LANES-1:0][CHECK_BITS-1:0] head_check
 );
 
   localparam int COUNT_BITS = $clog2(ROOT_QUEUE_DEPTH + 1);
@@ -26,7 +27,7 @@ module sidx_composer_root_queue
   logic [9:0]                  base_now;
   logic [COUNT_BITS-1:0]       count_now;
   logic [WINDOW-1:0][9:0]      window;
-  logic [WINDOW-1:0][63:0]     window_code;
+  logic [WINDOW-1:0][CHECK_BITS-1:0] window_check;
   logic [3:0]                  pushed;
 
   // Pushes are registered at the pins and counted from the next cycle, as
@@ -46,8 +47,8 @@ module sidx_composer_root_queue
     end
   end
 
-  // ids from the head on, for any number taken at the last edge, and their
-  // part of the root word code
+  // ids from the head on, for any number taken at the last edge, and the
+  // check bits of their part of the root word
   for (genvar i = 0; i < WINDOW; i++) begin : g_window
     logic [9:0]  id;
     logic [63:0] code;
@@ -61,7 +62,7 @@ module sidx_composer_root_queue
 
     always_ff @(posedge clk) begin
       window[i] <= id;
-      window_code[i] <= code;
+      window_check[i] <= code_check(code);
     end
   end
 
@@ -69,7 +70,7 @@ module sidx_composer_root_queue
     for (int n = 0; n < LANES; n++) begin
       head_ready[n] = count_now > COUNT_BITS'(n);
       head_id[n] = window[32'(taken) + n];
-      head_code[n] = window_code[32'(taken) + n];
+      head_check[n] = window_check[32'(taken) + n];
     end
   end
 

@@ -44,6 +44,7 @@ module sidx_composer_stash
   output logic [STASH_DEPTH-1:0]              used,
   output logic [STASH_DEPTH-1:0][41:0]        root,
   output logic [STASH_DEPTH-1:0][9:0]         uid,
+  output logic [STASH_DEPTH-1:0]              written,
   output logic                                walk_any,
   output logic [COUNT_BITS-1:0]               used_count
 );
@@ -61,6 +62,7 @@ module sidx_composer_stash
   logic [ENTRY_BITS:0]                    head;
   logic [ENTRY_BITS:0]                    tail;
   logic [ENTRY_BITS:0]                    free_count;
+  logic [ENTRY_BITS:0]                    free_next;
   logic [ENTRY_BITS-1:0]                  alloc_count;
   logic [STASH_DEPTH-1:0][ENTRY_BITS-1:0] free_list;
   logic [LANES-1:0][ENTRY_BITS-1:0]       free_pick;
@@ -75,20 +77,23 @@ module sidx_composer_stash
 
   // Free entries wait in a list. Each edge's allocations take the entries
   // from the head in rank order, picked a cycle ahead, and a freed entry
-  // joins at the tail a cycle after its step.
-  assign free_count = tail - head;
+  // joins at the tail a cycle after its step. The length of the list has a
+  // register of its own, so room need not subtract the pointers.
   assign alloc_count = ENTRY_BITS'($countones(alloc));
+  assign free_next = free_count + (ENTRY_BITS + 1)'(freed) - (ENTRY_BITS + 1)'(alloc_count);
 
   always_ff @(posedge clk) begin
     if (flush) begin
       head <= '0;
       tail <= (ENTRY_BITS + 1)'(STASH_DEPTH);
+      free_count <= (ENTRY_BITS + 1)'(STASH_DEPTH);
       freed <= 1'b0;
     end else begin
       head <= head + (ENTRY_BITS + 1)'(alloc_count);
       if (freed) begin
         tail <= tail + 1'b1;
       end
+      free_count <= free_next;
       freed <= step_done && !step_evicted;
     end
   end
@@ -113,13 +118,18 @@ module sidx_composer_stash
   // The ranks of the next edge's allocations must stay below the entries
   // left after this edge's. Roots that want an entry at this edge are all
   // counted, and one that is refused for want of an id leaves no id to a
-  // later root either. Freed entries count once in the list.
+  // later root either. Freed entries count once in the list. The list length
+  // is compared with every count first, and the count of late roots only
+  // selects.
   always_comb begin
-    logic [ENTRY_BITS+1:0] left;
-    left = (ENTRY_BITS + 2)'(free_count) + (ENTRY_BITS + 2)'(freed) - (ENTRY_BITS + 2)'(alloc_count)
-         - (ENTRY_BITS + 2)'($countones(need));
+    logic [2*LANES:0] above;
+    int               wanting;
+    for (int t = 0; t <= 2 * LANES; t++) begin
+      above[t] = free_next > (ENTRY_BITS + 1)'(t);
+    end
+    wanting = $countones(need);
     for (int n = 0; n < LANES; n++) begin
-      room_next[n] = !left[ENTRY_BITS+1] && left > (ENTRY_BITS + 2)'(n);
+      room_next[n] = above[wanting + n];
     end
   end
 
@@ -146,6 +156,15 @@ module sidx_composer_stash
       end
       step_write[e] = step_done && step_entry == ENTRY_BITS'(e);
       issue_write[e] = step_issue && step_issue_entry == ENTRY_BITS'(e);
+    end
+  end
+
+  // entries written at the last edge
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      written <= '0;
+    end else begin
+      written <= alloc_write | step_write;
     end
   end
 
