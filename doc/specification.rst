@@ -294,10 +294,15 @@ step tries its slot in the other way. A walk begins at way 0 and gives up after
 searches, and its walk is not tried again before the next clear.
 
 Each step is a read and a write of one bank, issued like a message. Steps use
-bank cycles that messages leave free. While some stash entry still has a walk
-under way and the stash holds 12 or more roots (counting root definitions
-between issue and compare), the issue stage holds back new messages and gives
-every bank cycle to the engine. Root writes by the engine go through the
+bank cycles that messages leave free, one step a cycle, at most one in flight
+per stash entry. While the stash holds 12 or more roots (counting root
+definitions between issue and decision) and either a walk is under way or a
+root definition is in flight, the issue stage holds back new messages and
+gives every bank cycle to the engine. The second condition matters: with the
+hold tied to walks alone, definitions issued while no walk runs can fill the
+stash behind a walk that starts later, and a root is refused while the engine
+still has moves (found by model/composer_pipe.m). The level of 12 leaves room
+for the definitions that can issue in the cycle the hold takes to act. Root writes by the engine go through the
 composer's bypass under the same rule as inserts, and each step decides on its
 read merged with the bypass, so a walk and a definition in flight cannot
 overwrite each other.
@@ -424,6 +429,15 @@ no stall crosses more than one stage.
 
 A wait because of a bank, macro or port counts in CONFLICTS, once per wait
 point and cycle.
+
+The protocol models (model/README.rst) fixed these further rules. The
+reorder-buffer entry is taken when the beat is accepted. Returned series IDs
+are handed out in the order they reach the allocator. Expiry definitions read
+and reserve only the expiry macro. A reserved write cycle stays reserved even
+when the definition writes nothing. The bypass is merged oldest entry first,
+and write data is built from the merged row. "Written since its read" counts
+every write from the read edge onward, including one that lands at the edge at
+which the write-back is formed.
 
 Root definitions and misses need no slice bank. They cross the crossbar to the
 slice of their underlying ID (root definitions) or of their slot number (misses

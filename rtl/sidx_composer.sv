@@ -102,6 +102,9 @@ module sidx_composer
   logic [2:0]                       credit_return;
   logic [CLAIM_BITS-1:0]            claim;
   logic [CLAIM_BITS-1:0]            claim_next;
+  logic [CLAIM_BITS-1:0]            define_flight;
+  logic [CLAIM_BITS-1:0]            define_flight_next;
+  logic                             define_any;
   logic [4:0]                       claim_above;
   logic [LANES-1:0]                 settled;
   logic                             freed;
@@ -425,11 +428,15 @@ module sidx_composer
       credit_return <= '0;
       claim <= '0;
       claim_above <= '0;
+      define_flight <= '0;
+      define_any <= 1'b0;
       settled <= '0;
       freed <= 1'b0;
     end else begin
       credit_return <= key_credit;
       claim <= claim_next;
+      define_flight <= define_flight_next;
+      define_any <= define_flight_next != '0;
       for (int j = 0; j <= 4; j++) begin
         claim_above[j] <= claim_next >= CLAIM_BITS'(HOLD_LEVEL - j);
       end
@@ -447,6 +454,17 @@ module sidx_composer
     end
   end
 
+  // root definitions between issue and their decision
+  always_comb begin
+    define_flight_next = define_flight;
+    for (int s = 0; s < 4; s++) begin
+      define_flight_next = define_flight_next + CLAIM_BITS'(slot_valid_3[s] && slot_message_3[s].define);
+    end
+    for (int k = 0; k < LANES; k++) begin
+      define_flight_next = define_flight_next - CLAIM_BITS'(valid_7[k] && lane_7[k].define);
+    end
+  end
+
   sidx_composer_issue u_issue (
     .clk             (clk),
     .flush           (flush),
@@ -457,6 +475,7 @@ module sidx_composer
     .credit_return   (credit_return),
     .claim_above     (claim_above),
     .walk_any        (walk_any),
+    .define_any      (define_any),
     .next_valid      (next_valid),
     .next_entry      (next_entry),
     .next_way        (next_way),

@@ -20,6 +20,7 @@ module sidx_composer_issue
   // the hold level less j
   input  logic [4:0]                   claim_above,
   input  logic                         walk_any,
+  input  logic                         define_any,
 
   // next relocation step of each bank
   input  logic [3:0]                   next_valid,
@@ -81,8 +82,9 @@ module sidx_composer_issue
     end
   end
 
-  // The stash is kept from overflowing while walks can still empty it. The
-  // definitions issued at the last edge are added here, the rest is in claim.
+  // The stash is kept from overflowing while walks can still empty it, or
+  // while a root definition in flight can still start one. The definitions
+  // issued at the last edge are added here, the rest is in claim.
   always_comb begin
     logic [2:0] defines;
     defines = '0;
@@ -93,7 +95,7 @@ module sidx_composer_issue
     for (int j = 0; j <= 4; j++) begin
       hold = hold || (claim_above[j] && defines >= 3'(j));
     end
-    hold = hold && walk_any;
+    hold = hold && (walk_any || define_any || defines != 3'd0);
   end
 
   // A cycle issues only with credits for a full set of lanes, which keeps
