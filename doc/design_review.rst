@@ -143,3 +143,12 @@ specification and the bench run (``+test=NAME``) or flow run that covers it.
        signed-off power, SRAM estimates included (the default for a hardened
        block), and the top's power report is checked to contain the 92 mW.
      - top sign-off power and ir checks
+   * - M1
+     - Found by model/composer_pipe.m after the S2 fix: root definitions issued
+       while no walk ran filled the stash; a walk then started, and a later root
+       found both slots and the stash full and was refused, although the engine
+       still had moves.
+     - serious
+     - The issue hold also applies while a root definition is in flight, not
+       only while a walk is under way.
+     - model/composer_pipe.m (``ROOTS=5,STASH=1``), ``roots``, ``stash``
