@@ -56,89 +56,96 @@ module sidx_slice
   logic                  conflict;
   logic [3:0]            strike_busy;
 
-  logic [3:0]            expiry_ce;
-  logic [3:0]            expiry_we;
-  logic [5:0]            expiry_address [4];
-  logic [255:0]          expiry_data [4];
-  logic [255:0]          expiry_rows [4];
-  logic [15:0]           strike_ce;
-  logic [15:0]           strike_we;
-  logic [7:0]            strike_address [16];
-  logic [127:0]          strike_data [4];
-  logic [127:0]          strike_rows [16];
-
-  logic                  strike_bist_ce;
-  logic                  strike_bist_we;
-  logic [7:0]            strike_bist_address;
-  logic [127:0]          strike_bist_data;
-  logic                  strike_bist_done;
-  logic                  strike_bist_fail;
-  logic                  expiry_bist_ce;
-  logic                  expiry_bist_we;
-  logic [5:0]            expiry_bist_address;
-  logic [255:0]          expiry_bist_data;
-  logic                  expiry_bist_done;
-  logic                  expiry_bist_fail;
-
   logic [PORTS-1:0]      valid_10;
   message_t              message_10 [PORTS];
   logic [PORTS-1:0]      valid_11;
   message_t              message_11 [PORTS];
   logic [PORTS-1:0]      valid_12;
   message_t              message_12 [PORTS];
+  logic [PORTS-1:0]      valid_13;
+  message_t              message_13 [PORTS];
 
-  logic [PORTS-1:0]      expiry_found;
-  logic [3:0]            expiry_index [PORTS];
-  logic [PORTS-1:0]      expiry_parity;
-  logic [PORTS-1:0]      expiry_insert;
-  expiry_bypass_t        expiry_commit [PORTS];
-  logic [255:0]          expiry_write_data [PORTS];
+  logic [3:0]            expiry_ce;
+  logic [3:0]            expiry_we;
+  logic [3:0]            expiry_request;
+  logic [3:0]            expiry_clear;
+  logic [5:0]            expiry_address [4];
+  logic [255:0]          expiry_wdata [4];
+  logic [255:0]          expiry_rows [4];
+  logic [15:0]           strike_ce;
+  logic [15:0]           strike_we;
+  logic [7:0]            strike_address [16];
+  logic [127:0]          strike_wdata [16];
+  logic [127:0]          strike_rows [16];
+
+  logic                  march_start;
+  logic [15:0]           strike_bist_ce;
+  logic [15:0]           strike_bist_we;
+  logic [7:0]            strike_bist_address [16];
+  logic [127:0]          strike_bist_data [16];
+  logic                  strike_bist_done;
+  logic                  strike_bist_fail;
+  logic [3:0]            expiry_bist_ce;
+  logic [3:0]            expiry_bist_we;
+  logic [5:0]            expiry_bist_address [4];
+  logic [255:0]          expiry_bist_data [4];
+  logic                  expiry_bist_done;
+  logic                  expiry_bist_fail;
+
+  expiry_key_t           expiry_key [4];
+  logic [15:0]           expiry_new_field [4];
+  expiry_result_t        expiry_result [4];
   logic [PORTS-1:0]      expiry_slot;
   logic [3:0]            expiry_write_macro [PORTS];
   logic [5:0]            expiry_write_address [PORTS];
-  logic [ENTRY_BITS-1:0] read_entry [PORTS][8];
-  logic [7:0]            read_corrected [PORTS];
-  logic [7:0]            read_uncorrectable [PORTS];
+  logic [PORTS-1:0]      expiry_found;
+  logic [3:0]            expiry_index [PORTS];
+  logic [PORTS-1:0]      expiry_parity;
+
+  logic [PORTS-1:0]      parity_11;
+  strike_key_t           strike_key [8];
+  way_result_t           way_result [16];
+  logic [15:0]           way_load;
+  logic [1:0]            way_replace [16];
 
   logic [7:0]            early_location [PORTS][(STRIKE_BYPASS_STAGES - 1) * PORTS];
   logic [3:0]            row_match [PORTS][PORTS];
   logic [7:0]            early_location_13 [PORTS][(STRIKE_BYPASS_STAGES - 1) * PORTS];
   logic [3:0]            row_match_13 [PORTS][PORTS];
 
-  logic [PORTS-1:0]      valid_13;
-  message_t              message_13 [PORTS];
-  logic [PORTS-1:0]      found_13;
-  logic [3:0]            index_13 [PORTS];
-  logic [PORTS-1:0]      parity_13;
-  logic [ENTRY_BITS-1:0] entry_13 [PORTS][8];
-  logic [7:0]            corrected_13 [PORTS];
-  logic [7:0]            uncorrectable_13 [PORTS];
-  logic [PORTS-1:0]      strike_read_13;
-  logic [3:0]            bank_13 [PORTS];
-  logic [PORTS-1:0]      corrected_any;
-  logic [PORTS-1:0]      uncorrectable_any;
-  logic [31:0]           row_13 [PORTS];
+  way_result_t           way_13 [PORTS][4];
 
   logic [PORTS-1:0]      result_hit;
   logic [13:0]           result_id [PORTS];
   logic [PORTS-1:0]      give_back;
-  logic [PORTS-1:0]      strike_insert;
+  logic [PORTS-1:0]      corrected_any;
+  logic [PORTS-1:0]      uncorrectable_any;
+  write_command_t        command [PORTS];
+  write_command_t        command_14 [PORTS];
+  strike_bypass_t        strike_commit [PORTS];
+  strike_bypass_t        strike_bypass [STRIKE_BYPASS_STAGES * PORTS];
+  logic [PORTS-1:0]      strike_slot;
+  logic [PORTS-1:0]      strike_write;
+  logic [3:0]            strike_write_bank [PORTS];
   logic [3:0]            strike_write_way [PORTS];
   logic [31:0]           strike_write_rows [PORTS];
-  logic [PORTS-1:0]      strike_slot;
-  logic [127:0]          strike_write_data [PORTS];
-  logic [3:0]            strike_write_bank [PORTS];
-  strike_bypass_t        strike_commit [PORTS];
 
-  expiry_bypass_t        expiry_bypass [EXPIRY_BYPASS_STAGES * PORTS];
-  strike_bypass_t        strike_bypass [STRIKE_BYPASS_STAGES * PORTS];
+  logic [3:0]            write_load [4];
+  logic [3:0]            series_bank;
+  logic [1:0]            write_replace [4];
+  logic [127:0]          write_code [4];
 
+  logic [PORTS-1:0]      strike_read_13;
+  logic [3:0]            bank_13 [PORTS];
+  logic [31:0]           row_13 [PORTS];
+  logic [3:0]            corrected_13 [PORTS];
+  logic [3:0]            uncorrectable_13 [PORTS];
+  logic [3:0]            taken_13 [PORTS];
   logic                  scrub_held;
   logic                  scrub_write;
   logic [3:0]            scrub_bank;
   logic [3:0]            scrub_way;
   logic [7:0]            scrub_row;
-  logic [127:0]          scrub_data;
 
   // reset and clear
   sidx_reset_sync u_reset_sync (
@@ -203,15 +210,39 @@ module sidx_slice
     end
   end
 
+  // message fields beside the sram access
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      valid_10 <= '0;
+      valid_11 <= '0;
+      valid_12 <= '0;
+      valid_13 <= '0;
+    end else begin
+      valid_10 <= issue;
+      valid_11 <= valid_10;
+      valid_12 <= valid_11;
+      valid_13 <= valid_12;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    message_10 <= head;
+    message_11 <= message_10;
+    message_12 <= message_11;
+    message_13 <= message_12;
+  end
+
   // sram input registers
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       expiry_slot[p] = valid_12[p] && message_12[p].writes_expiry;
       expiry_write_macro[p] = message_12[p].macro_select;
       expiry_write_address[p] = message_12[p].uid[9:4];
-      strike_slot[p] = valid_13[p] && message_13[p].writes_strike;
-      strike_write_bank[p] = message_13[p].bank_select;
-      strike_write_rows[p] = message_13[p].srow;
+      strike_slot[p] = command_14[p].slot;
+      strike_write[p] = command_14[p].insert;
+      strike_write_bank[p] = command_14[p].bank_select;
+      strike_write_way[p] = command_14[p].way;
+      strike_write_rows[p] = {4{command_14[p].row}};
     end
   end
 
@@ -224,33 +255,72 @@ module sidx_slice
     .head                 (head),
     .issue                (issue),
     .expiry_slot          (expiry_slot),
-    .expiry_write         (expiry_insert),
     .expiry_write_macro   (expiry_write_macro),
     .expiry_write_address (expiry_write_address),
-    .expiry_write_data    (expiry_write_data),
     .strike_slot          (strike_slot),
-    .strike_write         (strike_insert),
+    .strike_write         (strike_write),
     .strike_write_bank    (strike_write_bank),
     .strike_write_way     (strike_write_way),
     .strike_write_rows    (strike_write_rows),
-    .strike_write_data    (strike_write_data),
-    .scrub_held           (scrub_held),
     .scrub_write          (scrub_write),
     .scrub_bank           (scrub_bank),
     .scrub_way            (scrub_way),
     .scrub_row            (scrub_row),
-    .scrub_data           (scrub_data),
-    .expiry_ce            (expiry_ce),
-    .expiry_we            (expiry_we),
+    .expiry_request       (expiry_request),
+    .expiry_clear         (expiry_clear),
     .expiry_address       (expiry_address),
-    .expiry_data          (expiry_data),
     .strike_ce            (strike_ce),
     .strike_we            (strike_we),
-    .strike_address       (strike_address),
-    .strike_data          (strike_data)
+    .strike_address       (strike_address)
   );
 
-  // stages 11 and 12: macros and their read registers
+  // keys of the messages whose rows arrive at the macros, with the parity
+  // of each expiry as the table stores it
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      parity_11[p] <= ^message_10[p].expiry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      expiry_key_t next;
+      next = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (valid_11[p] && message_11[p].reads_expiry && message_11[p].macro_select[m]) begin
+          next.read = 1'b1;
+          next.usable = message_11[p].expiry != 15'd0;
+          next.slot = message_11[p].writes_expiry;
+          next.define = message_11[p].writes_expiry && (message_11[p].expiry != 15'd0);
+          next.row = message_11[p].uid[9:4];
+          next.field = {parity_11[p], message_11[p].expiry};
+        end
+      end
+      expiry_key[m] <= next;
+      expiry_new_field[m] <= next.field;
+    end
+  end
+
+  // one copy of a bank's key for ways 0 and 1 and one for ways 2 and 3
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      strike_key_t next;
+      next = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (valid_11[p] && message_11[p].reads_strike && message_11[p].bank_select[b]) begin
+          next.read = 1'b1;
+          next.series = message_11[p].writes_strike;
+          next.luid = message_11[p].uid[9:2];
+          next.strike = message_11[p].strike;
+          next.put = message_11[p].put;
+        end
+      end
+      strike_key[2*b] <= next;
+      strike_key[2*b + 1] <= next;
+    end
+  end
+
+  // beside each macro its sram, read register, compare and write data
   sidx_sram_256x128 u_strike_b0_w0 (
     .clk        (clk),
     .bist_mode  (bist_mode),
@@ -258,12 +328,24 @@ module sidx_slice
     .func_ce    (strike_ce[0]),
     .func_we    (strike_we[0]),
     .func_addr  (strike_address[0]),
-    .func_wdata (strike_data[0]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[0]),
+    .bist_ce    (strike_bist_ce[0]),
+    .bist_we    (strike_bist_we[0]),
+    .bist_addr  (strike_bist_address[0]),
+    .bist_wdata (strike_bist_data[0]),
     .rd_data    (strike_rows[0])
+  );
+
+  sidx_slice_way u_way_b0_w0 (
+    .clk     (clk),
+    .rd_data (strike_rows[0]),
+    .key     (strike_key[0]),
+    .result  (way_result[0]),
+    .held    (scrub_held),
+    .load    (way_load[0]),
+    .replace (way_replace[0]),
+    .code    (write_code[0]),
+    .wdata   (strike_wdata[0])
   );
 
   sidx_sram_256x128 u_strike_b0_w1 (
@@ -273,12 +355,24 @@ module sidx_slice
     .func_ce    (strike_ce[1]),
     .func_we    (strike_we[1]),
     .func_addr  (strike_address[1]),
-    .func_wdata (strike_data[0]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[1]),
+    .bist_ce    (strike_bist_ce[1]),
+    .bist_we    (strike_bist_we[1]),
+    .bist_addr  (strike_bist_address[1]),
+    .bist_wdata (strike_bist_data[1]),
     .rd_data    (strike_rows[1])
+  );
+
+  sidx_slice_way u_way_b0_w1 (
+    .clk     (clk),
+    .rd_data (strike_rows[1]),
+    .key     (strike_key[0]),
+    .result  (way_result[1]),
+    .held    (scrub_held),
+    .load    (way_load[1]),
+    .replace (way_replace[1]),
+    .code    (write_code[0]),
+    .wdata   (strike_wdata[1])
   );
 
   sidx_sram_256x128 u_strike_b0_w2 (
@@ -288,12 +382,24 @@ module sidx_slice
     .func_ce    (strike_ce[2]),
     .func_we    (strike_we[2]),
     .func_addr  (strike_address[2]),
-    .func_wdata (strike_data[0]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[2]),
+    .bist_ce    (strike_bist_ce[2]),
+    .bist_we    (strike_bist_we[2]),
+    .bist_addr  (strike_bist_address[2]),
+    .bist_wdata (strike_bist_data[2]),
     .rd_data    (strike_rows[2])
+  );
+
+  sidx_slice_way u_way_b0_w2 (
+    .clk     (clk),
+    .rd_data (strike_rows[2]),
+    .key     (strike_key[1]),
+    .result  (way_result[2]),
+    .held    (scrub_held),
+    .load    (way_load[2]),
+    .replace (way_replace[2]),
+    .code    (write_code[0]),
+    .wdata   (strike_wdata[2])
   );
 
   sidx_sram_256x128 u_strike_b0_w3 (
@@ -303,12 +409,24 @@ module sidx_slice
     .func_ce    (strike_ce[3]),
     .func_we    (strike_we[3]),
     .func_addr  (strike_address[3]),
-    .func_wdata (strike_data[0]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[3]),
+    .bist_ce    (strike_bist_ce[3]),
+    .bist_we    (strike_bist_we[3]),
+    .bist_addr  (strike_bist_address[3]),
+    .bist_wdata (strike_bist_data[3]),
     .rd_data    (strike_rows[3])
+  );
+
+  sidx_slice_way u_way_b0_w3 (
+    .clk     (clk),
+    .rd_data (strike_rows[3]),
+    .key     (strike_key[1]),
+    .result  (way_result[3]),
+    .held    (scrub_held),
+    .load    (way_load[3]),
+    .replace (way_replace[3]),
+    .code    (write_code[0]),
+    .wdata   (strike_wdata[3])
   );
 
   sidx_sram_256x128 u_strike_b1_w0 (
@@ -318,12 +436,24 @@ module sidx_slice
     .func_ce    (strike_ce[4]),
     .func_we    (strike_we[4]),
     .func_addr  (strike_address[4]),
-    .func_wdata (strike_data[1]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[4]),
+    .bist_ce    (strike_bist_ce[4]),
+    .bist_we    (strike_bist_we[4]),
+    .bist_addr  (strike_bist_address[4]),
+    .bist_wdata (strike_bist_data[4]),
     .rd_data    (strike_rows[4])
+  );
+
+  sidx_slice_way u_way_b1_w0 (
+    .clk     (clk),
+    .rd_data (strike_rows[4]),
+    .key     (strike_key[2]),
+    .result  (way_result[4]),
+    .held    (scrub_held),
+    .load    (way_load[4]),
+    .replace (way_replace[4]),
+    .code    (write_code[1]),
+    .wdata   (strike_wdata[4])
   );
 
   sidx_sram_256x128 u_strike_b1_w1 (
@@ -333,12 +463,24 @@ module sidx_slice
     .func_ce    (strike_ce[5]),
     .func_we    (strike_we[5]),
     .func_addr  (strike_address[5]),
-    .func_wdata (strike_data[1]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[5]),
+    .bist_ce    (strike_bist_ce[5]),
+    .bist_we    (strike_bist_we[5]),
+    .bist_addr  (strike_bist_address[5]),
+    .bist_wdata (strike_bist_data[5]),
     .rd_data    (strike_rows[5])
+  );
+
+  sidx_slice_way u_way_b1_w1 (
+    .clk     (clk),
+    .rd_data (strike_rows[5]),
+    .key     (strike_key[2]),
+    .result  (way_result[5]),
+    .held    (scrub_held),
+    .load    (way_load[5]),
+    .replace (way_replace[5]),
+    .code    (write_code[1]),
+    .wdata   (strike_wdata[5])
   );
 
   sidx_sram_256x128 u_strike_b1_w2 (
@@ -348,12 +490,24 @@ module sidx_slice
     .func_ce    (strike_ce[6]),
     .func_we    (strike_we[6]),
     .func_addr  (strike_address[6]),
-    .func_wdata (strike_data[1]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[6]),
+    .bist_ce    (strike_bist_ce[6]),
+    .bist_we    (strike_bist_we[6]),
+    .bist_addr  (strike_bist_address[6]),
+    .bist_wdata (strike_bist_data[6]),
     .rd_data    (strike_rows[6])
+  );
+
+  sidx_slice_way u_way_b1_w2 (
+    .clk     (clk),
+    .rd_data (strike_rows[6]),
+    .key     (strike_key[3]),
+    .result  (way_result[6]),
+    .held    (scrub_held),
+    .load    (way_load[6]),
+    .replace (way_replace[6]),
+    .code    (write_code[1]),
+    .wdata   (strike_wdata[6])
   );
 
   sidx_sram_256x128 u_strike_b1_w3 (
@@ -363,12 +517,24 @@ module sidx_slice
     .func_ce    (strike_ce[7]),
     .func_we    (strike_we[7]),
     .func_addr  (strike_address[7]),
-    .func_wdata (strike_data[1]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[7]),
+    .bist_ce    (strike_bist_ce[7]),
+    .bist_we    (strike_bist_we[7]),
+    .bist_addr  (strike_bist_address[7]),
+    .bist_wdata (strike_bist_data[7]),
     .rd_data    (strike_rows[7])
+  );
+
+  sidx_slice_way u_way_b1_w3 (
+    .clk     (clk),
+    .rd_data (strike_rows[7]),
+    .key     (strike_key[3]),
+    .result  (way_result[7]),
+    .held    (scrub_held),
+    .load    (way_load[7]),
+    .replace (way_replace[7]),
+    .code    (write_code[1]),
+    .wdata   (strike_wdata[7])
   );
 
   sidx_sram_256x128 u_strike_b2_w0 (
@@ -378,12 +544,24 @@ module sidx_slice
     .func_ce    (strike_ce[8]),
     .func_we    (strike_we[8]),
     .func_addr  (strike_address[8]),
-    .func_wdata (strike_data[2]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[8]),
+    .bist_ce    (strike_bist_ce[8]),
+    .bist_we    (strike_bist_we[8]),
+    .bist_addr  (strike_bist_address[8]),
+    .bist_wdata (strike_bist_data[8]),
     .rd_data    (strike_rows[8])
+  );
+
+  sidx_slice_way u_way_b2_w0 (
+    .clk     (clk),
+    .rd_data (strike_rows[8]),
+    .key     (strike_key[4]),
+    .result  (way_result[8]),
+    .held    (scrub_held),
+    .load    (way_load[8]),
+    .replace (way_replace[8]),
+    .code    (write_code[2]),
+    .wdata   (strike_wdata[8])
   );
 
   sidx_sram_256x128 u_strike_b2_w1 (
@@ -393,12 +571,24 @@ module sidx_slice
     .func_ce    (strike_ce[9]),
     .func_we    (strike_we[9]),
     .func_addr  (strike_address[9]),
-    .func_wdata (strike_data[2]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[9]),
+    .bist_ce    (strike_bist_ce[9]),
+    .bist_we    (strike_bist_we[9]),
+    .bist_addr  (strike_bist_address[9]),
+    .bist_wdata (strike_bist_data[9]),
     .rd_data    (strike_rows[9])
+  );
+
+  sidx_slice_way u_way_b2_w1 (
+    .clk     (clk),
+    .rd_data (strike_rows[9]),
+    .key     (strike_key[4]),
+    .result  (way_result[9]),
+    .held    (scrub_held),
+    .load    (way_load[9]),
+    .replace (way_replace[9]),
+    .code    (write_code[2]),
+    .wdata   (strike_wdata[9])
   );
 
   sidx_sram_256x128 u_strike_b2_w2 (
@@ -408,12 +598,24 @@ module sidx_slice
     .func_ce    (strike_ce[10]),
     .func_we    (strike_we[10]),
     .func_addr  (strike_address[10]),
-    .func_wdata (strike_data[2]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[10]),
+    .bist_ce    (strike_bist_ce[10]),
+    .bist_we    (strike_bist_we[10]),
+    .bist_addr  (strike_bist_address[10]),
+    .bist_wdata (strike_bist_data[10]),
     .rd_data    (strike_rows[10])
+  );
+
+  sidx_slice_way u_way_b2_w2 (
+    .clk     (clk),
+    .rd_data (strike_rows[10]),
+    .key     (strike_key[5]),
+    .result  (way_result[10]),
+    .held    (scrub_held),
+    .load    (way_load[10]),
+    .replace (way_replace[10]),
+    .code    (write_code[2]),
+    .wdata   (strike_wdata[10])
   );
 
   sidx_sram_256x128 u_strike_b2_w3 (
@@ -423,12 +625,24 @@ module sidx_slice
     .func_ce    (strike_ce[11]),
     .func_we    (strike_we[11]),
     .func_addr  (strike_address[11]),
-    .func_wdata (strike_data[2]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[11]),
+    .bist_ce    (strike_bist_ce[11]),
+    .bist_we    (strike_bist_we[11]),
+    .bist_addr  (strike_bist_address[11]),
+    .bist_wdata (strike_bist_data[11]),
     .rd_data    (strike_rows[11])
+  );
+
+  sidx_slice_way u_way_b2_w3 (
+    .clk     (clk),
+    .rd_data (strike_rows[11]),
+    .key     (strike_key[5]),
+    .result  (way_result[11]),
+    .held    (scrub_held),
+    .load    (way_load[11]),
+    .replace (way_replace[11]),
+    .code    (write_code[2]),
+    .wdata   (strike_wdata[11])
   );
 
   sidx_sram_256x128 u_strike_b3_w0 (
@@ -438,12 +652,24 @@ module sidx_slice
     .func_ce    (strike_ce[12]),
     .func_we    (strike_we[12]),
     .func_addr  (strike_address[12]),
-    .func_wdata (strike_data[3]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[12]),
+    .bist_ce    (strike_bist_ce[12]),
+    .bist_we    (strike_bist_we[12]),
+    .bist_addr  (strike_bist_address[12]),
+    .bist_wdata (strike_bist_data[12]),
     .rd_data    (strike_rows[12])
+  );
+
+  sidx_slice_way u_way_b3_w0 (
+    .clk     (clk),
+    .rd_data (strike_rows[12]),
+    .key     (strike_key[6]),
+    .result  (way_result[12]),
+    .held    (scrub_held),
+    .load    (way_load[12]),
+    .replace (way_replace[12]),
+    .code    (write_code[3]),
+    .wdata   (strike_wdata[12])
   );
 
   sidx_sram_256x128 u_strike_b3_w1 (
@@ -453,12 +679,24 @@ module sidx_slice
     .func_ce    (strike_ce[13]),
     .func_we    (strike_we[13]),
     .func_addr  (strike_address[13]),
-    .func_wdata (strike_data[3]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[13]),
+    .bist_ce    (strike_bist_ce[13]),
+    .bist_we    (strike_bist_we[13]),
+    .bist_addr  (strike_bist_address[13]),
+    .bist_wdata (strike_bist_data[13]),
     .rd_data    (strike_rows[13])
+  );
+
+  sidx_slice_way u_way_b3_w1 (
+    .clk     (clk),
+    .rd_data (strike_rows[13]),
+    .key     (strike_key[6]),
+    .result  (way_result[13]),
+    .held    (scrub_held),
+    .load    (way_load[13]),
+    .replace (way_replace[13]),
+    .code    (write_code[3]),
+    .wdata   (strike_wdata[13])
   );
 
   sidx_sram_256x128 u_strike_b3_w2 (
@@ -468,12 +706,24 @@ module sidx_slice
     .func_ce    (strike_ce[14]),
     .func_we    (strike_we[14]),
     .func_addr  (strike_address[14]),
-    .func_wdata (strike_data[3]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[14]),
+    .bist_ce    (strike_bist_ce[14]),
+    .bist_we    (strike_bist_we[14]),
+    .bist_addr  (strike_bist_address[14]),
+    .bist_wdata (strike_bist_data[14]),
     .rd_data    (strike_rows[14])
+  );
+
+  sidx_slice_way u_way_b3_w2 (
+    .clk     (clk),
+    .rd_data (strike_rows[14]),
+    .key     (strike_key[7]),
+    .result  (way_result[14]),
+    .held    (scrub_held),
+    .load    (way_load[14]),
+    .replace (way_replace[14]),
+    .code    (write_code[3]),
+    .wdata   (strike_wdata[14])
   );
 
   sidx_sram_256x128 u_strike_b3_w3 (
@@ -483,12 +733,24 @@ module sidx_slice
     .func_ce    (strike_ce[15]),
     .func_we    (strike_we[15]),
     .func_addr  (strike_address[15]),
-    .func_wdata (strike_data[3]),
-    .bist_ce    (strike_bist_ce),
-    .bist_we    (strike_bist_we),
-    .bist_addr  (strike_bist_address),
-    .bist_wdata (strike_bist_data),
+    .func_wdata (strike_wdata[15]),
+    .bist_ce    (strike_bist_ce[15]),
+    .bist_we    (strike_bist_we[15]),
+    .bist_addr  (strike_bist_address[15]),
+    .bist_wdata (strike_bist_data[15]),
     .rd_data    (strike_rows[15])
+  );
+
+  sidx_slice_way u_way_b3_w3 (
+    .clk     (clk),
+    .rd_data (strike_rows[15]),
+    .key     (strike_key[7]),
+    .result  (way_result[15]),
+    .held    (scrub_held),
+    .load    (way_load[15]),
+    .replace (way_replace[15]),
+    .code    (write_code[3]),
+    .wdata   (strike_wdata[15])
   );
 
   sidx_sram_64x256 u_expiry0 (
@@ -498,12 +760,28 @@ module sidx_slice
     .func_ce    (expiry_ce[0]),
     .func_we    (expiry_we[0]),
     .func_addr  (expiry_address[0]),
-    .func_wdata (expiry_data[0]),
-    .bist_ce    (expiry_bist_ce),
-    .bist_we    (expiry_bist_we),
-    .bist_addr  (expiry_bist_address),
-    .bist_wdata (expiry_bist_data),
+    .func_wdata (expiry_wdata[0]),
+    .bist_ce    (expiry_bist_ce[0]),
+    .bist_we    (expiry_bist_we[0]),
+    .bist_addr  (expiry_bist_address[0]),
+    .bist_wdata (expiry_bist_data[0]),
     .rd_data    (expiry_rows[0])
+  );
+
+  sidx_slice_expiry u_expiry_row0 (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .flush       (flush),
+    .clearing    (clearing),
+    .request     (expiry_request[0]),
+    .clear_write (expiry_clear[0]),
+    .rd_data     (expiry_rows[0]),
+    .key         (expiry_key[0]),
+    .new_field   (expiry_new_field[0]),
+    .result      (expiry_result[0]),
+    .ce          (expiry_ce[0]),
+    .we          (expiry_we[0]),
+    .wdata       (expiry_wdata[0])
   );
 
   sidx_sram_64x256 u_expiry1 (
@@ -513,12 +791,28 @@ module sidx_slice
     .func_ce    (expiry_ce[1]),
     .func_we    (expiry_we[1]),
     .func_addr  (expiry_address[1]),
-    .func_wdata (expiry_data[1]),
-    .bist_ce    (expiry_bist_ce),
-    .bist_we    (expiry_bist_we),
-    .bist_addr  (expiry_bist_address),
-    .bist_wdata (expiry_bist_data),
+    .func_wdata (expiry_wdata[1]),
+    .bist_ce    (expiry_bist_ce[1]),
+    .bist_we    (expiry_bist_we[1]),
+    .bist_addr  (expiry_bist_address[1]),
+    .bist_wdata (expiry_bist_data[1]),
     .rd_data    (expiry_rows[1])
+  );
+
+  sidx_slice_expiry u_expiry_row1 (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .flush       (flush),
+    .clearing    (clearing),
+    .request     (expiry_request[1]),
+    .clear_write (expiry_clear[1]),
+    .rd_data     (expiry_rows[1]),
+    .key         (expiry_key[1]),
+    .new_field   (expiry_new_field[1]),
+    .result      (expiry_result[1]),
+    .ce          (expiry_ce[1]),
+    .we          (expiry_we[1]),
+    .wdata       (expiry_wdata[1])
   );
 
   sidx_sram_64x256 u_expiry2 (
@@ -528,12 +822,28 @@ module sidx_slice
     .func_ce    (expiry_ce[2]),
     .func_we    (expiry_we[2]),
     .func_addr  (expiry_address[2]),
-    .func_wdata (expiry_data[2]),
-    .bist_ce    (expiry_bist_ce),
-    .bist_we    (expiry_bist_we),
-    .bist_addr  (expiry_bist_address),
-    .bist_wdata (expiry_bist_data),
+    .func_wdata (expiry_wdata[2]),
+    .bist_ce    (expiry_bist_ce[2]),
+    .bist_we    (expiry_bist_we[2]),
+    .bist_addr  (expiry_bist_address[2]),
+    .bist_wdata (expiry_bist_data[2]),
     .rd_data    (expiry_rows[2])
+  );
+
+  sidx_slice_expiry u_expiry_row2 (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .flush       (flush),
+    .clearing    (clearing),
+    .request     (expiry_request[2]),
+    .clear_write (expiry_clear[2]),
+    .rd_data     (expiry_rows[2]),
+    .key         (expiry_key[2]),
+    .new_field   (expiry_new_field[2]),
+    .result      (expiry_result[2]),
+    .ce          (expiry_ce[2]),
+    .we          (expiry_we[2]),
+    .wdata       (expiry_wdata[2])
   );
 
   sidx_sram_64x256 u_expiry3 (
@@ -543,23 +853,44 @@ module sidx_slice
     .func_ce    (expiry_ce[3]),
     .func_we    (expiry_we[3]),
     .func_addr  (expiry_address[3]),
-    .func_wdata (expiry_data[3]),
-    .bist_ce    (expiry_bist_ce),
-    .bist_we    (expiry_bist_we),
-    .bist_addr  (expiry_bist_address),
-    .bist_wdata (expiry_bist_data),
+    .func_wdata (expiry_wdata[3]),
+    .bist_ce    (expiry_bist_ce[3]),
+    .bist_we    (expiry_bist_we[3]),
+    .bist_addr  (expiry_bist_address[3]),
+    .bist_wdata (expiry_bist_data[3]),
     .rd_data    (expiry_rows[3])
   );
 
-  // march c- on the strike and the expiry macros
-  sidx_bist_march #(
+  sidx_slice_expiry u_expiry_row3 (
+    .clk         (clk),
+    .rst_n       (rst_n_sync),
+    .flush       (flush),
+    .clearing    (clearing),
+    .request     (expiry_request[3]),
+    .clear_write (expiry_clear[3]),
+    .rd_data     (expiry_rows[3]),
+    .key         (expiry_key[3]),
+    .new_field   (expiry_new_field[3]),
+    .result      (expiry_result[3]),
+    .ce          (expiry_ce[3]),
+    .we          (expiry_we[3]),
+    .wdata       (expiry_wdata[3])
+  );
+
+  // march c- on the strike and the expiry macros, started from a register at the pin
+  always_ff @(posedge clk) begin
+    march_start <= bist_start;
+  end
+
+  sidx_slice_bist #(
     .NUM       (16),
     .ROWS_LOG2 (8),
-    .WIDTH     (128)
+    .WIDTH     (128),
+    .GROUP     (32)
   ) u_strike_bist (
     .clk        (clk),
     .rst_n      (rst_n_sync),
-    .start      (bist_start),
+    .start      (march_start),
     .bist_ce    (strike_bist_ce),
     .bist_we    (strike_bist_we),
     .bist_addr  (strike_bist_address),
@@ -572,14 +903,15 @@ module sidx_slice
     .fail       (strike_bist_fail)
   );
 
-  sidx_bist_march #(
+  sidx_slice_bist #(
     .NUM       (4),
     .ROWS_LOG2 (6),
-    .WIDTH     (256)
+    .WIDTH     (256),
+    .GROUP     (32)
   ) u_expiry_bist (
     .clk        (clk),
     .rst_n      (rst_n_sync),
-    .start      (bist_start),
+    .start      (march_start),
     .bist_ce    (expiry_bist_ce),
     .bist_we    (expiry_bist_we),
     .bist_addr  (expiry_bist_address),
@@ -589,43 +921,18 @@ module sidx_slice
     .fail       (expiry_bist_fail)
   );
 
-  assign bist_done = strike_bist_done && expiry_bist_done;
-  assign bist_fail = strike_bist_fail || expiry_bist_fail;
-
-  // message fields beside the sram access
   always_ff @(posedge clk) begin
-    if (flush) begin
-      valid_10 <= '0;
-      valid_11 <= '0;
-      valid_12 <= '0;
+    if (!rst_n_sync) begin
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
     end else begin
-      valid_10 <= issue;
-      valid_11 <= valid_10;
-      valid_12 <= valid_11;
+      bist_done <= strike_bist_done && expiry_bist_done;
+      bist_fail <= strike_bist_fail || expiry_bist_fail;
     end
   end
 
-  always_ff @(posedge clk) begin
-    message_10 <= head;
-    message_11 <= message_10;
-    message_12 <= message_11;
-  end
-
-  // stage 13: expiry compare and insert, strike correction
-  for (genvar p = 0; p < PORTS; p++) begin : g_read
-    sidx_slice_expiry u_expiry (
-      .valid        (valid_12[p]),
-      .message      (message_12[p]),
-      .rows         (expiry_rows),
-      .bypass       (expiry_bypass),
-      .found        (expiry_found[p]),
-      .index        (expiry_index[p]),
-      .parity_error (expiry_parity[p]),
-      .insert       (expiry_insert[p]),
-      .commit       (expiry_commit[p]),
-      .write_data   (expiry_write_data[p])
-    );
-
+  // bypass locations at stage 13
+  for (genvar p = 0; p < PORTS; p++) begin : g_locate
     sidx_slice_locate u_locate (
       .message     (message_12[p]),
       .bypass      (strike_bypass),
@@ -634,55 +941,62 @@ module sidx_slice
       .location    (early_location[p]),
       .row_match   (row_match[p])
     );
-
-    sidx_slice_decode u_decode (
-      .bank_select   (message_12[p].bank_select),
-      .rows          (strike_rows),
-      .entry         (read_entry[p]),
-      .corrected     (read_corrected[p]),
-      .uncorrectable (read_uncorrectable[p])
-    );
-  end
-
-  always_ff @(posedge clk) begin
-    if (flush) begin
-      valid_13 <= '0;
-    end else begin
-      valid_13 <= valid_12;
-    end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
-      message_13[p] <= message_12[p];
-      found_13[p] <= expiry_found[p] || expiry_insert[p];
-      index_13[p] <= expiry_index[p];
-      parity_13[p] <= expiry_parity[p];
-      entry_13[p] <= read_entry[p];
-      corrected_13[p] <= read_corrected[p];
-      uncorrectable_13[p] <= read_uncorrectable[p];
       early_location_13[p] <= early_location[p];
       row_match_13[p] <= row_match[p];
     end
   end
 
-  // stage 14: entry compare and series insert
+  // Reports of each port's expiry macro and strike bank at stage 14. A
+  // strike report is used only by a message that reads the bank.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      expiry_result_t selected;
+      selected = '0;
+      for (int m = 0; m < 4; m++) begin
+        if (valid_13[p] && message_13[p].reads_expiry && message_13[p].macro_select[m]) begin
+          selected = selected | expiry_result[m];
+        end
+      end
+      expiry_found[p] = selected.found;
+      expiry_index[p] = selected.matched ? selected.match_index : selected.empty_index;
+      expiry_parity[p] = selected.parity_error;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int w = 0; w < 4; w++) begin
+        way_13[p][w] = '0;
+        for (int b = 0; b < 4; b++) begin
+          if (message_13[p].bank_select[b]) begin
+            way_13[p][w] = way_13[p][w] | way_result[4*b + w];
+          end
+        end
+      end
+    end
+  end
+
+  // entry compare and series insert
   for (genvar p = 0; p < PORTS; p++) begin : g_compare
     sidx_slice_strike u_strike (
       .valid          (valid_13[p]),
       .message        (message_13[p]),
-      .expiry_found   (found_13[p]),
-      .expiry_index   (index_13[p]),
-      .entry          (entry_13[p]),
+      .expiry_found   (expiry_found[p]),
+      .expiry_index   (expiry_index[p]),
+      .way            (way_13[p]),
       .bypass         (strike_bypass),
       .early_location (early_location_13[p]),
       .row_match      (row_match_13[p]),
       .result_hit     (result_hit[p]),
       .result_id      (result_id[p]),
       .give_back      (give_back[p]),
-      .insert         (strike_insert[p]),
-      .write_way      (strike_write_way[p]),
-      .write_data     (strike_write_data[p]),
+      .corrected      (corrected_any[p]),
+      .uncorrectable  (uncorrectable_any[p]),
+      .command        (command[p]),
       .commit         (strike_commit[p])
     );
   end
@@ -690,18 +1004,63 @@ module sidx_slice
   sidx_slice_bypass u_bypass (
     .clk           (clk),
     .flush         (flush),
-    .expiry_commit (expiry_commit),
     .strike_commit (strike_commit),
-    .expiry_entry  (expiry_bypass),
     .strike_entry  (strike_bypass)
   );
 
+  // The row write of a series definition is registered at its decision and
+  // loaded beside its macro a cycle later, in the slot at issue + 5.
+  always_ff @(posedge clk) begin
+    command_14 <= command;
+    if (flush) begin
+      for (int p = 0; p < PORTS; p++) begin
+        command_14[p].slot <= 1'b0;
+        command_14[p].insert <= 1'b0;
+        command_14[p].load <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      write_load[b] = '0;
+      write_replace[b] = '0;
+      write_code[b] = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!clearing && command_14[p].load && command_14[p].bank_select[b]) begin
+          write_load[b] = write_load[b] | command_14[p].way;
+          write_replace[b] = write_replace[b] | command_14[p].replace;
+          write_code[b] = write_code[b] | command_14[p].code;
+        end
+      end
+    end
+  end
+
+  // the clear loads zeros, since no command is valid while it runs
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int w = 0; w < 4; w++) begin
+        way_load[4*b + w] = clearing || write_load[b][w];
+        way_replace[4*b + w] = {2{clearing}} | write_replace[b];
+      end
+    end
+  end
+
   // single-bit corrections written back in free bank cycles
   always_comb begin
+    series_bank = '0;
     for (int p = 0; p < PORTS; p++) begin
+      if (valid_12[p] && message_12[p].writes_strike) begin
+        series_bank = series_bank | message_12[p].bank_select;
+      end
       strike_read_13[p] = valid_13[p] && message_13[p].reads_strike;
       bank_13[p] = message_13[p].bank_select;
       row_13[p] = message_13[p].srow;
+      for (int w = 0; w < 4; w++) begin
+        corrected_13[p][w] = way_13[p][w].corrected;
+        uncorrectable_13[p][w] = way_13[p][w].uncorrectable;
+        taken_13[p][w] = way_13[p][w].taken;
+      end
     end
   end
 
@@ -711,17 +1070,18 @@ module sidx_slice
     .read_valid         (strike_read_13),
     .read_bank          (bank_13),
     .read_row           (row_13),
-    .read_entry         (entry_13),
     .read_corrected     (corrected_13),
     .read_uncorrectable (uncorrectable_13),
+    .read_taken         (taken_13),
     .bypass             (strike_bypass),
+    .write_load         (write_load),
+    .series_bank        (series_bank),
     .strike_busy        (strike_busy),
     .held               (scrub_held),
     .write              (scrub_write),
     .write_bank         (scrub_bank),
     .write_way          (scrub_way),
-    .write_row          (scrub_row),
-    .write_data         (scrub_data)
+    .write_row          (scrub_row)
   );
 
   // result registers
@@ -737,7 +1097,7 @@ module sidx_slice
       alloc_ret_valid <= give_back;
       stat_corrected <= 2'($countones(strike_read_13 & corrected_any));
       stat_uncorrected <= 2'($countones(strike_read_13 & uncorrectable_any));
-      stat_parity <= 2'($countones(valid_13 & parity_13));
+      stat_parity <= 2'($countones(valid_13 & expiry_parity));
     end
   end
 
@@ -747,13 +1107,6 @@ module sidx_slice
       rsp_hit[p] <= result_hit[p];
       rsp_id[14*p +: 14] <= result_id[p];
       alloc_ret_id[14*p +: 14] <= message_13[p].id;
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      corrected_any[p] = |corrected_13[p];
-      uncorrectable_any[p] = |uncorrectable_13[p];
     end
   end
 

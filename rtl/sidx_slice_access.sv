@@ -13,53 +13,42 @@ module sidx_slice_access
   input  logic [PORTS-1:0] issue,
 
   input  logic [PORTS-1:0] expiry_slot,
-  input  logic [PORTS-1:0] expiry_write,
   input  logic [3:0]       expiry_write_macro [PORTS],
   input  logic [5:0]       expiry_write_address [PORTS],
-  input  logic [255:0]     expiry_write_data [PORTS],
 
   input  logic [PORTS-1:0] strike_slot,
   input  logic [PORTS-1:0] strike_write,
   input  logic [3:0]       strike_write_bank [PORTS],
   input  logic [3:0]       strike_write_way [PORTS],
   input  logic [31:0]      strike_write_rows [PORTS],
-  input  logic [127:0]     strike_write_data [PORTS],
 
-  input  logic             scrub_held,
   input  logic             scrub_write,
   input  logic [3:0]       scrub_bank,
   input  logic [3:0]       scrub_way,
   input  logic [7:0]       scrub_row,
-  input  logic [127:0]     scrub_data,
 
-  output logic [3:0]       expiry_ce,
-  output logic [3:0]       expiry_we,
+  output logic [3:0]       expiry_request,
+  output logic [3:0]       expiry_clear,
   output logic [5:0]       expiry_address [4],
-  output logic [255:0]     expiry_data [4],
 
   output logic [15:0]      strike_ce,
   output logic [15:0]      strike_we,
-  output logic [7:0]       strike_address [16],
-  output logic [127:0]     strike_data [4]
+  output logic [7:0]       strike_address [16]
 );
 
   logic [3:0]   expiry_read_next;
-  logic [3:0]   expiry_write_next;
   logic [3:0]   expiry_load;
-  logic [3:0]   expiry_data_load;
+  logic [3:0]   expiry_slot_here;
   logic [5:0]   expiry_address_next [4];
-  logic [255:0] expiry_data_next [4];
 
   logic [15:0]  strike_read_next;
   logic [15:0]  strike_write_next;
   logic [15:0]  strike_load;
   logic [7:0]   strike_address_next [16];
-  logic [3:0]   strike_data_load;
-  logic [127:0] strike_data_next [4];
 
-  // Address and data registers load in a definition's write slot whether or
-  // not it inserts, so only ce and we wait for the insert decision. Nothing
-  // else uses a macro or bank in a reserved slot.
+  // Addresses load in a definition's write slot whether or not it inserts,
+  // and so does the write data beside each macro. Only ce and we carry the
+  // insert decision. Nothing else uses a macro or bank in a reserved slot.
 
   // expiry macros
   always_comb begin
@@ -67,10 +56,8 @@ module sidx_slice_access
       logic [5:0] read_row;
       read_row = '0;
       expiry_read_next[m] = 1'b0;
-      expiry_write_next[m] = 1'b0;
-      expiry_data_load[m] = 1'b0;
+      expiry_slot_here[m] = 1'b0;
       expiry_address_next[m] = '0;
-      expiry_data_next[m] = '0;
       for (int p = PORTS - 1; p >= 0; p--) begin
         if (head[p].reads_expiry && head[p].macro_select[m]) begin
           read_row = head[p].uid[9:4];
@@ -81,31 +68,22 @@ module sidx_slice_access
           expiry_read_next[m] = 1'b1;
         end
         if (expiry_slot[p] && expiry_write_macro[p][m]) begin
-          expiry_data_load[m] = 1'b1;
+          expiry_slot_here[m] = 1'b1;
           expiry_address_next[m] = expiry_address_next[m] | expiry_write_address[p];
-          expiry_data_next[m] = expiry_data_next[m] | expiry_write_data[p];
-        end
-        if (expiry_write[p] && expiry_write_macro[p][m]) begin
-          expiry_write_next[m] = 1'b1;
         end
       end
-      if (!expiry_data_load[m]) begin
+      if (!expiry_slot_here[m]) begin
         expiry_address_next[m] = read_row;
       end
-      expiry_load[m] = expiry_read_next[m] || expiry_data_load[m];
+      expiry_load[m] = expiry_read_next[m] || expiry_slot_here[m];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      expiry_ce <= '0;
-      expiry_we <= '0;
-    end else if (clearing) begin
-      expiry_ce <= {4{clear_address[7:6] == 2'b00}};
-      expiry_we <= {4{clear_address[7:6] == 2'b00}};
-    end else begin
-      expiry_ce <= expiry_read_next | expiry_write_next;
-      expiry_we <= expiry_write_next;
+  // the enable registers stand beside the expiry macros, which add their inserts
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      expiry_clear[m] = clearing && (clear_address[7:6] == 2'b00);
+      expiry_request[m] = clearing ? expiry_clear[m] : expiry_read_next[m];
     end
   end
 
@@ -115,16 +93,6 @@ module sidx_slice_access
         expiry_address[m] <= clear_address[5:0];
       end else if (expiry_load[m]) begin
         expiry_address[m] <= expiry_address_next[m];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
-      if (clearing) begin
-        expiry_data[m] <= '0;
-      end else if (expiry_data_load[m]) begin
-        expiry_data[m] <= expiry_data_next[m];
       end
     end
   end
@@ -140,7 +108,6 @@ module sidx_slice_access
       read_here = 1'b0;
       slot_rows = '0;
       read_rows = '0;
-      strike_data_next[b] = '0;
       for (int p = PORTS - 1; p >= 0; p--) begin
         if (head_valid[p] && head[p].reads_strike && head[p].bank_select[b]) begin
           read_here = 1'b1;
@@ -151,13 +118,8 @@ module sidx_slice_access
         if (strike_slot[p] && strike_write_bank[p][b]) begin
           slot_here = 1'b1;
           slot_rows = slot_rows | strike_write_rows[p];
-          strike_data_next[b] = strike_data_next[b] | strike_write_data[p];
         end
       end
-      if (!slot_here) begin
-        strike_data_next[b] = scrub_data;
-      end
-      strike_data_load[b] = slot_here || (scrub_held && scrub_bank[b]);
       for (int w = 0; w < 4; w++) begin
         logic scrub_here;
         scrub_here = scrub_write && scrub_bank[b] && scrub_way[w];
@@ -202,16 +164,6 @@ module sidx_slice_access
         strike_address[i] <= clear_address;
       end else if (strike_load[i]) begin
         strike_address[i] <= strike_address_next[i];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (clearing) begin
-        strike_data[b] <= '0;
-      end else if (strike_data_load[b]) begin
-        strike_data[b] <= strike_data_next[b];
       end
     end
   end

@@ -9,9 +9,16 @@ module sidx_slice_clear (
   output logic       ready
 );
 
+  logic request;
+
+  // the request is registered at the pin and starts the clear one cycle later
+  always_ff @(posedge clk) begin
+    request <= bist_clear;
+  end
+
   // one row of every macro a cycle, the 64-row macros take rows 0 to 63
   always_ff @(posedge clk) begin
-    if (!rst_n || bist_clear) begin
+    if (!rst_n || request) begin
       clearing <= 1'b1;
       address <= '0;
     end else if (clearing) begin
@@ -24,7 +31,7 @@ module sidx_slice_clear (
     if (!rst_n) begin
       ready <= 1'b0;
     end else begin
-      ready <= !clearing && !bist_clear && !bist_mode;
+      ready <= !clearing && !bist_clear && !request && !bist_mode;
     end
   end
 

@@ -1,64 +1,55 @@
 module sidx_slice_expiry
-  import sidx_pkg::*;
   import sidx_slice_pkg::*;
 (
-  input  logic           valid,
-  input  message_t       message,
-  input  logic [255:0]   rows [4],
-  input  expiry_bypass_t bypass [EXPIRY_BYPASS_STAGES * PORTS],
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           flush,
+  input  logic           clearing,
+  input  logic           request,
+  input  logic           clear_write,
 
-  output logic           found,
-  output logic [3:0]     index,
-  output logic           parity_error,
-  output logic           insert,
-  output expiry_bypass_t commit,
-  output logic [255:0]   write_data
+  input  logic [255:0]   rd_data,
+  input  expiry_key_t    key,
+  input  logic [15:0]    new_field,
+  output expiry_result_t result,
+
+  output logic           ce,
+  output logic           we,
+  output logic [255:0]   wdata
 );
 
-  localparam int ENTRIES = EXPIRY_BYPASS_STAGES * PORTS;
+  expiry_bypass_t                  bypass [EXPIRY_BYPASS_STAGES];
+  logic [EXPIRY_BYPASS_STAGES-1:0] row_hit;
+  logic [EXPIRY_BYPASS_STAGES-1:0] value_match;
 
-  logic [255:0]             row;
-  logic [15:0]              raw [16];
-  logic [15:0]              raw_match;
-  logic [15:0]              raw_empty;
-  logic [15:0]              raw_bad;
-  logic [ENTRIES-1:0]       row_hit;
-  logic [ENTRIES-1:0]       value_match;
-  logic [15:0]              covered;
-  logic [15:0]              covered_match;
-  logic [15:0]              covered_field [16];
-  logic [15:0]              match;
-  logic [15:0]              empty;
-  logic [15:0]              lowest_match;
-  logic [15:0]              lowest_empty;
-  logic                     usable;
-  logic [15:0]              new_field;
-
-  // macro select
-  always_comb begin
-    row = '0;
-    for (int m = 0; m < 4; m++) begin
-      row = row | ({256{message.macro_select[m]}} & rows[m]);
-    end
-  end
+  logic [15:0]  raw [16];
+  logic [15:0]  raw_match;
+  logic [15:0]  raw_empty;
+  logic [15:0]  raw_bad;
+  logic [15:0]  covered;
+  logic [15:0]  covered_match;
+  logic [15:0]  covered_field [16];
+  logic [15:0]  match;
+  logic [15:0]  empty;
+  logic [15:0]  lowest_empty;
+  logic         insert;
+  logic [255:0] write_row;
 
   // sixteen fields in parallel
-  assign usable = valid && message.reads_expiry && (message.expiry != 15'd0);
-
   always_comb begin
     for (int f = 0; f < 16; f++) begin
-      raw[f] = row[16*f +: 16];
+      raw[f] = rd_data[16*f +: 16];
       raw_bad[f] = ^raw[f];
       raw_empty[f] = raw[f] == 16'd0;
-      raw_match[f] = !raw_bad[f] && (raw[f][14:0] == message.expiry);
+      raw_match[f] = raw[f] == key.field;
     end
   end
 
-  // bypass of inserts whose writes have not reached this read
+  // inserts into this macro whose writes this read did not see
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      row_hit[e] = bypass[e].valid && |(bypass[e].macro_select & message.macro_select) && (bypass[e].row == message.uid[9:4]);
-      value_match[e] = bypass[e].field[14:0] == message.expiry;
+    for (int s = 0; s < EXPIRY_BYPASS_STAGES; s++) begin
+      row_hit[s] = bypass[s].valid && (bypass[s].row == key.row);
+      value_match[s] = bypass[s].field == key.field;
     end
   end
 
@@ -67,11 +58,11 @@ module sidx_slice_expiry
       covered[f] = 1'b0;
       covered_match[f] = 1'b0;
       covered_field[f] = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (row_hit[e] && bypass[e].field_select[f]) begin
+      for (int s = 0; s < EXPIRY_BYPASS_STAGES; s++) begin
+        if (row_hit[s] && bypass[s].index == 4'(f)) begin
           covered[f] = 1'b1;
-          covered_match[f] = covered_match[f] || value_match[e];
-          covered_field[f] = covered_field[f] | bypass[e].field;
+          covered_match[f] = covered_match[f] || value_match[s];
+          covered_field[f] = covered_field[f] | bypass[s].field;
         end
       end
     end
@@ -79,36 +70,71 @@ module sidx_slice_expiry
 
   assign match = (covered & covered_match) | (~covered & raw_match);
   assign empty = ~covered & raw_empty;
-  assign parity_error = valid && message.reads_expiry && |(~covered & raw_bad);
 
   // decision
-  assign lowest_match = first_set16(match);
   assign lowest_empty = first_set16(empty);
-  assign found = usable && |match;
-  assign insert = usable && message.writes_expiry && !(|match) && |empty;
-  assign index = |match ? index16(lowest_match) : index16(lowest_empty);
+  assign insert = key.define && !(|match) && |empty;
 
-  // row write with the new field
-  assign new_field = expiry_field(message.expiry);
+  // the report waits beside the macro, the port takes it at stage 14
+  always_ff @(posedge clk) begin
+    result.found <= (key.usable && |match) || insert;
+    result.matched <= |match;
+    result.match_index <= lowest_index16(match);
+    result.empty_index <= lowest_index16(empty);
+    result.parity_error <= key.read && |(~covered & raw_bad);
+  end
 
+  // The macro's enables are registered here, so that the insert decision
+  // does not travel to the centre. The centre sends the read and clear terms.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ce <= 1'b0;
+      we <= 1'b0;
+    end else begin
+      ce <= request || (insert && !clearing);
+      we <= clear_write || (insert && !clearing);
+    end
+  end
+
+  // Row write with the new field, loaded in the slot whether or not it
+  // inserts. The field comes from a copy of the key register, which keeps
+  // the load on the compared one small.
   always_comb begin
     for (int f = 0; f < 16; f++) begin
       if (lowest_empty[f]) begin
-        write_data[16*f +: 16] = new_field;
+        write_row[16*f +: 16] = new_field;
       end else if (covered[f]) begin
-        write_data[16*f +: 16] = covered_field[f];
+        write_row[16*f +: 16] = covered_field[f];
       end else begin
-        write_data[16*f +: 16] = raw[f];
+        write_row[16*f +: 16] = raw[f];
       end
     end
   end
 
-  always_comb begin
-    commit.valid = insert;
-    commit.macro_select = message.macro_select;
-    commit.row = message.uid[9:4];
-    commit.field_select = lowest_empty;
-    commit.field = new_field;
+  always_ff @(posedge clk) begin
+    if (clearing) begin
+      wdata <= '0;
+    end else if (key.slot) begin
+      wdata <= write_row;
+    end
+  end
+
+  // An insert is decided at issue + 3 and written at issue + 4. Reads issued
+  // one and two cycles after it saw the old row, and the slot between is
+  // the write's, so the entry is kept for two cycles.
+  always_ff @(posedge clk) begin
+    for (int s = EXPIRY_BYPASS_STAGES - 1; s > 0; s--) begin
+      bypass[s] <= bypass[s - 1];
+    end
+    bypass[0].valid <= insert;
+    bypass[0].row <= key.row;
+    bypass[0].index <= lowest_index16(empty);
+    bypass[0].field <= new_field;
+    if (flush) begin
+      for (int s = 0; s < EXPIRY_BYPASS_STAGES; s++) begin
+        bypass[s].valid <= 1'b0;
+      end
+    end
   end
 
 endmodule

@@ -18,8 +18,13 @@ module sidx_slice_issue
   logic [3:0] strike_reserved [STRIKE_WRITE_DELAY];
   logic [3:0] expiry_claim;
   logic [3:0] strike_claim;
+  logic [3:0] series_last;
+  logic [3:0] series_before;
 
-  // in order, up to one access per expiry macro and strike bank
+  // In order, up to one access per expiry macro and strike bank. A series
+  // definition waits two cycles behind another one into its bank, because
+  // the write data register beside each macro holds the row of one of them
+  // from its read until its write.
   always_comb begin
     logic [3:0] expiry_used;
     logic [3:0] strike_used;
@@ -31,7 +36,8 @@ module sidx_slice_issue
     for (int k = 0; k < PORTS; k++) begin
       logic blocked;
       blocked = (head[k].reads_expiry && |(head[k].macro_select & expiry_used))
-             || (head[k].reads_strike && |(head[k].bank_select & strike_used));
+             || (head[k].reads_strike && |(head[k].bank_select & strike_used))
+             || (head[k].writes_strike && |(head[k].bank_select & (series_last | series_before)));
       issue[k] = open && head_valid[k] && !blocked;
       conflict = conflict || (open && head_valid[k] && blocked);
       open = issue[k];
@@ -67,6 +73,8 @@ module sidx_slice_issue
   // write slots, entry 0 is the slot at the coming edge
   always_ff @(posedge clk) begin
     if (flush) begin
+      series_last <= '0;
+      series_before <= '0;
       for (int i = 0; i < EXPIRY_WRITE_DELAY; i++) begin
         expiry_reserved[i] <= '0;
       end
@@ -74,6 +82,8 @@ module sidx_slice_issue
         strike_reserved[i] <= '0;
       end
     end else begin
+      series_last <= strike_claim;
+      series_before <= series_last;
       for (int i = 0; i < EXPIRY_WRITE_DELAY - 1; i++) begin
         expiry_reserved[i] <= expiry_reserved[i + 1];
       end

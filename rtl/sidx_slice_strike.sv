@@ -6,7 +6,7 @@ module sidx_slice_strike
   input  message_t              message,
   input  logic                  expiry_found,
   input  logic [3:0]            expiry_index,
-  input  logic [ENTRY_BITS-1:0] entry [8],
+  input  way_result_t           way [4],
   input  strike_bypass_t        bypass [STRIKE_BYPASS_STAGES * PORTS],
   input  logic [7:0]            early_location [(STRIKE_BYPASS_STAGES - 1) * PORTS],
   input  logic [3:0]            row_match [PORTS],
@@ -14,57 +14,72 @@ module sidx_slice_strike
   output logic                  result_hit,
   output logic [13:0]           result_id,
   output logic                  give_back,
-  output logic                  insert,
-  output logic [3:0]            write_way,
-  output logic [127:0]          write_data,
+  output logic                  corrected,
+  output logic                  uncorrectable,
+  output write_command_t        command,
   output strike_bypass_t        commit
 );
 
   localparam int ENTRIES = STRIKE_BYPASS_STAGES * PORTS;
 
   logic [39:0]          key;
-  logic [56:0]          new_data;
+  logic [63:0]          base_code;
+  logic [63:0]          index_code;
   logic [63:0]          new_code;
   logic [56:0]          bypass_data [ENTRIES];
   logic [ENTRIES-1:0]   bypass_key;
   logic [7:0]           location [ENTRIES];
   logic [7:0]           covered;
   logic [7:0]           covered_hit;
-  logic [7:0]           entry_valid;
   logic [7:0]           entry_hit;
+  logic [7:0]           entry_empty;
+  logic [13:0]          entry_id [8];
   logic [7:0]           hit;
   logic [7:0]           empty;
-  logic [7:0]           first_hit;
-  logic [3:0]           way_open;
-  logic [3:0]           keeps_lower;
-  logic [63:0]          other_code_way [4];
-  logic [63:0]          entry_code [8];
-  logic [63:0]          merged_code [8];
-  logic [7:0]           slot;
+  logic [13:0]          candidate_id [8];
   logic [13:0]          hit_id;
-  logic                 found;
+  logic                 any_hit;
+  logic                 strike_selected;
+  logic                 new_selected;
+  logic                 other_hit;
+  logic [13:0]          other_id;
+  logic [13:0]          chosen_id;
+  logic                 insert;
   logic                 lookup;
   logic                 series;
   logic                 expiry_definition;
-  logic [63:0]          other_code;
-  logic [7:0]           write_row;
+  logic [3:0]           way_open;
+  logic [3:0]           keeps_lower;
+  logic [3:0]           target;
   logic                 upper;
+  logic [7:0]           slot;
+  logic [7:0]           kept;
+  logic                 kept_covered;
+  logic [ENTRIES-1:0]   kept_from;
+  logic [63:0]          kept_code;
+  logic [7:0]           write_row;
 
   // compared fields: local underlying, expiry index, strike, put
   assign key = {message.put, message.strike, expiry_index, message.uid[9:2]};
 
+  // the expiry index is compared here, since it arrives from the expiry macro
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      entry_valid[c] = entry[c][ENTRY_VALID];
-      entry_hit[c] = entry_valid[c] && (entry[c][39:0] == key);
+      entry_hit[c] = way[c/2].partial[c%2] && (way[c/2].index[4*(c%2) +: 4] == expiry_index);
+      entry_empty[c] = way[c/2].empty[c%2];
+      entry_id[c] = way[c/2].id[14*(c%2) +: 14];
     end
   end
 
-  // bypass keys in parallel with the entry compare, locations mostly from stage 13
+  assign corrected = way[0].corrected || way[1].corrected || way[2].corrected || way[3].corrected;
+  assign uncorrectable = way[0].uncorrectable || way[1].uncorrectable || way[2].uncorrectable || way[3].uncorrectable;
+
+  // bypass keys, the expiry index last, locations mostly from stage 13
   always_comb begin
     for (int j = 0; j < ENTRIES; j++) begin
       bypass_data[j] = code_data(bypass[j].code);
-      bypass_key[j] = bypass_data[j][39:0] == key;
+      bypass_key[j] = (bypass_data[j][39:12] == key[39:12]) && (bypass_data[j][7:0] == key[7:0])
+                   && (bypass_data[j][11:8] == key[11:8]);
     end
   end
 
@@ -89,111 +104,133 @@ module sidx_slice_strike
   end
 
   assign hit = (covered & covered_hit) | (~covered & entry_hit);
-  assign empty = ~covered & ~entry_valid;
+  assign empty = ~covered & entry_empty;
 
-  assign first_hit = first_set8(hit);
+  // candidate ids, the bypass copy where an insert covers the entry
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic [13:0] bypass_id;
+      bypass_id = '0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (location[j][c]) begin
+          bypass_id = bypass_id | bypass_data[j][53:40];
+        end
+      end
+      candidate_id[c] = covered[c] ? bypass_id : entry_id[c];
+    end
+  end
 
+  // A key is inserted only where none of its candidates holds it, so at
+  // most one candidate hits, and the ids of the hits are simply ored.
   always_comb begin
     hit_id = '0;
     for (int c = 0; c < 8; c++) begin
-      if (first_hit[c] && !covered[c]) begin
-        hit_id = hit_id | entry[c][53:40];
-      end
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (first_hit[c] && location[j][c]) begin
-          hit_id = hit_id | bypass_data[j][53:40];
-        end
+      if (hit[c]) begin
+        hit_id = hit_id | candidate_id[c];
       end
     end
   end
+
+  assign any_hit = |hit;
 
   // decision
   assign lookup = valid && message.reads_strike && !message.writes_strike;
   assign series = valid && message.writes_strike;
   assign expiry_definition = valid && message.writes_expiry;
-  assign found = expiry_found && |hit;
-  assign insert = series && expiry_found && !(|hit) && |empty;
+  assign insert = series && expiry_found && !any_hit && |empty;
+  assign give_back = series && !insert;
+
+  // Every term but the hits is ready early, so the hits select last.
+  assign strike_selected = (lookup || series) && expiry_found;
+  assign new_selected = series && expiry_found && |empty;
 
   always_comb begin
-    result_hit = 1'b0;
-    result_id = '0;
-    give_back = 1'b0;
+    other_hit = 1'b0;
+    other_id = '0;
     if (valid && !message.reads_expiry) begin
-      result_hit = message.hit;
-      result_id = message.id;
-    end else if (expiry_definition) begin
-      result_hit = expiry_found;
-      result_id = expiry_found ? {message.uid, expiry_index} : 14'd0;
-    end else if (lookup) begin
-      result_hit = found;
-      result_id = found ? hit_id : 14'd0;
-    end else if (series) begin
-      result_hit = found || insert;
-      result_id = found ? hit_id : (insert ? message.id : 14'd0);
-      give_back = !insert;
+      other_hit = message.hit;
+      other_id = message.id;
+    end else if (expiry_definition && expiry_found) begin
+      other_hit = 1'b1;
+      other_id = {message.uid, expiry_index};
     end
   end
 
-  // new entry
-  assign new_data = {2'b00, 1'b1, message.id, key};
+  always_comb begin
+    chosen_id = '0;
+    if (strike_selected) begin
+      chosen_id = chosen_id | hit_id;
+    end
+    if (new_selected && !any_hit) begin
+      chosen_id = chosen_id | message.id;
+    end
+  end
 
-  sidx_secded_enc u_new_enc (
-    .data (new_data),
-    .code (new_code)
+  assign result_hit = other_hit || (any_hit ? strike_selected : new_selected);
+  assign result_id = other_id | chosen_id;
+
+  // New entry. The code is linear, so the expiry index, which comes last,
+  // is encoded apart and added.
+  sidx_secded_enc u_base_enc (
+    .data ({2'b00, 1'b1, message.id, message.put, message.strike, 4'd0, message.uid[9:2]}),
+    .code (base_code)
   );
 
-  // every entry encoded again from the register, in parallel with the decision
-  for (genvar c = 0; c < 8; c++) begin : g_entry_enc
-    sidx_secded_enc u_enc (
-      .data ({2'b00, entry[c]}),
-      .code (entry_code[c])
-    );
-  end
+  sidx_secded_enc u_index_enc (
+    .data ({45'd0, expiry_index, 8'd0}),
+    .code (index_code)
+  );
 
-  always_comb begin
-    for (int c = 0; c < 8; c++) begin
-      merged_code[c] = covered[c] ? '0 : entry_code[c];
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (location[j][c]) begin
-          merged_code[c] = merged_code[c] | bypass[j].code;
-        end
-      end
-    end
-  end
-
-  // the entry that a way keeps beside a new one
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      keeps_lower[w] = !empty[2*w];
-      other_code_way[w] = keeps_lower[w] ? merged_code[2*w] : merged_code[2*w + 1];
-    end
-  end
+  assign new_code = base_code ^ index_code;
 
   // row write into the first way with an empty entry
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       way_open[w] = empty[2*w] || empty[2*w + 1];
+      keeps_lower[w] = !empty[2*w];
     end
   end
 
-  assign write_way = first_set4(way_open);
+  assign target = first_set4(way_open);
 
   always_comb begin
     upper = 1'b0;
     write_row = '0;
-    other_code = '0;
     for (int w = 0; w < 4; w++) begin
-      if (write_way[w]) begin
+      if (target[w]) begin
         upper = upper | keeps_lower[w];
         write_row = write_row | message.srow[8*w +: 8];
-        other_code = other_code | other_code_way[w];
       end
-      slot[2*w] = write_way[w] && !keeps_lower[w];
-      slot[2*w + 1] = write_way[w] && keeps_lower[w];
+      slot[2*w] = target[w] && !keeps_lower[w];
+      slot[2*w + 1] = target[w] && keeps_lower[w];
+      kept[2*w] = target[w] && keeps_lower[w];
+      kept[2*w + 1] = target[w] && !keeps_lower[w];
     end
   end
 
-  assign write_data = upper ? {new_code, other_code} : {other_code, new_code};
+  // the entry kept beside the new one comes from the bypass if an insert wrote it
+  assign kept_covered = |(kept & covered);
+
+  always_comb begin
+    kept_code = '0;
+    for (int j = 0; j < ENTRIES; j++) begin
+      kept_from[j] = |(kept & location[j]);
+      if (kept_from[j]) begin
+        kept_code = kept_code | bypass[j].code;
+      end
+    end
+  end
+
+  always_comb begin
+    command.slot = series;
+    command.insert = insert;
+    command.load = series && expiry_found && |way_open;
+    command.bank_select = message.bank_select;
+    command.way = target;
+    command.row = write_row;
+    command.replace = upper ? {1'b1, kept_covered} : {kept_covered, 1'b1};
+    command.code = upper ? {new_code, kept_code} : {kept_code, new_code};
+  end
 
   always_comb begin
     commit.valid = insert;
