@@ -450,14 +450,22 @@ Conflicts, writes and the bypass
 A bank takes one access a cycle. A definition's write uses its bank (root
 bank, expiry macro or strike bank) in a fixed later cycle, which the issue
 stage reserves when it issues the definition: five cycles after issue for
-root writes (definitions and relocation steps), four for strike writes and
-three for expiry writes. A root definition or relocation step also keeps its
+root writes (definitions and relocation steps) and for strike writes, three
+for expiry writes. A root definition or relocation step also keeps its
 bank from every other message and step in the cycle after its issue, so that
 no decision has to forward the one just before it. A bank therefore takes at
 most one root definition every two cycles: a burst of root definitions on one
 bank meets conflicts, which count in CONFLICTS, and is not bound by the
 latency limit of conflict-free messages. Expiry and series definitions, which
-read their tables in the composer, issue there like lookups. A write is a read-modify-write of
+read their tables in the composer, issue there like lookups.
+
+In the slice each strike macro has its own unit beside it, which decodes and
+compares the macro's row and holds the row for its write, so only narrow match
+results cross the slice. The unit holds one row until its write, so a series
+definition also waits while its strike bank took a series definition in
+either of the two cycles before; such waits count in CONFLICTS. The strike
+bypass keeps an entry for four cycles after its decision and the expiry
+bypass for two. A write is a read-modify-write of
 the whole row, built from the row as read, corrected and merged with the
 bypass.
 
