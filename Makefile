@@ -7,11 +7,25 @@ include flow/flow.mk
 
 SIGNOFF_OUT := build/signoff-ci
 
-.PHONY: help test designs model signoff lock bench-% place-all
+# the stage that continuous integration takes each level to: place, cts or route
+STAGE_sidx_slice := place
+STAGE_sidx_composer := place
+STAGE_sidx_top := place
+
+# mutants join once the testbench passes
+BENCH_CHECKS := lock,design,bench
+
+include tools/eqcheck.mk
+
+TEST_PARTS := bench flow equiv early floorplan
+TEST_JOBS := 2
+
+.PHONY: help test designs model signoff lock place-all $(TEST_PARTS:%=test-%)
 
 help:
 	@echo "make test        continuous-integration checks (see README)"
 	@echo "make place-all   synthesis and placement of every level"
+	@echo "make equiv-LEVEL equivalence of a level's last netlist with its RTL"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     whole sign-off of every level"
 
@@ -23,14 +37,39 @@ lock:
 
 # bench, design and lock checks of one level, each in its own folder
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*-bench
+	signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/$*-bench
+
+# constraints and taps of a level on the DEF of its last stage, which its database stands for
+$(foreach level,$(LEVELS),$(eval early-$(level): build/$(level)/$(call stage_file,$(STAGE_$(level))).odb))
+early-%:
+	signoff run signoff/$*.toml --early build/$*/$(call stage_file,$(STAGE_$*)).def --out $(SIGNOFF_OUT)/$*-early
 
 place-all: place-sidx_slice place-sidx_composer place-sidx_top
 
 model:
 	model/run.sh
 
-test: lock bench-sidx_top bench-sidx_composer bench-sidx_slice
+# every part runs, even after one has failed, and each is timed
+test:
+	@passed=0; failed=0; begin=$$(date +%s); \
+	for part in $(TEST_PARTS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory -k -j$(TEST_JOBS) test-$$part; then \
+	        passed=$$((passed + 1)); result=passed; \
+	    else \
+	        failed=$$((failed + 1)); result=failed; \
+	    fi; \
+	    echo "test-$$part $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "test took $$(($$(date +%s) - begin)) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+test-bench: lock $(LEVELS:%=bench-%)
+test-flow: $(foreach level,$(LEVELS),check-flow-$(level)-$(STAGE_$(level)))
+test-equiv: $(LEVELS:%=equiv-%)
+test-early: $(LEVELS:%=early-%)
+test-floorplan: $(LEVELS:%=check-%)
 
 signoff:
 	@echo "whole sign-off: not yet wired" >&2; false

@@ -3,6 +3,10 @@ set build build/$level
 set platform $::env(FLOW_HOME)/platforms/asap7
 set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
 set partitions {sidx_composer sidx_slice}
+set abstracts build
+if {[info exists ::env(ABSTRACTS)]} {
+    set abstracts $::env(ABSTRACTS)
+}
 file mkdir $build
 set_thread_count 4
 
@@ -21,13 +25,13 @@ foreach macro $sram_masters {
 }
 if {$level eq "sidx_top"} {
     foreach partition $partitions {
-        read_lef build/$partition/$partition.lef
+        read_lef $abstracts/$partition/$partition.lef
     }
 }
 
 # liberty for the named corners (SS, FF, TT), slow first
 proc read_libraries {corners} {
-    global level platform sram_masters partitions
+    global level platform sram_masters partitions abstracts
     if {[llength $corners] > 1} {
         define_corners {*}$corners
     }
@@ -42,7 +46,7 @@ proc read_libraries {corners} {
         if {$level eq "sidx_top"} {
             lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_*.lib*]
             foreach partition $partitions {
-                lappend files build/$partition/${partition}_$corner.lib
+                lappend files $abstracts/$partition/${partition}_$corner.lib
             }
         }
         foreach macro $sram_masters {

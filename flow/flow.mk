@@ -1,5 +1,7 @@
 LEVELS := sidx_slice sidx_composer sidx_top
 PARTITIONS := sidx_slice sidx_composer
+# the top reads the partitions' abstracts from here, normally their own builds
+export ABSTRACTS ?= build
 SRAMS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
 SRAM_VIEWS := $(SRAMS:%=build/sram/%.lib)
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -7,9 +9,13 @@ RTL_sidx_slice := $(filter-out rtl/sidx_composer% rtl/sidx_top%,$(RTL)) $(wildca
 RTL_sidx_composer := $(filter-out rtl/sidx_slice% rtl/sidx_top%,$(RTL)) $(wildcard rtl/*_pkg.sv)
 RTL_sidx_top := $(filter-out rtl/sidx_slice_% rtl/sidx_composer_%,$(RTL)) $(wildcard rtl/*_pkg.sv)
 STAGE_SCRIPTS := flow/common.tcl
+MODES := func bist shift
+STAGE_FILES := place:3_place cts:4_cts route:5_route
+stage_file = $(patsubst $(1):%,%,$(filter $(1):%,$(STAGE_FILES)))
 TIMED = /usr/bin/time -f 'elapsed %e s, peak %M kB'
 
-.PHONY: FORCE $(PARTITIONS:%=abstract-%) $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) route-$(level) check-$(level))
+.PHONY: FORCE $(PARTITIONS:%=abstract-%) $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) route-$(level) check-$(level)) \
+    $(foreach level,$(LEVELS),$(foreach stage,place cts route,check-flow-$(level)-$(stage)))
 
 $(LEVELS:%=synth-%): synth-%: build/%/synth.v
 $(LEVELS:%=floorplan-%): floorplan-%: build/%/2_floorplan.odb
@@ -31,7 +37,7 @@ build/%/synth.stamp: FORCE
 build/%/floorplan.stamp: build/%/synth.v FORCE
 	@python3 scripts/stamp.py $@ $< constraints/$*.sdc $(STAGE_SCRIPTS) flow/floorplan.tcl flow/floorplan_$*.tcl \
 	    flow/taps.tcl flow/pdn_partition.tcl flow/pdn_top.tcl flow/scan_swap.tcl $(SRAM_VIEWS) \
-	    $(if $(filter sidx_top,$*),$(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lef build/$(partition)/$(partition)_SS.lib)) \
+	    $(if $(filter sidx_top,$*),$(foreach partition,$(PARTITIONS),$(ABSTRACTS)/$(partition)/$(partition).lef $(ABSTRACTS)/$(partition)/$(partition)_SS.lib)) \
 	    "$(LAYOUT_VERSION)"
 
 build/%/place.stamp: build/%/2_floorplan.odb FORCE
@@ -57,12 +63,6 @@ build/%/2_floorplan.odb: build/%/floorplan.stamp
 build/%/3_place.odb: build/%/place.stamp
 	LEVEL=$* $(TIMED) $(LAY_OUT) flow/place.tcl > build/$*/place.log 2>&1 || (tail -20 build/$*/place.log; false)
 
-build/%/3_place_timing_func.txt: build/%/3_place.odb
-	LEVEL=$* STAGE=3_place MODE=func $(LAY_OUT) flow/report_timing.tcl > build/$*/3_place_timing_func.log 2>&1 || (tail -20 build/$*/3_place_timing_func.log; false)
-
-build/%/3_place_timing_bist.txt: build/%/3_place.odb
-	LEVEL=$* STAGE=3_place MODE=bist $(LAY_OUT) flow/report_timing.tcl > build/$*/3_place_timing_bist.log 2>&1 || (tail -20 build/$*/3_place_timing_bist.log; false)
-
 build/%/3_place_congestion.log: build/%/3_place.odb flow/congestion.tcl
 	LEVEL=$* $(TIMED) $(LAY_OUT) flow/congestion.tcl > $@.part 2>&1 || (tail -20 $@.part; false)
 	mv $@.part $@
@@ -87,8 +87,29 @@ build/%/4_cts.odb: build/%/cts.stamp
 build/%/5_route.odb: build/%/route.stamp
 	LEVEL=$* $(TIMED) $(LAY_OUT) flow/route.tcl > build/$*/route.log 2>&1 || (tail -20 build/$*/route.log; false)
 
+# timing of a stage in one mode, with its constraint gaps, and the layout checks of a stage
+define report_rules
+build/%/$(1)_timing_$(2).txt: build/%/$(1).odb flow/report_timing.tcl
+	LEVEL=$$* STAGE=$(1) MODE=$(2) $$(LAY_OUT) flow/report_timing.tcl > build/$$*/$(1)_timing_$(2).log 2>&1 || \
+	    (tail -20 build/$$*/$(1)_timing_$(2).log; false)
+endef
+define check_rules
+build/%/$(1)_checks.txt: build/%/$(1).odb flow/report_checks.tcl
+	LEVEL=$$* STAGE=$(1) $$(LAY_OUT) flow/report_checks.tcl > build/$$*/$(1)_checks.log 2>&1 || (tail -20 build/$$*/$(1)_checks.log; false)
+endef
+$(foreach pair,$(STAGE_FILES),$(eval $(call check_rules,$(word 2,$(subst :, ,$(pair))))) \
+    $(foreach mode,$(MODES),$(eval $(call report_rules,$(word 2,$(subst :, ,$(pair))),$(mode)))))
+
+# flow check of a level at one stage, against the list of open items
+define flow_check_rule
+check-flow-$(1)-$(2): $(foreach mode,$(MODES),build/$(1)/$(3)_timing_$(mode).txt) build/$(1)/$(3)_checks.txt
+	python3 scripts/check_flow.py --level $(1) --stage $(2)
+endef
+$(foreach level,$(LEVELS),$(foreach pair,$(STAGE_FILES), \
+    $(eval $(call flow_check_rule,$(level),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))))
+
 # the top is laid out on the placed partitions' abstracts
-build/sidx_top/floorplan.stamp: $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lef)
+build/sidx_top/floorplan.stamp: $(foreach partition,$(PARTITIONS),$(ABSTRACTS)/$(partition)/$(partition).lef)
 
 .PRECIOUS: build/%/synth.stamp build/%/floorplan.stamp build/%/place.stamp build/%/cts.stamp build/%/route.stamp build/%/abstract.stamp \
     build/%/synth.v build/%/2_floorplan.odb build/%/3_place.odb build/%/4_cts.odb build/%/5_route.odb

@@ -8,9 +8,13 @@ read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
     read_lef $platform/lef/$macro.lef
 }
+set abstracts build
+if {[info exists ::env(ABSTRACTS)]} {
+    set abstracts $::env(ABSTRACTS)
+}
 if {$level eq "sidx_top"} {
     foreach partition {sidx_composer sidx_slice} {
-        read_lef build/$partition/$partition.lef
+        read_lef $abstracts/$partition/$partition.lef
     }
 }
 read_def build/$level/$stage.def

@@ -2,11 +2,29 @@ source flow/common.tcl
 set stage $::env(STAGE)
 set mode $::env(MODE)
 
-read_libraries SS
+# hold is timed at the fast corner too once the tree is built
+set clocked [expr {$stage ne "3_place"}]
+if {$clocked} {
+    read_libraries {SS FF}
+} else {
+    read_libraries SS
+}
 read_db $build/$stage.odb
+
+# port budgets count from the tree's mean arrival once the tree is built
+if {$clocked} {
+    set ::clock_tree_built 1
+}
 read_constraints $mode
+if {$clocked} {
+    set_propagated_clock [all_clocks]
+}
 set_layer_values
-estimate_parasitics -placement
+if {$stage eq "5_route"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 set report $build/${stage}_timing_$mode.txt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $report
@@ -16,3 +34,35 @@ puts "$level $stage $mode: setup wns [format %.1f [sta::worst_slack -max]] tns [
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+
+# constraint gaps
+set setup_report $build/${stage}_setup_$mode.txt
+check_setup -verbose > $setup_report
+
+# check_setup also lists endpoints that only a set_max_delay from an unclocked port times,
+# so those with a slack are written apart for the flow check
+set gaps [open $setup_report]
+set listed [split [read $gaps] "\n"]
+close $gaps
+set bounded [open $build/${stage}_bounded_$mode.txt w]
+set section ""
+foreach line $listed {
+    if {[regexp {^Warning: There \S+ \d+ (.*)\.$} $line -> section]} {
+        continue
+    }
+    if {[string match "unconstrained endpoint*" $section] && [regexp {^  (\S+)$} $line -> name]} {
+        set escaped [string map {[ \\[ ] \\]} $name]
+        set endpoint [get_pins -quiet $escaped]
+        if {![llength $endpoint]} {
+            set endpoint [get_ports -quiet $escaped]
+        }
+        if {![llength $endpoint]} {
+            continue
+        }
+        set slack [get_property $endpoint slack_max]
+        if {[string is double -strict $slack] && $slack < 1e29} {
+            puts $bounded "$name $slack"
+        }
+    }
+}
+close $bounded

@@ -509,6 +509,11 @@ class Checker:
         self.report("placed", not unplaced, f"{len(self.design.components)} instances, {len(unplaced)} unplaced")
 
 
+def package_chains(name):
+    """A chain count of the design's package, such as TOP_CHAINS."""
+    return int(re.search(rf"\b{name}\s*=\s*(\d+)", Path("rtl/sidx_pkg.sv").read_text()).group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True, choices=sorted(TOP_LAYER))
@@ -545,14 +550,14 @@ def main():
         checker.report("pairs", not wrong, "the left macro of each pair mirrored, both pin edges on the channel"
                        if not wrong else f"{len(wrong)} strike macros turned the wrong way, such as {wrong[0]}")
         checker.keep_outs(macros)
-        checker.scan_chains(range(args.chains or 32))
+        checker.scan_chains(range(args.chains or package_chains("SLICE_CHAINS")))
         checker.one_gate()
     elif args.level == "sidx_composer":
         checker.utilization()
         checker.pin_sides([(r"beat_(valid|data|msg_|ready)", "left"), (r".*", "right")])
         macros = checker.macros([(r"u_root_b\d_w\d", "FN")])
         checker.keep_outs(macros)
-        checker.scan_chains(range(args.chains or 40))
+        checker.scan_chains(range(args.chains or package_chains("COMPOSER_CHAINS")))
         checker.one_gate()
     else:
         checker.aspect()
@@ -560,7 +565,7 @@ def main():
         checker.pin_sides([(r"beat_", "left"), (r"res_", "right"), (r"(reg_|scan_|clk$|rst_n$)", "bottom")])
         checker.macros([(r"u_slice[01]$", "N"), (r"u_slice[23]$", "FS"), (r"u_composer$", "N")])
         ports = sum(1 for name in design.pins if name.startswith("scan_in"))
-        own = args.chains or 24
+        own = args.chains or package_chains("TOP_CHAINS")
         checker.scan_chains(range(ports - own, ports))
 
     print(f"{checker.failures} check(s) failed" if checker.failures else "all checks passed")

@@ -28,6 +28,12 @@ name = "fakeram7_64x256"
 lib = { typical = "build/sram/fakeram7_64x256.lib" }
 model = ["tb/sidx_fault_pkg.sv", "tb/models/fakeram7_64x256.sv"]
 
+# the bench is the whole index, so the other partitions' macros need models too
+[[macro]]
+name = "fakeram_256x64"
+lib = { typical = "build/sram/fakeram_256x64.lib" }
+model = ["tb/sidx_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
