@@ -476,6 +476,46 @@ merges the bypass entries of its rows into what it read. This makes an insert
 visible one cycle behind, and lets a second insert into the same row see the
 first. Relocation writes enter the composer's bypass in the same way.
 
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Modes
+     - Where
+   * - ``clk``
+     - 677.9 ps
+     - func, bist
+     - every level
+   * - ``reg_clk``
+     - 4 ns, asynchronous to ``clk``
+     - func, bist
+     - the top's register port only
+   * - every clock in shift
+     - 5 ns
+     - shift
+     - every level
+
+``clk`` enters at the south edge in the channel between the composer and the
+slices, rises in that channel and runs as a trunk along the spine to every
+partition's clock pin and to the top's own registers. Each partition builds
+its tree to one insertion target, the same for the composer and the slice, and
+the top balances its own registers and the hop paths between partitions
+against that target. SRAM clock pins hang on the register tree. Setup
+uncertainty is 3% of the period (20.4 ps at 677.9 ps, 150 ps at 5 ns in shift)
+and hold uncertainty 8 ps.
+
+The only crossings between ``clk`` and ``reg_clk`` are the register port's
+request and acknowledge levels, each through a two-flop synchronizer
+(``sidx_sync``), and the held address, data and read data, which are stable
+while the level that qualifies them is high. Both resets are asynchronous at
+the pins and are synchronized by two flip-flops in every domain of every level,
+since scan flip-flops have no asynchronous reset; ``scan_en`` forces the
+synchronized resets inactive so that shift is not reset.
+
 Clear, reset and BIST
 ---------------------
 
