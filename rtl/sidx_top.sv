@@ -86,6 +86,8 @@ module sidx_top
   logic                   bist_mode;
   logic                   bist_start;
   logic                   bist_clear;
+  logic [4:0]             partition_start;
+  logic [4:0]             partition_clear;
   logic [4:0]             partition_done;
   logic [4:0]             partition_fail;
   logic [4:0]             partition_ready;
@@ -130,8 +132,8 @@ module sidx_top
     .alloc_root_last  (alloc_root_last),
     .alloc_root_taken (alloc_root_taken),
     .bist_mode        (bist_mode),
-    .bist_start       (bist_start),
-    .bist_clear       (bist_clear),
+    .bist_start       (partition_start[0]),
+    .bist_clear       (partition_clear[0]),
     .bist_done        (partition_done[0]),
     .bist_fail        (partition_fail[0]),
     .bist_ready       (partition_ready[0]),
@@ -194,8 +196,8 @@ module sidx_top
     .alloc_ret_valid  (ret_valid[0]),
     .alloc_ret_id     (ret_id[0]),
     .bist_mode        (bist_mode),
-    .bist_start       (bist_start),
-    .bist_clear       (bist_clear),
+    .bist_start       (partition_start[1]),
+    .bist_clear       (partition_clear[1]),
     .bist_done        (partition_done[1]),
     .bist_fail        (partition_fail[1]),
     .bist_ready       (partition_ready[1]),
@@ -231,8 +233,8 @@ module sidx_top
     .alloc_ret_valid  (ret_valid[1]),
     .alloc_ret_id     (ret_id[1]),
     .bist_mode        (bist_mode),
-    .bist_start       (bist_start),
-    .bist_clear       (bist_clear),
+    .bist_start       (partition_start[2]),
+    .bist_clear       (partition_clear[2]),
     .bist_done        (partition_done[2]),
     .bist_fail        (partition_fail[2]),
     .bist_ready       (partition_ready[2]),
@@ -268,8 +270,8 @@ module sidx_top
     .alloc_ret_valid  (ret_valid[2]),
     .alloc_ret_id     (ret_id[2]),
     .bist_mode        (bist_mode),
-    .bist_start       (bist_start),
-    .bist_clear       (bist_clear),
+    .bist_start       (partition_start[3]),
+    .bist_clear       (partition_clear[3]),
     .bist_done        (partition_done[3]),
     .bist_fail        (partition_fail[3]),
     .bist_ready       (partition_ready[3]),
@@ -305,8 +307,8 @@ module sidx_top
     .alloc_ret_valid  (ret_valid[3]),
     .alloc_ret_id     (ret_id[3]),
     .bist_mode        (bist_mode),
-    .bist_start       (bist_start),
-    .bist_clear       (bist_clear),
+    .bist_start       (partition_start[4]),
+    .bist_clear       (partition_clear[4]),
     .bist_done        (partition_done[4]),
     .bist_fail        (partition_fail[4]),
     .bist_ready       (partition_ready[4]),
@@ -358,6 +360,17 @@ module sidx_top
     .status_bist_done  (status_bist_done),
     .status_fail       (status_fail)
   );
+
+  // bist pulses again beside each partition, whose own paths from these pins are long
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      partition_start <= '0;
+      partition_clear <= '0;
+    end else begin
+      partition_start <= {5{bist_start}};
+      partition_clear <= {5{bist_clear}};
+    end
+  end
 
   // crossbar
   logic [LANES-1:0][13:0] series_option;

@@ -23,12 +23,11 @@ module sidx_top_alloc
 );
 
   localparam int ROOT_IDS = 1024;
-  localparam int SERIES_IDS = 16384;
   localparam int QUEUE_BITS = $clog2(ROOT_QUEUE_DEPTH + 1);
   localparam int RETURNS = 4 * PORTS;
   localparam int RETURN_DEPTH = 64;
   localparam int RETURN_ROWS = RETURN_DEPTH / RETURNS;
-  localparam int WINDOW = 2 * LANES;
+  localparam int WAITING_BITS = $clog2(RETURN_DEPTH + 1);
 
   function automatic logic [RETURN_DEPTH-1:0] rotate(input logic [RETURN_DEPTH-1:0] value, input int amount);
     return (value << amount) | (value >> (RETURN_DEPTH - amount));
@@ -38,10 +37,13 @@ module sidx_top_alloc
     return (value << (amount % RETURNS)) | (value >> (RETURNS - amount % RETURNS));
   endfunction
 
-  // underlying id pushes
+  // underlying id pushes; the enable and the count of ids taken arrive a
+  // cycle late from across the spine, which only holds back pushes
   logic [10:0]            pushed;
   logic [QUEUE_BITS-1:0]  queued;
   logic [2:0]             push_count;
+  logic                   push_allowed;
+  logic [2:0]             root_taken;
 
   always_comb begin
     push_count = 3'd4;
@@ -51,22 +53,26 @@ module sidx_top_alloc
     if (11'(ROOT_IDS) - pushed < 11'(push_count)) begin
       push_count = 3'(11'(ROOT_IDS) - pushed);
     end
-    if (!push_enable) begin
+    if (!push_allowed) begin
       push_count = 3'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
+      push_allowed <= 1'b0;
+      root_taken <= '0;
       pushed <= '0;
       queued <= '0;
       roots <= '0;
       alloc_root_valid <= '0;
       alloc_root_last <= 1'b0;
     end else begin
+      push_allowed <= push_enable;
+      root_taken <= alloc_root_taken;
       pushed <= pushed + 11'(push_count);
-      queued <= queued + QUEUE_BITS'(push_count) - QUEUE_BITS'(alloc_root_taken);
-      roots <= roots + 11'(alloc_root_taken);
+      queued <= queued + QUEUE_BITS'(push_count) - QUEUE_BITS'(root_taken);
+      roots <= roots + 11'(root_taken);
       for (int k = 0; k < 4; k++) begin
         alloc_root_valid[k] <= push_count > 3'(k);
       end
@@ -127,31 +133,121 @@ module sidx_top_alloc
     arriving <= packed_id;
   end
 
-  // return fifo banks
+  // the offers for every count the crossbar may use are built a cycle ahead,
+  // and the count it used picks one set at the start of the next cycle, with
+  // the rest of the state registered as it stood before the pick; returned ids
+  // go ahead of new ones, and the store holds those not on offer, so it holds
+  // any only while all four offers are returned ids
+  localparam int ITEM_BITS = 15;
+
+  logic [LANES:0][LANES-1:0][13:0]  offer;
+  logic [LANES:0][LANES-1:0]        offer_available;
+  logic [LANES:0][LANES:0]          offer_returned;
+  logic [LANES:0][LANES:0]          offer_moved;
+  logic [LANES:0][LANES:0]          offer_counted;
+  logic [14:0]                      series_before;
+  logic [WAITING_BITS-1:0]          stored_before;
+  logic [RETURNS-1:0]               read_bank_before;
+  logic [RETURNS-1:0][RETURN_ROWS-1:0] head_row_before;
+
+  // state after the pick
+  logic [LANES:0]                   returned;
+  logic [LANES:0]                   moved;
+  logic [LANES:0]                   counted;
+  logic [WAITING_BITS-1:0]          stored;
+  logic [LANES:0]                   stored_shown;
+  logic [RETURNS-1:0]               read_bank;
+  logic [RETURNS-1:0][RETURN_ROWS-1:0] head_row;
+  logic [2*LANES-1:0][ITEM_BITS-1:0] counter_item;
+  logic [14:4]                      series_high_plus;
+
+  assign series_high_plus = series_before[14:4] + 1'b1;
+
+  always_comb begin
+    series_option = '0;
+    series_available = '0;
+    returned = '0;
+    moved = '0;
+    counted = '0;
+    for (int u = 0; u <= LANES; u++) begin
+      series_option = series_option | ({LANES*14{series_used[u]}} & offer[u]);
+      series_available = series_available | ({LANES{series_used[u]}} & offer_available[u]);
+      returned = returned | ({LANES+1{series_used[u]}} & offer_returned[u]);
+      moved = moved | ({LANES+1{series_used[u]}} & offer_moved[u]);
+      counted = counted | ({LANES+1{series_used[u]}} & offer_counted[u]);
+    end
+
+    series_next = '0;
+    stored = '0;
+    read_bank = '0;
+    for (int k = 0; k <= LANES; k++) begin
+      series_next = series_next | ({15{counted[k]}} & (series_before + 15'(k)));
+      stored = stored | ({WAITING_BITS{moved[k]}} & (stored_before - WAITING_BITS'(k)));
+      read_bank = read_bank | ({RETURNS{moved[k]}} & rotate_bank(read_bank_before, k));
+    end
+    for (int b = 0; b < RETURNS; b++) begin
+      logic advance;
+      advance = 1'b0;
+      for (int j = 0; j < RETURNS; j++) begin
+        for (int k = 0; k <= LANES; k++) begin
+          if ((b - j + RETURNS) % RETURNS < k) begin
+            advance = advance | (read_bank_before[j] & moved[k]);
+          end
+        end
+      end
+      head_row[b] = advance ? {head_row_before[b][RETURN_ROWS-2:0], head_row_before[b][RETURN_ROWS-1]} : head_row_before[b];
+    end
+    for (int y = 0; y < LANES; y++) begin
+      stored_shown[y] = stored == WAITING_BITS'(y);
+    end
+    stored_shown[LANES] = stored >= WAITING_BITS'(LANES);
+
+    // new ids after those counted at the pick, the high bits taking only the
+    // carry; they run out at 16,384, the first value with bit 14 set
+    for (int k = 0; k < 2*LANES; k++) begin
+      logic [4:0] low;
+      low = '0;
+      for (int c = 0; c <= LANES; c++) begin
+        low = low | ({5{counted[c]}} & (5'(series_before[3:0]) + 5'(c + k)));
+      end
+      counter_item[k][3:0] = low[3:0];
+      counter_item[k][14:4] = low[4] ? series_high_plus : series_before[14:4];
+      counter_item[k][14] = ~counter_item[k][14];
+    end
+  end
+
+  always_comb begin
+    series_returned = 7'(stored);
+    for (int r = 0; r <= LANES; r++) begin
+      series_returned = series_returned + ({7{returned[r]}} & 7'(r));
+    end
+  end
+
+  // store banks
   logic [13:0]                          entry [RETURN_DEPTH];
-  logic [RETURNS-1:0]                   read_bank;
-  logic [RETURNS-1:0][RETURN_ROWS-1:0]  head_row;
   logic [RETURN_DEPTH-1:0]              write_pointer;
-  logic [6:0]                           count;
   logic [RETURNS-1:0][RETURN_ROWS-1:0]  write_row;
   logic [RETURNS-1:0]                   write_bank;
-  logic [RETURNS-1:0][13:0]             bank_head;
+  logic [RETURNS-1:0][13:0]             bank_second;
+  logic [LANES-1:0][13:0]               beyond;
   logic [RETURNS-1:0][13:0]             bank_data;
   logic [RETURNS-1:0]                   bank_write;
   logic [RETURN_DEPTH-1:0]              entry_write;
   logic [RETURNS-1:0][13:0]             waiting;
+  logic [RETURNS-1:0][13:0]             waiting_next;
+  logic [LANES-1:0][13:0]               store_head;
 
   always_comb begin
     for (int b = 0; b < RETURNS; b++) begin
       write_bank[b] = 1'b0;
-      bank_head[b] = '0;
+      bank_second[b] = '0;
       for (int r = 0; r < RETURN_ROWS; r++) begin
         write_row[b][r] = 1'b0;
         for (int k = 0; k < RETURNS; k++) begin
           write_row[b][r] = write_row[b][r] | write_pointer[(r*RETURNS + b - k + RETURN_DEPTH) % RETURN_DEPTH];
         end
         write_bank[b] = write_bank[b] | write_pointer[r*RETURNS + b];
-        bank_head[b] = bank_head[b] | ({14{head_row[b][r]}} & entry[r*RETURNS + b]);
+        bank_second[b] = bank_second[b] | ({14{head_row_before[b][(r + RETURN_ROWS - 1) % RETURN_ROWS]}} & entry[r*RETURNS + b]);
       end
     end
 
@@ -169,17 +265,46 @@ module sidx_top_alloc
       entry_write[e] = bank_write[e % RETURNS] & write_row[e % RETURNS][e / RETURNS];
     end
 
-    for (int q = 0; q < RETURNS; q++) begin
-      waiting[q] = '0;
+    // the first store items for the next cycle: those held now past the ids
+    // moved, those behind them in the store's second row, then the returns
+    // written now
+    for (int x = 0; x < LANES; x++) begin
+      beyond[x] = '0;
       for (int b = 0; b < RETURNS; b++) begin
-        waiting[q] = waiting[q] | ({14{read_bank[(b - q + RETURNS) % RETURNS]}} & bank_head[b]);
+        beyond[x] = beyond[x] | ({14{read_bank_before[(b - x + RETURNS) % RETURNS]}} & bank_second[b]);
+      end
+    end
+    for (int x = 0; x < RETURNS; x++) begin
+      logic [13:0] item;
+      item = '0;
+      for (int k = 0; k <= LANES; k++) begin
+        item = item | ({14{moved[k]}} & ((x + k < RETURNS) ? waiting[(x + k) % RETURNS] : beyond[(x + k) % RETURNS]));
+      end
+      waiting_next[x] = (stored > WAITING_BITS'(x)) ? item : '0;
+      for (int z = 0; z <= x; z++) begin
+        if (stored == WAITING_BITS'(z)) begin
+          waiting_next[x] = arriving[x - z];
+        end
+      end
+    end
+
+    // the store as it stood before the pick, past the ids moved
+    for (int i = 0; i < LANES; i++) begin
+      store_head[i] = '0;
+      for (int k = 0; k <= LANES; k++) begin
+        store_head[i] = store_head[i] | ({14{moved[k]}} & waiting[i + k]);
       end
     end
   end
 
+  always_ff @(posedge clk) begin
+    waiting <= waiting_next;
+  end
+
+  // every return is written, also one that goes on offer at once
   for (genvar e = 0; e < RETURN_DEPTH; e++) begin : g_entry
     logic        entry_clock;
-    logic [13:0] stored;
+    logic [13:0] stored_id;
 
     sidx_clock_gate u_gate (
       .clk       (clk),
@@ -189,206 +314,132 @@ module sidx_top_alloc
     );
 
     always_ff @(posedge entry_clock) begin
-      stored <= bank_data[e % RETURNS];
+      stored_id <= bank_data[e % RETURNS];
     end
 
-    assign entry[e] = stored;
+    assign entry[e] = stored_id;
   end
 
-  // the next options are built for every count that the crossbar may take, and
-  // the count picks one late in the cycle
-  logic [15:0]                        remaining;
-  logic [WINDOW:0]                    count_is;
-  logic [WINDOW:0][13:0]              counter_plus;
-  logic [WINDOW-1:0][13:0]            after_fifo;
-  logic [LANES:0][LANES-1:0][13:0]    after_counter;
-  logic [LANES:0][LANES-1:0][13:0]    option_after;
-  logic [LANES:0][LANES-1:0]          available_after;
-  logic [LANES:0][LANES:0]            from_fifo;
-  logic [16:0]                        total;
-  logic [6:0]                         count_arrived;
-
-  always_comb begin
-    count_arrived = '0;
-    for (int m = 0; m <= RETURNS; m++) begin
-      count_arrived = count_arrived | ({7{arriving_count[m]}} & (count + 7'(m)));
-    end
-    for (int x = 0; x <= WINDOW; x++) begin
-      counter_plus[x] = 14'(series_next + 15'(x));
-    end
-
-    // returns then new ids
-    for (int d = 0; d < WINDOW; d++) begin
-      after_fifo[d] = '0;
-      if (d < RETURNS) begin
-        after_fifo[d] = {14{arriving_above[d]}} & arriving[d];
-      end
-      for (int m = 0; m <= d && m <= RETURNS; m++) begin
-        after_fifo[d] = after_fifo[d] | ({14{arriving_count[m]}} & counter_plus[d - m]);
-      end
-    end
-
-    // waiting ids used up
-    for (int e = 1; e <= LANES; e++) begin
-      for (int k = 0; k < LANES; k++) begin
-        after_counter[e][k] = '0;
-        if (k < RETURNS) begin
-          after_counter[e][k] = {14{arriving_above[k]}} & arriving[k];
-        end
-        for (int m = 0; m <= k && m <= RETURNS; m++) begin
-          after_counter[e][k] = after_counter[e][k] | ({14{arriving_count[m]}} & counter_plus[e + k - m]);
-        end
-      end
-    end
-    after_counter[0] = '0;
-
-    for (int u = 0; u <= LANES; u++) begin
-      for (int k = 0; k < LANES; k++) begin
-        option_after[u][k] = '0;
-        for (int j = 0; j <= WINDOW; j++) begin
-          if (j >= u) begin
-            if (u + k < j) begin
-              option_after[u][k] = option_after[u][k] | ({14{count_is[j]}} & waiting[u + k]);
-            end else begin
-              option_after[u][k] = option_after[u][k] | ({14{count_is[j]}} & after_fifo[u + k - j]);
-            end
-          end else begin
-            option_after[u][k] = option_after[u][k] | ({14{count_is[j]}} & after_counter[u - j][k]);
-          end
-        end
-      end
-      for (int a = 0; a <= LANES; a++) begin
-        from_fifo[u][a] = 1'b0;
-      end
-      for (int j = 0; j <= WINDOW; j++) begin
-        if (j >= u) begin
-          from_fifo[u][u] = from_fifo[u][u] | count_is[j];
-        end else begin
-          from_fifo[u][j] = from_fifo[u][j] | count_is[j];
-        end
-      end
-    end
-
-    total = 17'(count_arrived) + 17'(remaining);
-    for (int u = 0; u <= LANES; u++) begin
-      for (int k = 0; k < LANES; k++) begin
-        available_after[u][k] = total > 17'(u + k);
-      end
-    end
-  end
-
-  // next state per count
-  logic [RETURNS-1:0]                   read_bank_next;
-  logic [RETURNS-1:0][RETURN_ROWS-1:0]  head_row_next;
-  logic [RETURN_DEPTH-1:0]              write_pointer_next;
-  logic [6:0]                           count_next;
-  logic [14:0]                          series_next_next;
-  logic [15:0]                          remaining_next;
-  logic [LANES:0]                       used_last;
-  logic [LANES:0][LANES-1:0][13:0]      option_held;
-  logic [LANES:0][LANES-1:0]            available_held;
-  logic [LANES:0][RETURNS-1:0]          bank_after;
-  logic [LANES:0][RETURNS-1:0]          advance_after;
-  logic [LANES:0][6:0]                  count_after;
-  logic [LANES:0][14:0]                 next_after;
-  logic [LANES:0][15:0]                 remaining_after;
-  logic [WINDOW:0]                      count_is_next;
+  // offers for the next cycle, one set for each count used in this one: the
+  // returned ids left in front, the store, the returns that arrive now and new
+  // ids, in this order; new ids used past the returned ones leave the store
+  // empty, and the returns that arrive now go ahead of the new ids unused
+  logic [LANES:0][LANES-1:0][ITEM_BITS-1:0] offer_next;
+  logic [LANES:0][LANES:0]                  offer_returned_next;
+  logic [LANES:0][LANES:0]                  offer_moved_next;
+  logic [LANES:0][LANES:0]                  offer_counted_next;
+  logic [RETURN_DEPTH-1:0]                  write_pointer_next;
+  logic [WAITING_BITS-1:0]                  stored_arrived;
 
   always_comb begin
     for (int u = 0; u <= LANES; u++) begin
-      bank_after[u] = '0;
-      count_after[u] = '0;
-      next_after[u] = '0;
-      remaining_after[u] = '0;
-      for (int a = 0; a <= u; a++) begin
-        bank_after[u] = bank_after[u] | ({RETURNS{from_fifo[u][a]}} & rotate_bank(read_bank, a));
-        count_after[u] = count_after[u] | ({7{from_fifo[u][a]}} & (count_arrived - 7'(a)));
-        next_after[u] = next_after[u] | ({15{from_fifo[u][a]}} & (series_next + 15'(u - a)));
-        remaining_after[u] = remaining_after[u] | ({16{from_fifo[u][a]}} & (remaining - 16'(u - a)));
-      end
-      for (int b = 0; b < RETURNS; b++) begin
-        advance_after[u][b] = 1'b0;
-        for (int j = 0; j < RETURNS; j++) begin
-          for (int a = 0; a <= u; a++) begin
-            if ((b - j + RETURNS) % RETURNS < a) begin
-              advance_after[u][b] = advance_after[u][b] | (read_bank[j] & from_fifo[u][a]);
+      for (int j = 0; j < LANES; j++) begin
+        logic [LANES-1:0]   from_front;
+        logic [LANES-1:0]   from_store;
+        logic [RETURNS-1:0] from_arriving;
+        logic [2*LANES-1:0] from_counter;
+        from_front = '0;
+        from_store = '0;
+        from_arriving = '0;
+        from_counter = '0;
+        for (int r = 0; r <= LANES; r++) begin
+          for (int y = 0; y <= LANES; y++) begin
+            for (int z = 0; z <= RETURNS; z++) begin
+              logic here;
+              here = returned[r] & stored_shown[y] & arriving_count[z];
+              if (u > r) begin
+                if (j < z) begin
+                  from_arriving[j] = from_arriving[j] | here;
+                end else begin
+                  from_counter[u - r + j - z] = from_counter[u - r + j - z] | here;
+                end
+              end else if (u + j < r) begin
+                from_front[u + j] = from_front[u + j] | here;
+              end else if (u + j - r < y) begin
+                from_store[u + j - r] = from_store[u + j - r] | here;
+              end else if (u + j - r - y < z) begin
+                from_arriving[u + j - r - y] = from_arriving[u + j - r - y] | here;
+              end else begin
+                from_counter[u + j - r - y - z] = from_counter[u + j - r - y - z] | here;
+              end
             end
           end
         end
-      end
-    end
-
-    read_bank_next = '0;
-    count_next = '0;
-    count_is_next = '0;
-    series_next_next = '0;
-    remaining_next = '0;
-    for (int b = 0; b < RETURNS; b++) begin
-      head_row_next[b] = head_row[b];
-    end
-    for (int u = 0; u <= LANES; u++) begin
-      read_bank_next = read_bank_next | ({RETURNS{series_used[u]}} & bank_after[u]);
-      count_next = count_next | ({7{series_used[u]}} & count_after[u]);
-      for (int j = 0; j < WINDOW; j++) begin
-        count_is_next[j] = count_is_next[j] | (series_used[u] & (count_after[u] == 7'(j)));
-      end
-      count_is_next[WINDOW] = count_is_next[WINDOW] | (series_used[u] & (count_after[u] >= 7'(WINDOW)));
-      series_next_next = series_next_next | ({15{series_used[u]}} & next_after[u]);
-      remaining_next = remaining_next | ({16{series_used[u]}} & remaining_after[u]);
-      for (int b = 0; b < RETURNS; b++) begin
-        if (series_used[u] && advance_after[u][b]) begin
-          head_row_next[b] = {head_row[b][RETURN_ROWS-2:0], head_row[b][RETURN_ROWS-1]};
+        offer_next[u][j] = '0;
+        for (int i = 0; i < LANES; i++) begin
+          offer_next[u][j] = offer_next[u][j] | ({ITEM_BITS{from_front[i]}} & {1'b1, series_option[i]});
+          offer_next[u][j] = offer_next[u][j] | ({ITEM_BITS{from_store[i]}} & {1'b1, store_head[i]});
         end
+        for (int i = 0; i < RETURNS; i++) begin
+          offer_next[u][j] = offer_next[u][j] | ({ITEM_BITS{from_arriving[i]}} & {1'b1, arriving[i]});
+        end
+        for (int i = 0; i < 2*LANES; i++) begin
+          offer_next[u][j] = offer_next[u][j] | ({ITEM_BITS{from_counter[i]}} & counter_item[i]);
+        end
+      end
+
+      // returned ids on offer, those moved up from the store and the returns,
+      // and new ids used
+      offer_returned_next[u] = '0;
+      offer_moved_next[u] = '0;
+      offer_counted_next[u] = '0;
+      for (int r = 0; r <= LANES; r++) begin
+        for (int y = 0; y <= LANES; y++) begin
+          for (int z = 0; z <= RETURNS; z++) begin
+            int front;
+            int shown;
+            front = (u <= r) ? r - u : 0;
+            shown = (front + y + z > LANES) ? LANES : front + y + z;
+            offer_returned_next[u][shown] = offer_returned_next[u][shown] | (returned[r] & stored_shown[y] & arriving_count[z]);
+            offer_moved_next[u][shown - front] = offer_moved_next[u][shown - front] | (returned[r] & stored_shown[y] & arriving_count[z]);
+          end
+        end
+        offer_counted_next[u][(u > r) ? u - r : 0] = offer_counted_next[u][(u > r) ? u - r : 0] | returned[r];
       end
     end
 
     write_pointer_next = '0;
+    stored_arrived = '0;
     for (int m = 0; m <= RETURNS; m++) begin
       write_pointer_next = write_pointer_next | ({RETURN_DEPTH{arriving_count[m]}} & rotate(write_pointer, m));
+      stored_arrived = stored_arrived | ({WAITING_BITS{arriving_count[m]}} & (stored + WAITING_BITS'(m)));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      read_bank <= RETURNS'(1);
+      for (int u = 0; u <= LANES; u++) begin
+        for (int j = 0; j < LANES; j++) begin
+          offer[u][j] <= 14'(j);
+        end
+        offer_returned[u] <= (LANES + 1)'(1);
+        offer_moved[u] <= (LANES + 1)'(1);
+        offer_counted[u] <= (LANES + 1)'(1);
+      end
+      offer_available <= '1;
+      series_before <= '0;
+      stored_before <= '0;
+      read_bank_before <= RETURNS'(1);
       for (int b = 0; b < RETURNS; b++) begin
-        head_row[b] <= RETURN_ROWS'(1);
+        head_row_before[b] <= RETURN_ROWS'(1);
       end
       write_pointer <= RETURN_DEPTH'(1);
-      count <= '0;
-      count_is <= (WINDOW + 1)'(1);
-      series_next <= '0;
-      remaining <= 16'(SERIES_IDS);
-      used_last <= (LANES + 1)'(1);
-      available_held <= '1;
-      for (int k = 0; k < LANES; k++) begin
-        option_held[0][k] <= 14'(k);
-      end
     end else begin
-      read_bank <= read_bank_next;
-      head_row <= head_row_next;
+      for (int u = 0; u <= LANES; u++) begin
+        for (int j = 0; j < LANES; j++) begin
+          offer[u][j] <= offer_next[u][j][13:0];
+          offer_available[u][j] <= offer_next[u][j][14];
+        end
+      end
+      offer_returned <= offer_returned_next;
+      offer_moved <= offer_moved_next;
+      offer_counted <= offer_counted_next;
+      series_before <= series_next;
+      stored_before <= stored_arrived;
+      read_bank_before <= read_bank;
+      head_row_before <= head_row;
       write_pointer <= write_pointer_next;
-      count <= count_next;
-      count_is <= count_is_next;
-      series_next <= series_next_next;
-      remaining <= remaining_next;
-      used_last <= series_used;
-      available_held <= available_after;
-      option_held <= option_after;
     end
   end
-
-  // the last count picks the options here, at the start of the cycle, ahead of
-  // the crossbar's id multiplexer
-  always_comb begin
-    series_option = '0;
-    series_available = '0;
-    for (int u = 0; u <= LANES; u++) begin
-      series_option = series_option | ({LANES*14{used_last[u]}} & option_held[u]);
-      series_available = series_available | ({LANES{used_last[u]}} & available_held[u]);
-    end
-  end
-
-  assign series_returned = count;
 
 endmodule

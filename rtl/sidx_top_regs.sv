@@ -182,9 +182,16 @@ module sidx_top_regs (
   logic [31:0] status_word;
   logic [31:0] read_value;
   logic [4:0]  stash;
+  logic [4:0]  stash_arrived;
+  logic [14:0] series_next_sampled;
+  logic [6:0]  series_returned_sampled;
 
+  // the stash count comes from the far end of the spine, through a second flop
   always_ff @(posedge clk) begin
-    stash <= stat_stash;
+    stash_arrived <= stat_stash;
+    stash <= stash_arrived;
+    series_next_sampled <= series_next;
+    series_returned_sampled <= series_returned;
   end
 
   always_comb begin
@@ -193,8 +200,8 @@ module sidx_top_regs (
       ADDR_ID:              read_value = ID_VALUE;
       ADDR_STATUS:          read_value = status_word;
       ADDR_ROOTS:           read_value = 32'(roots);
-      ADDR_SERIES_NEXT:     read_value = 32'(series_next);
-      ADDR_SERIES_RETURNED: read_value = 32'(series_returned);
+      ADDR_SERIES_NEXT:     read_value = 32'(series_next_sampled);
+      ADDR_SERIES_RETURNED: read_value = 32'(series_returned_sampled);
       ADDR_STASH:           read_value = 32'(stash);
       ADDR_LOOKUPS:         read_value = counter[LOOKUPS];
       ADDR_HITS:            read_value = counter[HITS];

@@ -48,7 +48,6 @@ module sidx_top_xbar
   localparam int ENTRIES = ROWS * LANES;
   localparam int COUNT_BITS = $clog2(ENTRIES + 1);
   localparam int CREDIT_BITS = $clog2(SLICE_FIFO_DEPTH + 1);
-  localparam int SOURCES = 2 * LANES;
 
   // series definitions between this register and their result are capped, so
   // the allocator's return fifo (64 entries) can take every id that comes back
@@ -58,25 +57,27 @@ module sidx_top_xbar
   typedef struct packed {
     logic [6:0]  tag;
     logic [1:0]  kind;
-    logic        pass;
-    logic        hit;
-    logic [13:0] id;
     logic [9:0]  uid;
     logic [14:0] expiry;
     logic [26:0] strike;
     logic        put;
     logic [1:0]  sbank;
     logic [31:0] srow;
-  } message_t;
+  } key_t;
 
   typedef struct packed {
-    logic [1:0] slice;
-    logic [1:0] kind;
-    logic       pass;
-  } meta_t;
+    logic        pass;
+    logic        hit;
+    logic [13:0] id;
+  } result_t;
 
-  localparam int MESSAGE_BITS = $bits(message_t);
-  localparam int META_BITS = $bits(meta_t);
+  typedef struct packed {
+    key_t    key;
+    result_t result;
+  } message_t;
+
+  localparam int KEY_BITS = $bits(key_t);
+  localparam int RESULT_BITS = $bits(result_t);
 
   function automatic logic [ENTRIES-1:0] rotate(input logic [ENTRIES-1:0] value, input int amount);
     return (value << amount) | (value >> (ENTRIES - amount));
@@ -101,15 +102,72 @@ module sidx_top_xbar
     end
   endfunction
 
-  function automatic logic [LANES-1:0] count_add(input logic [LANES-1:0] first, input logic [LANES-1:0] second);
-    logic [LANES-1:0] sum;
-    for (int j = 0; j < LANES; j++) begin
-      sum[j] = first[j] | second[j];
-      for (int i = 0; i < j; i++) begin
-        sum[j] = sum[j] | (first[i] & second[j - i - 1]);
+  typedef struct packed {
+    logic [1:0] slice;
+    logic [1:0] kind;
+    logic       pass;
+  } meta_t;
+
+  typedef struct packed {
+    logic [LANES-1:0][PORTS-1:0] port;
+    logic [LANES-1:0][LANES-1:0] define_rank;
+    logic [LANES-1:0][LANES-1:0] series_rank;
+    logic [LANES-1:0]            taken;
+    logic                        conflict;
+  } issue_t;
+
+  // in-order issue of up to LANES sources; a wait for a port or a credit is a
+  // conflict, one for series room is not
+  function automatic issue_t issue(
+    input logic [LANES-1:0]             valid,
+    input logic [LANES-1:0][SLICES-1:0] slice,
+    input logic [LANES-1:0]             series,
+    input logic [LANES-1:0]             define,
+    input logic [SLICES-1:0][PORTS-1:0] credit_above,
+    input logic [LANES-1:0]             room_above
+  );
+    issue_t decision;
+    logic   open;
+    open = 1'b1;
+    decision.conflict = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      logic [LANES-1:0] same;
+      logic [LANES-1:0] series_before;
+      logic [LANES-1:0] define_before;
+      logic             port_free;
+      logic             credit_free;
+      logic             room_free;
+      same = '0;
+      series_before = '0;
+      define_before = '0;
+      for (int g = 0; g < i; g++) begin
+        same = count_up(same, |(slice[g] & slice[i]));
+        series_before = count_up(series_before, series[g]);
+        define_before = count_up(define_before, define[g]);
       end
+      for (int j = 0; j < LANES; j++) begin
+        decision.series_rank[i][j] = series[i] & is_count(series_before, j);
+        decision.define_rank[i][j] = define[i] & is_count(define_before, j);
+      end
+      for (int k = 0; k < PORTS; k++) begin
+        decision.port[i][k] = is_count(same, k);
+      end
+      port_free = ~same[PORTS-1];
+      credit_free = 1'b0;
+      for (int n = 0; n < SLICES; n++) begin
+        for (int k = 0; k < PORTS; k++) begin
+          credit_free = credit_free | (slice[i][n] & decision.port[i][k] & credit_above[n][k]);
+        end
+      end
+      room_free = ~series[i];
+      for (int j = 0; j < LANES; j++) begin
+        room_free = room_free | (decision.series_rank[i][j] & room_above[j]);
+      end
+      decision.taken[i] = open & valid[i] & port_free & credit_free & room_free;
+      decision.conflict = decision.conflict | (open & valid[i] & ~(port_free & credit_free));
+      open = open & (~valid[i] | (port_free & credit_free & room_free));
     end
-    return sum;
+    return decision;
   endfunction
 
   // incoming lanes
@@ -121,17 +179,17 @@ module sidx_top_xbar
   always_comb begin
     lane_count = '0;
     for (int l = 0; l < LANES; l++) begin
-      lane[l].tag = key_tag[7*l +: 7];
-      lane[l].kind = key_type[2*l +: 2];
-      lane[l].pass = key_pass[l];
-      lane[l].hit = key_hit[l];
-      lane[l].id = key_id[14*l +: 14];
-      lane[l].uid = key_uid[10*l +: 10];
-      lane[l].expiry = key_expiry[15*l +: 15];
-      lane[l].strike = key_strike[27*l +: 27];
-      lane[l].put = key_put[l];
-      lane[l].sbank = key_sbank[2*l +: 2];
-      lane[l].srow = key_srow[32*l +: 32];
+      lane[l].key.tag = key_tag[7*l +: 7];
+      lane[l].key.kind = key_type[2*l +: 2];
+      lane[l].key.uid = key_uid[10*l +: 10];
+      lane[l].key.expiry = key_expiry[15*l +: 15];
+      lane[l].key.strike = key_strike[27*l +: 27];
+      lane[l].key.put = key_put[l];
+      lane[l].key.sbank = key_sbank[2*l +: 2];
+      lane[l].key.srow = key_srow[32*l +: 32];
+      lane[l].result.pass = key_pass[l];
+      lane[l].result.hit = key_hit[l];
+      lane[l].result.id = key_id[14*l +: 14];
       lane_meta[l].slice = key_uid[10*l +: 2];
       lane_meta[l].kind = key_type[2*l +: 2];
       lane_meta[l].pass = key_pass[l];
@@ -142,15 +200,43 @@ module sidx_top_xbar
     end
   end
 
-  // fifo state
-  message_t                      entry [ENTRIES];
-  logic [ENTRIES-1:0]            write_pointer;
-  logic [COUNT_BITS-1:0]         count;
-  logic [LANES-1:0]              read_bank;
-  logic [LANES-1:0][ROWS-1:0]    head_row;
-  meta_t [LANES-1:0]             head_meta;
+  // last cycle's take is applied here, at the start of the cycle, to the
+  // occupancy and queue meta registered for every take, so the window decides
+  // from registers and the late decision loads only the read pointers
+  logic [LANES:0]                    take_last;
+  logic [COUNT_BITS-1:0]             count_before;
+  logic [LANES:0][2*LANES-1:0]       holds_after;
+  meta_t [2*LANES-1:0]               queue_before;
+  logic [COUNT_BITS-1:0]             count;
+  logic [LANES-1:0]                  read_bank;
+  logic [LANES-1:0][ROWS-1:0]        head_row;
+  logic [2*LANES-1:0]                level;
+  logic [2*LANES-1:0]                fifo_holds;
+  logic                              bypass;
+  meta_t [LANES-1:0]                 window_meta;
+
+  always_comb begin
+    count = '0;
+    fifo_holds = '0;
+    window_meta = '0;
+    for (int k = 0; k <= LANES; k++) begin
+      count = count | ({COUNT_BITS{take_last[k]}} & (count_before - COUNT_BITS'(k)));
+      fifo_holds = fifo_holds | ({2*LANES{take_last[k]}} & holds_after[k]);
+      for (int p = 0; p < LANES; p++) begin
+        window_meta[p] = window_meta[p] | ({$bits(meta_t){take_last[k]}} & queue_before[k + p]);
+      end
+    end
+    for (int j = 0; j < 2*LANES; j++) begin
+      level[j] = ((j == 0) ? 1'b1 : fifo_holds[j-1]) & ~fifo_holds[j];
+    end
+    bypass = ~fifo_holds[0];
+  end
+
+  assign empty = bypass;
 
   // fifo banks
+  message_t                      entry [ENTRIES];
+  logic [ENTRIES-1:0]            write_pointer;
   logic [LANES-1:0][ROWS-1:0]    write_row;
   logic [LANES-1:0]              write_bank;
   message_t [LANES-1:0]          bank_head;
@@ -165,15 +251,17 @@ module sidx_top_xbar
       bank_head[b] = '0;
       bank_second[b] = '0;
       for (int r = 0; r < ROWS; r++) begin
+        logic second;
+        second = head_row[b][(r + ROWS - 1) % ROWS];
         write_row[b][r] = 1'b0;
         for (int k = 0; k < LANES; k++) begin
           write_row[b][r] = write_row[b][r] | write_pointer[(r*LANES + b - k + ENTRIES) % ENTRIES];
         end
         write_bank[b] = write_bank[b] | write_pointer[r*LANES + b];
-        bank_head[b] = bank_head[b] | ({MESSAGE_BITS{head_row[b][r]}} & entry[r*LANES + b]);
-        bank_second[b].slice = bank_second[b].slice | ({2{head_row[b][(r + ROWS - 1) % ROWS]}} & entry[r*LANES + b].uid[1:0]);
-        bank_second[b].kind = bank_second[b].kind | ({2{head_row[b][(r + ROWS - 1) % ROWS]}} & entry[r*LANES + b].kind);
-        bank_second[b].pass = bank_second[b].pass | (head_row[b][(r + ROWS - 1) % ROWS] & entry[r*LANES + b].pass);
+        bank_head[b] = bank_head[b] | ({$bits(message_t){head_row[b][r]}} & entry[r*LANES + b]);
+        bank_second[b].slice = bank_second[b].slice | ({2{second}} & entry[r*LANES + b].key.uid[1:0]);
+        bank_second[b].kind = bank_second[b].kind | ({2{second}} & entry[r*LANES + b].key.kind);
+        bank_second[b].pass = bank_second[b].pass | (second & entry[r*LANES + b].result.pass);
       end
     end
 
@@ -187,7 +275,7 @@ module sidx_top_xbar
           lane_here = lane_here | (lane_rank[l][r] & write_bank[(b - r + LANES) % LANES]);
         end
         bank_write[b] = bank_write[b] | lane_here;
-        bank_data[b] = bank_data[b] | ({MESSAGE_BITS{lane_here}} & lane[l]);
+        bank_data[b] = bank_data[b] | ({$bits(message_t){lane_here}} & lane[l]);
       end
     end
     for (int e = 0; e < ENTRIES; e++) begin
@@ -215,243 +303,155 @@ module sidx_top_xbar
     assign entry[e] = stored;
   end
 
-  // queue as it stands
-  logic [2*LANES-1:0]            level;
-  logic [2*LANES-1:0]            fifo_holds;
-  logic [2*LANES-1:0][LANES-1:0] lane_at;
-  meta_t [2*LANES-1:0]           queue_meta;
+  // results of the window in queue order
+  result_t [LANES-1:0]           window_result;
 
   always_comb begin
-    for (int q = 0; q < 2*LANES; q++) begin
-      for (int l = 0; l < LANES; l++) begin
-        lane_at[q][l] = 1'b0;
-        for (int j = 0; j <= q; j++) begin
-          if (q - j < LANES) begin
-            lane_at[q][l] = lane_at[q][l] | (level[j] & lane_rank[l][q - j]);
-          end
-        end
-      end
-      queue_meta[q] = '0;
-      if (q < LANES) begin
-        queue_meta[q] = {META_BITS{fifo_holds[q]}} & head_meta[q];
-      end else begin
-        for (int b = 0; b < LANES; b++) begin
-          queue_meta[q] = queue_meta[q] | ({META_BITS{fifo_holds[q] & read_bank[(b - (q - LANES) + LANES) % LANES]}} & bank_second[b]);
-        end
-      end
-      for (int l = 0; l < LANES; l++) begin
-        queue_meta[q] = queue_meta[q] | ({META_BITS{lane_at[q][l]}} & lane_meta[l]);
+    for (int f = 0; f < LANES; f++) begin
+      window_result[f] = '0;
+      for (int b = 0; b < LANES; b++) begin
+        window_result[f] = window_result[f] | ({RESULT_BITS{read_bank[(b - f + LANES) % LANES]}} & bank_head[b].result);
       end
     end
   end
 
-  // fifo window from registers
-  logic [LANES-1:0][SLICES-1:0]  window_slice;
-  logic [LANES-1:0]              window_series;
-  logic [LANES-1:0]              window_define;
-  logic [SLICES-1:0][LANES-1:0]  window_slice_count;
-  logic [LANES-1:0]              window_series_count;
-  logic [LANES-1:0]              window_define_count;
-
-  always_comb begin
-    for (int f = 0; f < LANES; f++) begin
-      for (int n = 0; n < SLICES; n++) begin
-        window_slice[f][n] = fifo_holds[f] & (head_meta[f].slice == 2'(n));
-      end
-      window_series[f] = fifo_holds[f] & (head_meta[f].kind == TYPE_SERIES);
-      window_define[f] = window_series[f] & ~head_meta[f].pass;
-    end
-    for (int n = 0; n < SLICES; n++) begin
-      window_slice_count[n] = '0;
-      for (int f = 0; f < LANES; f++) begin
-        window_slice_count[n] = count_up(window_slice_count[n], window_slice[f][n]);
-      end
-    end
-    window_series_count = '0;
-    window_define_count = '0;
-    for (int f = 0; f < LANES; f++) begin
-      window_series_count = count_up(window_series_count, window_series[f]);
-      window_define_count = count_up(window_define_count, window_define[f]);
-    end
-  end
-
-  // issue sources
-  logic [SOURCES-1:0]            source_valid;
-  logic [SOURCES-1:0][SLICES-1:0] source_slice;
-  logic [SOURCES-1:0]            source_series;
-  logic [SOURCES-1:0]            source_define;
-  logic [SOURCES-1:0]            source_in_window;
-  logic [SOURCES-1:0][LANES-1:0] same_before;
-  logic [SOURCES-1:0][LANES-1:0] series_before;
-  logic [SOURCES-1:0][LANES-1:0] define_before;
-  logic [LANES-1:0]              lane_in_window;
-
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      lane_in_window[l] = 1'b0;
-      for (int j = 0; j < LANES; j++) begin
-        for (int r = 0; r < LANES - j; r++) begin
-          lane_in_window[l] = lane_in_window[l] | (level[j] & lane_rank[l][r]);
-        end
-      end
-    end
-    for (int f = 0; f < LANES; f++) begin
-      source_valid[f] = fifo_holds[f];
-      source_slice[f] = window_slice[f];
-      source_series[f] = window_series[f];
-      source_define[f] = window_define[f];
-      source_in_window[f] = fifo_holds[f];
-    end
-    for (int l = 0; l < LANES; l++) begin
-      source_valid[LANES + l] = key_valid[l];
-      for (int n = 0; n < SLICES; n++) begin
-        source_slice[LANES + l][n] = key_valid[l] & (lane_meta[l].slice == 2'(n));
-      end
-      source_series[LANES + l] = key_valid[l] & (lane_meta[l].kind == TYPE_SERIES);
-      source_define[LANES + l] = source_series[LANES + l] & ~lane_meta[l].pass;
-      source_in_window[LANES + l] = lane_in_window[l];
-    end
-
-    // ranks among earlier sources
-    for (int f = 0; f < LANES; f++) begin
-      same_before[f] = '0;
-      series_before[f] = '0;
-      define_before[f] = '0;
-      for (int g = 0; g < f; g++) begin
-        same_before[f] = count_up(same_before[f], |(source_slice[g] & source_slice[f]));
-        series_before[f] = count_up(series_before[f], source_series[g]);
-        define_before[f] = count_up(define_before[f], source_define[g]);
-      end
-    end
-    for (int l = 0; l < LANES; l++) begin
-      logic [LANES-1:0] lane_same;
-      logic [LANES-1:0] lane_series;
-      logic [LANES-1:0] lane_define;
-      logic [LANES-1:0] window_same;
-      lane_same = '0;
-      lane_series = '0;
-      lane_define = '0;
-      for (int m = 0; m < l; m++) begin
-        lane_same = count_up(lane_same, |(source_slice[LANES + m] & source_slice[LANES + l]));
-        lane_series = count_up(lane_series, source_series[LANES + m]);
-        lane_define = count_up(lane_define, source_define[LANES + m]);
-      end
-      window_same = '0;
-      for (int n = 0; n < SLICES; n++) begin
-        window_same = window_same | ({LANES{source_slice[LANES + l][n]}} & window_slice_count[n]);
-      end
-      same_before[LANES + l] = count_add(window_same, lane_same);
-      series_before[LANES + l] = count_add(window_series_count, lane_series);
-      define_before[LANES + l] = count_add(window_define_count, lane_define);
-    end
-  end
-
-  // credits and series room
+  // credits and series room after last cycle's issue, picked by what it sent
+  // and took
+  logic [SLICES-1:0][CREDIT_BITS-1:0] credit_before;
+  logic [SLICES-1:0][PORTS:0][PORTS-1:0] credit_above_after;
   logic [SLICES-1:0][CREDIT_BITS-1:0] credit;
   logic [SLICES-1:0][PORTS-1:0]  credit_above;
+  logic [OUTSTANDING_BITS-1:0]   outstanding_before;
+  logic [LANES:0][LANES-1:0]     room_above_after;
+  logic [LANES:0]                series_last;
   logic [OUTSTANDING_BITS-1:0]   outstanding;
   logic [LANES-1:0]              room_above;
 
   always_comb begin
     for (int n = 0; n < SLICES; n++) begin
-      for (int j = 0; j < PORTS; j++) begin
-        credit_above[n][j] = credit[n] > CREDIT_BITS'(j);
+      logic [PORTS:0] sent;
+      sent = '0;
+      sent[0] = 1'b1;
+      for (int k = 0; k < PORTS; k++) begin
+        if (req_valid[n][k]) begin
+          sent = {sent[PORTS-1:0], 1'b0};
+        end
+      end
+      credit[n] = '0;
+      credit_above[n] = '0;
+      for (int c = 0; c <= PORTS; c++) begin
+        credit[n] = credit[n] | ({CREDIT_BITS{sent[c]}} & (credit_before[n] - CREDIT_BITS'(c)));
+        credit_above[n] = credit_above[n] | ({PORTS{sent[c]}} & credit_above_after[n][c]);
       end
     end
-    for (int j = 0; j < LANES; j++) begin
-      room_above[j] = outstanding < OUTSTANDING_BITS'(SERIES_LIMIT - j);
+    outstanding = '0;
+    room_above = '0;
+    for (int j = 0; j <= LANES; j++) begin
+      outstanding = outstanding | ({OUTSTANDING_BITS{series_last[j]}} & (outstanding_before + OUTSTANDING_BITS'(j)));
+      room_above = room_above | ({LANES{series_last[j]}} & room_above_after[j]);
     end
   end
 
-  // in-order issue decision
-  logic [SOURCES-1:0][LANES-1:0] port_rank;
-  logic [SOURCES-1:0][LANES-1:0] series_rank;
-  logic [SOURCES-1:0][LANES-1:0] define_rank;
-  logic [SOURCES-1:0]            port_free;
-  logic [SOURCES-1:0]            credit_free;
-  logic [SOURCES-1:0]            go;
-  logic [SOURCES-1:0]            taken;
-  logic [LANES-1:0]              window_taken;
-  logic                          window_clear;
-  logic [LANES-1:0]              lanes_taken;
+  // the arriving lanes go straight to the slice ports only when the fifo is
+  // empty, every slice has credits for both its ports, four series
+  // definitions have room and ids on offer, and no slice is asked for a third
+  // port; any other case waits a cycle in the fifo for the exact window
+  // decision, which keeps the decision on the arriving lanes short
+  logic [LANES-1:0][SLICES-1:0]  lane_slice;
+  logic [LANES-1:0]              lane_series;
+  logic [LANES-1:0]              lane_define;
+  logic [LANES-1:0]              lane_second;
+  logic [LANES-1:0][LANES-1:0]   lane_define_rank;
+  logic [LANES:0]                lane_define_count;
+  logic [LANES:0]                lane_series_count;
+  logic                          crowded;
+  logic                          ample;
+  logic                          lanes_go;
+  logic [LANES-1:0][SLICES-1:0]  window_slice;
+  logic [LANES-1:0]              window_series;
+  logic [LANES-1:0]              window_define;
+  issue_t                        window_issue;
+
+  always_comb begin
+    logic [LANES-1:0] defines_before;
+    logic [LANES-1:0] defines;
+    logic [LANES-1:0] series;
+    for (int i = 0; i < LANES; i++) begin
+      for (int n = 0; n < SLICES; n++) begin
+        lane_slice[i][n] = key_valid[i] & (lane_meta[i].slice == 2'(n));
+        window_slice[i][n] = fifo_holds[i] & (window_meta[i].slice == 2'(n));
+      end
+      lane_series[i] = key_valid[i] & (lane_meta[i].kind == TYPE_SERIES);
+      lane_define[i] = lane_series[i] & ~lane_meta[i].pass;
+      window_series[i] = fifo_holds[i] & (window_meta[i].kind == TYPE_SERIES);
+      window_define[i] = window_series[i] & ~window_meta[i].pass;
+    end
+
+    // lanes of the same slice ahead
+    crowded = 1'b0;
+    for (int i = 0; i < LANES; i++) begin
+      logic [LANES-1:0] same;
+      same = '0;
+      for (int g = 0; g < i; g++) begin
+        same = count_up(same, key_valid[g] & key_valid[i] & (lane_meta[g].slice == lane_meta[i].slice));
+      end
+      lane_second[i] = same[0];
+      crowded = crowded | same[PORTS-1];
+    end
+
+    defines_before = '0;
+    defines = '0;
+    series = '0;
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = 0; j < LANES; j++) begin
+        lane_define_rank[i][j] = lane_define[i] & is_count(defines_before, j);
+      end
+      defines_before = count_up(defines_before, lane_define[i]);
+      defines = count_up(defines, lane_define[i]);
+      series = count_up(series, lane_series[i]);
+    end
+    for (int j = 0; j <= LANES; j++) begin
+      lane_define_count[j] = is_count(defines, j);
+      lane_series_count[j] = is_count(series, j);
+    end
+
+    ample = room_above[LANES-1] & (&series_available);
+    for (int n = 0; n < SLICES; n++) begin
+      ample = ample & credit_above[n][PORTS-1];
+    end
+    lanes_go = bypass & ample & ~crowded;
+  end
+
+  // the window is decided for every take of last cycle, from the meta held
+  // for it, and the take picks a decision at the end
+  always_comb begin
+    window_issue = '0;
+    for (int k = 0; k <= LANES; k++) begin
+      logic [LANES-1:0][SLICES-1:0] slice;
+      logic [LANES-1:0]             series;
+      logic [LANES-1:0]             define;
+      for (int i = 0; i < LANES; i++) begin
+        for (int n = 0; n < SLICES; n++) begin
+          slice[i][n] = holds_after[k][i] & (queue_before[k + i].slice == 2'(n));
+        end
+        series[i] = holds_after[k][i] & (queue_before[k + i].kind == TYPE_SERIES);
+        define[i] = series[i] & ~queue_before[k + i].pass;
+      end
+      window_issue = window_issue | ({$bits(issue_t){take_last[k]}} & issue(holds_after[k][LANES-1:0], slice, series, define, credit_above, room_above));
+    end
+  end
+
   logic [LANES-1:0]              position_taken;
   logic [LANES:0]                take_count;
-  logic [LANES:0]                series_taken;
-  logic [LANES:0]                used_count;
   logic [LANES:0]                used_above;
+  logic [LANES:0]                series_above;
+  logic [LANES:0]                used_count;
+  logic [LANES:0]                series_count;
   logic                          conflict_next;
 
   always_comb begin
-    for (int i = 0; i < SOURCES; i++) begin
-      logic room_free;
-      for (int j = 0; j < LANES; j++) begin
-        port_rank[i][j] = is_count(same_before[i], j);
-        series_rank[i][j] = source_series[i] & is_count(series_before[i], j);
-        define_rank[i][j] = source_define[i] & is_count(define_before[i], j);
-      end
-      port_free[i] = ~same_before[i][PORTS-1];
-      credit_free[i] = 1'b0;
-      for (int n = 0; n < SLICES; n++) begin
-        for (int j = 0; j < PORTS; j++) begin
-          credit_free[i] = credit_free[i] | (source_slice[i][n] & port_rank[i][j] & credit_above[n][j]);
-        end
-      end
-      room_free = ~source_series[i];
-      for (int j = 0; j < LANES; j++) begin
-        room_free = room_free | (series_rank[i][j] & room_above[j]);
-      end
-      go[i] = port_free[i] & credit_free[i] & room_free;
-    end
-
-    // window first, then lanes
-    for (int f = 0; f < LANES; f++) begin
-      if (f == 0) begin
-        window_taken[f] = source_valid[f] & go[f];
-      end else begin
-        window_taken[f] = window_taken[f-1] & source_valid[f] & go[f];
-      end
-      taken[f] = window_taken[f];
-    end
-    window_clear = 1'b1;
-    for (int f = 0; f < LANES; f++) begin
-      window_clear = window_clear & (~source_valid[f] | go[f]);
-    end
-    window_clear = window_clear & ~fifo_holds[LANES-1];
-    for (int l = 0; l < LANES; l++) begin
-      logic lanes_clear;
-      lanes_clear = window_clear;
-      for (int m = 0; m < l; m++) begin
-        lanes_clear = lanes_clear & (~key_valid[m] | (go[LANES + m] & lane_in_window[m]));
-      end
-      taken[LANES + l] = lanes_clear & key_valid[l] & lane_in_window[l] & go[LANES + l];
-    end
-
-    // a wait for a port or a credit is a conflict, one for series room is not
-    conflict_next = 1'b0;
-    for (int f = 0; f < LANES; f++) begin
-      logic reached;
-      reached = (f == 0) ? 1'b1 : window_taken[f-1];
-      conflict_next = conflict_next | (reached & source_valid[f] & ~(port_free[f] & credit_free[f]));
-    end
-    for (int l = 0; l < LANES; l++) begin
-      logic reached;
-      reached = window_clear;
-      for (int m = 0; m < l; m++) begin
-        reached = reached & (~key_valid[m] | taken[LANES + m]);
-      end
-      conflict_next = conflict_next | (reached & key_valid[l] & lane_in_window[l] & ~(port_free[LANES + l] & credit_free[LANES + l]));
-    end
-
-    // counts of this cycle
-    lanes_taken = '0;
-    for (int l = 0; l < LANES; l++) begin
-      lanes_taken = count_up(lanes_taken, taken[LANES + l]);
-    end
     for (int p = 0; p < LANES; p++) begin
-      position_taken[p] = window_taken[p];
-      for (int j = 0; j <= p; j++) begin
-        position_taken[p] = position_taken[p] | (level[j] & lanes_taken[p - j]);
-      end
+      position_taken[p] = bypass ? (lanes_go & lane_count[p]) : window_issue.taken[p];
     end
     take_count[0] = ~position_taken[0];
     for (int k = 1; k < LANES; k++) begin
@@ -460,147 +460,209 @@ module sidx_top_xbar
     take_count[LANES] = position_taken[LANES-1];
 
     used_above[0] = 1'b1;
-    series_taken[0] = 1'b1;
+    series_above[0] = 1'b1;
     for (int j = 1; j <= LANES; j++) begin
       used_above[j] = 1'b0;
-      series_taken[j] = 1'b0;
-      for (int i = 0; i < SOURCES; i++) begin
-        used_above[j] = used_above[j] | (define_rank[i][j-1] & taken[i]);
-        series_taken[j] = series_taken[j] | (series_rank[i][j-1] & taken[i]);
+      series_above[j] = 1'b0;
+      for (int i = 0; i < LANES; i++) begin
+        used_above[j] = used_above[j] | (window_issue.define_rank[i][j-1] & window_issue.taken[i]);
+        series_above[j] = series_above[j] | (window_issue.series_rank[i][j-1] & window_issue.taken[i]);
       end
       used_above[j] = used_above[j] & series_available[j-1];
     end
     for (int u = 0; u < LANES; u++) begin
       used_count[u] = used_above[u] & ~used_above[u+1];
+      series_count[u] = series_above[u] & ~series_above[u+1];
     end
     used_count[LANES] = used_above[LANES];
+    series_count[LANES] = series_above[LANES];
+    if (bypass) begin
+      used_count = lanes_go ? lane_define_count : (LANES + 1)'(1);
+      series_count = lanes_go ? lane_series_count : (LANES + 1)'(1);
+    end
+    conflict_next = ~bypass & window_issue.conflict;
   end
 
-  assign series_used = used_count;
+  // series ids attached per source
+  function automatic result_t attach(input result_t base, input logic define, input logic [LANES-1:0] rank,
+                                     input logic [LANES-1:0][13:0] option, input logic [LANES-1:0] available);
+    result_t attached;
+    logic    granted;
+    attached = base;
+    granted = |(rank & available);
+    if (define && granted) begin
+      attached.id = '0;
+      for (int j = 0; j < LANES; j++) begin
+        attached.id = attached.id | ({14{rank[j]}} & option[j]);
+      end
+    end else if (define) begin
+      attached.pass = 1'b1;
+      attached.hit = 1'b0;
+      attached.id = '0;
+    end
+    return attached;
+  endfunction
 
-  // slice port selection
-  logic [SLICES-1:0][PORTS-1:0][SOURCES-1:0] port_select;
-  logic [SLICES-1:0][PORTS-1:0][SOURCES-1:0] port_source;
-  logic [SLICES-1:0][PORTS-1:0][LANES-1:0]   port_option;
-  logic [SLICES-1:0][PORTS-1:0]  port_define;
-  logic [SLICES-1:0][PORTS-1:0]  port_granted;
+  result_t [LANES-1:0]           lane_result;
+  result_t [LANES-1:0]           window_attached;
+
+  // the lanes go only with ids on offer for every definition
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_result[i] = lane[i].result;
+      if (lane_define[i]) begin
+        lane_result[i].id = '0;
+        for (int j = 0; j < LANES; j++) begin
+          lane_result[i].id = lane_result[i].id | ({14{lane_define_rank[i][j]}} & series_option[j]);
+        end
+      end
+      window_attached[i] = attach(window_result[i], window_define[i], window_issue.define_rank[i], series_option, series_available);
+    end
+  end
+
+  // the crossbar register holds the four sources in queue order, with their
+  // series ids, once beside each slice column, and the port each goes to; the
+  // port multiplexers stand after it, so the late decision loads only the routes
   logic [SLICES-1:0][PORTS-1:0]  port_valid;
-  logic [SLICES-1:0][PORTS-1:0][13:0] port_series;
-  message_t [SOURCES-1:0]        source;
-  message_t [SLICES-1:0][PORTS-1:0] port_message;
+  logic [SLICES-1:0][PORTS-1:0][LANES-1:0] route_next;
+  message_t [LANES-1:0]          source;
 
   always_comb begin
-    for (int b = 0; b < LANES; b++) begin
-      source[b] = bank_head[b];
-      source[LANES + b] = lane[b];
+    for (int i = 0; i < LANES; i++) begin
+      key_t window_key;
+      window_key = '0;
+      for (int b = 0; b < LANES; b++) begin
+        window_key = window_key | ({KEY_BITS{read_bank[(b - i + LANES) % LANES]}} & bank_head[b].key);
+      end
+      source[i].key = bypass ? lane[i].key : window_key;
+      source[i].result = bypass ? lane_result[i] : window_attached[i];
     end
     for (int n = 0; n < SLICES; n++) begin
       for (int k = 0; k < PORTS; k++) begin
-        port_valid[n][k] = 1'b0;
-        port_define[n][k] = 1'b0;
-        port_option[n][k] = '0;
-        port_message[n][k] = '0;
-        port_series[n][k] = '0;
-        for (int i = 0; i < SOURCES; i++) begin
-          port_select[n][k][i] = source_slice[i][n] & port_rank[i][k] & source_in_window[i];
-          port_valid[n][k] = port_valid[n][k] | (port_select[n][k][i] & taken[i]);
-          port_define[n][k] = port_define[n][k] | (port_select[n][k][i] & source_define[i]);
-          port_option[n][k] = port_option[n][k] | ({LANES{port_select[n][k][i]}} & define_rank[i]);
+        logic lane_valid;
+        logic window_valid;
+        lane_valid = 1'b0;
+        window_valid = 1'b0;
+        for (int i = 0; i < LANES; i++) begin
+          logic lane_select;
+          logic window_select;
+          lane_select = lane_slice[i][n] & ((k == 0) ? ~lane_second[i] : lane_second[i]);
+          window_select = window_slice[i][n] & window_issue.port[i][k];
+          lane_valid = lane_valid | lane_select;
+          window_valid = window_valid | (window_select & window_issue.taken[i]);
+          route_next[n][k][i] = bypass ? lane_select : window_select;
         end
-
-        // window entry to bank
-        for (int b = 0; b < LANES; b++) begin
-          port_source[n][k][b] = 1'b0;
-          for (int f = 0; f < LANES; f++) begin
-            port_source[n][k][b] = port_source[n][k][b] | (port_select[n][k][f] & read_bank[(b - f + LANES) % LANES]);
-          end
-          port_source[n][k][LANES + b] = port_select[n][k][LANES + b];
-        end
-        for (int i = 0; i < SOURCES; i++) begin
-          port_message[n][k] = port_message[n][k] | ({MESSAGE_BITS{port_source[n][k][i]}} & source[i]);
-        end
-        port_granted[n][k] = |(port_option[n][k] & series_available);
-        for (int j = 0; j < LANES; j++) begin
-          port_series[n][k] = port_series[n][k] | ({14{port_option[n][k][j]}} & series_option[j]);
-        end
+        port_valid[n][k] = bypass ? (lanes_go & lane_valid) : window_valid;
       end
     end
   end
 
-  // next state per count
-  logic [LANES-1:0]              read_bank_next;
-  logic [LANES-1:0][ROWS-1:0]    head_row_next;
-  meta_t [LANES-1:0]             head_meta_next;
+  // queue positions before this cycle's take: the fifo, then the arriving lanes
+  meta_t [2*LANES-1:0]           queue_next;
+
+  always_comb begin
+    for (int q = 0; q < 2*LANES; q++) begin
+      meta_t held;
+      meta_t arriving;
+      held = '0;
+      if (q < LANES) begin
+        held = window_meta[q];
+      end else begin
+        for (int b = 0; b < LANES; b++) begin
+          held = held | ({$bits(meta_t){read_bank[(b - (q - LANES) + LANES) % LANES]}} & bank_second[b]);
+        end
+      end
+      arriving = '0;
+      for (int l = 0; l < LANES; l++) begin
+        logic here;
+        here = 1'b0;
+        for (int j = 0; j <= q; j++) begin
+          if (q - j < LANES) begin
+            here = here | (level[j] & lane_rank[l][q - j]);
+          end
+        end
+        arriving = arriving | ({$bits(meta_t){here}} & lane_meta[l]);
+      end
+      queue_next[q] = fifo_holds[q] ? held : arriving;
+    end
+  end
+
+  // next state, the read side for every take
   logic [ENTRIES-1:0]            write_pointer_next;
   logic [COUNT_BITS-1:0]         count_arrived;
-  logic [COUNT_BITS-1:0]         count_next;
-  logic [2*LANES-1:0]            level_next;
-  logic [2*LANES-1:0]            fifo_holds_next;
-  logic                          empty_next;
+  logic [LANES:0][2*LANES-1:0]   holds_after_next;
+  logic [LANES:0][LANES-1:0]     read_bank_after;
+  logic [LANES:0][LANES-1:0]     advance_after;
+  logic [LANES-1:0]              read_bank_next;
+  logic [LANES-1:0][ROWS-1:0]    head_row_next;
   logic [2:0]                    key_credit_next;
-  logic [OUTSTANDING_BITS-1:0]   outstanding_base;
-  logic [OUTSTANDING_BITS-1:0]   outstanding_next;
-  logic [SLICES-1:0][CREDIT_BITS-1:0] credit_base;
   logic [SLICES-1:0][CREDIT_BITS-1:0] credit_next;
+  logic [SLICES-1:0][PORTS:0][PORTS-1:0] credit_above_after_next;
+  logic [OUTSTANDING_BITS-1:0]   outstanding_next;
+  logic [LANES:0][LANES-1:0]     room_above_after_next;
 
   always_comb begin
+    // occupancy after each take, built for every number of arrivals and
+    // picked by the lanes
     write_pointer_next = '0;
-    for (int k = 0; k <= LANES; k++) begin
-      if (is_count(lane_count, k)) begin
-        write_pointer_next = write_pointer_next | rotate(write_pointer, k);
-      end
-    end
-
-    read_bank_next = '0;
-    head_meta_next = '0;
-    count_next = '0;
-    level_next = '0;
-    fifo_holds_next = '0;
-    empty_next = 1'b0;
-    key_credit_next = '0;
     count_arrived = '0;
-    for (int j = 0; j <= LANES; j++) begin
-      count_arrived = count_arrived | ({COUNT_BITS{is_count(lane_count, j)}} & (count + COUNT_BITS'(j)));
+    holds_after_next = '0;
+    for (int a = 0; a <= LANES; a++) begin
+      logic arrived;
+      arrived = is_count(lane_count, a);
+      if (arrived) begin
+        write_pointer_next = write_pointer_next | rotate(write_pointer, a);
+        count_arrived = count_arrived | (count + COUNT_BITS'(a));
+      end
+      for (int k = 0; k <= LANES; k++) begin
+        logic [COUNT_BITS:0] left;
+        left = (COUNT_BITS + 1)'(count) + (COUNT_BITS + 1)'(a) - (COUNT_BITS + 1)'(k);
+        for (int j = 0; j < 2*LANES; j++) begin
+          holds_after_next[k][j] = holds_after_next[k][j] | (arrived & (left > (COUNT_BITS + 1)'(j)));
+        end
+      end
     end
     for (int k = 0; k <= LANES; k++) begin
-      logic [COUNT_BITS-1:0] remaining;
-      remaining = count_arrived - COUNT_BITS'(k);
-      read_bank_next = read_bank_next | ({LANES{take_count[k]}} & rotate_bank(read_bank, k));
-      for (int p = 0; p < LANES; p++) begin
-        head_meta_next[p] = head_meta_next[p] | ({META_BITS{take_count[k]}} & queue_meta[p + k]);
-      end
-      count_next = count_next | ({COUNT_BITS{take_count[k]}} & remaining);
-      empty_next = empty_next | (take_count[k] & (remaining == '0));
-      for (int j = 0; j < 2*LANES; j++) begin
-        level_next[j] = level_next[j] | (take_count[k] & (remaining == COUNT_BITS'(j)));
-        fifo_holds_next[j] = fifo_holds_next[j] | (take_count[k] & (remaining > COUNT_BITS'(j)));
-      end
-      key_credit_next = key_credit_next | ({3{take_count[k]}} & 3'(k));
-    end
-    for (int b = 0; b < LANES; b++) begin
-      head_row_next[b] = head_row[b];
-      for (int j = 0; j < LANES; j++) begin
-        if (read_bank[j] && position_taken[(b - j + LANES) % LANES]) begin
-          head_row_next[b] = {head_row[b][ROWS-2:0], head_row[b][ROWS-1]};
+      read_bank_after[k] = rotate_bank(read_bank, k);
+      for (int b = 0; b < LANES; b++) begin
+        advance_after[k][b] = 1'b0;
+        for (int j = 0; j < LANES; j++) begin
+          if ((b - j + LANES) % LANES < k) begin
+            advance_after[k][b] = advance_after[k][b] | read_bank[j];
+          end
         end
       end
     end
 
-    outstanding_base = outstanding - OUTSTANDING_BITS'(series_resolved);
-    outstanding_next = '0;
-    for (int j = 0; j <= LANES; j++) begin
-      logic series_exact;
-      series_exact = (j == LANES) ? series_taken[j] : (series_taken[j] & ~series_taken[j+1]);
-      outstanding_next = outstanding_next | ({OUTSTANDING_BITS{series_exact}} & (outstanding_base + OUTSTANDING_BITS'(j)));
+    // the read pointers follow the take
+    read_bank_next = '0;
+    for (int b = 0; b < LANES; b++) begin
+      logic advance;
+      advance = 1'b0;
+      for (int k = 0; k <= LANES; k++) begin
+        advance = advance | (take_count[k] & advance_after[k][b]);
+      end
+      head_row_next[b] = advance ? {head_row[b][ROWS-2:0], head_row[b][ROWS-1]} : head_row[b];
     end
-
+    for (int k = 0; k <= LANES; k++) begin
+      read_bank_next = read_bank_next | ({LANES{take_count[k]}} & read_bank_after[k]);
+    end
+    key_credit_next = '0;
+    for (int k = 0; k <= LANES; k++) begin
+      key_credit_next = key_credit_next | ({3{take_count[k]}} & 3'(k));
+    end
     for (int n = 0; n < SLICES; n++) begin
-      credit_base[n] = credit[n] + CREDIT_BITS'(req_credit[n]);
-      credit_next[n] = {CREDIT_BITS{~port_valid[n][0]}} & credit_base[n];
-      for (int k = 0; k < PORTS; k++) begin
-        logic sent_exact;
-        sent_exact = (k == PORTS - 1) ? port_valid[n][k] : (port_valid[n][k] & ~port_valid[n][k+1]);
-        credit_next[n] = credit_next[n] | ({CREDIT_BITS{sent_exact}} & (credit_base[n] - CREDIT_BITS'(k + 1)));
+      credit_next[n] = credit[n] + CREDIT_BITS'(req_credit[n]);
+      for (int c = 0; c <= PORTS; c++) begin
+        for (int j = 0; j < PORTS; j++) begin
+          credit_above_after_next[n][c][j] = credit_next[n] > CREDIT_BITS'(c + j);
+        end
+      end
+    end
+    outstanding_next = outstanding - OUTSTANDING_BITS'(series_resolved);
+    for (int k = 0; k <= LANES; k++) begin
+      for (int j = 0; j < LANES; j++) begin
+        room_above_after_next[k][j] = 7'(outstanding_next) + 7'(k) < 7'(SERIES_LIMIT - j);
       end
     end
   end
@@ -608,67 +670,77 @@ module sidx_top_xbar
   // control state
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
+      write_pointer <= ENTRIES'(1);
+      take_last <= (LANES + 1)'(1);
+      count_before <= '0;
+      holds_after <= '0;
       read_bank <= LANES'(1);
       for (int b = 0; b < LANES; b++) begin
         head_row[b] <= ROWS'(1);
       end
-      write_pointer <= ENTRIES'(1);
-      count <= '0;
-      level <= (2*LANES)'(1);
-      fifo_holds <= '0;
-      outstanding <= '0;
+      credit_before <= {SLICES{CREDIT_BITS'(SLICE_FIFO_DEPTH)}};
+      credit_above_after <= '1;
+      outstanding_before <= '0;
+      room_above_after <= '1;
+      series_last <= (LANES + 1)'(1);
+      series_used <= (LANES + 1)'(1);
       key_credit <= '0;
       req_valid <= '0;
       conflict <= 1'b0;
-      empty <= 1'b1;
-      for (int n = 0; n < SLICES; n++) begin
-        credit[n] <= CREDIT_BITS'(SLICE_FIFO_DEPTH);
-      end
     end else begin
+      write_pointer <= write_pointer_next;
+      take_last <= take_count;
+      count_before <= count_arrived;
+      holds_after <= holds_after_next;
       read_bank <= read_bank_next;
       head_row <= head_row_next;
-      write_pointer <= write_pointer_next;
-      count <= count_next;
-      level <= level_next;
-      fifo_holds <= fifo_holds_next;
-      outstanding <= outstanding_next;
+      credit_before <= credit_next;
+      credit_above_after <= credit_above_after_next;
+      outstanding_before <= outstanding_next;
+      room_above_after <= room_above_after_next;
+      series_last <= series_count;
+      series_used <= used_count;
       key_credit <= key_credit_next;
       req_valid <= port_valid;
       conflict <= conflict_next;
-      empty <= empty_next;
-      credit <= credit_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    head_meta <= head_meta_next;
+    queue_before <= queue_next;
   end
 
   // crossbar register
+  message_t [LANES-1:0]          west;
+  message_t [LANES-1:0]          east;
+  logic [SLICES-1:0][PORTS-1:0][LANES-1:0] route;
+
   always_ff @(posedge clk) begin
+    west <= source;
+    east <= source;
+    route <= route_next;
+  end
+
+  // slice ports; slices 0 and 2 stand in the west column, 1 and 3 in the east
+  always_comb begin
     for (int n = 0; n < SLICES; n++) begin
       for (int k = 0; k < PORTS; k++) begin
-        req_tag[n][k] <= port_message[n][k].tag;
-        req_type[n][k] <= port_message[n][k].kind;
-        req_uid[n][k] <= port_message[n][k].uid;
-        req_expiry[n][k] <= port_message[n][k].expiry;
-        req_strike[n][k] <= port_message[n][k].strike;
-        req_put[n][k] <= port_message[n][k].put;
-        req_sbank[n][k] <= port_message[n][k].sbank;
-        req_srow[n][k] <= port_message[n][k].srow;
-        if (port_define[n][k] && port_granted[n][k]) begin
-          req_pass[n][k] <= 1'b0;
-          req_hit[n][k] <= port_message[n][k].hit;
-          req_id[n][k] <= port_series[n][k];
-        end else if (port_define[n][k]) begin
-          req_pass[n][k] <= 1'b1;
-          req_hit[n][k] <= 1'b0;
-          req_id[n][k] <= '0;
-        end else begin
-          req_pass[n][k] <= port_message[n][k].pass;
-          req_hit[n][k] <= port_message[n][k].hit;
-          req_id[n][k] <= port_message[n][k].id;
+        message_t picked;
+        picked = '0;
+        for (int i = 0; i < LANES; i++) begin
+          picked = picked | ({$bits(message_t){route[n][k][i]}} & ((n % 2 == 0) ? west[i] : east[i]));
         end
+        req_tag[n][k] = picked.key.tag;
+        req_type[n][k] = picked.key.kind;
+        req_uid[n][k] = picked.key.uid;
+        req_expiry[n][k] = picked.key.expiry;
+        req_strike[n][k] = picked.key.strike;
+        req_put[n][k] = picked.key.put;
+        req_sbank[n][k] = picked.key.sbank;
+        req_srow[n][k] = picked.key.srow;
+        req_pass[n][k] = picked.result.pass;
+        req_hit[n][k] = picked.result.hit;
+        req_id[n][k] = picked.result.id;
       end
     end
   end
