@@ -419,16 +419,26 @@ no stall crosses more than one stage.
   clear and ``beat_hold`` is low. Per cycle the issue stage takes messages of
   the head beat in slot order, at most ``LANES``, stopping at the first message
   whose root bank is already used this cycle or reserved for a write.
-* Crossbar: a FIFO of messages in the top. The composer issues a message only
-  with a crossbar credit for it, since a message cannot stop between stages 3
-  and 8. Per cycle the crossbar takes messages in order, at most ``LANES``,
-  stopping at the first whose slice has no free port or no credit left.
+* Crossbar: a FIFO of 32 messages in the top. The composer issues a message
+  only with a crossbar credit for it, since a message cannot stop between
+  stages 3 and 8. Arriving messages go straight to the slice ports only when
+  the FIFO is empty, every slice has two credits, there is room and there are
+  IDs for four series definitions, and no slice would need a third port;
+  otherwise the cycle's messages enter the FIFO and are taken from it in order
+  from the next cycle. Per cycle the crossbar takes messages in order, at most
+  ``LANES``, stopping at the first whose slice has no free port or no credit
+  left. At most 48 series definitions may be between the crossbar and their
+  result at the output register, which bounds the returned IDs below the 64
+  entries of the return FIFO; the crossbar holds a series definition that
+  would exceed it. The crossbar register holds the cycle's messages once per
+  slice column, and the port multiplexer follows it.
 * Slice issue: a FIFO of messages in each slice. Per cycle the slice takes at
   most ``PORTS`` messages in order, stopping at the first whose expiry macro or
   strike bank is used this cycle or reserved for a write.
 
 A wait because of a bank, macro or port counts in CONFLICTS, once per wait
-point and cycle.
+point and cycle. At the crossbar only waits of the FIFO's head window count,
+not the cycle in which arriving messages are put into the FIFO.
 
 The protocol models (model/README.rst) fixed these further rules. The
 reorder-buffer entry is taken when the beat is accepted. Returned series IDs
