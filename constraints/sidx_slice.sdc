@@ -77,13 +77,13 @@ set_max_delay 220 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # scan
-if {$mode eq "shift"} {
-    set_input_delay {*}$outside -max 2500 [get_ports {scan_in*}]
-    set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
-    set_output_delay {*}$outside -max 2500 [get_ports {scan_out*}]
-    set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
-} else {
-    # scan ports are used only in shift, where they have their own budget
+set_input_delay {*}$outside -max 2500 [get_ports {scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in*}]
+set_output_delay {*}$outside -max 2500 [get_ports {scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out*}]
+if {$mode ne "shift"} {
+    # the scan budget is meant for the 5 ns shift clock, and a scan input reaches
+    # only scan pins of flops, whose data is not taken while scan_en is low
     set_false_path -from [get_ports {scan_in*}]
     # the last flop of each chain is functional, and its scan output is observed only in shift
     set_false_path -to [get_ports {scan_out*}]

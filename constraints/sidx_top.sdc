@@ -53,8 +53,13 @@ if {$mode eq "shift"} {
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 2 [get_ports beat_ready]
 set_load 5 [get_ports {res_* reg_ack reg_rdata* scan_out*}]
+# beat_ready drives the feed receive unit beside the west edge, and in shift takes the common load
+if {$mode eq "shift"} {
+    set_load 5 [get_ports beat_ready]
+} else {
+    set_load 2 [get_ports beat_ready]
+}
 
 set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
@@ -118,17 +123,17 @@ for {set chain 0} {$chain < $last_chain} {incr chain} {
     lappend core_inputs "scan_in\[$chain\]"
     lappend core_outputs "scan_out\[$chain\]"
 }
-if {$mode eq "shift"} {
-    set_input_delay {*}$core -max 2000 [get_ports $core_inputs]
-    set_input_delay {*}$core -min 0 [get_ports $core_inputs]
-    set_output_delay {*}$core -max 2000 [get_ports $core_outputs]
-    set_output_delay {*}$core -min 0 [get_ports $core_outputs]
-    set_input_delay {*}$register -max 2000 [get_ports "scan_in\[$last_chain\]"]
-    set_input_delay {*}$register -min 0 [get_ports "scan_in\[$last_chain\]"]
-    set_output_delay {*}$register -max 2000 [get_ports "scan_out\[$last_chain\]"]
-    set_output_delay {*}$register -min 0 [get_ports "scan_out\[$last_chain\]"]
-} else {
-    # scan ports are used only in shift, where they have their own budget
+set_input_delay {*}$core -max 2000 [get_ports $core_inputs]
+set_input_delay {*}$core -min 0 [get_ports $core_inputs]
+set_output_delay {*}$core -max 2000 [get_ports $core_outputs]
+set_output_delay {*}$core -min 0 [get_ports $core_outputs]
+set_input_delay {*}$register -max 2000 [get_ports "scan_in\[$last_chain\]"]
+set_input_delay {*}$register -min 0 [get_ports "scan_in\[$last_chain\]"]
+set_output_delay {*}$register -max 2000 [get_ports "scan_out\[$last_chain\]"]
+set_output_delay {*}$register -min 0 [get_ports "scan_out\[$last_chain\]"]
+if {$mode ne "shift"} {
+    # the 2 ns scan budget is meant for the 5 ns shift clock, and a scan input reaches
+    # only scan pins of flops, whose data is not taken while scan_en is low
     set_false_path -from [get_ports {scan_in*}]
     # the last flop of each chain is functional, and its scan output is observed only in shift
     set_false_path -to [get_ports {scan_out*}]

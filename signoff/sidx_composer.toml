@@ -41,32 +41,39 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # partition budgets, derived in the budgets document: the top's share of each cycle
+# the catch-all holds the loosest of the budgets below, and so also covers the
+# functional ports in shift and the scan ports in func and bist
 [[timing.port]]
-name = ["beat_*"]
-modes = ["func", "bist"]
+name = ["*"]
 input_ns = [0.0, 0.280]
 output_ns = [0.0, 0.280]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["key_credit*", "alloc_root_valid*", "alloc_root_id*", "alloc_root_last", "bist_*", "rst_n"]
+name = ["beat_valid", "beat_data*", "beat_msg_*", "beat_ready"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = ["beat_hold", "beat_retire", "key_credit*", "alloc_root_valid*", "alloc_root_id*", "alloc_root_last", "bist_start", "bist_clear"]
 modes = ["func", "bist"]
 input_ns = [0.0, 0.428]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
 
 [[timing.port]]
-name = ["key_*", "alloc_root_taken*", "bist_*", "stat_*"]
+name = ["key_*", "alloc_root_taken*", "bist_done", "bist_fail", "bist_ready", "bist_idle", "stat_*"]
 modes = ["func", "bist"]
 output_ns = [0.0, 0.478]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
 
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous at the pin, and it enters through a two-flop synchronizer on clk"

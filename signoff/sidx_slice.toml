@@ -41,24 +41,33 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # partition budgets, derived in the budgets document: the top's share of each cycle
+# the catch-all holds the loosest of the budgets below, and so also covers the
+# functional ports in shift and the scan ports in func and bist
 [[timing.port]]
-name = ["req_*", "bist_*", "rst_n"]
-modes = ["func", "bist"]
+name = ["*"]
 input_ns = [0.0, 0.428]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = ["rsp_*", "req_credit*", "alloc_ret_*", "bist_*", "stat_*"]
-modes = ["func", "bist"]
 output_ns = [0.0, 0.478]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["scan_*"]
+name = ["req_*", "bist_start", "bist_clear"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.428]
+
+[[timing.port]]
+name = ["rsp_*", "req_credit*", "alloc_ret_*", "bist_done", "bist_fail", "bist_ready", "stat_*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.478]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "asynchronous at the pin, and it enters through a two-flop synchronizer on clk"

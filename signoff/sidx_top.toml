@@ -2,6 +2,10 @@ include = "signoff/sidx_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# where the partitions' abstracts are read from, as in the flow
+[vars]
+abstracts = "build"
+
 [files]
 synth = "build/sidx_top/synth.v"
 def = "build/sidx_top/6_final.def"
@@ -37,3 +41,61 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# the port driver of the limits is an lvt buffer, which no cell of the layout uses
+[[corner]]
+name = "SS"
+extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz"]
+
+[[corner]]
+name = "TT"
+extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz"]
+
+[[corner]]
+name = "FF"
+extra_lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz"]
+
+# hardened partitions
+[[macro]]
+name = "sidx_composer"
+lef = "$abstracts/sidx_composer/sidx_composer.lef"
+gds = "build/sidx_composer/6_final.gds"
+lib = { SS = "$abstracts/sidx_composer/sidx_composer_SS.lib", TT = "$abstracts/sidx_composer/sidx_composer_TT.lib", FF = "$abstracts/sidx_composer/sidx_composer_FF.lib" }
+
+[[macro]]
+name = "sidx_slice"
+lef = "$abstracts/sidx_slice/sidx_slice.lef"
+gds = "build/sidx_slice/6_final.gds"
+lib = { SS = "$abstracts/sidx_slice/sidx_slice_SS.lib", TT = "$abstracts/sidx_slice/sidx_slice_TT.lib", FF = "$abstracts/sidx_slice/sidx_slice_FF.lib" }
+
+# clock domain crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_composer.rst_n", "u_slice*.rst_n"]
+reason = "each partition takes rst_n straight into its own two-flop synchronizer on clk, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "both resets are asynchronous at their pins and enter through two-flop synchronizers, rst_n on each clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+reason = "the four-phase request level from reg_clk, caught by two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.acknowledge"]
+reason = "the four-phase acknowledge level from clk, caught by two flops on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_we", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
+reason = "loaded on reg_clk before the request rises and held until the acknowledge returns, and read on clk only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "loaded on clk with the acknowledge and held while it is high, and taken on reg_clk only behind the synchronized acknowledge"
