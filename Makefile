@@ -42,7 +42,7 @@ bench-%:
 # constraints and taps of a level on the DEF of its last stage, which its database stands for
 $(foreach level,$(LEVELS),$(eval early-$(level): build/$(level)/$(call stage_file,$(STAGE_$(level))).odb))
 early-%:
-	signoff run signoff/$*.toml --early build/$*/$(call stage_file,$(STAGE_$*)).def --out $(SIGNOFF_OUT)/$*-early
+	signoff run signoff/$*.toml $(if $(filter sidx_top,$*),-D abstracts=$(ABSTRACTS)) --early build/$*/$(call stage_file,$(STAGE_$*)).def --out $(SIGNOFF_OUT)/$*-early
 
 place-all: place-sidx_slice place-sidx_composer place-sidx_top
 
