@@ -105,7 +105,9 @@
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "sidx_composer",
+    "sidx_slice"
   ],
   "platform": "asap7",
   "flow": {

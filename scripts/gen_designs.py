@@ -65,7 +65,7 @@ def design(top, files, bench_files, instance=None):
         "bench": bench,
         "spec": "doc/specification.rst",
         "model": "model/sidx_model_pkg.sv",
-        "macros": MACROS,
+        "macros": MACROS + (["sidx_composer", "sidx_slice"] if top == "sidx_top" else []),
         "platform": "asap7",
         "flow": {"config": "flow/flow.mk", "sdc": [f"constraints/{top}.sdc"]},
         "goal": {"figure": None, "claimed": None},
