@@ -41,7 +41,7 @@ build/%/floorplan.stamp: build/%/synth.v FORCE
 	    "$(LAYOUT_VERSION)"
 
 build/%/place.stamp: build/%/2_floorplan.odb FORCE
-	@python3 scripts/stamp.py $@ build/$*/2_floorplan.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl "$(LAYOUT_VERSION)"
+	@python3 scripts/stamp.py $@ build/$*/2_floorplan.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl tools/layout_hooks.tcl "$(LAYOUT_VERSION)"
 
 build/%/cts.stamp: build/%/3_place.odb FORCE
 	@python3 scripts/stamp.py $@ build/$*/3_place.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/cts.tcl tools/layout_hooks.tcl "$(LAYOUT_VERSION)"

@@ -28,6 +28,9 @@ estimate_parasitics -placement
 repair_design
 
 # setup repair, so that placed timing shows the logic and the floorplan
+if {[info exists repair_settings]} {
+    set_opt_config {*}$repair_settings
+}
 repair_timing -setup -repair_tns 100
 
 detailed_placement
