@@ -19,7 +19,6 @@ package sidx_model_pkg;
   localparam int ID_FIXED = 0;
   localparam int ID_NEW_SERIES = 1;
   localparam int ID_OF_SERIES = 2;
-  localparam int ID_PRESENT_OR_REFUSED = 3;
 
   localparam bit [1:0] FIELD_EMPTY = 2'd0;
   localparam bit [1:0] FIELD_VALID = 2'd1;
@@ -171,6 +170,7 @@ package sidx_model_pkg;
     bit         bounded;
     bit         window;
     bit         timed;
+    longint     offer_cycle;
     longint     accept_cycle;
     longint     result_cycle;
     string      label;
@@ -185,6 +185,7 @@ package sidx_model_pkg;
       bounded = 1'b0;
       window = 1'b0;
       timed = 1'b0;
+      offer_cycle = 0;
       accept_cycle = 0;
       result_cycle = 0;
       label = "";
@@ -552,6 +553,12 @@ package sidx_model_pkg;
         result.reason = "expiry zero";
         return result;
       end
+
+      // with every ID in use the crossbar refuses a series definition before any slice read
+      if (message.kind == SERIES_DEF && series_inserted >= SERIES_IDS) begin
+        result.reason = "series IDs exhausted";
+        return result;
+      end
       result.parity = row_has_bad_field(uid);
       field = find_field(uid, message.key.expiry);
 
@@ -594,13 +601,9 @@ package sidx_model_pkg;
       // series definition
       if (present) begin
         result.hit = 1'b1;
-        result.id_mode = (series_inserted >= SERIES_IDS) ? ID_PRESENT_OR_REFUSED : ID_OF_SERIES;
+        result.id_mode = ID_OF_SERIES;
         result.key = entry[uid % 4][strike_bank(message.key)][way][row][slot].key;
         result.reason = "series present";
-        return result;
-      end
-      if (series_inserted >= SERIES_IDS) begin
-        result.reason = "series IDs exhausted";
         return result;
       end
       if (!empty_entry(message.key, uid, way, row, slot)) begin
@@ -624,7 +627,6 @@ package sidx_model_pkg;
     function string check(sidx_expect expected, bit hit, bit [13:0] id, bit [15:0] seq);
       string error;
       int want;
-      bit refused_when_full;
       error = "";
       if (seq != expected.seq) begin
         error = $sformatf("seq %04h, expected %04h", seq, expected.seq);
@@ -635,12 +637,11 @@ package sidx_model_pkg;
               error = $sformatf("hit %0d id %0d, expected hit %0d id %0d", hit, id, expected.hit, expected.id);
             end
           end
-          ID_OF_SERIES, ID_PRESENT_OR_REFUSED: begin
+          ID_OF_SERIES: begin
             want = bound_id(expected.key);
-            refused_when_full = expected.id_mode == ID_PRESENT_OR_REFUSED && !hit && id == 0;
-            if (!refused_when_full && want < 0) begin
+            if (want < 0) begin
               error = $sformatf("hit %0d id %0d, expected the ID of a series whose definition gave none", hit, id);
-            end else if (!refused_when_full && (!hit || id != 14'(want))) begin
+            end else if (!hit || id != 14'(want)) begin
               error = $sformatf("hit %0d id %0d, expected hit 1 id %0d", hit, id, want);
             end
           end

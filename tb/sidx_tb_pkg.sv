@@ -8,7 +8,12 @@ package sidx_tb_pkg;
   timeprecision 1ps;
 
   localparam int LATENCY_LIMIT = 17;
-  localparam int STAGES = 15;
+  localparam int STAGES = 16;
+  localparam int ROOT_HOLD = 1;
+  localparam int ROOT_WRITE = 5;
+  localparam int STRIKE_WRITE = 4;
+  localparam int EXPIRY_WRITE = 3;
+  localparam int RESET_EDGE = 3;
   localparam int HANG_CYCLES = 4000;
   localparam int CLEAR_CYCLES = 256;
   localparam int MARCH_CYCLES = 2560;
@@ -224,6 +229,60 @@ package sidx_tb_pkg;
     hash_kernel(masks, 42, basis);
   endfunction
 
+  // preimage of a linear hash, 0 when there is none
+  function automatic bit solve_masks(input bit [90:0] masks[$], input int width, input bit [63:0] target,
+                                     inout bit [90:0] value);
+    bit [90:0] rows[$];
+    bit rhs[$];
+    int pivot_column[$];
+    int rank;
+    int found;
+    bit [90:0] swap_row;
+    bit swap_bit;
+    foreach (masks[j]) begin
+      rows.push_back(masks[j] & ((91'b1 << width) - 1));
+      rhs.push_back(target[j] ^ (^(masks[j] & value)));
+    end
+    rank = 0;
+    for (int column = 0; column < width && rank < rows.size(); column++) begin
+      found = -1;
+      for (int r = rank; r < rows.size(); r++) begin
+        if (rows[r][column]) begin
+          found = r;
+          break;
+        end
+      end
+      if (found < 0) begin
+        continue;
+      end
+      swap_row = rows[rank];
+      rows[rank] = rows[found];
+      rows[found] = swap_row;
+      swap_bit = rhs[rank];
+      rhs[rank] = rhs[found];
+      rhs[found] = swap_bit;
+      for (int r = 0; r < rows.size(); r++) begin
+        if (r != rank && rows[r][column]) begin
+          rows[r] ^= rows[rank];
+          rhs[r] ^= rhs[rank];
+        end
+      end
+      pivot_column.push_back(column);
+      rank++;
+    end
+    for (int r = rank; r < rows.size(); r++) begin
+      if (rhs[r]) begin
+        return 1'b0;
+      end
+    end
+    for (int r = 0; r < rank; r++) begin
+      if (rhs[r]) begin
+        value[pivot_column[r]] = ~value[pivot_column[r]];
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic bit [47:0] root_from_bits(bit [41:0] bits);
     bit [47:0] root;
     for (int i = 0; i < 6; i++) begin
@@ -282,11 +341,13 @@ package sidx_tb_pkg;
     longint     window_results;
     int         window_latency_max;
     longint     stall_cycles;
-    bit         core_in_reset;
-    int         reg_core_grace;
+    int         reset_edges;
+    int         reg_reset_edges;
+    int         core_reset_reg_edges;
     bit         reg_ack_seen;
     bit         reg_req_seen;
     int         reg_accesses;
+    realtime    reg_ack_time;
     bit [15:0]  next_seq;
 
     // stimulus tables
@@ -298,6 +359,8 @@ package sidx_tb_pkg;
     sidx_key_t  combo_series[4][4][$];
     int         history_strike[4][$];
     int         history_expiry[4][$];
+    bit [3:0]   history_root[$];
+    bit         claimed_slot[int];
 
     function new(virtual sidx_tb_if bus);
       vif = bus;
@@ -341,6 +404,7 @@ package sidx_tb_pkg;
           pending[0].gap--;
         end else begin
           offered = pending.pop_front();
+          offered.offer_cycle = cycle + 1;
           offering = 1'b1;
         end
       end
@@ -367,20 +431,27 @@ package sidx_tb_pkg;
       result_hit = hit;
       result_id = id;
       result_seq = seq;
+      reset_edges = vif.rst_n ? 0 : reset_edges + 1;
       if (checking && !finished) begin
-        if (!vif.rst_n && beat_ready_now) begin
-          fail("beat_ready high while rst_n is low");
+        if (reset_edges > RESET_EDGE) begin
+          if (beat_ready_now) begin
+            fail("beat_ready high while the core reset is in effect");
+          end
+          if (result_valid != 0) begin
+            fail($sformatf("res_valid %b while the core reset is in effect", result_valid));
+          end
+        end else begin
+          if (vif.beat_valid && beat_ready_now) begin
+            accept_offered();
+          end
+          if (offering && offered.window) begin
+            window_offer_cycles++;
+          end
+          if (offering && !beat_ready_now) begin
+            stall_cycles++;
+          end
+          check_results();
         end
-        if (vif.beat_valid && beat_ready_now) begin
-          accept_offered();
-        end
-        if (offering && offered.window) begin
-          window_offer_cycles++;
-        end
-        if (offering && !beat_ready_now) begin
-          stall_cycles++;
-        end
-        check_results();
         if (outstanding.size() > 0 && cycle - last_progress > HANG_CYCLES) begin
           fail($sformatf("no result for %0d cycles with %0d beats outstanding", HANG_CYCLES, outstanding.size()));
           finish_run();
@@ -390,7 +461,21 @@ package sidx_tb_pkg;
           finish_run();
         end
       end
+      if (reset_edges == RESET_EDGE) begin
+        reset_takes_effect();
+      end
       -> clock_tick;
+    endfunction
+
+    // drop everything in flight
+    function void reset_takes_effect();
+      if (checking && outstanding.size() > 0) begin
+        note($sformatf("core reset drops %0d beats in flight", outstanding.size()));
+      end
+      outstanding.delete();
+      clear_due = 1'b0;
+      model.clear();
+      model.clear_counters();
     endfunction
 
     function void accept_offered();
@@ -472,21 +557,19 @@ package sidx_tb_pkg;
     function void on_reg_clock(bit ack, bit [31:0] rdata);
       reg_ack_now = ack;
       reg_rdata_now = rdata;
+      reg_reset_edges = vif.reg_rst_n ? 0 : reg_reset_edges + 1;
+      core_reset_reg_edges = vif.rst_n ? 0 : core_reset_reg_edges + 1;
       if (checking && !finished) begin
-        if (!vif.reg_rst_n && reg_ack_now) begin
-          fail("reg_ack high while reg_rst_n is low");
+        if (reg_reset_edges > RESET_EDGE && reg_ack_now) begin
+          fail("reg_ack high while reg_rst_n is in effect");
         end
-        if (core_in_reset) begin
-          if (reg_core_grace > 0) begin
-            reg_core_grace--;
-          end else if (reg_ack_now) begin
-            fail("reg_ack high while rst_n is low");
-          end
+        if (core_reset_reg_edges > RESET_EDGE && reg_ack_now) begin
+          fail("reg_ack high while rst_n is low");
         end
         if (vif.reg_rst_n && reg_ack_now && !reg_ack_seen && !reg_req_seen) begin
           fail("reg_ack rose with no request");
         end
-        if (vif.reg_rst_n && !reg_ack_now && reg_ack_seen && reg_req_seen && !core_in_reset) begin
+        if (vif.reg_rst_n && !reg_ack_now && reg_ack_seen && reg_req_seen && vif.rst_n) begin
           fail("reg_ack fell while reg_req was still high");
         end
       end
@@ -509,6 +592,7 @@ package sidx_tb_pkg;
         @(reg_tick);
         waited++;
       end while (!reg_ack_now && waited < timeout);
+      reg_ack_time = $realtime;
       read_data = reg_rdata_now;
       if (!reg_ack_now) begin
         fail($sformatf("no reg_ack within %0d reg_clk cycles for %s of %04h", timeout, write ? "write" : "read", address));
@@ -665,12 +749,25 @@ package sidx_tb_pkg;
     endtask
 
     task wait_ready(input string what, input int limit = 20000);
+      bit clear_seen;
+      wait_ready_watch(what, clear_seen, limit);
+    endtask
+
+    // poll until ready
+    task wait_ready_watch(input string what, output bit clear_seen, input int limit = 20000);
       bit [31:0] status;
       int polls;
       polls = 0;
+      clear_seen = 1'b0;
       do begin
         reg_read(REG_STATUS, status);
         polls++;
+        if (status[0] && (status & (STATUS_CLEAR_BUSY | STATUS_BIST_BUSY)) != 0) begin
+          fail($sformatf("%s: STATUS %08h has READY with a clear or BIST run under way", what, status));
+        end
+        if (status & STATUS_CLEAR_BUSY) begin
+          clear_seen = 1'b1;
+        end
       end while (!status[0] && polls * reg_period_ns < limit * period_ns);
       if (!status[0]) begin
         fail($sformatf("%s: STATUS.READY still low after %0d cycles (STATUS %08h)", what, limit, status));
@@ -761,12 +858,47 @@ package sidx_tb_pkg;
       return -1;
     endfunction
 
-    // write history per slice, to keep full-rate streams free of bank conflicts
+    // new root with both slots free
+    function bit [47:0] roomy_root(int bank = -1);
+      bit [47:0] root;
+      int root_bank_value;
+      int row0;
+      int row1;
+      forever begin
+        root = fresh_root(bank);
+        root_bank_value = int'(root_bank(root));
+        row0 = int'(root_row(root, 0));
+        row1 = int'(root_row(root, 1));
+        if (!model.slot_used[root_bank_value][0][row0] && !model.slot_used[root_bank_value][1][row1]
+            && !claimed_slot.exists(512 * root_bank_value + row0) && !claimed_slot.exists(512 * root_bank_value + 256 + row1)) begin
+          break;
+        end
+      end
+      claimed_slot[512 * root_bank_value + row0] = 1'b1;
+      claimed_slot[512 * root_bank_value + 256 + row1] = 1'b1;
+      return root;
+    endfunction
+
+    // write history per slice and root bank, to keep full-rate streams free of bank conflicts
     function void history_clear();
       for (int slice = 0; slice < 4; slice++) begin
         history_strike[slice].delete();
         history_expiry[slice].delete();
       end
+      history_root.delete();
+    endfunction
+
+    // root bank hold and write
+    function bit root_bank_free(int bank);
+      int size;
+      size = history_root.size();
+      if (size >= ROOT_HOLD && history_root[size - ROOT_HOLD][bank]) begin
+        return 1'b0;
+      end
+      if (size >= ROOT_WRITE && history_root[size - ROOT_WRITE][bank]) begin
+        return 1'b0;
+      end
+      return 1'b1;
     endfunction
 
     // a strike write lands four cycles after issue and an expiry write three, with a cycle of margin each way
@@ -883,16 +1015,16 @@ package sidx_tb_pkg;
       setup_grid(64, 1, 2);
       reg_read(REG_CONFLICTS, conflicts);
 
-      // root definitions at full rate, in bursts of four beats
+      // roots every other cycle
       for (int burst = 0; burst < 4; burst++) begin
         for (int b = 0; b < 4; b++) begin
-          beat = new_beat($sformatf("root burst %0d.%0d", burst, b), (b == 0) ? 6 : 0, 1'b1);
+          beat = new_beat($sformatf("root burst %0d.%0d", burst, b), (b == 0) ? 6 : 1, 1'b1);
           for (int i = 0; i < 4; i++) begin
             banks[i] = i;
           end
           shuffle4(banks);
           for (int s = 0; s < 4; s++) begin
-            root = fresh_root(banks[s]);
+            root = roomy_root(banks[s]);
             new_roots.push_back(root);
             message(beat, s, ROOT_DEF, make_key(root, 0, 0, 0));
           end
@@ -900,7 +1032,37 @@ package sidx_tb_pkg;
         end
       end
       quiesce();
-      expect_conflicts(conflicts, "root definition bursts");
+      expect_conflicts(conflicts, "root definition bursts every other cycle");
+
+      // roots at full rate
+      for (int burst = 0; burst < 2; burst++) begin
+        for (int b = 0; b < 4; b++) begin
+          beat = new_beat($sformatf("root burst at full rate %0d.%0d", burst, b), (b == 0) ? 6 : 0);
+          for (int i = 0; i < 4; i++) begin
+            banks[i] = i;
+          end
+          shuffle4(banks);
+          for (int s = 0; s < 4; s++) begin
+            root = roomy_root(banks[s]);
+            new_roots.push_back(root);
+            message(beat, s, ROOT_DEF, make_key(root, 0, 0, 0));
+          end
+          send(beat);
+        end
+      end
+      quiesce();
+      begin
+        bit [31:0] now;
+        reg_read(REG_CONFLICTS, now);
+        note($sformatf("root definition bursts at full rate: CONFLICTS %0d to %0d", conflicts, now));
+        if (now == conflicts) begin
+          fail("CONFLICTS did not move over root definitions on every bank in consecutive cycles");
+        end
+        conflicts = now;
+      end
+      if (model.both_taken != 0) begin
+        fail($sformatf("%0d roots of the bursts found both slots taken", model.both_taken));
+      end
 
       // expiry definitions at full rate
       history_clear();
@@ -965,7 +1127,9 @@ package sidx_tb_pkg;
       expect_conflicts(conflicts, "series definition stream");
 
       // mixed definitions and lookups at full rate, root definitions only of present roots
+      history_clear();
       for (int b = 0; b < 96; b++) begin
+        bit [3:0] root_banks;
         beat = new_beat($sformatf("mixed stream %0d", b), 0, 1'b1);
         for (int i = 0; i < 4; i++) begin
           banks[i] = i;
@@ -973,10 +1137,15 @@ package sidx_tb_pkg;
         end
         shuffle4(banks);
         shuffle4(slots);
+        root_banks = '0;
         for (int s = 0; s < 4; s++) begin
           int kind;
           int expiry_write;
           int strike_write;
+          if (!root_bank_free(banks[s])) begin
+            history_push(s, -1, -1);
+            continue;
+          end
           tries = 0;
           do begin
             macro = random.below(4);
@@ -998,11 +1167,72 @@ package sidx_tb_pkg;
           message(beat, slots[s], 2'(kind), key);
           beat.label = $sformatf("%s s%0d:k%0d:u%0d:m%0d:sb%0d:sl%0d", beat.label, s, kind, uid, macro, strike_bank(key), slots[s]);
           history_push(s, strike_write, expiry_write);
+          if (kind == 1) begin
+            root_banks[banks[s]] = 1'b1;
+          end
         end
+        history_root.push_back(root_banks);
         send(beat);
       end
       quiesce();
       expect_conflicts(conflicts, "mixed stream");
+
+      // two lookups a slice
+      for (int b = 0; b < 96; b++) begin
+        int pair_slices[2];
+        int used_macro;
+        int used_bank;
+        beat = new_beat($sformatf("paired stream %0d", b), 0, 1'b1);
+        pair_slices[0] = random.below(4);
+        pair_slices[1] = (pair_slices[0] + 1 + random.below(3)) % 4;
+        for (int i = 0; i < 4; i++) begin
+          banks[i] = i;
+          slots[i] = i;
+        end
+        shuffle4(banks);
+        shuffle4(slots);
+        for (int p = 0; p < 2; p++) begin
+          used_macro = -1;
+          used_bank = -1;
+          for (int k = 0; k < 2; k++) begin
+            slice = pair_slices[p];
+            tries = 0;
+            do begin
+              key = combo_series[slice][banks[2 * p + k]][random.below(combo_series[slice][banks[2 * p + k]].size())];
+              uid = grid_uid_of(key);
+              tries++;
+            end while (((uid >> 2) % 4 == used_macro || int'(strike_bank(key)) == used_bank) && tries < 100);
+            if (tries >= 100) begin
+              fail($sformatf("paired stream %0d: no key apart from its partner in slice %0d", b, slice));
+            end
+            message(beat, slots[2 * p + k], LOOKUP, key);
+            used_macro = (uid >> 2) % 4;
+            used_bank = int'(strike_bank(key));
+          end
+        end
+        send(beat);
+      end
+      quiesce();
+      expect_conflicts(conflicts, "paired stream");
+
+      // partial beats for one slice
+      for (int b = 0; b < 120; b++) begin
+        int count;
+        beat = new_beat($sformatf("one slice %0d", b));
+        for (int i = 0; i < 4; i++) begin
+          banks[i] = i;
+          slots[i] = i;
+        end
+        shuffle4(banks);
+        shuffle4(slots);
+        count = 1 + random.below(4);
+        for (int k = 0; k < count; k++) begin
+          message(beat, slots[k], LOOKUP, combo_series[0][banks[k]][random.below(combo_series[0][banks[k]].size())]);
+        end
+        send(beat);
+      end
+      quiesce();
+      reg_read(REG_CONFLICTS, conflicts);
       note($sformatf("full-rate definition streams: largest latency %0d edges", bounded_latency_max));
 
       // lookups 1 to 4 cycles behind a series insert, with empty or busy beats between
@@ -1147,6 +1377,62 @@ package sidx_tb_pkg;
       end
       quiesce();
 
+      // expiry rows filled through the bypass, two rows a slice on different macros
+      for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+        bit [47:0] row_roots[8];
+        sidx_key_t row_keys[8][17];
+        for (int group = 0; group < 2; group++) begin
+          beat = new_beat("row fill roots", 8);
+          for (int s = 0; s < 4; s++) begin
+            row_roots[4 * group + s] = roomy_root((s + group) % 4);
+            message(beat, s, ROOT_DEF, make_key(row_roots[4 * group + s], 0, 0, 0));
+          end
+          send(beat);
+        end
+        for (int r = 0; r < 8; r++) begin
+          for (int i = 0; i < 17; i++) begin
+            bit repeated;
+            do begin
+              row_keys[r][i] = make_key(row_roots[r], 1 + random.below(32767), random.below(1 << 27), random.below(2));
+              repeated = r >= 4 && strike_bank(row_keys[r][i]) == strike_bank(row_keys[r - 4][i]);
+              for (int j = 0; j < i; j++) begin
+                repeated |= row_keys[r][j].expiry == row_keys[r][i].expiry;
+              end
+            end while (repeated);
+          end
+        end
+        quiesce(4);
+
+        // each insert followed in the next cycle by a series definition of its expiry
+        for (int i = 0; i < 17; i++) begin
+          for (int group = 0; group < 2; group++) begin
+            beat = new_beat($sformatf("row fill %0d.%0d.%0d", repeat_index, group, i));
+            for (int s = 0; s < 4; s++) begin
+              message(beat, s, EXPIRY_DEF, row_keys[4 * group + s][i]);
+            end
+            send(beat);
+            beat = new_beat($sformatf("row fill series %0d.%0d.%0d", repeat_index, group, i));
+            for (int s = 0; s < 4; s++) begin
+              message(beat, s, SERIES_DEF, row_keys[4 * group + s][i]);
+            end
+            send(beat);
+          end
+        end
+
+        // the two rows of a slice looked up in one cycle, so that the second port compares every field
+        for (int i = 0; i < 17; i++) begin
+          for (int half = 0; half < 2; half++) begin
+            beat = new_beat($sformatf("row fill lookups %0d.%0d.%0d", repeat_index, half, i));
+            message(beat, 0, LOOKUP, row_keys[half][i]);
+            message(beat, 1, LOOKUP, row_keys[4 + half][i]);
+            message(beat, 2, LOOKUP, row_keys[2 + half][i]);
+            message(beat, 3, LOOKUP, row_keys[6 + half][i]);
+            send(beat);
+          end
+        end
+        quiesce();
+      end
+
       // accepted one cycle apart as driven
       for (int i = 0; i < marks.size(); i += 2) begin
         if (marks[i + 1].accept_cycle - marks[i].accept_cycle != distances[i + 1]) begin
@@ -1237,6 +1523,8 @@ package sidx_tb_pkg;
 
     task test_roots();
       sidx_beat beat;
+      sidx_beat first;
+      longint span;
       bit [47:0] roots[$];
       sidx_key_t key;
       bit [31:0] data;
@@ -1247,16 +1535,26 @@ package sidx_tb_pkg;
         roots.push_back(fresh_root());
         order.push_back(i);
       end
+      window_offer_cycles = 0;
       for (int i = 0; i < 1024; i += 4) begin
         beat = new_beat($sformatf("root %0d", i));
+        beat.window = 1'b1;
         for (int s = 0; s < 4; s++) begin
           message(beat, s, ROOT_DEF, make_key(roots[i + s], 0, 0, 0));
         end
         send(beat);
+        if (i == 0) begin
+          first = beat;
+        end
       end
       quiesce(200);
       reg_read(REG_STASH, data);
       note($sformatf("%0d roots found both slots taken; STASH reads %0d", model.both_taken, data));
+      span = beat.accept_cycle - first.offer_cycle + 1;
+      note($sformatf("1,024 roots accepted over %0d cycles, %0.2f a cycle", span, 1024.0 / real'(span)));
+      if (window_offer_cycles != span) begin
+        fail($sformatf("the roots were offered in %0d of the %0d cycles until the last was accepted", window_offer_cycles, span));
+      end
       reg_expect(REG_ROOTS, 1024, "after 1,024 roots");
       if (model.refused != 0) begin
         fail($sformatf("%0d of 1,024 distinct roots were refused", model.refused));
@@ -1290,6 +1588,25 @@ package sidx_tb_pkg;
       end
       quiesce();
 
+      // two expiry inserts into one row in one beat, on rows across the whole table
+      for (int i = 0; i < 48; i++) begin
+        sidx_key_t other;
+        key = make_key(roots[order[64 + i]], 31000 + i, 200 * i + 9, i[0]);
+        other = key;
+        other.expiry = 15'(32700 - 3 * i);
+        beat = new_beat($sformatf("two expiries in one row %0d", i));
+        message(beat, 0, EXPIRY_DEF, key);
+        message(beat, 1, EXPIRY_DEF, other);
+        message(beat, 2, SERIES_DEF, key);
+        message(beat, 3, SERIES_DEF, other);
+        send(beat);
+        beat = new_beat($sformatf("two expiries in one row, lookups %0d", i), 2);
+        message(beat, 0, LOOKUP, key);
+        message(beat, 1, LOOKUP, other);
+        send(beat);
+      end
+      quiesce();
+
       // the 1,025th root, a non-ASCII root and a present root
       key = make_key(fresh_root(), 0, 0, 0);
       beat = new_beat("root 1025");
@@ -1306,21 +1623,15 @@ package sidx_tb_pkg;
       check_counters("after 1,025 roots");
     endtask
 
-    // twenty roots on the same two slots: two in the table, sixteen in the stash, two refused
-    task test_stash();
-      sidx_beat beat;
-      sidx_beat last;
+    // roots that share the root bank and both rows
+    function void colliding_roots(input int count, output bit [47:0] roots[$]);
       bit [90:0] basis[$];
-      bit [41:0] bits;
-      bit [47:0] roots[$];
       bit [47:0] root;
-      sidx_key_t key;
-      bit [31:0] data;
-
-      setup_grid(16, 1, 1);
+      bit [41:0] bits;
+      roots.delete();
       root_kernel(basis);
       bits = root_bits(fresh_root(-1, 6));
-      for (int combination = 0; roots.size() < 20; combination++) begin
+      for (int combination = 0; roots.size() < count; combination++) begin
         root = bits;
         for (int i = 0; i < basis.size(); i++) begin
           if (combination[i]) begin
@@ -1339,11 +1650,330 @@ package sidx_tb_pkg;
           fail("root kernel gave a root with other slots");
         end
       end
+      claimed_slot[512 * int'(root_bank(roots[0])) + int'(root_row(roots[0], 0))] = 1'b1;
+      claimed_slot[512 * int'(root_bank(roots[0])) + 256 + int'(root_row(roots[0], 1))] = 1'b1;
+    endfunction
 
-      // at full rate, so that walks and new roots meet
-      for (int i = 0; i < 20; i += 4) begin
+    // new root for given slots
+    function bit [47:0] root_at(int bank, int row0, int row1);
+      bit [90:0] masks[$];
+      bit [90:0] value;
+      bit [63:0] target;
+      bit [47:0] root;
+      for (int j = 0; j < 18; j++) begin
+        masks.push_back(91'(ROOT_MASK[j]));
+      end
+      forever begin
+        value = 91'(random.next() & 64'h3FF_FFFF_FFFF);
+        root = root_from_bits(value[41:0]);
+        target = '0;
+        target[1:0] = (bank >= 0) ? 2'(bank) : root_bank(root);
+        target[9:2] = (row0 >= 0) ? 8'(row0) : root_row(root, 0);
+        target[17:10] = (row1 >= 0) ? 8'(row1) : root_row(root, 1);
+        if (!solve_masks(masks, 42, target, value)) begin
+          fail($sformatf("no root hashes to bank %0d rows %0d and %0d", bank, row0, row1));
+          break;
+        end
+        root = root_from_bits(value[41:0]);
+        if (!used_roots.exists(root)) begin
+          break;
+        end
+      end
+      if (root_bank(root) != target[1:0] || root_row(root, 0) != target[9:2] || root_row(root, 1) != target[17:10]) begin
+        fail($sformatf("root %s does not hash to the slots it was built for", root_text(root)));
+      end
+      used_roots[root] = root;
+      return root;
+    endfunction
+
+    // free unclaimed row
+    function int free_row(int bank, int way);
+      int row;
+      do begin
+        row = random.below(ROOT_ROWS);
+      end while (model.slot_used[bank][way][row] || claimed_slot.exists(512 * bank + 256 * way + row));
+      claimed_slot[512 * bank + 256 * way + row] = 1'b1;
+      return row;
+    endfunction
+
+    // walk into a slot that a new root also takes
+    task relocation_race(input int distance, inout bit [47:0] placed[$]);
+      sidx_beat beat;
+      sidx_beat late;
+      bit [47:0] resident;
+      bit [47:0] blocker;
+      bit [47:0] second;
+      bit [47:0] walker;
+      bit [47:0] newcomer;
+      int bank;
+      int row_a;
+      int row_b;
+      int row_c;
+      int row_q;
+      int row_e;
+
+      bank = distance % 4;
+      row_a = free_row(bank, 0);
+      row_c = free_row(bank, 0);
+      row_b = free_row(bank, 1);
+      row_q = free_row(bank, 1);
+      row_e = free_row(bank, 1);
+      resident = root_at(bank, row_a, row_q);
+      blocker = root_at(bank, row_c, row_e);
+      second = root_at(bank, row_c, row_b);
+      walker = root_at(bank, row_a, row_b);
+      newcomer = root_at(bank, row_c, row_q);
+      placed.push_back(resident);
+      placed.push_back(blocker);
+      placed.push_back(second);
+      placed.push_back(walker);
+      placed.push_back(newcomer);
+
+      // resident, blocker and second root
+      single($sformatf("race %0d resident", distance), ROOT_DEF, make_key(resident, 0, 0, 0), 4);
+      single($sformatf("race %0d blocker", distance), ROOT_DEF, make_key(blocker, 0, 0, 0), 4);
+      single($sformatf("race %0d second", distance), ROOT_DEF, make_key(second, 0, 0, 0), 4);
+      quiesce(4);
+
+      // walker moves the resident to q
+      beat = new_beat($sformatf("race %0d walker", distance), 8);
+      message(beat, 0, ROOT_DEF, make_key(walker, 0, 0, 0));
+      if (distance == 0) begin
+        message(beat, 1, ROOT_DEF, make_key(newcomer, 0, 0, 0));
+      end
+      send(beat);
+      late = beat;
+      if (distance > 0) begin
+        late = lone_beat($sformatf("race %0d newcomer", distance), ROOT_DEF, make_key(newcomer, 0, 0, 0), distance - 1);
+      end
+      quiesce(8);
+      expect_reason(beat, 0, "root inserted");
+      if (late.accept_cycle - beat.accept_cycle != distance) begin
+        fail($sformatf("race %0d: the newcomer was accepted %0d cycles behind the walker", distance,
+                       late.accept_cycle - beat.accept_cycle));
+      end
+    endtask
+
+    // slot taken by an insert in flight
+    task slot_race(input int bank, input int way, input int distance, inout bit [47:0] placed[$]);
+      sidx_beat early;
+      sidx_beat late;
+      bit [47:0] first;
+      bit [47:0] second;
+      bit [47:0] blocker;
+      bit [47:0] other_blocker;
+      int row;
+
+      if (way == 0) begin
+        row = free_row(bank, 0);
+        first = root_at(bank, row, free_row(bank, 1));
+        second = root_at(bank, row, free_row(bank, 1));
+      end else begin
+        blocker = root_at(bank, free_row(bank, 0), free_row(bank, 1));
+        other_blocker = root_at(bank, free_row(bank, 0), free_row(bank, 1));
+        row = free_row(bank, 1);
+        first = root_at(bank, int'(root_row(blocker, 0)), row);
+        second = root_at(bank, int'(root_row(other_blocker, 0)), row);
+        single("slot race blocker", ROOT_DEF, make_key(blocker, 0, 0, 0), 2);
+        single("slot race blocker", ROOT_DEF, make_key(other_blocker, 0, 0, 0), 2);
+        quiesce(4);
+        placed.push_back(blocker);
+        placed.push_back(other_blocker);
+      end
+      placed.push_back(first);
+      placed.push_back(second);
+      early = lone_beat($sformatf("slot race b%0d w%0d d%0d first", bank, way, distance), ROOT_DEF, make_key(first, 0, 0, 0), 8);
+      late = lone_beat($sformatf("slot race b%0d w%0d d%0d second", bank, way, distance), ROOT_DEF, make_key(second, 0, 0, 0),
+                       distance - 1);
+      quiesce(8);
+      if (late.accept_cycle - early.accept_cycle != distance) begin
+        fail($sformatf("slot race b%0d w%0d: the second root was accepted %0d cycles behind the first, not %0d", bank, way,
+                       late.accept_cycle - early.accept_cycle, distance));
+      end
+    endtask
+
+    // one root on each bank finds both its slots taken in the same beat
+    task stash_at_once(inout bit [47:0] placed[$]);
+      sidx_beat beat;
+      bit [47:0] targets[4];
+      bit [47:0] way0_blocker;
+      bit [47:0] way1_owner;
+      bit [47:0] way1_blocker;
+      for (int bank = 0; bank < 4; bank++) begin
+        way0_blocker = root_at(bank, free_row(bank, 0), free_row(bank, 1));
+        way1_owner = root_at(bank, free_row(bank, 0), free_row(bank, 1));
+        way1_blocker = root_at(bank, int'(root_row(way1_owner, 0)), free_row(bank, 1));
+        targets[bank] = root_at(bank, int'(root_row(way0_blocker, 0)), int'(root_row(way1_blocker, 1)));
+        single("stash at once blocker", ROOT_DEF, make_key(way0_blocker, 0, 0, 0), 2);
+        single("stash at once blocker", ROOT_DEF, make_key(way1_owner, 0, 0, 0), 2);
+        quiesce(4);
+        single("stash at once blocker", ROOT_DEF, make_key(way1_blocker, 0, 0, 0), 2);
+        placed.push_back(way0_blocker);
+        placed.push_back(way1_owner);
+        placed.push_back(way1_blocker);
+        placed.push_back(targets[bank]);
+      end
+      quiesce(4);
+      beat = new_beat("four roots into the stash at once", 8);
+      for (int bank = 0; bank < 4; bank++) begin
+        message(beat, bank, ROOT_DEF, make_key(targets[bank], 0, 0, 0));
+      end
+      send(beat);
+      quiesce(8);
+    endtask
+
+    // a walk takes only its own bank, so lookups on the others keep the latency of a conflict-free message
+    task walk_beside_lookups(inout bit [47:0] placed[$]);
+      bit [47:0] blocker;
+      bit [47:0] owner;
+      bit [47:0] second;
+      bit [47:0] target;
+      sidx_key_t key;
+      int bank;
+      bank = random.below(4);
+      blocker = root_at(bank, free_row(bank, 0), free_row(bank, 1));
+      owner = root_at(bank, free_row(bank, 0), free_row(bank, 1));
+      second = root_at(bank, int'(root_row(owner, 0)), free_row(bank, 1));
+      target = root_at(bank, int'(root_row(blocker, 0)), int'(root_row(second, 1)));
+      single("walk beside lookups blocker", ROOT_DEF, make_key(blocker, 0, 0, 0), 2);
+      single("walk beside lookups blocker", ROOT_DEF, make_key(owner, 0, 0, 0), 2);
+      quiesce(4);
+      single("walk beside lookups blocker", ROOT_DEF, make_key(second, 0, 0, 0), 2);
+      quiesce(4);
+      placed.push_back(blocker);
+      placed.push_back(owner);
+      placed.push_back(second);
+      placed.push_back(target);
+      normal_latency = STAGES;
+      single("root that walks beside lookups", ROOT_DEF, make_key(target, 0, 0, 0), 8);
+      for (int i = 0; i < 32; i++) begin
+        do begin
+          key = grid_series[random.below(grid_series.size())];
+        end while (int'(root_bank(key.root)) == bank);
+        timed_lookup($sformatf("lookup beside a walk %0d", i), key, 0);
+      end
+      quiesce(8);
+    endtask
+
+    // twenty roots on the same two slots: two in the table, sixteen in the stash, two refused
+    task test_stash();
+      sidx_beat beat;
+      sidx_beat last;
+      int checked;
+      bit [47:0] roots[$];
+      bit [47:0] raced[$];
+      sidx_key_t key;
+      bit [31:0] data;
+
+      setup_grid(16, 1, 1);
+      colliding_roots(20, roots);
+
+      // relocation against a definition in flight
+      for (int distance = 0; distance < 24; distance++) begin
+        relocation_race(distance, raced);
+      end
+
+      // insert against an insert in flight
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int way = 0; way < 2; way++) begin
+          for (int distance = 1; distance <= 6; distance++) begin
+            slot_race(bank, way, distance, raced);
+          end
+        end
+      end
+
+      // slot races at the full rate of a bank, so that every bypass entry takes part
+      for (int bank = 0; bank < 4; bank++) begin
+        bit [47:0] firsts[$];
+        bit [47:0] seconds[$];
+        int row;
+        for (int k = 0; k < 12; k++) begin
+          row = free_row(bank, 0);
+          firsts.push_back(root_at(bank, row, free_row(bank, 1)));
+          seconds.push_back(root_at(bank, row, free_row(bank, 1)));
+          raced.push_back(firsts[k]);
+          raced.push_back(seconds[k]);
+        end
+        for (int k = 0; k < 12; k += 2) begin
+          if ((k / 2) % 2 == 0) begin
+            single("slot race burst", ROOT_DEF, make_key(firsts[k], 0, 0, 0), (k == 0) ? 8 : 0);
+            single("slot race burst", ROOT_DEF, make_key(seconds[k], 0, 0, 0));
+            single("slot race burst", ROOT_DEF, make_key(firsts[k + 1], 0, 0, 0));
+            single("slot race burst", ROOT_DEF, make_key(seconds[k + 1], 0, 0, 0));
+          end else begin
+            single("slot race burst", ROOT_DEF, make_key(firsts[k], 0, 0, 0));
+            single("slot race burst", ROOT_DEF, make_key(firsts[k + 1], 0, 0, 0));
+            single("slot race burst", ROOT_DEF, make_key(seconds[k], 0, 0, 0));
+            single("slot race burst", ROOT_DEF, make_key(seconds[k + 1], 0, 0, 0));
+          end
+        end
+        quiesce(8);
+      end
+
+      // the same for way 1 slots, where each second root finds both slots taken and walks from the stash
+      for (int bank = 0; bank < 4; bank++) begin
+        bit [47:0] firsts[$];
+        bit [47:0] seconds[$];
+        bit [47:0] blockers[$];
+        int row;
+        for (int k = 0; k < 8; k++) begin
+          blockers.push_back(root_at(bank, free_row(bank, 0), free_row(bank, 1)));
+          blockers.push_back(root_at(bank, free_row(bank, 0), free_row(bank, 1)));
+          row = free_row(bank, 1);
+          firsts.push_back(root_at(bank, int'(root_row(blockers[2 * k], 0)), row));
+          seconds.push_back(root_at(bank, int'(root_row(blockers[2 * k + 1], 0)), row));
+        end
+        foreach (blockers[k]) begin
+          single("way 1 race blocker", ROOT_DEF, make_key(blockers[k], 0, 0, 0));
+          raced.push_back(blockers[k]);
+        end
+        quiesce(4);
+        for (int k = 0; k < 8; k++) begin
+          single("way 1 race burst", ROOT_DEF, make_key(firsts[k], 0, 0, 0));
+          single("way 1 race burst", ROOT_DEF, make_key(seconds[k], 0, 0, 0));
+          raced.push_back(firsts[k]);
+          raced.push_back(seconds[k]);
+        end
+        quiesce(8);
+      end
+
+      // four stash entries at once, and lookups on the other banks beside one walk
+      stash_at_once(raced);
+      walk_beside_lookups(raced);
+
+      for (int i = 0; i < raced.size(); i += 4) begin
+        beat = new_beat($sformatf("raced roots again %0d", i), 2);
+        for (int s = 0; s < 4 && i + s < raced.size(); s++) begin
+          message(beat, s, ROOT_DEF, make_key(raced[i + s], 0, 0, 0));
+        end
+        send(beat);
+      end
+      foreach (raced[i]) begin
+        key = make_key(raced[i], 16000 + i, 5000 + i, i[0]);
+        beat = new_beat($sformatf("raced root use %0d", i));
+        message(beat, 0, EXPIRY_DEF, key);
+        message(beat, 1, SERIES_DEF, key);
+        message(beat, 2, LOOKUP, key);
+        send(beat);
+      end
+      quiesce(40);
+      reg_expect(REG_STASH, 32'(model.stash.size()), "STASH after the relocation races");
+      check_counters("after the relocation races");
+
+      // colliding roots that stay in the stash, with four more entering at once beside them
+      checked = raced.size();
+      for (int i = 0; i < 10; i++) begin
+        single($sformatf("colliding root %0d", i), ROOT_DEF, make_key(roots[i], 0, 0, 0));
+        if (i == 5 || i == 9) begin
+          quiesce(300);
+          stash_at_once(raced);
+        end
+      end
+
+      // the rest at full rate, so that walks and new roots meet
+      for (int i = 10; i < 20; i += 4) begin
         beat = new_beat($sformatf("colliding roots %0d", i));
-        for (int s = 0; s < 4; s++) begin
+        for (int s = 0; s < 4 && i + s < 20; s++) begin
           message(beat, s, ROOT_DEF, make_key(roots[i + s], 0, 0, 0));
         end
         send(beat);
@@ -1356,9 +1986,8 @@ package sidx_tb_pkg;
         send(beat);
       end
       quiesce(400);
-      expect_reason(last, 1, "root inserted");
-      expect_reason(last, 2, "stash full");
-      expect_reason(last, 3, "stash full");
+      expect_reason(last, 0, "stash full");
+      expect_reason(last, 1, "stash full");
       reg_expect(REG_STASH, 32'(model.stash.size()), "STASH with the colliding roots");
       if (model.stash.size() != 16) begin
         fail($sformatf("model holds %0d roots in the stash, expected 16", model.stash.size()));
@@ -1380,19 +2009,40 @@ package sidx_tb_pkg;
         message(beat, 2, LOOKUP, key);
         send(beat);
       end
+      for (int i = checked; i < raced.size(); i++) begin
+        key = make_key(raced[i], 16500 + i, 5000 + i, i[0]);
+        beat = new_beat($sformatf("root beside the colliding roots %0d", i));
+        message(beat, 0, ROOT_DEF, key);
+        message(beat, 1, EXPIRY_DEF, key);
+        message(beat, 2, SERIES_DEF, key);
+        message(beat, 3, LOOKUP, key);
+        send(beat);
+      end
 
       // other slots still take roots
       for (int i = 0; i < 8; i++) begin
-        single("root beside a full stash", ROOT_DEF, make_key(fresh_root(), 0, 0, 0));
+        single("root beside a full stash", ROOT_DEF, make_key(roomy_root(), 0, 0, 0));
       end
       quiesce(200);
       check_counters("with a full stash");
       reg_expect(REG_STASH, 16, "STASH stays full");
+
+      // given-up walks hold nothing
+      normal_latency = STAGES;
+      for (int i = 0; i < 18; i++) begin
+        timed_lookup($sformatf("lookup beside a full stash %0d", i), make_key(roots[i], 15000 + i, 3000 + i, i[0]), 8);
+      end
+      for (int i = 0; i < 4; i++) begin
+        timed_lookup($sformatf("grid lookup beside a full stash %0d", i), grid_series[i], 8);
+      end
+      quiesce();
+      reg_expect(REG_STASH, 16, "STASH after the lookups beside a full stash");
     endtask
 
     // faults at the positions the table formats give
     task test_errors();
       sidx_beat beat;
+      bit [47:0] root;
       sidx_key_t key;
       sidx_key_t other;
       sidx_key_t keys[8];
@@ -1492,6 +2142,20 @@ package sidx_tb_pkg;
       quiesce();
       check_counters("root flip written back", corrected, uncorrected);
 
+      // steady lookups of a flipped root word
+      void'(model.root_place(keys[0].root, bank, way, row));
+      fault_add_flip(macro_root(bank, way), row, secded_position(11));
+      wait_cycles(4);
+      for (int i = 0; i < 24; i++) begin
+        timed_lookup($sformatf("steady root lookup %0d", i), keys[0], (i == 0) ? 4 : 0);
+      end
+      quiesce(40);
+      corrected += 24;
+      check_counters("lookups of a flipped root word in every cycle", corrected, uncorrected);
+      timed_lookup("after the steady lookups", keys[0], 0);
+      quiesce();
+      check_counters("root word written back after the steady lookups", corrected, uncorrected);
+
       // double error in a root word reads as empty
       void'(model.root_place(keys[3].root, bank, way, row));
       fault_add_flip(macro_root(bank, way), row, secded_position(0));
@@ -1585,6 +2249,130 @@ package sidx_tb_pkg;
       uncorrected += 1;
       check_counters("series rewritten over a double error", corrected, uncorrected);
 
+      // steady lookups of a flipped strike entry
+      for (int s = 0; s < 4; s++) begin
+        bit [31:0] corrected_before;
+        key = make_key(roots[12 + s], 22001, 6_000_000 + 1000 * s, 1'b1);
+        single($sformatf("steady strike row %0d", s), SERIES_DEF, key, 0, 1'b0);
+        quiesce(4);
+        void'(model.series_place(key, slice, bank, way, row, slot));
+        other = key;
+        do begin
+          other.strike = 27'(6_100_000 + random.below(1 << 24));
+        end while (strike_bank(other) != strike_bank(key) || strike_row(other, 0) != strike_row(key, 0));
+        fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + secded_position(s[0] ? 35 : 15));
+        wait_cycles(4);
+        reg_read(REG_CORRECTED, corrected_before);
+        for (int i = 0; i < 12; i++) begin
+          timed_lookup($sformatf("steady strike lookup %0d.%0d", s, i), key, (i == 0) ? 4 : 0);
+        end
+        single($sformatf("insert beside a waiting write-back %0d", s), SERIES_DEF, other, 0, 1'b1);
+
+        // keep the bank busy past the insert's write, so that a write-back that was not dropped lands after it
+        for (int i = 0; i < 8; i++) begin
+          single($sformatf("strike lookup behind the insert %0d.%0d", s, i), LOOKUP, key, 0, 1'b1);
+        end
+        timed_lookup($sformatf("after the insert beside a waiting write-back %0d", s), other, 12);
+        timed_lookup($sformatf("after the insert beside a waiting write-back %0d", s), key, 0);
+        quiesce();
+
+        // 12 reads before the insert, its own read and the reads behind it until its write lands all correct;
+        // the regs run times that write exactly, so one read more is accepted here
+        reg_read(REG_CORRECTED, counter);
+        note($sformatf("slice %0d: CORRECTED moved by %0d over the steady strike reads", s, counter - corrected_before));
+        if (counter - corrected_before < 12 + 1 + STRIKE_WRITE - 1 || counter - corrected_before > 12 + 1 + STRIKE_WRITE) begin
+          fail($sformatf("slice %0d: CORRECTED moved by %0d over 12 steady reads, an insert and 8 reads behind it",
+                         s, counter - corrected_before));
+        end
+        corrected = int'(counter);
+        check_counters($sformatf("insert into a strike row of slice %0d whose write-back waits", s), corrected, uncorrected);
+      end
+
+      // per slice, an insert just before reads that correct its row, so that only its bypass entry can drop their write-backs
+      for (int s = 0; s < 4; s++) begin
+        bit [31:0] corrected_before;
+        key = make_key(roots[12 + s], 22000, 6_500_000 + 1000 * s, 1'b0);
+        single($sformatf("insert before reads %0d", s), SERIES_DEF, key, 0, 1'b0);
+        quiesce(4);
+        void'(model.series_place(key, slice, bank, way, row, slot));
+        other = key;
+        do begin
+          other.strike = 27'(6_600_000 + random.below(1 << 24));
+        end while (strike_bank(other) != strike_bank(key) || strike_row(other, 0) != strike_row(key, 0));
+        fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + secded_position(s[0] ? 15 : 35));
+        wait_cycles(4);
+        reg_read(REG_CORRECTED, corrected_before);
+        single($sformatf("insert before reads %0d", s), SERIES_DEF, other, 4, 1'b1);
+        for (int i = 0; i < 8; i++) begin
+          single($sformatf("read behind the insert %0d.%0d", s, i), LOOKUP, key, 0, 1'b1);
+        end
+        timed_lookup($sformatf("inserted before reads %0d", s), other, 12);
+        timed_lookup($sformatf("inserted before reads %0d", s), key, 0);
+        quiesce();
+        reg_read(REG_CORRECTED, counter);
+        note($sformatf("slice %0d: CORRECTED moved by %0d over an insert and the reads behind it", s, counter - corrected_before));
+        if (counter - corrected_before < STRIKE_WRITE || counter - corrected_before > STRIKE_WRITE + 1) begin
+          fail($sformatf("slice %0d: CORRECTED moved by %0d over an insert and 8 reads behind it", s, counter - corrected_before));
+        end
+        corrected = int'(counter);
+        check_counters($sformatf("reads behind an insert into a flipped strike row of slice %0d", s), corrected, uncorrected);
+      end
+
+      // per slice, an insert into other rows of the bank does not drop a waiting write-back
+      for (int s = 0; s < 4; s++) begin
+        key = make_key(roots[12 + s], 22000, 6_500_000 + 1000 * s, 1'b0);
+        void'(model.series_place(key, slice, bank, way, row, slot));
+        other = key;
+        do begin
+          other.strike = 27'(6_700_000 + random.below(1 << 24));
+        end while (strike_bank(other) != strike_bank(key) || strike_row(other, 0) == strike_row(key, 0)
+                   || strike_row(other, 1) == strike_row(key, 1) || strike_row(other, 2) == strike_row(key, 2)
+                   || strike_row(other, 3) == strike_row(key, 3));
+        fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + secded_position(s[0] ? 35 : 15));
+        wait_cycles(4);
+        timed_lookup($sformatf("write-back beside an insert %0d", s), key, 4);
+        single($sformatf("insert beside a write-back %0d", s), SERIES_DEF, other, 0, 1'b1);
+        for (int i = 0; i < 6; i++) begin
+          single($sformatf("read behind the insert beside a write-back %0d.%0d", s, i), LOOKUP, other, 0, 1'b1);
+        end
+        quiesce(40);
+        corrected += 1;
+        timed_lookup($sformatf("after the write-back beside an insert %0d", s), key, 0);
+        timed_lookup($sformatf("after the write-back beside an insert %0d", s), other, 0);
+        quiesce();
+        check_counters($sformatf("write-back beside an insert in slice %0d", s), corrected, uncorrected);
+      end
+
+      // double error in entry 1
+      key = make_key(roots[10], 22000, 7_000_000, 1'b0);
+      single("entry 0", SERIES_DEF, key, 0, 1'b0);
+      other = key;
+      do begin
+        other.strike = 27'(7_000_001 + random.below(1 << 24));
+      end while (strike_bank(other) != strike_bank(key) || strike_row(other, 0) != strike_row(key, 0));
+      single("entry 1", SERIES_DEF, other, 8, 1'b0);
+      quiesce(4);
+      void'(model.series_place(other, slice, bank, way, row, slot));
+      if (way != 0 || slot != 1) begin
+        fail($sformatf("entry 1 test key was placed in way %0d entry %0d", way, slot));
+      end
+      fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + 9);
+      fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + 33);
+      wait_cycles(4);
+      model.forget_entry(slice, bank, way, row, slot);
+      timed_lookup("entry 1 double", other, 0);
+      timed_lookup("entry 0 beside entry 1 double", key, 8);
+      quiesce();
+      uncorrected += 2;
+      check_counters("double error in entry 1", corrected, uncorrected);
+      single("series over entry 1 double error", SERIES_DEF, other, 0, 1'b1);
+      quiesce();
+      timed_lookup("entry 1 rewritten", other, 0);
+      timed_lookup("entry 0 after entry 1 rewritten", key, 8);
+      quiesce();
+      uncorrected += 1;
+      check_counters("entry 1 rewritten over a double error", corrected, uncorrected);
+
       // parity error in an expiry field
       void'(model.find_root(keys[7].root, uid));
       begin
@@ -1603,20 +2391,96 @@ package sidx_tb_pkg;
       quiesce();
       check_counters("expiry parity error", corrected, uncorrected);
       fault_clear();
+
+      // flips in every root macro
+      begin
+        bit [47:0] blockers[$];
+        sidx_key_t probes[$];
+        int rows[$];
+        int banks[$];
+        int ways[$];
+        int pair_row;
+        for (int b = 0; b < 4; b++) begin
+          for (int w = 0; w < 2; w++) begin
+            do begin
+              pair_row = random.below(ROOT_ROWS);
+            end while (model.slot_used[b][w][pair_row] || model.slot_used[b][w][255 - pair_row]
+                       || claimed_slot.exists(512 * b + 256 * w + pair_row)
+                       || claimed_slot.exists(512 * b + 256 * w + 255 - pair_row));
+            for (int half = 0; half < 2; half++) begin
+              row = half ? 255 - pair_row : pair_row;
+              claimed_slot[512 * b + 256 * w + row] = 1'b1;
+              if (w == 0) begin
+                root = root_at(b, row, free_row(b, 1));
+              end else begin
+                blockers.push_back(root_at(b, free_row(b, 0), free_row(b, 1)));
+                root = root_at(b, int'(root_row(blockers[$], 0)), row);
+              end
+              probes.push_back(make_key(root, 23000 + 2 * w + half, 8_000_000 + 100 * b, half[0]));
+              rows.push_back(row);
+              banks.push_back(b);
+              ways.push_back(w);
+            end
+          end
+        end
+        foreach (blockers[i]) begin
+          single("sweep blocker", ROOT_DEF, make_key(blockers[i], 0, 0, 0), 2);
+        end
+        quiesce(4);
+        foreach (probes[i]) begin
+          single("sweep root", ROOT_DEF, probes[i], 2);
+        end
+        quiesce(4);
+        foreach (probes[i]) begin
+          beat = new_beat("sweep probe definitions", 2);
+          message(beat, 0, EXPIRY_DEF, probes[i]);
+          message(beat, 1, SERIES_DEF, probes[i]);
+          send(beat);
+        end
+        quiesce();
+        foreach (probes[i]) begin
+          if (!model.root_place(probes[i].root, bank, way, row) || bank != banks[i] || way != ways[i] || row != rows[i]) begin
+            fail($sformatf("sweep root %s is not in bank %0d way %0d row %0d", root_text(probes[i].root), banks[i], ways[i], rows[i]));
+          end
+        end
+        // every codeword position, at the two rows of each macro in turn
+        for (int position = 0; position < 64; position++) begin
+          for (int i = position % 2; i < probes.size(); i += 2) begin
+            fault_add_flip(macro_root(banks[i], ways[i]), rows[i], position);
+          end
+          wait_cycles(4);
+          for (int pass = 0; pass < 2; pass++) begin
+            for (int w = 0; w < 2; w++) begin
+              for (int b = 0; b < 4; b++) begin
+                timed_lookup($sformatf("root sweep position %0d bank %0d way %0d pass %0d", position, b, w, pass),
+                             probes[4 * b + 2 * w + position % 2], 0);
+              end
+            end
+            quiesce(pass ? 4 : 40);
+          end
+          corrected += 8;
+          if (position % 8 == 7) begin
+            reg_expect(REG_CORRECTED, 32'(corrected), $sformatf("flips up to codeword position %0d in every root macro", position));
+          end
+        end
+        check_counters("after a flip in every root macro", corrected, uncorrected);
+      end
     endtask
 
     task test_bist();
       sidx_beat beat;
       bit [31:0] status;
+      bit clear_seen;
       bit [47:0] roots[$];
+      bit [47:0] walk_roots[$];
       longint ack_cycle;
       int kind;
       sidx_key_t key;
 
       setup_grid(64, 2, 2);
 
-      // mid-traffic start
-      for (int b = 0; b < 400; b++) begin
+      // mid-traffic start while walks hold the issue stage
+      for (int b = 0; b < 130; b++) begin
         beat = new_beat($sformatf("bist traffic %0d", b));
         for (int s = 0; s < 4; s++) begin
           key = grid_series[random.below(grid_series.size())];
@@ -1630,7 +2494,22 @@ package sidx_tb_pkg;
         end
         send(beat);
       end
-      wait_accepted(accepted_beats + 120);
+      colliding_roots(16, walk_roots);
+      for (int i = 0; i < 16; i += 4) begin
+        beat = new_beat($sformatf("bist colliding roots %0d", i));
+        for (int s = 0; s < 4; s++) begin
+          message(beat, s, ROOT_DEF, make_key(walk_roots[i + s], 0, 0, 0));
+        end
+        send(beat);
+      end
+      for (int b = 0; b < 266; b++) begin
+        beat = new_beat($sformatf("bist traffic behind the walks %0d", b));
+        for (int s = 0; s < 4; s++) begin
+          message(beat, s, LOOKUP, grid_series[random.below(grid_series.size())]);
+        end
+        send(beat);
+      end
+      wait_accepted(accepted_beats + 132);
       reg_write(REG_CONTROL, BIST_START);
       ack_cycle = cycle;
       clear_due = 1'b1;
@@ -1639,7 +2518,10 @@ package sidx_tb_pkg;
       if ((status & (STATUS_READY | STATUS_BIST_BUSY)) != STATUS_BIST_BUSY) begin
         fail($sformatf("STATUS %08h during BIST, expected BIST_BUSY without READY", status));
       end
-      wait_ready("first BIST run");
+      wait_ready_watch("first BIST run", clear_seen);
+      if (!clear_seen) begin
+        fail("STATUS.CLEAR_BUSY never read high during the clear after the first BIST run");
+      end
       reg_expect(REG_STATUS, STATUS_READY | STATUS_BIST_DONE, "after a passing BIST run");
       quiesce();
       if (first_accept_after - ack_cycle < MARCH_CYCLES) begin
@@ -1651,20 +2533,39 @@ package sidx_tb_pkg;
       for (int i = 0; i < 8; i++) begin
         single("after BIST", LOOKUP, grid_series[random.below(grid_series.size())]);
       end
+      foreach (walk_roots[i]) begin
+        single("colliding root after BIST", ROOT_DEF, make_key(walk_roots[i], 0, 0, 0));
+      end
       quiesce();
-      reg_expect(REG_ROOTS, 0, "ROOTS after BIST");
+      reg_expect(REG_ROOTS, 32'(model.roots), "ROOTS after BIST");
       reg_expect(REG_SERIES_NEXT, 0, "SERIES_NEXT after BIST");
 
       // stuck bits in one slice macro and one composer macro, BIST and CLEAR written together
       fault_add_stuck(macro_strike(2, 1, 3), 77, 5, 1'b1);
       fault_add_stuck(macro_root(3, 0), 200, 9, 1'b0);
+      fault_add_stuck(macro_expiry(0, 1), 40, 201, 1'b1);
+      fault_add_stuck(macro_expiry(3, 3), 7, 12, 1'b0);
       single("before failing BIST", ROOT_DEF, make_key(fresh_root(), 0, 0, 0));
       quiesce();
       reg_write(REG_CONTROL, BIST_START | CLEAR);
+      ack_cycle = cycle;
       clear_due = 1'b1;
       reg_expect(REG_STATUS, STATUS_BIST_BUSY, "STATUS while the second BIST run is under way");
-      wait_ready("second BIST run");
-      reg_expect(REG_STATUS, STATUS_READY | STATUS_BIST_DONE | STATUS_BIST_FAIL | STATUS_FAIL_COMPOSER | (STATUS_FAIL_COMPOSER << 3),
+
+      // late BIST start and clear ignored
+      wait_cycles(1600);
+      reg_write(REG_CONTROL, BIST_START);
+      reg_write(REG_CONTROL, CLEAR);
+      wait_ready_watch("second BIST run", clear_seen);
+      if (cycle - ack_cycle > MARCH_CYCLES + CLEAR_CYCLES + 600) begin
+        fail($sformatf("READY rose %0d cycles after the second BIST_START, as if a later BIST_START or CLEAR had acted",
+                       cycle - ack_cycle));
+      end
+      if (!clear_seen) begin
+        fail("STATUS.CLEAR_BUSY never read high during the clear after the second BIST run");
+      end
+      reg_expect(REG_STATUS, STATUS_READY | STATUS_BIST_DONE | STATUS_BIST_FAIL | STATUS_FAIL_COMPOSER | (STATUS_FAIL_COMPOSER << 1)
+                 | (STATUS_FAIL_COMPOSER << 3) | (STATUS_FAIL_COMPOSER << 4),
                  "after a BIST run with faults in the composer and slice 2");
 
       // reload of 1,024 roots gives IDs from 0, with the stuck bits still in place
@@ -1681,23 +2582,45 @@ package sidx_tb_pkg;
       end
       quiesce();
       reg_expect(REG_ROOTS, 1024, "ROOTS after the reload");
-      reg_expect(REG_STATUS, STATUS_READY | STATUS_BIST_DONE | STATUS_BIST_FAIL | STATUS_FAIL_COMPOSER | (STATUS_FAIL_COMPOSER << 3),
+      reg_expect(REG_STATUS, STATUS_READY | STATUS_BIST_DONE | STATUS_BIST_FAIL | STATUS_FAIL_COMPOSER | (STATUS_FAIL_COMPOSER << 1)
+                 | (STATUS_FAIL_COMPOSER << 3) | (STATUS_FAIL_COMPOSER << 4),
                  "STATUS holds the BIST result");
       fault_clear();
     endtask
 
-    task core_reset_assert();
+    // core reset, effective at the third edge
+    task core_reset_begin();
       vif.rst_n = 1'b0;
-      core_in_reset = 1'b1;
-      reg_core_grace = 2;
-      outstanding.delete();
-      clear_due = 1'b0;
-      model.clear();
-      model.clear_counters();
+      while (reset_edges < RESET_EDGE) begin
+        @(clock_tick);
+      end
     endtask
 
+    // an access acknowledged while the reset was on its way into reg_clk was not held across it
+    function void check_held_access(string what, realtime access_end, realtime reset_start, realtime reset_end);
+      if (access_end >= reset_end) begin
+        return;
+      end
+      if (access_end <= reset_start + (RESET_EDGE + 1) * reg_period_ns) begin
+        note($sformatf("%s acknowledged at %0.1f ns, before the core reset reached reg_clk", what, access_end));
+      end else begin
+        fail($sformatf("%s acknowledged at %0.1f ns, during the core reset (%0.1f to %0.1f ns)", what, access_end,
+                       reset_start, reset_end));
+      end
+    endfunction
+
+    function void grid_forget();
+      grid_root.delete();
+      grid_expiry.delete();
+      grid_series.delete();
+      for (int s = 0; s < 4; s++) begin
+        for (int b = 0; b < 4; b++) begin
+          combo_series[s][b].delete();
+        end
+      end
+    endfunction
+
     task test_resets();
-      sidx_beat beat;
       bit [31:0] data;
       longint release_cycle;
       longint accepted_before;
@@ -1705,6 +2628,7 @@ package sidx_tb_pkg;
       bit access_done;
       bit [31:0] access_data;
       realtime access_end;
+      realtime reset_start;
       realtime reset_end;
 
       setup_grid(16, 2, 2);
@@ -1720,28 +2644,25 @@ package sidx_tb_pkg;
           bit [31:0] value;
           reg_read(REG_ID, value);
           access_data = value;
-          access_end = $realtime;
+          access_end = reg_ack_time;
           access_done = 1'b1;
         end
       join_none
       @(reg_tick);
       @(clock_tick);
       #(period_ns * 0.3);
-      core_reset_assert();
+      accepted_before = accepted_beats;
+      reset_start = $realtime;
+      core_reset_begin();
+      note($sformatf("%0d beats taken in the edges before the core reset took effect", accepted_beats - accepted_before));
       pending.delete();
       if (!offering || accepted_now) begin
         send(lookup_beat("offered across core reset", 0, 1'b0));
       end
-      repeat (24) begin
-        @(clock_tick);
-        if (result_valid != 0) begin
-          fail("res_valid set during core reset");
-        end
-      end
+      repeat (24) @(clock_tick);
       #(period_ns * 0.4);
       vif.rst_n = 1'b1;
       reset_end = $realtime;
-      core_in_reset = 1'b0;
       release_cycle = cycle;
       first_accept_after = 0;
       while (!access_done) begin
@@ -1750,9 +2671,7 @@ package sidx_tb_pkg;
       if (access_data != ID_VALUE) begin
         fail($sformatf("register read across the core reset returned %08h", access_data));
       end
-      if (access_end < reset_end) begin
-        fail("register read across the core reset completed before the reset ended");
-      end
+      check_held_access("register read across the core reset", access_end, reset_start, reset_end);
       reg_read(REG_STATUS, data);
       if ((data & (STATUS_READY | STATUS_CLEAR_BUSY)) != STATUS_CLEAR_BUSY) begin
         fail($sformatf("STATUS %08h while the tables clear after a core reset, expected CLEAR_BUSY without READY", data));
@@ -1766,18 +2685,50 @@ package sidx_tb_pkg;
       end
       check_counters("after core reset");
 
-      // the tables start again from empty
-      grid_root.delete();
-      grid_expiry.delete();
-      grid_series.delete();
-      for (int s = 0; s < 4; s++) begin
-        for (int b = 0; b < 4; b++) begin
-          combo_series[s][b].delete();
-        end
-      end
+      // CLEAR held across a core reset
+      grid_forget();
       setup_grid(16, 2, 2);
+      access_done = 1'b0;
+      fork
+        begin
+          bit [31:0] value;
+          reg_write(REG_CONTROL, CLEAR);
+          access_end = reg_ack_time;
+          reg_read(REG_ID, value);
+          access_data = value;
+          access_done = 1'b1;
+        end
+      join_none
+      @(posedge vif.reg_req);
+      #(period_ns * 4.3);
+      reset_start = $realtime;
+      core_reset_begin();
+      repeat (40) @(clock_tick);
+      #(period_ns * 0.4);
+      vif.rst_n = 1'b1;
+      reset_end = $realtime;
+      release_cycle = cycle;
+      first_accept_after = 0;
+      single("offered as the core reset ends", LOOKUP, grid_series[0]);
+      while (!access_done) begin
+        @(clock_tick);
+      end
+      check_held_access("CLEAR written across the core reset", access_end, reset_start, reset_end);
+      if (access_data != ID_VALUE) begin
+        fail($sformatf("read right after the CLEAR held across the core reset returned %08h", access_data));
+      end
+      wait_ready("after the CLEAR held across the core reset");
+      quiesce();
+      if (first_accept_after - release_cycle < CLEAR_CYCLES) begin
+        fail($sformatf("beat accepted %0d cycles after the core reset, before the clear could finish",
+                       first_accept_after - release_cycle));
+      end
+      check_counters("after the CLEAR held across the core reset");
 
       // a read issued while the core is in reset
+      grid_forget();
+      setup_grid(16, 2, 2);
+      access_done = 1'b0;
       fork
         begin
           bit [31:0] value;
@@ -1788,15 +2739,13 @@ package sidx_tb_pkg;
           access_done = 1'b1;
         end
       join_none
-      access_done = 1'b0;
       @(clock_tick);
       #(period_ns * 0.6);
-      core_reset_assert();
+      core_reset_begin();
       repeat (80) @(clock_tick);
       #(period_ns * 0.2);
       vif.rst_n = 1'b1;
       reset_end = $realtime;
-      core_in_reset = 1'b0;
       while (!access_done) begin
         @(clock_tick);
       end
@@ -1804,15 +2753,8 @@ package sidx_tb_pkg;
         fail($sformatf("read held during the core reset returned %08h at %0.1f ns, reset ended at %0.1f ns",
                        access_data, access_end, reset_end));
       end
-      wait_ready("after the second core reset");
-      grid_root.delete();
-      grid_expiry.delete();
-      grid_series.delete();
-      for (int s = 0; s < 4; s++) begin
-        for (int b = 0; b < 4; b++) begin
-          combo_series[s][b].delete();
-        end
-      end
+      wait_ready("after the third core reset");
+      grid_forget();
       setup_grid(16, 2, 2);
 
       // register port reset in mid-access, traffic runs on
@@ -1830,12 +2772,7 @@ package sidx_tb_pkg;
       #(reg_period_ns * 0.3);
       vif.reg_rst_n = 1'b0;
       vif.reg_req = 1'b0;
-      repeat (6) begin
-        @(reg_tick);
-        if (reg_ack_now) begin
-          fail("reg_ack high during register port reset");
-        end
-      end
+      repeat (6) @(reg_tick);
       #(reg_period_ns * 0.2);
       vif.reg_rst_n = 1'b1;
       reg_expect(REG_ID, ID_VALUE, "first access after the register port reset");
@@ -1848,6 +2785,22 @@ package sidx_tb_pkg;
       end
       quiesce();
       check_counters("after the register port reset");
+
+      // core reset during a BIST run, then a BIST run that passes
+      reg_write(REG_CONTROL, BIST_START);
+      wait_cycles(1200);
+      core_reset_begin();
+      repeat (20) @(clock_tick);
+      #(period_ns * 0.4);
+      vif.rst_n = 1'b1;
+      wait_ready("after a core reset during a BIST run");
+      reg_write(REG_CONTROL, BIST_START);
+      clear_due = 1'b1;
+      wait_ready("BIST run after a core reset during one");
+      reg_expect(REG_STATUS, STATUS_READY | STATUS_BIST_DONE, "BIST run after a core reset during one");
+      single("after the BIST runs", LOOKUP, grid_series[0]);
+      quiesce();
+      check_counters("after a core reset during a BIST run");
     endtask
 
     task test_regs();
@@ -1896,6 +2849,38 @@ package sidx_tb_pkg;
       quiesce();
       check_counters("after register traffic");
 
+      // composer answers take no ID
+      begin
+        bit [31:0] next;
+        bit [31:0] returned;
+        reg_read(REG_SERIES_NEXT, next);
+        reg_read(REG_SERIES_RETURNED, returned);
+        beat = new_beat("series answered by the composer", 4);
+        key = grid_series[8];
+        key.root = fresh_root();
+        message(beat, 0, SERIES_DEF, key);
+        key = grid_series[9];
+        key.expiry = 0;
+        message(beat, 1, SERIES_DEF, key);
+        key = grid_series[10];
+        key.root[7] = 1'b1;
+        message(beat, 2, SERIES_DEF, key);
+        message(beat, 3, SERIES_DEF, grid_series[11]);
+        send(beat);
+        beat = new_beat("series answered by the composer, alone", 4);
+        key = grid_series[12];
+        key.root = fresh_root();
+        message(beat, 0, SERIES_DEF, key);
+        send(beat);
+        quiesce();
+        expect_reason(beat, 0, "root absent");
+        reg_expect(REG_SERIES_NEXT, next + ((returned == 0) ? 1 : 0),
+                   "SERIES_NEXT after series definitions answered by the composer and one present series");
+        reg_expect(REG_SERIES_RETURNED, (returned == 0) ? 1 : returned,
+                   "SERIES_RETURNED after series definitions answered by the composer and one present series");
+        check_counters("after series definitions answered by the composer");
+      end
+
       // conflicts of each wait point, one beat at a time
       reg_read(REG_CONFLICTS, conflicts);
       beat = new_beat("root bank conflict", 4);
@@ -1928,8 +2913,8 @@ package sidx_tb_pkg;
       conflicts += 1;
       reg_expect(REG_CONFLICTS, conflicts, "one slice port conflict");
 
-      // write reservations: root and strike writes four cycles after issue, expiry writes three
-      for (int distance = 1; distance <= 5; distance++) begin
+      // write reservations and root hold
+      for (int distance = 1; distance <= ROOT_WRITE + 1; distance++) begin
         sidx_key_t lookup_key;
         sidx_key_t definition;
         for (int table_kind = 0; table_kind < 3; table_kind++) begin
@@ -1952,7 +2937,11 @@ package sidx_tb_pkg;
           end
           single($sformatf("behind reservation %0d at %0d", table_kind, distance), LOOKUP, lookup_key);
           quiesce();
-          if ((table_kind == 1) ? (distance == 3) : (distance == 4)) begin
+          if (table_kind == 0 && (distance == ROOT_HOLD || distance == ROOT_WRITE)) begin
+            conflicts += 1;
+          end else if (table_kind == 1 && distance == EXPIRY_WRITE) begin
+            conflicts += 1;
+          end else if (table_kind == 2 && distance == STRIKE_WRITE) begin
             conflicts += 1;
           end
           reg_expect(REG_CONFLICTS, conflicts, $sformatf("%s write, lookup %0d cycles behind its definition",
@@ -2005,6 +2994,169 @@ package sidx_tb_pkg;
       single("after CLEAR", ROOT_DEF, grid_series[9]);
       quiesce();
       check_counters("after CLEAR");
+
+      // CLEAR with roots in flight, walks under way
+      begin
+        bit [47:0] cleared_roots[$];
+        int banks[4];
+        colliding_roots(16, cleared_roots);
+        for (int i = 0; i < 16; i += 4) begin
+          beat = new_beat($sformatf("colliding roots across CLEAR %0d", i), (i == 0) ? 4 : 0);
+          for (int s = 0; s < 4; s++) begin
+            message(beat, s, ROOT_DEF, make_key(cleared_roots[i + s], 0, 0, 0));
+          end
+          send(beat);
+        end
+        for (int b = 0; b < 60; b++) begin
+          beat = new_beat($sformatf("roots across CLEAR %0d", b));
+          for (int i = 0; i < 4; i++) begin
+            banks[i] = i;
+          end
+          shuffle4(banks);
+          for (int s = 0; s < 4; s++) begin
+            cleared_roots.push_back(fresh_root(banks[s]));
+            message(beat, s, ROOT_DEF, make_key(cleared_roots[$], 0, 0, 0));
+          end
+          send(beat);
+        end
+        wait_accepted(accepted_beats + 6);
+        reg_write(REG_CONTROL, CLEAR);
+        clear_due = 1'b1;
+        wait_ready("CLEAR with root definitions in flight");
+        quiesce();
+        for (int i = 0; i < 8; i++) begin
+          key = make_key(cleared_roots[i], 17000 + i, 300 + i, 1'b0);
+          beat = new_beat($sformatf("root defined before CLEAR %0d", i), 2);
+          message(beat, 0, ROOT_DEF, key);
+          message(beat, 1, EXPIRY_DEF, key);
+          message(beat, 2, SERIES_DEF, key);
+          message(beat, 3, LOOKUP, key);
+          send(beat);
+        end
+        quiesce();
+        check_counters("after a CLEAR with root definitions in flight");
+      end
+    endtask
+
+    function bit candidates_empty(sidx_key_t key, int uid);
+      for (int way = 0; way < 4; way++) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          if (model.entry[uid % 4][strike_bank(key)][way][strike_row(key, way)][slot].valid) begin
+            return 1'b0;
+          end
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    // full candidate sets with flips
+    task candidate_sweep(output int corrections);
+      bit [90:0] basis[$];
+      bit [47:0] roots[$];
+      sidx_key_t base;
+      sidx_key_t key;
+      sidx_key_t keys[$];
+      sidx_beat last;
+      int expiries[int];
+      int uid;
+      int slice;
+      int bank;
+      int way;
+      int row;
+      int slot;
+      bit [31:0] corrected;
+
+      strike_kernel(basis);
+      for (int i = 0; i < 16; i++) begin
+        roots.push_back(fresh_root());
+        single("sweep root", ROOT_DEF, make_key(roots[i], 0, 0, 0), 1);
+      end
+      quiesce(4);
+      reg_read(REG_CORRECTED, corrected);
+      foreach (roots[i]) begin
+        void'(model.find_root(roots[i], uid));
+        do begin
+          base = make_key(roots[i], 1 + random.below(32000), random.below(1 << 27), random.below(2));
+        end while (int'(strike_bank(base)) != (uid / 4) % 4 || !candidates_empty(base, uid));
+        keys.delete();
+        expiries.delete();
+        keys.push_back(base);
+        expiries[int'(base.expiry)] = 1;
+        for (int combination = 1; combination < (1 << basis.size()) && keys.size() < 9; combination++) begin
+          key = base;
+          for (int j = 0; j < basis.size(); j++) begin
+            if (combination[j]) begin
+              key = sidx_key_t'(91'(key) ^ basis[j]);
+            end
+          end
+          if (key.expiry != 0) begin
+            keys.push_back(key);
+            expiries[int'(key.expiry)] = 1;
+          end
+        end
+        foreach (expiries[expiry]) begin
+          single("sweep expiry", EXPIRY_DEF, make_key(roots[i], expiry, 0, 0));
+        end
+        for (int k = 0; k < 9; k++) begin
+          last = lone_beat($sformatf("sweep series %0d.%0d", i, k), SERIES_DEF, keys[k], 0);
+        end
+        for (int k = 0; k < 9; k++) begin
+          single($sformatf("sweep lookup behind the inserts %0d.%0d", i, k), LOOKUP, keys[k], 0);
+        end
+        quiesce(4);
+        expect_reason(last, 0, "candidate entries full");
+        for (int k = 0; k < 8; k++) begin
+          if (!model.series_place(keys[k], slice, bank, way, row, slot) || way != k / 2 || slot != k % 2) begin
+            fail($sformatf("sweep series %0d.%0d is not in way %0d entry %0d", i, k, k / 2, k % 2));
+          end
+        end
+
+        // each entry's decoder sees codeword positions 21 and 42, whose syndromes complement each other;
+        // one way at a time, since the specification does not say how many rows a read that corrects several ways writes back
+        for (int round = 0; round < 2; round++) begin
+          for (int w = 0; w < 4; w++) begin
+            for (int k = 2 * w; k < 2 * w + 2; k++) begin
+              void'(model.series_place(keys[k], slice, bank, way, row, slot));
+              fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + secded_position(((k + round) % 2) ? 35 : 15));
+            end
+            wait_cycles(4);
+            single($sformatf("sweep flips %0d.%0d.%0d", i, round, w), LOOKUP, keys[0], 0, 1'b1);
+            quiesce(40);
+            corrected++;
+            single($sformatf("sweep after the write-back %0d.%0d.%0d", i, round, w), LOOKUP, keys[2 * w], 0, 1'b1);
+            single($sformatf("sweep after the write-back %0d.%0d.%0d", i, round, w), LOOKUP, keys[2 * w + 1], 0, 1'b1);
+            quiesce(4);
+          end
+        end
+        reg_expect(REG_CORRECTED, corrected, $sformatf("flips in the eight candidate entries of slice %0d bank %0d", slice, bank));
+
+        // flips in all four ways of one set a slice, read until every row is written back
+        if (i < 4) begin
+          bit [31:0] now;
+          for (int w = 0; w < 4; w++) begin
+            void'(model.series_place(keys[2 * w + w % 2], slice, bank, way, row, slot));
+            fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + secded_position(w[0] ? 35 : 15));
+          end
+          wait_cycles(4);
+          for (int r = 0; r < 5; r++) begin
+            single($sformatf("sweep four ways %0d.%0d", i, r), LOOKUP, keys[0], 0, 1'b1);
+            quiesce(40);
+          end
+          reg_read(REG_CORRECTED, now);
+          note($sformatf("slice %0d bank %0d: five reads of four flipped ways corrected %0d times", slice, bank, now - corrected));
+          if (now - corrected < 1 || now - corrected > 4) begin
+            fail($sformatf("slice %0d bank %0d: five reads of four flipped ways corrected %0d times", slice, bank, now - corrected));
+          end
+          corrected = now;
+          for (int k = 0; k < 8; k++) begin
+            single($sformatf("sweep four ways written back %0d", i), LOOKUP, keys[k], 0, 1'b1);
+          end
+          quiesce(4);
+          reg_expect(REG_CORRECTED, corrected, $sformatf("slice %0d bank %0d after four flipped ways were written back", slice, bank));
+        end
+      end
+      corrections = int'(corrected);
+      check_counters("after the candidate sweep", corrections);
     endtask
 
     task test_full();
@@ -2027,6 +3179,7 @@ package sidx_tb_pkg;
       int macro;
       int tries;
       int first_id;
+      int corrections;
 
       setup_grid(16, 4, 1);
       row_root = fresh_root();
@@ -2088,6 +3241,7 @@ package sidx_tb_pkg;
       expect_reason(marks[7], 0, "series inserted");
       expect_reason(marks[8], 0, "candidate entries full");
       expect_reason(row_full, 0, "expiry row full");
+      candidate_sweep(corrections);
 
       // returned IDs are handed out first
       reg_read(REG_SERIES_NEXT, next);
@@ -2105,6 +3259,21 @@ package sidx_tb_pkg;
       send(beat);
       quiesce();
       check_series("after three returns in one beat");
+
+      // burst of present series
+      for (int b = 0; b < 8; b++) begin
+        beat = new_beat($sformatf("present series burst %0d", b));
+        for (int i = 0; i < 4; i++) begin
+          banks[i] = i;
+        end
+        shuffle4(banks);
+        for (int s = 0; s < 4; s++) begin
+          message(beat, s, SERIES_DEF, combo_series[s][banks[s]][random.below(combo_series[s][banks[s]].size())]);
+        end
+        send(beat);
+      end
+      quiesce();
+      check_series("after a burst of 32 present series");
       reg_read(REG_SERIES_NEXT, next);
       reg_read(REG_SERIES_RETURNED, returned);
       if (returned == 0) begin
@@ -2161,7 +3330,7 @@ package sidx_tb_pkg;
       single("lookup when full", LOOKUP, grid_series[2], 10);
       quiesce();
       expect_reason(beat, 0, "series IDs exhausted");
-      check_counters("with every series ID taken");
+      check_counters("with every series ID taken", corrections);
     endtask
 
     task test_random();
@@ -2190,6 +3359,9 @@ package sidx_tb_pkg;
       end
       expiries.push_back(0);
       expiries.push_back(32767);
+      for (int i = 0; i < 15; i++) begin
+        expiries.push_back(1 << i);
+      end
       for (int i = 0; i < 6; i++) begin
         strikes.push_back(random.below(1 << 27));
       end
@@ -2212,7 +3384,7 @@ package sidx_tb_pkg;
           kind = random.below(20);
           key = make_key(roots[random.below(roots.size())], expiries[random.below(expiries.size())],
                          strikes[random.below(strikes.size())], random.below(2));
-          put_record(beat, s, random.chance(10) ? random.below(64) : offsets[s],
+          put_record(beat, s, random.chance(35) ? random.below(64) : offsets[s],
                      (kind < 9) ? LOOKUP : (kind < 12) ? ROOT_DEF : (kind < 15) ? EXPIRY_DEF : SERIES_DEF,
                      key, 16'(random.next()), 16'(random.next()), 4'(random.next()), 16'(random.next()));
         end
@@ -2265,8 +3437,9 @@ package sidx_tb_pkg;
       bounded_latency_max = 0;
       normal_latency = 0;
       stall_cycles = 0;
-      core_in_reset = 1'b0;
-      reg_core_grace = 0;
+      reset_edges = 0;
+      reg_reset_edges = 0;
+      core_reset_reg_edges = 0;
       reg_ack_seen = 1'b0;
       reg_req_seen = 1'b0;
       reg_accesses = 0;
@@ -2289,13 +3462,11 @@ package sidx_tb_pkg;
       #0.1;
       vif.rst_n = 1'b0;
       vif.reg_rst_n = 1'b0;
-      core_in_reset = 1'b1;
-      repeat (3) @(clock_tick);
+      repeat (RESET_EDGE) @(clock_tick);
       checking = 1'b1;
       repeat (8) @(clock_tick);
       #(period_ns * 0.4);
       vif.rst_n = 1'b1;
-      core_in_reset = 1'b0;
       release_cycle = cycle;
       repeat (2) @(reg_tick);
       #(reg_period_ns * 0.3);
