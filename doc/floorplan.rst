@@ -89,8 +89,13 @@ partition is the cell area it can still gain before its utilization reaches
 80%, taken here as the upper end of the interval: 1,900 um2 (20%) for the
 slice and 2,000 um2 (19%) for the composer. Within that slack the outlines,
 and so the top, stay as they are. Note that 80% is an assumption, not a
-measured limit: the placed slice already overflows in a trial global route at
-66% (runs/slice-congestion.rst).
+measured limit. The slice's first RTL overflowed in a trial global route at
+66% (runs/slice-congestion.rst). Its present RTL decodes and compares beside
+each macro (runs/slice-macro-units.rst): it grew to 67,838 synthesized cells
+and 79.1% at placement, close to the upper end of the interval, and its trial
+global route has no overflow. The composer stands at 67.8% (CI run on
+7c20aa4). The middle band described below predates that change, and the
+slice's wide compare logic no longer sits in it.
 
 The die of the top is a longest path through the floorplan in each
 direction, monotone in every partition's width and height, so its range
@@ -158,9 +163,15 @@ Composer
 The composer's eight root macros stand against the west edge, banks 0 and 1
 in a stack of four above the middle and banks 2 and 3 below it, each bank's
 two ways together. They are mirrored (MY) so that their pin edges face the
-logic column along the east side. The middle, 165 um high, holds the
-extraction logic between the beat pins on the west edge and the key pins on
-the east edge.
+logic column along the east side. The middle, 165 um high, holds the issue
+and the key logic in front of the key pins on the east edge.
+
+The beat pins stand on M6 along the west edge behind banks 0 and 1, about
+0.3 um apart, and their nets cross the macros to the beat register and the
+extraction logic in the column beside those banks. Grouped within 28 um near
+the middle, as first placed, the beat nets climbed the logic column past the
+foot of the upper stack instead, where 1,575 nets met 1,621 vertical tracks on
+M3 and M5, and the detailed route did not close (runs/composer-route.rst).
 
 The composer's height is that of the die less the two edge strips, which is
 twice the slice height plus the 32.4 um spine, and its width follows from its
@@ -205,9 +216,9 @@ Pins
      - south, facing the spine
      - M5
    * - composer
-     - ``beat_valid``, ``beat_data``, ``beat_msg_*``, ``beat_ready``
-     - west, 65 um either side of the middle
-     - M4, M6
+     - ``beat_valid``, ``beat_msg_*``, ``beat_ready``, ``beat_data`` upwards
+     - west, behind the upper macro stack
+     - M6
    * - composer
      - ``key_*`` facing the spine, ``clk`` and ``rst_n`` beside them, ``alloc_*``, ``bist_*``, ``stat_*``, ``beat_hold``, ``beat_retire`` above, ``scan_*`` below
      - east

@@ -1,9 +1,18 @@
 level,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,overflow,DRC count,area um2,commit
-sidx_slice,place (first; halos 1 um; no setup repair),-672.7,-921462,9.6,,,37660,(commit)
-sidx_slice,place (kept wrappers; channels 9.5 um),-129.5,-115932,23.6,110823,,,(commit)
-sidx_slice,place (bands 3.24 and 14.04 um; channels 8.6 um),-117.9,-86339,24.4,32741,,38402,(commit)
-sidx_composer,place (flat wrappers),-214.9,-388837,-8.5,,,,(commit)
-sidx_composer,place (kept wrappers; 42.66 x 501.12 um core),-89.4,-33390,-10.3,10524,,16247,(commit)
-sidx_top,place (first; 24 top chains),-226.1,-213376,-9.3,0,,199772,(commit)
-sidx_top,place (24 top chains),-363.1,-281995,-9.1,2376,,208467,(commit)
-sidx_slice,cts (first tree),-177.4,,-1.5,,,,(commit)
+sidx_slice,place (first; halos 1 um; no setup repair),-672.7,-921462,9.6,,,37660,a3c3fd4
+sidx_slice,place (kept wrappers; channels 9.5 um),-129.5,-115932,23.6,110823,,,a3c3fd4
+sidx_slice,place (bands 3.24 and 14.04 um; channels 8.6 um),-117.9,-86339,24.4,32741,,38402,a3c3fd4
+sidx_composer,place (flat wrappers),-214.9,-388837,-8.5,,,,a3c3fd4
+sidx_composer,place (kept wrappers; 42.66 x 501.12 um core),-89.4,-33390,-10.3,10524,,16247,a3c3fd4
+sidx_top,place (first; 24 top chains),-226.1,-213376,-9.3,0,,199772,a3c3fd4
+sidx_top,place (24 top chains),-363.1,-281995,-9.1,2376,,208467,47e30f4
+sidx_slice,cts (first tree),-177.4,,-1.5,,,,a3c3fd4
+sidx_composer,place (compare and bypass in each bank),-31.6,-980,-10.5,0,,15287,iteration before 1025330
+sidx_composer,place (beat copies; register copies; stash search at stage 6),-29.7,-218,-1.8,0,,,iteration before 1025330
+sidx_composer,place (head register; repair within reach),-19.3,-359,-10.4,702,,16232,1025330
+sidx_slice,place (compare and write data beside each macro),-236.4,-511355,2.3,0,,39643,iteration before 24e3310
+sidx_slice,place (series write from a registered command),-57.6,-4861,2.4,0,,40385,iteration before 24e3310
+sidx_slice,place (raw row capture; 12704 flops),-27.3,-710,-5.7,0,,40173,24e3310
+sidx_top,place (current top RTL; earlier partition abstracts),-225.8,-278225,-9.1,33,,,iteration before a52afe6
+sidx_top,place (sources in the crossbar register; head stages in the reorder buffer),-56.3,-3301,-9.1,0,,208603,a52afe6
+sidx_top,place (repair within reach; crossbar copies placed freely),-12.0,-12,-5.2,4,,208591,7c20aa4
