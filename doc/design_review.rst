@@ -142,7 +142,8 @@ specification and the bench run (``+test=NAME``) or flow run that covers it.
      - The top's sign-off configuration loads each partition with its own
        signed-off power, SRAM estimates included (the default for a hardened
        block), and the top's power report is checked to contain the 92 mW.
-     - top sign-off power and ir checks
+     - top sign-off power and ir checks; not run yet, since the top has no
+       routed database, so this case is still open
    * - M1
      - Found by model/composer_pipe.m after the S2 fix: root definitions issued
        while no walk ran filled the stash; a walk then started, and a later root
