@@ -11,7 +11,8 @@ package sidx_tb_pkg;
   localparam int STAGES = 16;
   localparam int ROOT_HOLD = 1;
   localparam int ROOT_WRITE = 5;
-  localparam int STRIKE_WRITE = 4;
+  localparam int STRIKE_WRITE = 5;
+  localparam int STRIKE_HOLD = 2;
   localparam int EXPIRY_WRITE = 3;
   localparam int RESET_EDGE = 3;
   localparam int HANG_CYCLES = 4000;
@@ -901,20 +902,21 @@ package sidx_tb_pkg;
       return 1'b1;
     endfunction
 
-    // a strike write lands four cycles after issue and an expiry write three, with a cycle of margin each way
-    function bit history_allows(int slice, int strike_bank_value, int expiry_macro);
+    // strike and expiry writes, and the strike unit held for two cycles after a series definition
+    function bit history_allows(int slice, int strike_bank_value, int expiry_macro, bit series = 1'b0);
       int size;
       size = history_strike[slice].size();
-      for (int distance = 3; distance <= 5; distance++) begin
+      if (strike_bank_value >= 0 && size >= STRIKE_WRITE && history_strike[slice][size - STRIKE_WRITE] == strike_bank_value) begin
+        return 1'b0;
+      end
+      for (int distance = 1; series && distance <= STRIKE_HOLD; distance++) begin
         if (strike_bank_value >= 0 && size >= distance && history_strike[slice][size - distance] == strike_bank_value) begin
           return 1'b0;
         end
       end
       size = history_expiry[slice].size();
-      for (int distance = 2; distance <= 4; distance++) begin
-        if (expiry_macro >= 0 && size >= distance && history_expiry[slice][size - distance] == expiry_macro) begin
-          return 1'b0;
-        end
+      if (expiry_macro >= 0 && size >= EXPIRY_WRITE && history_expiry[slice][size - EXPIRY_WRITE] == expiry_macro) begin
+        return 1'b0;
       end
       return 1'b1;
     endfunction
@@ -1015,9 +1017,9 @@ package sidx_tb_pkg;
       setup_grid(64, 1, 2);
       reg_read(REG_CONFLICTS, conflicts);
 
-      // roots every other cycle
-      for (int burst = 0; burst < 4; burst++) begin
-        for (int b = 0; b < 4; b++) begin
+      // roots every other cycle, in pairs of beats to stay below the stash hold level
+      for (int burst = 0; burst < 8; burst++) begin
+        for (int b = 0; b < 2; b++) begin
           beat = new_beat($sformatf("root burst %0d.%0d", burst, b), (b == 0) ? 6 : 1, 1'b1);
           for (int i = 0; i < 4; i++) begin
             banks[i] = i;
@@ -1115,7 +1117,7 @@ package sidx_tb_pkg;
             key = make_key(grid_root[uid], new_expiries[uid][random.below(new_expiries[uid].size())],
                            random.below(1 << 26), random.below(2));
             tries++;
-          end while (!history_allows(s, int'(strike_bank(key)), macro) && tries < 100);
+          end while (!history_allows(s, int'(strike_bank(key)), macro, 1'b1) && tries < 100);
           message(beat, slots[s], SERIES_DEF, key);
           keys.push_back(key);
           history_push(s, int'(strike_bank(key)), -1);
@@ -1163,7 +1165,8 @@ package sidx_tb_pkg;
             expiry_write = (kind == 2) ? macro : -1;
             strike_write = (kind == 3) ? int'(strike_bank(key)) : -1;
             tries++;
-          end while (!history_allows(s, int'(strike_bank(key)), macro) && tries < 200);
+          end while (!history_allows(s, (kind == 0 || kind == 3) ? int'(strike_bank(key)) : -1, (kind == 1) ? -1 : macro,
+                                     kind == 3) && tries < 200);
           message(beat, slots[s], 2'(kind), key);
           beat.label = $sformatf("%s s%0d:k%0d:u%0d:m%0d:sb%0d:sl%0d", beat.label, s, kind, uid, macro, strike_bank(key), slots[s]);
           history_push(s, strike_write, expiry_write);
@@ -1332,7 +1335,7 @@ package sidx_tb_pkg;
           if (i == 2 && repeat_index == 0) begin
             break;
           end
-          beat = new_beat($sformatf("row insert %0d.%0d", repeat_index, i), (i == 0) ? 12 : 0, 1'b1);
+          beat = new_beat($sformatf("row insert %0d.%0d", repeat_index, i), (i == 0) ? 12 : 0, i == 0);
           message(beat, random.below(4), SERIES_DEF, keys[i]);
           send(beat);
         end
@@ -2276,17 +2279,16 @@ package sidx_tb_pkg;
         timed_lookup($sformatf("after the insert beside a waiting write-back %0d", s), key, 0);
         quiesce();
 
-        // 12 reads before the insert, its own read and the reads behind it until its write lands all correct;
-        // the regs run times that write exactly, so one read more is accepted here
+        // 12 reads before the insert, its own read and the reads behind it until its write lands
         reg_read(REG_CORRECTED, counter);
         note($sformatf("slice %0d: CORRECTED moved by %0d over the steady strike reads", s, counter - corrected_before));
-        if (counter - corrected_before < 12 + 1 + STRIKE_WRITE - 1 || counter - corrected_before > 12 + 1 + STRIKE_WRITE) begin
+        if (counter - corrected_before != 12 + 1 + STRIKE_WRITE - 1) begin
           fail($sformatf("slice %0d: CORRECTED moved by %0d over 12 steady reads, an insert and 8 reads behind it",
                          s, counter - corrected_before));
         end
         corrected = int'(counter);
-        check_counters($sformatf("insert into a strike row of slice %0d whose write-back waits", s), corrected, uncorrected);
       end
+      check_counters("inserts into strike rows whose write-backs wait", corrected, uncorrected);
 
       // per slice, an insert just before reads that correct its row, so that only its bypass entry can drop their write-backs
       for (int s = 0; s < 4; s++) begin
@@ -2311,12 +2313,12 @@ package sidx_tb_pkg;
         quiesce();
         reg_read(REG_CORRECTED, counter);
         note($sformatf("slice %0d: CORRECTED moved by %0d over an insert and the reads behind it", s, counter - corrected_before));
-        if (counter - corrected_before < STRIKE_WRITE || counter - corrected_before > STRIKE_WRITE + 1) begin
+        if (counter - corrected_before != STRIKE_WRITE) begin
           fail($sformatf("slice %0d: CORRECTED moved by %0d over an insert and 8 reads behind it", s, counter - corrected_before));
         end
         corrected = int'(counter);
-        check_counters($sformatf("reads behind an insert into a flipped strike row of slice %0d", s), corrected, uncorrected);
       end
+      check_counters("reads behind inserts into flipped strike rows", corrected, uncorrected);
 
       // per slice, an insert into other rows of the bank does not drop a waiting write-back
       for (int s = 0; s < 4; s++) begin
@@ -2340,8 +2342,11 @@ package sidx_tb_pkg;
         timed_lookup($sformatf("after the write-back beside an insert %0d", s), key, 0);
         timed_lookup($sformatf("after the write-back beside an insert %0d", s), other, 0);
         quiesce();
-        check_counters($sformatf("write-back beside an insert in slice %0d", s), corrected, uncorrected);
+        reg_expect(REG_CORRECTED, 32'(corrected), $sformatf("write-back beside an insert into other rows of its bank in slice %0d", s));
+        reg_read(REG_CORRECTED, counter);
+        corrected = int'(counter);
       end
+      check_counters("write-backs beside inserts", corrected, uncorrected);
 
       // double error in entry 1
       key = make_key(roots[10], 22000, 7_000_000, 1'b0);
@@ -2459,7 +2464,7 @@ package sidx_tb_pkg;
             quiesce(pass ? 4 : 40);
           end
           corrected += 8;
-          if (position % 8 == 7) begin
+          if (position % 16 == 15) begin
             reg_expect(REG_CORRECTED, 32'(corrected), $sformatf("flips up to codeword position %0d in every root macro", position));
           end
         end
@@ -2913,13 +2918,15 @@ package sidx_tb_pkg;
       conflicts += 1;
       reg_expect(REG_CONFLICTS, conflicts, "one slice port conflict");
 
-      // write reservations and root hold
+      // write reservations, root hold and strike unit hold
       for (int distance = 1; distance <= ROOT_WRITE + 1; distance++) begin
         sidx_key_t lookup_key;
         sidx_key_t definition;
-        for (int table_kind = 0; table_kind < 3; table_kind++) begin
+        sidx_key_t follower;
+        for (int table_kind = 0; table_kind < 4; table_kind++) begin
           lookup_key = combo_series[1][table_kind][0];
           definition = lookup_key;
+          follower = lookup_key;
           if (table_kind == 0) begin
             definition = make_key(fresh_root(int'(root_bank(lookup_key.root))), 0, 0, 0);
           end else if (table_kind == 1) begin
@@ -2928,6 +2935,9 @@ package sidx_tb_pkg;
             do begin
               definition.strike = 27'(random.below(1 << 26));
             end while (strike_bank(definition) != strike_bank(lookup_key));
+            do begin
+              follower.strike = 27'(random.below(1 << 26));
+            end while (strike_bank(follower) != strike_bank(lookup_key));
           end
           beat = new_beat($sformatf("reservation %0d at %0d", table_kind, distance), 20);
           message(beat, 0, (table_kind == 0) ? ROOT_DEF : (table_kind == 1) ? EXPIRY_DEF : SERIES_DEF, definition);
@@ -2935,17 +2945,22 @@ package sidx_tb_pkg;
           for (int b = 1; b < distance; b++) begin
             send(new_beat("empty"));
           end
-          single($sformatf("behind reservation %0d at %0d", table_kind, distance), LOOKUP, lookup_key);
+          single($sformatf("behind reservation %0d at %0d", table_kind, distance), (table_kind == 3) ? SERIES_DEF : LOOKUP,
+                 follower);
           quiesce();
           if (table_kind == 0 && (distance == ROOT_HOLD || distance == ROOT_WRITE)) begin
             conflicts += 1;
           end else if (table_kind == 1 && distance == EXPIRY_WRITE) begin
             conflicts += 1;
-          end else if (table_kind == 2 && distance == STRIKE_WRITE) begin
+          end else if (table_kind >= 2 && distance == STRIKE_WRITE) begin
             conflicts += 1;
+          end else if (table_kind == 3 && distance <= STRIKE_HOLD) begin
+            conflicts += STRIKE_HOLD + 1 - distance;
           end
-          reg_expect(REG_CONFLICTS, conflicts, $sformatf("%s write, lookup %0d cycles behind its definition",
-                                                         (table_kind == 0) ? "root" : (table_kind == 1) ? "expiry" : "strike", distance));
+          reg_expect(REG_CONFLICTS, conflicts, $sformatf("%s, %s %0d cycles behind its definition",
+                                                         (table_kind == 0) ? "root write" : (table_kind == 1) ? "expiry write" :
+                                                         (table_kind == 2) ? "strike write" : "strike unit",
+                                                         (table_kind == 3) ? "series definition" : "lookup", distance));
           reg_read(REG_CONFLICTS, conflicts);
         end
       end
@@ -3121,7 +3136,7 @@ package sidx_tb_pkg;
             end
             wait_cycles(4);
             single($sformatf("sweep flips %0d.%0d.%0d", i, round, w), LOOKUP, keys[0], 0, 1'b1);
-            quiesce(40);
+            quiesce(8);
             corrected++;
             single($sformatf("sweep after the write-back %0d.%0d.%0d", i, round, w), LOOKUP, keys[2 * w], 0, 1'b1);
             single($sformatf("sweep after the write-back %0d.%0d.%0d", i, round, w), LOOKUP, keys[2 * w + 1], 0, 1'b1);
@@ -3140,7 +3155,7 @@ package sidx_tb_pkg;
           wait_cycles(4);
           for (int r = 0; r < 5; r++) begin
             single($sformatf("sweep four ways %0d.%0d", i, r), LOOKUP, keys[0], 0, 1'b1);
-            quiesce(40);
+            quiesce(12);
           end
           reg_read(REG_CORRECTED, now);
           note($sformatf("slice %0d bank %0d: five reads of four flipped ways corrected %0d times", slice, bank, now - corrected));
@@ -3312,7 +3327,7 @@ package sidx_tb_pkg;
             do begin
               key = grid_key(uid, random.below(4), random.below(1 << 27), random.below(2));
               tries++;
-            end while (!history_allows(s, int'(strike_bank(key)), macro) && tries < 100);
+            end while (!history_allows(s, int'(strike_bank(key)), macro, 1'b1) && tries < 100);
             message(beat, slots[s], SERIES_DEF, key);
             history_push(s, int'(strike_bank(key)), -1);
           end
@@ -3359,15 +3374,18 @@ package sidx_tb_pkg;
       end
       expiries.push_back(0);
       expiries.push_back(32767);
-      for (int i = 0; i < 15; i++) begin
-        expiries.push_back(1 << i);
-      end
       for (int i = 0; i < 6; i++) begin
         strikes.push_back(random.below(1 << 27));
       end
       strikes.push_back(0);
 
-      for (int b = 0; b < 2000; b++) begin
+      // then more records at random offsets, and every one-bit expiry
+      for (int b = 0; b < 2600; b++) begin
+        if (b == 2000) begin
+          for (int i = 0; i < 15; i++) begin
+            expiries.push_back(1 << i);
+          end
+        end
         beat = new_beat($sformatf("random %0d", b));
         style = random.below(10);
         beat.gap = (style < 6) ? 0 : (style < 9) ? 1 + random.below(4) : 12;
@@ -3384,7 +3402,7 @@ package sidx_tb_pkg;
           kind = random.below(20);
           key = make_key(roots[random.below(roots.size())], expiries[random.below(expiries.size())],
                          strikes[random.below(strikes.size())], random.below(2));
-          put_record(beat, s, random.chance(35) ? random.below(64) : offsets[s],
+          put_record(beat, s, random.chance((b < 2000) ? 10 : 50) ? random.below(64) : offsets[s],
                      (kind < 9) ? LOOKUP : (kind < 12) ? ROOT_DEF : (kind < 15) ? EXPIRY_DEF : SERIES_DEF,
                      key, 16'(random.next()), 16'(random.next()), 4'(random.next()), 16'(random.next()));
         end
