@@ -6,3 +6,11 @@ VIEW = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 4
 
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+
+# tools of the machine, which no package gives
+TOOLS_NEEDED := signoff verilator openroad yosys gatesyn laypnr eqcheck poppy
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOLS_NEEDED); do \
+	    command -v $$tool >/dev/null 2>&1 || { echo "$$tool not found" >&2; exit 1; }; \
+	done
