@@ -15,7 +15,8 @@ STAGE_sidx_top := place
 # mutants join once the testbench passes
 BENCH_CHECKS := lock,design,bench
 
-include tools/eqcheck.mk
+include tools/equiv.mk
+include tools/sim.mk
 
 TEST_PARTS := bench flow equiv early floorplan
 TEST_JOBS := 2
