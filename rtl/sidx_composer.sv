@@ -292,9 +292,12 @@ module sidx_composer
   // stage 1: beat register
   assign accept = beat_valid && ready;
 
+  // The beat register loads whenever the stage is ready, with or without a
+  // beat, since the gate stands near the root of the tree and the pin's valid
+  // reached its enable too late. Stage 2 reads the register only behind valid_1.
   sidx_clock_gate u_beat_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (ready),
     .scan_en   (scan_en),
     .gated_clk (beat_clock)
   );
@@ -1067,12 +1070,25 @@ module sidx_composer
     end
   end
 
+`ifndef SYNTHESIS
+  // the state is arbitrary until a reset has been held, so the checks start after one
+  int unsigned flush_cycles = 0;
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    flush_cycles <= flush ? flush_cycles + 1 : 0;
+    if (flush_cycles >= 4) begin
+      checking <= 1'b1;
+    end
+  end
+
   // the allocator keeps the queue from running dry while ids remain
   always_ff @(posedge clk) begin
-    if (!flush && dry) begin
+    if (checking && !flush && dry) begin
       assert (alloc_root_last) else $error("root id queue ran dry while ids remain");
     end
   end
+`endif
 
   assign scan_out = '0;
 

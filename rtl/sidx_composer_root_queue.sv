@@ -74,13 +74,26 @@ module sidx_composer_root_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // the state is arbitrary until a reset has been held, so the checks start after one
+  int unsigned flush_cycles = 0;
+  bit checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    flush_cycles <= flush ? flush_cycles + 1 : 0;
+    if (flush_cycles >= 4) begin
+      checking <= 1'b1;
+    end
+  end
+
   // pushes continue the ids already queued
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (!flush && push_valid[p]) begin
+      if (checking && !flush && push_valid[p]) begin
         assert (push_id[10*p +: 10] == base_now + 10'(count_now) + 10'(p)) else $error("root id pushed out of order");
       end
     end
   end
+`endif
 
 endmodule

@@ -86,8 +86,19 @@ module sidx_slice_fifo
   end
 
 `ifndef SYNTHESIS
+  // the state is arbitrary until a reset has been held, so the checks start after one
+  int unsigned flush_cycles = 0;
+  bit checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!flush) begin
+    flush_cycles <= flush ? flush_cycles + 1 : 0;
+    if (flush_cycles >= 4) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !flush) begin
       assert ((arriving_valid & (arriving_valid + 1'b1)) == '0)
         else $error("slice request ports are not filled from port 0");
       assert (int'(count) + int'(incoming_count) <= DEPTH)

@@ -77,3 +77,9 @@ output_ns = [0.0, 2.5]
 scheme = "reset"
 from = ["rst_n"]
 reason = "asynchronous at the pin, and it enters through a two-flop synchronizer on clk"
+
+# root ids arrive in order from the allocator, so the queue holds a base and a count
+[[allow]]
+what = "unread_input"
+names = ["alloc_root_id*", "alloc_root_last"]
+reason = "the allocator pushes consecutive root ids, so the composer's queue keeps a base and a count, and the pushed ids and the last-id flag are read only by assertions in simulation"
