@@ -5,12 +5,7 @@ Cause
 -----
 
 Two placements of nearly the same composer ended far apart. In the bad one
-setup repair gave up early::
-
-    Iter |  ...  |    WNS   |    TNS     | Viol | Worst
-       0 |  ...  | -522.435 |  -315917.0 | 3149 | taken_7\[7\]$_DFF_P_/D
-       5r|  ...  | -197.038 |  -121998.2 | 2288 | g_bank\[3\].u_bank.func_addr\[10\]$_DFFE_PP_/D
-    [INFO RSZ-9960] The target was taken to be out of reach: at the pace of the first steps over 10 % of the period would stay missed.
+setup repair gave up early. The layout tool's lines are in ``tools/logs/composer-head-register.txt``.
 
 Repair goes by the worst end, so one path that improves slowly stops the
 work on every other. The slow ones were late choices that fan out into wide

@@ -13,12 +13,7 @@ twenty macros a tree of their own.
 Result
 ------
 
-::
-
-    [INFO CTS-0901]  Latency 363.1 - 384.9 ps, skew 21.8 ps, largest slew at a register 41.6 ps, wire 20143 um
-    [INFO RSZ-0032] Inserted 6163 hold buffers.
-    worst slack max -177.39
-    worst slack min -1.46
+. The layout tool's lines are in ``tools/logs/slice-clock-tree.txt``.
 
 .. list-table:: Slice before and after the clock tree (slow corner for setup, both corners for hold)
    :header-rows: 1

@@ -7,11 +7,7 @@ Cause
 The slice holds some 9,700 um2 of cells in 14,500 um2 of room between twenty
 macros, and may route only on M2 to M6, with M1 to M4 blocked over the
 macros. A trial global route of the first placed slice, with four 9.5 um
-channels and a 5.4 um band along the pins, overflowed almost everywhere::
-
-    M6              986386        799928           81.10%             4 /  0 / 42559
-    Total          3957292       2819793           71.26%            18 /  5 / 110823
-    [WARNING GRT-9012] 84% of the die asks for more than detailed routing can fill, up to 323% near (112.9, 135.7) um.
+channels and a 5.4 um band along the pins, overflowed almost everywhere. The layout tool's lines are in ``tools/logs/slice-congestion.txt``.
 
 Binned by 5 um, the overflow stood in two places: the bottom left, where the
 request registers, the slice FIFO and the issue logic crowd the band along

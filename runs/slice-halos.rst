@@ -8,12 +8,7 @@ The first slice placement used 1 um halos on every side of the 20 SRAMs and
 one site of padding on each side of every cell in global placement. The
 halos took some 2,500 um2 of the 12,160 um2 left between the macros, and the
 padding grew every cell by two sites, about a third of an average ASAP7 cell.
-Global placement then had more cell area than room::
-
-    [INFO GPL-1002] Placed Cell Area            10471.5019
-    [INFO GPL-1003] Available Free Area          9597.9434
-    [INFO GPL-1004] Minimum Feasible Density        1.0910 (cell_area / free_area)
-    [WARNING GPL-9023] With their padding the cells have grown past the room of the core or of a fence.
+Global placement then had more cell area than room. The layout tool's lines are in ``tools/logs/slice-halos.txt``.
 
 Fix
 ---

@@ -8,10 +8,7 @@ The placed slice overflowed its trial global route by 32,741 tracks over 74%
 of the die. Most of it lay along the macro pins and in the middle band, where
 stage 13 gathered the 128-bit rows of all four ways of both ports into a bank
 multiplexer, 4,096 bits in all, and stage 14 built each series row write from
-the corrected entries in the middle of the die::
-
-    Total          4174286       2646076           63.39%            16 / 13 / 32741
-    [WARNING GRT-9012] 74% of the die asks for more than detailed routing can fill, up to 305% near (99.2, 5.7) um.
+the corrected entries in the middle of the die. The layout tool's lines are in ``tools/logs/slice-macro-units.txt``.
 
 Fix
 ---
@@ -29,11 +26,7 @@ own (``sidx_slice_bist``, a copy of the March C- engine).
 Result
 ------
 
-The overflow went, but the timing did not follow::
-
-    Total          4145973       1649270           39.78%             0 /  0 /  0
-    Startpoint: u_expiry1.rd_data[140]$_DFF_P_ ... bank_index[2][0]$_DFF_P_   -236.4   slack (VIOLATED)
-    [INFO RSZ-9960] The target was taken to be out of reach: ... Fewer steps were taken
+The overflow went, but the timing did not follow. The layout tool's lines are in ``tools/logs/slice-macro-units.txt``.
 
 .. list-table:: Placed slice before and after (slow corner)
    :header-rows: 1

@@ -35,13 +35,7 @@ write. The BIST data of a macro is driven by one flip-flop per 32 pins.
 Result
 ------
 
-::
-
-    sidx_slice 3_place func: setup wns -27.3 tns -710.0, hold wns -5.7
-    sidx_slice 3_place bist: setup wns -27.3 tns -710.0, hold wns -5.7
-    Total          4144258       1673263           40.38%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (152.8, 161.9) (155.0, 164.2) um: 124% of what detailed routing can fill; 25.6% of the die is above 100%.
-    PASS scan chains: 32 chains of 397 to 397 flops over 12704 flops
+. The layout tool's lines are in ``tools/logs/slice-raw-capture.txt``.
 
 .. list-table:: Placed slice (slow corner)
    :header-rows: 1

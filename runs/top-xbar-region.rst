@@ -21,9 +21,7 @@ multiplexer output and its wire across the spine had some 350 ps::
           -108.8   slack (VIOLATED)
 
 The placement's setup repair had stopped at the worst end and left a hold
-delay cell and x1 gates on that path::
-
-    [INFO RSZ-9945] The repair goes by the worst end, so some of the 346 ends that miss may be within reach.
+delay cell and x1 gates on that path. The layout tool's lines are in ``tools/logs/top-xbar-region.txt``.
 
 Fix
 ---
