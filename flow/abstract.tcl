@@ -2,7 +2,7 @@ source flow/common.tcl
 set corner $::env(CORNER)
 
 read_libraries $corner
-read_db $build/3_place.odb
+read_db $build/6_final.odb
 
 # timing views come from constraints without driving cells, which would be counted into every arc
 set constraints [open constraints/$level.sdc]
@@ -12,11 +12,18 @@ set kept [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_
 set abstract_sdc [open $build/abstract.sdc w]
 puts $abstract_sdc [join $kept "\n"]
 close $abstract_sdc
+
+# the routed wires, which the layout tool's timer takes only through SPEF, and then the
+# constraints, whose port budgets count from the routed tree's mean arrival
+set_layer_values
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/${level}_$corner.spef
+read_spef $build/${level}_$corner.spef
+set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 set ::env(SIGNOFF_MODE) func
 read_sdc $build/abstract.sdc
-set_layer_values
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 if {$corner eq "SS"} {

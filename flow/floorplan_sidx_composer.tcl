@@ -30,25 +30,44 @@ if {[dict size $roots] != 8} {
 }
 
 # banks 0 and 1 stand above the middle and banks 2 and 3 below it, each bank's
-# ways together, against the west edge and mirrored so that their pins face the logic
-set middle_bottom [expr {$margin + 4 * $root_height}]
-set middle_top [expr {$margin + $core_height - 4 * $root_height}]
+# ways together, against the west edge and mirrored so that their pins face the logic.
+# A row between stacked macros lets the router reach the pin at a macro's lower
+# corner, which a macro abutting it below left no room for.
+set root_pitch [expr {$root_height + $halo_y}]
+set middle_bottom [expr {$margin + 4 * $root_pitch - $halo_y}]
+set middle_top [expr {$margin + $core_height - 4 * $root_pitch + $halo_y}]
 foreach {bank way slot} {0 0 0 0 1 1 1 0 2 1 1 3} {
     place_macro -macro_name [dict get $roots $bank,$way] \
-        -location [list $margin [expr {$middle_top + $slot * $root_height}]] -orientation MY
+        -location [list $margin [expr {$middle_top + $slot * $root_pitch}]] -orientation MY
 }
 foreach {bank way slot} {2 0 0 2 1 1 3 0 2 3 1 3} {
     place_macro -macro_name [dict get $roots $bank,$way] \
-        -location [list $margin [expr {$middle_bottom - ($slot + 1) * $root_height}]] -orientation MY
+        -location [list $margin [expr {$middle_bottom - $root_height - $slot * $root_pitch}]] -orientation MY
 }
 
-# beats on the west edge and everything else on the east edge, the keys facing the spine
 set centre [expr {$die_height / 2}]
 proc side_span {side from to} {
     global centre
     return [format "%s:%.2f-%.2f" $side [expr {$centre + $from}] [expr {$centre + $to}]]
 }
-set_io_pin_constraint -region [side_span left -65 65] -pin_names [get_ports {beat_valid beat_data* beat_msg_* beat_ready}]
+
+# beat pins on M6 behind the upper macro stack, so that the beat nets run across the macros to the
+# beat logic beside them. Grouped beside the middle, they climbed the logic column past the foot
+# of the stack, where 1,575 nets met 1,621 vertical tracks and the detailed route did not close.
+set beat_pins {}
+foreach pattern {beat_valid beat_msg_* beat_ready beat_data*} {
+    lappend beat_pins {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
+}
+set beat_bottom [expr {$middle_top + 2.0}]
+set beat_pitch [expr {($margin + $core_height - 2.0 - $beat_bottom) / [llength $beat_pins]}]
+set index 0
+foreach port $beat_pins {
+    place_pin -pin_name $port -layer M6 -location [list 0 [expr {$beat_bottom + ($index + 0.5) * $beat_pitch}]] \
+        -force_to_die_boundary
+    incr index
+}
+
+# everything else on the east edge, the keys facing the spine
 set_io_pin_constraint -region [side_span right -19 19] -pin_names [get_ports {key_*}]
 set_io_pin_constraint -region [side_span right 19 21] -pin_names [get_ports {clk rst_n}]
 set_io_pin_constraint -region [side_span right 21 70] -pin_names [get_ports {beat_hold beat_retire alloc_* bist_* stat_*}]

@@ -5,12 +5,13 @@ set middle_band 14.04
 set margin 1.08
 set halo_x 0.5
 set halo_y 0.27
+set stack_gap 0.54
 set strike_width 16.72
 set strike_height 84.0
 set expiry_width 33.25
 set expiry_height 46.8
 set core_width [expr {3 * (2 * $strike_width + $channel) + $strike_width + $channel + $expiry_width + $halo_x}]
-set core_height [expr {$band + $expiry_height + 2 * $strike_height + $middle_band + $margin}]
+set core_height [expr {$band + $expiry_height + $stack_gap + 2 * $strike_height + $middle_band + $margin}]
 set site_width 0.054
 set row_height 0.27
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
@@ -49,7 +50,9 @@ if {[dict size $strikes] != 16 || [dict size $expiries] != 4} {
 # banks 2 and 3 in the upper one, and the left macro of a pair mirrored so that
 # both pin edges face the channel; a band between the rows carries wires across the channels
 set pitch [expr {2 * $strike_width + $channel}]
-set lower_row [expr {$margin + $band + $expiry_height}]
+# two rows between the expiry macro and the strike macro above it, since the expiry's
+# top pin lies at its edge and its wire otherwise shorts to the strike macro
+set lower_row [expr {$margin + $band + $expiry_height + $stack_gap}]
 foreach way {0 1 2 3} {
     set left [expr {$margin + $way * $pitch}]
     set right [expr {$left + $strike_width + $channel}]

@@ -42,8 +42,28 @@ place_macro -macro_name u_slice3 -location [list $east $strip] -orientation MX
 # ports by side
 set spine_bottom [expr {$strip + $slice_height}]
 set spine_top [expr {$spine_bottom + $spine}]
-set middle [expr {$strip + $composer_height / 2}]
-set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$middle - 65}] [expr {$middle + 65}]] -pin_names [get_ports {beat_*}]
+
+# each beat port level with the composer's own pin on M6, so that its net only crosses the edge strip
+foreach port [$block getBTerms] {
+    if {![string match beat_* [$port getName]]} {
+        continue
+    }
+    set pin_y ""
+    foreach iterm [[$port getNet] getITerms] {
+        if {[[$iterm getInst] getName] ne "u_composer"} {
+            continue
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set pin_y [expr {$strip + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            }
+        }
+    }
+    if {$pin_y eq ""} {
+        error "[$port getName] reaches no composer pin"
+    }
+    place_pin -pin_name [$port getName] -layer M6 -location [list 0 $pin_y] -force_to_die_boundary
+}
 set_io_pin_constraint -region [format "right:%.2f-%.2f" $spine_bottom $spine_top] -pin_names [get_ports {res_*}]
 set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$west - $channel}] $west] -pin_names [get_ports {clk rst_n}]
 

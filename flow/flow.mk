@@ -22,7 +22,7 @@ $(LEVELS:%=floorplan-%): floorplan-%: build/%/2_floorplan.odb
 $(LEVELS:%=place-%): place-%: build/%/3_place.odb build/%/3_place_timing_func.txt build/%/3_place_timing_bist.txt build/%/3_place.png \
     build/%/3_place_congestion.log
 $(LEVELS:%=cts-%): cts-%: build/%/4_cts.odb
-$(LEVELS:%=route-%): route-%: build/%/5_route.odb
+$(LEVELS:%=route-%): route-%: build/%/5_route.odb build/%/6_final.gds
 $(LEVELS:%=check-%): check-%: build/%/3_place.odb
 	python3 scripts/check_floorplan.py --level $* build/$*/3_place.def
 
@@ -44,13 +44,13 @@ build/%/place.stamp: build/%/2_floorplan.odb FORCE
 	@python3 scripts/stamp.py $@ build/$*/2_floorplan.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl tools/layout_hooks.tcl "$(LAYOUT_VERSION)"
 
 build/%/cts.stamp: build/%/3_place.odb FORCE
-	@python3 scripts/stamp.py $@ build/$*/3_place.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/cts.tcl tools/layout_hooks.tcl "$(LAYOUT_VERSION)"
+	@python3 scripts/stamp.py $@ build/$*/3_place.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/scenes.tcl flow/cts.tcl $(wildcard flow/cts_$*.tcl) tools/layout_hooks.tcl "$(LAYOUT_VERSION)"
 
 build/%/route.stamp: build/%/4_cts.odb FORCE
-	@python3 scripts/stamp.py $@ build/$*/4_cts.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/route.tcl "$(LAYOUT_VERSION)"
+	@python3 scripts/stamp.py $@ build/$*/4_cts.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/scenes.tcl flow/route.tcl $(wildcard flow/route_$*.tcl) tools/layout_hooks.tcl "$(LAYOUT_VERSION)"
 
-build/%/abstract.stamp: build/%/3_place.odb FORCE
-	@python3 scripts/stamp.py $@ build/$*/3_place.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/abstract.tcl "$(LAYOUT_VERSION)"
+build/%/abstract.stamp: build/%/5_route.odb FORCE
+	@python3 scripts/stamp.py $@ build/$*/6_final.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/abstract.tcl "$(LAYOUT_VERSION)"
 
 # stages
 build/%/synth.v: build/%/synth.stamp $(SRAM_VIEWS)
@@ -86,6 +86,18 @@ build/%/4_cts.odb: build/%/cts.stamp
 
 build/%/5_route.odb: build/%/route.stamp
 	LEVEL=$* $(TIMED) $(LAY_OUT) flow/route.tcl > build/$*/route.log 2>&1 || (tail -20 build/$*/route.log; false)
+
+# the final layout in GDS, each cell from its own layout; the top takes the partitions' GDS as well
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SRAMS:%=$(PLATFORM)/lef/%.lef)
+LAYOUT_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+build/%/6_final.gds: build/%/5_route.odb flow/merge_gds.py
+	python3 flow/merge_gds.py build/$*/6_final.def $@.part --lyt $(PLATFORM)/KLayout/asap7.lyt --empty fakeram \
+	    $(foreach file,$(LAYOUT_LEFS),--lef $(file)) $(foreach file,$(LAYOUT_GDS),--gds $(file)) \
+	    $(if $(filter sidx_top,$*),$(foreach partition,$(PARTITIONS),--lef $(ABSTRACTS)/$(partition)/$(partition).lef --gds build/$(partition)/6_final.gds)) \
+	    > build/$*/gds.log 2>&1 || (tail -20 build/$*/gds.log; false)
+	mv $@.part $@
 
 # timing of a stage in one mode, with its constraint gaps, and the layout checks of a stage
 define report_rules
