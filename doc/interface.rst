@@ -129,7 +129,14 @@ Ports
      - out
      - 200
      - clk
-     - scan chain outputs
+     - scan chain outputs, defined only while ``scan_en`` is high
+
+The data outputs ``res_hit``, ``res_id`` and ``res_seq`` of a lane are
+defined only while its bit of ``res_valid`` is high, and may be unknown after a
+reset until the lane first carries a result. ``scan_out`` follows the last
+flip-flop of each chain, which has no reset, so it is defined only in shift
+mode. The control outputs ``beat_ready``, ``res_valid`` and ``reg_ack`` are
+known from the reset on, and ``reg_rdata`` while ``reg_ack`` is high.
 
 A beat transfer happens at a rising edge of ``clk`` with ``beat_valid`` and
 ``beat_ready`` both high. ``beat_ready`` does not depend on ``beat_valid`` in

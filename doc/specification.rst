@@ -591,6 +591,12 @@ Partitions
      - ``u_slice0`` to ``u_slice3``
      - 16 ``fakeram_256x128``, 4 ``fakeram7_64x256``
 
+At every level a data output is defined only while the valid that qualifies
+it is high, and may be unknown after a reset until it first carries a value.
+Valids, handshakes, credits, BIST status and counter events are known from the
+reset on. Scan outputs are defined only while ``scan_en`` is high, since the
+last flip-flop of a chain has no reset.
+
 The composer's ports, with ``L = LANES``:
 
 .. list-table:: ``sidx_composer`` ports

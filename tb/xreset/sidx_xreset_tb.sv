@@ -53,10 +53,9 @@ module sidx_xreset_tb;
   `define SIDX_DATA_UNDEFINED(signal, qualifier) \
     watch(`"signal`", "data", `"qualifier`", 1'b1, $bits(signal), $countbits(signal, 1'bx, 1'bz), qualifier === '0);
 
-  // Control outputs are the handshakes, valids, credits, BIST status, counter events and scan
-  // outputs. The specification calls no data output undefined while its valid is low, except
-  // reg_rdata outside reg_ack (Option series index interface, Register handshake), so the other
-  // data outputs are held to the control rule and their qualifier is only reported.
+  // Control outputs are the handshakes, valids, credits, BIST status and counter events. A data
+  // output is defined only while its valid is high, and a scan output only while scan_en is
+  // (Option series index interface, Top-level ports).
   task automatic sample_core();
 `ifdef SIDX_SLICE
     `SIDX_CONTROL(req_credit)
@@ -69,11 +68,11 @@ module sidx_xreset_tb;
     `SIDX_CONTROL(stat_corrected)
     `SIDX_CONTROL(stat_uncorrected)
     `SIDX_CONTROL(stat_parity)
-    `SIDX_CONTROL(scan_out)
-    `SIDX_DATA(rsp_tag, rsp_valid)
-    `SIDX_DATA(rsp_hit, rsp_valid)
-    `SIDX_DATA(rsp_id, rsp_valid)
-    `SIDX_DATA(alloc_ret_id, alloc_ret_valid)
+    `SIDX_DATA_UNDEFINED(scan_out, scan_en)
+    `SIDX_DATA_UNDEFINED(rsp_tag, rsp_valid)
+    `SIDX_DATA_UNDEFINED(rsp_hit, rsp_valid)
+    `SIDX_DATA_UNDEFINED(rsp_id, rsp_valid)
+    `SIDX_DATA_UNDEFINED(alloc_ret_id, alloc_ret_valid)
 `elsif SIDX_COMPOSER
     `SIDX_CONTROL(beat_ready)
     `SIDX_CONTROL(key_beat_valid)
@@ -88,29 +87,29 @@ module sidx_xreset_tb;
     `SIDX_CONTROL(stat_uncorrected)
     `SIDX_CONTROL(stat_nonascii)
     `SIDX_CONTROL(stat_stash)
-    `SIDX_CONTROL(scan_out)
-    `SIDX_DATA(key_beat_tag, key_beat_valid)
-    `SIDX_DATA(key_beat_mask, key_beat_valid)
-    `SIDX_DATA(key_beat_type, key_beat_valid)
-    `SIDX_DATA(key_beat_seq, key_beat_valid)
-    `SIDX_DATA(key_tag, key_valid)
-    `SIDX_DATA(key_type, key_valid)
-    `SIDX_DATA(key_pass, key_valid)
-    `SIDX_DATA(key_hit, key_valid)
-    `SIDX_DATA(key_id, key_valid)
-    `SIDX_DATA(key_uid, key_valid)
-    `SIDX_DATA(key_expiry, key_valid)
-    `SIDX_DATA(key_strike, key_valid)
-    `SIDX_DATA(key_put, key_valid)
-    `SIDX_DATA(key_sbank, key_valid)
-    `SIDX_DATA(key_srow, key_valid)
+    `SIDX_DATA_UNDEFINED(scan_out, scan_en)
+    `SIDX_DATA_UNDEFINED(key_beat_tag, key_beat_valid)
+    `SIDX_DATA_UNDEFINED(key_beat_mask, key_beat_valid)
+    `SIDX_DATA_UNDEFINED(key_beat_type, key_beat_valid)
+    `SIDX_DATA_UNDEFINED(key_beat_seq, key_beat_valid)
+    `SIDX_DATA_UNDEFINED(key_tag, key_valid)
+    `SIDX_DATA_UNDEFINED(key_type, key_valid)
+    `SIDX_DATA_UNDEFINED(key_pass, key_valid)
+    `SIDX_DATA_UNDEFINED(key_hit, key_valid)
+    `SIDX_DATA_UNDEFINED(key_id, key_valid)
+    `SIDX_DATA_UNDEFINED(key_uid, key_valid)
+    `SIDX_DATA_UNDEFINED(key_expiry, key_valid)
+    `SIDX_DATA_UNDEFINED(key_strike, key_valid)
+    `SIDX_DATA_UNDEFINED(key_put, key_valid)
+    `SIDX_DATA_UNDEFINED(key_sbank, key_valid)
+    `SIDX_DATA_UNDEFINED(key_srow, key_valid)
 `else
     `SIDX_CONTROL(beat_ready)
     `SIDX_CONTROL(res_valid)
-    `SIDX_CONTROL(scan_out)
-    `SIDX_DATA(res_hit, res_valid)
-    `SIDX_DATA(res_id, res_valid)
-    `SIDX_DATA(res_seq, res_valid)
+    `SIDX_DATA_UNDEFINED(scan_out, scan_en)
+    `SIDX_DATA_UNDEFINED(res_hit, res_valid)
+    `SIDX_DATA_UNDEFINED(res_id, res_valid)
+    `SIDX_DATA_UNDEFINED(res_seq, res_valid)
 `endif
   endtask
 
