@@ -280,6 +280,18 @@ steady traffic to one bank the write-back can wait indefinitely; correction on
 every read keeps the answers right meanwhile. A stuck bit is therefore corrected on
 every read, without a replay.
 
+In a slice the corrected strike row waits for its write-back in the write data
+register beside its macro, and the scrub unit holds one such row at a time. A
+series definition of the same bank loads the bank's registers with the rows it
+reads at the end of its stage 13, which displaces the waiting row. The
+write-back then stays pending, and the scrub unit reads the row again in a
+cycle in which the bank has no issue and no reserved write, and no series
+definition was issued to the bank in the two cycles before. The register
+takes and corrects the row read back as it does for a lookup, and the
+write-back follows in a later free cycle. A write-back is dropped only when its
+own row has been written since the first read, or when the row reads back with
+a double error.
+
 Root stash and relocation
 -------------------------
 

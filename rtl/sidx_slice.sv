@@ -106,6 +106,7 @@ module sidx_slice
   strike_key_t           strike_key [8];
   way_result_t           way_result [16];
   logic [15:0]           way_load;
+  logic [15:0]           way_refill;
   logic [1:0]            way_replace [16];
 
   logic [7:0]            early_location [PORTS][(STRIKE_BYPASS_STAGES - 1) * PORTS];
@@ -132,6 +133,7 @@ module sidx_slice
 
   logic [3:0]            write_load [4];
   logic [3:0]            series_bank;
+  logic [3:0]            series_issued;
   logic [1:0]            write_replace [4];
   logic [127:0]          write_code [4];
 
@@ -141,8 +143,11 @@ module sidx_slice
   logic [3:0]            corrected_13 [PORTS];
   logic [3:0]            uncorrectable_13 [PORTS];
   logic [3:0]            taken_13 [PORTS];
+  logic [15:0]           macro_uncorrectable;
   logic                  scrub_held;
   logic                  scrub_write;
+  logic                  scrub_read;
+  logic                  scrub_refill;
   logic [3:0]            scrub_bank;
   logic [3:0]            scrub_way;
   logic [7:0]            scrub_row;
@@ -263,6 +268,7 @@ module sidx_slice
     .strike_write_way     (strike_write_way),
     .strike_write_rows    (strike_write_rows),
     .scrub_write          (scrub_write),
+    .scrub_read           (scrub_read),
     .scrub_bank           (scrub_bank),
     .scrub_way            (scrub_way),
     .scrub_row            (scrub_row),
@@ -342,6 +348,7 @@ module sidx_slice
     .key     (strike_key[0]),
     .result  (way_result[0]),
     .held    (scrub_held),
+    .refill  (way_refill[0]),
     .load    (way_load[0]),
     .replace (way_replace[0]),
     .code    (write_code[0]),
@@ -369,6 +376,7 @@ module sidx_slice
     .key     (strike_key[0]),
     .result  (way_result[1]),
     .held    (scrub_held),
+    .refill  (way_refill[1]),
     .load    (way_load[1]),
     .replace (way_replace[1]),
     .code    (write_code[0]),
@@ -396,6 +404,7 @@ module sidx_slice
     .key     (strike_key[1]),
     .result  (way_result[2]),
     .held    (scrub_held),
+    .refill  (way_refill[2]),
     .load    (way_load[2]),
     .replace (way_replace[2]),
     .code    (write_code[0]),
@@ -423,6 +432,7 @@ module sidx_slice
     .key     (strike_key[1]),
     .result  (way_result[3]),
     .held    (scrub_held),
+    .refill  (way_refill[3]),
     .load    (way_load[3]),
     .replace (way_replace[3]),
     .code    (write_code[0]),
@@ -450,6 +460,7 @@ module sidx_slice
     .key     (strike_key[2]),
     .result  (way_result[4]),
     .held    (scrub_held),
+    .refill  (way_refill[4]),
     .load    (way_load[4]),
     .replace (way_replace[4]),
     .code    (write_code[1]),
@@ -477,6 +488,7 @@ module sidx_slice
     .key     (strike_key[2]),
     .result  (way_result[5]),
     .held    (scrub_held),
+    .refill  (way_refill[5]),
     .load    (way_load[5]),
     .replace (way_replace[5]),
     .code    (write_code[1]),
@@ -504,6 +516,7 @@ module sidx_slice
     .key     (strike_key[3]),
     .result  (way_result[6]),
     .held    (scrub_held),
+    .refill  (way_refill[6]),
     .load    (way_load[6]),
     .replace (way_replace[6]),
     .code    (write_code[1]),
@@ -531,6 +544,7 @@ module sidx_slice
     .key     (strike_key[3]),
     .result  (way_result[7]),
     .held    (scrub_held),
+    .refill  (way_refill[7]),
     .load    (way_load[7]),
     .replace (way_replace[7]),
     .code    (write_code[1]),
@@ -558,6 +572,7 @@ module sidx_slice
     .key     (strike_key[4]),
     .result  (way_result[8]),
     .held    (scrub_held),
+    .refill  (way_refill[8]),
     .load    (way_load[8]),
     .replace (way_replace[8]),
     .code    (write_code[2]),
@@ -585,6 +600,7 @@ module sidx_slice
     .key     (strike_key[4]),
     .result  (way_result[9]),
     .held    (scrub_held),
+    .refill  (way_refill[9]),
     .load    (way_load[9]),
     .replace (way_replace[9]),
     .code    (write_code[2]),
@@ -612,6 +628,7 @@ module sidx_slice
     .key     (strike_key[5]),
     .result  (way_result[10]),
     .held    (scrub_held),
+    .refill  (way_refill[10]),
     .load    (way_load[10]),
     .replace (way_replace[10]),
     .code    (write_code[2]),
@@ -639,6 +656,7 @@ module sidx_slice
     .key     (strike_key[5]),
     .result  (way_result[11]),
     .held    (scrub_held),
+    .refill  (way_refill[11]),
     .load    (way_load[11]),
     .replace (way_replace[11]),
     .code    (write_code[2]),
@@ -666,6 +684,7 @@ module sidx_slice
     .key     (strike_key[6]),
     .result  (way_result[12]),
     .held    (scrub_held),
+    .refill  (way_refill[12]),
     .load    (way_load[12]),
     .replace (way_replace[12]),
     .code    (write_code[3]),
@@ -693,6 +712,7 @@ module sidx_slice
     .key     (strike_key[6]),
     .result  (way_result[13]),
     .held    (scrub_held),
+    .refill  (way_refill[13]),
     .load    (way_load[13]),
     .replace (way_replace[13]),
     .code    (write_code[3]),
@@ -720,6 +740,7 @@ module sidx_slice
     .key     (strike_key[7]),
     .result  (way_result[14]),
     .held    (scrub_held),
+    .refill  (way_refill[14]),
     .load    (way_load[14]),
     .replace (way_replace[14]),
     .code    (write_code[3]),
@@ -747,6 +768,7 @@ module sidx_slice
     .key     (strike_key[7]),
     .result  (way_result[15]),
     .held    (scrub_held),
+    .refill  (way_refill[15]),
     .load    (way_load[15]),
     .replace (way_replace[15]),
     .code    (write_code[3]),
@@ -1049,9 +1071,16 @@ module sidx_slice
   // single-bit corrections written back in free bank cycles
   always_comb begin
     series_bank = '0;
+    series_issued = '0;
     for (int p = 0; p < PORTS; p++) begin
       if (valid_12[p] && message_12[p].writes_strike) begin
         series_bank = series_bank | message_12[p].bank_select;
+      end
+      if (valid_10[p] && message_10[p].writes_strike) begin
+        series_issued = series_issued | message_10[p].bank_select;
+      end
+      if (valid_11[p] && message_11[p].writes_strike) begin
+        series_issued = series_issued | message_11[p].bank_select;
       end
       strike_read_13[p] = valid_13[p] && message_13[p].reads_strike;
       bank_13[p] = message_13[p].bank_select;
@@ -1062,26 +1091,34 @@ module sidx_slice
         taken_13[p][w] = way_13[p][w].taken;
       end
     end
+    for (int i = 0; i < 16; i++) begin
+      macro_uncorrectable[i] = way_result[i].uncorrectable;
+      way_refill[i] = scrub_refill && scrub_bank[i/4] && scrub_way[i%4];
+    end
   end
 
   sidx_slice_scrub u_scrub (
-    .clk                (clk),
-    .flush              (flush),
-    .read_valid         (strike_read_13),
-    .read_bank          (bank_13),
-    .read_row           (row_13),
-    .read_corrected     (corrected_13),
-    .read_uncorrectable (uncorrectable_13),
-    .read_taken         (taken_13),
-    .bypass             (strike_bypass),
-    .write_load         (write_load),
-    .series_bank        (series_bank),
-    .strike_busy        (strike_busy),
-    .held               (scrub_held),
-    .write              (scrub_write),
-    .write_bank         (scrub_bank),
-    .write_way          (scrub_way),
-    .write_row          (scrub_row)
+    .clk                 (clk),
+    .flush               (flush),
+    .read_valid          (strike_read_13),
+    .read_bank           (bank_13),
+    .read_row            (row_13),
+    .read_corrected      (corrected_13),
+    .read_uncorrectable  (uncorrectable_13),
+    .read_taken          (taken_13),
+    .macro_uncorrectable (macro_uncorrectable),
+    .bypass              (strike_bypass),
+    .write_load          (write_load),
+    .series_bank         (series_bank),
+    .series_issued       (series_issued),
+    .strike_busy         (strike_busy),
+    .held                (scrub_held),
+    .write               (scrub_write),
+    .read                (scrub_read),
+    .refill              (scrub_refill),
+    .write_bank          (scrub_bank),
+    .write_way           (scrub_way),
+    .write_row           (scrub_row)
   );
 
   // result registers

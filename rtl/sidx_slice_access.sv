@@ -23,6 +23,7 @@ module sidx_slice_access
   input  logic [31:0]      strike_write_rows [PORTS],
 
   input  logic             scrub_write,
+  input  logic             scrub_read,
   input  logic [3:0]       scrub_bank,
   input  logic [3:0]       scrub_way,
   input  logic [7:0]       scrub_row,
@@ -122,9 +123,9 @@ module sidx_slice_access
       end
       for (int w = 0; w < 4; w++) begin
         logic scrub_here;
-        scrub_here = scrub_write && scrub_bank[b] && scrub_way[w];
-        strike_read_next[4*b + w] = 1'b0;
-        strike_write_next[4*b + w] = scrub_here;
+        scrub_here = scrub_bank[b] && scrub_way[w];
+        strike_read_next[4*b + w] = scrub_read && scrub_here;
+        strike_write_next[4*b + w] = scrub_write && scrub_here;
         for (int p = 0; p < PORTS; p++) begin
           if (issue[p] && head[p].reads_strike && head[p].bank_select[b]) begin
             strike_read_next[4*b + w] = 1'b1;
@@ -140,7 +141,7 @@ module sidx_slice_access
         end else begin
           strike_address_next[4*b + w] = scrub_row;
         end
-        strike_load[4*b + w] = strike_read_next[4*b + w] || slot_here || scrub_here;
+        strike_load[4*b + w] = strike_read_next[4*b + w] || slot_here || (scrub_write && scrub_here);
       end
     end
   end

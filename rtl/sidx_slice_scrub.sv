@@ -11,14 +11,18 @@ module sidx_slice_scrub
   input  logic [3:0]       read_corrected [PORTS],
   input  logic [3:0]       read_uncorrectable [PORTS],
   input  logic [3:0]       read_taken [PORTS],
+  input  logic [15:0]      macro_uncorrectable,
 
   input  strike_bypass_t   bypass [STRIKE_BYPASS_STAGES * PORTS],
   input  logic [3:0]       write_load [4],
   input  logic [3:0]       series_bank,
+  input  logic [3:0]       series_issued,
   input  logic [3:0]       strike_busy,
 
   output logic             held,
   output logic             write,
+  output logic             read,
+  output logic             refill,
   output logic [3:0]       write_bank,
   output logic [3:0]       write_way,
   output logic [7:0]       write_row
@@ -34,19 +38,21 @@ module sidx_slice_scrub
   logic [3:0]       take_way;
   logic [7:0]       take_row;
   logic             take_written;
-  logic             lost;
+  logic             displaced;
+  logic             written;
+  logic             refill_failed;
 
   logic [3:0]       held_bank;
   logic [3:0]       held_way;
   logic [7:0]       held_row;
+  logic             present;
+  logic [3:0]       refilling;
 
-  // A candidate row has a corrected entry and no double error, was taken by
-  // its macro's write data register, and is not replaced there at the next
-  // edge by a series definition of the bank.
+  // candidates: a corrected entry, no double error, and the row taken by its write data register
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       way_fixable[p] = read_corrected[p] & ~read_uncorrectable[p] & read_taken[p];
-      port_fixable[p] = read_valid[p] && |way_fixable[p] && !(|(read_bank[p] & series_bank));
+      port_fixable[p] = read_valid[p] && |way_fixable[p];
     end
   end
 
@@ -86,16 +92,30 @@ module sidx_slice_scrub
       logic [3:0] way;
       way = first_set4(way_fixable[p]);
       for (int w = 0; w < 4; w++) begin
-        logic written;
-        written = 1'b0;
+        logic hit;
+        hit = 1'b0;
         for (int j = 0; j < ENTRIES; j++) begin
           if (bypass[j].valid && |(bypass[j].bank_select & read_bank[p]) && bypass[j].row == read_row[p][8*w +: 8]
               && |bypass[j].slot_select[2*w +: 2]) begin
-            written = 1'b1;
+            hit = 1'b1;
           end
         end
-        if (port_take[p] && way[w] && written) begin
+        if (port_take[p] && way[w] && hit) begin
           take_written = 1'b1;
+        end
+      end
+    end
+  end
+
+  // An insert into the held row drops it. The newest bypass entries hold
+  // every insert decided since the take.
+  always_comb begin
+    written = 1'b0;
+    for (int j = 0; j < PORTS; j++) begin
+      for (int w = 0; w < 4; w++) begin
+        if (bypass[j].valid && |(bypass[j].bank_select & held_bank) && bypass[j].row == held_row
+            && held_way[w] && |bypass[j].slot_select[2*w +: 2]) begin
+          written = 1'b1;
         end
       end
     end
@@ -103,27 +123,61 @@ module sidx_slice_scrub
 
   // The row waits in the write data register beside its macro. A series
   // definition of the bank takes that register at the end of its stage 13,
-  // which drops the write-back. Every insert into the row is such a
-  // definition, so a row written since its read is never written back.
+  // and a definition that loads the same way without inserting changes it.
   always_comb begin
-    lost = |(held_bank & series_bank);
+    displaced = |(held_bank & series_bank);
     for (int b = 0; b < 4; b++) begin
       if (held_bank[b] && |(write_load[b] & held_way)) begin
-        lost = 1'b1;
+        displaced = 1'b1;
       end
     end
   end
 
-  // one row, written when its bank is free
+  // A displaced row is read again in a free cycle of its bank and taken and
+  // corrected in place like the row of a lookup. The read waits while a
+  // series definition issued one or two cycles before still has to load and
+  // write the register.
+  assign read = held && !present && !(|refilling) && !written && !(|(held_bank & (strike_busy | series_issued)));
+  assign refill = held && refilling[2];
+
+  always_ff @(posedge clk) begin
+    if (flush || !held) begin
+      refilling <= '0;
+    end else begin
+      refilling <= {refilling[2:0], read};
+    end
+  end
+
+  // a row that reads back with a double error is dropped
+  always_comb begin
+    refill_failed = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      if (refilling[3] && held_bank[i/4] && held_way[i%4] && macro_uncorrectable[i]) begin
+        refill_failed = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!held) begin
+      present <= !(|(take_bank & series_bank));
+    end else if (displaced) begin
+      present <= 1'b0;
+    end else if (refilling[3]) begin
+      present <= 1'b1;
+    end
+  end
+
+  // one row, written when its bank is free and the row is in the register
   assign take = !held && |port_take && !take_written;
-  assign write = held && !lost && !(|(held_bank & strike_busy));
+  assign write = held && present && !(|(held_bank & (series_bank | strike_busy)));
 
   always_ff @(posedge clk) begin
     if (flush) begin
       held <= 1'b0;
     end else if (take) begin
       held <= 1'b1;
-    end else if (write || lost) begin
+    end else if (write || written || refill_failed) begin
       held <= 1'b0;
     end
   end

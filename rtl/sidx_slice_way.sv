@@ -8,6 +8,7 @@ module sidx_slice_way
   output way_result_t  result,
 
   input  logic         held,
+  input  logic         refill,
   input  logic         load,
   input  logic [1:0]   replace,
   input  logic [127:0] code,
@@ -168,9 +169,9 @@ module sidx_slice_way
   // and corrects it in place a cycle later. It then holds the row for a
   // write-back, or for a series definition whose new entries are loaded one
   // cycle after that. A row is taken while no write-back waits and no row is
-  // being corrected. A series definition's row is taken in any case, and the
-  // centre drops the write-back or the candidate that it replaces.
-  assign take = key.read && !load && (key.series || (!fresh && !held));
+  // being corrected. A series definition's row is taken in any case, and a
+  // waiting write-back that it displaces is read again and refilled later.
+  assign take = !load && (refill || (key.read && (key.series || (!fresh && !held))));
   assign fix = fresh && !take && !load;
 
   always_ff @(posedge clk) begin
