@@ -7,7 +7,9 @@ include flow/flow.mk
 
 SIGNOFF_OUT := build/signoff-ci
 
-# the stage that continuous integration takes each level to: place, cts or route
+# the stage that continuous integration takes each level to: place, cts or route. The top is
+# then laid out on the abstracts of the placed partitions
+test: export ABSTRACT_STAGE = 3_place
 STAGE_sidx_slice := place
 STAGE_sidx_composer := place
 STAGE_sidx_top := place
@@ -72,5 +74,9 @@ test-equiv: $(LEVELS:%=equiv-%)
 test-early: $(LEVELS:%=early-%)
 test-floorplan: $(LEVELS:%=check-%)
 
+# whole sign-off of each level, partitions first, one at a time; each records its figures in runs/signoff.csv
+SIGNOFF_RUN_OUT := build/signoff-run
 signoff:
-	@echo "whole sign-off: not yet wired" >&2; false
+	for level in sidx_composer sidx_slice sidx_top; do \
+	    signoff run signoff/$$level.toml -j 8 --record --out $(SIGNOFF_RUN_OUT)/$$level 2>&1 | tee $(SIGNOFF_RUN_OUT)-$$level.log; \
+	done

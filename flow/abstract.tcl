@@ -2,7 +2,8 @@ source flow/common.tcl
 set corner $::env(CORNER)
 
 read_libraries $corner
-read_db $build/6_final.odb
+set stage $::env(ABSTRACT_STAGE)
+read_db $build/$stage.odb
 
 # timing views come from constraints without driving cells, which would be counted into every arc
 set constraints [open constraints/$level.sdc]
@@ -14,16 +15,22 @@ puts $abstract_sdc [join $kept "\n"]
 close $abstract_sdc
 
 # the routed wires, which the layout tool's timer takes only through SPEF, and then the
-# constraints, whose port budgets count from the routed tree's mean arrival
+# constraints, whose port budgets count from the routed tree's mean arrival. A placed
+# layout has estimated wires and ideal clocks
 set_layer_values
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/${level}_$corner.spef
-read_spef $build/${level}_$corner.spef
-set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 set ::env(SIGNOFF_MODE) func
-read_sdc $build/abstract.sdc
-set_propagated_clock [all_clocks]
+if {$stage eq "6_final"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/${level}_$corner.spef
+    read_spef $build/${level}_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $build/abstract.sdc
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc $build/abstract.sdc
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 if {$corner eq "SS"} {

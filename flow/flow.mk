@@ -49,8 +49,12 @@ build/%/cts.stamp: build/%/3_place.odb FORCE
 build/%/route.stamp: build/%/4_cts.odb FORCE
 	@python3 scripts/stamp.py $@ build/$*/4_cts.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/scenes.tcl flow/route.tcl $(wildcard flow/route_$*.tcl) tools/layout_hooks.tcl "$(LAYOUT_VERSION)"
 
-build/%/abstract.stamp: build/%/5_route.odb FORCE
-	@python3 scripts/stamp.py $@ build/$*/6_final.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/abstract.tcl "$(LAYOUT_VERSION)"
+# the partitions' abstracts come from the final layout, or from the placed one where the top
+# is to start before the partitions are routed (continuous integration)
+export ABSTRACT_STAGE ?= 6_final
+ABSTRACT_SOURCE := $(if $(filter 6_final,$(ABSTRACT_STAGE)),5_route,$(ABSTRACT_STAGE))
+build/%/abstract.stamp: build/%/$(ABSTRACT_SOURCE).odb FORCE
+	@python3 scripts/stamp.py $@ build/$*/$(ABSTRACT_STAGE).def constraints/$*.sdc $(STAGE_SCRIPTS) flow/abstract.tcl "$(LAYOUT_VERSION)" $(ABSTRACT_STAGE)
 
 # stages
 build/%/synth.v: build/%/synth.stamp $(SRAM_VIEWS)

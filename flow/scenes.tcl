@@ -12,7 +12,7 @@ proc read_scenes {} {
             set libraries {}
             foreach library [get_libs *] {
                 set name [get_name $library]
-                if {[string match *_${corner}_* $name] || [string match fakeram* $name]} {
+                if {[string match *_${corner}_* $name] || [string match *_${corner} $name] || [string match fakeram* $name]} {
                     lappend libraries $name
                 }
             }
