@@ -120,12 +120,13 @@ read_scenes
 estimate_parasitics -placement
 read_scenes
 
-# insertion target, the same in every partition: mean arrival at the registers at the slow corner
+# insertion target, the same in every partition: mean arrival at the registers at the slow corner.
+# The top's tree is as long as its die needs, and is not padded
 set insertion_target 360.0
 set insertion_tolerance 15.0
 set insertion [mean_clock_arrival clk func_SS]
 puts [format "clk insertion of the tree %.1f ps, target %.1f ps" $insertion $insertion_target]
-if {$insertion > $insertion_target + $insertion_tolerance} {
+if {$level in $partitions && $insertion > $insertion_target + $insertion_tolerance} {
     error [format "the tree reaches its registers at %.1f ps, later than the target of %.1f ps" $insertion $insertion_target]
 }
 
@@ -135,7 +136,7 @@ set port [$block findBTerm clk]
 set pad_x [expr {double([[$port getBBox] xMin]) / $dbu - 3.0}]
 set pad_y [expr {double([[$port getBBox] yMin]) / $dbu}]
 set pads {}
-while {$insertion < $insertion_target - $insertion_tolerance} {
+while {$level in $partitions && $insertion < $insertion_target - $insertion_tolerance} {
     set stage [llength $pads]
     lappend pads [insert_buffer -buffer_cell $pad_cell -net [[$port getNet] getName] \
         -buffer_name clock_pad_$stage -net_name clock_pad_$stage -location [list [expr {$pad_x - $stage}] $pad_y]]
