@@ -16,3 +16,8 @@ sidx_slice,place (raw row capture; 12704 flops),-27.3,-710,-5.7,0,,40173,24e3310
 sidx_top,place (current top RTL; earlier partition abstracts),-225.8,-278225,-9.1,33,,,iteration before a52afe6
 sidx_top,place (sources in the crossbar register; head stages in the reorder buffer),-56.3,-3301,-9.1,0,,208603,a52afe6
 sidx_top,place (repair within reach; crossbar copies placed freely),-12.0,-12,-5.2,4,,208591,7c20aa4
+sidx_composer,route (beat gate opened by ready; rows between stacked macros),-66.1,-373,6.1,0,0,11244,24cab63
+sidx_slice,route (two rows between expiry and strike macros),-140.5,-32117,0.3,0,0,,24cab63
+sidx_slice,place (scrub re-read of a displaced row),-39.6,,18.0,,,,ba59358
+sidx_composer,place (CI),-34.7,,0.7,,,,ba59358
+sidx_top,place (CI; abstracts of the placed partitions),3.6,,0.5,,,,ba59358
