@@ -96,7 +96,8 @@
       "+test=regs",
       "+test=full",
       "+test=stash",
-      "+test=random"
+      "+test=random",
+      "+test=scrub"
     ],
     "timescale": "1ns/1ps"
   },

@@ -25,6 +25,7 @@ PLUSARGS = [
     "+test=full",
     "+test=stash",
     "+test=random",
+    "+test=scrub",
 ]
 
 

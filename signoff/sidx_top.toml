@@ -68,6 +68,12 @@ lef = "$abstracts/sidx_slice/sidx_slice.lef"
 gds = "build/sidx_slice/6_final.gds"
 lib = { SS = "$abstracts/sidx_slice/sidx_slice_SS.lib", TT = "$abstracts/sidx_slice/sidx_slice_TT.lib", FF = "$abstracts/sidx_slice/sidx_slice_FF.lib" }
 
+# coverage
+[[coverage.exclude]]
+module = "sidx_top_seq"
+text = ["default: begin"]
+reason = "the state register is loaded only with the seven named states, at reset and in every arm of the case, so the eighth code of its three bits never occurs and the default arm cannot be reached"
+
 # clock domain crossings
 [[crossing]]
 scheme = "other"

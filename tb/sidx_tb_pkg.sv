@@ -362,6 +362,8 @@ package sidx_tb_pkg;
     int         history_expiry[4][$];
     bit [3:0]   history_root[$];
     bit         claimed_slot[int];
+    bit         claimed_strike[int];
+    sidx_key_t  scrub_key[64][$];
 
     function new(virtual sidx_tb_if bus);
       vif = bus;
@@ -633,6 +635,16 @@ package sidx_tb_pkg;
       if (data != value) begin
         fail($sformatf("%s: register %04h reads %08h (%0d), expected %08h (%0d)", what, address, data, data, value, value));
       end
+    endtask
+
+    // CORRECTED moves by step, and the next step counts from what it reads
+    task corrected_step(inout bit [31:0] corrected, input int step, input string what);
+      bit [31:0] now;
+      reg_read(REG_CORRECTED, now);
+      if (now != corrected + 32'(step)) begin
+        fail($sformatf("%s: CORRECTED moved by %0d, expected %0d", what, now - corrected, step));
+      end
+      corrected = now;
     endtask
 
     // counters against the checked results
@@ -1430,6 +1442,97 @@ package sidx_tb_pkg;
             message(beat, 1, LOOKUP, row_keys[4 + half][i]);
             message(beat, 2, LOOKUP, row_keys[2 + half][i]);
             message(beat, 3, LOOKUP, row_keys[6 + half][i]);
+            send(beat);
+          end
+        end
+        quiesce();
+      end
+
+      // lookups 1 to 4 cycles behind a series insert, each on either slice port beside a message of other banks
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int combination = 0; combination < 16; combination++) begin
+          sidx_key_t partners[2];
+          int distance;
+          int partner_uid;
+          distance = 1 + combination % 4;
+          uid = slice + 4 * random.below(16);
+          key = grid_key(uid, 0, 50_000_000 + 1000 * combination + slice, combination[0]);
+          for (int p = 0; p < 2; p++) begin
+            do begin
+              partners[p] = grid_series[random.below(grid_series.size())];
+              partner_uid = grid_uid_of(partners[p]);
+            end while (partner_uid % 4 != slice || strike_bank(partners[p]) == strike_bank(key) || (partner_uid >> 2) % 4 == (uid >> 2) % 4
+                       || grid_bank(partner_uid) == grid_bank(uid));
+          end
+          beat = new_beat($sformatf("insert on port %0d of slice %0d", combination / 4 % 2, slice), 12);
+          message(beat, (combination / 4) % 2 ? 0 : 1, LOOKUP, partners[0]);
+          message(beat, (combination / 4) % 2 ? 1 : 0, SERIES_DEF, key);
+          send(beat);
+          beat = new_beat($sformatf("lookup %0d behind on port %0d of slice %0d", distance, combination / 8, slice), distance - 1);
+          message(beat, combination / 8 ? 0 : 1, LOOKUP, partners[1]);
+          message(beat, combination / 8 ? 1 : 0, LOOKUP, key);
+          send(beat);
+        end
+      end
+      quiesce();
+
+      // a row of every expiry macro in every slice filled back to back, then each expiry used
+      begin
+        bit [47:0] fill_roots[16];
+        int fill_uid[16];
+        int fill_expiry[16][17];
+        bit repeated;
+        beat = null;
+        for (int i = 0; i < 16; i++) begin
+          if (i % 4 == 0) begin
+            beat = new_beat("back to back roots", 8);
+          end
+          fill_roots[i] = roomy_root();
+          message(beat, i % 4, ROOT_DEF, make_key(fill_roots[i], 0, 0, 0));
+          if (i % 4 == 3) begin
+            send(beat);
+          end
+        end
+        quiesce(4);
+        for (int i = 0; i < 16; i++) begin
+          void'(model.find_root(fill_roots[i], uid));
+          fill_uid[uid % 16] = i;
+          for (int e = 0; e < 17; e++) begin
+            do begin
+              fill_expiry[i][e] = 1 + random.below(32767);
+              repeated = 1'b0;
+              for (int f = 0; f < e; f++) begin
+                repeated |= fill_expiry[i][f] == fill_expiry[i][e];
+              end
+            end while (repeated);
+          end
+        end
+        for (int m = 0; m < 4; m++) begin
+          for (int e = 0; e < 17; e++) begin
+            beat = new_beat($sformatf("back to back expiries macro %0d field %0d", m, e), (e == 0) ? 8 : 0);
+            for (int s = 0; s < 4; s++) begin
+              message(beat, s, EXPIRY_DEF, make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[fill_uid[s + 4 * m]][e], 0, 0));
+            end
+            send(beat);
+          end
+        end
+        for (int e = 0; e < 17; e++) begin
+          for (int m = 0; m < 4; m++) begin
+            beat = new_beat($sformatf("back to back series macro %0d field %0d", m, e));
+            for (int s = 0; s < 4; s++) begin
+              key = make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[fill_uid[s + 4 * m]][e], 60_000_000 + e, 1'b0);
+              message(beat, s, (e % 2) ? LOOKUP : SERIES_DEF, key);
+            end
+            send(beat);
+          end
+        end
+        for (int e = 0; e < 17; e++) begin
+          for (int m = 0; m < 4; m++) begin
+            beat = new_beat($sformatf("back to back lookups macro %0d field %0d", m, e));
+            for (int s = 0; s < 4; s++) begin
+              key = make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[fill_uid[s + 4 * m]][e], 60_000_000 + e, 1'b0);
+              message(beat, s, (e % 2) ? SERIES_DEF : LOOKUP, key);
+            end
             send(beat);
           end
         end
@@ -2470,6 +2573,31 @@ package sidx_tb_pkg;
         end
         check_counters("after a flip in every root macro", corrected, uncorrected);
       end
+
+      // per slice, a read two cycles behind an insert into another row of its bank, whose write-back must not be dropped
+      for (int s = 0; s < 4; s++) begin
+        key = make_key(roots[12 + s], 22001, 6_000_000 + 1000 * s, 1'b1);
+        void'(model.series_place(key, slice, bank, way, row, slot));
+        if (way != 0) begin
+          fail($sformatf("slice %0d: the key read behind an insert is in way %0d, not way 0", s, way));
+        end
+        other = key;
+        do begin
+          other.strike = 27'(6_800_000 + random.below(1 << 24));
+        end while (strike_bank(other) != strike_bank(key) || strike_row(other, 0) == strike_row(key, 0)
+                   || model.entry[slice][bank][0][strike_row(other, 0)][0].valid);
+        fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + secded_position(20));
+        wait_cycles(4);
+        reg_read(REG_CORRECTED, counter);
+        single($sformatf("insert two cycles before a read of its bank %0d", s), SERIES_DEF, other, 4, 1'b1);
+        single($sformatf("read two cycles behind an insert into another row %0d", s), LOOKUP, key, 1, 1'b1);
+        quiesce();
+        timed_lookup($sformatf("after a read behind an insert into another row %0d", s), key, 0);
+        quiesce();
+        reg_expect(REG_CORRECTED, counter + 1, $sformatf("read two cycles behind an insert into another row of its bank in slice %0d", s));
+      end
+      reg_read(REG_CORRECTED, counter);
+      check_counters("reads behind inserts into other rows", int'(counter), uncorrected);
     endtask
 
     task test_bist();
@@ -3051,6 +3179,37 @@ package sidx_tb_pkg;
         quiesce();
         check_counters("after a CLEAR with root definitions in flight");
       end
+
+      // CLEAR behind series definitions that wait for one strike unit, so that the drain takes hundreds of cycles
+      begin
+        bit [47:0] root;
+        longint accepted_before;
+        root = fresh_root();
+        key = make_key(root, 19000, 0, 1'b0);
+        beat = new_beat("backlog root", 4);
+        message(beat, 0, ROOT_DEF, key);
+        message(beat, 1, EXPIRY_DEF, key);
+        send(beat);
+        quiesce(4);
+        for (int b = 0; b < 32; b++) begin
+          beat = new_beat($sformatf("backlog %0d", b));
+          for (int s = 0; s < 4; s++) begin
+            do begin
+              key.strike = 27'(random.below(1 << 27));
+            end while (strike_bank(key) != 0);
+            message(beat, s, SERIES_DEF, key);
+          end
+          send(beat);
+        end
+        wait_accepted(accepted_beats + 8);
+        accepted_before = accepted_beats;
+        reg_write(REG_CONTROL, CLEAR);
+        clear_due = 1'b1;
+        wait_ready("CLEAR behind a backlog of series definitions");
+        quiesce();
+        note($sformatf("CLEAR behind a backlog: %0d beats accepted before it", accepted_before));
+        check_counters("after a CLEAR behind a backlog");
+      end
     endtask
 
     function bit candidates_empty(sidx_key_t key, int uid);
@@ -3413,6 +3572,470 @@ package sidx_tb_pkg;
       check_counters("after random traffic");
     endtask
 
+    // scrub run
+    function int strike_place(int slice, int bank, int way, int row);
+      return ((4 * slice + bank) * 4 + way) * 256 + row;
+    endfunction
+
+    // eight keys of one root that share the strike bank and all four rows, on rows that no other set uses
+    function void candidate_set(input bit [47:0] root, input int uid, input int bank, output sidx_key_t keys[$]);
+      bit [90:0] basis[$];
+      sidx_key_t base;
+      sidx_key_t key;
+      bit apart;
+      strike_kernel(basis);
+      do begin
+        base = make_key(root, 1 + random.below(32000), random.below(1 << 27), random.below(2));
+        apart = int'(strike_bank(base)) == bank && candidates_empty(base, uid);
+        for (int way = 0; way < 4; way++) begin
+          if (claimed_strike.exists(strike_place(uid % 4, bank, way, int'(strike_row(base, way))))) begin
+            apart = 1'b0;
+          end
+        end
+      end while (!apart);
+      for (int way = 0; way < 4; way++) begin
+        claimed_strike[strike_place(uid % 4, bank, way, int'(strike_row(base, way)))] = 1'b1;
+      end
+      keys.delete();
+      keys.push_back(base);
+      for (int combination = 1; combination < (1 << basis.size()) && keys.size() < 8; combination++) begin
+        key = base;
+        for (int j = 0; j < basis.size(); j++) begin
+          if (combination[j]) begin
+            key = sidx_key_t'(91'(key) ^ basis[j]);
+          end
+        end
+        if (key.expiry != 0) begin
+          keys.push_back(key);
+        end
+      end
+    endfunction
+
+    // expiries of sets first to last and their first count series, four sets a beat
+    task define_sets(int first, int last, int count);
+      sidx_beat beat;
+      int expiries[64][$];
+      bit known;
+      for (int i = first; i <= last; i++) begin
+        foreach (scrub_key[i][k]) begin
+          known = 1'b0;
+          foreach (expiries[i][e]) begin
+            known |= expiries[i][e] == int'(scrub_key[i][k].expiry);
+          end
+          if (!known) begin
+            expiries[i].push_back(int'(scrub_key[i][k].expiry));
+          end
+        end
+      end
+      for (int group = first; group <= last; group += 4) begin
+        for (int e = 0; e < 8; e++) begin
+          beat = new_beat("set expiries");
+          for (int i = group; i < group + 4 && i <= last; i++) begin
+            if (e < expiries[i].size()) begin
+              message(beat, i - group, EXPIRY_DEF, make_key(scrub_key[i][0].root, expiries[i][e], 0, 0));
+            end
+          end
+          if (beat.msg_valid != 0) begin
+            send(beat);
+          end
+        end
+        for (int k = 0; k < count; k++) begin
+          beat = new_beat($sformatf("set series %0d", k));
+          for (int i = group; i < group + 4 && i <= last; i++) begin
+            message(beat, i - group, SERIES_DEF, scrub_key[i][k]);
+          end
+          send(beat);
+        end
+      end
+      quiesce(4);
+    endtask
+
+    function void flip_entry(sidx_key_t key, int position);
+      int slice;
+      int bank;
+      int way;
+      int row;
+      int slot;
+      if (!model.series_place(key, slice, bank, way, row, slot)) begin
+        fail($sformatf("series %s has no known entry", key_text(key)));
+        return;
+      end
+      fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + position);
+    endfunction
+
+    // Every sweep set read once, each beside a set of the same slice on the opposite bank that holds no flips.
+    // A slice is read every fourth cycle, so one corrected row at a time waits for its write-back.
+    function void read_sweep_sets(string what, int position, int first_key);
+      sidx_beat beat;
+      int slice;
+      int bank;
+      for (int j = 0; j < 8; j++) begin
+        beat = new_beat($sformatf("%s position %0d", what, position), 1);
+        for (int n = 0; n < 2; n++) begin
+          slice = j % 2 + 2 * n;
+          bank = (j / 2 + n) % 4;
+          message(beat, 2 * n + position / 4 % 2, LOOKUP, scrub_key[slice + 4 * bank][(first_key + j) % 8]);
+          message(beat, 2 * n + 1 - position / 4 % 2, LOOKUP, scrub_key[16 + slice + 4 * ((bank + 2) % 4)][j % 8]);
+        end
+        send(beat);
+      end
+    endfunction
+
+    // A flip at each codeword position in both entries of one way of every sweep set, read once with the flip
+    // and once after the write-back, so CORRECTED moves by exactly one for each of the 16 first reads.
+    task strike_sweep();
+      bit [31:0] corrected;
+      int slice;
+      int bank;
+      int way;
+      int row;
+      int slot;
+      reg_read(REG_CORRECTED, corrected);
+      for (int position = 0; position < 64; position++) begin
+        for (int i = 0; i < 16; i++) begin
+          foreach (scrub_key[i][k]) begin
+            void'(model.series_place(scrub_key[i][k], slice, bank, way, row, slot));
+            if (way == position % 4) begin
+              fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + position);
+            end
+          end
+        end
+        wait_cycles(4);
+        read_sweep_sets("flipped", position, position);
+        read_sweep_sets("written back", position, position + 4);
+        quiesce(4);
+        corrected_step(corrected, 16, $sformatf("flips at strike codeword position %0d in way %0d", position, position % 4));
+      end
+    endtask
+
+    // an insert, and distance cycles behind it a read of a flipped entry of the same bank, each on the given port
+    task insert_then_read(int slice, sidx_key_t insert, sidx_key_t read, int distance, bit insert_port, bit read_port);
+      sidx_beat beat;
+      sidx_key_t companion;
+      companion = scrub_key[slice + 4 * ((int'(strike_bank(read)) + 1) % 4)][0];
+      beat = new_beat($sformatf("insert on port %0d", insert_port), 8);
+      message(beat, insert_port ? 0 : 1, LOOKUP, companion);
+      message(beat, insert_port ? 1 : 0, SERIES_DEF, insert);
+      send(beat);
+      beat = new_beat($sformatf("read %0d behind on port %0d", distance, read_port), distance - 1);
+      message(beat, read_port ? 0 : 1, LOOKUP, companion);
+      message(beat, read_port ? 1 : 0, LOOKUP, read);
+      send(beat);
+    endtask
+
+    // Sets 16 to 31 take the flips, and sets 32 to 47 share their slices and banks on other rows. Each insert
+    // issues 1 to 4 cycles ahead of the read of a flipped entry, and its write lands after that read.
+    task writeback_beside_inserts();
+      sidx_beat beat;
+      bit [31:0] corrected;
+      int distance;
+      int slice;
+      int bank;
+      int way;
+      int row;
+      int slot;
+      reg_read(REG_CORRECTED, corrected);
+      for (int round = 0; round < 4; round++) begin
+        for (int w = 0; w < 4; w++) begin
+          for (int g = 0; g < 2; g++) begin
+            beat = new_beat($sformatf("way %0d entry 0 of round %0d", w, round));
+            for (int s = 0; s < 4; s++) begin
+              message(beat, s, SERIES_DEF, scrub_key[16 + 16 * g + 4 * round + s][2 * w]);
+            end
+            send(beat);
+          end
+          quiesce(4);
+          for (int s = 0; s < 4; s++) begin
+            for (int g = 0; g < 2; g++) begin
+              void'(model.series_place(scrub_key[16 + 16 * g + 4 * round + s][2 * w], slice, bank, way, row, slot));
+              if (way != w || slot != 0) begin
+                fail($sformatf("set %0d key %0d is in way %0d entry %0d", 16 + 16 * g + 4 * round + s, 2 * w, way, slot));
+              end
+            end
+          end
+
+          // an insert into another row of the bank leaves the write-back alone
+          for (int s = 0; s < 4; s++) begin
+            flip_entry(scrub_key[16 + 4 * round + s][2 * w], secded_position(12 + random.below(28)));
+          end
+          wait_cycles(4);
+          for (int s = 0; s < 4; s++) begin
+            distance = 1 + (s + w + round) % 4;
+            insert_then_read(s, scrub_key[32 + 4 * round + s][2 * w + 1], scrub_key[16 + 4 * round + s][2 * w], distance,
+                             (s + w) % 2, (s / 2 + round) % 2);
+          end
+          beat = new_beat("after the write-back beside an insert", 12);
+          for (int s = 0; s < 4; s++) begin
+            message(beat, s, LOOKUP, scrub_key[16 + 4 * round + s][2 * w]);
+          end
+          send(beat);
+          quiesce(8);
+          corrected_step(corrected, 4, $sformatf("flipped entries in way %0d of bank %0d written back beside inserts into other rows", w, round));
+
+          // An insert into the same row reads the flip as well, and its write carries the corrected row, so
+          // the reads after it find the row clean whether or not the write-back was dropped.
+          for (int s = 0; s < 4; s++) begin
+            flip_entry(scrub_key[16 + 4 * round + s][2 * w], secded_position(random.below(57)));
+          end
+          wait_cycles(4);
+          for (int s = 0; s < 4; s++) begin
+            distance = 1 + (s + w + round + 2) % 4;
+            insert_then_read(s, scrub_key[16 + 4 * round + s][2 * w + 1], scrub_key[16 + 4 * round + s][2 * w], distance,
+                             (s / 2 + w) % 2, (s + round) % 2);
+          end
+          for (int k = 0; k < 2; k++) begin
+            beat = new_beat("after an insert into the corrected row", (k == 0) ? 12 : 0);
+            for (int s = 0; s < 4; s++) begin
+              message(beat, s, LOOKUP, scrub_key[16 + 4 * round + s][2 * w + k]);
+            end
+            send(beat);
+          end
+          quiesce(8);
+          corrected_step(corrected, 8, $sformatf("inserts into corrected rows of way %0d in bank %0d", w, round));
+        end
+      end
+    endtask
+
+    // a corrected row waits for its bank while lookups of other rows keep the bank busy
+    task writeback_under_reads();
+      sidx_beat beat;
+      bit [31:0] corrected;
+      sidx_key_t key;
+      sidx_key_t misses[16][$];
+      for (int i = 0; i < 16; i++) begin
+        while (misses[i].size() < 8) begin
+          key = scrub_key[i][0];
+          key.strike = 27'(random.below(1 << 27));
+          if (strike_bank(key) == strike_bank(scrub_key[i][0]) && !claimed_strike.exists(strike_place(i % 4, i / 4, 0, int'(strike_row(key, 0))))
+              && !claimed_strike.exists(strike_place(i % 4, i / 4, 1, int'(strike_row(key, 1))))
+              && !claimed_strike.exists(strike_place(i % 4, i / 4, 2, int'(strike_row(key, 2))))
+              && !claimed_strike.exists(strike_place(i % 4, i / 4, 3, int'(strike_row(key, 3))))) begin
+            misses[i].push_back(key);
+          end
+        end
+      end
+      reg_read(REG_CORRECTED, corrected);
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int w = 0; w < 4; w++) begin
+          for (int s = 0; s < 4; s++) begin
+            flip_entry(scrub_key[s + 4 * bank][2 * w], secded_position(12 + random.below(28)));
+          end
+          wait_cycles(4);
+          beat = new_beat($sformatf("flipped way %0d of bank %0d", w, bank));
+          for (int s = 0; s < 4; s++) begin
+            message(beat, s, LOOKUP, scrub_key[s + 4 * bank][2 * w]);
+          end
+          send(beat);
+          for (int b = 0; b < 8; b++) begin
+            beat = new_beat("other rows of the bank");
+            for (int s = 0; s < 4; s++) begin
+              message(beat, s, LOOKUP, misses[s + 4 * bank][b]);
+            end
+            send(beat);
+          end
+          for (int k = 0; k < 2; k++) begin
+            beat = new_beat("after the waiting write-back", (k == 0) ? 12 : 0);
+            for (int s = 0; s < 4; s++) begin
+              message(beat, s, LOOKUP, scrub_key[s + 4 * bank][2 * w + k]);
+            end
+            send(beat);
+          end
+          quiesce(8);
+          corrected_step(corrected, 4, $sformatf("write-backs of way %0d in bank %0d behind reads of other rows", w, bank));
+        end
+      end
+    endtask
+
+    // reads on one port that alternate between two sets of a bank, so that a stale row cannot pass
+    task alternate_rows();
+      sidx_beat beat;
+      int slice;
+      for (int port = 0; port < 2; port++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int k = 0; k < 8; k++) begin
+            for (int half = 0; half < 2; half++) begin
+              beat = new_beat($sformatf("alternate rows port %0d bank %0d key %0d", port, bank, k));
+              for (int n = 0; n < 2; n++) begin
+                slice = half + 2 * n;
+                message(beat, 2 * n + (port ? 0 : 1), LOOKUP, scrub_key[slice + 4 * ((bank + 1) % 4)][k]);
+                message(beat, 2 * n + port, LOOKUP, scrub_key[(k[0] ? 16 : 0) + slice + 4 * bank][k]);
+              end
+              send(beat);
+            end
+          end
+        end
+      end
+      quiesce();
+    endtask
+
+    // root words in both ways of every bank, each with an expiry and a series so that a lookup shows the root and its ID
+    task root_sweep();
+      sidx_beat beat;
+      sidx_key_t probes[8];
+      bit [47:0] blocker;
+      bit [31:0] corrected;
+      int bank;
+      int way;
+      int row;
+      int positions[$];
+      for (int b = 0; b < 4; b++) begin
+        probes[2 * b] = make_key(root_at(b, free_row(b, 0), free_row(b, 1)), 24000 + b, 9_000_000 + b, 1'b0);
+        blocker = root_at(b, free_row(b, 0), free_row(b, 1));
+        probes[2 * b + 1] = make_key(root_at(b, int'(root_row(blocker, 0)), free_row(b, 1)), 24100 + b, 9_100_000 + b, 1'b1);
+        single("root sweep blocker", ROOT_DEF, make_key(blocker, 0, 0, 0), 2);
+      end
+      quiesce(4);
+      foreach (probes[i]) begin
+        beat = new_beat("root sweep probe", 2);
+        message(beat, 0, ROOT_DEF, probes[i]);
+        message(beat, 1, EXPIRY_DEF, probes[i]);
+        message(beat, 2, SERIES_DEF, probes[i]);
+        send(beat);
+      end
+      quiesce();
+      foreach (probes[i]) begin
+        if (!model.root_place(probes[i].root, bank, way, row) || bank != i / 2 || way != i % 2) begin
+          fail($sformatf("root sweep probe %s is not in bank %0d way %0d", root_text(probes[i].root), i / 2, i % 2));
+        end
+      end
+
+      // each check bit position, the overall parity, and data bits in the root, ID and valid fields
+      positions = '{0, 1, 2, 4, 8, 16, 32, 3, 21, 42, 63, 62, 47, 55, 58, 59, 60, 61};
+      reg_read(REG_CORRECTED, corrected);
+      foreach (positions[p]) begin
+        foreach (probes[i]) begin
+          void'(model.root_place(probes[i].root, bank, way, row));
+          fault_add_flip(macro_root(bank, way), row, positions[p]);
+        end
+        wait_cycles(4);
+        for (int pass = 0; pass < 2; pass++) begin
+          for (int w = 0; w < 2; w++) begin
+            beat = new_beat($sformatf("root position %0d way %0d pass %0d", positions[p], w, pass), 12);
+            for (int b = 0; b < 4; b++) begin
+              message(beat, b, LOOKUP, probes[2 * b + w]);
+            end
+            send(beat);
+          end
+        end
+        quiesce(4);
+        corrected += 8;
+        reg_expect(REG_CORRECTED, corrected, $sformatf("flips at root codeword position %0d, each read once before its write-back and once after", positions[p]));
+      end
+    endtask
+
+    // a lookup on strike bank bank of slice slice, from the root of the slice's set on root bank root_bank, on rows of no set
+    function sidx_key_t stray_key(int slice, int bank, int root_bank);
+      sidx_key_t key;
+      bit apart;
+      do begin
+        key = scrub_key[slice + 4 * root_bank][0];
+        key.strike = 27'(random.below(1 << 27));
+        apart = int'(strike_bank(key)) == bank;
+        for (int way = 0; way < 4; way++) begin
+          if (claimed_strike.exists(strike_place(slice, bank, way, int'(strike_row(key, way))))) begin
+            apart = 1'b0;
+          end
+        end
+      end while (!apart);
+      return key;
+    endfunction
+
+    // A corrected row waits while its bank reads every cycle, and a series definition into another row of the bank
+    // displaces it. A second flip lands in the entry before the row is read back, and the read back finds a double
+    // error, so the write-back is dropped and the entry stays unreadable.
+    task writeback_double_on_reread(inout bit [31:0] corrected, inout bit [31:0] uncorrected);
+      sidx_beat beat;
+      sidx_beat first;
+      sidx_key_t targets[4];
+      int slice;
+      int bank;
+      int way;
+      int row;
+      int slot;
+      for (int c = 0; c < 2; c++) begin
+        for (int s = 0; s < 4; s++) begin
+          targets[s] = scrub_key[s + 4 * ((s + c) % 4)][2 + 4 * c];
+          flip_entry(targets[s], secded_position(20));
+        end
+        wait_cycles(4);
+        first = new_beat($sformatf("flipped entries before a read back %0d", c), 8);
+        for (int s = 0; s < 4; s++) begin
+          message(first, s, LOOKUP, targets[s]);
+        end
+        send(first);
+        for (int j = 1; j < 48; j++) begin
+          beat = new_beat($sformatf("bank kept busy %0d", j));
+          for (int s = 0; s < 4; s++) begin
+            message(beat, s, (j == 6) ? SERIES_DEF : LOOKUP, stray_key(s, (s + c) % 4, (s + j) % 4));
+          end
+          send(beat);
+        end
+        while (first.result_cycle == 0) begin
+          @(clock_tick);
+        end
+        for (int s = 0; s < 4; s++) begin
+          flip_entry(targets[s], secded_position(45));
+        end
+        quiesce(8);
+        for (int s = 0; s < 4; s++) begin
+          void'(model.series_place(targets[s], slice, bank, way, row, slot));
+          model.forget_entry(slice, bank, way, row, slot);
+        end
+        for (int k = 0; k < 2; k++) begin
+          beat = new_beat($sformatf("entries after a read back with a double error %0d", c), 4);
+          for (int s = 0; s < 4; s++) begin
+            message(beat, s, LOOKUP, targets[s]);
+          end
+          send(beat);
+        end
+        quiesce(8);
+        corrected += 4;
+        uncorrected += 8;
+        reg_expect(REG_CORRECTED, corrected, $sformatf("reads before a read back with a double error %0d", c));
+        reg_expect(REG_UNCORRECTED, uncorrected, $sformatf("reads after a read back with a double error %0d", c));
+      end
+    endtask
+
+    task test_scrub();
+      bit [47:0] roots[$];
+      int uid;
+      bit [31:0] corrected;
+      bit [31:0] uncorrected;
+
+      // root n in slice n % 4, expiry macro (n / 4) % 4 and root bank (n / 4) % 4, and its set on strike bank (n / 4) % 4,
+      // so that two messages of one slice on different banks issue in one cycle
+      for (int i = 0; i < 48; i += 4) begin
+        sidx_beat beat;
+        beat = new_beat("scrub roots", 2);
+        for (int s = 0; s < 4; s++) begin
+          roots.push_back(roomy_root((i / 4) % 4));
+          message(beat, s, ROOT_DEF, make_key(roots[$], 0, 0, 0));
+        end
+        send(beat);
+      end
+      quiesce(4);
+      for (int i = 0; i < 48; i++) begin
+        void'(model.find_root(roots[i], uid));
+        if (uid != i) begin
+          fail($sformatf("scrub root %0d got underlying ID %0d", i, uid));
+        end
+        candidate_set(roots[i], uid, (i / 4) % 4, scrub_key[i]);
+      end
+      define_sets(0, 15, 8);
+      define_sets(16, 47, 0);
+      check_counters("after the scrub sets");
+
+      strike_sweep();
+      writeback_beside_inserts();
+      writeback_under_reads();
+      alternate_rows();
+      root_sweep();
+      reg_read(REG_CORRECTED, corrected);
+      uncorrected = 0;
+      writeback_double_on_reread(corrected, uncorrected);
+      check_counters("after the scrub run", int'(corrected), int'(uncorrected));
+    endtask
+
     // end of a run
     function void finish_run();
       if (finished) begin
@@ -3512,6 +4135,7 @@ package sidx_tb_pkg;
         "regs": test_regs();
         "full": test_full();
         "random": test_random();
+        "scrub": test_scrub();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       quiesce(8);
