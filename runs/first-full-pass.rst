@@ -86,5 +86,11 @@ Not run
 The slice and the top have no whole sign-off run. The slice layout was not
 redone for the RTL of bef1234, whose placement reads -39.6 ps in CI. The top
 was placed and its tree built on the partitions' routed abstracts, without
-the insertion target of the partitions (its tree reaches its registers at
-494.6 ps), and its route had not finished when this record was written.
+the insertion target of the partitions. Its tree reaches its registers at
+494.6 ps, and the tree's repair read -436.7 ps of setup at the slow corner
+(-19.5 ps at the fast one), since the partitions' abstracts carry their own
+360 ps of insertion behind their clock pins and the top's tree does not allow
+for it. Its global route then overflowed on 5% of the die, worst at
+(145.9, 239.4) um between the composer and the slices at the spine, and the
+flow stopped there. The top needs its tree balanced against the partitions'
+insertion, and room at the composer's east edge, before it is routed.

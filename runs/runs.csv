@@ -21,3 +21,4 @@ sidx_slice,route (two rows between expiry and strike macros),-140.5,-32117,0.3,0
 sidx_slice,place (scrub re-read of a displaced row),-39.6,,18.0,,,,ba59358
 sidx_composer,place (CI),-34.7,,0.7,,,,ba59358
 sidx_top,place (CI; abstracts of the placed partitions),3.6,,0.5,,,,ba59358
+sidx_top,cts (routed partition abstracts; no insertion target),-436.7,-1196914,14.1,5% of the die,,,39883ce
