@@ -38,6 +38,7 @@ module sidx_slice_scrub
   logic [3:0]       take_way;
   logic [7:0]       take_row;
   logic             take_written;
+  logic             take_taken;
   logic             displaced;
   logic             written;
   logic             refill_failed;
@@ -48,10 +49,12 @@ module sidx_slice_scrub
   logic             present;
   logic [3:0]       refilling;
 
-  // candidates: a corrected entry, no double error, and the row taken by its write data register
+  // candidates: a corrected entry with no double error. A row that its write
+  // data register did not take, since the register was busy with an earlier
+  // row, is held as displaced and read again.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      way_fixable[p] = read_corrected[p] & ~read_uncorrectable[p] & read_taken[p];
+      way_fixable[p] = read_corrected[p] & ~read_uncorrectable[p];
       port_fixable[p] = read_valid[p] && |way_fixable[p];
     end
   end
@@ -69,6 +72,7 @@ module sidx_slice_scrub
     take_way = '0;
     take_bank = '0;
     take_row = '0;
+    take_taken = 1'b0;
     for (int p = 0; p < PORTS; p++) begin
       logic [3:0] way;
       way = first_set4(way_fixable[p]);
@@ -79,6 +83,7 @@ module sidx_slice_scrub
       for (int w = 0; w < 4; w++) begin
         if (port_take[p] && way[w]) begin
           take_row = take_row | read_row[p][8*w +: 8];
+          take_taken = take_taken | read_taken[p][w];
         end
       end
     end
@@ -160,7 +165,7 @@ module sidx_slice_scrub
 
   always_ff @(posedge clk) begin
     if (!held) begin
-      present <= !(|(take_bank & series_bank));
+      present <= take_taken && !(|(take_bank & series_bank));
     end else if (displaced) begin
       present <= 1'b0;
     end else if (refilling[3]) begin
