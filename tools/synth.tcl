@@ -19,9 +19,12 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
 }
 read_liberty $libs
 
-# lvt is barred, small cells crowd the pins, and only flops with a scan twin are mapped
+# lvt is barred, small cells crowd the pins, and only flops with a scan twin are mapped. The
+# full adder's inverted sum takes 200 ps at the slow corner and has no larger size, so parity
+# trees are built of xor gates
 set_dont_use -quiet {
     *_ASAP7_75t_L
+    FAx1_ASAP7_75t_*
     *xp*_ASAP7_75t_*
     *x1p*_ASAP7_75t_*
     DFFHQx4_*
