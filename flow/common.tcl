@@ -64,7 +64,7 @@ proc read_libraries {corners} {
 
 # cells the flow may not add
 proc bar_cells {} {
-    set_dont_use {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* DFFHQx4_* DFFL* DFFASRHQNx1_* DHL* DLL* ICGx*}
+    set_dont_use {*xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* FAx1_ASAP7_75t_* DFFHQx4_* DFFL* DFFASRHQNx1_* DHL* DLL* ICGx*}
     if {$::level eq "sidx_top"} {
         set_dont_use {*_ASAP7_75t_L}
     }
