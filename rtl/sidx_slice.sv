@@ -100,6 +100,8 @@ module sidx_slice
   logic [5:0]            expiry_write_address [PORTS];
   logic [PORTS-1:0]      expiry_found;
   logic [3:0]            expiry_index [PORTS];
+  logic [3:0]            expiry_pick [PORTS];
+  logic [3:0]            macro_index [4];
   logic [PORTS-1:0]      expiry_parity;
 
   logic [PORTS-1:0]      parity_11;
@@ -973,13 +975,29 @@ module sidx_slice
   end
 
   // Reports of each port's expiry macro and strike bank at stage 14. A
-  // strike report is used only by a message that reads the bank.
+  // strike report is used only by a message that reads the bank. The macro
+  // is picked from a register of its own, and the entry compare takes every
+  // macro's index and picks after it, since the index arrives last.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int m = 0; m < 4; m++) begin
+        expiry_pick[p][m] <= !flush && valid_12[p] && message_12[p].reads_expiry && message_12[p].macro_select[m];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      macro_index[m] = expiry_result[m].matched ? expiry_result[m].match_index : expiry_result[m].empty_index;
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       expiry_result_t selected;
       selected = '0;
       for (int m = 0; m < 4; m++) begin
-        if (valid_13[p] && message_13[p].reads_expiry && message_13[p].macro_select[m]) begin
+        if (expiry_pick[p][m]) begin
           selected = selected | expiry_result[m];
         end
       end
@@ -1009,6 +1027,8 @@ module sidx_slice
       .message        (message_13[p]),
       .expiry_found   (expiry_found[p]),
       .expiry_index   (expiry_index[p]),
+      .expiry_pick    (expiry_pick[p]),
+      .macro_index    (macro_index),
       .way            (way_13[p]),
       .bypass         (strike_bypass),
       .early_location (early_location_13[p]),

@@ -26,6 +26,8 @@ module sidx_slice_fifo
 
   localparam int DEPTH = SLICE_FIFO_DEPTH;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int WIDTH = $bits(message_t);
+  localparam int COPIES = 4;
 
   message_t                arriving [PORTS];
   logic [PORTS-1:0]        arriving_valid;
@@ -38,10 +40,10 @@ module sidx_slice_fifo
   logic [DEPTH-1:0]        entry_clk;
   message_t                entry_data [DEPTH];
   logic [DEPTH-1:0]        write_pointer;
-  logic [DEPTH-1:0]        read_pointer;
+  logic [DEPTH-1:0]        read_pointer [COPIES];
   logic [COUNT_BITS-1:0]   count;
   logic [DEPTH-1:0]        write_at [PORTS];
-  logic [DEPTH-1:0]        read_at [PORTS];
+  logic [DEPTH-1:0]        read_at [PORTS][COPIES];
   message_t                stored [PORTS];
 
   // decode each request port
@@ -114,7 +116,9 @@ module sidx_slice_fifo
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
       write_at[k] = (write_pointer << k) | (write_pointer >> (DEPTH - k));
-      read_at[k] = (read_pointer << k) | (read_pointer >> (DEPTH - k));
+      for (int c = 0; c < COPIES; c++) begin
+        read_at[k][c] = (read_pointer[c] << k) | (read_pointer[c] >> (DEPTH - k));
+      end
     end
   end
 
@@ -153,21 +157,29 @@ module sidx_slice_fifo
   always_ff @(posedge clk) begin
     if (flush) begin
       write_pointer <= DEPTH'(1);
-      read_pointer <= DEPTH'(1);
+      for (int c = 0; c < COPIES; c++) begin
+        read_pointer[c] <= DEPTH'(1);
+      end
       count <= '0;
     end else begin
       write_pointer <= (write_pointer << incoming_count) | (write_pointer >> (DEPTH - int'(incoming_count)));
-      read_pointer <= (read_pointer << taken) | (read_pointer >> (DEPTH - int'(taken)));
+      for (int c = 0; c < COPIES; c++) begin
+        read_pointer[c] <= (read_pointer[c] << taken) | (read_pointer[c] >> (DEPTH - int'(taken)));
+      end
       count <= count + COUNT_BITS'(incoming_count) - COUNT_BITS'(taken);
     end
   end
 
-  // heads: stored entries first, then the input register
+  // Heads: stored entries first, then the input register. The read pointer
+  // is kept in copies, each selecting a part of the message bits, since a
+  // single one loads every bit of every head.
   always_comb begin
     for (int k = 0; k < PORTS; k++) begin
       stored[k] = '0;
-      for (int i = 0; i < DEPTH; i++) begin
-        stored[k] = stored[k] | ({$bits(message_t){read_at[k][i]}} & entry[i]);
+      for (int b = 0; b < WIDTH; b++) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          stored[k][b] = stored[k][b] | (read_at[k][b * COPIES / WIDTH][i] & entry[i][b]);
+        end
       end
     end
   end

@@ -6,6 +6,8 @@ module sidx_slice_strike
   input  message_t              message,
   input  logic                  expiry_found,
   input  logic [3:0]            expiry_index,
+  input  logic [3:0]            expiry_pick,
+  input  logic [3:0]            macro_index [4],
   input  way_result_t           way [4],
   input  strike_bypass_t        bypass [STRIKE_BYPASS_STAGES * PORTS],
   input  logic [7:0]            early_location [(STRIKE_BYPASS_STAGES - 1) * PORTS],
@@ -62,10 +64,16 @@ module sidx_slice_strike
   // compared fields: local underlying, expiry index, strike, put
   assign key = {message.put, message.strike, expiry_index, message.uid[9:2]};
 
-  // the expiry index is compared here, since it arrives from the expiry macro
+  // The expiry index is compared here, against each macro's index, and the
+  // macro is picked after the compare. With no macro picked no entry hits,
+  // which only a message without an expiry report sees, and it ignores them.
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      entry_hit[c] = way[c/2].partial[c%2] && (way[c/2].index[4*(c%2) +: 4] == expiry_index);
+      logic [3:0] same;
+      for (int m = 0; m < 4; m++) begin
+        same[m] = way[c/2].index[4*(c%2) +: 4] == macro_index[m];
+      end
+      entry_hit[c] = way[c/2].partial[c%2] && |(same & expiry_pick);
       entry_empty[c] = way[c/2].empty[c%2];
       entry_id[c] = way[c/2].id[14*(c%2) +: 14];
     end
@@ -77,9 +85,13 @@ module sidx_slice_strike
   // bypass keys, the expiry index last, locations mostly from stage 13
   always_comb begin
     for (int j = 0; j < ENTRIES; j++) begin
+      logic [3:0] same;
       bypass_data[j] = code_data(bypass[j].code);
+      for (int m = 0; m < 4; m++) begin
+        same[m] = bypass_data[j][11:8] == macro_index[m];
+      end
       bypass_key[j] = (bypass_data[j][39:12] == key[39:12]) && (bypass_data[j][7:0] == key[7:0])
-                   && (bypass_data[j][11:8] == key[11:8]);
+                   && |(same & expiry_pick);
     end
   end
 
