@@ -21,7 +21,10 @@ if {$clocked} {
 }
 set_layer_values
 if {$stage eq "5_route"} {
+    # extracted wires reach timing through a parasitics file
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build/${stage}_$mode.spef
+    read_spef $build/${stage}_$mode.spef
 } else {
     estimate_parasitics -placement
 }
