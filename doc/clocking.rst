@@ -22,14 +22,16 @@ the composer and the slice.
    * - Figure
      - Value
    * - target at the slow corner
-     - 360 ps
+     - 410 ps
    * - tolerance, held at the tree step on estimated wires
      - 15 ps either way
 
-The target was set from the trees that the builder makes without help at the
-skew bound below: 349 ps for the composer on its first placement (336 ps on
-the present one) and 329 ps for the slice. The deepest of them stays 11 ps
-under the target, within the tolerance. A partition whose tree falls short
+The target was first set at 360 ps from the trees that the builder makes
+without help at the skew bound below: 349 ps for the composer on its first
+placement and 329 to 354 ps for the slice. On the slice of fae1837 the tree
+came to 404.0 ps, past the target and its tolerance, and the target was raised
+to 410 ps for both partitions. The composer's tree of the same commit, 337.3 ps,
+is brought up to it by three pad buffers. A partition whose tree falls short
 is brought up to the target by tree buffers (``BUFx8_ASAP7_75t_R``) between
 its clock pin and the root of the tree. They scale with the tree between the
 corners, which a delay cell would not. A tree that ends later than the target
@@ -37,8 +39,16 @@ and its tolerance stops the flow, and the target is then raised for both
 partitions together.
 
 The top balances against the target. A register of the top that exchanges
-data with a partition is clocked 360 ps after the partition's clock pin, so
-that launch and capture stand at the same nominal time on every hop. Each
+data with a partition is clocked one target (410 ps) after the partition's
+clock pin, so that launch and capture stand at the same nominal time on every
+hop. The partitions' clock pins are taken off the clock while the top's tree
+is built. A split buffer beside the clock port then drives the top's tree and
+one chain of ``BUFx12f_ASAP7_75t_R`` repeaters for each partition, with a
+repeater every 50 um up the clock channel and along the spine to the pin. A
+chain that arrives early gets ``BUFx4_ASAP7_75t_R`` stages at its head until
+the five pins stand within 6 ps of the latest. The top's tree is then delayed
+behind ``BUFx4_ASAP7_75t_R`` pad stages between the split and its root until
+the mean arrival at its registers is the mean pin arrival plus the target. Each
 partition's timing views carry its routed insertion, which differs from the
 target by the wires that the estimate did not see, and flat timing across the
 levels checks what the views hide.

@@ -9,6 +9,10 @@ bar_cells
 set_layer_values
 set block [ord::get_db_block]
 
+# insertion target, the same in every partition: mean arrival at the registers at the slow corner
+set insertion_target 410.0
+set insertion_tolerance 15.0
+
 # settings of the level's own
 set sram_clock_lead 0
 if {[file exists flow/cts_$level.tcl]} {
@@ -39,11 +43,17 @@ if {[llength $port_buffers]} {
     set_dont_touch $port_buffers
 }
 
-# srams come off the clock while the tree is built, so the builder does not give them a tree of their own
+# srams and partitions come off the clock while the tree is built, so the builder does not give them
+# a tree of their own
 set srams {}
+set partition_insts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL"} {
-        lappend srams $inst
+        if {[[$inst getMaster] getName] in $partitions} {
+            lappend partition_insts $inst
+        } else {
+            lappend srams $inst
+        }
         [$inst findITerm clk] disconnect
     }
 }
@@ -120,10 +130,7 @@ read_scenes
 estimate_parasitics -placement
 read_scenes
 
-# insertion target, the same in every partition: mean arrival at the registers at the slow corner.
-# The top's tree is as long as its die needs, and is not padded
-set insertion_target 360.0
-set insertion_tolerance 15.0
+# partitions meet the insertion target; the top's registers wait for the partitions' registers instead
 set insertion [mean_clock_arrival clk func_SS]
 puts [format "clk insertion of the tree %.1f ps, target %.1f ps" $insertion $insertion_target]
 if {$level in $partitions && $insertion > $insertion_target + $insertion_tolerance} {
@@ -150,6 +157,9 @@ while {$level in $partitions && $insertion < $insertion_target - $insertion_tole
 }
 if {[llength $pads]} {
     set_dont_touch $pads
+}
+if {[llength $partition_insts]} {
+    feed_partitions $partition_insts
 }
 global_connect
 detailed_placement

@@ -26,9 +26,9 @@ module sidx_composer_beat_fifo
   logic                  free;
   logic                  refill;
   logic                  keep;
-  logic                  head_clock;
   beat_t                 entry [STORE];
   beat_t                 stored_head;
+  beat_t                 head_next;
 
   // The head beat stands in a register of its own, so that issue reads
   // registers only. It is refilled from the store, or straight from stage 2
@@ -66,15 +66,15 @@ module sidx_composer_beat_fifo
     end
   end
 
-  sidx_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (free),
-    .scan_en   (scan_en),
-    .gated_clk (head_clock)
-  );
+  assign head_next = stored != '0 ? stored_head : push_data;
 
-  always_ff @(posedge head_clock) begin
-    head <= stored != '0 ? stored_head : push_data;
+  // The head register loads through its enable, not behind a clock gate. A
+  // gate's clock pin stood 230 ps ahead of the registers behind it, and the
+  // enable from issue missed it, also with the register split over eight gates.
+  always_ff @(posedge clk) begin
+    if (free) begin
+      head <= head_next;
+    end
   end
 
   always_ff @(posedge clk) begin
