@@ -44,7 +44,7 @@ clock pin, so that launch and capture stand at the same nominal time on every
 hop. The partitions' clock pins are taken off the clock while the top's tree
 is built. A split buffer beside the clock port then drives the top's tree and
 one chain of ``BUFx12f_ASAP7_75t_R`` repeaters for each partition, with a
-repeater every 50 um up the clock channel and along the spine to the pin. A
+repeater every 100 um up the clock channel and along the spine to the pin. A
 chain that arrives early gets ``BUFx4_ASAP7_75t_R`` stages at its head until
 the five pins stand within 6 ps of the latest. The top's tree is then delayed
 behind ``BUFx4_ASAP7_75t_R`` pad stages between the split and its root until

@@ -2,10 +2,10 @@
 # pins ahead of its own registers by the same amount. Each pin gets a chain of repeaters of its own
 # from a split beside the clk port, and the top's register tree waits behind pad buffers.
 set partition_insertion $insertion_target
-set feed_step 50.0
+set feed_step 100.0
 set feed_cell BUFx12f_ASAP7_75t_R
 set pad_cell BUFx4_ASAP7_75t_R
-set feed_tolerance 6.0
+set feed_tolerance 15.0
 
 proc micron_point {box} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -88,13 +88,15 @@ proc feed_partitions {instances} {
     }
     estimate_parasitics -placement
 
-    # chains that arrive early get a buffer at their head until all are level with the latest
+    # chains that arrive early get buffers at their head until they stand within half a stage
+    # of the latest chain as first built
+    set arrivals {}
+    dict for {name head} $heads {
+        dict set arrivals $name [clock_arrival_at $name/clk func_SS]
+        puts [format "partition clk pin %s at %.1f ps as built" $name [dict get $arrivals $name]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     for {set round 0} {$round < 20} {incr round} {
-        set arrivals {}
-        dict for {name head} $heads {
-            dict set arrivals $name [clock_arrival_at $name/clk func_SS]
-        }
-        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
         set added 0
         dict for {name time} $arrivals {
             if {$time < $latest - $feed_tolerance} {
@@ -104,9 +106,12 @@ proc feed_partitions {instances} {
                 incr added
             }
         }
-        estimate_parasitics -placement
         if {!$added} {
             break
+        }
+        estimate_parasitics -placement
+        dict for {name head} $heads {
+            dict set arrivals $name [clock_arrival_at $name/clk func_SS]
         }
     }
     dict for {name time} $arrivals {
