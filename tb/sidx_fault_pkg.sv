@@ -28,6 +28,7 @@ package sidx_fault_pkg;
 
     static stuck_fault_t stuck_faults[$];
     static flip_fault_t  flip_faults[$];
+    static string        models[$];
 
     static function string strip_name(string name);
       string result;
@@ -37,7 +38,33 @@ package sidx_fault_pkg;
           result = {result, string'(name[i])};
         end
       end
+
+      // the flattened netlist prefixes every instance with u_, and no RTL
+      // instance name starts with u_u_
+      for (int i = 0; i + 4 < result.len(); i++) begin
+        if (result.substr(i, i + 4) == ".u_u_") begin
+          result = {result.substr(0, i + 2), result.substr(i + 5, result.len() - 1)};
+        end
+      end
       return result;
+    endfunction
+
+    static function void add_model(string name);
+      models.push_back(name);
+    endfunction
+
+    // a fault whose path names no memory, or several, would pass unnoticed
+    static function void check_path(string path);
+      int count;
+      count = 0;
+      foreach (models[i]) begin
+        if (path_matches(models[i], path)) begin
+          count++;
+        end
+      end
+      if (count != 1) begin
+        $error("fault path %s matches %0d of %0d memories", path, count, models.size());
+      end
     endfunction
 
     static function bit path_matches(string name, string suffix);
@@ -105,6 +132,7 @@ package sidx_fault_pkg;
   function automatic void fault_add_stuck(string path, int row, int bit_index, bit value);
     stuck_fault_t entry;
     entry.path = fault_table::strip_name(path);
+    fault_table::check_path(entry.path);
     entry.row = row;
     entry.bit_index = bit_index;
     entry.value = value;
@@ -115,6 +143,7 @@ package sidx_fault_pkg;
   function automatic void fault_add_flip(string path, int row, int bit_index);
     flip_fault_t entry;
     entry.path = fault_table::strip_name(path);
+    fault_table::check_path(entry.path);
     entry.row = row;
     entry.bit_index = bit_index;
     fault_table::flip_faults.push_back(entry);

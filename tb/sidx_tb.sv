@@ -19,29 +19,45 @@ module sidx_tb;
   logic [31:0]  reg_rdata;
   logic [199:0] scan_out;
 
+  // inputs are copied out of the interface too, because logic of a netlist that reads
+  // only input pins is settled once at time zero when those pins are interface members
+  logic         rst_n;
+  logic         beat_valid;
+  logic [511:0] beat_data;
+  logic [3:0]   beat_msg_valid;
+  logic [23:0]  beat_msg_offset;
+  logic [7:0]   beat_msg_type;
+  logic         reg_rst_n;
+  logic         reg_req;
+  logic         reg_we;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         scan_en;
+  logic [199:0] scan_in;
+
   sidx_top dut (
     .clk             (bus.clk),
-    .rst_n           (bus.rst_n),
-    .beat_valid      (bus.beat_valid),
+    .rst_n           (rst_n),
+    .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
-    .beat_data       (bus.beat_data),
-    .beat_msg_valid  (bus.beat_msg_valid),
-    .beat_msg_offset (bus.beat_msg_offset),
-    .beat_msg_type   (bus.beat_msg_type),
+    .beat_data       (beat_data),
+    .beat_msg_valid  (beat_msg_valid),
+    .beat_msg_offset (beat_msg_offset),
+    .beat_msg_type   (beat_msg_type),
     .res_valid       (res_valid),
     .res_hit         (res_hit),
     .res_id          (res_id),
     .res_seq         (res_seq),
     .reg_clk         (bus.reg_clk),
-    .reg_rst_n       (bus.reg_rst_n),
-    .reg_req         (bus.reg_req),
-    .reg_we          (bus.reg_we),
-    .reg_addr        (bus.reg_addr),
-    .reg_wdata       (bus.reg_wdata),
+    .reg_rst_n       (reg_rst_n),
+    .reg_req         (reg_req),
+    .reg_we          (reg_we),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
-    .scan_en         (bus.scan_en),
-    .scan_in         (bus.scan_in),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
 
@@ -65,6 +81,24 @@ module sidx_tb;
       end
       bench.run();
     join_none
+  end
+
+  always begin
+    rst_n = bus.rst_n;
+    beat_valid = bus.beat_valid;
+    beat_data = bus.beat_data;
+    beat_msg_valid = bus.beat_msg_valid;
+    beat_msg_offset = bus.beat_msg_offset;
+    beat_msg_type = bus.beat_msg_type;
+    reg_rst_n = bus.reg_rst_n;
+    reg_req = bus.reg_req;
+    reg_we = bus.reg_we;
+    reg_addr = bus.reg_addr;
+    reg_wdata = bus.reg_wdata;
+    scan_en = bus.scan_en;
+    scan_in = bus.scan_in;
+    @(bus.rst_n, bus.beat_valid, bus.beat_data, bus.beat_msg_valid, bus.beat_msg_offset, bus.beat_msg_type,
+      bus.reg_rst_n, bus.reg_req, bus.reg_we, bus.reg_addr, bus.reg_wdata, bus.scan_en, bus.scan_in);
   end
 
   always @(negedge bus.clk) begin

@@ -17,6 +17,10 @@ module fakeram_256x64 (
   int flip_row;
   int flip_bit;
 
+  initial begin
+    sidx_fault_pkg::fault_table::add_model(sidx_fault_pkg::fault_table::strip_name($sformatf("%m")));
+  end
+
   always @(posedge clk) begin
     // faults are rescanned only when the table changed
     if (seen_generation != sidx_fault_pkg::generation) begin
