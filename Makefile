@@ -19,6 +19,7 @@ BENCH_CHECKS := lock,design,bench
 
 include tools/equiv.mk
 include tools/sim.mk
+include flow/flat.mk
 
 TEST_PARTS := bench flow equiv early floorplan
 TEST_JOBS := 2
