@@ -293,10 +293,8 @@ module sidx_composer
   assign accept = beat_valid && ready;
 
   // The beat register loads whenever the stage is ready, with or without a
-  // beat, since the pin's valid reached a gate's enable too late. Stage 2
-  // reads the register only behind valid_1. It is gated in parts of at most
-  // 128 registers: behind one gate its registers stood apart from the rest of
-  // the tree, and the port registers spread by 42 ps.
+  // beat, since the gate stands near the root of the tree and the pin's valid
+  // reached its enable too late. Stage 2 reads the register only behind valid_1.
   sidx_clock_gate u_beat_gate (
     .clk       (clk),
     .enable    (ready),
@@ -304,53 +302,21 @@ module sidx_composer
     .gated_clk (beat_clock)
   );
 
-  always_ff @(posedge beat_clock) begin
-    msg_valid_1 <= beat_msg_valid;
-    type_1 <= beat_msg_type;
-  end
-
   // The data pins go straight into the beat register, one copy for each
   // slot's shifter. Each offset is decoded on its way in, into one-hot
   // eight-byte steps and bytes, four copies of each.
-  for (genvar s = 0; s < 4; s++) begin : g_beat
-    logic                 decode_clock;
-    logic [3:0][7:0]      coarse;
-    logic [3:0][7:0]      fine;
-
-    for (genvar part = 0; part < 4; part++) begin : g_part
-      logic         part_clock;
-      logic [127:0] value;
-
-      sidx_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (ready),
-        .scan_en   (scan_en),
-        .gated_clk (part_clock)
-      );
-
-      always_ff @(posedge part_clock) begin
-        value <= beat_data[128*part +: 128];
-      end
-
-      assign data_1[s][128*part +: 128] = value;
+  always_ff @(posedge beat_clock) begin
+    for (int s = 0; s < 4; s++) begin
+      data_1[s] <= beat_data;
     end
-
-    sidx_clock_gate u_decode_gate (
-      .clk       (clk),
-      .enable    (ready),
-      .scan_en   (scan_en),
-      .gated_clk (decode_clock)
-    );
-
-    always_ff @(posedge decode_clock) begin
+    msg_valid_1 <= beat_msg_valid;
+    type_1 <= beat_msg_type;
+    for (int s = 0; s < 4; s++) begin
       for (int c = 0; c < 4; c++) begin
-        coarse[c] <= 8'b1 << beat_msg_offset[6*s + 3 +: 3];
-        fine[c] <= 8'b1 << beat_msg_offset[6*s +: 3];
+        coarse_1[s][c] <= 8'b1 << beat_msg_offset[6*s + 3 +: 3];
+        fine_1[s][c] <= 8'b1 << beat_msg_offset[6*s +: 3];
       end
     end
-
-    assign coarse_1[s] = coarse;
-    assign fine_1[s] = fine;
   end
 
   always_ff @(posedge clk) begin
