@@ -22,3 +22,11 @@ sidx_slice,place (scrub re-read of a displaced row),-39.6,,18.0,,,,ba59358
 sidx_composer,place (CI),-34.7,,0.7,,,,ba59358
 sidx_top,place (CI; abstracts of the placed partitions),3.6,,0.5,,,,ba59358
 sidx_top,cts (routed partition abstracts; no insertion target),-436.7,-1196914,14.1,5% of the die,,,39883ce
+sidx_slice,place (stage 14 pick after compare; four read pointers; no full adders),-16.7,-199.4,-8.0,,,,fae1837
+sidx_slice,cts (insertion target 410 ps; tree 404.0 ps),-61.7,-7101.1,1.5,,,,fae1837
+sidx_slice,route,-111.0,-48524.6,-4.2,0,0,,fae1837
+sidx_composer,place (head register on its enable),0.4,0.0,-0.1,,,,004253e
+sidx_composer,cts (tree 356.4 ps and two pads to 414.0 ps),-69.1,-614.2,7.6,,,,004253e
+sidx_composer,route,-91.7,-14982.0,-1.9,0,0,,004253e
+sidx_top,cts (partition clock feed; routed partition views of fae1837),-82.8,-31623.0,5.1,,,,b39defb
+sidx_top,global route (after the tree),,,,369 gcells over; 672 edges short,,,b39defb
