@@ -1860,38 +1860,49 @@ package sidx_tb_pkg;
       end
     endtask
 
-    // slot taken by an insert in flight
-    task slot_race(input int bank, input int way, input int distance, inout bit [47:0] placed[$]);
-      sidx_beat early;
-      sidx_beat late;
+    // Slot taken by an insert in flight. The roots are picked in straight-line code, because Verilator 5.046
+    // drops assignments to locals made inside an if or loop body ahead of a class method call.
+    task slot_race_way0(input int bank, input int distance, inout bit [47:0] placed[$]);
+      bit [47:0] first;
+      bit [47:0] second;
+      int row;
+      row = free_row(bank, 0);
+      first = root_at(bank, row, free_row(bank, 1));
+      second = root_at(bank, row, free_row(bank, 1));
+      slot_race(bank, 0, distance, first, second, placed);
+    endtask
+
+    task slot_race_way1(input int bank, input int distance, inout bit [47:0] placed[$]);
       bit [47:0] first;
       bit [47:0] second;
       bit [47:0] blocker;
       bit [47:0] other_blocker;
       int row;
+      blocker = root_at(bank, free_row(bank, 0), free_row(bank, 1));
+      other_blocker = root_at(bank, free_row(bank, 0), free_row(bank, 1));
+      row = free_row(bank, 1);
+      first = root_at(bank, int'(root_row(blocker, 0)), row);
+      second = root_at(bank, int'(root_row(other_blocker, 0)), row);
+      single("slot race blocker", ROOT_DEF, make_key(blocker, 0, 0, 0), 2);
+      single("slot race blocker", ROOT_DEF, make_key(other_blocker, 0, 0, 0), 2);
+      quiesce(4);
+      placed.push_back(blocker);
+      placed.push_back(other_blocker);
+      slot_race(bank, 1, distance, first, second, placed);
+    endtask
 
-      if (way == 0) begin
-        row = free_row(bank, 0);
-        first = root_at(bank, row, free_row(bank, 1));
-        second = root_at(bank, row, free_row(bank, 1));
-      end else begin
-        blocker = root_at(bank, free_row(bank, 0), free_row(bank, 1));
-        other_blocker = root_at(bank, free_row(bank, 0), free_row(bank, 1));
-        row = free_row(bank, 1);
-        first = root_at(bank, int'(root_row(blocker, 0)), row);
-        second = root_at(bank, int'(root_row(other_blocker, 0)), row);
-        single("slot race blocker", ROOT_DEF, make_key(blocker, 0, 0, 0), 2);
-        single("slot race blocker", ROOT_DEF, make_key(other_blocker, 0, 0, 0), 2);
-        quiesce(4);
-        placed.push_back(blocker);
-        placed.push_back(other_blocker);
-      end
+    task slot_race(input int bank, input int way, input int distance, input bit [47:0] first, input bit [47:0] second,
+                   inout bit [47:0] placed[$]);
+      sidx_beat early;
+      sidx_beat late;
       placed.push_back(first);
       placed.push_back(second);
       early = lone_beat($sformatf("slot race b%0d w%0d d%0d first", bank, way, distance), ROOT_DEF, make_key(first, 0, 0, 0), 8);
       late = lone_beat($sformatf("slot race b%0d w%0d d%0d second", bank, way, distance), ROOT_DEF, make_key(second, 0, 0, 0),
                        distance - 1);
       quiesce(8);
+      expect_reason(early, 0, "root inserted");
+      expect_reason(late, 0, "root inserted");
       if (late.accept_cycle - early.accept_cycle != distance) begin
         fail($sformatf("slot race b%0d w%0d: the second root was accepted %0d cycles behind the first, not %0d", bank, way,
                        late.accept_cycle - early.accept_cycle, distance));
@@ -1983,7 +1994,11 @@ package sidx_tb_pkg;
       for (int bank = 0; bank < 4; bank++) begin
         for (int way = 0; way < 2; way++) begin
           for (int distance = 1; distance <= 6; distance++) begin
-            slot_race(bank, way, distance, raced);
+            if (way == 0) begin
+              slot_race_way0(bank, distance, raced);
+            end else begin
+              slot_race_way1(bank, distance, raced);
+            end
           end
         end
       end
