@@ -2081,6 +2081,23 @@ package sidx_tb_pkg;
       reg_expect(REG_STASH, 32'(model.stash.size()), "STASH after the relocation races");
       check_counters("after the relocation races");
 
+      // root definitions beside lookups of other banks once the walks have ended, which the stash hold must let pass
+      normal_latency = STAGES;
+      if (model.stash.size() > 4) begin
+        fail($sformatf("%0d roots stay in the stash after the relocation races", model.stash.size()));
+      end
+      for (int i = 0; i < 8; i++) begin
+        single($sformatf("root beside lookups after the walks %0d", i), ROOT_DEF, make_key(roomy_root(i % 4), 0, 0, 0), 8);
+        for (int d = 0; d < 4; d++) begin
+          sidx_key_t key_beside;
+          do begin
+            key_beside = grid_series[random.below(grid_series.size())];
+          end while (int'(root_bank(key_beside.root)) == i % 4);
+          timed_lookup($sformatf("lookup %0d behind a root definition after the walks", d + 1), key_beside, 0);
+        end
+      end
+      quiesce(8);
+
       // colliding roots that stay in the stash, with four more entering at once beside them
       checked = raced.size();
       for (int i = 0; i < 10; i++) begin
