@@ -3255,6 +3255,60 @@ package sidx_tb_pkg;
       return 1'b1;
     endfunction
 
+    // lookup of the given slice on another strike bank, expiry macro and root bank than key, from a grid of 16 roots
+    function sidx_key_t companion_of(sidx_key_t key, int slice, int uid);
+      sidx_key_t other;
+      int other_uid;
+      do begin
+        other = grid_series[random.below(grid_series.size())];
+        other_uid = grid_uid_of(other);
+      end while (other_uid % 4 != slice || strike_bank(other) == strike_bank(key) || (other_uid >> 2) % 4 == (uid >> 2) % 4
+                 || root_bank(other.root) == root_bank(key.root));
+      return other;
+    endfunction
+
+    // a flip in each way of a full candidate set, read on one port five times, each read apart from the next by
+    // enough cycles for one write-back
+    task four_ways(sidx_key_t keys[$], int port, inout bit [31:0] corrected);
+      sidx_beat beat;
+      sidx_key_t companion;
+      bit [31:0] now;
+      int uid;
+      int slice;
+      int bank;
+      int way;
+      int row;
+      int slot;
+      void'(model.find_root(keys[0].root, uid));
+      companion = companion_of(keys[0], uid % 4, uid);
+      for (int w = 0; w < 4; w++) begin
+        void'(model.series_place(keys[2 * w + w % 2], slice, bank, way, row, slot));
+        fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + secded_position(w[0] ? 35 : 15));
+      end
+      wait_cycles(4);
+      for (int r = 0; r < 5; r++) begin
+        beat = new_beat($sformatf("sweep four ways port %0d read %0d", port, r), 0, 1'b1);
+        message(beat, port, LOOKUP, keys[0]);
+        message(beat, 1 - port, LOOKUP, companion);
+        send(beat);
+        quiesce(12);
+      end
+      reg_read(REG_CORRECTED, now);
+      note($sformatf("slice %0d bank %0d port %0d: five reads of four flipped ways corrected %0d times", uid % 4,
+                     strike_bank(keys[0]), port, now - corrected));
+      if (now - corrected < 1 || now - corrected > 4) begin
+        fail($sformatf("slice %0d bank %0d port %0d: five reads of four flipped ways corrected %0d times", uid % 4,
+                       strike_bank(keys[0]), port, now - corrected));
+      end
+      corrected = now;
+      for (int k = 0; k < 8; k++) begin
+        single($sformatf("sweep four ways written back, port %0d", port), LOOKUP, keys[k], 0, 1'b1);
+      end
+      quiesce(4);
+      reg_expect(REG_CORRECTED, corrected, $sformatf("slice %0d bank %0d after four flipped ways were written back, port %0d",
+                                                     uid % 4, strike_bank(keys[0]), port));
+    endtask
+
     // full candidate sets with flips
     task candidate_sweep(output int corrections);
       bit [90:0] basis[$];
@@ -3336,29 +3390,10 @@ package sidx_tb_pkg;
         end
         reg_expect(REG_CORRECTED, corrected, $sformatf("flips in the eight candidate entries of slice %0d bank %0d", slice, bank));
 
-        // flips in all four ways of one set a slice, read until every row is written back
+        // flips in all four ways of one set a slice, read on each port until every row is written back
         if (i < 4) begin
-          bit [31:0] now;
-          for (int w = 0; w < 4; w++) begin
-            void'(model.series_place(keys[2 * w + w % 2], slice, bank, way, row, slot));
-            fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + secded_position(w[0] ? 35 : 15));
-          end
-          wait_cycles(4);
-          for (int r = 0; r < 5; r++) begin
-            single($sformatf("sweep four ways %0d.%0d", i, r), LOOKUP, keys[0], 0, 1'b1);
-            quiesce(12);
-          end
-          reg_read(REG_CORRECTED, now);
-          note($sformatf("slice %0d bank %0d: five reads of four flipped ways corrected %0d times", slice, bank, now - corrected));
-          if (now - corrected < 1 || now - corrected > 4) begin
-            fail($sformatf("slice %0d bank %0d: five reads of four flipped ways corrected %0d times", slice, bank, now - corrected));
-          end
-          corrected = now;
-          for (int k = 0; k < 8; k++) begin
-            single($sformatf("sweep four ways written back %0d", i), LOOKUP, keys[k], 0, 1'b1);
-          end
-          quiesce(4);
-          reg_expect(REG_CORRECTED, corrected, $sformatf("slice %0d bank %0d after four flipped ways were written back", slice, bank));
+          four_ways(keys, 0, corrected);
+          four_ways(keys, 1, corrected);
         end
       end
       corrections = int'(corrected);
