@@ -1230,6 +1230,63 @@ package sidx_tb_pkg;
       quiesce();
       expect_conflicts(conflicts, "paired stream");
 
+      // Two messages a slice on both ports, series definitions among lookups. A series definition closes its
+      // strike bank five cycles later for its write and two cycles later for other series definitions.
+      begin
+        bit [3:0] series_mask[4][$];
+        for (int b = 0; b < 160; b++) begin
+          int pair_slices[2];
+          int used_macro;
+          int used_bank;
+          bit [3:0] closed;
+          bit [3:0] held;
+          bit [3:0] mask;
+          bit series;
+          beat = new_beat($sformatf("paired definition stream %0d", b), 0, 1'b1);
+          pair_slices[0] = random.below(4);
+          pair_slices[1] = (pair_slices[0] + 1 + random.below(3)) % 4;
+          for (int i = 0; i < 4; i++) begin
+            banks[i] = i;
+            slots[i] = i;
+          end
+          shuffle4(banks);
+          shuffle4(slots);
+          for (int n = 0; n < 4; n++) begin
+            series_mask[n].push_back(4'b0000);
+          end
+          for (int p = 0; p < 2; p++) begin
+            slice = pair_slices[p];
+            closed = (series_mask[slice].size() > STRIKE_WRITE) ? series_mask[slice][$ - STRIKE_WRITE] : 4'b0000;
+            held = 4'b0000;
+            for (int d = 1; d <= STRIKE_HOLD && d < series_mask[slice].size(); d++) begin
+              held |= series_mask[slice][$ - d];
+            end
+            used_macro = -1;
+            used_bank = -1;
+            mask = 4'b0000;
+            for (int k = 0; k < 2; k++) begin
+              do begin
+                macro = random.below(4);
+                bank = random.below(4);
+              end while (macro == used_macro || bank == used_bank || closed[bank]);
+              series = random.chance(50) && !held[bank];
+              uid = slice + 4 * macro + 16 * ((banks[2 * p + k] - slice - macro + 8) % 4);
+              do begin
+                key = grid_key(uid, 0, random.below(1 << 26), random.below(2));
+              end while (int'(strike_bank(key)) != bank);
+              message(beat, slots[2 * p + k], series ? SERIES_DEF : LOOKUP, key);
+              mask[bank] = series;
+              used_macro = macro;
+              used_bank = bank;
+            end
+            series_mask[slice][$] = mask;
+          end
+          send(beat);
+        end
+        quiesce();
+        expect_conflicts(conflicts, "paired definition stream");
+      end
+
       // partial beats for one slice
       for (int b = 0; b < 120; b++) begin
         int count;
@@ -1476,67 +1533,90 @@ package sidx_tb_pkg;
       end
       quiesce();
 
-      // a row of every expiry macro in every slice filled back to back, then each expiry used
+      // A row of every expiry macro in every slice filled back to back, then each expiry used. The write
+      // reservations let inserts into one macro through in groups of three, and the last write of a group
+      // carries its first two fields from the bypass. A pause after field 1 or 2 shifts the groups, so that
+      // every field comes in through each bypass stage in one of three fills. The last three fills repeat the
+      // first with every expiry bit inverted. After the first fill each expiry is used, after the others it is
+      // defined again and must be found in its field. The four roots of a beat take four root banks, so that
+      // the beats reach the slices one a cycle.
       begin
         bit [47:0] fill_roots[16];
         int fill_uid[16];
-        int fill_expiry[16][17];
+        int fill_expiry[3][16][17];
         bit repeated;
-        beat = null;
-        for (int i = 0; i < 16; i++) begin
-          if (i % 4 == 0) begin
-            beat = new_beat("back to back roots", 8);
+        for (int round = 0; round < 6; round++) begin
+          beat = null;
+          for (int i = 0; i < 16; i++) begin
+            if (i % 4 == 0) begin
+              beat = new_beat($sformatf("back to back roots %0d", round), 8);
+            end
+            fill_roots[i] = roomy_root(((model.roots + i) % 4 + (model.roots + i) / 4) % 4);
+            message(beat, i % 4, ROOT_DEF, make_key(fill_roots[i], 0, 0, 0));
+            if (i % 4 == 3) begin
+              send(beat);
+            end
           end
-          fill_roots[i] = roomy_root();
-          message(beat, i % 4, ROOT_DEF, make_key(fill_roots[i], 0, 0, 0));
-          if (i % 4 == 3) begin
-            send(beat);
+          quiesce(4);
+          for (int i = 0; i < 16; i++) begin
+            void'(model.find_root(fill_roots[i], uid));
+            fill_uid[uid % 16] = i;
+            for (int e = 0; e < 17 && round < 3; e++) begin
+              do begin
+                fill_expiry[round][i][e] = 1 + random.below(32766);
+                repeated = 1'b0;
+                for (int f = 0; f < e; f++) begin
+                  repeated |= fill_expiry[round][i][f] == fill_expiry[round][i][e];
+                end
+              end while (repeated);
+            end
           end
-        end
-        quiesce(4);
-        for (int i = 0; i < 16; i++) begin
-          void'(model.find_root(fill_roots[i], uid));
-          fill_uid[uid % 16] = i;
-          for (int e = 0; e < 17; e++) begin
-            do begin
-              fill_expiry[i][e] = 1 + random.below(32767);
-              repeated = 1'b0;
-              for (int f = 0; f < e; f++) begin
-                repeated |= fill_expiry[i][f] == fill_expiry[i][e];
+          for (int i = 0; i < 16; i++) begin
+            for (int e = 0; e < 17 && round >= 3; e++) begin
+              fill_expiry[round - 3][i][e] = ~fill_expiry[round - 3][i][e] & 32'h7FFF;
+            end
+          end
+          for (int m = 0; m < 4; m++) begin
+            for (int e = 0; e < 17; e++) begin
+              beat = new_beat($sformatf("back to back expiries %0d macro %0d field %0d", round, m, e),
+                              (e == 0) ? 8 : (e == round % 3) ? 4 : 0);
+              for (int s = 0; s < 4; s++) begin
+                message(beat, s, EXPIRY_DEF, make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[round % 3][fill_uid[s + 4 * m]][e], 0, 0));
               end
-            end while (repeated);
-          end
-        end
-        for (int m = 0; m < 4; m++) begin
-          for (int e = 0; e < 17; e++) begin
-            beat = new_beat($sformatf("back to back expiries macro %0d field %0d", m, e), (e == 0) ? 8 : 0);
-            for (int s = 0; s < 4; s++) begin
-              message(beat, s, EXPIRY_DEF, make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[fill_uid[s + 4 * m]][e], 0, 0));
+              send(beat);
             end
-            send(beat);
           end
-        end
-        for (int e = 0; e < 17; e++) begin
-          for (int m = 0; m < 4; m++) begin
-            beat = new_beat($sformatf("back to back series macro %0d field %0d", m, e));
-            for (int s = 0; s < 4; s++) begin
-              key = make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[fill_uid[s + 4 * m]][e], 60_000_000 + e, 1'b0);
-              message(beat, s, (e % 2) ? LOOKUP : SERIES_DEF, key);
+          for (int e = 0; e < 17 && round > 0; e++) begin
+            for (int m = 0; m < 4; m++) begin
+              beat = new_beat($sformatf("back to back expiries again %0d macro %0d field %0d", round, m, e));
+              for (int s = 0; s < 4; s++) begin
+                message(beat, s, EXPIRY_DEF, make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[round % 3][fill_uid[s + 4 * m]][e], 0, 0));
+              end
+              send(beat);
             end
-            send(beat);
           end
-        end
-        for (int e = 0; e < 17; e++) begin
-          for (int m = 0; m < 4; m++) begin
-            beat = new_beat($sformatf("back to back lookups macro %0d field %0d", m, e));
-            for (int s = 0; s < 4; s++) begin
-              key = make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[fill_uid[s + 4 * m]][e], 60_000_000 + e, 1'b0);
-              message(beat, s, (e % 2) ? SERIES_DEF : LOOKUP, key);
+          for (int e = 0; e < 17 && round == 0; e++) begin
+            for (int m = 0; m < 4; m++) begin
+              beat = new_beat($sformatf("back to back series %0d macro %0d field %0d", round, m, e));
+              for (int s = 0; s < 4; s++) begin
+                key = make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[round % 3][fill_uid[s + 4 * m]][e], 60_000_000 + e, 1'b0);
+                message(beat, s, (e % 2) ? LOOKUP : SERIES_DEF, key);
+              end
+              send(beat);
             end
-            send(beat);
           end
+          for (int e = 0; e < 17 && round == 0; e++) begin
+            for (int m = 0; m < 4; m++) begin
+              beat = new_beat($sformatf("back to back lookups %0d macro %0d field %0d", round, m, e));
+              for (int s = 0; s < 4; s++) begin
+                key = make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[round % 3][fill_uid[s + 4 * m]][e], 60_000_000 + e, 1'b0);
+                message(beat, s, (e % 2) ? SERIES_DEF : LOOKUP, key);
+              end
+              send(beat);
+            end
+          end
+          quiesce();
         end
-        quiesce();
       end
 
       // accepted one cycle apart as driven
