@@ -3812,7 +3812,7 @@ package sidx_tb_pkg;
 
     // Every sweep set read once, each beside a set of the same slice on the opposite bank that holds no flips.
     // A slice is read every fourth cycle, so one corrected row at a time waits for its write-back.
-    function void read_sweep_sets(string what, int position, int first_key);
+    function void read_sweep_sets(string what, int position, int first_key, int entry = -1, int group = 0);
       sidx_beat beat;
       int slice;
       int bank;
@@ -3821,15 +3821,18 @@ package sidx_tb_pkg;
         for (int n = 0; n < 2; n++) begin
           slice = j % 2 + 2 * n;
           bank = (j / 2 + n) % 4;
-          message(beat, 2 * n + position / 4 % 2, LOOKUP, scrub_key[slice + 4 * bank][(first_key + j) % 8]);
+          message(beat, 2 * n + position / 4 % 2, LOOKUP,
+                  scrub_key[48 * group + slice + 4 * bank][(entry < 0) ? (first_key + j) % 8 : 2 * ((position + slice + bank) % 4) + entry]);
           message(beat, 2 * n + 1 - position / 4 % 2, LOOKUP, scrub_key[16 + slice + 4 * ((bank + 2) % 4)][j % 8]);
         end
         send(beat);
       end
     endfunction
 
-    // A flip at each codeword position in both entries of one way of every sweep set, read once with the flip
-    // and once after the write-back, so CORRECTED moves by exactly one for each of the 16 first reads.
+    // A flip at each codeword position in one entry of one way of sets 0 to 15 and in the other entry of the same
+    // way of sets 48 to 63, each set read once through the key of its flipped entry and once after the
+    // write-back, so CORRECTED moves by exactly one for each of the 32 first reads. The way turns with the slice
+    // and bank, so that the sets of one bank see every position in every way, and the entries with the position.
     task strike_sweep();
       bit [31:0] corrected;
       int slice;
@@ -3837,21 +3840,25 @@ package sidx_tb_pkg;
       int way;
       int row;
       int slot;
+      int entry;
       reg_read(REG_CORRECTED, corrected);
       for (int position = 0; position < 64; position++) begin
-        for (int i = 0; i < 16; i++) begin
+        entry = (position / 4) % 2;
+        for (int i = 0; i < 64; i++) begin
           foreach (scrub_key[i][k]) begin
             void'(model.series_place(scrub_key[i][k], slice, bank, way, row, slot));
-            if (way == position % 4) begin
+            if ((i < 16 || i >= 48) && way == (position + slice + bank) % 4 && slot == ((i < 16) ? entry : 1 - entry)) begin
               fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + position);
             end
           end
         end
         wait_cycles(4);
-        read_sweep_sets("flipped", position, position);
-        read_sweep_sets("written back", position, position + 4);
+        read_sweep_sets("flipped", position, position, entry, 0);
+        read_sweep_sets("flipped", position, position, 1 - entry, 1);
+        read_sweep_sets("written back", position, position + 4, -1, 0);
+        read_sweep_sets("written back", position, position + 4, -1, 1);
         quiesce(4);
-        corrected_step(corrected, 16, $sformatf("flips at strike codeword position %0d in way %0d", position, position % 4));
+        corrected_step(corrected, 32, $sformatf("flips at strike codeword position %0d", position));
       end
     endtask
 
@@ -3990,6 +3997,74 @@ package sidx_tb_pkg;
           quiesce(8);
           corrected_step(corrected, 4, $sformatf("write-backs of way %0d in bank %0d behind reads of other rows", w, bank));
         end
+      end
+    endtask
+
+    // key of the given root on the given strike bank whose way 0 row is row, with its way 0 entries empty
+    function sidx_key_t row_twin(bit [47:0] root, int slice, int bank, int row);
+      sidx_key_t key;
+      key = make_key(root, 0, 0, 0);
+      foreach (scrub_key[i]) begin
+        if (scrub_key[i].size() > 0 && scrub_key[i][0].root == root) begin
+          key = scrub_key[i][0];
+        end
+      end
+      for (int tries = 0; tries < 100000; tries++) begin
+        key.strike = 27'(random.below(1 << 27));
+        key.put = random.below(2);
+        if (int'(strike_bank(key)) == bank && int'(strike_row(key, 0)) == row && !model.entry[slice][bank][0][row][0].valid) begin
+          for (int way = 0; way < 4; way++) begin
+            claimed_strike[strike_place(slice, bank, way, int'(strike_row(key, way)))] = 1'b1;
+          end
+          return key;
+        end
+      end
+      fail($sformatf("no key of slice %0d reaches row %0d of way 0 in bank %0d", slice, row, bank));
+      return key;
+    endfunction
+
+    // A corrected way 0 row of bank 0 waits while its bank reads every cycle, and a series definition into the
+    // same row of way 0 in bank 1 is decided meanwhile, on port 0 in slices 0 and 1 and on port 1 in slices 2
+    // and 3. That row is another, so the write-back must land.
+    task writeback_beside_other_bank();
+      sidx_beat beat;
+      bit [31:0] corrected;
+      sidx_key_t misses[4][$];
+      sidx_key_t twins[4];
+      reg_read(REG_CORRECTED, corrected);
+      for (int s = 0; s < 4; s++) begin
+        twins[s] = row_twin(scrub_key[s + 4 * (2 * (s % 2) + 1)][0].root, s, 1, int'(strike_row(scrub_key[s][0], 0)));
+        misses[s].push_back(stray_key(s, 0, 2 * (s % 2)));
+        for (int b = 1; b < 8; b++) begin
+          misses[s].push_back(stray_key(s, 0, 2 * (s % 2)));
+        end
+      end
+      for (int pair = 0; pair < 2; pair++) begin
+        for (int s = 2 * pair; s < 2 * pair + 2; s++) begin
+          flip_entry(scrub_key[s][0], secded_position(12 + random.below(28)));
+        end
+        wait_cycles(4);
+        beat = new_beat($sformatf("flipped row beside bank 1, slices %0d and %0d", 2 * pair, 2 * pair + 1));
+        message(beat, 0, LOOKUP, scrub_key[2 * pair][0]);
+        message(beat, 1, LOOKUP, scrub_key[2 * pair + 1][0]);
+        send(beat);
+        for (int b = 0; b < 8; b++) begin
+          beat = new_beat("other rows of bank 0");
+          for (int k = 0; k < 2; k++) begin
+            message(beat, 2 * k + ((b == 1) ? 1 - pair : 0), LOOKUP, misses[2 * pair + k][b]);
+            if (b == 1) begin
+              message(beat, 2 * k + pair, SERIES_DEF, twins[2 * pair + k]);
+            end
+          end
+          send(beat);
+        end
+        beat = new_beat("after the write-back beside bank 1", 12);
+        message(beat, 0, LOOKUP, scrub_key[2 * pair][1]);
+        message(beat, 1, LOOKUP, scrub_key[2 * pair + 1][1]);
+        send(beat);
+        quiesce(8);
+        corrected_step(corrected, 2, $sformatf("write-backs in slices %0d and %0d beside an insert into bank 1", 2 * pair,
+                                               2 * pair + 1));
       end
     endtask
 
@@ -4143,6 +4218,49 @@ package sidx_tb_pkg;
       end
     endtask
 
+    // Sets 48 to 63 filled one entry at a time, each insert read one to four cycles behind it while its bypass
+    // entry covers the entry. The ports of insert and reads turn with the slice, bank and entry, so that every
+    // pair of ports meets every entry and distance in some slice of each bank.
+    task inserts_beside_reads();
+      sidx_beat beat;
+      int set;
+      int insert_port;
+      int read_port;
+      int slice;
+      int bank;
+      int way;
+      int row;
+      int slot;
+      for (int c = 0; c < 8; c++) begin
+        for (int n = 0; n < 16; n++) begin
+          set = 48 + n;
+          slice = n % 4;
+          bank = n / 4;
+          insert_port = (slice + bank + c) % 2;
+          beat = new_beat($sformatf("insert into entry %0d of set %0d", c, set), 1, 1'b1);
+          message(beat, insert_port, SERIES_DEF, scrub_key[set][c]);
+          message(beat, 1 - insert_port, LOOKUP, scrub_key[slice + 4 * ((bank + 1) % 4)][c]);
+          send(beat);
+          for (int d = 1; d <= 4; d++) begin
+            read_port = (slice / 2 + bank + d) % 2;
+            beat = new_beat($sformatf("read %0d behind the insert into entry %0d of set %0d", d, c, set), 0, 1'b1);
+            message(beat, read_port, LOOKUP, scrub_key[set][c]);
+            message(beat, 1 - read_port, LOOKUP, scrub_key[slice + 4 * ((bank + 1) % 4)][(c + d) % 8]);
+            send(beat);
+          end
+        end
+      end
+      quiesce();
+      for (int n = 48; n < 64; n++) begin
+        for (int k = 0; k < 8; k++) begin
+          if (!model.series_place(scrub_key[n][k], slice, bank, way, row, slot) || way != k / 2 || slot != k % 2) begin
+            fail($sformatf("set %0d key %0d is not in way %0d entry %0d", n, k, k / 2, k % 2));
+          end
+        end
+      end
+      check_counters("after the inserts beside reads");
+    endtask
+
     task test_scrub();
       bit [47:0] roots[$];
       int uid;
@@ -4151,7 +4269,7 @@ package sidx_tb_pkg;
 
       // root n in slice n % 4, expiry macro (n / 4) % 4 and root bank (n / 4) % 4, and its set on strike bank (n / 4) % 4,
       // so that two messages of one slice on different banks issue in one cycle
-      for (int i = 0; i < 48; i += 4) begin
+      for (int i = 0; i < 64; i += 4) begin
         sidx_beat beat;
         beat = new_beat("scrub roots", 2);
         for (int s = 0; s < 4; s++) begin
@@ -4161,7 +4279,7 @@ package sidx_tb_pkg;
         send(beat);
       end
       quiesce(4);
-      for (int i = 0; i < 48; i++) begin
+      for (int i = 0; i < 64; i++) begin
         void'(model.find_root(roots[i], uid));
         if (uid != i) begin
           fail($sformatf("scrub root %0d got underlying ID %0d", i, uid));
@@ -4169,12 +4287,15 @@ package sidx_tb_pkg;
         candidate_set(roots[i], uid, (i / 4) % 4, scrub_key[i]);
       end
       define_sets(0, 15, 8);
-      define_sets(16, 47, 0);
+      define_sets(16, 63, 0);
       check_counters("after the scrub sets");
+
+      inserts_beside_reads();
 
       strike_sweep();
       writeback_beside_inserts();
       writeback_under_reads();
+      writeback_beside_other_bank();
       alternate_rows();
       root_sweep();
       reg_read(REG_CORRECTED, corrected);
