@@ -3595,6 +3595,15 @@ package sidx_tb_pkg;
       end
       quiesce();
       check_series("after a burst of 32 present series");
+
+      // One present series a cycle takes the oldest returned ID and returns one, so the store stays deep while
+      // its write position goes around all 64 entries, and each ID handed out has passed through the store.
+      for (int b = 0; b < 80; b++) begin
+        single($sformatf("present series through the store %0d", b), SERIES_DEF,
+               combo_series[b % 4][(b / 4) % 4][random.below(combo_series[b % 4][(b / 4) % 4].size())]);
+      end
+      quiesce();
+      check_series("after 80 present series one a cycle");
       reg_read(REG_SERIES_NEXT, next);
       reg_read(REG_SERIES_RETURNED, returned);
       if (returned == 0) begin
