@@ -1230,6 +1230,63 @@ package sidx_tb_pkg;
       quiesce();
       expect_conflicts(conflicts, "paired stream");
 
+      // Two messages a slice on both ports, series definitions among lookups. A series definition closes its
+      // strike bank five cycles later for its write and two cycles later for other series definitions.
+      begin
+        bit [3:0] series_mask[4][$];
+        for (int b = 0; b < 160; b++) begin
+          int pair_slices[2];
+          int used_macro;
+          int used_bank;
+          bit [3:0] closed;
+          bit [3:0] held;
+          bit [3:0] mask;
+          bit series;
+          beat = new_beat($sformatf("paired definition stream %0d", b), 0, 1'b1);
+          pair_slices[0] = random.below(4);
+          pair_slices[1] = (pair_slices[0] + 1 + random.below(3)) % 4;
+          for (int i = 0; i < 4; i++) begin
+            banks[i] = i;
+            slots[i] = i;
+          end
+          shuffle4(banks);
+          shuffle4(slots);
+          for (int n = 0; n < 4; n++) begin
+            series_mask[n].push_back(4'b0000);
+          end
+          for (int p = 0; p < 2; p++) begin
+            slice = pair_slices[p];
+            closed = (series_mask[slice].size() > STRIKE_WRITE) ? series_mask[slice][$ - STRIKE_WRITE] : 4'b0000;
+            held = 4'b0000;
+            for (int d = 1; d <= STRIKE_HOLD && d < series_mask[slice].size(); d++) begin
+              held |= series_mask[slice][$ - d];
+            end
+            used_macro = -1;
+            used_bank = -1;
+            mask = 4'b0000;
+            for (int k = 0; k < 2; k++) begin
+              do begin
+                macro = random.below(4);
+                bank = random.below(4);
+              end while (macro == used_macro || bank == used_bank || closed[bank]);
+              series = random.chance(50) && !held[bank];
+              uid = slice + 4 * macro + 16 * ((banks[2 * p + k] - slice - macro + 8) % 4);
+              do begin
+                key = grid_key(uid, 0, random.below(1 << 26), random.below(2));
+              end while (int'(strike_bank(key)) != bank);
+              message(beat, slots[2 * p + k], series ? SERIES_DEF : LOOKUP, key);
+              mask[bank] = series;
+              used_macro = macro;
+              used_bank = bank;
+            end
+            series_mask[slice][$] = mask;
+          end
+          send(beat);
+        end
+        quiesce();
+        expect_conflicts(conflicts, "paired definition stream");
+      end
+
       // partial beats for one slice
       for (int b = 0; b < 120; b++) begin
         int count;
@@ -1476,67 +1533,90 @@ package sidx_tb_pkg;
       end
       quiesce();
 
-      // a row of every expiry macro in every slice filled back to back, then each expiry used
+      // A row of every expiry macro in every slice filled back to back, then each expiry used. The write
+      // reservations let inserts into one macro through in groups of three, and the last write of a group
+      // carries its first two fields from the bypass. A pause after field 1 or 2 shifts the groups, so that
+      // every field comes in through each bypass stage in one of three fills. The last three fills repeat the
+      // first with every expiry bit inverted. After the first fill each expiry is used, after the others it is
+      // defined again and must be found in its field. The four roots of a beat take four root banks, so that
+      // the beats reach the slices one a cycle.
       begin
         bit [47:0] fill_roots[16];
         int fill_uid[16];
-        int fill_expiry[16][17];
+        int fill_expiry[3][16][17];
         bit repeated;
-        beat = null;
-        for (int i = 0; i < 16; i++) begin
-          if (i % 4 == 0) begin
-            beat = new_beat("back to back roots", 8);
+        for (int round = 0; round < 6; round++) begin
+          beat = null;
+          for (int i = 0; i < 16; i++) begin
+            if (i % 4 == 0) begin
+              beat = new_beat($sformatf("back to back roots %0d", round), 8);
+            end
+            fill_roots[i] = roomy_root(((model.roots + i) % 4 + (model.roots + i) / 4) % 4);
+            message(beat, i % 4, ROOT_DEF, make_key(fill_roots[i], 0, 0, 0));
+            if (i % 4 == 3) begin
+              send(beat);
+            end
           end
-          fill_roots[i] = roomy_root();
-          message(beat, i % 4, ROOT_DEF, make_key(fill_roots[i], 0, 0, 0));
-          if (i % 4 == 3) begin
-            send(beat);
+          quiesce(4);
+          for (int i = 0; i < 16; i++) begin
+            void'(model.find_root(fill_roots[i], uid));
+            fill_uid[uid % 16] = i;
+            for (int e = 0; e < 17 && round < 3; e++) begin
+              do begin
+                fill_expiry[round][i][e] = 1 + random.below(32766);
+                repeated = 1'b0;
+                for (int f = 0; f < e; f++) begin
+                  repeated |= fill_expiry[round][i][f] == fill_expiry[round][i][e];
+                end
+              end while (repeated);
+            end
           end
-        end
-        quiesce(4);
-        for (int i = 0; i < 16; i++) begin
-          void'(model.find_root(fill_roots[i], uid));
-          fill_uid[uid % 16] = i;
-          for (int e = 0; e < 17; e++) begin
-            do begin
-              fill_expiry[i][e] = 1 + random.below(32767);
-              repeated = 1'b0;
-              for (int f = 0; f < e; f++) begin
-                repeated |= fill_expiry[i][f] == fill_expiry[i][e];
+          for (int i = 0; i < 16; i++) begin
+            for (int e = 0; e < 17 && round >= 3; e++) begin
+              fill_expiry[round - 3][i][e] = ~fill_expiry[round - 3][i][e] & 32'h7FFF;
+            end
+          end
+          for (int m = 0; m < 4; m++) begin
+            for (int e = 0; e < 17; e++) begin
+              beat = new_beat($sformatf("back to back expiries %0d macro %0d field %0d", round, m, e),
+                              (e == 0) ? 8 : (e == round % 3) ? 4 : 0);
+              for (int s = 0; s < 4; s++) begin
+                message(beat, s, EXPIRY_DEF, make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[round % 3][fill_uid[s + 4 * m]][e], 0, 0));
               end
-            end while (repeated);
-          end
-        end
-        for (int m = 0; m < 4; m++) begin
-          for (int e = 0; e < 17; e++) begin
-            beat = new_beat($sformatf("back to back expiries macro %0d field %0d", m, e), (e == 0) ? 8 : 0);
-            for (int s = 0; s < 4; s++) begin
-              message(beat, s, EXPIRY_DEF, make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[fill_uid[s + 4 * m]][e], 0, 0));
+              send(beat);
             end
-            send(beat);
           end
-        end
-        for (int e = 0; e < 17; e++) begin
-          for (int m = 0; m < 4; m++) begin
-            beat = new_beat($sformatf("back to back series macro %0d field %0d", m, e));
-            for (int s = 0; s < 4; s++) begin
-              key = make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[fill_uid[s + 4 * m]][e], 60_000_000 + e, 1'b0);
-              message(beat, s, (e % 2) ? LOOKUP : SERIES_DEF, key);
+          for (int e = 0; e < 17 && round > 0; e++) begin
+            for (int m = 0; m < 4; m++) begin
+              beat = new_beat($sformatf("back to back expiries again %0d macro %0d field %0d", round, m, e));
+              for (int s = 0; s < 4; s++) begin
+                message(beat, s, EXPIRY_DEF, make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[round % 3][fill_uid[s + 4 * m]][e], 0, 0));
+              end
+              send(beat);
             end
-            send(beat);
           end
-        end
-        for (int e = 0; e < 17; e++) begin
-          for (int m = 0; m < 4; m++) begin
-            beat = new_beat($sformatf("back to back lookups macro %0d field %0d", m, e));
-            for (int s = 0; s < 4; s++) begin
-              key = make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[fill_uid[s + 4 * m]][e], 60_000_000 + e, 1'b0);
-              message(beat, s, (e % 2) ? SERIES_DEF : LOOKUP, key);
+          for (int e = 0; e < 17 && round == 0; e++) begin
+            for (int m = 0; m < 4; m++) begin
+              beat = new_beat($sformatf("back to back series %0d macro %0d field %0d", round, m, e));
+              for (int s = 0; s < 4; s++) begin
+                key = make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[round % 3][fill_uid[s + 4 * m]][e], 60_000_000 + e, 1'b0);
+                message(beat, s, (e % 2) ? LOOKUP : SERIES_DEF, key);
+              end
+              send(beat);
             end
-            send(beat);
           end
+          for (int e = 0; e < 17 && round == 0; e++) begin
+            for (int m = 0; m < 4; m++) begin
+              beat = new_beat($sformatf("back to back lookups %0d macro %0d field %0d", round, m, e));
+              for (int s = 0; s < 4; s++) begin
+                key = make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[round % 3][fill_uid[s + 4 * m]][e], 60_000_000 + e, 1'b0);
+                message(beat, s, (e % 2) ? SERIES_DEF : LOOKUP, key);
+              end
+              send(beat);
+            end
+          end
+          quiesce();
         end
-        quiesce();
       end
 
       // accepted one cycle apart as driven
@@ -1860,38 +1940,49 @@ package sidx_tb_pkg;
       end
     endtask
 
-    // slot taken by an insert in flight
-    task slot_race(input int bank, input int way, input int distance, inout bit [47:0] placed[$]);
-      sidx_beat early;
-      sidx_beat late;
+    // Slot taken by an insert in flight. The roots are picked in straight-line code, because Verilator 5.046
+    // drops assignments to locals made inside an if or loop body ahead of a class method call.
+    task slot_race_way0(input int bank, input int distance, inout bit [47:0] placed[$]);
+      bit [47:0] first;
+      bit [47:0] second;
+      int row;
+      row = free_row(bank, 0);
+      first = root_at(bank, row, free_row(bank, 1));
+      second = root_at(bank, row, free_row(bank, 1));
+      slot_race(bank, 0, distance, first, second, placed);
+    endtask
+
+    task slot_race_way1(input int bank, input int distance, inout bit [47:0] placed[$]);
       bit [47:0] first;
       bit [47:0] second;
       bit [47:0] blocker;
       bit [47:0] other_blocker;
       int row;
+      blocker = root_at(bank, free_row(bank, 0), free_row(bank, 1));
+      other_blocker = root_at(bank, free_row(bank, 0), free_row(bank, 1));
+      row = free_row(bank, 1);
+      first = root_at(bank, int'(root_row(blocker, 0)), row);
+      second = root_at(bank, int'(root_row(other_blocker, 0)), row);
+      single("slot race blocker", ROOT_DEF, make_key(blocker, 0, 0, 0), 2);
+      single("slot race blocker", ROOT_DEF, make_key(other_blocker, 0, 0, 0), 2);
+      quiesce(4);
+      placed.push_back(blocker);
+      placed.push_back(other_blocker);
+      slot_race(bank, 1, distance, first, second, placed);
+    endtask
 
-      if (way == 0) begin
-        row = free_row(bank, 0);
-        first = root_at(bank, row, free_row(bank, 1));
-        second = root_at(bank, row, free_row(bank, 1));
-      end else begin
-        blocker = root_at(bank, free_row(bank, 0), free_row(bank, 1));
-        other_blocker = root_at(bank, free_row(bank, 0), free_row(bank, 1));
-        row = free_row(bank, 1);
-        first = root_at(bank, int'(root_row(blocker, 0)), row);
-        second = root_at(bank, int'(root_row(other_blocker, 0)), row);
-        single("slot race blocker", ROOT_DEF, make_key(blocker, 0, 0, 0), 2);
-        single("slot race blocker", ROOT_DEF, make_key(other_blocker, 0, 0, 0), 2);
-        quiesce(4);
-        placed.push_back(blocker);
-        placed.push_back(other_blocker);
-      end
+    task slot_race(input int bank, input int way, input int distance, input bit [47:0] first, input bit [47:0] second,
+                   inout bit [47:0] placed[$]);
+      sidx_beat early;
+      sidx_beat late;
       placed.push_back(first);
       placed.push_back(second);
       early = lone_beat($sformatf("slot race b%0d w%0d d%0d first", bank, way, distance), ROOT_DEF, make_key(first, 0, 0, 0), 8);
       late = lone_beat($sformatf("slot race b%0d w%0d d%0d second", bank, way, distance), ROOT_DEF, make_key(second, 0, 0, 0),
                        distance - 1);
       quiesce(8);
+      expect_reason(early, 0, "root inserted");
+      expect_reason(late, 0, "root inserted");
       if (late.accept_cycle - early.accept_cycle != distance) begin
         fail($sformatf("slot race b%0d w%0d: the second root was accepted %0d cycles behind the first, not %0d", bank, way,
                        late.accept_cycle - early.accept_cycle, distance));
@@ -1983,7 +2074,11 @@ package sidx_tb_pkg;
       for (int bank = 0; bank < 4; bank++) begin
         for (int way = 0; way < 2; way++) begin
           for (int distance = 1; distance <= 6; distance++) begin
-            slot_race(bank, way, distance, raced);
+            if (way == 0) begin
+              slot_race_way0(bank, distance, raced);
+            end else begin
+              slot_race_way1(bank, distance, raced);
+            end
           end
         end
       end
@@ -2065,6 +2160,23 @@ package sidx_tb_pkg;
       quiesce(40);
       reg_expect(REG_STASH, 32'(model.stash.size()), "STASH after the relocation races");
       check_counters("after the relocation races");
+
+      // root definitions beside lookups of other banks once the walks have ended, which the stash hold must let pass
+      normal_latency = STAGES;
+      if (model.stash.size() > 4) begin
+        fail($sformatf("%0d roots stay in the stash after the relocation races", model.stash.size()));
+      end
+      for (int i = 0; i < 8; i++) begin
+        single($sformatf("root beside lookups after the walks %0d", i), ROOT_DEF, make_key(roomy_root(i % 4), 0, 0, 0), 8);
+        for (int d = 0; d < 4; d++) begin
+          sidx_key_t key_beside;
+          do begin
+            key_beside = grid_series[random.below(grid_series.size())];
+          end while (int'(root_bank(key_beside.root)) == i % 4);
+          timed_lookup($sformatf("lookup %0d behind a root definition after the walks", d + 1), key_beside, 0);
+        end
+      end
+      quiesce(8);
 
       // colliding roots that stay in the stash, with four more entering at once beside them
       checked = raced.size();
@@ -3223,6 +3335,60 @@ package sidx_tb_pkg;
       return 1'b1;
     endfunction
 
+    // lookup of the given slice on another strike bank, expiry macro and root bank than key, from a grid of 16 roots
+    function sidx_key_t companion_of(sidx_key_t key, int slice, int uid);
+      sidx_key_t other;
+      int other_uid;
+      do begin
+        other = grid_series[random.below(grid_series.size())];
+        other_uid = grid_uid_of(other);
+      end while (other_uid % 4 != slice || strike_bank(other) == strike_bank(key) || (other_uid >> 2) % 4 == (uid >> 2) % 4
+                 || root_bank(other.root) == root_bank(key.root));
+      return other;
+    endfunction
+
+    // a flip in each way of a full candidate set, read on one port five times, each read apart from the next by
+    // enough cycles for one write-back
+    task four_ways(sidx_key_t keys[$], int port, inout bit [31:0] corrected);
+      sidx_beat beat;
+      sidx_key_t companion;
+      bit [31:0] now;
+      int uid;
+      int slice;
+      int bank;
+      int way;
+      int row;
+      int slot;
+      void'(model.find_root(keys[0].root, uid));
+      companion = companion_of(keys[0], uid % 4, uid);
+      for (int w = 0; w < 4; w++) begin
+        void'(model.series_place(keys[2 * w + w % 2], slice, bank, way, row, slot));
+        fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + secded_position(w[0] ? 35 : 15));
+      end
+      wait_cycles(4);
+      for (int r = 0; r < 5; r++) begin
+        beat = new_beat($sformatf("sweep four ways port %0d read %0d", port, r), 0, 1'b1);
+        message(beat, port, LOOKUP, keys[0]);
+        message(beat, 1 - port, LOOKUP, companion);
+        send(beat);
+        quiesce(12);
+      end
+      reg_read(REG_CORRECTED, now);
+      note($sformatf("slice %0d bank %0d port %0d: five reads of four flipped ways corrected %0d times", uid % 4,
+                     strike_bank(keys[0]), port, now - corrected));
+      if (now - corrected < 1 || now - corrected > 4) begin
+        fail($sformatf("slice %0d bank %0d port %0d: five reads of four flipped ways corrected %0d times", uid % 4,
+                       strike_bank(keys[0]), port, now - corrected));
+      end
+      corrected = now;
+      for (int k = 0; k < 8; k++) begin
+        single($sformatf("sweep four ways written back, port %0d", port), LOOKUP, keys[k], 0, 1'b1);
+      end
+      quiesce(4);
+      reg_expect(REG_CORRECTED, corrected, $sformatf("slice %0d bank %0d after four flipped ways were written back, port %0d",
+                                                     uid % 4, strike_bank(keys[0]), port));
+    endtask
+
     // full candidate sets with flips
     task candidate_sweep(output int corrections);
       bit [90:0] basis[$];
@@ -3304,29 +3470,10 @@ package sidx_tb_pkg;
         end
         reg_expect(REG_CORRECTED, corrected, $sformatf("flips in the eight candidate entries of slice %0d bank %0d", slice, bank));
 
-        // flips in all four ways of one set a slice, read until every row is written back
+        // flips in all four ways of one set a slice, read on each port until every row is written back
         if (i < 4) begin
-          bit [31:0] now;
-          for (int w = 0; w < 4; w++) begin
-            void'(model.series_place(keys[2 * w + w % 2], slice, bank, way, row, slot));
-            fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + secded_position(w[0] ? 35 : 15));
-          end
-          wait_cycles(4);
-          for (int r = 0; r < 5; r++) begin
-            single($sformatf("sweep four ways %0d.%0d", i, r), LOOKUP, keys[0], 0, 1'b1);
-            quiesce(12);
-          end
-          reg_read(REG_CORRECTED, now);
-          note($sformatf("slice %0d bank %0d: five reads of four flipped ways corrected %0d times", slice, bank, now - corrected));
-          if (now - corrected < 1 || now - corrected > 4) begin
-            fail($sformatf("slice %0d bank %0d: five reads of four flipped ways corrected %0d times", slice, bank, now - corrected));
-          end
-          corrected = now;
-          for (int k = 0; k < 8; k++) begin
-            single($sformatf("sweep four ways written back %0d", i), LOOKUP, keys[k], 0, 1'b1);
-          end
-          quiesce(4);
-          reg_expect(REG_CORRECTED, corrected, $sformatf("slice %0d bank %0d after four flipped ways were written back", slice, bank));
+          four_ways(keys, 0, corrected);
+          four_ways(keys, 1, corrected);
         end
       end
       corrections = int'(corrected);
@@ -3448,6 +3595,15 @@ package sidx_tb_pkg;
       end
       quiesce();
       check_series("after a burst of 32 present series");
+
+      // One present series a cycle takes the oldest returned ID and returns one, so the store stays deep while
+      // its write position goes around all 64 entries, and each ID handed out has passed through the store.
+      for (int b = 0; b < 80; b++) begin
+        single($sformatf("present series through the store %0d", b), SERIES_DEF,
+               combo_series[b % 4][(b / 4) % 4][random.below(combo_series[b % 4][(b / 4) % 4].size())]);
+      end
+      quiesce();
+      check_series("after 80 present series one a cycle");
       reg_read(REG_SERIES_NEXT, next);
       reg_read(REG_SERIES_RETURNED, returned);
       if (returned == 0) begin
@@ -3665,7 +3821,7 @@ package sidx_tb_pkg;
 
     // Every sweep set read once, each beside a set of the same slice on the opposite bank that holds no flips.
     // A slice is read every fourth cycle, so one corrected row at a time waits for its write-back.
-    function void read_sweep_sets(string what, int position, int first_key);
+    function void read_sweep_sets(string what, int position, int first_key, int entry = -1, int group = 0);
       sidx_beat beat;
       int slice;
       int bank;
@@ -3674,15 +3830,18 @@ package sidx_tb_pkg;
         for (int n = 0; n < 2; n++) begin
           slice = j % 2 + 2 * n;
           bank = (j / 2 + n) % 4;
-          message(beat, 2 * n + position / 4 % 2, LOOKUP, scrub_key[slice + 4 * bank][(first_key + j) % 8]);
+          message(beat, 2 * n + position / 4 % 2, LOOKUP,
+                  scrub_key[48 * group + slice + 4 * bank][(entry < 0) ? (first_key + j) % 8 : 2 * ((position + slice + bank) % 4) + entry]);
           message(beat, 2 * n + 1 - position / 4 % 2, LOOKUP, scrub_key[16 + slice + 4 * ((bank + 2) % 4)][j % 8]);
         end
         send(beat);
       end
     endfunction
 
-    // A flip at each codeword position in both entries of one way of every sweep set, read once with the flip
-    // and once after the write-back, so CORRECTED moves by exactly one for each of the 16 first reads.
+    // A flip at each codeword position in one entry of one way of sets 0 to 15 and in the other entry of the same
+    // way of sets 48 to 63, each set read once through the key of its flipped entry and once after the
+    // write-back, so CORRECTED moves by exactly one for each of the 32 first reads. The way turns with the slice
+    // and bank, so that the sets of one bank see every position in every way, and the entries with the position.
     task strike_sweep();
       bit [31:0] corrected;
       int slice;
@@ -3690,21 +3849,25 @@ package sidx_tb_pkg;
       int way;
       int row;
       int slot;
+      int entry;
       reg_read(REG_CORRECTED, corrected);
       for (int position = 0; position < 64; position++) begin
-        for (int i = 0; i < 16; i++) begin
+        entry = (position / 4) % 2;
+        for (int i = 0; i < 64; i++) begin
           foreach (scrub_key[i][k]) begin
             void'(model.series_place(scrub_key[i][k], slice, bank, way, row, slot));
-            if (way == position % 4) begin
+            if ((i < 16 || i >= 48) && way == (position + slice + bank) % 4 && slot == ((i < 16) ? entry : 1 - entry)) begin
               fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + position);
             end
           end
         end
         wait_cycles(4);
-        read_sweep_sets("flipped", position, position);
-        read_sweep_sets("written back", position, position + 4);
+        read_sweep_sets("flipped", position, position, entry, 0);
+        read_sweep_sets("flipped", position, position, 1 - entry, 1);
+        read_sweep_sets("written back", position, position + 4, -1, 0);
+        read_sweep_sets("written back", position, position + 4, -1, 1);
         quiesce(4);
-        corrected_step(corrected, 16, $sformatf("flips at strike codeword position %0d in way %0d", position, position % 4));
+        corrected_step(corrected, 32, $sformatf("flips at strike codeword position %0d", position));
       end
     endtask
 
@@ -3843,6 +4006,74 @@ package sidx_tb_pkg;
           quiesce(8);
           corrected_step(corrected, 4, $sformatf("write-backs of way %0d in bank %0d behind reads of other rows", w, bank));
         end
+      end
+    endtask
+
+    // key of the given root on the given strike bank whose way 0 row is row, with its way 0 entries empty
+    function sidx_key_t row_twin(bit [47:0] root, int slice, int bank, int row);
+      sidx_key_t key;
+      key = make_key(root, 0, 0, 0);
+      foreach (scrub_key[i]) begin
+        if (scrub_key[i].size() > 0 && scrub_key[i][0].root == root) begin
+          key = scrub_key[i][0];
+        end
+      end
+      for (int tries = 0; tries < 100000; tries++) begin
+        key.strike = 27'(random.below(1 << 27));
+        key.put = random.below(2);
+        if (int'(strike_bank(key)) == bank && int'(strike_row(key, 0)) == row && !model.entry[slice][bank][0][row][0].valid) begin
+          for (int way = 0; way < 4; way++) begin
+            claimed_strike[strike_place(slice, bank, way, int'(strike_row(key, way)))] = 1'b1;
+          end
+          return key;
+        end
+      end
+      fail($sformatf("no key of slice %0d reaches row %0d of way 0 in bank %0d", slice, row, bank));
+      return key;
+    endfunction
+
+    // A corrected way 0 row of bank 0 waits while its bank reads every cycle, and a series definition into the
+    // same row of way 0 in bank 1 is decided meanwhile, on port 0 in slices 0 and 1 and on port 1 in slices 2
+    // and 3. That row is another, so the write-back must land.
+    task writeback_beside_other_bank();
+      sidx_beat beat;
+      bit [31:0] corrected;
+      sidx_key_t misses[4][$];
+      sidx_key_t twins[4];
+      reg_read(REG_CORRECTED, corrected);
+      for (int s = 0; s < 4; s++) begin
+        twins[s] = row_twin(scrub_key[s + 4 * (2 * (s % 2) + 1)][0].root, s, 1, int'(strike_row(scrub_key[s][0], 0)));
+        misses[s].push_back(stray_key(s, 0, 2 * (s % 2)));
+        for (int b = 1; b < 8; b++) begin
+          misses[s].push_back(stray_key(s, 0, 2 * (s % 2)));
+        end
+      end
+      for (int pair = 0; pair < 2; pair++) begin
+        for (int s = 2 * pair; s < 2 * pair + 2; s++) begin
+          flip_entry(scrub_key[s][0], secded_position(12 + random.below(28)));
+        end
+        wait_cycles(4);
+        beat = new_beat($sformatf("flipped row beside bank 1, slices %0d and %0d", 2 * pair, 2 * pair + 1));
+        message(beat, 0, LOOKUP, scrub_key[2 * pair][0]);
+        message(beat, 1, LOOKUP, scrub_key[2 * pair + 1][0]);
+        send(beat);
+        for (int b = 0; b < 8; b++) begin
+          beat = new_beat("other rows of bank 0");
+          for (int k = 0; k < 2; k++) begin
+            message(beat, 2 * k + ((b == 1) ? 1 - pair : 0), LOOKUP, misses[2 * pair + k][b]);
+            if (b == 1) begin
+              message(beat, 2 * k + pair, SERIES_DEF, twins[2 * pair + k]);
+            end
+          end
+          send(beat);
+        end
+        beat = new_beat("after the write-back beside bank 1", 12);
+        message(beat, 0, LOOKUP, scrub_key[2 * pair][1]);
+        message(beat, 1, LOOKUP, scrub_key[2 * pair + 1][1]);
+        send(beat);
+        quiesce(8);
+        corrected_step(corrected, 2, $sformatf("write-backs in slices %0d and %0d beside an insert into bank 1", 2 * pair,
+                                               2 * pair + 1));
       end
     endtask
 
@@ -3996,6 +4227,49 @@ package sidx_tb_pkg;
       end
     endtask
 
+    // Sets 48 to 63 filled one entry at a time, each insert read one to four cycles behind it while its bypass
+    // entry covers the entry. The ports of insert and reads turn with the slice, bank and entry, so that every
+    // pair of ports meets every entry and distance in some slice of each bank.
+    task inserts_beside_reads();
+      sidx_beat beat;
+      int set;
+      int insert_port;
+      int read_port;
+      int slice;
+      int bank;
+      int way;
+      int row;
+      int slot;
+      for (int c = 0; c < 8; c++) begin
+        for (int n = 0; n < 16; n++) begin
+          set = 48 + n;
+          slice = n % 4;
+          bank = n / 4;
+          insert_port = (slice + bank + c) % 2;
+          beat = new_beat($sformatf("insert into entry %0d of set %0d", c, set), 1, 1'b1);
+          message(beat, insert_port, SERIES_DEF, scrub_key[set][c]);
+          message(beat, 1 - insert_port, LOOKUP, scrub_key[slice + 4 * ((bank + 1) % 4)][c]);
+          send(beat);
+          for (int d = 1; d <= 4; d++) begin
+            read_port = (slice / 2 + bank + d) % 2;
+            beat = new_beat($sformatf("read %0d behind the insert into entry %0d of set %0d", d, c, set), 0, 1'b1);
+            message(beat, read_port, LOOKUP, scrub_key[set][c]);
+            message(beat, 1 - read_port, LOOKUP, scrub_key[slice + 4 * ((bank + 1) % 4)][(c + d) % 8]);
+            send(beat);
+          end
+        end
+      end
+      quiesce();
+      for (int n = 48; n < 64; n++) begin
+        for (int k = 0; k < 8; k++) begin
+          if (!model.series_place(scrub_key[n][k], slice, bank, way, row, slot) || way != k / 2 || slot != k % 2) begin
+            fail($sformatf("set %0d key %0d is not in way %0d entry %0d", n, k, k / 2, k % 2));
+          end
+        end
+      end
+      check_counters("after the inserts beside reads");
+    endtask
+
     task test_scrub();
       bit [47:0] roots[$];
       int uid;
@@ -4004,7 +4278,7 @@ package sidx_tb_pkg;
 
       // root n in slice n % 4, expiry macro (n / 4) % 4 and root bank (n / 4) % 4, and its set on strike bank (n / 4) % 4,
       // so that two messages of one slice on different banks issue in one cycle
-      for (int i = 0; i < 48; i += 4) begin
+      for (int i = 0; i < 64; i += 4) begin
         sidx_beat beat;
         beat = new_beat("scrub roots", 2);
         for (int s = 0; s < 4; s++) begin
@@ -4014,7 +4288,7 @@ package sidx_tb_pkg;
         send(beat);
       end
       quiesce(4);
-      for (int i = 0; i < 48; i++) begin
+      for (int i = 0; i < 64; i++) begin
         void'(model.find_root(roots[i], uid));
         if (uid != i) begin
           fail($sformatf("scrub root %0d got underlying ID %0d", i, uid));
@@ -4022,12 +4296,15 @@ package sidx_tb_pkg;
         candidate_set(roots[i], uid, (i / 4) % 4, scrub_key[i]);
       end
       define_sets(0, 15, 8);
-      define_sets(16, 47, 0);
+      define_sets(16, 63, 0);
       check_counters("after the scrub sets");
+
+      inserts_beside_reads();
 
       strike_sweep();
       writeback_beside_inserts();
       writeback_under_reads();
+      writeback_beside_other_bank();
       alternate_rows();
       root_sweep();
       reg_read(REG_CORRECTED, corrected);
