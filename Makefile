@@ -14,15 +14,16 @@ STAGE_sidx_slice := place
 STAGE_sidx_composer := place
 STAGE_sidx_top := place
 
-# mutants join once the testbench passes
-BENCH_CHECKS := lock,design,bench
+# the bench passes, so coverage and mutants run with it
+BENCH_CHECKS := lock,design,bench,coverage,mutants
+BENCH_JOBS := 5
 
 include tools/equiv.mk
 include tools/sim.mk
 include flow/flat.mk
 
 TEST_PARTS := bench flow equiv early floorplan
-TEST_JOBS := 2
+TEST_JOBS := 3
 
 .PHONY: help test designs model signoff lock place-all $(TEST_PARTS:%=test-%)
 
@@ -41,7 +42,7 @@ lock:
 
 # bench, design and lock checks of one level, each in its own folder
 bench-%:
-	signoff run signoff/$*.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/$*-bench
+	signoff run signoff/$*.toml --only $(BENCH_CHECKS) -j $(BENCH_JOBS) --out $(SIGNOFF_OUT)/$*-bench
 
 # constraints and taps of a level on the DEF of its last stage, which its database stands for
 $(foreach level,$(LEVELS),$(eval early-$(level): build/$(level)/$(call stage_file,$(STAGE_$(level))).odb))
