@@ -53,7 +53,12 @@ of the 410 ps target that the top's pads were set to.
      - -98.0 ps
 
 Open: the hold misses from the slices into the reorder buffer appear in bist
-and shift only, and their cause is not found yet; the setup miss on
+and shift only. On the worst of them the six repeaters of slice 1's clock feed
+each drive 1.6 fF and take 18.6 ps, so the slice's clock pin is reached at
+137.5 ps, where the tree step, with the wires estimated, put it at 383 ps. The
+top's parasitics from its placement estimate seem to miss the wires of the
+feed chains, which would make every partition look early; this is not yet
+confirmed, and func, read from the same file, holds at +2.6 ps; the setup miss on
 ``rst_n`` is an input budget of an asynchronous pin timed into a
 synchronizer's first stage. Both are listed in signoff/pending until the top
 is routed and the run is repeated on its own views.
