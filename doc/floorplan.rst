@@ -1,8 +1,8 @@
 Floorplan
 =========
 
-The die holds the key composer as a strip along the west edge over its full
-height, and the four index slices as a 2 x 2 array east of it. A horizontal
+The die holds the key composer as a strip along the west edge, centred on
+the spine, and the four index slices as a 2 x 2 array east of it. A horizontal
 spine between the two slice rows holds the top's own logic: the crossbar at
 its west end, the allocator and the register block in the middle, and the
 reorder buffer at its east end beside the result pins. Slices 0 and 1 stand
@@ -20,20 +20,20 @@ separate the partitions.
      - Macro area
      - Room for cells
    * - slice
-     - 187.38 x 235.44
-     - 185.22 x 233.28
+     - 187.38 x 235.98
+     - 185.22 x 233.82
      - 28,696 um2
      - 14,512 um2
    * - composer
-     - 44.82 x 503.28
-     - 42.66 x 501.12
+     - 62.10 x 363.42
+     - 59.94 x 361.26
      - 5,618 um2
-     - 15,760 um2
+     - 16,036 um2
    * - top
-     - 450.20 x 514.08
-     - 448.04 x 511.92
+     - 467.48 x 535.14
+     - 465.32 x 532.98
      - partitions
-     - spine, channels and edge strips
+     - spine, channels, edge strips and the corners beside the composer
 
 The core of a partition is its die less a margin of 1.08 um (four rows). The
 room for cells is the core area less the macro area, which is the
@@ -99,12 +99,14 @@ slice's wide compare logic no longer sits in it.
 
 The die of the top is a longest path through the floorplan in each
 direction, monotone in every partition's width and height, so its range
-follows from the two ends of the partitions' intervals. The height is fixed by
-the slices' macro stacks and the spine, and grows with neither partition's
-cell area. The width grows with both. The aspect ratio of 1.142 therefore
-falls as the partitions grow, and its slack to the 1.15 limit is the width the
-die may lose: 3.2 um, or 1.6 um of slice width. A partition that shrinks by
-more than that must give up utilization, not width.
+follows from the two ends of the partitions' intervals. The width is the sum
+of the composer, the two slice columns, the channels and the strips. The
+height is the two slice rows, the strips and the spine, and the spine is as
+tall as an aspect ratio of 1.145 lets it be (1.15 is the limit), since it is
+the only place where the top's wires run horizontally. The composer's width
+therefore buys spine: each micron of it gives 1.145 um of spine, and the
+composer is 62.10 um wide and only as tall as its two macro stacks and its
+room for cells make it (runs/top-spine.rst).
 
 Slice
 -----
@@ -163,8 +165,9 @@ Composer
 The composer's eight root macros stand against the west edge, banks 0 and 1
 in a stack of four above the middle and banks 2 and 3 below it, each bank's
 two ways together. They are mirrored (MY) so that their pin edges face the
-logic column along the east side. The middle, 165 um high, holds the issue
-and the key logic in front of the key pins on the east edge.
+logic column along the east side. The middle, 23.6 um high, and the column
+beside the stacks hold the issue and the key logic in front of the key pins
+on the east edge.
 
 The beat pins stand on M6 along the west edge behind banks 0 and 1, about
 0.3 um apart, and their nets cross the macros to the beat register and the
@@ -173,9 +176,13 @@ the middle, as first placed, the beat nets climbed the logic column past the
 foot of the upper stack instead, where 1,575 nets met 1,621 vertical tracks on
 M3 and M5, and the detailed route did not close (runs/composer-route.rst).
 
-The composer's height is that of the die less the two edge strips, which is
-twice the slice height plus the 32.4 um spine, and its width follows from its
-room for cells.
+The composer was first as tall as the die less the two edge strips, 44.82 um
+wide, which left the top a spine of 31.3 um; the top's global route then
+overflowed there (runs/top-spine.rst). It is now 62.10 um wide, which lets
+the top be 1.145 times as tall as wide with a spine of 52.4 um, and 363.42 um
+tall, which gives its cells 16,036 um2 (66.9% at placement). The two macro
+stacks take 338 um of that height, so the middle between them is 23.6 um
+high and the logic column beside the stacks 42.7 um wide.
 
 Top
 ---
@@ -188,13 +195,13 @@ Top
    * - edge strips
      - 5.4 um on every side
    * - composer
-     - 44.82 um wide
+     - 62.10 um wide and 363.42 um tall, centred on the spine
    * - channel between the composer and the slices
      - 9.9 um, where ``clk`` and ``rst_n`` rise from the south edge
    * - slice columns
      - 187.38 um each, with a 9.9 um channel between them
    * - slice rows
-     - 235.44 um each, with the 32.4 um spine between them
+     - 235.98 um each, with the 52.38 um spine between them
 
 Over a partition the top routes on M7 only, which is vertical, so no top net
 crosses the composer from west to east. The beat pins therefore face the

@@ -1,4 +1,5 @@
-# outline, the full height of the die beside the slices
+# outline: wide enough that the top, within its aspect ratio, has a spine tall enough for
+# its wires, and as tall as the two macro stacks and 68% utilization make it
 set margin 1.08
 set halo_x 0.5
 set halo_y 0.27
@@ -6,8 +7,8 @@ set root_width 16.72
 set root_height 42.0
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {ceil(42.66 / $site_width) * $site_width}]
-set core_height [expr {ceil(501.12 / $row_height) * $row_height}]
+set core_width [expr {ceil(59.94 / $site_width) * $site_width}]
+set core_height [expr {ceil(361.26 / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \

@@ -9,31 +9,36 @@ set slice_width [expr {double([$slice getWidth]) / $dbu}]
 set slice_height [expr {double([$slice getHeight]) / $dbu}]
 
 # a strip for the port buffers along every edge, plain channels between the
-# partitions, and the spine between the slice rows where the composer sets the height
+# partitions, and the spine between the slice rows as tall as the aspect ratio lets
+# the die be: the top's horizontal wires run only there, since over a partition it has M7 alone
 set strip 5.4
 set margin 1.08
 set channel 9.9
 set halo_x 0.5
 set halo_y 0.27
-set die_width [expr {2 * $strip + $composer_width + 2 * $channel + 2 * $slice_width}]
-set die_height [expr {2 * $strip + $composer_height}]
-set spine [expr {$composer_height - 2 * $slice_height}]
+set aspect 1.145
 set site_width 0.054
 set row_height 0.27
+set die_width [expr {2 * $strip + $composer_width + 2 * $channel + 2 * $slice_width}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+set die_height [expr {floor($aspect * $die_width / $row_height) * $row_height}]
+set spine [expr {$die_height - 2 * $strip - 2 * $slice_height}]
+if {$composer_height > $die_height - 2 * $strip} {
+    error "the composer, [format %.2f $composer_height] um tall, does not fit the die's [format %.2f $die_height] um"
+}
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
 puts "top: $die_width x $die_height um, spine [format %.2f $spine] um"
 
-# partitions by query: the composer on the west, slices 0 and 1 above the spine,
-# and slices 2 and 3 below it, mirrored so that their pins face it
+# partitions by query: the composer on the west, centred on the spine that its key pins
+# face, slices 0 and 1 above the spine, and slices 2 and 3 below it, mirrored so that their pins face it
 set west [expr {$strip + $composer_width + $channel}]
 set east [expr {$west + $slice_width + $channel}]
 set upper [expr {$strip + $slice_height + $spine}]
-place_macro -macro_name u_composer -location [list $strip $strip] -orientation R0
+set composer_y [expr {$margin + round(($strip + $slice_height + $spine / 2.0 - $composer_height / 2.0 - $margin) / $row_height) * $row_height}]
+place_macro -macro_name u_composer -location [list $strip $composer_y] -orientation R0
 place_macro -macro_name u_slice0 -location [list $west $upper] -orientation R0
 place_macro -macro_name u_slice1 -location [list $east $upper] -orientation R0
 place_macro -macro_name u_slice2 -location [list $west $strip] -orientation MX
@@ -55,7 +60,7 @@ foreach port [$block getBTerms] {
         }
         foreach mpin [[$iterm getMTerm] getMPins] {
             foreach box [$mpin getGeometry] {
-                set pin_y [expr {$strip + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+                set pin_y [expr {$composer_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             }
         }
     }
