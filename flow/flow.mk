@@ -40,14 +40,20 @@ build/%/floorplan.stamp: build/%/synth.v FORCE
 	    $(if $(filter sidx_top,$*),$(foreach partition,$(PARTITIONS),$(ABSTRACTS)/$(partition)/$(partition).lef $(ABSTRACTS)/$(partition)/$(partition)_SS.lib)) \
 	    "$(LAYOUT_VERSION)"
 
+# the top's stages time the partitions by their views, which change without moving a pin
+partition_views = $(if $(filter sidx_top,$(1)),$(foreach partition,$(PARTITIONS),$(foreach corner,SS FF TT,$(ABSTRACTS)/$(partition)/$(partition)_$(corner).lib)))
+
 build/%/place.stamp: build/%/2_floorplan.odb FORCE
-	@python3 scripts/stamp.py $@ build/$*/2_floorplan.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl tools/layout_hooks.tcl "$(LAYOUT_VERSION)"
+	@python3 scripts/stamp.py $@ build/$*/2_floorplan.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl tools/layout_hooks.tcl \
+	    $(call partition_views,$*) "$(LAYOUT_VERSION)"
 
 build/%/cts.stamp: build/%/3_place.odb FORCE
-	@python3 scripts/stamp.py $@ build/$*/3_place.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/scenes.tcl flow/cts.tcl $(wildcard flow/cts_$*.tcl) tools/layout_hooks.tcl "$(LAYOUT_VERSION)"
+	@python3 scripts/stamp.py $@ build/$*/3_place.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/scenes.tcl flow/cts.tcl $(wildcard flow/cts_$*.tcl) tools/layout_hooks.tcl \
+	    $(call partition_views,$*) "$(LAYOUT_VERSION)"
 
 build/%/route.stamp: build/%/4_cts.odb FORCE
-	@python3 scripts/stamp.py $@ build/$*/4_cts.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/scenes.tcl flow/route.tcl $(wildcard flow/route_$*.tcl) tools/layout_hooks.tcl "$(LAYOUT_VERSION)"
+	@python3 scripts/stamp.py $@ build/$*/4_cts.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/scenes.tcl flow/route.tcl $(wildcard flow/route_$*.tcl) tools/layout_hooks.tcl \
+	    $(call partition_views,$*) "$(LAYOUT_VERSION)"
 
 # the partitions' abstracts come from the final layout, or from the placed one where the top
 # is to start before the partitions are routed (continuous integration)
@@ -129,3 +135,9 @@ build/sidx_top/floorplan.stamp: $(foreach partition,$(PARTITIONS),$(ABSTRACTS)/$
 
 .PRECIOUS: build/%/synth.stamp build/%/floorplan.stamp build/%/place.stamp build/%/cts.stamp build/%/route.stamp build/%/abstract.stamp \
     build/%/synth.v build/%/2_floorplan.odb build/%/3_place.odb build/%/4_cts.odb build/%/5_route.odb
+
+# the top's supply feed points for sign-off, a bump pad on every M9 strap every 40 um, taken from
+# its final layout into a file of sign-off settings that is committed with this generator
+.PHONY: power-sources
+power-sources: build/sidx_top/6_final.gds scripts/gen_power_sources.py
+	python3 scripts/gen_power_sources.py build/sidx_top/6_final.def signoff/sidx_top.power.toml

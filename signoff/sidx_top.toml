@@ -1,4 +1,4 @@
-include = "signoff/sidx_top.limits.toml"
+include = ["signoff/sidx_top.limits.toml", "signoff/sidx_top.power.toml"]
 design = "design.json"
 patience = 3
 
