@@ -101,34 +101,10 @@ foreach level [dict keys $spefs] {
         error "flat design: [dict get $spefs $level] was written from '$design', not from $level"
     }
 }
-read_spef [dict get $spefs sidx_top]
-dict for {instance master} $instances {
-    read_spef -path $instance [dict get $spefs $master]
-}
-
-# drivers without parasitics, or with only part of them, by level
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-set listed [dict create]
-set section ""
-foreach text [split $annotation "\n"] {
-    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $text -> section]} {
-        continue
-    }
-    if {$section eq "" || ![regexp {^\s+(\S+)$} $text -> name]} {
-        continue
-    }
-    dict lappend listed [level_of $name] [list $section $name]
-}
-
-# a level without its parasitics lists tens of thousands, and stops the run here
-dict for {level entries} $listed {
-    if {[llength $entries] > 10000} {
-        error "flat design: $level lists [llength $entries] drivers without parasitics"
-    }
-}
-
-# every mode a scene of its own, timed on the propagated tree. Port budgets count from the mean
-# arrival over every register of the flat design, so the scenes stand before the constraints are read
+# every mode a scene of its own, timed on the propagated tree. The scenes stand before the
+# parasitics are read, since a file read earlier stays with the first scene alone and the others
+# time bare pins; and the constraints come last, since their port budgets count from the mean
+# arrival over every register of the flat design
 set libraries [lmap library [get_libs *] {get_name $library}]
 if {![info exists modes]} {
     set modes {func bist shift}
@@ -137,6 +113,70 @@ foreach mode $modes {
     set_mode $mode
     define_scene ${mode}_$corner -mode $mode -liberty $libraries
 }
+
+read_spef [dict get $spefs sidx_top]
+dict for {instance master} $instances {
+    read_spef -path $instance [dict get $spefs $master]
+}
+
+# drivers without parasitics, or with only part of them, by level
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set by_level [dict create]
+set section ""
+foreach text [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $text -> section]} {
+        continue
+    }
+    if {$section eq "" || ![regexp {^\s+(\S+)$} $text -> name]} {
+        continue
+    }
+    dict lappend by_level [level_of $name] [list $section $name]
+}
+
+# a level without its parasitics lists tens of thousands, and stops the run here
+dict for {level entries} $by_level {
+    if {[llength $entries] > 10000} {
+        error "flat design: $level lists [llength $entries] drivers without parasitics"
+    }
+}
+
+# that count sees the first scene only, so a sample of fifty nets of each level must carry wires
+# in the first scene and the same wire capacitance in every other. A partition's sample leaves out
+# the nets of its ports, which are the top's nets too
+proc wire_capacitance {scene net} {
+    with_output_to_variable text {report_net -scene $scene -digits 4 $net}
+    if {![regexp {Wire capacitance: ([0-9.eE+-]+)} $text -> capacitance]} {
+        error "flat design: no wire capacitance in the net report of $net"
+    }
+    return $capacitance
+}
+set samples [dict create sidx_top [lrange [get_nets *] 0 49]]
+dict for {instance master} $instances {
+    set ports [lmap pin [get_pins $instance/*] {get_full_name $pin}]
+    set inside [lmap net [get_nets $instance/*] {expr {[get_full_name $net] in $ports ? [continue] : $net}}]
+    dict set samples $instance [lrange $inside 0 49]
+}
+set scene_names [lmap scene [get_scenes] {get_name $scene}]
+dict for {level nets} $samples {
+    set totals {}
+    foreach scene $scene_names {
+        set total 0.0
+        foreach net $nets {
+            set total [expr {$total + [wire_capacitance $scene [get_full_name $net]]}]
+        }
+        lappend totals $total
+    }
+    if {[lindex $totals 0] <= 0.0} {
+        error "flat design: fifty nets of $level carry no wire in scene [lindex $scene_names 0]"
+    }
+    foreach scene $scene_names total $totals {
+        if {abs($total - [lindex $totals 0]) > 0.01 * [lindex $totals 0]} {
+            error "flat design: fifty nets of $level carry [format %.2f $total] fF of wire in scene $scene and [format %.2f [lindex $totals 0]] fF in [lindex $scene_names 0]"
+        }
+    }
+    puts "wire capacitance of fifty nets of $level in every scene: [format %.2f [lindex $totals 0]] fF"
+}
+
 set ::clock_tree_built 1
 foreach mode $modes {
     set ::SIGNOFF_MODE $mode
@@ -156,7 +196,7 @@ dict for {instance master} $instances {
 }
 set dangling 0
 set untimed 0
-dict for {level entries} $listed {
+dict for {level entries} $by_level {
     foreach entry $entries {
         set name [lindex $entry 1]
         set pin [get_pins -quiet $name]
