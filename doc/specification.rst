@@ -790,3 +790,35 @@ and stitches chains by location after global placement: at most 400 flip-flops
 a chain, within one partition and one clock domain, never ending on a
 synchronizer's first stage. The scan ports stand in the RTL of every level,
 outputs tied low until stitching. Shift runs at 200 MHz with ``scan_en`` high.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at 004253e, the last commit that changed
+``rtl/``. From here on an RTL change needs a reason from a sign-off or flow
+report, a review finding or a failing test, named in its commit. The
+outlines below join the limits with the freeze; they are those of 60a6116,
+where the composer was made wider and shorter so that the top's spine could
+carry its wires (runs/top-spine.rst). Each partition's outline gives its
+standard cells at least 66% of the core area outside the macros.
+
+.. list-table:: Outlines at the freeze
+   :header-rows: 1
+
+   * - Level
+     - Die width x height
+     - Die area
+     - Utilization (placed, routed)
+   * - ``sidx_slice``
+     - 187.38 x 235.98 um
+     - 44,218 um2
+     - 79.5%, 83.4%
+   * - ``sidx_composer``
+     - 62.10 x 363.42 um
+     - 22,568 um2
+     - 66.9%, 71.7%
+   * - ``sidx_top``
+     - 467.48 x 535.14 um
+     - 250,166 um2
+     - aspect ratio 1.145; channels 9.90 um between the slice columns and
+       9.92 um beside the composer; spine 52.38 um

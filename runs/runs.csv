@@ -30,3 +30,12 @@ sidx_composer,cts (tree 356.4 ps and two pads to 414.0 ps),-69.1,-614.2,7.6,,,,0
 sidx_composer,route,-91.7,-14982.0,-1.9,0,0,,004253e
 sidx_top,cts (partition clock feed; routed partition views of fae1837),-82.8,-31623.0,5.1,,,,b39defb
 sidx_top,global route (after the tree),,,,369 gcells over; 672 edges short,,,b39defb
+sidx_composer,place (62.10 x 363.42 um outline; 66.9%),-8.5,,-1.6,,,,60a6116
+sidx_composer,cts (tree 417.5 ps at SS and 226.1 ps at FF),-46.8,-108.7,4.9,,,,60a6116
+sidx_composer,route,-43.4,,,0,0,,60a6116
+sidx_top,place (52.38 um spine; routed partition views of 60a6116),16.5,0.0,20.8,0 after seven extra rounds,,,596952a
+sidx_top,cts (partition clock feed; pins levelled to 400.5 to 416.3 ps),-74.8,-7630.4,10.0,,,,596952a
+sidx_top,route,-93.4,,7.0,0,0,,596952a
+sidx_top,route (trial: no hold repair on global routes; not kept),-87.4,-10795.5,-1.5,0,0,,scratch on 596952a
+sidx_top,route (trial: that with a 4 ps hold margin and a bound on rst_n; not kept),-138.8,,9.6,0,0,,scratch on 596952a
+sidx_composer,route (trial: bist_start and bist_clear at 300 ps; not kept),-53.7,,,0,0,,scratch on 25d9427

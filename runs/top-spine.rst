@@ -174,3 +174,82 @@ partition's ``rst_n`` pin as a pin without a check, so repair never worked
 on that net. The levels' mean clock arrivals lie within 43.4 ps at SS (62.2
 ps on b39defb) and 21.3 ps at FF; the top's registers are the latest, at
 778.5 ps, and slice 1 the earliest, at 735.1 ps.
+
+Hold repair at the top
+----------------------
+
+Of the 1,405 endpoints that missed setup on the routed top, 1,026 had their
+worst path through a hold buffer, and 849 hold buffers stood on those paths,
+44 of them from the tree's stage and the rest from the route's. The worst
+path's two (HB4 and HB1) were placed by the hold repair on global routes,
+which found 262 endpoints short by up to 28.4 ps and put 5,662 hold buffers
+in; once routed and extracted, that endpoint held with 120.5 ps to spare at
+FF. The repair on extracted routes then put 2,380 more on 12 endpoints to
+reach its 10 ps margin. The slice, by the same count, has hold buffers on
+only 56 of its 1,660 failing endpoints, and the composer on 1 of 21.
+
+Two trials from the same tree (a scratch worktree, not kept) tried to spend
+less of the top's setup on hold:
+
+.. list-table:: Trials of the top's hold repair
+   :header-rows: 1
+
+   * - Trial
+     - Routed setup before the final repair
+     - After it
+     - Hold
+   * - as kept: hold repaired on global routes (5 ps) and on extracted routes (10 ps)
+     - -97.4 ps, total -24,482 ps
+     - -93.4 ps, 1,459 endpoints
+     - +7.0 ps
+   * - no hold repair on global routes
+     - -87.4 ps, total -10,795 ps
+     - rounds undone (one put 3,870 hold buffers on 131 endpoints and lost total slack); -87.4 ps, 631 endpoints
+     - -1.5 ps
+   * - that, a 4 ps margin on extracted routes, and a 457.9 ps bound from ``rst_n`` to the partitions' pins
+     - -138.3 ps
+     - rounds undone; -138.8 ps, 953 endpoints
+     - +9.6 ps
+
+The second trial left hold unmet, and the third changed the placement, which
+moved the top's register tree 12.8 ps later (821.2 against 808.4 ps at SS)
+and with it the beat ports' budgets, so that the beat inputs into the
+composer missed by 88 ps after the tree. Neither was kept. Hold repair that
+spends less setup, and the bound on ``rst_n`` (which the trial showed repair
+then buffers with BUFx12f, 583.2 ps to slice 1's pin), stay open.
+
+Composer budget trial
+---------------------
+
+The composer's whole run missed setup only from ``bist_clear`` into its
+register ``ready`` (-32.0 ps). On the routed top that path, a register and an
+inverter into the composer's pin, met with 197.5 ps to spare, and the top's
+paths into the composer's other control inputs with 58.9 ps
+(``beat_hold``) to 257.2 ps (``bist_start``). A trial (scratch worktree, not
+kept) gave ``bist_start`` and ``bist_clear`` 300 ps in place of 428 ps and laid
+the composer out again: after the tree it read -48.8 ps (against -46.8 ps),
+and routed -53.7 ps in the flow's report (against -43.4 ps), now from
+``beat_hold`` into ``ready`` and on key outputs. The layout of 60a6116 and its
+whole run therefore stand; moving budget between the top and the composer,
+where the top has room, stays open.
+
+Final netlists
+--------------
+
+On the routed layouts (slice of fae1837, composer of 60a6116, top of
+596952a):
+
+* ``make equiv-LEVEL STAGE_LEVEL=route``: every level's routed netlist is
+  equivalent to its synthesized netlist, and that to its RTL (both proofs
+  EQUIVALENT at every level, scan held off).
+* ``make scan-sim-LEVEL SIM_STAGE=6_final``: the slice's 32 chains (376 to
+  399 flops), the composer's 40 (340 to 373) and all 200 chains of the top
+  with its partitions' netlists (59 to 399 flops, 78,195 in all) shift a
+  pattern through and read it back at the far end.
+* ``make xreset-LEVEL SIM_STAGE=6_final``: no control output is unknown after
+  reset at any level (slice 10 control and 5 data outputs, composer 13 and
+  16, top 3 and 5).
+* ``scripts/check_floorplan.py`` on each 6_final.def: utilization slice
+  83.4% and composer 71.7%; SLVT slice 12.9%, composer 17.0%, top 14.7% of
+  cells; channels 9.90 and 9.92 um; aspect ratio 1.145; chains as above; every
+  check passes.

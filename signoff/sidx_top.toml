@@ -68,6 +68,14 @@ lef = "$abstracts/sidx_slice/sidx_slice.lef"
 gds = "build/sidx_slice/6_final.gds"
 lib = { SS = "$abstracts/sidx_slice/sidx_slice_SS.lib", TT = "$abstracts/sidx_slice/sidx_slice_TT.lib", FF = "$abstracts/sidx_slice/sidx_slice_FF.lib" }
 
+# the register port takes 32-bit words at byte addresses, so the two low address bits are not
+# decoded, and only the control register is written, whose bits 0 to 2 (BIST, clear, counter clear)
+# are all the write data that the design reads
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata*"]
+reason = "word registers at byte addresses leave reg_addr[1:0] undecoded, and the only writable register, control, reads reg_wdata[2:0] alone (the 'Option series index interface', section Registers)"
+
 # coverage
 [[coverage.exclude]]
 module = "sidx_top_seq"
