@@ -31,3 +31,19 @@ sidx_slice,setup_slack_ns,-0.110894
 sidx_slice,synth_cells,70022
 sidx_slice,timed_endpoints,86571
 sidx_slice,wire_length_um,1.0308e+06
+sidx_top,bench_cycles,3581
+sidx_top,bench_keys_per_lane_cycle,1
+sidx_top,bench_latency_cycles,16
+sidx_top,cell_area_um2,10461.3
+sidx_top,core_area_um2,248005
+sidx_top,die_area_um2,250166
+sidx_top,excepted_endpoints,926
+sidx_top,exceptions,18
+sidx_top,hold_slack_ns,0.002327
+sidx_top,max_delays_ns,14.0337
+sidx_top,period_ns,0.6779
+sidx_top,power_mw,85.7075
+sidx_top,setup_slack_ns,-0.088129
+sidx_top,synth_cells,44744
+sidx_top,timed_endpoints,79714
+sidx_top,wire_length_um,787470
