@@ -1,7 +1,7 @@
 package sidx_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 2;
   localparam int PORTS = (LANES + 1) / 2;
 
   // scan chains per level

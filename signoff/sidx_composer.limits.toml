@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.15]
+
+# outline at 66% standard-cell utilization in each partition, from the final cell area at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 24000

@@ -73,3 +73,8 @@ min = 0.999
 [[goal]]
 figure = "bench_latency_cycles"
 max = 17
+
+# outline at 66% standard-cell utilization in each partition, from the final cell area at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 268000
