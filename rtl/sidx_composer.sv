@@ -91,6 +91,8 @@ module sidx_composer
   logic [ROB_BITS-1:0]              rob_credit;
   logic                             fifo_room;
   logic                             rob_room;
+  logic                             wide;
+  logic                             pace;
 
   beat_t                            extracted;
   beat_t                            head_beat;
@@ -376,6 +378,19 @@ module sidx_composer
                    < FIFO_COUNT_BITS'(BEAT_FIFO_DEPTH);
   assign rob_room = rob_credit > ROB_BITS'(valid_1) + ROB_BITS'(ready);
 
+  // A beat with more messages than lanes takes two cycles to issue, so ready
+  // drops for one cycle after it is accepted. Otherwise the next beat would
+  // queue behind it and miss the latency bound.
+  always_comb begin
+    logic [2:0] count;
+    count = '0;
+    for (int s = 0; s < 4; s++) begin
+      count = count + 3'(beat_msg_valid[s]);
+    end
+    wide = LANES < 4 && count > 3'(LANES);
+  end
+  assign pace = !(accept && wide);
+
   always_ff @(posedge clk) begin
     if (flush) begin
       retire <= 1'b0;
@@ -385,8 +400,8 @@ module sidx_composer
     end else begin
       retire <= beat_retire;
       rob_credit <= rob_credit - ROB_BITS'(beat_push) + ROB_BITS'(retire);
-      ready <= clear_done && !bist_clear && !beat_hold && fifo_room && rob_room;
-      beat_ready <= clear_done && !bist_clear && !beat_hold && fifo_room && rob_room;
+      ready <= clear_done && !bist_clear && !beat_hold && fifo_room && rob_room && pace;
+      beat_ready <= clear_done && !bist_clear && !beat_hold && fifo_room && rob_room && pace;
     end
   end
 
