@@ -1,5 +1,5 @@
-# outline: wide enough that the top, within its aspect ratio, has a spine tall enough for
-# its wires, and as tall as the two macro stacks and 68% utilization make it
+# outline: as tall as the two macro stacks make it, and as wide as 67% utilization of the room
+# for cells at placement needs; the top's spine follows from the width (doc/floorplan.rst)
 set margin 1.08
 set halo_x 0.5
 set halo_y 0.27
@@ -7,7 +7,7 @@ set root_width 16.72
 set root_height 42.0
 set site_width 0.054
 set row_height 0.27
-set core_width [expr {ceil(59.94 / $site_width) * $site_width}]
+set core_width [expr {ceil(52.06 / $site_width) * $site_width}]
 set core_height [expr {ceil(361.26 / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
