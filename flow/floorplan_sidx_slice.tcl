@@ -77,3 +77,23 @@ set_io_pin_constraint -region [edge_span 0.56 0.60] -pin_names [get_ports {clk r
 set_io_pin_constraint -region [edge_span 0.60 0.86] -pin_names [get_ports {rsp_* alloc_* req_credit*}]
 set_io_pin_constraint -region [edge_span 0.86 0.98] -pin_names [get_ports {bist_* stat_*}]
 place_pins -hor_layers M6 -ver_layers M5
+
+# the request registers stand in the band along the pins, under the request pins: the request
+# budget leaves them 250 ps, and the placer had drawn them 250 um up towards their loads
+set dbu [$block getDbUnitsPerMicron]
+set region [odb::dbRegion_create $block request_band]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round(0.10 * $width * $dbu)}] [expr {round($margin * $dbu)}] \
+    [expr {round(0.62 * $width * $dbu)}] [expr {round(($margin + $band) * $dbu)}]
+set group [odb::dbGroup_create $region request_band]
+set requests 0
+foreach inst [$block getInsts] {
+    if {[string match u_fifo.incoming* [$inst getName]]} {
+        $group addInst $inst
+        incr requests
+    }
+}
+if {$requests == 0} {
+    error "found no request register u_fifo.incoming*"
+}
+puts "request band: $requests registers"

@@ -8,6 +8,9 @@ set_layer_values
 
 # global placement
 global_placement -timing_driven -routability_driven -density 0.72
+# the placer leaves region members where their loads draw them, so they are legalized into
+# their regions before the chains are stitched and the repairs see their wires
+detailed_placement
 
 # scan chains by location; at the top only the scan inputs that no partition
 # takes are its own, and the last of them holds the register port's flops
