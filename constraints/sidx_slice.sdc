@@ -48,6 +48,8 @@ if {$mode eq "shift"} {
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# the library limit, which ports lack, so that repairs keep the pins to the partition edge within it
+set_max_transition 320 [all_outputs]
 
 set outside [at_mean_arrival clk]
 

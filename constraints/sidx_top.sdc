@@ -54,6 +54,8 @@ if {$mode eq "shift"} {
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [get_ports {res_* reg_ack reg_rdata* scan_out*}]
+# the library limit, which ports lack
+set_max_transition 320 [all_outputs]
 # beat_ready drives the feed receive unit beside the west edge, and in shift takes the common load
 if {$mode eq "shift"} {
     set_load 5 [get_ports beat_ready]
@@ -110,6 +112,11 @@ set_false_path -hold -from [get_cells {u_regs.read_data*}] -to [get_clocks reg_c
 # partition, so its wire is bounded to a core cycle and its hold check is dropped
 set_max_delay 677.9 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+# a partition bounds its own part to 220 ps, so where the partitions are timed by their views the
+# top delivers rst_n to their pins within the rest of the cycle; flat timing covers the whole path
+if {[llength [get_lib_cells -quiet */sidx_slice]]} {
+    set_max_delay 457.9 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_composer/rst_n u_slice*/rst_n}]
+}
 # reg_rst_n is asynchronous at the pin and feeds only the register port's reset synchronizer
 set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
