@@ -39,7 +39,8 @@ proc read_libraries {corners} {
         set files {}
         foreach vt {RVT SLVT} {
             foreach group {INVBUF SIMPLE AO OA SEQ} {
-                lappend files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+                # where the kit holds two issues of a library, the first is the one that sign-off reads
+                lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
             }
         }
         # the lvt buffer is the top's specified port driver and is never placed

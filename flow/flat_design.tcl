@@ -38,7 +38,7 @@ foreach macro $sram_masters {
 set library_files {}
 foreach vt {RVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
-        lappend library_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+        lappend library_files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
     }
 }
 lappend library_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_LVT_${corner}_nldm_*.lib*]
