@@ -21,6 +21,7 @@ BENCH_JOBS := 5
 include tools/equiv.mk
 include tools/sim.mk
 include flow/flat.mk
+include flow/handoff.mk
 
 TEST_PARTS := bench flow equiv early floorplan
 TEST_JOBS := 3
@@ -33,6 +34,7 @@ help:
 	@echo "make equiv-LEVEL equivalence of a level's last netlist with its RTL"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     whole sign-off of every level"
+	@echo "make handoff     hand-off views of every level (see README)"
 
 designs:
 	python3 scripts/gen_designs.py
