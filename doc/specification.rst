@@ -14,16 +14,48 @@ roots, expiries and series.
 
 The core clock ``clk`` runs at 1.475 GHz (677.9 ps). The register port runs on
 its own asynchronous ``reg_clk`` at 250 MHz. Ports and registers as seen from
-outside are listed in the interface description (doc/interface.rst); this
-document states the behaviour and the implementation plan.
+outside are listed in the interface description, and BIST and scan in their
+own description. This document states the behaviour and the implementation
+plan.
 
 Sizing parameters
 -----------------
 
-``LANES`` is the number of messages that the composer issues per cycle (2 to
-4). A slice has ``PORTS = (LANES + 1) / 2`` request ports. Both are constants
-of the package ``sidx_pkg``, so that no partition is instantiated with a
-parameter override. There are always four result lanes, one per message slot.
+``LANES`` is the number of messages that the composer issues per cycle, and
+a slice has ``PORTS = (LANES + 1) / 2`` request ports. Both are constants of
+the package ``sidx_pkg``, so that no partition is instantiated with a
+parameter override. ``LANES`` is 2, so each slice has one request port. The
+beat port still carries up to four messages, and there are always four result
+lanes, one per message slot.
+
+The requirements plan four lanes and accept two to four, and the lane count is
+the one whose design comes nearest to 280,000 cells in trial synthesis. Every
+level was synthesized at each count with only ``LANES`` changed (run record
+Lane count). The cells include the SRAM macros and exclude scan, taps and
+repair.
+
+.. list-table:: Synthesized cells by lane count
+   :header-rows: 1
+
+   * - ``LANES``
+     - ``PORTS``
+     - Synthesized cells (top, composer, four slices)
+     - Over 280,000
+   * - 2
+     - 1
+     - 303,268
+     - 8.3%
+   * - 3
+     - 2
+     - 372,316
+     - 33.0%
+   * - 4
+     - 2
+     - 383,004
+     - 36.8%
+
+Two lanes come nearest, so ``LANES`` is 2. Three lanes keep the slice of four
+lanes, since it keeps two ports, and save only in the top and the composer.
 
 Messages
 --------
@@ -119,10 +151,22 @@ Latency and throughput
 ----------------------
 
 A message that meets no conflict on its way has its result sampled by the
-receiver 16 rising edges after the edge that accepted its beat (the limit is
-17). The index sustains one message per lane per cycle when the messages of
-each beat use different root banks and different slices; a beat is then
-accepted every cycle.
+receiver 16 rising edges after the edge that accepted its beat when the beat
+holds at most ``LANES`` (two) messages, and 17 edges after when it holds three
+or four. The limit is 17. The composer issues at most ``LANES`` messages a
+cycle, all of one beat, so a beat of three or four messages issues over two
+cycles. Its later messages run one cycle behind, and the results of a beat
+leave together.
+
+``beat_ready`` is low in the cycle after a beat of three or four messages is
+accepted, so that the next beat reaches the issue stage as that beat finishes
+rather than a cycle behind it. Beats of three or four messages are then
+accepted every other cycle, and beats of one or two messages every cycle.
+
+The index sustains one message per lane per cycle, two messages a cycle, with
+beats of four or of two messages, when the messages that issue in one cycle
+use different root banks and different slices. A beat of one or three
+messages leaves a lane unused in one of its issue cycles.
 
 Underlying and series IDs
 -------------------------
@@ -410,6 +454,11 @@ insert decision take two stages (7 and 8), since one root is compared against
 both ways, 16 stash entries and the bypass, and the decision then orders the
 lanes' inserts; this uses one of the two spare stages of the plan.
 
+A beat of more than ``LANES`` messages issues its later messages one edge
+later (E3), and they load every later register one edge behind the table.
+The beat's results are loaded into the output register at E16 and sampled
+at E17, which uses the second spare stage.
+
 Every SRAM input pin is driven by a register through exactly one logic gate,
 the BIST multiplexer in the SRAM wrapper. Buffers and hold delay cells may be
 added on that path. Every SRAM output goes to a register in the wrapper,
@@ -425,32 +474,40 @@ that cannot issue holds back every younger one. Each FIFO returns credits to
 the stage before it, and is deep enough for its credit loop at full rate, so
 no stall crosses more than one stage.
 
-* Composer issue: a FIFO of beats. ``beat_ready`` is a register. It is high when
-  the composer's beat FIFO and the reorder buffer (32 beats) both have room for
-  every beat that could be accepted before the next update, the tables are
-  clear and ``beat_hold`` is low. Per cycle the issue stage takes messages of
-  the head beat in slot order, at most ``LANES``, stopping at the first message
-  whose root bank is already used this cycle or reserved for a write.
-* Crossbar: a FIFO of 32 messages in the top. The composer issues a message
-  only with a crossbar credit for it, since a message cannot stop between
-  stages 3 and 8. Arriving messages go straight to the slice ports only when
-  the FIFO is empty, every slice has two credits, there is room and there are
-  IDs for four series definitions, and no slice would need a third port;
-  otherwise the cycle's messages enter the FIFO and are taken from it in order
-  from the next cycle. Per cycle the crossbar takes messages in order, at most
-  ``LANES``, stopping at the first whose slice has no free port or no credit
-  left. At most 48 series definitions may be between the crossbar and their
-  result at the output register, which bounds the returned IDs below the 64
-  entries of the return FIFO; the crossbar holds a series definition that
-  would exceed it. The crossbar register holds the cycle's messages once per
+* Composer issue: a FIFO of four beats. ``beat_ready`` is a register. It is
+  high when the composer's beat FIFO and the reorder buffer (32 beats) both
+  have room for every beat that could be accepted before the next update, the
+  tables are clear, ``beat_hold`` is low, and no beat of more than ``LANES``
+  messages is accepted at the edge that loads it. Per cycle the issue stage
+  takes messages of the head beat in slot order, at most ``LANES`` and never
+  from two beats, stopping at the first message whose root bank is already
+  used this cycle or reserved for a write.
+* Crossbar: a FIFO of 32 messages in the top. The composer issues in a cycle
+  only when it holds crossbar credits for ``LANES`` messages, since a message
+  cannot stop between stages 3 and 8. Arriving messages go straight to the
+  slice ports only when the FIFO is empty, every slice has ``PORTS`` credits,
+  there is room and there are IDs for ``LANES`` series definitions, and no
+  slice would need more than ``PORTS`` ports; at two lanes the cycle's two
+  messages must therefore go to different slices. Otherwise the cycle's
+  messages enter the FIFO and are taken from it in order from the next cycle.
+  Per cycle the crossbar takes messages in order, at most ``LANES``, stopping
+  at the first whose slice has no free port or no credit left. At most 48
+  series definitions may be between the crossbar and their result at the
+  output register, which bounds the returned IDs below the 64 entries of the
+  return FIFO; the crossbar holds a series definition that would exceed it. The crossbar register holds the cycle's messages once per
   slice column, and the port multiplexer follows it.
-* Slice issue: a FIFO of messages in each slice. Per cycle the slice takes at
-  most ``PORTS`` messages in order, stopping at the first whose expiry macro or
-  strike bank is used this cycle or reserved for a write.
+* Slice issue: a FIFO of 12 messages in each slice. Per cycle the slice
+  takes at most ``PORTS`` messages (one at two lanes) in order, stopping at
+  the first whose expiry macro or strike bank is used this cycle or reserved
+  for a write, or, for a series definition, whose strike unit still holds an
+  earlier one.
 
-A wait because of a bank, macro or port counts in CONFLICTS, once per wait
-point and cycle. At the crossbar only waits of the FIFO's head window count,
-not the cycle in which arriving messages are put into the FIFO.
+A wait because of a bank, a macro, a slice port or a slice's credit counts in
+CONFLICTS, once per wait point and cycle. At the crossbar only waits of the
+FIFO's head window count, not the cycle in which arriving messages are put
+into the FIFO. A wait for the second issue cycle of a beat, for crossbar
+credits, for the stash hold or for room for series definitions does not
+count.
 
 The protocol models (model/README.rst) fixed these further rules. The
 reorder-buffer entry is taken when the beat is accepted. Returned series IDs
@@ -480,6 +537,13 @@ most one root definition every two cycles: a burst of root definitions on one
 bank meets conflicts, which count in CONFLICTS, and is not bound by the
 latency limit of conflict-free messages. Expiry and series definitions, which
 read their tables in the composer, issue there like lookups.
+
+At two lanes each slice has one request port. Two messages for one slice
+that leave the composer in the same cycle therefore cross the crossbar in two
+cycles. The younger waits at the crossbar for the next cycle, holding back
+every message behind it, and the wait counts in CONFLICTS as a slice port
+conflict. Inside the slice, messages issue one a cycle, so they meet only at
+a reserved write or at a strike unit that holds a series definition.
 
 In the slice each strike macro has its own unit beside it, which decodes and
 compares the macro's row and holds the row for its write, so only narrow match
@@ -561,13 +625,14 @@ Register port reset alone (``reg_rst_n``)
    stays done. Message traffic goes on undisturbed.
 
 A BIST run is started by the BIST_START control bit. The top holds
-``beat_ready`` low, waits until the reorder buffer and the composer are empty,
-sets ``bist_mode`` on every partition, and then starts every partition's BIST
-controller. Each controller runs March C- on all of its macros in parallel
-(10 operations a row: 2,560 cycles for 256-row macros, 640 for the 64-row
-ones) and reports done and pass or fail. When all are done the top drops
-``bist_mode``, clears the tables and the allocator, and accepts beats again.
-STATUS holds the result until the next run.
+``beat_ready`` low, waits until the reorder buffer, the crossbar and the
+composer have held nothing for 16 cycles, sets ``bist_mode`` on every
+partition, and then starts every partition's BIST controller. Each controller
+runs March C- on all of its macros in parallel and reports done and pass or
+fail. When all are done the top drops ``bist_mode``, clears the tables and the
+allocator, and accepts beats again. STATUS holds the result until the next
+run or a core reset. The controllers, the March and the cycle count of a run
+are given in the BIST and scan description (section Memory BIST).
 
 Register port
 -------------
@@ -707,7 +772,8 @@ The composer's ports, with ``L = LANES``:
      - 1, 40, 40
      - scan chains (outputs low until stitching)
 
-The slice's ports, with ``P = PORTS``. Port 0 is older than port 1 in a cycle.
+The slice's ports, with ``P = PORTS`` (1 at two lanes). Where a slice has two
+ports, port 0 is older than port 1 in a cycle.
 
 .. list-table:: ``sidx_slice`` ports
    :header-rows: 1
@@ -789,7 +855,9 @@ Full scan replaces every flip-flop with a scan flip-flop after the floorplan
 and stitches chains by location after global placement: at most 400 flip-flops
 a chain, within one partition and one clock domain, never ending on a
 synchronizer's first stage. The scan ports stand in the RTL of every level,
-outputs tied low until stitching. Shift runs at 200 MHz with ``scan_en`` high.
+outputs tied low until stitching. Shift runs at 200 MHz with ``scan_en`` high,
+and the top's last chain (199) holds its ``reg_clk`` flip-flops. The chains,
+their checks and the shift simulation are described in BIST and scan.
 
 RTL freeze
 ----------
