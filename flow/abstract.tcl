@@ -27,7 +27,15 @@ if {$stage eq "6_final"} {
     set ::clock_tree_built 1
     read_sdc $build/abstract.sdc
     set_propagated_clock [all_clocks]
+
+    # the mean arrival at the registers, which the port budgets count from, for the top's feed of the clk pin
+    if {$corner eq "SS"} {
+        set record [open $build/${level}_insertion.txt w]
+        puts $record [format %.1f [mean_clock_arrival clk]]
+        close $record
+    }
 } else {
+    file delete -force $build/${level}_insertion.txt
     read_sdc $build/abstract.sdc
     estimate_parasitics -placement
 }

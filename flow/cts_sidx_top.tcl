@@ -1,7 +1,19 @@
 # The partitions clock their registers one insertion after their clk pins, so the top feeds those
 # pins ahead of its own registers by the same amount. Each pin gets a chain of repeaters of its own
-# from a split beside the clk port, and the top's register tree waits behind pad buffers.
-set partition_insertion $insertion_target
+# from a split beside the clk port, and the top's register tree waits behind pad buffers. A routed
+# partition's insertion is the mean arrival that its view was written at; a placed one has only the target.
+set partition_insertion {}
+foreach partition $partitions {
+    set record $abstracts/$partition/${partition}_insertion.txt
+    if {[file exists $record]} {
+        set file [open $record]
+        dict set partition_insertion $partition [string trim [read $file]]
+        close $file
+    } else {
+        dict set partition_insertion $partition $insertion_target
+    }
+    puts [format "%s registers %.1f ps after its clk pin" $partition [dict get $partition_insertion $partition]]
+}
 set feed_step 100.0
 set feed_cell BUFx12f_ASAP7_75t_R
 set pad_cell BUFx4_ASAP7_75t_R
@@ -88,12 +100,15 @@ proc feed_partitions {instances} {
     }
     estimate_parasitics -placement
 
-    # chains that arrive early get buffers at their head until they stand within half a stage
-    # of the latest chain as first built
+    # chains whose partition's registers come early get buffers at their head until they stand
+    # within the tolerance of the latest as first built
     set arrivals {}
+    set insertions {}
     dict for {name head} $heads {
-        dict set arrivals $name [clock_arrival_at $name/clk func_SS]
-        puts [format "partition clk pin %s at %.1f ps as built" $name [dict get $arrivals $name]]
+        set insertion [dict get $partition_insertion [[[ord::get_db_block] findInst $name] getMaster] getName]]
+        dict set insertions $name $insertion
+        dict set arrivals $name [expr {[clock_arrival_at $name/clk func_SS] + $insertion}]
+        puts [format "partition %s registers at %.1f ps as built" $name [dict get $arrivals $name]]
     }
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     for {set round 0} {$round < 20} {incr round} {
@@ -111,16 +126,15 @@ proc feed_partitions {instances} {
         }
         estimate_parasitics -placement
         dict for {name head} $heads {
-            dict set arrivals $name [clock_arrival_at $name/clk func_SS]
+            dict set arrivals $name [expr {[clock_arrival_at $name/clk func_SS] + [dict get $insertions $name]}]
         }
     }
     dict for {name time} $arrivals {
-        puts [format "partition clk pin %s at %.1f ps" $name $time]
+        puts [format "partition %s registers at %.1f ps" $name $time]
     }
-    set feed [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 
-    # the register tree waits for the partitions' insertion
-    set target [expr {$feed + $partition_insertion}]
+    # the register tree waits for the partitions' registers
+    set target [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
     set pads {}
     set insertion [mean_clock_arrival clk func_SS]
     puts [format "top registers at %.1f ps, partition registers at about %.1f ps" $insertion $target]

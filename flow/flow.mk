@@ -41,7 +41,8 @@ build/%/floorplan.stamp: build/%/synth.v FORCE
 	    "$(LAYOUT_VERSION)"
 
 # the top's stages time the partitions by their views, which change without moving a pin
-partition_views = $(if $(filter sidx_top,$(1)),$(foreach partition,$(PARTITIONS),$(foreach corner,SS FF TT,$(ABSTRACTS)/$(partition)/$(partition)_$(corner).lib)))
+partition_views = $(if $(filter sidx_top,$(1)),$(foreach partition,$(PARTITIONS),$(foreach corner,SS FF TT,$(ABSTRACTS)/$(partition)/$(partition)_$(corner).lib) \
+    $(wildcard $(ABSTRACTS)/$(partition)/$(partition)_insertion.txt)))
 
 build/%/place.stamp: build/%/2_floorplan.odb FORCE
 	@python3 scripts/stamp.py $@ build/$*/2_floorplan.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl tools/layout_hooks.tcl \
