@@ -1,4 +1,4 @@
-# gate-level scan shift and four-state reset simulations
+# gate-level scan shift, four-state reset and memory BIST simulations
 # runs on its own (make -f tools/sim.mk TARGET) or included by the top Makefile
 
 SIM_LEVELS := sidx_slice sidx_composer sidx_top
@@ -29,11 +29,11 @@ POPPY_NETLIST := $(POPPY) -nospecify -v $(SIM_CELLS)
 
 # a run passes only with exit 0 and its own closing line of no failures
 define sim_verdict
-	@grep -E '^(scan|xreset) |^[0-9]+ passed' $(1) | tail -2
+	@grep -E '^(scan|xreset|bist) |^[0-9]+ passed' $(1) | tail -2
 	@grep -q -E '^[0-9]+ passed, 0 failed' $(1)
 endef
 
-.PHONY: sim-cells $(SIM_LEVELS:%=scan-sim-%) $(SIM_LEVELS:%=xreset-%) xreset-rtl
+.PHONY: sim-cells $(SIM_LEVELS:%=scan-sim-%) $(SIM_LEVELS:%=xreset-%) xreset-rtl bist-sim
 
 sim-cells: $(SIM_CELLS)
 $(SIM_CELLS): scripts/gen_cell_library.py
@@ -66,3 +66,20 @@ xreset-rtl:
 	    $(SIM_MODELS) tb/xreset/sidx_xreset_tb.sv > $(SIM_OUT)/rtl/xreset.log 2>&1; \
 	    status=$$?; tail -1 $(SIM_OUT)/rtl/xreset.log; [ $$status -eq 0 ] || { grep -m 20 FAIL $(SIM_OUT)/rtl/xreset.log; exit 1; }
 	$(call sim_verdict,$(SIM_OUT)/rtl/xreset.log)
+
+# BIST from the register port on the top with its partitions: a clean March C- pass, then
+# one stuck bit at a time in a strike, a composer and an expiry macro. BIST_SIM_ARGS takes
+# plusargs for other runs: +plant_unexpected=u_slice1.u_expiry2 must fail, and +every_macro
+# adds a run with a stuck bit in each macro in turn
+BIST_SIM_ARGS ?=
+BIST_SIM_FILES := tb/bist/sidx_march_watch.sv tb/bist/sidx_bist_tb.sv
+
+bist-sim: $(SIM_CELLS)
+	@mkdir -p $(SIM_OUT)/bist
+	python3 tb/bist/bist_macros.py $(SIM_NETLISTS_sidx_top) --include $(SIM_OUT)/bist/sidx_bist_macros.svh \
+	    > $(SIM_OUT)/bist/macros.txt || { tail -5 $(SIM_OUT)/bist/macros.txt; exit 1; }
+	@tail -1 $(SIM_OUT)/bist/macros.txt
+	$(SIM_TIMED) $(POPPY_NETLIST) --top sidx_bist_tb +incdir+$(SIM_OUT)/bist \
+	    $(SIM_NETLISTS_sidx_top) $(SIM_MODELS) $(BIST_SIM_FILES) $(BIST_SIM_ARGS) > $(SIM_OUT)/bist/bist.log 2>&1; \
+	    status=$$?; tail -1 $(SIM_OUT)/bist/bist.log; [ $$status -eq 0 ] || { grep -m 20 FAIL $(SIM_OUT)/bist/bist.log; exit 1; }
+	$(call sim_verdict,$(SIM_OUT)/bist/bist.log)
