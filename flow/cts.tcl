@@ -9,6 +9,38 @@ bar_cells
 set_layer_values
 set block [ord::get_db_block]
 
+# the one gate in front of each sram input stays as placed, since repair on the routes had
+# rebuilt one such gate into two levels of logic
+set kept_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "clk" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        for {set step 0} {$step < 32} {incr step} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set gate [$driver getInst]
+            set master [[$gate getMaster] getName]
+            if {![regexp {^(BUF|INV|HB)} $master]} {
+                if {![$gate isDoNotTouch] && ![[$gate getMaster] isSequential]} {
+                    $gate setDoNotTouch 1
+                    incr kept_gates
+                }
+                break
+            }
+            set net [[$gate findITerm A] getNet]
+        }
+    }
+}
+puts "kept $kept_gates gates in front of the sram inputs"
+
 # insertion target, the same in every partition: mean arrival at the registers at the slow corner
 set insertion_target 410.0
 set insertion_tolerance 15.0
