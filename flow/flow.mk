@@ -14,7 +14,7 @@ STAGE_FILES := place:3_place cts:4_cts route:5_route
 stage_file = $(patsubst $(1):%,%,$(filter $(1):%,$(STAGE_FILES)))
 TIMED = /usr/bin/time -f 'elapsed %e s, peak %M kB'
 
-.PHONY: FORCE $(PARTITIONS:%=abstract-%) $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) route-$(level) check-$(level)) \
+.PHONY: FORCE $(PARTITIONS:%=abstract-%) $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) cts-$(level) route-$(level) eco-$(level) check-$(level)) \
     $(foreach level,$(LEVELS),$(foreach stage,place cts route,check-flow-$(level)-$(stage)))
 
 $(LEVELS:%=synth-%): synth-%: build/%/synth.v
@@ -23,6 +23,7 @@ $(LEVELS:%=place-%): place-%: build/%/3_place.odb build/%/3_place_timing_func.tx
     build/%/3_place_congestion.log
 $(LEVELS:%=cts-%): cts-%: build/%/4_cts.odb
 $(LEVELS:%=route-%): route-%: build/%/5_route.odb build/%/6_final.gds
+$(LEVELS:%=eco-%): eco-%: build/%/6_final.odb
 $(LEVELS:%=check-%): check-%: build/%/3_place.odb
 	python3 scripts/check_floorplan.py --level $* build/$*/3_place.def
 
@@ -52,6 +53,10 @@ build/%/cts.stamp: build/%/3_place.odb FORCE
 	@python3 scripts/stamp.py $@ build/$*/3_place.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/scenes.tcl flow/cts.tcl $(wildcard flow/cts_$*.tcl) tools/layout_hooks.tcl \
 	    $(call partition_views,$*) "$(LAYOUT_VERSION)"
 
+build/%/eco.stamp: build/%/5_route.odb FORCE
+	@python3 scripts/stamp.py $@ build/$*/5_route.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/scenes.tcl flow/eco.tcl tools/layout_hooks.tcl \
+	    $(call partition_views,$*) "$(LAYOUT_VERSION)"
+
 build/%/route.stamp: build/%/4_cts.odb FORCE
 	@python3 scripts/stamp.py $@ build/$*/4_cts.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/scenes.tcl flow/route.tcl $(wildcard flow/route_$*.tcl) tools/layout_hooks.tcl \
 	    $(call partition_views,$*) "$(LAYOUT_VERSION)"
@@ -59,7 +64,7 @@ build/%/route.stamp: build/%/4_cts.odb FORCE
 # the partitions' abstracts come from the final layout, or from the placed one where the top
 # is to start before the partitions are routed (continuous integration)
 export ABSTRACT_STAGE ?= 6_final
-ABSTRACT_SOURCE := $(if $(filter 6_final,$(ABSTRACT_STAGE)),5_route,$(ABSTRACT_STAGE))
+ABSTRACT_SOURCE := $(ABSTRACT_STAGE)
 build/%/abstract.stamp: build/%/$(ABSTRACT_SOURCE).odb FORCE
 	@python3 scripts/stamp.py $@ build/$*/$(ABSTRACT_STAGE).def constraints/$*.sdc $(STAGE_SCRIPTS) flow/abstract.tcl "$(LAYOUT_VERSION)" $(ABSTRACT_STAGE)
 
@@ -98,12 +103,16 @@ build/%/4_cts.odb: build/%/cts.stamp
 build/%/5_route.odb: build/%/route.stamp
 	LEVEL=$* $(TIMED) $(LAY_OUT) flow/route.tcl > build/$*/route.log 2>&1 || (tail -20 build/$*/route.log; false)
 
+# the ECO stage on the routed layout, which also lays the fillers
+build/%/6_final.odb: build/%/eco.stamp
+	LEVEL=$* $(TIMED) $(LAY_OUT) flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; false)
+
 # the final layout in GDS, each cell from its own layout; the top takes the partitions' GDS as well
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SRAMS:%=$(PLATFORM)/lef/%.lef)
 LAYOUT_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
-build/%/6_final.gds: build/%/5_route.odb flow/merge_gds.py
+build/%/6_final.gds: build/%/6_final.odb flow/merge_gds.py
 	python3 flow/merge_gds.py build/$*/6_final.def $@.part --lyt $(PLATFORM)/KLayout/asap7.lyt --empty fakeram \
 	    $(foreach file,$(LAYOUT_LEFS),--lef $(file)) $(foreach file,$(LAYOUT_GDS),--gds $(file)) \
 	    $(if $(filter sidx_top,$*),$(foreach partition,$(PARTITIONS),--lef $(ABSTRACTS)/$(partition)/$(partition).lef --gds build/$(partition)/6_final.gds)) \
@@ -135,7 +144,7 @@ $(foreach level,$(LEVELS),$(foreach pair,$(STAGE_FILES), \
 build/sidx_top/floorplan.stamp: $(foreach partition,$(PARTITIONS),$(ABSTRACTS)/$(partition)/$(partition).lef)
 
 .PRECIOUS: build/%/synth.stamp build/%/floorplan.stamp build/%/place.stamp build/%/cts.stamp build/%/route.stamp build/%/abstract.stamp \
-    build/%/synth.v build/%/2_floorplan.odb build/%/3_place.odb build/%/4_cts.odb build/%/5_route.odb
+    build/%/synth.v build/%/2_floorplan.odb build/%/3_place.odb build/%/4_cts.odb build/%/5_route.odb build/%/eco.stamp build/%/6_final.odb
 
 # the top's supply feed points for sign-off, a bump pad on every M9 strap every 40 um, taken from
 # its final layout into a file of sign-off settings that is committed with this generator

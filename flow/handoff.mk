@@ -23,14 +23,14 @@ $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_FROM)/$(1)/6_final.gds
 	mv $$@.part $$@
 
 # the final netlist is written with the routed database
-$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_FROM)/$(1)/5_route.odb
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF_FROM)/$(1)/6_final.odb
 	mkdir -p $$(@D)
 	cp $(HANDOFF_FROM)/$(1)/6_final.v $$@.part
 	mv $$@.part $$@
 
 # one session a corner, so that no view takes another corner's delays. The slow corner goes
 # first, since its session extracts the parasitics that the others read
-$(call handoff_timing_views,$(1)) &: $(HANDOFF_FROM)/$(1)/5_route.odb flow/handoff.tcl $(STAGE_SCRIPTS) constraints/$(1).sdc \
+$(call handoff_timing_views,$(1)) &: $(HANDOFF_FROM)/$(1)/6_final.odb flow/handoff.tcl $(STAGE_SCRIPTS) constraints/$(1).sdc \
     $(SRAM_VIEWS) $(call handoff_partition_views,$(1))
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/work/$(1)
 	for corner in $(HANDOFF_CORNERS); do \

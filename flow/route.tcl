@@ -61,10 +61,3 @@ if {[info commands repair_routed] ne "" && $violations == 0} {
     repair_routed $platform/rcx_patterns.rules $build/5_route_drc.rpt
 }
 save_stage 5_route
-
-# plain fillers in every gap, of both threshold voltages, since decap cells placed after routing
-# can break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
-check_placement -verbose
-save_stage 6_final

@@ -1,0 +1,27 @@
+source flow/common.tcl
+source flow/scenes.tcl
+
+read_libraries SS
+read_libraries FF
+read_db $build/5_route.odb
+set ::clock_tree_built 1
+read_scenes
+bar_cells
+set_layer_values
+set_propagated_clock [all_clocks]
+if {[info exists repair_settings]} {
+    set_opt_config {*}$repair_settings
+}
+
+# the last setup, hold and limit violations, repaired on the extracted routes in rounds that
+# route and extract again, where the tools give a way to
+if {[info commands repair_eco] ne ""} {
+    repair_eco $platform/rcx_patterns.rules $build/6_eco_drc.rpt
+}
+
+# plain fillers in every gap, of both threshold voltages, since decap cells placed after routing
+# can break spacing to the wires
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+save_stage 6_final
