@@ -1,6 +1,10 @@
 source flow/common.tcl
 source flow/scenes.tcl
 
+if {[info exists ::env(ECO_HOOKS)]} {
+    source $::env(ECO_HOOKS)
+}
+
 read_libraries SS
 read_libraries FF
 read_db $build/5_route.odb

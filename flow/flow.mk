@@ -54,7 +54,7 @@ build/%/cts.stamp: build/%/3_place.odb FORCE
 	    $(call partition_views,$*) "$(LAYOUT_VERSION)"
 
 build/%/eco.stamp: build/%/5_route.odb FORCE
-	@python3 scripts/stamp.py $@ build/$*/5_route.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/scenes.tcl flow/eco.tcl tools/layout_hooks.tcl \
+	@python3 scripts/stamp.py $@ build/$*/5_route.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/scenes.tcl flow/eco.tcl tools/layout_hooks.tcl $(ECO_HOOKS_FILE) \
 	    $(call partition_views,$*) "$(LAYOUT_VERSION)"
 
 build/%/route.stamp: build/%/4_cts.odb FORCE
@@ -105,7 +105,7 @@ build/%/5_route.odb: build/%/route.stamp
 
 # the ECO stage on the routed layout, which also lays the fillers
 build/%/6_final.odb: build/%/eco.stamp
-	LEVEL=$* $(TIMED) $(LAY_OUT) flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; false)
+	LEVEL=$* $(TIMED) $(LAY_OUT_ECO) flow/eco.tcl > build/$*/eco.log 2>&1 || (tail -20 build/$*/eco.log; false)
 
 # the final layout in GDS, each cell from its own layout; the top takes the partitions' GDS as well
 PLATFORM := $(FLOW_HOME)/platforms/asap7
