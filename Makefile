@@ -26,7 +26,7 @@ include flow/handoff.mk
 TEST_PARTS := bench flow equiv early floorplan
 TEST_JOBS := 3
 
-.PHONY: help test designs model signoff lock place-all $(TEST_PARTS:%=test-%)
+.PHONY: help test designs model signoff signoff-layouts lock place-all $(TEST_PARTS:%=test-%)
 
 help:
 	@echo "make test        continuous-integration checks (see README)"
@@ -78,9 +78,23 @@ test-equiv: $(LEVELS:%=equiv-%)
 test-early: $(LEVELS:%=early-%)
 test-floorplan: $(LEVELS:%=check-%)
 
-# whole sign-off of each level, partitions first, one at a time; each records its figures in runs/signoff.csv
+# the whole sign-off: every level to GDS, the ECO stage included, the partitions' abstracts and the
+# top's supply feed, then the whole run of each level (partitions first, one at a time, each
+# recording its figures in runs/signoff.csv), flat timing and the project's own checks of the
+# final layouts. Every step runs even after one has failed, and the target fails if any did
 SIGNOFF_RUN_OUT := build/signoff-run
-signoff:
+SIGNOFF_JOBS := 8
+signoff-layouts: $(foreach level,$(LEVELS),build/$(level)/6_final.gds) $(PARTITIONS:%=abstract-%) power-sources
+signoff: signoff-layouts
+	@failed=0; \
 	for level in sidx_composer sidx_slice sidx_top; do \
-	    signoff run signoff/$$level.toml -j 8 --record --out $(SIGNOFF_RUN_OUT)/$$level 2>&1 | tee $(SIGNOFF_RUN_OUT)-$$level.log; \
-	done
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_RUN_OUT)/$$level 2>&1 | tee $(SIGNOFF_RUN_OUT)-$$level.log; \
+	    grep -q '^SIGNOFF PASS' $(SIGNOFF_RUN_OUT)-$$level.log || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing clock-report || failed=1; \
+	for level in $(LEVELS); do \
+	    python3 scripts/check_floorplan.py --level $$level build/$$level/6_final.def || failed=1; \
+	    $(MAKE) --no-print-directory scan-sim-$$level xreset-$$level SIM_STAGE=6_final || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory bist-sim SIM_STAGE=6_final || failed=1; \
+	exit $$failed
