@@ -18,8 +18,13 @@ foreach inst [$block getInsts] {
             dict set nets [[$iterm getMTerm] getName] $net
         }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set inst [odb::dbInst_create $block $scan $name]
+    # a flop in a placement region stays in it
+    if {$group ne "NULL"} {
+        $group addInst $inst
+    }
     dict for {pin net} $nets {
         [$inst findITerm $pin] connect $net
     }
