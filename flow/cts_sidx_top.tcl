@@ -105,7 +105,7 @@ proc feed_partitions {instances} {
     set arrivals {}
     set insertions {}
     dict for {name head} $heads {
-        set insertion [dict get $partition_insertion [[[ord::get_db_block] findInst $name] getMaster] getName]]
+        set insertion [dict get $partition_insertion [[[[ord::get_db_block] findInst $name] getMaster] getName]]
         dict set insertions $name $insertion
         dict set arrivals $name [expr {[clock_arrival_at $name/clk func_SS] + $insertion}]
         puts [format "partition %s registers at %.1f ps as built" $name [dict get $arrivals $name]]
