@@ -23,15 +23,15 @@ separate the partitions.
      - 187.38 x 235.98
      - 185.22 x 233.82
      - 28,696 um2
-     - 14,512 um2
+     - 14,612 um2
    * - composer
-     - 62.10 x 363.42
-     - 59.94 x 361.26
+     - 54.27 x 363.42
+     - 52.11 x 361.26
      - 5,618 um2
-     - 16,036 um2
+     - 13,207 um2
    * - top
-     - 467.48 x 535.14
-     - 465.32 x 532.98
+     - 459.65 x 526.23
+     - 457.49 x 524.07
      - partitions
      - spine, channels, edge strips and the corners beside the composer
 
@@ -105,8 +105,17 @@ height is the two slice rows, the strips and the spine, and the spine is as
 tall as an aspect ratio of 1.145 lets it be (1.15 is the limit), since it is
 the only place where the top's wires run horizontally. The composer's width
 therefore buys spine: each micron of it gives 1.145 um of spine, and the
-composer is 62.10 um wide and only as tall as its two macro stacks and its
-room for cells make it (runs/top-spine.rst).
+composer is only as tall as its two macro stacks and its room for cells make
+it (runs/top-spine.rst).
+
+The spine is sized from the number of top nets that span each vertical cut of
+the die (``flow/cut_count.tcl``, every 10 um, from the nets' terminals on the
+placed top). On the placed four-lane top of a4fe3fd the count peaked at 1,800
+nets, about 34.4 nets for each micron of its 52.38 um spine, and that top
+routed with no global-route overflow. At two lanes the count on the placed
+top of 839cd40 peaks at 1,366 nets (x = 350 um, over the east slice column),
+and the composer's width gives a spine of 43.47 um, 31.4 nets a micron. The
+die is then 459.65 x 526.23 um.
 
 Slice
 -----
@@ -178,11 +187,15 @@ M3 and M5, and the detailed route did not close (runs/composer-route.rst).
 
 The composer was first as tall as the die less the two edge strips, 44.82 um
 wide, which left the top a spine of 31.3 um; the top's global route then
-overflowed there (runs/top-spine.rst). It is now 62.10 um wide, which lets
-the top be 1.145 times as tall as wide with a spine of 52.4 um, and 363.42 um
-tall, which gives its cells 16,036 um2 (66.9% at placement). The two macro
-stacks take 338 um of that height, so the middle between them is 23.6 um
-high and the logic column beside the stacks 42.7 um wide.
+overflowed there (runs/top-spine.rst). At four lanes it was made 62.10 um
+wide, which let the top be 1.145 times as tall as wide with a spine of
+52.4 um. At two lanes (runs/lane-count.rst) its synthesized cell area fell
+from 9,001 to 7,459 um2 outside the macros, and at the growth of 1.19 seen
+from synthesis to placement it needs about 8,900 um2 placed. Its room for
+cells is therefore set for 67% at placement, 13,207 um2, which at the same
+height of 363.42 um makes it 54.27 um wide. It placed at 67.2% and routed at
+73.2%. The two macro stacks take 338 um of the height, so the middle between
+them is 23.6 um high and the logic column beside the stacks 34.9 um wide.
 
 Top
 ---
@@ -195,13 +208,13 @@ Top
    * - edge strips
      - 5.4 um on every side
    * - composer
-     - 62.10 um wide and 363.42 um tall, centred on the spine
+     - 54.27 um wide and 363.42 um tall, centred on the spine
    * - channel between the composer and the slices
      - 9.9 um, where ``clk`` and ``rst_n`` rise from the south edge
    * - slice columns
      - 187.38 um each, with a 9.9 um channel between them
    * - slice rows
-     - 235.98 um each, with the 52.38 um spine between them
+     - 235.98 um each, with the 43.47 um spine between them
 
 Over a partition the top routes on M7 only, which is vertical, so no top net
 crosses the composer from west to east. The beat pins therefore face the
