@@ -193,7 +193,7 @@ wide, which let the top be 1.145 times as tall as wide with a spine of
 from 9,001 to 7,459 um2 outside the macros, and at the growth of 1.19 seen
 from synthesis to placement it needs about 8,900 um2 placed. Its room for
 cells is therefore set for 67% at placement, 13,207 um2, which at the same
-height of 363.42 um makes it 54.27 um wide. It placed at 67.2% and routed at
+height of 363.42 um makes it 54.27 um wide. It placed at 67.3% and routed at
 73.2%. The two macro stacks take 338 um of the height, so the middle between
 them is 23.6 um high and the logic column beside the stacks 34.9 um wide.
 

@@ -862,13 +862,17 @@ their checks and the shift simulation are described in BIST and scan.
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at 004253e, the last commit that changed
-``rtl/``. From here on an RTL change needs a reason from a sign-off or flow
-report, a review finding or a failing test, named in its commit. The
-outlines below join the limits with the freeze; they are those of 60a6116,
-where the composer was made wider and shorter so that the top's spine could
-carry its wires (runs/top-spine.rst). Each partition's outline gives its
-standard cells at least 66% of the core area outside the macros.
+The RTL was first frozen at 004253e with four lanes. Trial synthesis at two
+and three lanes then showed two lanes nearest the plan's 280,000 cells
+(runs/lane-count.rst), which is the reason for the RTL change after that
+freeze: ``LANES`` became 2 (271f624), and the composer's ready now drops for
+one cycle after a beat that needs two issue cycles (a1abab6). The RTL is frozen
+again at a1abab6, the last commit that changed ``rtl/``. From here on an RTL
+change needs a reason from a sign-off or flow report, a review finding or a
+failing test, named in its commit. The outlines below are set by the interval
+method of the floorplan document at 66% to 68% standard-cell utilization at
+placement. The slice keeps its outline, which its macros set, and places at
+67.7%; the composer is narrower; the top follows from the two.
 
 .. list-table:: Outlines at the freeze
    :header-rows: 1
@@ -880,13 +884,13 @@ standard cells at least 66% of the core area outside the macros.
    * - ``sidx_slice``
      - 187.38 x 235.98 um
      - 44,218 um2
-     - 79.5%, 83.4%
+     - 67.7%, 72.5%
    * - ``sidx_composer``
-     - 62.10 x 363.42 um
-     - 22,568 um2
-     - 66.9%, 71.7%
+     - 54.27 x 363.42 um
+     - 19,723 um2
+     - 67.3%, 73.2%
    * - ``sidx_top``
-     - 467.48 x 535.14 um
-     - 250,166 um2
+     - 459.65 x 526.23 um
+     - 241,881 um2
      - aspect ratio 1.145; channels 9.90 um between the slice columns and
-       9.92 um beside the composer; spine 52.38 um
+       beside the composer; spine 43.47 um
