@@ -119,6 +119,9 @@ build/%/6_final.gds: build/%/6_final.odb flow/merge_gds.py
 	    > build/$*/gds.log 2>&1 || (tail -20 build/$*/gds.log; false)
 	mv $@.part $@
 
+# the top merges the partitions' final GDS
+build/sidx_top/6_final.gds: $(foreach partition,$(PARTITIONS),build/$(partition)/6_final.gds)
+
 # timing of a stage in one mode, with its constraint gaps, and the layout checks of a stage
 define report_rules
 build/%/$(1)_timing_$(2).txt: build/%/$(1).odb flow/report_timing.tcl
