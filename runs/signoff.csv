@@ -1,20 +1,17 @@
 name,figure,value
-sidx_composer,bench_cycles,3581
-sidx_composer,bench_keys_per_lane_cycle,1
-sidx_composer,bench_latency_cycles,16
-sidx_composer,cell_area_um2,11393.4
-sidx_composer,core_area_um2,21653.9
-sidx_composer,die_area_um2,22568.4
+sidx_composer,bench_cycles,2354
+sidx_composer,cell_area_um2,9569.48
+sidx_composer,core_area_um2,18825.3
+sidx_composer,die_area_um2,19722.8
 sidx_composer,excepted_endpoints,166
 sidx_composer,exceptions,8
-sidx_composer,hold_slack_ns,0.007438
+sidx_composer,hold_slack_ns,0.004443
 sidx_composer,max_delays_ns,0.22
 sidx_composer,period_ns,0.6779
-sidx_composer,power_mw,60.7494
-sidx_composer,setup_slack_ns,-0.031978
-sidx_composer,synth_cells,58079
-sidx_composer,timed_endpoints,92704
-sidx_composer,wire_length_um,686681
+sidx_composer,setup_slack_ns,0.005062
+sidx_composer,synth_cells,47250
+sidx_composer,timed_endpoints,79027
+sidx_composer,wire_length_um,555350
 sidx_slice,bench_cycles,3581
 sidx_slice,bench_keys_per_lane_cycle,1
 sidx_slice,bench_latency_cycles,16
