@@ -1,6 +1,7 @@
 package sidx_model_pkg;
 
   import sidx_hash_pkg::*;
+  import sidx_pkg::LANES;
 
   localparam int UNDERLYINGS = 1024;
   localparam int SERIES_IDS = 16384;
@@ -189,6 +190,24 @@ package sidx_model_pkg;
       accept_cycle = 0;
       result_cycle = 0;
       label = "";
+    endfunction
+
+    // the composer issues LANES messages of a beat a cycle, in slot order
+    function int messages();
+      return $countones(msg_valid);
+    endfunction
+
+    function int issue_cycles();
+      return (messages() + LANES - 1) / LANES;
+    endfunction
+
+    function int issue_cycle(int slot);
+      int rank;
+      rank = 0;
+      for (int s = 0; s < slot; s++) begin
+        rank += int'(msg_valid[s]);
+      end
+      return rank / LANES;
     endfunction
 
     function sidx_message_t message(int slot);

@@ -1,5 +1,8 @@
 package sidx_tb_pkg;
 
+  import sidx_pkg::LANES;
+  import sidx_pkg::PORTS;
+  import sidx_pkg::ROOT_QUEUE_DEPTH;
   import sidx_hash_pkg::*;
   import sidx_model_pkg::*;
   import sidx_fault_pkg::*;
@@ -9,6 +12,9 @@ package sidx_tb_pkg;
 
   localparam int LATENCY_LIMIT = 17;
   localparam int STAGES = 16;
+
+  // issue cycles of a beat of four messages
+  localparam int BEAT_CYCLES = (4 + LANES - 1) / LANES;
   localparam int ROOT_HOLD = 1;
   localparam int ROOT_WRITE = 5;
   localparam int STRIKE_WRITE = 5;
@@ -341,7 +347,9 @@ package sidx_tb_pkg;
     longint     window_offer_cycles;
     longint     window_results;
     int         window_latency_max;
+    int         window_stage_latency;
     longint     stall_cycles;
+    longint     pace_cycle;
     int         reset_edges;
     int         reg_reset_edges;
     int         core_reset_reg_edges;
@@ -450,7 +458,7 @@ package sidx_tb_pkg;
           if (offering && offered.window) begin
             window_offer_cycles++;
           end
-          if (offering && !beat_ready_now) begin
+          if (offering && !beat_ready_now && cycle != pace_cycle) begin
             stall_cycles++;
           end
           check_results();
@@ -497,12 +505,22 @@ package sidx_tb_pkg;
       end
       model.accept(offered);
       accepted_beats++;
+
+      // a beat of more messages than lanes keeps beat_ready low for the next cycle
+      if (offered.issue_cycles() > 1) begin
+        pace_cycle = cycle + 1;
+      end
       if (outstanding.size() == 0) begin
         last_progress = cycle;
       end
       if (offered.msg_valid != 0) begin
         outstanding.push_back(offered);
       end
+    endfunction
+
+    // the stage table's latency, one more for each further issue cycle of the beat
+    function int stage_latency(sidx_beat beat);
+      return STAGES + beat.issue_cycles() - 1;
     endfunction
 
     function void check_results();
@@ -550,9 +568,15 @@ package sidx_tb_pkg;
         end
       end
       if (beat.window) begin
+        if (beat.bounded && latency != stage_latency(beat)) begin
+          fail($sformatf("beat %s: latency %0d edges, the stage table gives %0d", beat.label, latency, stage_latency(beat)));
+        end
         window_results += $countones(beat.msg_valid);
         if (latency > window_latency_max) begin
           window_latency_max = latency;
+        end
+        if (stage_latency(beat) > window_stage_latency) begin
+          window_stage_latency = stage_latency(beat);
         end
       end
     endfunction
@@ -718,6 +742,13 @@ package sidx_tb_pkg;
 
     function void send(sidx_beat beat);
       pending.push_back(beat);
+    endfunction
+
+    // key on the given port of its slice, the slice's other ports taken by the companion, in one issue cycle
+    function void on_port(sidx_beat beat, int port, bit [1:0] kind, sidx_key_t key, sidx_key_t companion);
+      for (int p = 0; p < PORTS; p++) begin
+        message(beat, p, (p == port) ? kind : LOOKUP, (p == port) ? key : companion);
+      end
     endfunction
 
     // a beat of one message
@@ -892,7 +923,8 @@ package sidx_tb_pkg;
       return root;
     endfunction
 
-    // write history per slice and root bank, to keep full-rate streams free of bank conflicts
+    // writes and holds by issue cycle of the composer, which the slices share, since a message reaches its slice
+    // a fixed number of cycles after its issue
     function void history_clear();
       for (int slice = 0; slice < 4; slice++) begin
         history_strike[slice].delete();
@@ -901,45 +933,99 @@ package sidx_tb_pkg;
       history_root.delete();
     endfunction
 
-    // root bank hold and write
-    function bit root_bank_free(int bank);
-      int size;
-      size = history_root.size();
-      if (size >= ROOT_HOLD && history_root[size - ROOT_HOLD][bank]) begin
+    // empty issue cycles for the next beat of a stream, the first returned
+    function int history_open(int cycles);
+      int first;
+      first = history_root.size();
+      for (int c = 0; c < cycles; c++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          history_strike[slice].push_back(-1);
+          history_expiry[slice].push_back(-1);
+        end
+        history_root.push_back(4'b0000);
+      end
+      return first;
+    endfunction
+
+    // issue cycles that the beat did not fill
+    function void history_close(int first, sidx_beat beat);
+      while (history_root.size() > first + beat.issue_cycles()) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          void'(history_strike[slice].pop_back());
+          void'(history_expiry[slice].pop_back());
+        end
+        void'(history_root.pop_back());
+      end
+    endfunction
+
+    // root bank hold and write, for a message issued in cycle at
+    function bit root_bank_free(int bank, int at);
+      if (at >= ROOT_HOLD && history_root[at - ROOT_HOLD][bank]) begin
         return 1'b0;
       end
-      if (size >= ROOT_WRITE && history_root[size - ROOT_WRITE][bank]) begin
+      if (at >= ROOT_WRITE && history_root[at - ROOT_WRITE][bank]) begin
         return 1'b0;
       end
       return 1'b1;
     endfunction
 
     // strike and expiry writes, and the strike unit held for two cycles after a series definition
-    function bit history_allows(int slice, int strike_bank_value, int expiry_macro, bit series = 1'b0);
-      int size;
-      size = history_strike[slice].size();
-      if (strike_bank_value >= 0 && size >= STRIKE_WRITE && history_strike[slice][size - STRIKE_WRITE] == strike_bank_value) begin
+    function bit history_allows(int slice, int strike_bank_value, int expiry_macro, bit series, int at);
+      if (strike_bank_value >= 0 && at >= STRIKE_WRITE && history_strike[slice][at - STRIKE_WRITE] == strike_bank_value) begin
         return 1'b0;
       end
       for (int distance = 1; series && distance <= STRIKE_HOLD; distance++) begin
-        if (strike_bank_value >= 0 && size >= distance && history_strike[slice][size - distance] == strike_bank_value) begin
+        if (strike_bank_value >= 0 && at >= distance && history_strike[slice][at - distance] == strike_bank_value) begin
           return 1'b0;
         end
       end
-      size = history_expiry[slice].size();
-      if (expiry_macro >= 0 && size >= EXPIRY_WRITE && history_expiry[slice][size - EXPIRY_WRITE] == expiry_macro) begin
+      if (expiry_macro >= 0 && at >= EXPIRY_WRITE && history_expiry[slice][at - EXPIRY_WRITE] == expiry_macro) begin
         return 1'b0;
       end
       return 1'b1;
     endfunction
 
-    function void history_push(int slice, int strike_write, int expiry_write);
-      history_strike[slice].push_back(strike_write);
-      history_expiry[slice].push_back(expiry_write);
+    function void history_mark(int slice, int strike_write, int expiry_write, int at);
+      history_strike[slice][at] = strike_write;
+      history_expiry[slice][at] = expiry_write;
     endfunction
 
-    // four lookups on four root banks and four slices
-    function sidx_beat lookup_beat(string label, int miss_percent, bit window);
+    // slots for the messages of a beat in the order wanted, or with each slice's messages spread over the issue
+    // cycles where one cycle would take more messages of a slice than it has ports
+    function void spread(input int slices[$], output int slot_of[$]);
+      int count[4];
+      int rank[$];
+      int seen[4];
+      int next;
+      bit fits;
+      fits = 1'b1;
+      seen = '{default: 0};
+      slot_of.delete();
+      foreach (slices[i]) begin
+        if (i % LANES == 0) begin
+          count = '{default: 0};
+        end
+        count[slices[i]]++;
+        fits &= count[slices[i]] <= PORTS;
+        rank.push_back(seen[slices[i]]);
+        seen[slices[i]]++;
+        slot_of.push_back(i);
+      end
+      if (!fits) begin
+        next = 0;
+        for (int r = 0; r < slices.size(); r++) begin
+          foreach (slices[i]) begin
+            if (rank[i] == r) begin
+              slot_of[i] = next;
+              next++;
+            end
+          end
+        end
+      end
+    endfunction
+
+    // lookups on distinct root banks and slices, four unless fewer are asked for
+    function sidx_beat lookup_beat(string label, int miss_percent, bit window, int count = 4);
       sidx_beat beat;
       sidx_key_t key;
       int banks[4];
@@ -953,7 +1039,7 @@ package sidx_tb_pkg;
       end
       shuffle4(banks);
       shuffle4(slots);
-      for (int slice = 0; slice < 4; slice++) begin
+      for (int slice = 0; slice < count; slice++) begin
         pick = random.below(combo_series[slice][banks[slice]].size());
         key = combo_series[slice][banks[slice]][pick];
         if (random.chance(miss_percent)) begin
@@ -976,15 +1062,17 @@ package sidx_tb_pkg;
       window_offer_cycles = 0;
       window_results = 0;
       window_latency_max = 0;
+      window_stage_latency = 0;
+      // as many lookups a beat as fill its issue cycles, with fewer lanes than four also beats of one issue cycle
       for (int i = 0; i < window; i++) begin
-        send(lookup_beat($sformatf("window %0d", i), 6, 1'b1));
+        send(lookup_beat($sformatf("window %0d", i), 6, 1'b1, (LANES < 4 && random.chance(50)) ? LANES : 4 / LANES * LANES));
       end
       quiesce();
       reg_read(REG_CONFLICTS, conflicts_after);
       if (conflicts_after != conflicts_before) begin
         fail($sformatf("CONFLICTS moved from %0d to %0d over a conflict-free window", conflicts_before, conflicts_after));
       end
-      rate = real'(window_results) / (4.0 * real'(window_offer_cycles));
+      rate = real'(window_results) / (real'(LANES) * real'(window_offer_cycles));
       $display("FIGURE keys_per_lane_cycle %0.4f", rate);
       $display("FIGURE latency_cycles %0d", window_latency_max);
       note($sformatf("window of %0d offered cycles, %0d results", window_offer_cycles, window_results));
@@ -997,8 +1085,9 @@ package sidx_tb_pkg;
       if (window_latency_max > LATENCY_LIMIT) begin
         fail($sformatf("latency_cycles %0d above %0d", window_latency_max, LATENCY_LIMIT));
       end
-      if (window_latency_max != STAGES) begin
-        fail($sformatf("conflict-free latency %0d edges, the stage table gives %0d", window_latency_max, STAGES));
+      if (window_latency_max != window_stage_latency) begin
+        fail($sformatf("conflict-free latency %0d edges, the stage table gives %0d", window_latency_max,
+                       window_stage_latency));
       end
       check_counters("after the window");
     endtask
@@ -1029,10 +1118,11 @@ package sidx_tb_pkg;
       setup_grid(64, 1, 2);
       reg_read(REG_CONFLICTS, conflicts);
 
-      // roots every other cycle, in pairs of beats to stay below the stash hold level
+      // roots on every bank at the full rate of each bank, in pairs of beats to stay below the stash hold level,
+      // the second issued one cycle after the first has issued
       for (int burst = 0; burst < 8; burst++) begin
         for (int b = 0; b < 2; b++) begin
-          beat = new_beat($sformatf("root burst %0d.%0d", burst, b), (b == 0) ? 6 : 1, 1'b1);
+          beat = new_beat($sformatf("root burst %0d.%0d", burst, b), (b == 0) ? 6 : BEAT_CYCLES, 1'b1);
           for (int i = 0; i < 4; i++) begin
             banks[i] = i;
           end
@@ -1046,7 +1136,7 @@ package sidx_tb_pkg;
         end
       end
       quiesce();
-      expect_conflicts(conflicts, "root definition bursts every other cycle");
+      expect_conflicts(conflicts, "root definition bursts at the full rate of each bank");
 
       // roots at full rate
       for (int burst = 0; burst < 2; burst++) begin
@@ -1078,9 +1168,10 @@ package sidx_tb_pkg;
         fail($sformatf("%0d roots of the bursts found both slots taken", model.both_taken));
       end
 
-      // expiry definitions at full rate
+      // expiry definitions at full rate, every slot filled, so slot s issues in the cycle s / LANES of its beat
       history_clear();
       for (int b = 0; b < 64; b++) begin
+        int first;
         beat = new_beat($sformatf("expiry stream %0d", b), 0, 1'b1);
         for (int i = 0; i < 4; i++) begin
           banks[i] = i;
@@ -1088,13 +1179,15 @@ package sidx_tb_pkg;
         end
         shuffle4(banks);
         shuffle4(slots);
+        first = history_open(BEAT_CYCLES);
         for (int s = 0; s < 4; s++) begin
           tries = 0;
           do begin
             macro = random.below(4);
             uid = s + 4 * macro + 16 * ((banks[s] - s - macro + 8) % 4);
             tries++;
-          end while ((!history_allows(s, -1, macro) || (expiry_count.exists(uid) && expiry_count[uid] >= 12)) && tries < 64);
+          end while ((!history_allows(s, -1, macro, 1'b0, first + slots[s] / LANES)
+                      || (expiry_count.exists(uid) && expiry_count[uid] >= 12)) && tries < 64);
           if (!expiry_count.exists(uid)) begin
             expiry_count[uid] = 0;
           end
@@ -1102,7 +1195,7 @@ package sidx_tb_pkg;
           new_expiries[uid].push_back(21000 + 13 * expiry_count[uid] + uid);
           message(beat, slots[s], EXPIRY_DEF, make_key(grid_root[uid], new_expiries[uid][$], 0, 0));
           beat.label = $sformatf("%s s%0d:u%0d:m%0d:b%0d:sl%0d", beat.label, s, uid, macro, banks[s], slots[s]);
-          history_push(s, -1, macro);
+          history_mark(s, -1, macro, first + slots[s] / LANES);
         end
         send(beat);
       end
@@ -1112,6 +1205,7 @@ package sidx_tb_pkg;
       // series definitions at full rate
       history_clear();
       for (int b = 0; b < 128; b++) begin
+        int first;
         beat = new_beat($sformatf("series stream %0d", b), 0, 1'b1);
         for (int i = 0; i < 4; i++) begin
           banks[i] = i;
@@ -1119,6 +1213,7 @@ package sidx_tb_pkg;
         end
         shuffle4(banks);
         shuffle4(slots);
+        first = history_open(BEAT_CYCLES);
         for (int s = 0; s < 4; s++) begin
           do begin
             macro = random.below(4);
@@ -1129,10 +1224,10 @@ package sidx_tb_pkg;
             key = make_key(grid_root[uid], new_expiries[uid][random.below(new_expiries[uid].size())],
                            random.below(1 << 26), random.below(2));
             tries++;
-          end while (!history_allows(s, int'(strike_bank(key)), macro, 1'b1) && tries < 100);
+          end while (!history_allows(s, int'(strike_bank(key)), macro, 1'b1, first + slots[s] / LANES) && tries < 100);
           message(beat, slots[s], SERIES_DEF, key);
           keys.push_back(key);
-          history_push(s, int'(strike_bank(key)), -1);
+          history_mark(s, int'(strike_bank(key)), -1, first + slots[s] / LANES);
         end
         send(beat);
       end
@@ -1140,10 +1235,12 @@ package sidx_tb_pkg;
       quiesce();
       expect_conflicts(conflicts, "series definition stream");
 
-      // mixed definitions and lookups at full rate, root definitions only of present roots
+      // mixed definitions and lookups at full rate, root definitions only of present roots, the slots filled in
+      // order and left empty where the bank is held, so that each message knows its issue cycle
       history_clear();
       for (int b = 0; b < 96; b++) begin
-        bit [3:0] root_banks;
+        int first;
+        int order[4];
         beat = new_beat($sformatf("mixed stream %0d", b), 0, 1'b1);
         for (int i = 0; i < 4; i++) begin
           banks[i] = i;
@@ -1151,13 +1248,19 @@ package sidx_tb_pkg;
         end
         shuffle4(banks);
         shuffle4(slots);
-        root_banks = '0;
         for (int s = 0; s < 4; s++) begin
+          order[slots[s]] = s;
+        end
+        first = history_open(BEAT_CYCLES);
+        for (int position = 0; position < 4; position++) begin
+          int s;
           int kind;
+          int at;
           int expiry_write;
           int strike_write;
-          if (!root_bank_free(banks[s])) begin
-            history_push(s, -1, -1);
+          s = order[position];
+          at = first + beat.messages() / LANES;
+          if (!root_bank_free(banks[s], at)) begin
             continue;
           end
           tries = 0;
@@ -1178,25 +1281,29 @@ package sidx_tb_pkg;
             strike_write = (kind == 3) ? int'(strike_bank(key)) : -1;
             tries++;
           end while (!history_allows(s, (kind == 0 || kind == 3) ? int'(strike_bank(key)) : -1, (kind == 1) ? -1 : macro,
-                                     kind == 3) && tries < 200);
-          message(beat, slots[s], 2'(kind), key);
-          beat.label = $sformatf("%s s%0d:k%0d:u%0d:m%0d:sb%0d:sl%0d", beat.label, s, kind, uid, macro, strike_bank(key), slots[s]);
-          history_push(s, strike_write, expiry_write);
+                                     kind == 3, at) && tries < 200);
+          message(beat, position, 2'(kind), key);
+          beat.label = $sformatf("%s s%0d:k%0d:u%0d:m%0d:sb%0d:sl%0d", beat.label, s, kind, uid, macro, strike_bank(key), position);
+          history_mark(s, strike_write, expiry_write, at);
           if (kind == 1) begin
-            root_banks[banks[s]] = 1'b1;
+            history_root[at][banks[s]] = 1'b1;
           end
         end
-        history_root.push_back(root_banks);
+        history_close(first, beat);
         send(beat);
       end
       quiesce();
       expect_conflicts(conflicts, "mixed stream");
 
-      // two lookups a slice
+      // two lookups a slice, on different strike banks and expiry macros, in issue cycles of their own where a
+      // slice has one port
       for (int b = 0; b < 96; b++) begin
         int pair_slices[2];
         int used_macro;
         int used_bank;
+        int slot_slice[$];
+        int slot_of[$];
+        sidx_key_t slot_key[4];
         beat = new_beat($sformatf("paired stream %0d", b), 0, 1'b1);
         pair_slices[0] = random.below(4);
         pair_slices[1] = (pair_slices[0] + 1 + random.below(3)) % 4;
@@ -1220,27 +1327,38 @@ package sidx_tb_pkg;
             if (tries >= 100) begin
               fail($sformatf("paired stream %0d: no key apart from its partner in slice %0d", b, slice));
             end
-            message(beat, slots[2 * p + k], LOOKUP, key);
+            slot_key[slots[2 * p + k]] = key;
             used_macro = (uid >> 2) % 4;
             used_bank = int'(strike_bank(key));
           end
+        end
+        for (int i = 0; i < 4; i++) begin
+          slot_slice.push_back(pair_slices[slots[0] == i || slots[1] == i ? 0 : 1]);
+        end
+        spread(slot_slice, slot_of);
+        for (int i = 0; i < 4; i++) begin
+          message(beat, slot_of[i], LOOKUP, slot_key[i]);
         end
         send(beat);
       end
       quiesce();
       expect_conflicts(conflicts, "paired stream");
 
-      // Two messages a slice on both ports, series definitions among lookups. A series definition closes its
-      // strike bank five cycles later for its write and two cycles later for other series definitions.
+      // Two messages a slice, on both ports or, with one port, in issue cycles of their own, series definitions
+      // among lookups. A series definition closes its strike bank five cycles later for its write and two
+      // cycles later for other series definitions.
       begin
         bit [3:0] series_mask[4][$];
         for (int b = 0; b < 160; b++) begin
           int pair_slices[2];
-          int used_macro;
-          int used_bank;
+          int used_macro[4];
+          int used_bank[4];
+          int slot_slice[$];
+          int slot_of[$];
+          int order[4];
+          int first;
           bit [3:0] closed;
           bit [3:0] held;
-          bit [3:0] mask;
           bit series;
           beat = new_beat($sformatf("paired definition stream %0d", b), 0, 1'b1);
           pair_slices[0] = random.below(4);
@@ -1251,35 +1369,45 @@ package sidx_tb_pkg;
           end
           shuffle4(banks);
           shuffle4(slots);
-          for (int n = 0; n < 4; n++) begin
-            series_mask[n].push_back(4'b0000);
+          for (int i = 0; i < 4; i++) begin
+            slot_slice.push_back(pair_slices[slots[0] == i || slots[1] == i ? 0 : 1]);
           end
-          for (int p = 0; p < 2; p++) begin
-            slice = pair_slices[p];
-            closed = (series_mask[slice].size() > STRIKE_WRITE) ? series_mask[slice][$ - STRIKE_WRITE] : 4'b0000;
+          spread(slot_slice, slot_of);
+          for (int i = 0; i < 4; i++) begin
+            order[slot_of[slots[i]]] = i;
+          end
+          first = series_mask[0].size();
+          for (int c = 0; c < BEAT_CYCLES; c++) begin
+            for (int n = 0; n < 4; n++) begin
+              series_mask[n].push_back(4'b0000);
+            end
+          end
+          used_macro = '{default: -1};
+          used_bank = '{default: -1};
+          for (int position = 0; position < 4; position++) begin
+            int m;
+            int at;
+            m = order[position];
+            slice = pair_slices[m / 2];
+            at = first + position / LANES;
+            closed = (at >= STRIKE_WRITE) ? series_mask[slice][at - STRIKE_WRITE] : 4'b0000;
             held = 4'b0000;
-            for (int d = 1; d <= STRIKE_HOLD && d < series_mask[slice].size(); d++) begin
-              held |= series_mask[slice][$ - d];
+            for (int d = 1; d <= STRIKE_HOLD && d <= at; d++) begin
+              held |= series_mask[slice][at - d];
             end
-            used_macro = -1;
-            used_bank = -1;
-            mask = 4'b0000;
-            for (int k = 0; k < 2; k++) begin
-              do begin
-                macro = random.below(4);
-                bank = random.below(4);
-              end while (macro == used_macro || bank == used_bank || closed[bank]);
-              series = random.chance(50) && !held[bank];
-              uid = slice + 4 * macro + 16 * ((banks[2 * p + k] - slice - macro + 8) % 4);
-              do begin
-                key = grid_key(uid, 0, random.below(1 << 26), random.below(2));
-              end while (int'(strike_bank(key)) != bank);
-              message(beat, slots[2 * p + k], series ? SERIES_DEF : LOOKUP, key);
-              mask[bank] = series;
-              used_macro = macro;
-              used_bank = bank;
-            end
-            series_mask[slice][$] = mask;
+            do begin
+              macro = random.below(4);
+              bank = random.below(4);
+            end while (macro == used_macro[slice] || bank == used_bank[slice] || closed[bank]);
+            series = random.chance(50) && !held[bank];
+            uid = slice + 4 * macro + 16 * ((banks[m] - slice - macro + 8) % 4);
+            do begin
+              key = grid_key(uid, 0, random.below(1 << 26), random.below(2));
+            end while (int'(strike_bank(key)) != bank);
+            message(beat, position, series ? SERIES_DEF : LOOKUP, key);
+            series_mask[slice][at][bank] = series;
+            used_macro[slice] = macro;
+            used_bank[slice] = bank;
           end
           send(beat);
         end
@@ -1307,7 +1435,7 @@ package sidx_tb_pkg;
       reg_read(REG_CONFLICTS, conflicts);
       note($sformatf("full-rate definition streams: largest latency %0d edges", bounded_latency_max));
 
-      // lookups 1 to 4 cycles behind a series insert, with empty or busy beats between
+      // lookups 1 to 4 cycles behind a series insert, with empty or busy beats of one issue cycle between
       for (int distance = 1; distance <= 4; distance++) begin
         for (int busy = 0; busy < 2; busy++) begin
           uid = 4 * random.below(16) + random.below(4);
@@ -1318,7 +1446,7 @@ package sidx_tb_pkg;
           marks.push_back(beat);
           distances.push_back(0);
           for (int b = 1; b < distance; b++) begin
-            beat = busy ? lookup_beat($sformatf("between %0d", b), 0, 1'b0) : new_beat("empty");
+            beat = busy ? lookup_beat($sformatf("between %0d", b), 0, 1'b0, LANES) : new_beat("empty");
             send(beat);
           end
           beat = new_beat($sformatf("lookup %0d behind", distance));
@@ -1475,37 +1603,49 @@ package sidx_tb_pkg;
         end
         quiesce(4);
 
-        // each insert followed in the next cycle by a series definition of its expiry
+        // each insert followed in the next cycle by a series definition of its expiry, LANES slices at a time
         for (int i = 0; i < 17; i++) begin
           for (int group = 0; group < 2; group++) begin
-            beat = new_beat($sformatf("row fill %0d.%0d.%0d", repeat_index, group, i));
-            for (int s = 0; s < 4; s++) begin
-              message(beat, s, EXPIRY_DEF, row_keys[4 * group + s][i]);
+            for (int lead = 0; lead < 4; lead += LANES) begin
+              beat = new_beat($sformatf("row fill %0d.%0d.%0d", repeat_index, group, i));
+              for (int s = lead; s < lead + LANES && s < 4; s++) begin
+                message(beat, s - lead, EXPIRY_DEF, row_keys[4 * group + s][i]);
+              end
+              send(beat);
+              beat = new_beat($sformatf("row fill series %0d.%0d.%0d", repeat_index, group, i));
+              for (int s = lead; s < lead + LANES && s < 4; s++) begin
+                message(beat, s - lead, SERIES_DEF, row_keys[4 * group + s][i]);
+              end
+              send(beat);
             end
-            send(beat);
-            beat = new_beat($sformatf("row fill series %0d.%0d.%0d", repeat_index, group, i));
-            for (int s = 0; s < 4; s++) begin
-              message(beat, s, SERIES_DEF, row_keys[4 * group + s][i]);
-            end
-            send(beat);
           end
         end
 
-        // the two rows of a slice looked up in one cycle, so that the second port compares every field
+        // The two rows of a slice looked up together, in one cycle so that the second port compares every
+        // field, or with one port in consecutive cycles.
         for (int i = 0; i < 17; i++) begin
           for (int half = 0; half < 2; half++) begin
+            int rows[4];
+            int slot_slice[$];
+            int slot_of[$];
+            rows = '{half, 4 + half, 2 + half, 6 + half};
+            for (int k = 0; k < 4; k++) begin
+              void'(model.find_root(row_roots[rows[k]], uid));
+              slot_slice.push_back(uid % 4);
+            end
+            spread(slot_slice, slot_of);
             beat = new_beat($sformatf("row fill lookups %0d.%0d.%0d", repeat_index, half, i));
-            message(beat, 0, LOOKUP, row_keys[half][i]);
-            message(beat, 1, LOOKUP, row_keys[4 + half][i]);
-            message(beat, 2, LOOKUP, row_keys[2 + half][i]);
-            message(beat, 3, LOOKUP, row_keys[6 + half][i]);
+            for (int k = 0; k < 4; k++) begin
+              message(beat, slot_of[k], LOOKUP, row_keys[rows[k]][i]);
+            end
             send(beat);
           end
         end
         quiesce();
       end
 
-      // lookups 1 to 4 cycles behind a series insert, each on either slice port beside a message of other banks
+      // lookups 1 to 4 cycles behind a series insert, each on either slice port beside a message of other banks,
+      // or alone with one port a slice
       for (int slice = 0; slice < 4; slice++) begin
         for (int combination = 0; combination < 16; combination++) begin
           sidx_key_t partners[2];
@@ -1521,13 +1661,12 @@ package sidx_tb_pkg;
             end while (partner_uid % 4 != slice || strike_bank(partners[p]) == strike_bank(key) || (partner_uid >> 2) % 4 == (uid >> 2) % 4
                        || grid_bank(partner_uid) == grid_bank(uid));
           end
-          beat = new_beat($sformatf("insert on port %0d of slice %0d", combination / 4 % 2, slice), 12);
-          message(beat, (combination / 4) % 2 ? 0 : 1, LOOKUP, partners[0]);
-          message(beat, (combination / 4) % 2 ? 1 : 0, SERIES_DEF, key);
+          beat = new_beat($sformatf("insert on port %0d of slice %0d", combination / 4 % PORTS, slice), 12);
+          on_port(beat, combination / 4 % PORTS, SERIES_DEF, key, partners[0]);
           send(beat);
-          beat = new_beat($sformatf("lookup %0d behind on port %0d of slice %0d", distance, combination / 8, slice), distance - 1);
-          message(beat, combination / 8 ? 0 : 1, LOOKUP, partners[1]);
-          message(beat, combination / 8 ? 1 : 0, LOOKUP, key);
+          beat = new_beat($sformatf("lookup %0d behind on port %0d of slice %0d", distance, combination / 8 % PORTS, slice),
+                          distance - 1);
+          on_port(beat, combination / 8 % PORTS, LOOKUP, key, partners[1]);
           send(beat);
         end
       end
@@ -1538,8 +1677,8 @@ package sidx_tb_pkg;
       // carries its first two fields from the bypass. A pause after field 1 or 2 shifts the groups, so that
       // every field comes in through each bypass stage in one of three fills. The last three fills repeat the
       // first with every expiry bit inverted. After the first fill each expiry is used, after the others it is
-      // defined again and must be found in its field. The four roots of a beat take four root banks, so that
-      // the beats reach the slices one a cycle.
+      // defined again and must be found in its field. The roots of a beat take different root banks, and a beat
+      // holds LANES slices, so that each slice takes an insert in every cycle.
       begin
         bit [47:0] fill_roots[16];
         int fill_uid[16];
@@ -1577,13 +1716,16 @@ package sidx_tb_pkg;
             end
           end
           for (int m = 0; m < 4; m++) begin
-            for (int e = 0; e < 17; e++) begin
-              beat = new_beat($sformatf("back to back expiries %0d macro %0d field %0d", round, m, e),
-                              (e == 0) ? 8 : (e == round % 3) ? 4 : 0);
-              for (int s = 0; s < 4; s++) begin
-                message(beat, s, EXPIRY_DEF, make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[round % 3][fill_uid[s + 4 * m]][e], 0, 0));
+            for (int lead = 0; lead < 4; lead += LANES) begin
+              for (int e = 0; e < 17; e++) begin
+                beat = new_beat($sformatf("back to back expiries %0d macro %0d field %0d", round, m, e),
+                                (e == 0) ? 8 : (e == round % 3) ? 4 : 0);
+                for (int s = lead; s < lead + LANES && s < 4; s++) begin
+                  message(beat, s - lead, EXPIRY_DEF,
+                          make_key(fill_roots[fill_uid[s + 4 * m]], fill_expiry[round % 3][fill_uid[s + 4 * m]][e], 0, 0));
+                end
+                send(beat);
               end
-              send(beat);
             end
           end
           for (int e = 0; e < 17 && round > 0; e++) begin
@@ -1697,6 +1839,26 @@ package sidx_tb_pkg;
           end
         end
         send(beat);
+      end
+
+      // Beats held at slice 0 behind its strike unit, each followed by a lookup of slice 1 in slot 3 that
+      // completes first and waits in the reorder buffer. One more such lookup halfway moves the held beats to
+      // the other entries of the buffer.
+      for (int b = 0; b < 96; b++) begin
+        beat = new_beat($sformatf("held at slice 0 %0d", b));
+        for (int s = 0; s < 3; s++) begin
+          do begin
+            key = make_key(roots[0], 20000, random.below(1 << 26), random.below(2));
+          end while (strike_bank(key) != 0);
+          keys.push_back(key);
+          message(beat, s, SERIES_DEF, key);
+        end
+        send(beat);
+        for (int k = 0; k < ((b == 48) ? 2 : 1); k++) begin
+          beat = new_beat($sformatf("overtaking lookup %0d", b));
+          message(beat, 3, LOOKUP, make_key(roots[1], 20000, 0, 1'b0));
+          send(beat);
+        end
       end
       quiesce();
       reg_read(REG_CONFLICTS, conflicts);
@@ -2052,6 +2214,23 @@ package sidx_tb_pkg;
       quiesce(8);
     endtask
 
+    // lookups one to four cycles behind a root definition on another bank, which take the 16 edges of a
+    // conflict-free message while no walk is under way
+    task roots_beside_lookups(string what);
+      normal_latency = STAGES;
+      for (int i = 0; i < 8; i++) begin
+        single($sformatf("root beside lookups %s %0d", what, i), ROOT_DEF, make_key(roomy_root(i % 4), 0, 0, 0), 8);
+        for (int d = 0; d < 4; d++) begin
+          sidx_key_t key_beside;
+          do begin
+            key_beside = grid_series[random.below(grid_series.size())];
+          end while (int'(root_bank(key_beside.root)) == i % 4);
+          timed_lookup($sformatf("lookup %0d behind a root definition %s", d + 1, what), key_beside, 0);
+        end
+      end
+      quiesce(8);
+    endtask
+
     // twenty roots on the same two slots: two in the table, sixteen in the stash, two refused
     task test_stash();
       sidx_beat beat;
@@ -2065,9 +2244,25 @@ package sidx_tb_pkg;
       setup_grid(16, 1, 1);
       colliding_roots(20, roots);
 
-      // relocation against a definition in flight
+      // roots at the full rate of each bank, the banks in one order in every beat, which keeps the most root
+      // definitions between issue and decision
+      for (int b = 0; b < 4; b++) begin
+        beat = new_beat($sformatf("roots at the full rate of each bank %0d", b), (b == 0) ? 8 : (BEAT_CYCLES == 1) ? 1 : 0);
+        for (int s = 0; s < 4; s++) begin
+          message(beat, s, ROOT_DEF, make_key(roomy_root(s), 0, 0, 0));
+        end
+        send(beat);
+      end
+      quiesce(8);
+
+      // relocation against a definition in flight, and halfway, when the walks have freed their stash entries,
+      // nothing holds the issue stage
       for (int distance = 0; distance < 24; distance++) begin
         relocation_race(distance, raced);
+        if (distance == 11) begin
+          quiesce(300);
+          roots_beside_lookups("after half the relocation races");
+        end
       end
 
       // insert against an insert in flight
@@ -2166,17 +2361,7 @@ package sidx_tb_pkg;
       if (model.stash.size() > 4) begin
         fail($sformatf("%0d roots stay in the stash after the relocation races", model.stash.size()));
       end
-      for (int i = 0; i < 8; i++) begin
-        single($sformatf("root beside lookups after the walks %0d", i), ROOT_DEF, make_key(roomy_root(i % 4), 0, 0, 0), 8);
-        for (int d = 0; d < 4; d++) begin
-          sidx_key_t key_beside;
-          do begin
-            key_beside = grid_series[random.below(grid_series.size())];
-          end while (int'(root_bank(key_beside.root)) == i % 4);
-          timed_lookup($sformatf("lookup %0d behind a root definition after the walks", d + 1), key_beside, 0);
-        end
-      end
-      quiesce(8);
+      roots_beside_lookups("after the walks");
 
       // colliding roots that stay in the stash, with four more entering at once beside them
       checked = raced.size();
@@ -2245,10 +2430,30 @@ package sidx_tb_pkg;
       check_counters("with a full stash");
       reg_expect(REG_STASH, 16, "STASH stays full");
 
-      // given-up walks hold nothing
+      // given-up walks hold nothing, and the stash answers on every lane, behind lookups of other banks and slices
       normal_latency = STAGES;
       for (int i = 0; i < 18; i++) begin
-        timed_lookup($sformatf("lookup beside a full stash %0d", i), make_key(roots[i], 15000 + i, 3000 + i, i[0]), 8);
+        for (int lane = 0; lane < LANES; lane++) begin
+          int uid;
+          int banks_used;
+          int slices_used;
+          sidx_key_t beside;
+          void'(model.find_root(roots[i], uid));
+          banks_used = 1 << int'(root_bank(roots[i]));
+          slices_used = 1 << (uid % 4);
+          beat = new_beat($sformatf("lookup beside a full stash %0d on lane %0d", i, lane), 8, 1'b1);
+          beat.timed = 1'b1;
+          for (int k = 0; k < lane; k++) begin
+            do begin
+              beside = grid_series[random.below(grid_series.size())];
+            end while (banks_used[root_bank(beside.root)] || slices_used[grid_uid_of(beside) % 4]);
+            banks_used |= 1 << int'(root_bank(beside.root));
+            slices_used |= 1 << (grid_uid_of(beside) % 4);
+            message(beat, k, LOOKUP, beside);
+          end
+          message(beat, lane, LOOKUP, make_key(roots[i], 15000 + i, 3000 + i, i[0]));
+          send(beat);
+        end
       end
       for (int i = 0; i < 4; i++) begin
         timed_lookup($sformatf("grid lookup beside a full stash %0d", i), grid_series[i], 8);
@@ -2714,6 +2919,7 @@ package sidx_tb_pkg;
 
     task test_bist();
       sidx_beat beat;
+      int pause;
       bit [31:0] status;
       bit clear_seen;
       bit [47:0] roots[$];
@@ -2813,19 +3019,34 @@ package sidx_tb_pkg;
                  | (STATUS_FAIL_COMPOSER << 3) | (STATUS_FAIL_COMPOSER << 4),
                  "after a BIST run with faults in the composer and slice 2");
 
-      // reload of 1,024 roots gives IDs from 0, with the stuck bits still in place
+      // Reload of 1,024 roots gives IDs from 0, with the stuck bits still in place, and the 1,025th is refused.
+      // The reload pauses where the allocator's queue holds every ID but the last, and goes on with two roots
+      // taken in one cycle, which leave room in the queue for more IDs than are left.
       single("after failing BIST", LOOKUP, grid_series[0]);
-      for (int i = 0; i < 1024; i++) begin
-        roots.push_back(fresh_root());
+      pause = UNDERLYINGS - ROOT_QUEUE_DEPTH - 1;
+      for (int i = 0; i < UNDERLYINGS; i++) begin
+        roots.push_back(fresh_root((i == pause || i == pause + 1) ? i - pause : -1));
       end
-      for (int i = 0; i < 1024; i += 4) begin
+      for (int i = 0; i < pause; i += 4) begin
         beat = new_beat($sformatf("reload %0d", i));
-        for (int s = 0; s < 4; s++) begin
+        for (int s = 0; s < 4 && i + s < pause; s++) begin
           message(beat, s, ROOT_DEF, make_key(roots[i + s], 0, 0, 0));
         end
         send(beat);
       end
+
+      // the pause also lets the walks end, whose steps would hold a bank
+      quiesce(300);
+      for (int i = pause; i < UNDERLYINGS; i += (i == pause) ? 2 : 4) begin
+        beat = new_beat($sformatf("reload %0d", i));
+        for (int s = 0; s < ((i == pause) ? 2 : 4) && i + s < UNDERLYINGS; s++) begin
+          message(beat, s, ROOT_DEF, make_key(roots[i + s], 0, 0, 0));
+        end
+        send(beat);
+      end
+      beat = lone_beat("root 1025 after the reload", ROOT_DEF, make_key(fresh_root(), 0, 0, 0), 4);
       quiesce();
+      expect_reason(beat, 0, "underlying IDs exhausted");
       reg_expect(REG_ROOTS, 1024, "ROOTS after the reload");
       reg_expect(REG_STATUS, STATUS_READY | STATUS_BIST_DONE | STATUS_BIST_FAIL | STATUS_FAIL_COMPOSER | (STATUS_FAIL_COMPOSER << 1)
                  | (STATUS_FAIL_COMPOSER << 3) | (STATUS_FAIL_COMPOSER << 4),
@@ -3142,10 +3363,11 @@ package sidx_tb_pkg;
       quiesce();
       conflicts += 1;
       reg_expect(REG_CONFLICTS, conflicts, "one expiry macro conflict");
+      // one key more than the slice has ports, in one issue cycle
       beat = new_beat("slice port conflict", 4);
       begin
         int banks_used[int];
-        for (int i = 0; i < 3; i++) begin
+        for (int i = 0; i <= PORTS; i++) begin
           do begin
             key = grid_key(4 * i, 0, random.below(1 << 26), 1'b0);
           end while (banks_used.exists(int'(strike_bank(key))));
@@ -3157,6 +3379,22 @@ package sidx_tb_pkg;
       quiesce();
       conflicts += 1;
       reg_expect(REG_CONFLICTS, conflicts, "one slice port conflict");
+
+      // A backlog of slice 0 at the crossbar, LANES lookups a cycle on different root banks, expiry macros and
+      // strike banks, of which the slice takes PORTS. Every cycle counts one wait until the last keys go.
+      for (int b = 0; b < 24; b++) begin
+        beat = new_beat("slice 0 backlog", (b == 0) ? 4 : 0);
+        for (int i = 0; i < LANES; i++) begin
+          do begin
+            key = grid_key(4 * i, 0, random.below(1 << 26), 1'b0);
+          end while (int'(strike_bank(key)) != i);
+          message(beat, i, LOOKUP, key);
+        end
+        send(beat);
+      end
+      quiesce();
+      conflicts += (24 * LANES + PORTS - 1) / PORTS - 1;
+      reg_expect(REG_CONFLICTS, conflicts, $sformatf("a backlog of %0d keys of one slice at the crossbar", 24 * LANES));
 
       // write reservations, root hold and strike unit hold
       for (int distance = 1; distance <= ROOT_WRITE + 1; distance++) begin
@@ -3347,8 +3585,8 @@ package sidx_tb_pkg;
       return other;
     endfunction
 
-    // a flip in each way of a full candidate set, read on one port five times, each read apart from the next by
-    // enough cycles for one write-back
+    // a flip in each way of a full candidate set, read on one port five times, with the slice's other ports
+    // taken by a companion, each read apart from the next by enough cycles for one write-back
     task four_ways(sidx_key_t keys[$], int port, inout bit [31:0] corrected);
       sidx_beat beat;
       sidx_key_t companion;
@@ -3368,8 +3606,7 @@ package sidx_tb_pkg;
       wait_cycles(4);
       for (int r = 0; r < 5; r++) begin
         beat = new_beat($sformatf("sweep four ways port %0d read %0d", port, r), 0, 1'b1);
-        message(beat, port, LOOKUP, keys[0]);
-        message(beat, 1 - port, LOOKUP, companion);
+        on_port(beat, port, LOOKUP, keys[0], companion);
         send(beat);
         quiesce(12);
       end
@@ -3470,10 +3707,11 @@ package sidx_tb_pkg;
         end
         reg_expect(REG_CORRECTED, corrected, $sformatf("flips in the eight candidate entries of slice %0d bank %0d", slice, bank));
 
-        // flips in all four ways of one set a slice, read on each port until every row is written back
+        // flips in all four ways of one set a slice, read twice, on each port in turn, until every row is written back
         if (i < 4) begin
-          four_ways(keys, 0, corrected);
-          four_ways(keys, 1, corrected);
+          for (int round = 0; round < 2; round++) begin
+            four_ways(keys, round % PORTS, corrected);
+          end
         end
       end
       corrections = int'(corrected);
@@ -3625,6 +3863,7 @@ package sidx_tb_pkg;
       while (remaining > 0 && !finished) begin
         history_clear();
         for (int b = 0; b < (remaining + 3) / 4; b++) begin
+          int first;
           beat = new_beat($sformatf("fill %0d", b));
           for (int i = 0; i < 4; i++) begin
             banks[i] = i;
@@ -3632,6 +3871,7 @@ package sidx_tb_pkg;
           end
           shuffle4(banks);
           shuffle4(slots);
+          first = history_open(BEAT_CYCLES);
           for (int s = 0; s < 4; s++) begin
             if (4 * b + s >= remaining) begin
               continue;
@@ -3642,9 +3882,9 @@ package sidx_tb_pkg;
             do begin
               key = grid_key(uid, random.below(4), random.below(1 << 27), random.below(2));
               tries++;
-            end while (!history_allows(s, int'(strike_bank(key)), macro, 1'b1) && tries < 100);
+            end while (!history_allows(s, int'(strike_bank(key)), macro, 1'b1, first + slots[s] / LANES) && tries < 100);
             message(beat, slots[s], SERIES_DEF, key);
-            history_push(s, int'(strike_bank(key)), -1);
+            history_mark(s, int'(strike_bank(key)), -1, first + slots[s] / LANES);
           end
           send(beat);
         end
@@ -3819,20 +4059,31 @@ package sidx_tb_pkg;
       fault_add_flip(macro_strike(slice, bank, way), row, 64 * slot + position);
     endfunction
 
-    // Every sweep set read once, each beside a set of the same slice on the opposite bank that holds no flips.
-    // A slice is read every fourth cycle, so one corrected row at a time waits for its write-back.
+    // Every sweep set read once, each beside a set of the same slice on the opposite bank that holds no flips,
+    // on the other port or, with one port, in the other issue cycle of the beat. A slice is read in every
+    // fourth cycle or pair of cycles, so one corrected row at a time waits for its write-back.
     function void read_sweep_sets(string what, int position, int first_key, int entry = -1, int group = 0);
       sidx_beat beat;
+      sidx_key_t keys[4];
+      int slices[$];
+      int slot_of[$];
       int slice;
       int bank;
       for (int j = 0; j < 8; j++) begin
         beat = new_beat($sformatf("%s position %0d", what, position), 1);
+        slices.delete();
         for (int n = 0; n < 2; n++) begin
           slice = j % 2 + 2 * n;
           bank = (j / 2 + n) % 4;
-          message(beat, 2 * n + position / 4 % 2, LOOKUP,
-                  scrub_key[48 * group + slice + 4 * bank][(entry < 0) ? (first_key + j) % 8 : 2 * ((position + slice + bank) % 4) + entry]);
-          message(beat, 2 * n + 1 - position / 4 % 2, LOOKUP, scrub_key[16 + slice + 4 * ((bank + 2) % 4)][j % 8]);
+          keys[2 * n + position / 4 % 2] =
+            scrub_key[48 * group + slice + 4 * bank][(entry < 0) ? (first_key + j) % 8 : 2 * ((position + slice + bank) % 4) + entry];
+          keys[2 * n + 1 - position / 4 % 2] = scrub_key[16 + slice + 4 * ((bank + 2) % 4)][j % 8];
+          slices.push_back(slice);
+          slices.push_back(slice);
+        end
+        spread(slices, slot_of);
+        for (int k = 0; k < 4; k++) begin
+          message(beat, slot_of[k], LOOKUP, keys[k]);
         end
         send(beat);
       end
@@ -3872,17 +4123,15 @@ package sidx_tb_pkg;
     endtask
 
     // an insert, and distance cycles behind it a read of a flipped entry of the same bank, each on the given port
-    task insert_then_read(int slice, sidx_key_t insert, sidx_key_t read, int distance, bit insert_port, bit read_port);
+    task insert_then_read(int slice, sidx_key_t insert, sidx_key_t read, int distance, int insert_port, int read_port);
       sidx_beat beat;
       sidx_key_t companion;
       companion = scrub_key[slice + 4 * ((int'(strike_bank(read)) + 1) % 4)][0];
       beat = new_beat($sformatf("insert on port %0d", insert_port), 8);
-      message(beat, insert_port ? 0 : 1, LOOKUP, companion);
-      message(beat, insert_port ? 1 : 0, SERIES_DEF, insert);
+      on_port(beat, insert_port, SERIES_DEF, insert, companion);
       send(beat);
       beat = new_beat($sformatf("read %0d behind on port %0d", distance, read_port), distance - 1);
-      message(beat, read_port ? 0 : 1, LOOKUP, companion);
-      message(beat, read_port ? 1 : 0, LOOKUP, read);
+      on_port(beat, read_port, LOOKUP, read, companion);
       send(beat);
     endtask
 
@@ -3925,7 +4174,7 @@ package sidx_tb_pkg;
           for (int s = 0; s < 4; s++) begin
             distance = 1 + (s + w + round) % 4;
             insert_then_read(s, scrub_key[32 + 4 * round + s][2 * w + 1], scrub_key[16 + 4 * round + s][2 * w], distance,
-                             (s + w) % 2, (s / 2 + round) % 2);
+                             (s + w) % PORTS, (s / 2 + round) % PORTS);
           end
           beat = new_beat("after the write-back beside an insert", 12);
           for (int s = 0; s < 4; s++) begin
@@ -3944,7 +4193,7 @@ package sidx_tb_pkg;
           for (int s = 0; s < 4; s++) begin
             distance = 1 + (s + w + round + 2) % 4;
             insert_then_read(s, scrub_key[16 + 4 * round + s][2 * w + 1], scrub_key[16 + 4 * round + s][2 * w], distance,
-                             (s / 2 + w) % 2, (s + round) % 2);
+                             (s / 2 + w) % PORTS, (s + round) % PORTS);
           end
           for (int k = 0; k < 2; k++) begin
             beat = new_beat("after an insert into the corrected row", (k == 0) ? 12 : 0);
@@ -3959,7 +4208,7 @@ package sidx_tb_pkg;
       end
     endtask
 
-    // a corrected row waits for its bank while lookups of other rows keep the bank busy
+    // a corrected row waits for its bank while lookups of other rows, LANES slices at a time, keep the bank busy
     task writeback_under_reads();
       sidx_beat beat;
       bit [31:0] corrected;
@@ -3980,37 +4229,42 @@ package sidx_tb_pkg;
       reg_read(REG_CORRECTED, corrected);
       for (int bank = 0; bank < 4; bank++) begin
         for (int w = 0; w < 4; w++) begin
-          for (int s = 0; s < 4; s++) begin
-            flip_entry(scrub_key[s + 4 * bank][2 * w], secded_position(12 + random.below(28)));
-          end
-          wait_cycles(4);
-          beat = new_beat($sformatf("flipped way %0d of bank %0d", w, bank));
-          for (int s = 0; s < 4; s++) begin
-            message(beat, s, LOOKUP, scrub_key[s + 4 * bank][2 * w]);
-          end
-          send(beat);
-          for (int b = 0; b < 8; b++) begin
-            beat = new_beat("other rows of the bank");
-            for (int s = 0; s < 4; s++) begin
-              message(beat, s, LOOKUP, misses[s + 4 * bank][b]);
+          for (int first = 0; first < 4; first += LANES) begin
+            int last;
+            last = (first + LANES < 4) ? first + LANES : 4;
+            for (int s = first; s < last; s++) begin
+              flip_entry(scrub_key[s + 4 * bank][2 * w], secded_position(12 + random.below(28)));
+            end
+            wait_cycles(4);
+            beat = new_beat($sformatf("flipped way %0d of bank %0d", w, bank));
+            for (int s = first; s < last; s++) begin
+              message(beat, s - first, LOOKUP, scrub_key[s + 4 * bank][2 * w]);
             end
             send(beat);
-          end
-          for (int k = 0; k < 2; k++) begin
-            beat = new_beat("after the waiting write-back", (k == 0) ? 12 : 0);
-            for (int s = 0; s < 4; s++) begin
-              message(beat, s, LOOKUP, scrub_key[s + 4 * bank][2 * w + k]);
+            for (int b = 0; b < 8; b++) begin
+              beat = new_beat("other rows of the bank");
+              for (int s = first; s < last; s++) begin
+                message(beat, s - first, LOOKUP, misses[s + 4 * bank][b]);
+              end
+              send(beat);
             end
-            send(beat);
+            for (int k = 0; k < 2; k++) begin
+              beat = new_beat("after the waiting write-back", (k == 0) ? 12 : 0);
+              for (int s = first; s < last; s++) begin
+                message(beat, s - first, LOOKUP, scrub_key[s + 4 * bank][2 * w + k]);
+              end
+              send(beat);
+            end
+            quiesce(8);
+            corrected_step(corrected, last - first, $sformatf("write-backs of way %0d in bank %0d behind reads of other rows",
+                                                              w, bank));
           end
-          quiesce(8);
-          corrected_step(corrected, 4, $sformatf("write-backs of way %0d in bank %0d behind reads of other rows", w, bank));
         end
       end
     endtask
 
     // key of the given root on the given strike bank whose way 0 row is row, with its way 0 entries empty
-    function sidx_key_t row_twin(bit [47:0] root, int slice, int bank, int row);
+    function sidx_key_t row_twin(bit [47:0] root, int slice, int bank, int row, int entry = 0);
       sidx_key_t key;
       key = make_key(root, 0, 0, 0);
       foreach (scrub_key[i]) begin
@@ -4021,7 +4275,7 @@ package sidx_tb_pkg;
       for (int tries = 0; tries < 100000; tries++) begin
         key.strike = 27'(random.below(1 << 27));
         key.put = random.below(2);
-        if (int'(strike_bank(key)) == bank && int'(strike_row(key, 0)) == row && !model.entry[slice][bank][0][row][0].valid) begin
+        if (int'(strike_bank(key)) == bank && int'(strike_row(key, 0)) == row && !model.entry[slice][bank][0][row][entry].valid) begin
           for (int way = 0; way < 4; way++) begin
             claimed_strike[strike_place(slice, bank, way, int'(strike_row(key, way)))] = 1'b1;
           end
@@ -4034,18 +4288,31 @@ package sidx_tb_pkg;
 
     // A corrected way 0 row of bank 0 waits while its bank reads every cycle, and a series definition into the
     // same row of way 0 in bank 1 is decided meanwhile, on port 0 in slices 0 and 1 and on port 1 in slices 2
-    // and 3. That row is another, so the write-back must land.
+    // and 3. That row is another, so the write-back must land. With one port a slice the series definition takes
+    // a cycle of its own, and a series definition into another row of bank 0 five cycles ahead holds bank 0 for
+    // its write in that cycle, so that the write-back still waits.
     task writeback_beside_other_bank();
       sidx_beat beat;
       bit [31:0] corrected;
       sidx_key_t misses[4][$];
       sidx_key_t twins[4];
+      sidx_key_t holds[4];
+      int ahead;
+      int behind;
+      ahead = (PORTS < 2) ? 4 : 1;
+      behind = (PORTS < 2) ? 6 : 7;
       reg_read(REG_CORRECTED, corrected);
       for (int s = 0; s < 4; s++) begin
         twins[s] = row_twin(scrub_key[s + 4 * (2 * (s % 2) + 1)][0].root, s, 1, int'(strike_row(scrub_key[s][0], 0)));
         misses[s].push_back(stray_key(s, 0, 2 * (s % 2)));
-        for (int b = 1; b < 8; b++) begin
+        for (int b = 1; b < ahead + behind; b++) begin
           misses[s].push_back(stray_key(s, 0, 2 * (s % 2)));
+        end
+      end
+      for (int s = 0; s < 4 && PORTS < 2; s++) begin
+        holds[s] = stray_key(s, 0, 2 * (s % 2));
+        for (int way = 0; way < 4; way++) begin
+          claimed_strike[strike_place(s, 0, way, int'(strike_row(holds[s], way)))] = 1'b1;
         end
       end
       for (int pair = 0; pair < 2; pair++) begin
@@ -4057,11 +4324,23 @@ package sidx_tb_pkg;
         message(beat, 0, LOOKUP, scrub_key[2 * pair][0]);
         message(beat, 1, LOOKUP, scrub_key[2 * pair + 1][0]);
         send(beat);
-        for (int b = 0; b < 8; b++) begin
+        if (PORTS < 2) begin
+          beat = new_beat("bank 0 held for the series definitions into bank 1");
+          message(beat, 0, SERIES_DEF, holds[2 * pair]);
+          message(beat, 1, SERIES_DEF, holds[2 * pair + 1]);
+          send(beat);
+        end
+        for (int b = 0; b < ahead + behind; b++) begin
+          if (PORTS < 2 && b == ahead) begin
+            beat = new_beat("series definitions into bank 1");
+            message(beat, 0, SERIES_DEF, twins[2 * pair]);
+            message(beat, 1, SERIES_DEF, twins[2 * pair + 1]);
+            send(beat);
+          end
           beat = new_beat("other rows of bank 0");
           for (int k = 0; k < 2; k++) begin
-            message(beat, 2 * k + ((b == 1) ? 1 - pair : 0), LOOKUP, misses[2 * pair + k][b]);
-            if (b == 1) begin
+            message(beat, 2 * k + ((PORTS > 1 && b == 1) ? 1 - pair : 0), LOOKUP, misses[2 * pair + k][b]);
+            if (PORTS > 1 && b == 1) begin
               message(beat, 2 * k + pair, SERIES_DEF, twins[2 * pair + k]);
             end
           end
@@ -4075,21 +4354,59 @@ package sidx_tb_pkg;
         corrected_step(corrected, 2, $sformatf("write-backs in slices %0d and %0d beside an insert into bank 1", 2 * pair,
                                                2 * pair + 1));
       end
+
+      // the other entry of the row flipped, with a series definition into the row of bank 1 decided just ahead of
+      // its read, whose bypass entry must not keep the write-back from being taken
+      for (int s = 0; s < 4; s++) begin
+        twins[s] = row_twin(scrub_key[s + 4 * (2 * (s % 2) + 1)][0].root, s, 1, int'(strike_row(scrub_key[s][1], 0)), 1);
+      end
+      for (int pair = 0; pair < 2; pair++) begin
+        for (int s = 2 * pair; s < 2 * pair + 2; s++) begin
+          flip_entry(scrub_key[s][1], secded_position(12 + random.below(28)));
+        end
+        wait_cycles(4);
+        beat = new_beat("series definitions into bank 1 ahead of a read");
+        message(beat, 0, SERIES_DEF, twins[2 * pair]);
+        message(beat, 1, SERIES_DEF, twins[2 * pair + 1]);
+        send(beat);
+        beat = new_beat($sformatf("flipped row behind bank 1, slices %0d and %0d", 2 * pair, 2 * pair + 1));
+        message(beat, 0, LOOKUP, scrub_key[2 * pair][1]);
+        message(beat, 1, LOOKUP, scrub_key[2 * pair + 1][1]);
+        send(beat);
+        beat = new_beat("after the write-back behind bank 1", 12);
+        message(beat, 0, LOOKUP, scrub_key[2 * pair][0]);
+        message(beat, 1, LOOKUP, scrub_key[2 * pair + 1][0]);
+        send(beat);
+        quiesce(8);
+        corrected_step(corrected, 2, $sformatf("write-backs in slices %0d and %0d behind an insert into bank 1", 2 * pair,
+                                               2 * pair + 1));
+      end
     endtask
 
-    // reads on one port that alternate between two sets of a bank, so that a stale row cannot pass
+    // reads on one port that alternate between two sets of a bank, so that a stale row cannot pass, each beside a
+    // read of the slice on the other port or in the other issue cycle of the beat
     task alternate_rows();
       sidx_beat beat;
+      sidx_key_t keys[4];
+      int slices[$];
+      int slot_of[$];
       int slice;
       for (int port = 0; port < 2; port++) begin
         for (int bank = 0; bank < 4; bank++) begin
           for (int k = 0; k < 8; k++) begin
             for (int half = 0; half < 2; half++) begin
-              beat = new_beat($sformatf("alternate rows port %0d bank %0d key %0d", port, bank, k));
+              beat = new_beat($sformatf("alternate rows port %0d bank %0d key %0d", port % PORTS, bank, k));
+              slices.delete();
               for (int n = 0; n < 2; n++) begin
                 slice = half + 2 * n;
-                message(beat, 2 * n + (port ? 0 : 1), LOOKUP, scrub_key[slice + 4 * ((bank + 1) % 4)][k]);
-                message(beat, 2 * n + port, LOOKUP, scrub_key[(k[0] ? 16 : 0) + slice + 4 * bank][k]);
+                keys[2 * n + (port ? 0 : 1)] = scrub_key[slice + 4 * ((bank + 1) % 4)][k];
+                keys[2 * n + port] = scrub_key[(k[0] ? 16 : 0) + slice + 4 * bank][k];
+                slices.push_back(slice);
+                slices.push_back(slice);
+              end
+              spread(slices, slot_of);
+              for (int m = 0; m < 4; m++) begin
+                message(beat, slot_of[m], LOOKUP, keys[m]);
               end
               send(beat);
             end
@@ -4173,7 +4490,8 @@ package sidx_tb_pkg;
 
     // A corrected row waits while its bank reads every cycle, and a series definition into another row of the bank
     // displaces it. A second flip lands in the entry before the row is read back, and the read back finds a double
-    // error, so the write-back is dropped and the entry stays unreadable.
+    // error, so the write-back is dropped and the entry stays unreadable. Slices are taken LANES at a time, so
+    // that each reads in every cycle.
     task writeback_double_on_reread(inout bit [31:0] corrected, inout bit [31:0] uncorrected);
       sidx_beat beat;
       sidx_beat first;
@@ -4184,46 +4502,50 @@ package sidx_tb_pkg;
       int row;
       int slot;
       for (int c = 0; c < 2; c++) begin
-        for (int s = 0; s < 4; s++) begin
-          targets[s] = scrub_key[s + 4 * ((s + c) % 4)][2 + 4 * c];
-          flip_entry(targets[s], secded_position(20));
-        end
-        wait_cycles(4);
-        first = new_beat($sformatf("flipped entries before a read back %0d", c), 8);
-        for (int s = 0; s < 4; s++) begin
-          message(first, s, LOOKUP, targets[s]);
-        end
-        send(first);
-        for (int j = 1; j < 48; j++) begin
-          beat = new_beat($sformatf("bank kept busy %0d", j));
-          for (int s = 0; s < 4; s++) begin
-            message(beat, s, (j == 6) ? SERIES_DEF : LOOKUP, stray_key(s, (s + c) % 4, (s + j) % 4));
+        for (int lead = 0; lead < 4; lead += LANES) begin
+          int last;
+          last = (lead + LANES < 4) ? lead + LANES : 4;
+          for (int s = lead; s < last; s++) begin
+            targets[s] = scrub_key[s + 4 * ((s + c) % 4)][2 + 4 * c];
+            flip_entry(targets[s], secded_position(20));
           end
-          send(beat);
-        end
-        while (first.result_cycle == 0) begin
-          @(clock_tick);
-        end
-        for (int s = 0; s < 4; s++) begin
-          flip_entry(targets[s], secded_position(45));
-        end
-        quiesce(8);
-        for (int s = 0; s < 4; s++) begin
-          void'(model.series_place(targets[s], slice, bank, way, row, slot));
-          model.forget_entry(slice, bank, way, row, slot);
-        end
-        for (int k = 0; k < 2; k++) begin
-          beat = new_beat($sformatf("entries after a read back with a double error %0d", c), 4);
-          for (int s = 0; s < 4; s++) begin
-            message(beat, s, LOOKUP, targets[s]);
+          wait_cycles(4);
+          first = new_beat($sformatf("flipped entries before a read back %0d", c), 8);
+          for (int s = lead; s < last; s++) begin
+            message(first, s - lead, LOOKUP, targets[s]);
           end
-          send(beat);
+          send(first);
+          for (int j = 1; j < 48; j++) begin
+            beat = new_beat($sformatf("bank kept busy %0d", j));
+            for (int s = lead; s < last; s++) begin
+              message(beat, s - lead, (j == 6) ? SERIES_DEF : LOOKUP, stray_key(s, (s + c) % 4, (s + j) % 4));
+            end
+            send(beat);
+          end
+          while (first.result_cycle == 0) begin
+            @(clock_tick);
+          end
+          for (int s = lead; s < last; s++) begin
+            flip_entry(targets[s], secded_position(45));
+          end
+          quiesce(8);
+          for (int s = lead; s < last; s++) begin
+            void'(model.series_place(targets[s], slice, bank, way, row, slot));
+            model.forget_entry(slice, bank, way, row, slot);
+          end
+          for (int k = 0; k < 2; k++) begin
+            beat = new_beat($sformatf("entries after a read back with a double error %0d", c), 4);
+            for (int s = lead; s < last; s++) begin
+              message(beat, s - lead, LOOKUP, targets[s]);
+            end
+            send(beat);
+          end
+          quiesce(8);
+          corrected += last - lead;
+          uncorrected += 2 * (last - lead);
+          reg_expect(REG_CORRECTED, corrected, $sformatf("reads before a read back with a double error %0d", c));
+          reg_expect(REG_UNCORRECTED, uncorrected, $sformatf("reads after a read back with a double error %0d", c));
         end
-        quiesce(8);
-        corrected += 4;
-        uncorrected += 8;
-        reg_expect(REG_CORRECTED, corrected, $sformatf("reads before a read back with a double error %0d", c));
-        reg_expect(REG_UNCORRECTED, uncorrected, $sformatf("reads after a read back with a double error %0d", c));
       end
     endtask
 
@@ -4245,16 +4567,14 @@ package sidx_tb_pkg;
           set = 48 + n;
           slice = n % 4;
           bank = n / 4;
-          insert_port = (slice + bank + c) % 2;
+          insert_port = (slice + bank + c) % PORTS;
           beat = new_beat($sformatf("insert into entry %0d of set %0d", c, set), 1, 1'b1);
-          message(beat, insert_port, SERIES_DEF, scrub_key[set][c]);
-          message(beat, 1 - insert_port, LOOKUP, scrub_key[slice + 4 * ((bank + 1) % 4)][c]);
+          on_port(beat, insert_port, SERIES_DEF, scrub_key[set][c], scrub_key[slice + 4 * ((bank + 1) % 4)][c]);
           send(beat);
           for (int d = 1; d <= 4; d++) begin
-            read_port = (slice / 2 + bank + d) % 2;
+            read_port = (slice / 2 + bank + d) % PORTS;
             beat = new_beat($sformatf("read %0d behind the insert into entry %0d of set %0d", d, c, set), 0, 1'b1);
-            message(beat, read_port, LOOKUP, scrub_key[set][c]);
-            message(beat, 1 - read_port, LOOKUP, scrub_key[slice + 4 * ((bank + 1) % 4)][(c + d) % 8]);
+            on_port(beat, read_port, LOOKUP, scrub_key[set][c], scrub_key[slice + 4 * ((bank + 1) % 4)][(c + d) % 8]);
             send(beat);
           end
         end
@@ -4268,6 +4588,33 @@ package sidx_tb_pkg;
         end
       end
       check_counters("after the inserts beside reads");
+    endtask
+
+    // a double error in one entry of every way of every slice and bank, each way in a group of sixteen sets,
+    // read once through the entry's key, which then misses
+    task double_error_sweep(inout bit [31:0] uncorrected);
+      int slice;
+      int bank;
+      int way;
+      int row;
+      int slot;
+      for (int w = 0; w < 4; w++) begin
+        for (int n = 16 * w; n < 16 * w + 16; n++) begin
+          flip_entry(scrub_key[n][2 * w], 5);
+          flip_entry(scrub_key[n][2 * w], 40);
+          if (!model.series_place(scrub_key[n][2 * w], slice, bank, way, row, slot) || way != w) begin
+            fail($sformatf("set %0d key %0d is not in way %0d", n, 2 * w, w));
+          end
+          model.forget_entry(slice, bank, way, row, slot);
+        end
+        wait_cycles(4);
+        for (int n = 16 * w; n < 16 * w + 16; n++) begin
+          single($sformatf("double error in way %0d of set %0d", w, n), LOOKUP, scrub_key[n][2 * w]);
+        end
+        quiesce(8);
+        uncorrected += 16;
+        reg_expect(REG_UNCORRECTED, uncorrected, $sformatf("double errors in way %0d of every slice and bank", w));
+      end
     endtask
 
     task test_scrub();
@@ -4310,6 +4657,7 @@ package sidx_tb_pkg;
       reg_read(REG_CORRECTED, corrected);
       uncorrected = 0;
       writeback_double_on_reread(corrected, uncorrected);
+      double_error_sweep(uncorrected);
       check_counters("after the scrub run", int'(corrected), int'(uncorrected));
     endtask
 
@@ -4355,6 +4703,7 @@ package sidx_tb_pkg;
       bounded_latency_max = 0;
       normal_latency = 0;
       stall_cycles = 0;
+      pace_cycle = -1;
       reset_edges = 0;
       reg_reset_edges = 0;
       core_reset_reg_edges = 0;

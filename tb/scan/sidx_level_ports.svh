@@ -3,28 +3,30 @@
 `define SIDX_LEVEL sidx_slice
 `define SIDX_LEVEL_NAME "sidx_slice"
 
+  import sidx_pkg::PORTS;
+
   logic         clk;
   logic         rst_n;
   logic         scan_en;
-  logic [1:0]   req_valid = '0;
-  logic [13:0]  req_tag = '0;
-  logic [3:0]   req_type = '0;
-  logic [1:0]   req_pass = '0;
-  logic [1:0]   req_hit = '0;
-  logic [27:0]  req_id = '0;
-  logic [19:0]  req_uid = '0;
-  logic [29:0]  req_expiry = '0;
-  logic [53:0]  req_strike = '0;
-  logic [1:0]   req_put = '0;
-  logic [3:0]   req_sbank = '0;
-  logic [63:0]  req_srow = '0;
+  logic [PORTS-1:0]    req_valid = '0;
+  logic [7*PORTS-1:0]  req_tag = '0;
+  logic [2*PORTS-1:0]  req_type = '0;
+  logic [PORTS-1:0]    req_pass = '0;
+  logic [PORTS-1:0]    req_hit = '0;
+  logic [14*PORTS-1:0] req_id = '0;
+  logic [10*PORTS-1:0] req_uid = '0;
+  logic [15*PORTS-1:0] req_expiry = '0;
+  logic [27*PORTS-1:0] req_strike = '0;
+  logic [PORTS-1:0]    req_put = '0;
+  logic [2*PORTS-1:0]  req_sbank = '0;
+  logic [32*PORTS-1:0] req_srow = '0;
   logic [1:0]   req_credit;
-  logic [1:0]   rsp_valid;
-  logic [13:0]  rsp_tag;
-  logic [1:0]   rsp_hit;
-  logic [27:0]  rsp_id;
-  logic [1:0]   alloc_ret_valid;
-  logic [27:0]  alloc_ret_id;
+  logic [PORTS-1:0]    rsp_valid;
+  logic [7*PORTS-1:0]  rsp_tag;
+  logic [PORTS-1:0]    rsp_hit;
+  logic [14*PORTS-1:0] rsp_id;
+  logic [PORTS-1:0]    alloc_ret_valid;
+  logic [14*PORTS-1:0] alloc_ret_id;
   logic         bist_mode = 1'b0;
   logic         bist_start = 1'b0;
   logic         bist_clear = 1'b0;
@@ -43,6 +45,8 @@
 `define SIDX_LEVEL sidx_composer
 `define SIDX_LEVEL_NAME "sidx_composer"
 
+  import sidx_pkg::LANES;
+
   logic         clk;
   logic         rst_n;
   logic         scan_en;
@@ -59,18 +63,18 @@
   logic [3:0]   key_beat_mask;
   logic [7:0]   key_beat_type;
   logic [63:0]  key_beat_seq;
-  logic [3:0]   key_valid;
-  logic [27:0]  key_tag;
-  logic [7:0]   key_type;
-  logic [3:0]   key_pass;
-  logic [3:0]   key_hit;
-  logic [55:0]  key_id;
-  logic [39:0]  key_uid;
-  logic [59:0]  key_expiry;
-  logic [107:0] key_strike;
-  logic [3:0]   key_put;
-  logic [7:0]   key_sbank;
-  logic [127:0] key_srow;
+  logic [LANES-1:0]    key_valid;
+  logic [7*LANES-1:0]  key_tag;
+  logic [2*LANES-1:0]  key_type;
+  logic [LANES-1:0]    key_pass;
+  logic [LANES-1:0]    key_hit;
+  logic [14*LANES-1:0] key_id;
+  logic [10*LANES-1:0] key_uid;
+  logic [15*LANES-1:0] key_expiry;
+  logic [27*LANES-1:0] key_strike;
+  logic [LANES-1:0]    key_put;
+  logic [2*LANES-1:0]  key_sbank;
+  logic [32*LANES-1:0] key_srow;
   logic [2:0]   key_credit = '0;
   logic [3:0]   alloc_root_valid = '0;
   logic [39:0]  alloc_root_id = '0;

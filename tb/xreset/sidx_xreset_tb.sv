@@ -1,3 +1,5 @@
+`include "sidx_level_package.svh"
+
 module sidx_xreset_tb;
 
   timeunit 1ns;
