@@ -96,8 +96,11 @@ What failed or was not run
   are not judged in the runs above, and no IR figure exists at two lanes.
 - The slice's first ``--only`` run read LVS and DRC on a stale GDS, which the
   top's GDS rule had not rebuilt (fixed in 2315f91); they were not run again.
-- The top's DRC ran in ``signoff run --only lvs,drc,structure,grid,routing``;
-  LVS, structure, grid and routing pass there.
+- The top's ``signoff run --only lvs,drc,structure,grid,routing`` on the
+  layout of 2315f91 passes all five (DRC on 488 of the die's 2,438 windows, as
+  the command draws them; LVS traces the metal to the cells' and partitions'
+  pins, with no device extraction on ASAP7). Excerpts of all three runs of
+  their own are in runs/signoff/two-lane-parts.txt.
 - No whole run of the slice or the top was made at two lanes, and flat timing
   was not run.
 
