@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added cases
-S1 to S3. Each row gives the failing case, its severity, the fix now in the
+S1 to S3, and a reading of the committed reports, pictures and scripts after
+the first full pass added C1 to C6. Each row gives the failing case, its severity, the fix now in the
 specification and the bench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
@@ -153,3 +154,33 @@ specification and the bench run (``+test=NAME``) or flow run that covers it.
      - The issue hold also applies while a root definition is in flight, not
        only while a walk is under way.
      - model/composer_pipe.m (``ROOTS=5,STASH=1``), ``roots``, ``stash``
+   * - C1
+     - The synthesized total at four lanes was 383,004 cells, 37% over the plan's 280,000, with no synthesis at two or three lanes recorded.
+     - serious
+     - Trial synthesis at two, three and four lanes (303,268, 372,316, 383,004); two lanes, nearest the plan, set from 271f624, and the RTL frozen again at a1abab6.
+     - runs/lane-count.rst
+   * - C2
+     - The slice's routed setup was -110.9 ps against -16.8 ps placed; the stage 14 path ran from the middle band to the pin band.
+     - serious
+     - At two lanes the request registers stand in a region along the pins (7e2cc37, 5a0f91c); routed -34.5 ps at sign-off. Open: the port registers' clocks 56 to 63 ps off the mean, and the SEC-DED correction's depth. No stage is free at two lanes, since a beat of four messages already takes 17 edges.
+     - runs/two-lanes.rst; open in signoff/pending
+   * - C3
+     - The top's hold repair on global routes put in 5,662 buffers, and 1,026 of 1,405 failing endpoints carried one.
+     - serious
+     - Each partition's clock pin is fed by the insertion of its own routed view (839cd40); the two-lane top routes with hold met and setup -32.5 ps at sign-off.
+     - runs/two-lanes.rst
+   * - C4
+     - The top's IR drop was 3.82% on VDD and 5.74% on VSS against 2.0%, worst over a mirrored slice.
+     - serious
+     - M8 at 10 um and each partition's own M7 straps astride its middle (a514e3f). Not yet judged at two lanes, since power needs the bench's activity.
+     - open in signoff/pending
+   * - C5
+     - Flat setup was -111.0 ps in func, -124.7 ps in bist and -94.4 ps in shift on rst_n.
+     - serious
+     - rst_n is bounded to 457.9 ps at each partition pin at the top (cd832f3). Budgets not derived again, and flat timing not run at two lanes.
+     - open in signoff/pending (flat-top-setup)
+   * - C6
+     - The slice runs two March sequencers where the requirements ask for one controller per partition.
+     - minor
+     - The structure and its reason (64-row expiry macros beside 256-row strike macros, one start and one result) are stated in doc/test.rst.
+     - doc/test.rst; ``make bist-sim``

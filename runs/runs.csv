@@ -39,3 +39,9 @@ sidx_top,route,-93.4,,7.0,0,0,,596952a
 sidx_top,route (trial: no hold repair on global routes; not kept),-87.4,-10795.5,-1.5,0,0,,scratch on 596952a
 sidx_top,route (trial: that with a 4 ps hold margin and a bound on rst_n; not kept),-138.8,,9.6,0,0,,scratch on 596952a
 sidx_composer,route (trial: bist_start and bist_clear at 300 ps; not kept),-53.7,,,0,0,,scratch on 25d9427
+sidx_slice,place (two lanes; first; request registers not in a region),-45.1,-308.5,,,,,a1abab6
+sidx_slice,place (trial: request registers in a region and legalized first),0.8,0,,,,,scratch on a1abab6
+sidx_composer,place (two lanes; core 52.06 um wide),18.2,0,,,,,ce39800
+sidx_slice,route + ECO (two lanes; sign-off --only slack: -34.5 ps),-53.0,,6.3,0,0,,5a0f91c
+sidx_composer,route + ECO (two lanes; whole run: setup +5.1 hold +4.4),0.4,0,4.2,0,0,,92025d6
+sidx_top,route + ECO (two lanes; sign-off --only slack: -32.5 ps),-26.0,,12.3,0,0,,2315f91
