@@ -292,10 +292,13 @@ Power grid
      - 0.288 um every 5.4 um outside the partitions
    * - M7
      -
-     - 0.544 um every 10.8 um, over everything, joined to the partitions' M6 pins
-   * - M8, M9
+     - 0.544 um every 10.8 um between the partitions, and over each partition a set of its own on the same pitch with a VSS and a VDD strap either side of its middle, joined to its M6 pins and to M8
+   * - M8
      -
-     - 1.6 um every 40 um, the mesh under the bumps
+     - 1.6 um every 10 um, which carries no top signal
+   * - M9
+     -
+     - 1.6 um every 40 um, under the bumps
 
 The vias between M6 and M7 use a cut pitch of 0.34 um by 0.08 um, and those
 between M8 and M9 one of 0.114 um, because the default arrays break the cut
