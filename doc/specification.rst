@@ -894,3 +894,11 @@ placement. The slice keeps its outline, which its macros set, and places at
      - 241,881 um2
      - aspect ratio 1.145; channels 9.90 um between the slice columns and
        beside the composer; spine 43.47 um
+
+Changes after the freeze:
+
+- The composer counted a bank wait in CONFLICTS for the first slot of a beat
+  past the lane limit, which waits for the next issue cycle and not for its
+  bank; the bench's forwarding test failed on it at two lanes. Such a slot no
+  longer counts (``sidx_composer_issue``, the conflict term of the slot loop).
+  The outlines stay as above.

@@ -118,7 +118,8 @@ module sidx_composer_issue
       end
       ok[s] = !pending[s] || (!blocked[s] && rank < 3'(LANES));
       go[s] = open && pending[s] && ok[s] && credit_ok;
-      conflict_next = conflict_next || (open && pending[s] && blocked[s]);
+      // a slot past the lane limit waits for the next issue cycle, which is no conflict
+      conflict_next = conflict_next || (open && pending[s] && blocked[s] && rank < 3'(LANES));
       open = open && ok[s];
       rank = rank + 3'(pending[s]);
     end
