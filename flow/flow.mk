@@ -46,7 +46,7 @@ partition_views = $(if $(filter sidx_top,$(1)),$(foreach partition,$(PARTITIONS)
     $(wildcard $(ABSTRACTS)/$(partition)/$(partition)_insertion.txt)))
 
 build/%/place.stamp: build/%/2_floorplan.odb FORCE
-	@python3 scripts/stamp.py $@ build/$*/2_floorplan.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl tools/layout_hooks.tcl \
+	@python3 scripts/stamp.py $@ build/$*/2_floorplan.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/scenes.tcl flow/place.tcl flow/scan_stitch.tcl tools/layout_hooks.tcl \
 	    $(call partition_views,$*) "$(LAYOUT_VERSION)"
 
 build/%/cts.stamp: build/%/3_place.odb FORCE

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/scenes.tcl
 
 read_libraries SS
 read_db $build/2_floorplan.odb
@@ -26,9 +27,12 @@ if {$level eq "sidx_top"} {
 }
 source flow/scan_stitch.tcl
 
-# slew, load and fanout repair, scan enable tree included
+# slew, load and fanout repair, scan enable tree included. Sign-off holds the nets of the mode
+# pins to the slew limits as if they switched, so their case analysis is lifted for this repair
 estimate_parasitics -placement
+unset_case_analysis [mode_pins]
 repair_design
+read_constraints func
 
 # setup repair, so that placed timing shows the logic and the floorplan
 if {[info exists repair_settings]} {

@@ -1,3 +1,8 @@
+# the pins that case analysis holds in every mode
+proc mode_pins {} {
+    concat [get_ports -quiet {bist_mode scan_en}] [get_pins -quiet {u_*/bist_mode}]
+}
+
 # every mode at the slow and the fast corner, each a scene of its own, so that a
 # repair in one mode sees what it costs the others
 proc read_scenes {} {
@@ -7,6 +12,13 @@ proc read_scenes {} {
         set ::env(SIGNOFF_MODE) $mode
         read_sdc -mode $mode constraints/$level.sdc
     }
+    # sign-off holds the nets of the mode pins to the slew limits as if they switched, where case
+    # analysis leaves them without a slew, so a scene at the slow corner times them free
+    set ::SIGNOFF_MODE func
+    set ::env(SIGNOFF_MODE) func
+    read_sdc -mode free constraints/$level.sdc
+    set_mode free
+    unset_case_analysis [mode_pins]
     if {![info exists ::scenes_defined]} {
         foreach corner {SS FF} {
             set libraries {}
@@ -18,6 +30,9 @@ proc read_scenes {} {
             }
             foreach mode {func bist shift} {
                 define_scene ${mode}_$corner -mode $mode -liberty $libraries
+            }
+            if {$corner eq "SS"} {
+                define_scene free_SS -mode free -liberty $libraries
             }
         }
         set ::scenes_defined 1
