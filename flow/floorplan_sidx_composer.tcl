@@ -7,6 +7,9 @@ set root_width 16.72
 set root_height 42.0
 set site_width 0.054
 set row_height 0.27
+set m5_pitch 5.4
+set m5_offset 0.3
+set sram_halo_below $halo_y
 set core_width [expr {ceil(52.06 / $site_width) * $site_width}]
 set core_height [expr {ceil(361.26 / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
