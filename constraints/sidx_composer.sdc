@@ -51,32 +51,37 @@ set_max_transition 320 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
-# beats from the west edge
-set_input_delay {*}$outside -max 280 [get_ports {beat_valid beat_data* beat_msg_*}]
+# beats from the west edge. The top's 240 ps and its port buffer and wire (46 ps) come on top of
+# the clock derates between the top's registers and the composer's, so beats arrive as late as 340 ps
+set_input_delay {*}$outside -max 340 [get_ports {beat_valid beat_data* beat_msg_*}]
 set_input_delay {*}$outside -min 0 [get_ports {beat_valid beat_data* beat_msg_*}]
 set_output_delay {*}$outside -max 280 [get_ports beat_ready]
 set_output_delay {*}$outside -min 0 [get_ports beat_ready]
 
-# beat flow control from the reorder buffer
+# beat flow control from the reorder buffer. Every input from the spine comes from a register of
+# the top and reached the composer's pin at least 17 ps after the mean arrival at the fast corner
+# (routed top of 2315f91), so 10 ps are counted
 set_input_delay {*}$outside -max 428 [get_ports {beat_hold beat_retire}]
-set_input_delay {*}$outside -min 0 [get_ports {beat_hold beat_retire}]
+set_input_delay {*}$outside -min 10 [get_ports {beat_hold beat_retire}]
 
 # keys and beat descriptors to the spine
 set keys [get_ports {key_beat_* key_valid* key_tag* key_type* key_pass* key_hit* key_id* key_uid* key_expiry* key_strike* key_put* key_sbank* key_srow*}]
 set_output_delay {*}$outside -max 478 $keys
 set_output_delay {*}$outside -min 0 $keys
 set_input_delay {*}$outside -max 428 [get_ports {key_credit*}]
-set_input_delay {*}$outside -min 0 [get_ports {key_credit*}]
+set_input_delay {*}$outside -min 10 [get_ports {key_credit*}]
 
 # underlying ids from the allocator
 set_input_delay {*}$outside -max 428 [get_ports {alloc_root_valid* alloc_root_id* alloc_root_last}]
-set_input_delay {*}$outside -min 0 [get_ports {alloc_root_valid* alloc_root_id* alloc_root_last}]
+set_input_delay {*}$outside -min 10 [get_ports {alloc_root_valid* alloc_root_id* alloc_root_last}]
 set_output_delay {*}$outside -max 478 [get_ports {alloc_root_taken*}]
 set_output_delay {*}$outside -min 0 [get_ports {alloc_root_taken*}]
 
 # bist control and status
-set_input_delay {*}$outside -max 428 [get_ports {bist_start bist_clear}]
-set_input_delay {*}$outside -min 0 [get_ports {bist_start bist_clear}]
+# the top launches these from registers beside the composer, which reached its pins 271 ps after
+# the mean arrival at the latest (routed top of 2315f91), so 380 ps leave it room
+set_input_delay {*}$outside -max 380 [get_ports {bist_start bist_clear}]
+set_input_delay {*}$outside -min 10 [get_ports {bist_start bist_clear}]
 set_output_delay {*}$outside -max 478 [get_ports {bist_done bist_fail bist_ready bist_idle}]
 set_output_delay {*}$outside -min 0 [get_ports {bist_done bist_fail bist_ready bist_idle}]
 

@@ -56,7 +56,9 @@ set outside [at_mean_arrival clk]
 # requests from the crossbar register
 set requests [get_ports {req_valid* req_tag* req_type* req_pass* req_hit* req_id* req_uid* req_expiry* req_strike* req_put* req_sbank* req_srow*}]
 set_input_delay {*}$outside -max 428 $requests
-set_input_delay {*}$outside -min 0 $requests
+# the crossbar register's clock-to-output and its wire down the spine reach every slice pin at
+# least 14 ps after the mean arrival at the fast corner (routed top of 2315f91), so 10 ps are counted
+set_input_delay {*}$outside -min 10 $requests
 
 # results, credits and returned ids to the spine
 set_output_delay {*}$outside -max 478 [get_ports {rsp_* req_credit* alloc_ret_*}]

@@ -1,18 +1,22 @@
 Partition port budgets
 ======================
 
-Every partition port is registered at both ends. A key leaves the composer from
-its stage 7 register and is caught by the crossbar register of stage 8 in the
-spine, which drives the slice input register of stage 9. A slice result leaves
-from its stage 14 register for the reorder buffer of stage 15. So each hop
-across a partition boundary is one register-to-register path of one core
-cycle, shared between the partition that holds one end and the top, which
-holds the wire and the other end. The beat port is the exception, since its
-far end is the feed receive unit outside the chip.
+Every partition port is registered at both ends. A key leaves the composer
+from its key output register of stage 8 and is caught by the crossbar register
+of stage 9 in the spine, which drives the slice input register of stage 10. A
+slice result leaves from its result register of stage 15 for the reorder
+buffer of stage 16. The stages are those of the specification (section
+Pipeline). Each hop across a partition boundary is therefore one
+register-to-register path of one core cycle, shared between the partition that
+holds one end and the top, which holds the wire and the other end. The beat
+port is the exception, since its far end is the feed receive unit outside the
+block.
 
 The budgets count from the mean clock arrival at the registers (the
 ``at_mean_arrival`` helper of the sign-off scripts), so they stay right after
-clock tree synthesis.
+clock tree synthesis. The top feeds each partition's clock pin so that the
+partition's registers, one routed insertion behind the pin, meet the top's own
+(839cd40).
 
 Split of a cycle
 ----------------
@@ -41,13 +45,21 @@ The partition shares cover a register placed within some 20 um of its pin:
 about 60 ps of clock-to-output at the slow corner, a port buffer of about
 30 ps and 20 ps of wire on the output side, and about 40 ps of setup on the
 input side. The input side gets 50 ps more because a pin can fan out to a wide
-register (``beat_valid``, the request valid bits), which needs a buffer tree.
+register (the slice's ``req_valid``), which needs a buffer tree.
+
+The shares assume that a port register is clocked at the mean arrival. On the
+routed two-lane slice (layout of 5a0f91c) the port registers stood 56 to
+63 ps off it, the inputs early and the outputs late, which takes that time
+from the partition's share (run record "Two lanes: first layouts and sign-off
+runs").
 
 Top wire lengths
 ----------------
 
-The lengths below are Manhattan distances in the floorplan (doc/floorplan.rst)
-between the partition pins and the far register in the spine. At the slow
+The lengths below are Manhattan distances in the two-lane floorplan
+(459.65 x 526.23 um, Floorplan) between the partition pins and the far
+register in the spine. The placer decides where the spine's registers stand,
+so each far end is taken where the floorplan and the RTL put it. At the slow
 corner a buffered wire on M4 to M7 is taken at 0.5 ps/um, and a register at
 60 ps of clock-to-output and 40 ps of setup. Every hop fits its top share.
 
@@ -61,73 +73,124 @@ corner a buffered wire on M4 to M7 is taken at 0.5 ps/um, and a register at
      - Wire
      - Top needs
      - Top share
-   * - composer ``key_*``
-     - 7 to 8
+   * - composer key lanes, ``key_valid`` to ``key_srow``
+     - 8 to 9
      - composer east edge, facing the spine
      - crossbar, west end of the spine
      - 70 um
      - 75 ps
      - 478 ps
    * - composer ``key_beat_*``
-     - 2 to reorder buffer
+     - 2 to the reorder buffer
      - composer east edge
-     - reorder buffer, east end of the spine
-     - 400 um
-     - 240 ps
-     - 478 ps
-   * - composer ``key_credit``, ``beat_hold``, ``beat_retire``
-     - crossbar and reorder buffer to composer
-     - spine
-     - composer east edge
-     - 400 um
-     - 260 ps
-     - 428 ps
-   * - composer ``alloc_root_*``
-     - allocator to composer and back
-     - middle of the spine
-     - composer east edge
+     - descriptor register halfway along the spine
      - 200 um
-     - 160 ps
+     - 140 ps
+     - 478 ps
+   * - composer ``key_credit``
+     - crossbar to composer
+     - crossbar, west end of the spine
+     - composer east edge
+     - 70 um
+     - 95 ps
      - 428 ps
-   * - slice ``req_*``
-     - 8 to 9
+   * - composer ``beat_hold``, ``beat_retire``
+     - sequencer and reorder buffer to composer
+     - middle of the spine (the retire pulse from its second register)
+     - composer east edge, above the keys
+     - 250 um
+     - 185 ps
+     - 428 ps
+   * - composer ``alloc_root_valid``, ``alloc_root_id``, ``alloc_root_last``
+     - allocator to composer
+     - middle of the spine
+     - composer east edge, above the keys
+     - 250 um
+     - 185 ps
+     - 428 ps
+   * - composer ``alloc_root_taken``
+     - composer to allocator
+     - composer east edge, above the keys
+     - middle of the spine
+     - 250 um
+     - 165 ps
+     - 478 ps
+   * - slice requests, ``req_valid`` to ``req_srow``
+     - 9 to 10
      - crossbar
-     - slice pins on the spine, slice 1 and 3 farthest
-     - 330 um
-     - 225 ps
+     - slice pins on the spine, slices 1 and 3 farthest
+     - 310 um
+     - 215 ps
      - 428 ps
-   * - slice ``rsp_*``, ``req_credit``
-     - 14 to 15
-     - slice pins on the spine, slice 0 and 2 farthest
-     - reorder buffer and crossbar
-     - 300 um
-     - 190 ps
+   * - slice ``rsp_*``
+     - 15 to 16
+     - slice pins on the spine, slices 0 and 2 farthest
+     - reorder buffer, east end of the spine
+     - 290 um
+     - 185 ps
+     - 478 ps
+   * - slice ``req_credit``
+     - slice to crossbar
+     - slice pins on the spine, slices 1 and 3 farthest
+     - crossbar, west end of the spine
+     - 350 um
+     - 215 ps
      - 478 ps
    * - slice ``alloc_ret_*``
      - slice to allocator
      - slice pins on the spine
      - middle of the spine
-     - 150 um
-     - 115 ps
+     - 200 um
+     - 140 ps
      - 478 ps
-   * - ``bist_*`` and ``stat_*`` of every partition
-     - register block to partitions and back
-     - east end of the spine
-     - farthest partition pin (composer)
-     - 420 um
-     - 270 ps
-     - 428 ps (inputs), 478 ps (outputs)
+   * - ``bist_start``, ``bist_clear`` of the slices
+     - sequencer to partitions
+     - register beside each partition
+     - partition pin
+     - 50 um
+     - 85 ps
+     - 428 ps
+   * - ``bist_start``, ``bist_clear`` of the composer
+     - sequencer to partitions
+     - register beside the composer
+     - partition pin
+     - 50 um
+     - 85 ps
+     - 380 ps
+   * - ``bist_done``, ``bist_fail``, ``bist_ready``, ``bist_idle`` and ``stat_*`` of every partition
+     - partitions to sequencer and register block
+     - partition pins, the composer's farthest
+     - middle of the spine
+     - 260 um
+     - 170 ps
+     - 478 ps
+
+The composer's ``bist_start`` and ``bist_clear`` take 380 ps. At 428 ps its
+path from ``bist_clear`` into the ready register missed by 9.4 ps at sign-off,
+and on the routed top of 2315f91 these pins were reached at most 271 ps after
+the mean arrival.
+
+The inputs that the top drives from its own registers arrive at least 10 ps
+after the mean arrival, which both partitions count as the minimum delay of
+those inputs (the slice's requests, and every composer input but the beat
+port). On the routed top of 2315f91 they reached every slice pin at least
+14 ps and every composer pin at least 17 ps after the mean arrival, at the
+fast corner. With a minimum of 0 the slice padded each request input with
+about 60 ps of hold buffers at SS, which its 428 ps setup budget could not
+carry.
 
 Beat port
 ---------
 
 The beat port enters the composer straight from the west edge, where the top
-keeps only a port buffer in its edge strip. Of the 240 ps that the feed
-receive unit takes outside, 40 ps more are given to the top's buffer and the
-few microns of wire to the composer's pin, so the composer sees 280 ps on its
-``beat_*`` inputs and on ``beat_ready``. That leaves the composer 377.5 ps to
-reach its beat register, enough for the buffer tree of ``beat_valid`` over the
-512 data bits.
+keeps only a port buffer in its edge strip. The feed receive unit takes 240 ps
+outside. On the routed top of 2315f91 the port buffer and the wire to the
+composer's pin took 46 ps more, and the beat paths still missed by 32.5 ps,
+because the composer's registers are clocked through a branch of their own and
+the 5% derates between that branch and the top's reference register come on
+top. The composer therefore takes its beat inputs at 340 ps, which leaves it
+317.5 ps to reach its beat register. ``beat_ready`` keeps 280 ps on the
+composer and 240 ps at the top.
 
 .. list-table:: Beat port budgets
    :header-rows: 1
@@ -137,7 +200,7 @@ reach its beat register, enough for the buffer tree of ``beat_valid`` over the
      - On the composer
    * - ``beat_valid``, ``beat_data``, ``beat_msg_*``
      - 240 ps input delay
-     - 280 ps input delay
+     - 340 ps input delay
    * - ``beat_ready``
      - 240 ps output delay
      - 280 ps output delay
@@ -146,25 +209,30 @@ Reset and scan
 --------------
 
 ``rst_n`` is asynchronous at the pin and feeds only reset synchronizers. The
-top bounds it to one core cycle (677.9 ps) from its pin to every first
-synchronizer stage, and each partition bounds its own part, from its
-``rst_n`` pin, to 220 ps, which leaves the top some 450 ps for a buffered wire
-of up to 500 um from the south edge.
+top bounds it to one core cycle (677.9 ps) from its pin to the first stage of
+every synchronizer, its own and the partitions'. Each partition bounds its own
+part, from its ``rst_n`` pin to its synchronizer, to 220 ps. Where the
+partitions are timed by their views, the top bounds ``rst_n`` to the rest of
+the cycle, 457.9 ps, at each partition pin (cd832f3), and flat timing covers
+the whole path. Every one of these bounds ignores clock latency, and the hold
+check of ``rst_n`` is dropped. The farthest partition pin is that of slice 1, about
+600 um of wire from the ``rst_n`` pin on the south edge.
 
-Scan ports are used only in shift, at 5 ns. The top gives its ports 2 ns each
-way, and a partition's scan ports get 2.5 ns, since the top's wire from the
-south edge to a partition pin and its buffers take at most 0.5 ns of the
-remaining 3 ns. In the functional and BIST modes the scan ports are false
-paths.
+Scan ports are used only in shift, at 5 ns with 150 ps of setup uncertainty.
+The top gives its scan ports 2 ns each way, and a partition's scan ports get
+2.5 ns, which leaves the partition 2,350 ps inside. The top's wire from the
+south edge to a partition pin and its buffers then have the remaining 500 ps.
+In the functional and BIST modes the scan ports are false paths.
 
 Drivers and loads
 -----------------
 
 Partition inputs are driven by ``BUFx4_ASAP7_75t_R``, the size of the top's
-repeaters, and partition outputs carry 5 fF. The sign-off configurations of
-the partitions repeat these budgets as their port limits.
+repeaters, and partition outputs carry 5 fF and the library's 320 ps slew
+limit. The sign-off configurations of the partitions repeat these budgets as
+their port limits.
 
-.. list-table:: Port limits of the partition configurations
+.. list-table:: Port limits of the partition configurations (func and bist unless named)
    :header-rows: 1
 
    * - Level
@@ -172,18 +240,75 @@ the partitions repeat these budgets as their port limits.
      - Input (min, max)
      - Output (min, max)
    * - composer
-     - ``beat_valid``, ``beat_data*``, ``beat_msg_*``, ``beat_ready``
-     - 0, 280 ps
+     - ``beat_valid``, ``beat_data*``, ``beat_msg_*``
+     - 0, 340 ps
+     -
+   * - composer
+     - ``beat_ready``
+     -
      - 0, 280 ps
    * - composer
-     - ``key_*``, ``alloc_*``, ``beat_hold``, ``beat_retire``, ``bist_*``, ``stat_*``
+     - inputs ``beat_hold``, ``beat_retire``, ``key_credit*``, ``alloc_root_valid*``, ``alloc_root_id*``, ``alloc_root_last``
+     - 10, 428 ps
+     -
+   * - composer
+     - inputs ``bist_start``, ``bist_clear``
+     - 10, 380 ps
+     -
+   * - composer
+     - outputs ``key_*``, ``alloc_root_taken*``, ``bist_done``, ``bist_fail``, ``bist_ready``, ``bist_idle``, ``stat_*``
+     -
+     - 0, 478 ps
+   * - composer
+     - every other port and mode
+     - 10, 280 ps
+     - 0, 280 ps
+   * - slice
+     - inputs ``req_*``
+     - 10, 428 ps
+     -
+   * - slice
+     - inputs ``bist_start``, ``bist_clear``
      - 0, 428 ps
+     -
+   * - slice
+     - outputs ``rsp_*``, ``req_credit*``, ``alloc_ret_*``, ``bist_done``, ``bist_fail``, ``bist_ready``, ``stat_*``
+     -
      - 0, 478 ps
    * - slice
-     - ``req_*``, ``rsp_*``, ``alloc_*``, ``bist_*``, ``stat_*``
-     - 0, 428 ps
+     - every other port and mode
+     - 10, 428 ps
      - 0, 478 ps
    * - both
      - ``scan_*`` (shift only)
      - 0, 2.5 ns
      - 0, 2.5 ns
+
+The catch-all row of each level holds its loosest functional budget, and so
+also covers the functional ports in shift and the scan ports in the functional
+and BIST modes.
+
+Checks of the budgets
+---------------------
+
+Each side of a budget is checked on its own, and only flat timing checks the
+two sides together.
+
+.. list-table:: Where the budgets are checked at two lanes
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Run
+   * - the composer's ports against its limits
+     - met (setup +5.1 ps over the whole composer)
+     - whole sign-off run at a514e3f on the layout of 92025d6
+   * - the slice's ports against its limits
+     - output setup -3.2 ps at ``rsp_id[4]`` and one more output
+     - ``signoff run --only slack`` on the layout of 5a0f91c
+   * - the top's side, on the partitions' views
+     - setup -32.5 ps at ``beat_data[404]`` into the composer's pin
+     - ``signoff run --only slack`` on the layout of 2315f91
+   * - flat timing across the levels
+     - not run on the two-lane layouts yet; the four-lane figures stand in signoff/pending (``flat-top-setup``)
+     - none at two lanes

@@ -45,21 +45,30 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # functional ports in shift and the scan ports in func and bist
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.280]
+input_ns = [0.010, 0.280]
 output_ns = [0.0, 0.280]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["beat_valid", "beat_data*", "beat_msg_*", "beat_ready"]
+name = ["beat_valid", "beat_data*", "beat_msg_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.280]
+input_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = ["beat_ready"]
+modes = ["func", "bist"]
 output_ns = [0.0, 0.280]
 
 [[timing.port]]
-name = ["beat_hold", "beat_retire", "key_credit*", "alloc_root_valid*", "alloc_root_id*", "alloc_root_last", "bist_start", "bist_clear"]
+name = ["beat_hold", "beat_retire", "key_credit*", "alloc_root_valid*", "alloc_root_id*", "alloc_root_last"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.428]
+input_ns = [0.010, 0.428]
+
+[[timing.port]]
+name = ["bist_start", "bist_clear"]
+modes = ["func", "bist"]
+input_ns = [0.010, 0.380]
 
 [[timing.port]]
 name = ["key_*", "alloc_root_taken*", "bist_done", "bist_fail", "bist_ready", "bist_idle", "stat_*"]

@@ -45,13 +45,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # functional ports in shift and the scan ports in func and bist
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.428]
+input_ns = [0.010, 0.428]
 output_ns = [0.0, 0.478]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["req_*", "bist_start", "bist_clear"]
+name = ["req_*"]
+modes = ["func", "bist"]
+input_ns = [0.010, 0.428]
+
+[[timing.port]]
+name = ["bist_start", "bist_clear"]
 modes = ["func", "bist"]
 input_ns = [0.0, 0.428]
 
