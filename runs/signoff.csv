@@ -1,17 +1,20 @@
 name,figure,value
-sidx_composer,bench_cycles,2354
-sidx_composer,cell_area_um2,9569.48
+sidx_composer,bench_cycles,4873
+sidx_composer,bench_keys_per_lane_cycle,1.0003
+sidx_composer,bench_latency_cycles,17
+sidx_composer,cell_area_um2,9521.31
 sidx_composer,core_area_um2,18825.3
 sidx_composer,die_area_um2,19722.8
 sidx_composer,excepted_endpoints,166
 sidx_composer,exceptions,8
-sidx_composer,hold_slack_ns,0.004443
+sidx_composer,hold_slack_ns,0.010591
 sidx_composer,max_delays_ns,0.22
 sidx_composer,period_ns,0.6779
-sidx_composer,setup_slack_ns,0.005062
-sidx_composer,synth_cells,47250
+sidx_composer,power_mw,46.7565
+sidx_composer,setup_slack_ns,0.008093
+sidx_composer,synth_cells,47111
 sidx_composer,timed_endpoints,79027
-sidx_composer,wire_length_um,555350
+sidx_composer,wire_length_um,544272
 sidx_slice,bench_cycles,3581
 sidx_slice,bench_keys_per_lane_cycle,1
 sidx_slice,bench_latency_cycles,16
