@@ -96,8 +96,9 @@ floorplan:
 - The slice's grid with M5 at 5.255 um and no SRAM halo below the macros
   (the fix for its IR drop, runs/ir-grid.rst), on the same placement flow
   without the request minimum: -74 ps after the ECO by the layout tool's
-  timer, against -68 ps on the old grid. Its IR drop on this pass is in the
-  run table if measured.
+  timer, against -68 ps on the old grid. Its run with the request minimum was
+  stopped after the global route (-76.2 ps there), with no time left to adopt
+  it, and its IR drop was not measured.
 
 What is left at the slice is ``req_type[0]`` through its decode into the
 request register ``u_fifo.incoming``, which the tree clocks about 30 ps ahead of
@@ -107,5 +108,7 @@ register would move the miss there. On the routed top of 2315f91 the top
 used 440 ps of the 428 ps budget to slice 1, so the budget cannot give the
 slice more either. The miss stays open.
 
-Not checked here: the slice's LVS, DRC and IR drop on this layout, and flat
-timing.
+The slice's whole run on this layout (runs/signoff/sidx_slice-whole.txt)
+passed LVS and DRC and read its IR drop at VDD 4.40%, worse than the 2.00% of
+the layout of 5a0f91c and in the same place (the band row under the expiry
+macros). Flat timing on these layouts is in runs/flat/timing-c87571f.txt.

@@ -45,3 +45,6 @@ sidx_composer,place (two lanes; core 52.06 um wide),18.2,0,,,,,ce39800
 sidx_slice,route + ECO (two lanes; sign-off --only slack: -34.5 ps),-53.0,,6.3,0,0,,5a0f91c
 sidx_composer,route + ECO (two lanes; whole run: setup +5.1 hold +4.4),0.4,0,4.2,0,0,,92025d6
 sidx_top,route + ECO (two lanes; sign-off --only slack: -32.5 ps),-26.0,,12.3,0,0,,2315f91
+sidx_composer,route + ECO (two lanes; whole run SIGNOFF PASS: setup +8.1 hold +10.6),3.0,0,10.8,0,0,,c87571f
+sidx_slice,route + ECO (two lanes; request minimum 10 ps; whole run: setup -24.4),-22.7,,8.4,0,0,,c87571f
+sidx_top,route + ECO (two lanes; composer beats at 340 ps; sign-off --only slack: -1.9),7.2,0,7.0,0,0,,c87571f
