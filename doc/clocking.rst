@@ -1,163 +1,179 @@
 Clocking
 ========
 
-Each partition builds its own tree for ``clk`` from its clock pin, and the top
-delivers ``clk`` to every partition pin along the spine. The partitions are
-built to one insertion target, so that the top can clock its own registers at
-the same time as the registers inside the partitions and time every hop from
-one register to the next as a plain path of one cycle.
+Each partition builds its own tree for ``clk`` from its clock pin to one
+insertion target. The top builds a tree for its own registers and feeds every
+partition's clock pin through a repeater chain of its own, early by that
+partition's insertion, so that the registers of every level are clocked at
+about the same time. A hop from a register in one level to a register in
+another is then timed as a plain path of one cycle.
 
 Insertion target
 ----------------
 
-The insertion of a partition is the mean arrival of ``clk`` at its
-registers, measured from the partition's clock pin at the slow corner with the
-pin driven by ``BUFx4_ASAP7_75t_R``, as the sign-off helper ``mean_clock_arrival``
-reads it. Macros and clock gates are not counted. The target is the same for
-the composer and the slice.
+The insertion of a level is the mean arrival of ``clk`` at its registers,
+measured from its clock pin at the slow corner in the func mode, with the pin
+driven by the constraints' driving cell (``BUFx4_ASAP7_75t_R``). The clock
+tree step reads it with the sign-off helper ``mean_clock_arrival`` once the
+tree is built and its wires are estimated. The target is the same for the
+composer and the slice.
 
-.. list-table:: Insertion target
+.. list-table:: Insertion target of the partitions (flow/cts.tcl)
    :header-rows: 1
 
    * - Figure
      - Value
    * - target at the slow corner
      - 410 ps
-   * - tolerance, held at the tree step on estimated wires
+   * - tolerance
      - 15 ps either way
+   * - pad buffer
+     - ``BUFx8_ASAP7_75t_R``
 
-The target was first set at 360 ps from the trees that the builder makes
-without help at the skew bound below: 349 ps for the composer on its first
-placement and 329 to 354 ps for the slice. On the slice of fae1837 the tree
-came to 404.0 ps, past the target and its tolerance, and the target was raised
-to 410 ps for both partitions. The composer's tree of the same commit, 337.3 ps,
-is brought up to it by three pad buffers. A partition whose tree falls short
-is brought up to the target by tree buffers (``BUFx8_ASAP7_75t_R``) between
-its clock pin and the root of the tree. They scale with the tree between the
-corners, which a delay cell would not. A tree that ends later than the target
-and its tolerance stops the flow, and the target is then raised for both
-partitions together.
+A partition whose tree ends later than 425 ps stops the flow, and the target
+is then raised for both partitions together. A tree that ends before 395 ps
+is brought up by pad buffers between the clock pin and the root of the tree,
+one at a time, until the insertion is within the tolerance. The flow stops if
+a pad adds less than 1 ps. Pad buffers scale with the tree between the
+corners, which a delay cell would not.
 
-The top balances against the target. A register of the top that exchanges
-data with a partition is clocked one target (410 ps) after the partition's
-clock pin, so that launch and capture stand at the same nominal time on every
-hop. The partitions' clock pins are taken off the clock while the top's tree
-is built. A split buffer beside the clock port then drives the top's tree and
-one chain of ``BUFx12f_ASAP7_75t_R`` repeaters for each partition, with a
-repeater every 100 um up the clock channel and along the spine to the pin. A
-chain that arrives early gets ``BUFx4_ASAP7_75t_R`` stages at its head until
-the five pins stand within 6 ps of the latest. The top's tree is then delayed
-behind ``BUFx4_ASAP7_75t_R`` pad stages between the split and its root until
-the mean arrival at its registers is the mean pin arrival plus the target. Each
-partition's timing views carry its routed insertion, which differs from the
-target by the wires that the estimate did not see, and flat timing across the
-levels checks what the views hide.
+The target was first 360 ps, taken from the trees that the builder made
+without help at its skew bound (runs/composer-clock-tree.rst). The slice's
+tree of fae1837 reached 404.0 ps, past that target and its tolerance, and the
+target was raised to 410 ps for both partitions (runs/second-pass.rst). The
+composer of 004253e then came to 414.0 ps from a tree of 356.4 ps and two pad
+buffers (runs/runs.csv).
+
+Feed of the partitions
+----------------------
+
+The top does not build its own tree to the target. Its clock tree step
+(flow/cts_sidx_top.tcl) takes each partition's insertion from the file that
+the partition's routed timing view was written with (``LEVEL_insertion.txt``,
+the mean arrival at the slow corner on the extracted routes). A partition
+that has only a placed view counts at the 410 ps target. The partitions'
+clock pins are taken off the clock while the top's register tree is built.
+
+After the tree, a split buffer (``BUFx12f_ASAP7_75t_R``) beside the clock port
+drives the top's register tree and one chain of ``BUFx12f_ASAP7_75t_R``
+repeaters for each partition. A chain runs up the clock channel and then
+across to its partition's pin, with a repeater every 100 um. A partition's
+registers are taken to be clocked at the arrival at its clock pin plus its
+insertion. A chain whose partition stands more than 15 ps before the latest,
+as first built, gets ``BUFx4_ASAP7_75t_R`` stages at its head until it is
+within 15 ps, in at most 20 rounds.
+
+The top's register tree then waits behind ``BUFx4_ASAP7_75t_R`` pad stages
+between the split and its loads, until the mean arrival at the top's registers
+is within 15 ps below the mean of the five partitions' register times. The
+flow stops when a stage adds less than 1 ps or more than 40 stages would be
+needed.
+
+The feed is levelled on estimated wires at the top and on each partition's
+routed insertion, so the routed top differs by the wires that the estimate
+did not see. Flat timing across the levels checks what the timing views hide.
 
 Tree
 ----
 
 The tree is built from ``BUFx4``, ``BUFx8`` and ``BUFx12f`` in RVT, with a
-``BUFx12f`` root, and its wires are estimated on M5, the middle of the clock's
-layers (M4 to M6). The builder is bounded to 45 ps of skew. With a bound of 30 ps it
-built the trees 33 ps (composer) and 109 ps (slice) deeper, and the composer's
-registers spread as far as with 45 ps.
+``BUFx12f`` root. Its wires are estimated on M5 while it is built, and clock
+nets route on M4 to M6 in a partition and on M4 to M7 at the top. The builder
+is bounded to 45 ps of skew, because it spends skew on setup otherwise. At a
+bound of 30 ps it built the slice's tree 109 ps and the composer's 33 ps
+deeper, and the composer's registers spread as far as at 45 ps
+(runs/composer-clock-tree.rst).
 
 Clock gates (``ICGx1_ASAP7_75t_R``, with ``scan_en`` as their test enable) are
 leaves of the tree, and the registers behind them are balanced with the rest.
-The clock pin of a gate that serves a wide register is therefore reached early,
-up to 210 ps before the mean where the gated tree has four levels, and a path
-into the gate's enable loses that time.
+The clock pin of a gate that serves a wide register is therefore reached
+early, and a path into the gate's enable loses that time. For this reason the
+composer's FIFO head register loads through its enable and not behind a gate,
+whose clock pin had stood 229 ps ahead of the registers it gated
+(runs/second-pass.rst).
 
 SRAM clocks
 -----------
 
-The SRAM clock pins are taken off the clock while the tree is built, so that
-the builder does not give the macros a tree of their own. Each macro is then
-clocked by a ``BUFx8_ASAP7_75t_R`` of its own, placed beside the leaf buffer
-nearest its clock pin and driven from the same net as that leaf buffer. Only
-leaves with buffers alone between them and the clock pin are taken, because a
+The SRAM clock pins are also taken off the clock while the tree is built, so
+that the builder does not give the macros a tree of their own. Each macro is
+then clocked by a ``BUFx8_ASAP7_75t_R`` of its own, placed at the leaf buffer
+nearest its clock pin and driven from that leaf buffer's input net. Only
+leaves with buffers alone between them and the clock port are taken, because a
 leaf behind a clock gate would clock the macro only while that gate is open.
-Wired straight onto a leaf, the macro's pin and up to 100 um of wire slowed
-that leaf and every tree buffer behind it, and the registers spread over 110 ps
-instead of 35 ps. A macro is clocked 14 to 47 ps after the mean arrival of the
-registers at the slow corner, which the hold repair at its inputs covers.
+Wired straight onto a leaf, a macro's pin and its wire had made every register
+on that leaf up to 50 ps late (runs/composer-clock-tree.rst).
 
-The slice's buffers are driven from one level higher, from the input of the
-leaf buffer's own driver, so its macros are clocked about one buffer stage
-ahead of their registers. The hold of the slice's 3,264 SRAM inputs could not
-be padded in its channels: with the macros on the leaf level, 968 inputs missed
-hold at the fast corner by up to 23 ps after the tree, and hold repair left the
-slice at -47.6 ps, with 1,370 of its fixes refused for want of room. One level
-up, 55 inputs missed by at most 6.9 ps, and the repair met hold at both corners
-on the same placement. The read from each macro gains the same time, and its
-input paths keep over 280 ps of setup slack.
+In the slice the buffer is driven from one level higher, from the input of
+the leaf buffer's own driver (flow/cts_sidx_slice.tcl), so the slice's macros
+are clocked about one buffer stage ahead of their registers. That covers most
+of the 50 ps of hold at each SRAM input, which the slice's channels have no
+room to pad, and the read from each macro gains the same time.
 
-Scan enable
------------
+Scan enable and BIST mode
+-------------------------
 
-``scan_en`` is constant in every mode, so its tree is built for slew and load
-only, by the design repair at placement. It drives at most 64 loads a net.
+``scan_en`` and ``bist_mode`` are held constant by case analysis in every mode,
+so they are not built as clocks, and the timer gives their buffer trees no
+slew. Sign-off holds those nets to the 320 ps slew limit as if they switched.
+Placement therefore repairs slew and capacitance with the two pins freed,
+which builds the ``scan_en`` tree, and the later stages also time a scene
+``free_SS`` at the slow corner with the pins free (runs/port-minimum.rst).
+Neither the libraries nor the constraints limit fanout.
 
 Repair after the tree
 ---------------------
 
-Setup and hold are repaired in all three modes at the slow and the fast corner
-at once, each mode and corner a scene of its own, so that a repair in one mode
-sees what it costs the others. Hold is repaired to a margin of 10 ps after the
-tree and 5 ps on the global routes. A hold repair in one mode alone, with the
-5 ns clock of shift, put delay cells on functional paths that only the other
-modes time. The SRAM inputs need 50 ps of hold, which buffers and delay cells
-give on the path from the BIST multiplexer, never another gate.
+Setup and hold are repaired in the func, bist and shift modes at the slow and
+the fast corner at once, each mode and corner a scene of its own, so that a
+repair in one mode sees what it costs the others. A hold repair in the shift
+mode alone, with its 5 ns clock, had put delay cells on functional paths that
+only the other modes time (runs/composer-clock-tree.rst).
+
+Hold is repaired to a margin of 10 ps after the tree, 5 ps on the global
+routes and 10 ps on the extracted routes. The logic gate in front of each SRAM
+input is kept from repair from the tree on, because repair on the routes had
+rebuilt one such gate into two levels of logic. The SRAM inputs need 50 ps of
+hold, which buffers and delay cells give on the path from the BIST
+multiplexer.
 
 Results
 -------
 
-.. list-table:: Clock of the composer after the tree (estimated wires)
+The routed insertions that the first two-lane views were written with were
+405.4 ps for the composer and 388.7 ps for the slice (runs/two-lanes.rst).
+The table gives the clock as routed on the two-lane layouts of c87571f, read
+flat across the levels (``make clock-report``). Each figure is the mean
+arrival at a level's registers from the top's ``clk`` pin.
+
+.. list-table:: Mean clock arrival at the registers, func mode, layouts of c87571f (runs/flat/timing-c87571f.txt)
    :header-rows: 1
 
-   * - Figure
+   * - Level
      - Slow corner
      - Fast corner
-   * - tree alone
-     - 336.1 ps
-     -
-   * - pad buffers
-     - one, 21.1 ps
-     -
-   * - mean arrival at the registers
-     - 357.5 ps
-     - 195.4 ps
-   * - registers and macros, earliest and latest
-     - 347.4 ps, 404.3 ps
-     - 183.8 ps, 236.6 ps
-   * - 1% to 99%
-     - 350.2 ps to 368.4 ps
-     - 187.4 ps to 204.7 ps
-   * - SRAM clock pins
-     - 371.5 ps to 404.3 ps
-     -
+   * - top
+     - 773.8 ps
+     - 427.6 ps
+   * - composer
+     - 761.8 ps
+     - 424.1 ps
+   * - slice 0
+     - 753.4 ps
+     - 431.5 ps
+   * - slice 1
+     - 714.9 ps
+     - 417.3 ps
+   * - slice 2
+     - 732.0 ps
+     - 415.7 ps
+   * - slice 3
+     - 732.4 ps
+     - 423.8 ps
+   * - skew between the levels' means
+     - 58.9 ps
+     - 15.9 ps
 
-.. list-table:: Clock of the slice after the tree (estimated wires)
-   :header-rows: 1
-
-   * - Figure
-     - Slow corner
-     - Fast corner
-   * - tree alone
-     - 353.9 ps
-     -
-   * - pad buffers
-     - none
-     -
-   * - mean arrival at the registers
-     - 354.5 ps
-     - 192.6 ps
-   * - registers, 5% to 95%
-     - 346.1 ps to 366.4 ps
-     - 184.2 ps to 202.5 ps
-   * - registers at the ports, earliest and latest
-     - 338.6 ps, 366.3 ps
-     - 174.8 ps, 209.1 ps
-   * - SRAM clock pins
-     - 305.0 ps to 363.2 ps
-     - 165.0 ps to 199.2 ps
+At the slow corner the routed feed leaves the composer 11.9 ps and the slices
+20.3 to 58.9 ps ahead of the top's registers, against the 15 ps to which the
+tree step levels them on estimated wires.
