@@ -36,86 +36,94 @@ separate the partitions.
      - spine, channels, edge strips and the corners beside the composer
 
 The core of a partition is its die less a margin of 1.08 um (four rows). The
-room for cells is the core area less the macro area, which is the
-denominator of the utilization limit.
+macro area is that of the macros' LEF outlines. The room for cells is the
+core area less the macro area, and it is the denominator of the utilization
+limit. The whole sign-off runs of the two-lane layouts (c87571f) read the same
+die and core areas: 44,218 and 43,308 um2 for the slice, 19,723 and
+18,825 um2 for the composer (runs/signoff/sidx_slice-whole.txt,
+runs/signoff/sidx_composer-whole.txt).
 
 Sizing
 ------
 
 The outlines are set from the synthesized cell area as intervals, after
 "Floorplanning Before the IP Exists" (sections on interval floorplans and on
-growth slack). A partition's cell area is not one number early on: it grows
+growth slack). A partition's cell area is not one number early on. It grows
 from the synthesized netlist by the scan swap, the taps and the repair of
 placement, clock tree and routing, and it moves whenever the RTL does. The
-outline is therefore chosen for an interval of cell area, with the room for
-cells set so that the lower end of the interval meets the 66% utilization
-limit at placement, and the upper end stays routable.
+outline is therefore chosen for an interval of cell area. The room for cells
+is set so that the lower end of the interval meets the 66% utilization limit
+at placement, and the upper end stays routable. The upper end is taken at
+80%, which is an assumption and not a measured limit.
 
-.. list-table:: Cell area from synthesis to placement
+.. list-table:: Standard-cell area at two lanes
    :header-rows: 1
 
    * - Level
      - Synthesized cells
-     - Synthesized cell area
-     - Placed cell area, taps included
+     - Synthesized cell area outside the macros
+     - Routed cell area (c87571f)
+     - Share of the room for cells, routed
      - Growth
    * - slice
-     - 54,456
-     - 7,727 um2
-     - 9,706 um2
-     - 1.26
-   * - composer
-     - 59,453
-     - 8,745 um2
-     - 10,629 um2
-     - 1.22
-   * - top
-     - 45,009
-     - 7,315 um2
-     - 9,443 um2
+     - 56,805
+     - 8,071 um2
+     - 10,419 um2
+     - 71.3%
      - 1.29
+   * - composer
+     - 47,296
+     - 7,459 um2
+     - 9,521 um2
+     - 72.1%
+     - 1.28
+   * - top
+     - 28,752
+     - 5,390 um2
+     - not run at two lanes
+     -
+     -
 
-The growth from synthesis to placement is 1.22 to 1.29: the
-scan flip-flops are 0.073 um2 larger than the plain ones (about 0.07 of the
-cell area where a fifth of the cells are flip-flops), the taps and end caps
-add about 0.03, and placement repair 0.08 to 0.12. The clock tree, hold
-repair at the SRAM inputs (50 ps of hold on every pin) and the routing repair
-are expected to add another 0.05 to 0.15 up to the final database.
+The synthesized figures are those of the trial synthesis at two lanes
+(runs/lane-count.rst), whose cell area includes the macros. The area outside
+the macros is that figure less the macros' Liberty areas (687.971 um2 for
+``fakeram_256x64``, 1,375.941 um2 for ``fakeram_256x128`` and 1,517.411 um2 for
+``fakeram7_64x256``). The routed cell area is the sign-off figure
+``cell_area_um2`` of each whole run, which counts standard cells without
+macros, taps, fill and decap cells. The share and the growth are computed from
+these figures. The floorplan check counts taps among the cells, so its share
+of the same layout is somewhat higher. No placed utilization at two lanes is
+kept in a run record.
 
-The room for cells is set so that the placed cell area fills 66% to 68% of
-it, so a partition meets the limit at placement and ends near 70% to 77%. At
-the figures above the slice stands at 66.9% and the composer at 67.4%. The growth slack of a
-partition is the cell area it can still gain before its utilization reaches
-80%, taken here as the upper end of the interval: 1,900 um2 (20%) for the
-slice and 2,000 um2 (19%) for the composer. Within that slack the outlines,
-and so the top, stay as they are. Note that 80% is an assumption, not a
-measured limit. The slice's first RTL overflowed in a trial global route at
-66% (runs/slice-congestion.rst). Its present RTL decodes and compares beside
-each macro (runs/slice-macro-units.rst): it grew to 67,838 synthesized cells
-and 79.1% at placement, close to the upper end of the interval, and its trial
-global route has no overflow. The composer stands at 67.8% (CI run on
-7c20aa4). The middle band described below predates that change, and the
-slice's wide compare logic no longer sits in it.
+The composer was sized from these figures. At four lanes it placed at 66.9%
+of a room of 16,036 um2 with 9,001 um2 of synthesized cells outside its
+macros, a growth of 1.19 from synthesis to placement (runs/top-spine.rst,
+runs/lane-count.rst). At two lanes the same growth gives about 8,900 um2
+placed from 7,459 um2, so its room for cells is set for 67% at placement,
+13,207 um2. At the same height of 363.42 um that makes it 54.27 um wide
+(ce39800).
+
+The slice keeps the outline that its macros set. Its first RTL overflowed in
+a trial global route at 66% (runs/slice-congestion.rst). Since its compare and
+row writes moved beside each macro (runs/slice-macro-units.rst) its trial
+global route has had no overflow.
 
 The die of the top is a longest path through the floorplan in each
 direction, monotone in every partition's width and height, so its range
 follows from the two ends of the partitions' intervals. The width is the sum
-of the composer, the two slice columns, the channels and the strips. The
-height is the two slice rows, the strips and the spine, and the spine is as
-tall as an aspect ratio of 1.145 lets it be (1.15 is the limit), since it is
-the only place where the top's wires run horizontally. The composer's width
-therefore buys spine: each micron of it gives 1.145 um of spine, and the
-composer is only as tall as its two macro stacks and its room for cells make
-it (runs/top-spine.rst).
+of the composer, the two slice columns, the channels and the strips, rounded
+up to the site grid. The height is the two slice rows, the strips and the
+spine. The spine is as tall as an aspect ratio of 1.145 lets it be (1.15 is
+the limit), since it is the only place where the top's wires run
+horizontally. The composer's width therefore buys spine: each micron of it
+gives 1.145 um of spine, and the composer is only as tall as its two macro
+stacks and its room for cells make it (runs/top-spine.rst).
 
-The spine is sized from the number of top nets that span each vertical cut of
-the die (``flow/cut_count.tcl``, every 10 um, from the nets' terminals on the
-placed top). On the placed four-lane top of a4fe3fd the count peaked at 1,800
-nets, about 34.4 nets for each micron of its 52.38 um spine, and that top
-routed with no global-route overflow. At two lanes the count on the placed
-top of 839cd40 peaks at 1,366 nets (x = 350 um, over the east slice column),
-and the composer's width gives a spine of 43.47 um, 31.4 nets a micron. The
-die is then 459.65 x 526.23 um.
+At two lanes the spine is 43.47 um and the die 459.65 x 526.23 um. The
+number of top nets that span each vertical cut of the die
+(``flow/cut_count.tcl``) was used to judge the spine, and its two-lane figures
+are not kept in a run record. The routed two-lane tops of 2315f91 and c87571f
+have no global-route overflow and no router violations (runs/runs.csv).
 
 Slice
 -----
@@ -123,7 +131,7 @@ Slice
 Inside a slice the four expiry macros stand nearest the spine and the sixteen
 strike macros in two rows of eight above them. Each strike way has a vertical
 channel of its own, 8.6 um wide, between a pair of macros whose pin edges face
-it: the left macro of the pair is mirrored (MY), the right one is upright
+it. The left macro of the pair is mirrored (MY) and the right one is upright
 (R0). Banks 0 and 1 of the way form the lower row and banks 2 and 3 the upper
 row, so the 4:1 bank selection of each way stays inside its channel. Each
 expiry macro stands under the backs of two pairs with its pins on one channel.
@@ -137,36 +145,48 @@ rows.
    * - Band
      - Height
      - Contents
+   * - core margin
+     - 1.08 um
+     - rows
    * - bottom band
      - 3.24 um
-     - port registers along the pins
+     - port registers along the pins, the request registers in a placement region
    * - expiry row
      - 46.8 um
      - ``u_expiry0`` to ``u_expiry3``, R0, pins on channels 0 to 3
+   * - gap
+     - 0.54 um
+     - two rows, since the expiry macro's top pin lies at its edge
    * - lower strike row
      - 84 um
      - banks 0 (MY) and 1 (R0) of every way
    * - middle band
      - 14.04 um
-     - the compare and result logic that draws on all four ways
+     - logic, with horizontal layers across the channels
    * - upper strike row
      - 84 um
      - banks 2 (MY) and 3 (R0) of every way
    * - top margin
-     - 1.08 um
+     - 1.08 um, and the rounding of the core to whole rows
      - rows
 
-The width is ``3 * (2 * 16.72 + 8.6) + 16.72 + 8.6 + 33.25 + 0.5`` um, the
-last term being the halo beside the fourth expiry macro, rounded up to the
+The core width is ``3 * (2 * 16.72 + 8.6) + 16.72 + 8.6 + 33.25 + 0.5`` um,
+the last term being the halo beside the fourth expiry macro, rounded up to the
 site grid.
+
+The request registers (``u_fifo.incoming``) are held in a placement region in
+the bottom band under the request pins, from 10% to 62% of the width. The
+request budget leaves them about 250 ps, and the placer had drawn them 250 um
+up towards their loads (runs/two-lanes.rst).
 
 The middle band was set from the congestion of trial global routes on the
 placed slice. Without it, and with 5.4 um at the bottom, the ports' logic and
-the compare logic crowded the bottom band and the channels (110,800 tracks of
-overflow). A middle band moves the compare logic between the rows and gives
+the compare logic of the first RTL crowded the bottom band and the channels
+(110,823 tracks of overflow). A middle band gave the compare logic room and
 its wires horizontal layers across the channels. The band heights trade
 against each other, since the top's aspect ratio bounds the slice's height
-(runs/slice-congestion.rst).
+(runs/slice-congestion.rst). The compare logic has since moved beside the
+macros, and the band keeps its height.
 
 Composer
 --------
@@ -174,9 +194,11 @@ Composer
 The composer's eight root macros stand against the west edge, banks 0 and 1
 in a stack of four above the middle and banks 2 and 3 below it, each bank's
 two ways together. They are mirrored (MY) so that their pin edges face the
-logic column along the east side. The middle, 23.6 um high, and the column
-beside the stacks hold the issue and the key logic in front of the key pins
-on the east edge.
+logic column along the east side. One row separates stacked macros, so that
+the router can reach the pin at a macro's lower corner. The two stacks take
+338 um of the height, so the middle between them is 23.6 um high and the
+logic column beside the stacks 34.9 um wide. The middle and the column hold
+the issue and the key logic in front of the key pins on the east edge.
 
 The beat pins stand on M6 along the west edge behind banks 0 and 1, about
 0.3 um apart, and their nets cross the macros to the beat register and the
@@ -186,16 +208,10 @@ foot of the upper stack instead, where 1,575 nets met 1,621 vertical tracks on
 M3 and M5, and the detailed route did not close (runs/composer-route.rst).
 
 The composer was first as tall as the die less the two edge strips, 44.82 um
-wide, which left the top a spine of 31.3 um; the top's global route then
+wide, which left the top a spine of 31.3 um, and the top's global route then
 overflowed there (runs/top-spine.rst). At four lanes it was made 62.10 um
-wide, which let the top be 1.145 times as tall as wide with a spine of
-52.4 um. At two lanes (runs/lane-count.rst) its synthesized cell area fell
-from 9,001 to 7,459 um2 outside the macros, and at the growth of 1.19 seen
-from synthesis to placement it needs about 8,900 um2 placed. Its room for
-cells is therefore set for 67% at placement, 13,207 um2, which at the same
-height of 363.42 um makes it 54.27 um wide. It placed at 67.3% and routed at
-73.2%. The two macro stacks take 338 um of the height, so the middle between
-them is 23.6 um high and the logic column beside the stacks 34.9 um wide.
+wide, which gave a spine of 52.38 um. At two lanes it is 54.27 um wide, as
+derived under Sizing.
 
 Top
 ---
@@ -217,12 +233,19 @@ Top
      - 235.98 um each, with the 43.47 um spine between them
 
 Over a partition the top routes on M7 only, which is vertical, so no top net
-crosses the composer from west to east. The beat pins therefore face the
-composer's own beat pins on the west edge, and ``clk`` and ``rst_n`` enter from
-the south into the channel between the composer and the slices.
+crosses the composer from west to east. The top's beat pins are therefore
+placed on the west edge level with the composer's own beat pins, and ``clk``
+and ``rst_n`` enter from the south into the channel between the composer and
+the slices.
 
 Pins
 ----
+
+The pins are placed by the floorplan script of each level. The pins placed
+one by one (the beat pins of the composer and of the top) are on M6 alone.
+The others are spread over regions of their edge on the layers named, the
+horizontal ones on an east or west edge and the vertical ones on a south
+edge.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -232,21 +255,21 @@ Pins
      - Side
      - Layer
    * - slice
-     - every port, ``req_*`` west of the middle and ``rsp_*``, ``alloc_*`` east of it
+     - ``scan_*``, then ``req_*`` (16% to 56% of the width), ``clk`` and ``rst_n``, ``rsp_*``, ``alloc_*`` and ``req_credit`` (60% to 86%), then ``bist_*`` and ``stat_*``, west to east
      - south, facing the spine
      - M5
    * - composer
-     - ``beat_valid``, ``beat_msg_*``, ``beat_ready``, ``beat_data`` upwards
+     - ``beat_valid``, ``beat_msg_*``, ``beat_ready``, ``beat_data``, upwards
      - west, behind the upper macro stack
      - M6
    * - composer
-     - ``key_*`` facing the spine, ``clk`` and ``rst_n`` beside them, ``alloc_*``, ``bist_*``, ``stat_*``, ``beat_hold``, ``beat_retire`` above, ``scan_*`` below
+     - ``key_*`` facing the spine, ``clk`` and ``rst_n`` above them, then ``alloc_*``, ``bist_*``, ``stat_*``, ``beat_hold`` and ``beat_retire``, with ``scan_*`` below the keys
      - east
      - M4, M6
    * - top
      - ``beat_*``
-     - west, facing the composer's beat pins
-     - M4, M6
+     - west, each level with the composer's own beat pin
+     - M6
    * - top
      - ``res_*``
      - east, at the spine
@@ -308,14 +331,12 @@ Checks
 ------
 
 ``scripts/check_floorplan.py --level LEVEL build/LEVEL/3_place.def`` holds a
-placed level to these rules. It checks utilization against the 66% floor,
-plain channels against 10 um, the top's aspect ratio against 1.15, the SLVT
-share against 35% of the cells (and no LVT), pin sides, legal macro
-orientations with their keep-outs and clear pin edges, the routing layers (M6
-in a partition, M7 at the top, supplies to M9), the scan chains (every scan
-flip-flop on exactly one chain of at most 400, one clock, not ending on a
-synchronizer's first stage, from ``scan_in[i]`` to ``scan_out[i]``) and the
-one-gate rule at the SRAM inputs. Buffers, delay cells and inverter pairs
-count as wire in that rule, and an inverter straight after a flip-flop counts
-as the flip-flop's true output, because the ASAP7 scan flip-flops have only
-QN.
+placed level to these rules. It checks utilization against the 66% floor
+(cells and taps over the room for cells), plain channels against 10 um, the
+top's aspect ratio against 1.15, the SLVT share against 35% of the cells (and
+no LVT), pin sides, legal macro orientations with their keep-outs and clear
+pin edges, the routing layers (M6 in a partition, M7 at the top, supplies to
+M9), the scan chains and the one-gate rule at the SRAM inputs. The last two
+are described in BIST and scan. ``make check-LEVEL`` runs it on the placed
+DEF in continuous integration, and ``make signoff`` runs it on each level's
+routed ``6_final.def``.
