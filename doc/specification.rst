@@ -13,10 +13,10 @@ result lanes at the east edge. Definition messages on the same stream insert
 roots, expiries and series.
 
 The core clock ``clk`` runs at 1.475 GHz (677.9 ps). The register port runs on
-its own asynchronous ``reg_clk`` at 250 MHz. Ports and registers as seen from
-outside are listed in the interface description, and BIST and scan in their
-own description. This document states the behaviour and the implementation
-plan.
+its own asynchronous ``reg_clk`` at 250 MHz. The ports and registers seen
+from outside are given in the Option series index interface, and memory BIST
+and scan in BIST and scan. This document states the behaviour and the
+implementation.
 
 Sizing parameters
 -----------------
@@ -75,9 +75,9 @@ which only an offset above 48 can reach. Records may overlap.
    * - 0 to 5
      - root symbol, character 0 first, ASCII, padded with spaces
    * - 6 to 7
-     - expiry: bits 14:0 are a day number; bit 15 is ignored
+     - expiry, a day number in bits 14:0 (bit 15 is ignored)
    * - 8 to 11
-     - bits 26:0 strike in thousandths; bit 31 put (1) or call (0); the rest is ignored
+     - strike in thousandths in bits 26:0, and put (1) or call (0) in bit 31 (the rest is ignored)
    * - 12 to 13
      - sequence tag, returned with the result
    * - 14 to 15
@@ -100,8 +100,8 @@ which only an offset above 48 can reach. Records may overlap.
 The key is 91 bits, ``{root[47:0], expiry[14:0], strike[26:0], put}``, where
 ``root[8*i+7:8*i]`` is character ``i`` (character 0 in ``root[7:0]``). A root
 whose six bytes are not all 7-bit ASCII (a byte with bit 7 set) is not looked
-up: a lookup answers miss and a definition is refused, and the NONASCII
-counter counts the message. An expiry of zero cannot be stored, so a lookup
+up. A lookup of such a root answers miss, a definition of it is refused,
+and the NONASCII counter counts the message. An expiry of zero cannot be stored, so a lookup
 with expiry zero answers miss and an expiry or series definition with expiry
 zero is refused.
 
@@ -123,27 +123,27 @@ beats were accepted. The result ports have no flow control.
      - ``res_id``
    * - lookup
      - 1 if the whole key is in the index
-     - the series ID; 0 on a miss
+     - the series ID, or 0 on a miss
    * - root definition
      - 1 if the root was inserted or was already present
-     - the underlying ID in bits 9:0 (bits 13:10 zero); 0 if refused
+     - the underlying ID in bits 9:0 (bits 13:10 zero), or 0 if refused
    * - expiry definition
      - 1 if the expiry was inserted or was already present
-     - underlying ID in bits 13:4, the expiry's field index in bits 3:0; 0 if refused
+     - underlying ID in bits 13:4 and the expiry's field index in bits 3:0, or 0 if refused
    * - series definition
      - 1 if the series was inserted or was already present
-     - the series ID; 0 if refused
+     - the series ID, or 0 if refused
 
 A definition of a key that is already present is answered as if it had been
 inserted, with the existing ID. It changes nothing.
 
 A definition is refused (``res_hit`` 0, ``res_id`` 0) when:
 
-* its root is not 7-bit ASCII, or its expiry is zero (expiry and series);
+* its root is not 7-bit ASCII, or its expiry is zero (expiry and series),
 * root: all 1,024 underlying IDs are taken, or both its slots are taken and the
-  stash is full after the relocation engine has run out of moves;
+  stash is full after the relocation engine has run out of moves,
 * expiry: its root is not present, or all 16 fields of the underlying's expiry
-  row hold other expiries;
+  row hold other expiries,
 * series: its root or its expiry is not present, all eight candidate entries
   hold other series, or all 16,384 series IDs are taken.
 
@@ -174,12 +174,13 @@ Underlying and series IDs
 The top allocator hands out IDs, and IDs are never freed until the tables are
 cleared (after reset, after a BIST run and by the CLEAR control bit).
 
-Underlying IDs are handed out in order: the n-th new root since the last clear
-gets underlying ID n-1. Bits 1:0 of the underlying ID select the slice and bits
+Underlying IDs are handed out in order, so the n-th new root since the last
+clear gets underlying ID n-1. Bits 1:0 of the underlying ID select the slice and bits
 9:2 the underlying's expiry row within it.
 
-A series definition takes a series ID as it crosses the crossbar: the oldest
-returned ID if any is waiting, else the next new one (0 to 16,383). A series
+A series definition takes a series ID as it crosses the crossbar. It takes
+the oldest returned ID if any is waiting, and otherwise the next new one (0 to
+16,383). A series
 definition that the composer has already answered (missing root, expiry zero,
 non-ASCII root) takes no ID. When no ID is left, a series definition is
 refused at the crossbar, even if the series is present. ROOTS counts the roots
@@ -197,8 +198,9 @@ Ordering and forwarding
 
 Every message of one key, and every message that depends on an earlier
 definition (same root), uses the same root bank, the same slice and the same
-expiry macro, and each wait point issues in beat order. So per-key order
-holds: a message sees the effect of every definition accepted before it. In
+expiry macro, and each wait point issues in beat order. Per-key order
+therefore holds, and a message sees the effect of every definition accepted
+before it. In
 particular, an insert is visible to a lookup of the same key one cycle behind
 it, and to a lookup in a younger slot of the same beat. Two definitions of the
 same new key in one beat give the same ID, the second being answered as
@@ -233,7 +235,8 @@ Expiry table (slice)
 ~~~~~~~~~~~~~~~~~~~~
 
 One 256-bit row per underlying of the slice, in four ``fakeram7_64x256``
-macros: macro ``uid[3:2]``, address ``uid[9:4]``. Field ``f`` (0 to 15) is
+macros. The row of an underlying is at address ``uid[9:4]`` of macro
+``uid[3:2]``. Field ``f`` (0 to 15) is
 bits ``16*f+15:16*f``: the expiry in bits 14:0 and a parity bit in bit 15 that
 makes the 16 bits even. An all-zero field is empty. A field with bad parity is
 never matched and is not empty. PARITY counts each message whose expiry read
@@ -308,8 +311,8 @@ SEC-DED code
 ~~~~~~~~~~~~
 
 The (64,57) code is an extended Hamming code. Codeword bit 0 is the overall
-parity. Bits 1 to 63 form a Hamming (63,57) code: check bit ``2^k`` (k = 0 to
-5) is the parity of every bit ``j`` with bit ``k`` of ``j`` set, and the 57
+parity. Bits 1 to 63 form a Hamming (63,57) code, in which check bit ``2^k``
+(k = 0 to 5) is the parity of every bit ``j`` with bit ``k`` of ``j`` set, and the 57
 data bits fill the other positions in ascending order, data bit 0 at position
 3. Bit 0 makes the parity of all 64 bits even, so the all-zero word is a valid
 codeword and clearing a table writes zeros.
@@ -320,9 +323,9 @@ reads as an empty word and is counted in UNCORRECTED. Correction happens at a
 fixed stage, so an error costs no latency. The corrected word is written back
 later, in a cycle in which its bank has no issue and no reserved write, and the
 write-back is dropped when the row has been written since it was read. Under
-steady traffic to one bank the write-back can wait indefinitely; correction on
-every read keeps the answers right meanwhile. A stuck bit is therefore corrected on
-every read, without a replay.
+steady traffic to one bank the write-back can wait indefinitely, and
+correction on every read keeps the answers right meanwhile. A stuck bit is
+therefore corrected on every read, without a replay.
 
 In a slice the corrected strike row waits for its write-back in the write data
 register beside its macro, and the scrub unit holds one such row at a time. A
@@ -343,10 +346,10 @@ A new root goes to the first empty of its two slots (way 0 first). If both are
 taken it goes into the stash at once, and the relocation engine then moves it
 into the table with a cuckoo walk. A walk step takes the carried root ``R``
 and its next way ``w``, reads ``R``'s slot in way ``w``, and writes ``R``
-there. If the slot was empty the walk ends and the stash entry is freed;
-otherwise the evicted root takes ``R``'s place in the stash entry and the next
+there. If the slot was empty the walk ends and the stash entry is freed.
+Otherwise the evicted root takes ``R``'s place in the stash entry and the next
 step tries its slot in the other way. A walk begins at way 0 and gives up after
-16 steps; the root then in hand stays in the stash, which every lookup
+16 steps. The root then in hand stays in the stash, which every lookup
 searches, and its walk is not tried again before the next clear.
 
 Each step is a read and a write of one bank, issued like a message. Steps use
@@ -354,20 +357,20 @@ bank cycles that messages leave free, one step a cycle, at most one in flight
 per stash entry. While the stash holds 12 or more roots (counting root
 definitions between issue and decision) and either a walk is under way or a
 root definition is in flight, the issue stage holds back new messages and
-gives every bank cycle to the engine. The second condition matters: with the
-hold tied to walks alone, definitions issued while no walk runs can fill the
-stash behind a walk that starts later, and a root is refused while the engine
-still has moves (found by model/composer_pipe.m). The level of 12 leaves room
-for the definitions that can issue in the cycle the hold takes to act. Root writes by the engine go through the
-composer's bypass under the same rule as inserts, and each step decides on its
+gives every bank cycle to the engine. The hold is not tied to walks alone,
+because definitions issued while no walk runs could then fill the stash
+behind a walk that starts later, and a root would be refused while the engine
+still had moves (found by model/composer_pipe.m). The level of 12 leaves room
+for the definitions that can issue in the cycle the hold takes to act. Root
+writes by the engine go through the composer's bypass under the same rule as inserts, and each step decides on its
 read merged with the bypass, so a walk and a definition in flight cannot
 overwrite each other.
 
 The sizes come from a Monte Carlo run of this placement (model/root_fill.py)
 over 2,000 sets of 1,024 distinct roots, each drawn uniformly from all strings
 of one to six capital letters, with every walk finished before the next insert:
-without relocation a mean of 61.4 roots and at most 83 find both slots taken;
-after walks of at most 16 steps at most 11 stay in the stash (9 to 11 over
+without relocation a mean of 61.4 roots and at most 83 find both slots taken,
+and after walks of at most 16 steps at most 11 stay in the stash (9 to 11 over
 other seeds). A stash of 16 therefore places every root of such sets.
 
 Pipeline
@@ -394,7 +397,7 @@ the macro registers its inputs. Edge E0 is the edge that accepts the beat.
    * - 3
      - E2
      - composer
-     - root hashes; in-order issue into the per-macro address registers
+     - root hashes, and in-order issue into the per-macro address registers
    * - 4
      - E3
      - composer
@@ -406,7 +409,7 @@ the macro registers its inputs. Edge E0 is the edge that accepts the beat.
    * - 6
      - E5
      - composer
-     - SEC-DED correction; strike hashes
+     - SEC-DED correction and strike hashes
    * - 7
      - E6
      - composer
@@ -414,11 +417,11 @@ the macro registers its inputs. Edge E0 is the edge that accepts the beat.
    * - 8
      - E7
      - composer
-     - insert decision; key output register
+     - insert decision and key output register
    * - 9
      - E8
      - top
-     - crossbar register in the spine; series ID attached
+     - crossbar register in the spine, with the series ID attached
    * - 10
      - E9
      - slice
@@ -438,21 +441,21 @@ the macro registers its inputs. Edge E0 is the edge that accepts the beat.
    * - 14
      - E13
      - slice
-     - SEC-DED correction; expiry parity, bypass merge and compare; expiry insert decision
+     - SEC-DED correction, expiry parity, bypass merge and compare, and the expiry insert decision
    * - 15
      - E14
      - slice
-     - entry compare with the expiry index; bypass compare; series insert decision; result register
+     - entry compare with the expiry index, bypass compare, series insert decision and result register
    * - 16
      - E15
      - top
-     - reorder buffer; a head beat completed by this cycle's results passes straight to the output register
+     - reorder buffer, where a head beat completed by this cycle's results passes straight to the output register
 
 The receiver samples the output register at E16, so a conflict-free
 message takes 16 edges against the limit of 17. The composer's compare and
 insert decision take two stages (7 and 8), since one root is compared against
 both ways, 16 stash entries and the bypass, and the decision then orders the
-lanes' inserts; this uses one of the two spare stages of the plan.
+lanes' inserts. This uses one of the two spare stages of the plan.
 
 A beat of more than ``LANES`` messages issues its later messages one edge
 later (E3), and they load every later register one edge behind the table.
@@ -467,7 +470,7 @@ beside the macro's pin edge, before any logic.
 Wait points and credits
 -----------------------
 
-Messages wait at three points only: the composer's issue (stage 3), the
+Messages wait at three points only, the composer's issue (stage 3), the
 crossbar (stage 9) and the slice's issue (stage 11). Each has a FIFO in front
 of it that is bypassed when empty, and each issues in beat order, so a message
 that cannot issue holds back every younger one. Each FIFO returns credits to
@@ -487,15 +490,16 @@ no stall crosses more than one stage.
   cannot stop between stages 3 and 8. Arriving messages go straight to the
   slice ports only when the FIFO is empty, every slice has ``PORTS`` credits,
   there is room and there are IDs for ``LANES`` series definitions, and no
-  slice would need more than ``PORTS`` ports; at two lanes the cycle's two
+  slice would need more than ``PORTS`` ports. At two lanes the cycle's two
   messages must therefore go to different slices. Otherwise the cycle's
   messages enter the FIFO and are taken from it in order from the next cycle.
   Per cycle the crossbar takes messages in order, at most ``LANES``, stopping
   at the first whose slice has no free port or no credit left. At most 48
   series definitions may be between the crossbar and their result at the
   output register, which bounds the returned IDs below the 64 entries of the
-  return FIFO; the crossbar holds a series definition that would exceed it. The crossbar register holds the cycle's messages once per
-  slice column, and the port multiplexer follows it.
+  return FIFO, and the crossbar holds a series definition that would exceed
+  it. The crossbar register holds the cycle's messages once per slice column,
+  and the port multiplexer follows it.
 * Slice issue: a FIFO of 12 messages in each slice. Per cycle the slice
   takes at most ``PORTS`` messages (one at two lanes) in order, stopping at
   the first whose expiry macro or strike bank is used this cycle or reserved
@@ -528,12 +532,12 @@ Conflicts, writes and the bypass
 
 A bank takes one access a cycle. A definition's write uses its bank (root
 bank, expiry macro or strike bank) in a fixed later cycle, which the issue
-stage reserves when it issues the definition: five cycles after issue for
+stage reserves when it issues the definition. It is five cycles after issue for
 root writes (definitions and relocation steps) and for strike writes, three
 for expiry writes. A root definition or relocation step also keeps its
 bank from every other message and step in the cycle after its issue, so that
 no decision has to forward the one just before it. A bank therefore takes at
-most one root definition every two cycles: a burst of root definitions on one
+most one root definition every two cycles. A burst of root definitions on one
 bank meets conflicts, which count in CONFLICTS, and is not bound by the
 latency limit of conflict-free messages. Expiry and series definitions, which
 read their tables in the composer, issue there like lookups.
@@ -549,7 +553,7 @@ In the slice each strike macro has its own unit beside it, which decodes and
 compares the macro's row and holds the row for its write, so only narrow match
 results cross the slice. The unit holds one row until its write, so a series
 definition also waits while its strike bank took a series definition in
-either of the two cycles before; such waits count in CONFLICTS. The strike
+either of the two cycles before, and such waits count in CONFLICTS. The strike
 bypass keeps an entry for four cycles after its decision and the expiry
 bypass for two. A write is a read-modify-write of
 the whole row, built from the row as read, corrected and merged with the
@@ -586,20 +590,26 @@ Clocks
      - every level
 
 ``clk`` enters at the south edge in the channel between the composer and the
-slices, rises in that channel and runs as a trunk along the spine to every
-partition's clock pin and to the top's own registers. Each partition builds
-its tree to one insertion target, the same for the composer and the slice, and
-the top balances its own registers and the hop paths between partitions
-against that target. SRAM clock pins hang on the register tree. Setup
-uncertainty is 3% of the period (20.4 ps at 677.9 ps, 150 ps at 5 ns in shift)
-and hold uncertainty 8 ps.
+slices. A split buffer beside the pin drives the top's register tree and one
+repeater chain for each partition, which rises in that channel and runs along
+the spine to the partition's clock pin. Each partition builds its tree to one
+insertion target, 410 ps at the slow corner, the same for the composer and
+the slice. The top does not build its own tree to that target. It feeds each
+partition's clock pin ahead of the partition's registers by that partition's
+own routed insertion (the target where the partition has only a placed view),
+levels the chains so that every partition's registers stand within 15 ps of
+the latest, and delays its own register tree until its mean arrival is within
+15 ps of the mean of the partitions' registers (Clocking, section Feed of the
+partitions). SRAM clock pins hang on the register tree, each through a buffer
+of its own. Setup uncertainty is 3% of the period (20.4 ps at 677.9 ps, 120 ps
+for ``reg_clk`` at 4 ns, 150 ps at 5 ns in shift) and hold uncertainty 8 ps.
 
 The only crossings between ``clk`` and ``reg_clk`` are the register port's
 request and acknowledge levels, each through a two-flop synchronizer
 (``sidx_sync``), and the held address, data and read data, which are stable
 while the level that qualifies them is high. Both resets are asynchronous at
 the pins and are synchronized by two flip-flops in every domain of every level,
-since scan flip-flops have no asynchronous reset; ``scan_en`` forces the
+since scan flip-flops have no asynchronous reset. ``scan_en`` forces the
 synchronized resets inactive so that shift is not reset.
 
 Clear, reset and BIST
@@ -610,7 +620,7 @@ partition clears its tables (256 writes of zeros through the functional side
 of every macro), the stash, the bypasses and its FIFOs, and the top clears the
 allocator, the reorder buffer and the crossbar. ``beat_ready`` stays low until
 every partition reports its clear done. STATUS.CLEAR_BUSY is high during
-every clear: after a core reset, after a BIST run and on CLEAR.
+every clear, after a core reset, after a BIST run and on CLEAR.
 
 Core reset alone (``rst_n``)
    The reset takes effect at the third rising edge of ``clk`` after ``rst_n``
@@ -632,7 +642,7 @@ runs March C- on all of its macros in parallel and reports done and pass or
 fail. When all are done the top drops ``bist_mode``, clears the tables and the
 allocator, and accepts beats again. STATUS holds the result until the next
 run or a core reset. The controllers, the March and the cycle count of a run
-are given in the BIST and scan description (section Memory BIST).
+are given in BIST and scan (section Memory BIST).
 
 Register port
 -------------
@@ -642,8 +652,8 @@ The register port is a four-phase handshake on ``reg_clk``: the master raises
 raises ``reg_ack`` (with ``reg_rdata`` for a read) once the access is done, the
 master drops ``reg_req``, and the index drops ``reg_ack``. The request is
 carried into the core domain through two-flop synchronizers with its data held,
-and the acknowledge back the same way. The register map is in the interface
-description.
+and the acknowledge back the same way. The register map is given in the Option
+series index interface (section Registers).
 
 Partitions
 ----------
@@ -686,7 +696,7 @@ The composer's ports, with ``L = LANES``:
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - core clock; raw asynchronous reset, synchronized inside
+     - core clock, and the raw asynchronous reset, synchronized inside
    * - ``beat_valid``, ``beat_data``, ``beat_msg_valid``, ``beat_msg_offset``, ``beat_msg_type``
      - in
      - 1, 512, 4, 24, 8
@@ -758,15 +768,15 @@ The composer's ports, with ``L = LANES``:
    * - ``bist_mode``, ``bist_start``, ``bist_clear``
      - in
      - 1 each
-     - BIST side of the SRAM multiplexers; start March C-; clear the tables
+     - select the BIST side of the SRAM multiplexers, start March C-, clear the tables
    * - ``bist_done``, ``bist_fail``, ``bist_ready``, ``bist_idle``
      - out
      - 1 each
-     - March done; a miscompare seen; tables clear; nothing in flight
+     - March done, a miscompare seen, tables clear, nothing in flight
    * - ``stat_conflict``, ``stat_corrected``, ``stat_uncorrected``, ``stat_nonascii``, ``stat_stash``
      - out
      - 1, 3, 3, 3, 5
-     - counter events this cycle; stash entries in use
+     - counter events this cycle, and the stash entries in use
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 40, 40
@@ -785,11 +795,11 @@ ports, port 0 is older than port 1 in a cycle.
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - core clock; raw asynchronous reset, synchronized inside
+     - core clock, and the raw asynchronous reset, synchronized inside
    * - ``req_valid``, ``req_tag``, ``req_type``, ``req_pass``, ``req_hit``, ``req_id``
      - in
      - P, 7P, 2P, P, P, 14P
-     - request; ``req_id`` is the set result of a pass-through or the series ID given to a series definition
+     - request, where ``req_id`` is the set result of a pass-through or the series ID given to a series definition
    * - ``req_uid``, ``req_expiry``, ``req_strike``, ``req_put``, ``req_sbank``, ``req_srow``
      - in
      - 10P, 15P, 27P, P, 2P, 32P
@@ -841,8 +851,8 @@ Macro instances
 ---------------
 
 The wrappers stand directly in the partition's module, and the macro inside
-each wrapper is ``u_ram``. So the macros are, within ``u_composer``,
-``u_root_b<bank>_w<way>.u_ram`` (bank 0 to 3, way 0 and 1); within each
+each wrapper is ``u_ram``. The macros are therefore, within ``u_composer``,
+``u_root_b<bank>_w<way>.u_ram`` (bank 0 to 3, way 0 and 1), and within each
 ``u_slice<n>``, ``u_strike_b<bank>_w<way>.u_ram`` (bank and way 0 to 3) and
 ``u_expiry<m>.u_ram`` (m 0 to 3). The bench package ``sidx_fault_pkg`` plants
 stuck bits and bit flips in the macro models by these paths (the end of the
@@ -852,8 +862,8 @@ Scan
 ----
 
 Full scan replaces every flip-flop with a scan flip-flop after the floorplan
-and stitches chains by location after global placement: at most 400 flip-flops
-a chain, within one partition and one clock domain, never ending on a
+and stitches chains by location after global placement. A chain holds at most
+400 flip-flops within one partition and one clock domain, and never ends on a
 synchronizer's first stage. The scan ports stand in the RTL of every level,
 outputs tied low until stitching. Shift runs at 200 MHz with ``scan_en`` high,
 and the top's last chain (199) holds its ``reg_clk`` flip-flops. The chains,
@@ -865,14 +875,13 @@ RTL freeze
 The RTL was first frozen at 004253e with four lanes. Trial synthesis at two
 and three lanes then showed two lanes nearest the plan's 280,000 cells
 (runs/lane-count.rst), which is the reason for the RTL change after that
-freeze: ``LANES`` became 2 (271f624), and the composer's ready now drops for
-one cycle after a beat that needs two issue cycles (a1abab6). The RTL is frozen
-again at a1abab6, the last commit that changed ``rtl/``. From here on an RTL
-change needs a reason from a sign-off or flow report, a review finding or a
-failing test, named in its commit. The outlines below are set by the interval
-method of the floorplan document at 66% to 68% standard-cell utilization at
-placement. The slice keeps its outline, which its macros set, and places at
-67.7%; the composer is narrower; the top follows from the two.
+freeze. ``LANES`` became 2 (271f624), and the composer's ready now drops for
+one cycle after a beat that needs two issue cycles (a1abab6). The RTL was
+frozen again at a1abab6. From then on an RTL change needs a reason from a
+sign-off or flow report, a review finding or a failing test, named in its
+commit. The outlines are derived in Floorplan (section Sizing). The slice
+keeps the outline that its macros set, the composer is sized for 67%
+utilization at placement, and the top follows from the two.
 
 .. list-table:: Outlines at the freeze
    :header-rows: 1
@@ -880,25 +889,31 @@ placement. The slice keeps its outline, which its macros set, and places at
    * - Level
      - Die width x height
      - Die area
-     - Utilization (placed, routed)
+     - Standard cells, routed
    * - ``sidx_slice``
      - 187.38 x 235.98 um
      - 44,218 um2
-     - 67.7%, 72.5%
+     - 10,419 um2, 71.3% of the room for cells
    * - ``sidx_composer``
      - 54.27 x 363.42 um
      - 19,723 um2
-     - 67.3%, 73.2%
+     - 9,521 um2, 72.1% of the room for cells
    * - ``sidx_top``
      - 459.65 x 526.23 um
      - 241,881 um2
-     - aspect ratio 1.145; channels 9.90 um between the slice columns and
-       beside the composer; spine 43.47 um
+     - aspect ratio 1.145, channels 9.9 um, spine 43.47 um
 
-Changes after the freeze:
+The partitions' die areas and cell areas are the figures of their whole
+sign-off runs on the layouts of c87571f (runs/signoff/sidx_slice-whole.txt,
+runs/signoff/sidx_composer-whole.txt). The cell area counts standard cells
+without macros, taps, fill and decap cells, and its share is taken of the
+room for cells given in Floorplan. The top's outline follows from its
+floorplan script, since the two-lane top has had no whole run.
+
+The RTL has changed once since the freeze:
 
 - The composer counted a bank wait in CONFLICTS for the first slot of a beat
   past the lane limit, which waits for the next issue cycle and not for its
-  bank; the bench's forwarding test failed on it at two lanes. Such a slot no
-  longer counts (``sidx_composer_issue``, the conflict term of the slot loop).
-  The outlines stay as above.
+  bank, and the bench's forwarding test failed on it at two lanes. Such a slot
+  no longer counts (165c6c2, ``sidx_composer_issue``, the conflict term of the
+  slot loop). The outlines stay as above.
