@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added cases
 S1 to S3, and a reading of the committed reports, pictures and scripts after
-the first full pass added C1 to C6. Each row gives the failing case, its severity, the fix now in the
-specification and the bench run (``+test=NAME``) or flow run that covers it.
+the first full pass added C1 to C6. Each row gives the failing case, its
+severity, the fix now in the specification and the bench run (``+test=NAME``),
+model or flow run that checks it.
 
 .. list-table::
    :header-rows: 1
@@ -15,23 +16,23 @@ specification and the bench run (``+test=NAME``) or flow run that covers it.
      - Failing case
      - Severity
      - Fix or reason for none
-     - Covered by
+     - Checked by
    * - R1
      - Each beat reserved entries in every per-bank queue it might reach, so with
        credit loops of 5 to 12 cycles and 8-entry queues a beat was accepted only
        every 2 to 6 cycles, about 0.2 keys per lane per cycle.
      - serious
      - Messages wait at three points only, each an in-order FIFO bypassed when
-       empty and sized for its own credit loop; the beat port takes credits from
+       empty and sized for its own credit loop. The beat port takes credits from
        the beat FIFO and the reorder buffer.
      - ``workload`` (keys_per_lane_cycle), ``one_bank``
    * - R2
-     - One definition in flight at a time: a beat of two series definitions and
+     - One definition was in flight at a time. A beat of two series definitions and
        two lookups waited about 11 cycles for the allocator, so it left after 26
        cycles, and a burst ran at 0.02 definitions a cycle.
      - serious
      - Definitions flow like lookups. Underlying IDs come from a queue of
-       reserved IDs in the composer; series IDs are attached at the crossbar and
+       reserved IDs in the composer, and series IDs are attached at the crossbar and
        returned by the slice when unused.
      - ``forwarding`` (latency bound on definition bursts), ``full``
    * - R3
@@ -39,7 +40,7 @@ specification and the bench run (``+test=NAME``) or flow run that covers it.
        about 106 roots without a place.
      - serious
      - A row hash per way, a stash of 16, and a cuckoo-walk relocation engine of
-       up to 16 steps; sized by model/root_fill.py.
+       up to 16 steps, sized by model/root_fill.py.
      - ``roots``
    * - R4
      - An insert's bypass entry was dropped when its write landed, but a
@@ -53,23 +54,28 @@ specification and the bench run (``+test=NAME``) or flow run that covers it.
      - The stage table did not count the macro's own input register, so the
        planned 15 stages were really 17.
      - serious
-     - The SRAM access is a stage; extraction is one stage, the root hash shares
+     - The SRAM access is a stage, extraction is one stage, the root hash shares
        the issue stage, and a complete head beat passes straight to the output
-       register: 15 stages.
-     - ``workload`` (latency_cycles)
+       register. The composer's compare and insert decision take two stages, so
+       a conflict-free message takes 16 stages and 16 edges (specification,
+       section Pipeline). At two lanes a beat of three or four messages issues
+       over two cycles and takes 17 edges, the limit.
+     - ``workload``, whose latency_cycles is the largest latency of its window:
+       17 in the whole runs of the composer and the slice on c87571f
+       (runs/signoff/sidx_composer-whole.txt, runs/signoff/sidx_slice-whole.txt)
    * - R6
      - Correct-and-replay looped on a stuck bit while holding its bank, and a
        single soft error took 18 cycles or more.
      - serious
-     - Correction in line at a fixed stage; the write-back runs off the message
+     - Correction in line at a fixed stage. The write-back runs off the message
        path and is dropped if the row was written since its read.
      - ``errors``
    * - R7
      - After a BIST run the allocator was not reset, so a reload of 1,000 roots
-       accepted 24; a BIST start could switch the SRAMs under live traffic.
+       accepted 24, and a BIST start could switch the SRAMs under live traffic.
      - serious
      - A BIST start holds the beat port, drains the reorder buffer and the
-       composer, then sets ``bist_mode``; the clear after BIST also resets the
+       composer, then sets ``bist_mode``. The clear after BIST also resets the
        allocator, stash and bypasses.
      - ``bist``
    * - R8
@@ -77,27 +83,33 @@ specification and the bench run (``+test=NAME``) or flow run that covers it.
        the top routes only vertical M7 over a partition.
      - serious
      - Both enter from the south edge at the channel between composer and
-       slices; a strip of top area along the die edges holds the port buffers.
+       slices, and a strip of top area along the die edges holds the port buffers.
      - top floorplan check and global route
    * - R9
      - Placeholder SRAM power of 4 mW a macro and one feed point a bump at 50 um
        gave about 5.7% drop against the top's 2.0% share.
      - serious
-     - SRAM power is the specification's estimate alone (build-time copies of
-       the views without power tables, kept typical); bumps at 40 um pitch or
-       less, each given as feed points along its straps.
-     - sign-off power and ir checks at every level
+     - The SRAM power is the per-macro estimate of the locked limits, 0.7 mW
+       for ``fakeram_256x64``, 1.1 mW for ``fakeram_256x128`` and 1.0 mW for
+       ``fakeram7_64x256``, and the build's copies of the macros' typical views
+       carry no power tables (scripts/strip_sram_power.py). The top is fed from
+       a bump every 40 um along each M9 strap, taken as three feed points under
+       a 16 um pad, with the straps of each net 40 um apart
+       (scripts/gen_power_sources.py writes signoff/sidx_top.power.toml).
+     - sign-off power and ir at every level. At two lanes the composer passes
+       its 1.0% share and the slice reads VDD 4.40% (open) in their whole runs
+       on c87571f. The top's power and ir have not been run at two lanes.
    * - R10
      - With ``LANES`` below 4 a beat could not leave on four lanes in one cycle.
      - minor
-     - Four result lanes always, one per slot; the composer issues at most
+     - Four result lanes always, one per slot. The composer issues at most
        ``LANES`` messages a cycle.
      - bench at the chosen ``LANES``
    * - R11
      - An exact one-gate rule at SRAM inputs left no room for hold repair (about
        40 ps against 58 ps needed at the fast corner).
      - minor
-     - The rule counts logic gates; buffers and delay cells may be added.
+     - The rule counts logic gates, and buffers and delay cells may be added.
      - floorplan and netlist check (one-gate rule)
    * - R12
      - A correction write-back could erase an insert into the same row.
@@ -115,7 +127,7 @@ specification and the bench run (``+test=NAME``) or flow run that covers it.
      - A slice outline of 195 x 195 um could not hold two rows of strike macros
        and the expiry row.
      - minor
-     - Outlines derived from trial synthesis (doc/floorplan.rst).
+     - Outlines derived from trial synthesis (Floorplan, section Sizing).
      - floorplan check at the first placement
    * - S1
      - A relocation write and a definition in flight could each take the same
@@ -127,7 +139,7 @@ specification and the bench run (``+test=NAME``) or flow run that covers it.
        bypass.
      - model/composer_pipe.m, ``roots``
    * - S2
-     - At start of day about 61 of 1,024 new roots find both slots taken; with
+     - At start of day about 61 of 1,024 new roots find both slots taken. With
        relocation limited to bank cycles that messages leave free, the stash of
        16 filled and about 45 roots were refused although the table had room.
      - serious
@@ -136,18 +148,24 @@ specification and the bench run (``+test=NAME``) or flow run that covers it.
        every bank cycle to the engine.
      - ``roots``, model/composer_pipe.m
    * - S3
-     - The top's IR-drop check had no stated source for the SRAM current: the
+     - The top's IR-drop check had no stated source for the SRAM current. The
        partition limits add 92.0 mW of SRAM estimates, the top's none, so the
        2.0% check could pass on a grid never loaded with it.
      - serious
-     - The top's sign-off configuration loads each partition with its own
-       signed-off power, SRAM estimates included (the default for a hardened
-       block), and the top's power report is checked to contain the 92 mW.
-     - top sign-off power and ir checks; not run yet, since the top has no
-       routed database, so this case is still open
+     - The top's sign-off configuration names each partition's own whole-run
+       report (``build/signoff-run/LEVEL/report.json``), whose power holds that
+       partition's SRAM estimates. It also fixes each slice at 57.44 mW, the
+       power of the four-lane slice's whole run on 080f9c1. No check compares
+       the top's power with the 92.0 mW of SRAM estimates.
+     - top sign-off power and ir. At four lanes they counted the composer at
+       60.75 mW from its report and each slice at 57.44 mW
+       (``signoff run --only power,ir`` on 8d65f64,
+       runs/signoff/sidx_top-whole.txt). The top's whole run, power and ir have
+       not been run at two lanes, and the fixed slice power is still the four-lane figure (the two-lane slice's
+       whole run reads 53.6 mW), so this case stays open.
    * - M1
-     - Found by model/composer_pipe.m after the S2 fix: root definitions issued
-       while no walk ran filled the stash; a walk then started, and a later root
+     - Found by model/composer_pipe.m after the S2 fix. Root definitions issued
+       while no walk ran filled the stash, a walk then started, and a later root
        found both slots and the stash full and was refused, although the engine
        still had moves.
      - serious
@@ -157,17 +175,17 @@ specification and the bench run (``+test=NAME``) or flow run that covers it.
    * - C1
      - The synthesized total at four lanes was 383,004 cells, 37% over the plan's 280,000, with no synthesis at two or three lanes recorded.
      - serious
-     - Trial synthesis at two, three and four lanes (303,268, 372,316, 383,004); two lanes, nearest the plan, set from 271f624, and the RTL frozen again at a1abab6.
+     - Trial synthesis at two, three and four lanes (303,268, 372,316, 383,004). Two lanes, nearest the plan, set from 271f624, and the RTL frozen again at a1abab6.
      - runs/lane-count.rst
    * - C2
-     - The slice's routed setup was -110.9 ps against -16.8 ps placed; the stage 14 path ran from the middle band to the pin band.
+     - The slice's routed setup was -110.9 ps against -16.8 ps placed, and the stage 14 path ran from the middle band to the pin band.
      - serious
-     - At two lanes the request registers stand in a region along the pins (7e2cc37, 5a0f91c); routed -34.5 ps at sign-off. Open: the port registers' clocks 56 to 63 ps off the mean, and the SEC-DED correction's depth. No stage is free at two lanes, since a beat of four messages already takes 17 edges.
-     - runs/two-lanes.rst; open in signoff/pending
+     - At two lanes the request registers stand in a region along the pins (7e2cc37, 5a0f91c), routed -34.5 ps at sign-off. Open: the port registers' clocks 56 to 63 ps off the mean, and the SEC-DED correction's depth. No stage is free at two lanes, since a beat of four messages already takes 17 edges.
+     - runs/two-lanes.rst, open in signoff/pending
    * - C3
      - The top's hold repair on global routes put in 5,662 buffers, and 1,026 of 1,405 failing endpoints carried one.
      - serious
-     - Each partition's clock pin is fed by the insertion of its own routed view (839cd40); the two-lane top routes with hold met and setup -32.5 ps at sign-off.
+     - Each partition's clock pin is fed by the insertion of its own routed view (839cd40), and the two-lane top routes with hold met and setup -32.5 ps at sign-off.
      - runs/two-lanes.rst
    * - C4
      - The top's IR drop was 3.82% on VDD and 5.74% on VSS against 2.0%, worst over a mirrored slice.
@@ -177,10 +195,10 @@ specification and the bench run (``+test=NAME``) or flow run that covers it.
    * - C5
      - Flat setup was -111.0 ps in func, -124.7 ps in bist and -94.4 ps in shift on rst_n.
      - serious
-     - rst_n is bounded to 457.9 ps at each partition pin at the top (cd832f3). Budgets not derived again, and flat timing not run at two lanes.
-     - open in signoff/pending (flat-top-setup)
+     - rst_n is bounded to 457.9 ps at each partition pin at the top (cd832f3). Budgets not derived again. Flat timing on the two-lane layouts of c87571f meets setup in shift (+126.6 ps at SS), and reads setup -66.8 ps in func and bist at SS (composer into the top) and hold -7.7 ps at SS.
+     - ``make flat-timing`` on c87571f (runs/flat/timing-c87571f.txt), open in signoff/pending (flat-top-setup)
    * - C6
      - The slice runs two March sequencers where the requirements ask for one controller per partition.
      - minor
-     - The structure and its reason (64-row expiry macros beside 256-row strike macros, one start and one result) are stated in doc/test.rst.
-     - doc/test.rst; ``make bist-sim``
+     - The structure and its reason (64-row expiry macros beside 256-row strike macros, one start and one result) are stated in BIST and scan (section Memory BIST).
+     - ``make bist-sim``
