@@ -4,8 +4,10 @@ BIST and scan
 The index is tested by memory BIST on all 88 SRAM macros and by full scan of
 its flip-flops. BIST is started from the register port and runs at the core
 clock in the bist mode. Scan shifts 200 chains at 5 ns in the shift mode, with
-``scan_en`` high. The figures below are derived from the RTL of a1abab6
-(``LANES`` = 2) unless a run is named.
+``scan_en`` high. The structure, the March and the cycle counts below are read
+from the RTL of 165c6c2 (``LANES`` = 2), whose BIST and scan logic is that of
+a1abab6, and the chains from the flow scripts. A figure taken from a run names
+that run.
 
 Memory BIST
 -----------
@@ -14,9 +16,11 @@ Controllers
 ~~~~~~~~~~~
 
 The requirements ask for one BIST controller per partition. Each partition
-has one as seen from the top, with one start input (``bist_start``) and one done and one fail output (``bist_done``,
-``bist_fail``). Inside, the controller drives more than one March sequencer,
-all started by the same pulse.
+has one as seen from the top, with one start input (``bist_start``) and one
+done and one fail output (``bist_done``, ``bist_fail``). Inside, the
+controller drives more than one March sequencer, all started by the same
+pulse. Every sequencer tests the macros named in the table below, on every
+row and every bit.
 
 .. list-table:: March sequencers
    :header-rows: 1
@@ -50,9 +54,9 @@ The slice runs two sequencers because its two kinds of macro differ in depth
 and width. A sequencer's address runs over the rows of its own macros, and its
 descending elements start at the last row. A single 256-row sequencer would
 reach every row of a 64-row expiry macro four times in each element and read
-back the element's own earlier writes as failures. The two sequencers start together and run side by side.
-The expiry sequencer ends after 640 operations and the strike sequencer after
-2,560. The slice's done output rises when both are done, and its fail output
+back the element's own earlier writes as failures. The two sequencers start
+together and run side by side. The expiry sequencer ends after 640 operations
+and the strike sequencer after 2,560. The slice's done output rises when both are done, and its fail output
 is set when either has failed.
 
 Every partition registers the start at its pin and registers done and fail
@@ -109,17 +113,16 @@ flip-flop drives the pins of more than one macro, and one data flip-flop
 drives a group of 32 neighbouring data pins. In the composer the two macros
 of a bank share the registers of their sequencer.
 
-A write enable stuck high on the BIST side is not detected. The read
-operations also drive the background that they expect, and the macro returns
-the row as it was before the write (testbench description, section Known
-misses).
+A write enable stuck high on the BIST side is not detected, because the read
+operations also drive the background that they expect and the macro returns
+the row as it was before the write (Testbench, section Known misses).
 
 Running BIST from the register port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A run is started by writing 1 to CONTROL bit 0 (BIST_START). The register
-fields are given in the interface description (section Registers). The run
-goes as follows:
+fields are given in the Option series index interface (section Registers).
+The run goes as follows:
 
 #. The top raises STATUS.BIST_BUSY and drops STATUS.READY, clears
    STATUS.BIST_DONE and the fail bits, and holds ``beat_ready`` low.
@@ -151,7 +154,7 @@ together with BIST_START starts a BIST run, which clears at its end anyway.
      - from the write until beats are accepted again, the clear included
    * - 3
      - BIST_DONE
-     - the March has ended in every partition; set until the next BIST start or core reset
+     - the March has ended in every partition, and the bit stays set until the next BIST start or core reset
    * - 4
      - BIST_FAIL
      - OR of bits 9:5
@@ -202,7 +205,7 @@ lengthens the drain, and every later edge moves by the same amount.
    * - 2,588
      - root and strike sequencers end (2,560 operations)
    * - 2,594
-     - the last done at a partition pin (slices; the composer's at 2,593)
+     - the last done at a partition pin (the slices, the composer's at 2,593)
    * - 2,596
      - STATUS.BIST_DONE and the fail bits set, ``bist_mode`` low
    * - 2,604
@@ -250,11 +253,12 @@ DEF to the rule. From every SRAM input it walks back through buffers and
 inverters to the first gate, which must not be a flip-flop, and requires each
 input of that gate to come, through buffers alone, from a flip-flop, a tie
 cell or a port (``bist_mode`` is a port of the partition). ``make
-check-LEVEL`` runs it on the placed DEF in continuous integration, and the
-same script runs on the routed ``6_final.def``. The check was seen to fail
+check-LEVEL`` runs it on the placed DEF in continuous integration, and ``make
+signoff`` runs it on each routed ``6_final.def``. The check was seen to fail
 on the first placed slice, where 3,258 of its 3,264 inputs stood behind two to
-four gates (run record "Slice and composer: one gate at the SRAM inputs, and
-the SLVT share").
+four gates (runs/slice-one-gate.rst). From the clock tree on, the layout flow
+keeps the gate in front of each SRAM input from repair (Clocking, section
+Repair after the tree).
 
 Scan
 ----
@@ -267,49 +271,61 @@ chain stays within one partition and one clock domain and never ends on the
 first stage of a synchronizer. Each level stitches its own chains, and the top
 passes the partitions' chains through to its ports.
 
-.. list-table:: Chains
+.. list-table:: Chains at two lanes
    :header-rows: 1
 
    * - Level
      - Chains
      - Top ports ``scan_in`` and ``scan_out``
      - Clock
+     - Flip-flops
+     - Flip-flops a chain
    * - composer
      - 40 (``COMPOSER_CHAINS``)
      - 0 to 39
      - ``clk``
+     - 12,716
+     - 318, the last 314
    * - slice ``n``
      - 32 (``SLICE_CHAINS``)
      - ``40 + 32*n`` to ``71 + 32*n``
      - ``clk``
+     - 11,563
+     - 362, the last 341
    * - top
      - 31 of its 32 (``TOP_CHAINS``)
      - 168 to 198
      - ``clk``
+     - 11,221
+     - 362, the last 361
    * - top
      - the last of its 32
      - 199
-     - ``reg_clk`` (the register port's flip-flops)
+     - ``reg_clk``
+     - 59
+     - 59
 
 The chains of one clock are cut from one ordering of its flip-flops, so every
-chain but the last holds the same number, the flip-flop count divided by the
-chains and rounded up, and the last holds the rest. The placed slice at two
-lanes has 32 chains of 341 to 362 flip-flops over 11,563 flip-flops
-(scripts/check_floorplan.py on the placed slice of a1abab6). The composer's
-and the top's lengths follow from their layouts in the same way and are
-reported by the same check on each level's DEF.
+chain but the last holds the flip-flop count divided by the chains and
+rounded up, and the last holds the rest. The flip-flop counts are those of
+the clock report on the routed layouts of c87571f
+(runs/flat/timing-c87571f.txt), which counts the rising-edge registers of each
+level and leaves out clock gates and macros. The lengths are computed from
+those counts by this rule. The floorplan check reports the lengths of each
+level's DEF, and the shift simulation traces them from each netlist, but
+neither report at two lanes is kept in a run record.
 
 Shift clock and modes
 ~~~~~~~~~~~~~~~~~~~~~
 
 In the shift mode every clock runs at 5 ns (200 MHz), ``clk`` and
-``reg_clk`` alike, and ``scan_en`` is high. The clock distribution is
-described in Clocking. ``scan_en`` opens every clock gate through its test
-enable and holds every synchronized reset inactive, so that a shift neither
-stops at a gated register nor resets one. The top's scan ports carry 2 ns of
-the shift cycle on each side and a partition's 2.5 ns (partition port
-budgets, section Reset and scan). In the func and bist modes the scan ports
-are false paths.
+``reg_clk`` alike, and ``scan_en`` is high. Shift uses the same clock trees
+as the functional modes (Clocking). ``scan_en`` opens every clock gate
+through its test enable and holds every synchronized reset inactive, so that
+a shift neither stops at a gated register nor resets one. The top's scan
+ports carry 2 ns of the shift cycle on each side and a partition's 2.5 ns
+(Partition port budgets, section Reset and scan). In the func and bist modes
+the scan ports are false paths.
 
 The scan outputs are defined only while ``scan_en`` is high, because the last
 flip-flop of a chain has no reset. The scan ports stand in the RTL of every
@@ -320,8 +336,9 @@ Scan enable
 ~~~~~~~~~~~
 
 ``scan_en`` is constant in every mode, so it is not built as a clock. Its
-tree comes from the slew, load and fanout repair at placement, as described
-in Clocking (section Scan enable).
+tree comes from the slew and capacitance repair at placement, which runs with
+the case analysis on ``scan_en`` and ``bist_mode`` lifted (Clocking, section
+Scan enable and BIST mode). Sign-off holds the tree to the 320 ps slew limit.
 
 Swap and stitch
 ~~~~~~~~~~~~~~~
@@ -348,35 +365,94 @@ from ``scan_in[i]`` through SI and QN pins, buffers and inverters to
 ``scan_out[i]``. It fails a chain of more than 400 flip-flops, a chain that
 mixes clocks or ends on a synchronizer's first stage, a flip-flop on two
 chains or on none, and a flip-flop without a scan input. It was seen to fail
-on a damaged copy of the placed slice (run record "Floorplan check on a
-damaged slice").
+on a damaged copy of the placed slice (runs/check-floorplan-bad-input.rst).
+
+Gate-level runs
+---------------
+
+Three gate-level simulations check the netlists of the layout (tools/sim.mk).
+Each takes the netlist of stage ``SIM_STAGE`` (``3_place`` unless given), runs
+at zero delay on the kit's cells and the macros' models, and passes only on
+exit 0 with a closing line of no failures. At the top the top's netlist is
+read with the composer's and the slice's netlists of the same stage, so every
+run reaches through the partitions. ``make signoff`` runs all three on the
+final netlists (``SIM_STAGE=6_final``).
+
+.. list-table:: Gate-level runs
+   :header-rows: 1
+
+   * - Target
+     - Netlists
+     - Checks
+   * - ``make scan-sim-LEVEL``
+     - the level, for each of the three levels
+     - every chain shifts its own input sequence through, with the traced length and inversion, and no flip-flop is on no chain
+   * - ``make xreset-LEVEL``
+     - the level, for each of the three levels
+     - no control output is unknown once the reset has taken effect, every data output is known while its valid is high, and the level's ready rises after the release
+   * - ``make bist-sim``
+     - the top with its partitions
+     - a BIST run from the register port passes on all 88 macros, and a stuck bit in one macro is flagged at that macro and in its partition's fail bit alone
 
 Shift simulation
 ~~~~~~~~~~~~~~~~
 
-``make scan-sim-LEVEL`` (tools/sim.mk) first traces every chain of the
-netlist with scripts/trace_scan_chains.py, which gives the length and the
-inversion of each chain and the flip-flops on no chain. The bench
-tb/scan/sidx_scan_tb.sv then holds ``scan_en`` high and ``rst_n`` inactive,
-runs the clock at 5 ns (at the top ``reg_clk`` is driven from the same
-clock), and shifts a distinct pseudo-random sequence into every chain for
-twice the longest chain plus 64 cycles. A chain passes when its scan output
-repeats its own input sequence after exactly the traced number of flip-flops,
-with the traced inversion, and fails otherwise. A flip-flop on no chain
-fails the run. The run passes on exit 0 with its closing line of no
-failures.
+``make scan-sim-LEVEL`` first traces every chain of the netlist with
+scripts/trace_scan_chains.py, which gives the length and the inversion of
+each chain and the flip-flops on no chain. The bench tb/scan/sidx_scan_tb.sv
+then holds ``scan_en`` high and ``rst_n`` inactive, runs the clock at 5 ns (at
+the top ``reg_clk`` is driven from the same clock), and shifts a distinct
+pseudo-random sequence into every chain for twice the longest chain plus 64
+cycles. A chain passes when its scan output repeats its own input sequence
+after exactly the traced number of flip-flops, with the traced inversion, and
+fails otherwise, also when it carries another chain's sequence. A flip-flop
+on no chain fails the run. Hold between flip-flops is left to static timing
+in the shift mode, since the netlists run with zero delay.
 
-The simulation runs on the final routed netlist of each level with
-``SIM_STAGE=6_final``. At the top, the top's netlist is read with the
-composer's and the slice's netlists of the same stage, so all 200 chains
-shift through the partitions. The netlists run with zero delay, so hold
-between flip-flops is left to static timing in the shift mode.
+Four-state reset
+~~~~~~~~~~~~~~~~
+
+``make xreset-LEVEL`` runs tb/xreset/sidx_xreset_tb.sv with every register
+unknown at time 0 and the clocks running (``clk`` at 677.9 ps, and at the top
+``reg_clk`` at 4 ns). Both resets are held low for 67 core edges with the
+inputs idle and ``scan_en`` low, then released, and the run goes on for 1,200
+edges. From the third edge on, the bench samples every output at each
+falling edge. The handshakes, valids, credits, BIST status and counter events
+must never be unknown, and a data output may be unknown only while its valid
+is low (a scan output while ``scan_en`` is low). The level's ready
+(``beat_ready``, or ``bist_ready`` of the slice) must rise after the release.
+At the top ``reg_ack`` and ``reg_rdata`` are held to the same rule from the
+third ``reg_clk`` edge.
+
+BIST at gate level
+~~~~~~~~~~~~~~~~~~
+
+``make bist-sim`` runs tb/bist/sidx_bist_tb.sv on the top with its
+partitions. tb/bist/bist_macros.py finds the 88 macros in the netlists and
+puts a watch on the pins of each. After the reset the bench reads ID and
+STATUS, then starts four runs by writing BIST_START through the register
+port: a clean run, and one each with a stuck bit in a strike macro
+(``u_slice2.u_strike_b3_w1``), a root macro (``u_composer.u_root_b1_w0``) and an
+expiry macro (``u_slice1.u_expiry3``). For every run it polls STATUS until
+READY and requires CLEAR_BUSY to have been seen high, STATUS to read READY and
+BIST_DONE with BIST_FAIL and the partition's fail bit exactly when a bit was
+planted, and every macro to have seen the whole March at its pins (10
+operations a row) with no pin error. A macro with a planted bit must read it
+wrong and raise its compare flag, and every other macro must read nothing
+wrong and leave its flag low. ``BIST_SIM_ARGS=+every_macro`` adds a run with a
+stuck bit in each macro in turn, and ``+plant_unexpected=INSTANCE`` plants a
+bit that the clean run does not expect, which must fail.
 
 Runs behind this description
 ----------------------------
 
-The BIST structure, the March and the cycle counts were read from the RTL of
-a1abab6, and the scan structure from the flow scripts and the package
-``sidx_pkg`` of the same commit. The only two-lane scan figure is the placed
-slice's, from the floorplan check named above. No BIST run of the bench and
-no scan shift simulation at two lanes is recorded in this description.
+The last gate-level runs were made on the routed two-lane netlists of c87571f
+(``SIM_STAGE=6_final``). ``make bist-sim`` passed on all 88 macros with 367
+checks passed and none failed, and ``make scan-sim-LEVEL`` and ``make
+xreset-LEVEL`` passed at every level. Their logs are not kept in a run record,
+and the project's status gives these results (Option series index, section
+Open items). The whole sign-off runs of the composer and the slice on the
+same layouts passed their bench, which includes ``+test=bist``, and their
+gate-level bench runs (runs/signoff/sidx_composer-whole.txt,
+runs/signoff/sidx_slice-whole.txt). The top's bench and gate-level bench runs
+have not been run on the two-lane layouts.
