@@ -4,8 +4,9 @@ Option series index interface
 The index has a beat port on the west edge, four result lanes on the east
 edge, and a register port, the resets and the scan ports on the south edge.
 The beat and result ports run on the core clock ``clk``, and the register port
-on its own ``reg_clk``. This description gives what is seen at the ports of
-``sidx_top``. The behaviour behind it is in the specification.
+on its own ``reg_clk``. This document gives what is seen at the ports of
+``sidx_top``. The behaviour behind it is given in the Option series index
+specification.
 
 Ports
 -----
@@ -23,7 +24,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.475 GHz (677.9 ps); 5 ns in shift
+     - core clock, 1.475 GHz (677.9 ps), 5 ns in shift
    * - ``rst_n``
      - in
      - 1
@@ -83,7 +84,7 @@ Ports
      - in
      - 1
      -
-     - register port clock, 250 MHz (4 ns), asynchronous to ``clk``; 5 ns in shift
+     - register port clock, 250 MHz (4 ns), asynchronous to ``clk``, 5 ns in shift
    * - ``reg_rst_n``
      - in
      - 1
@@ -103,7 +104,7 @@ Ports
      - in
      - 16
      - ``reg_clk``
-     - byte address; bits 1:0 are ignored
+     - byte address, of which bits 1:0 are ignored
    * - ``reg_wdata``
      - in
      - 32
@@ -118,7 +119,7 @@ Ports
      - out
      - 32
      - ``reg_clk``
-     - read data, valid while ``reg_ack`` is high; zero after a write
+     - read data, valid while ``reg_ack`` is high, and zero after a write
    * - ``scan_en``
      - in
      - 1
@@ -128,15 +129,15 @@ Ports
      - in
      - 200
      - ``clk``, ``reg_clk``
-     - scan chain inputs; bit 199 on ``reg_clk``, the others on ``clk``
+     - scan chain inputs, bit 199 on ``reg_clk`` and the others on ``clk``
    * - ``scan_out``
      - out
      - 200
      - ``clk``, ``reg_clk``
-     - scan chain outputs, as ``scan_in``; defined only while ``scan_en`` is high
+     - scan chain outputs, clocked as ``scan_in``, defined only while ``scan_en`` is high
 
-The chains behind the scan ports are listed in the BIST and scan description
-(section Scan).
+The chains behind the scan ports are listed in BIST and scan (section
+Scan).
 
 Every output is driven from a register. ``beat_ready``, ``res_valid`` and
 ``reg_ack`` are known from the reset on. The data outputs ``res_hit``,
@@ -170,8 +171,8 @@ and produces no result.
 ``beat_ready`` is a register and does not depend on ``beat_valid`` in the same
 cycle. It is low:
 
-* during a reset and the clear after it, a BIST run and a clear;
-* while the composer's beat FIFO or the reorder buffer has no room;
+* during a reset and the clear after it, a BIST run and a clear,
+* while the composer's beat FIFO or the reorder buffer has no room,
 * in the cycle after a beat of three or four valid slots was taken.
 
 The last holds because the composer issues at most ``LANES`` (two) messages a
@@ -194,27 +195,27 @@ beats were taken. The result ports have no flow control.
      - ``res_id``
    * - 0, lookup
      - 1 if the whole key is in the index
-     - the series ID; 0 on a miss
+     - the series ID, or 0 on a miss
    * - 1, root definition
      - 1 if the root was inserted or was already present
-     - underlying ID in bits 9:0, bits 13:10 zero; 0 if refused
+     - underlying ID in bits 9:0 with bits 13:10 zero, or 0 if refused
    * - 2, expiry definition
      - 1 if the expiry was inserted or was already present
-     - underlying ID in bits 13:4, the expiry's field index in bits 3:0; 0 if refused
+     - underlying ID in bits 13:4 and the expiry's field index in bits 3:0, or 0 if refused
    * - 3, series definition
      - 1 if the series was inserted or was already present
-     - the series ID; 0 if refused
+     - the series ID, or 0 if refused
 
 ``res_seq`` returns bytes 12 and 13 of the record, little-endian, for every
 type. A definition of a key already present is answered with the existing ID
 and changes nothing. A lookup whose root is not 7-bit ASCII or whose expiry is
 zero answers miss. A definition is refused (``res_hit`` 0, ``res_id`` 0) when:
 
-* its root is not 7-bit ASCII, or, for an expiry or series, its expiry is zero;
+* its root is not 7-bit ASCII, or, for an expiry or series, its expiry is zero,
 * root: all 1,024 underlying IDs are taken, or both its slots and the stash
-  are full after the relocation engine has run out of moves;
+  are full after the relocation engine has run out of moves,
 * expiry: its root is not present, or all 16 fields of the underlying's
-  expiry row hold other expiries;
+  expiry row hold other expiries,
 * series: its root or its expiry is not present, all eight candidate entries
   hold other series, or all 16,384 series IDs are in use (also when the series
   is present).
@@ -371,7 +372,7 @@ Bits 31:3 are ignored. A read of CONTROL returns 0.
      - Meaning
    * - 0
      - READY
-     - no reset clear, clear or BIST run under way; ``beat_ready`` may still drop for flow control
+     - no reset clear, clear or BIST run under way (``beat_ready`` may still drop for flow control)
    * - 1
      - CLEAR_BUSY
      - a clear is under way (after a reset, after a BIST run, or on CLEAR)
@@ -392,8 +393,8 @@ Bits 31:3 are ignored. A read of CONTROL returns 0.
      - a macro of slice ``n`` (bit ``6 + n``) failed in the last run
 
 Bits 31:10 read as zero. BIST_DONE and the fail bits are cleared by a
-BIST_START that starts a run and by a core reset, and are set together at the end of the March.
-The BIST run and its timing are given in the BIST and scan description
+BIST_START that starts a run and by a core reset, and are set together at the
+end of the March. The BIST run and its timing are given in BIST and scan
 (section Memory BIST).
 
 Where requests meet
@@ -421,25 +422,25 @@ two accesses never meet on one register.
    * - two definitions of the same new key, in one beat or in beats one or more cycles apart
      - the older inserts it, the younger is answered as already present with the same ID
    * - a root definition and an expiry or series definition of that root behind it, in one beat or later
-     - the younger sees the root; likewise a series behind the definition of its expiry
+     - the younger sees the root, and likewise a series behind the definition of its expiry
    * - root definitions of different new roots
      - underlying IDs in the order the roots are taken, slot order within a beat
    * - expiry definitions of different expiries of one underlying
-     - fields in the order they are taken, lowest index first; the 17th is refused
+     - fields in the order they are taken, lowest index first, and the 17th is refused
    * - series definitions of different series in flight together
-     - unique series IDs; their order is free
+     - unique series IDs, in a free order
    * - series definitions of different series on the same eight candidate entries
-     - entries in the order the definitions are taken; the 9th is refused
+     - entries in the order the definitions are taken, and the 9th is refused
    * - messages of one root bank, one slice, one expiry macro or one strike bank in the same cycle, or behind a write reserved there
-     - the younger waits, counted in CONFLICTS; results and order are unchanged, and latency grows
+     - the younger waits, counted in CONFLICTS, and results and order are unchanged while latency grows
    * - a correction write-back and an insert into the same row
-     - the write-back is dropped; in a strike row the insert's write carries the corrected row
+     - the write-back is dropped, and in a strike row the insert's write carries the corrected row
    * - a register read during traffic
-     - the value at one core edge; traffic is not disturbed
+     - the value at one core edge, and traffic is not disturbed
    * - COUNTERS_CLEAR during traffic
-     - every counter reads zero afterwards; events still on their way to the counters when the clear acts are dropped
+     - every counter reads zero afterwards, and events still on their way to the counters when the clear acts are dropped
    * - CLEAR during traffic
-     - no beat is taken once ``reg_ack`` of the write is high; beats taken before complete against the tables as they stood; then the tables are cleared and beats are taken again
+     - no beat is taken once ``reg_ack`` of the write is high, beats taken before complete against the tables as they stood, and then the tables are cleared and beats are taken again
    * - BIST_START during traffic
      - as CLEAR, with the BIST run before the clear
    * - BIST_START or CLEAR during a BIST run or a clear, including the clear after a reset
@@ -449,8 +450,8 @@ two accesses never meet on one register.
    * - COUNTERS_CLEAR with BIST_START or CLEAR
      - both act
    * - a beat offered while ``beat_ready`` is low
-     - waits; it is taken at the first edge with ``beat_ready`` high
+     - it waits, and is taken at the first edge with ``beat_ready`` high
    * - core reset during traffic, a clear or a BIST run
      - everything in flight is dropped without a result, the run ends, STATUS and the counters take their reset values, and the tables are cleared
    * - register port reset during an access
-     - the access is abandoned, traffic goes on; a write whose core side had acted stays done
+     - the access is abandoned and traffic goes on, and a write whose core side had acted stays done
