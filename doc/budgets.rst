@@ -14,9 +14,10 @@ block.
 
 The budgets count from the mean clock arrival at the registers (the
 ``at_mean_arrival`` helper of the sign-off scripts), so they stay right after
-clock tree synthesis. The top feeds each partition's clock pin so that the
-partition's registers, one routed insertion behind the pin, meet the top's own
-(839cd40).
+clock tree synthesis. The top feeds each partition's clock pin ahead by that
+partition's routed insertion, so that the partition's registers stand within
+15 ps of the top's own on estimated wires (Clocking, section Feed of the
+partitions).
 
 Split of a cycle
 ----------------
@@ -50,14 +51,15 @@ register (the slice's ``req_valid``), which needs a buffer tree.
 The shares assume that a port register is clocked at the mean arrival. On the
 routed two-lane slice (layout of 5a0f91c) the port registers stood 56 to
 63 ps off it, the inputs early and the outputs late, which takes that time
-from the partition's share (run record "Two lanes: first layouts and sign-off
-runs").
+from the partition's share (runs/two-lanes.rst). On the layout of c87571f the
+slice's request register ``u_fifo.incoming`` stood about 30 ps ahead of the
+mean arrival (runs/port-minimum.rst).
 
 Top wire lengths
 ----------------
 
 The lengths below are Manhattan distances in the two-lane floorplan
-(459.65 x 526.23 um, Floorplan) between the partition pins and the far
+(459.65 x 526.23 um, see Floorplan) between the partition pins and the far
 register in the spine. The placer decides where the spine's registers stand,
 so each far end is taken where the floorplan and the RTL put it. At the slow
 corner a buffered wire on M4 to M7 is taken at 0.5 ps/um, and a register at
@@ -294,21 +296,26 @@ Checks of the budgets
 Each side of a budget is checked on its own, and only flat timing checks the
 two sides together.
 
-.. list-table:: Where the budgets are checked at two lanes
+.. list-table:: Where the budgets are checked, layouts of c87571f
    :header-rows: 1
 
    * - Check
      - Result
      - Run
    * - the composer's ports against its limits
-     - met (setup +5.1 ps over the whole composer)
-     - whole sign-off run at a514e3f on the layout of 92025d6
+     - met (setup +8.1 ps and hold +10.6 ps over the whole composer)
+     - whole sign-off run (runs/signoff/sidx_composer-whole.txt)
    * - the slice's ports against its limits
-     - output setup -3.2 ps at ``rsp_id[4]`` and one more output
-     - ``signoff run --only slack`` on the layout of 5a0f91c
+     - outputs met, and setup -24.4 ps from ``req_type[0]`` into the request register ``u_fifo.incoming`` (39 endpoints, open)
+     - whole sign-off run (runs/signoff/sidx_slice-whole.txt)
    * - the top's side, on the partitions' views
-     - setup -32.5 ps at ``beat_data[404]`` into the composer's pin
-     - ``signoff run --only slack`` on the layout of 2315f91
+     - setup -1.9 ps from ``u_slice3/rsp_tag[5]`` into the reorder buffer's head clock gate, and the slices' minimum period -12.6 ps, which is the slices' own setup miss
+     - ``signoff run --only slack,clocks,electrical`` (runs/signoff/sidx_top-c87571f-parts.txt)
    * - flat timing across the levels
-     - not run on the two-lane layouts yet; the four-lane figures stand in signoff/pending (``flat-top-setup``)
-     - none at two lanes
+     - setup -66.8 ps in func and bist at SS (composer into the top), hold -7.7 ps at SS (top into the composer), shift met
+     - ``make flat-timing`` (runs/flat/timing-c87571f.txt)
+
+Before the minimum delay of 10 ps and the composer's beat and BIST control
+budgets (609439f), the top missed setup by 32.5 ps at ``beat_data[404]`` into
+the composer's pin (layout of 2315f91), and the slice's outputs missed by
+3.2 ps at ``rsp_id[4]`` (layout of 5a0f91c, runs/signoff/two-lane-parts.txt).
