@@ -5,12 +5,12 @@ Every partition port is registered at both ends. A key leaves the composer
 from its key output register of stage 8 and is caught by the crossbar register
 of stage 9 in the spine, which drives the slice input register of stage 10. A
 slice result leaves from its result register of stage 15 for the reorder
-buffer of stage 16. The stages are those of the specification (section
-Pipeline). Each hop across a partition boundary is therefore one
-register-to-register path of one core cycle, shared between the partition that
-holds one end and the top, which holds the wire and the other end. The beat
-port is the exception, since its far end is the feed receive unit outside the
-block.
+buffer of stage 16. The stages are those of the Option series index
+specification (section Pipeline). Each hop across a partition boundary is
+therefore one register-to-register path of one core cycle, shared between the
+partition that holds one end and the top, which holds the wire and the other
+end. The beat port is the exception, since its far end is the feed receive
+unit outside the block.
 
 The budgets count from the mean clock arrival at the registers (the
 ``at_mean_arrival`` helper of the sign-off scripts), so they stay right after

@@ -57,12 +57,13 @@ model or flow run that checks it.
      - The SRAM access is a stage, extraction is one stage, the root hash shares
        the issue stage, and a complete head beat passes straight to the output
        register. The composer's compare and insert decision take two stages, so
-       a conflict-free message takes 16 stages and 16 edges (specification,
-       section Pipeline). At two lanes a beat of three or four messages issues
-       over two cycles and takes 17 edges, the limit.
-     - ``workload``, whose latency_cycles is the largest latency of its window:
-       17 in the whole runs of the composer and the slice on c87571f
-       (runs/signoff/sidx_composer-whole.txt, runs/signoff/sidx_slice-whole.txt)
+       a conflict-free message takes 16 stages and 16 edges (Option series
+       index specification, section Pipeline). At two lanes a beat of three or
+       four messages issues over two cycles and takes 17 edges, the limit.
+     - ``workload``, whose latency_cycles is the largest latency of its
+       window. It reads 17 in the whole runs of the composer and the slice on
+       c87571f (runs/signoff/sidx_composer-whole.txt,
+       runs/signoff/sidx_slice-whole.txt).
    * - R6
      - Correct-and-replay looped on a stuck bit while holding its bank, and a
        single soft error took 18 cycles or more.
@@ -161,8 +162,9 @@ model or flow run that checks it.
        60.75 mW from its report and each slice at 57.44 mW
        (``signoff run --only power,ir`` on 8d65f64,
        runs/signoff/sidx_top-whole.txt). The top's whole run, power and ir have
-       not been run at two lanes, and the fixed slice power is still the four-lane figure (the two-lane slice's
-       whole run reads 53.6 mW), so this case stays open.
+       not been run at two lanes, and the fixed slice power is still the
+       four-lane figure (the two-lane slice's whole run reads 53.6 mW), so this
+       case stays open.
    * - M1
      - Found by model/composer_pipe.m after the S2 fix. Root definitions issued
        while no walk ran filled the stash, a walk then started, and a later root

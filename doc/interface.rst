@@ -165,8 +165,8 @@ Beat port
 
 A beat is taken at a rising edge of ``clk`` with ``beat_valid`` and
 ``beat_ready`` both high. The record format of a message and its key are given
-in the specification (section Messages). A beat with no valid slot is taken
-and produces no result.
+in the Option series index specification (section Messages). A beat with no
+valid slot is taken and produces no result.
 
 ``beat_ready`` is a register and does not depend on ``beat_valid`` in the same
 cycle. It is low:
