@@ -6,7 +6,8 @@ edge, and a register port, the resets and the scan ports on the south edge.
 The beat and result ports run on the core clock ``clk``, and the register port
 on its own ``reg_clk``. This document gives what is seen at the ports of
 ``sidx_top``. The behaviour behind it is given in the Option series index
-specification.
+specification, which also lists the ports of the partitions (section
+Partitions).
 
 Ports
 -----

@@ -63,6 +63,38 @@ Every partition registers the start at its pin and registers done and fail
 again at its pins. The controller's done and fail are cleared by the start
 and by a core reset, and fail stays set once a miscompare is seen.
 
+.. list-table:: BIST and clear ports of a partition
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``bist_mode``
+     - in
+     - selects the BIST side of every SRAM multiplexer, held by the top for the whole March
+   * - ``bist_start``
+     - in
+     - a one-cycle pulse that starts every sequencer of the partition
+   * - ``bist_done``
+     - out
+     - every sequencer of the partition has finished, until the next start or a core reset
+   * - ``bist_fail``
+     - out
+     - a sequencer has seen a miscompare, until the next start or a core reset
+   * - ``bist_clear``
+     - in
+     - a one-cycle pulse that clears the tables, sent after a BIST run and on CLEAR
+   * - ``bist_ready``
+     - out
+     - the tables are clear, low from a core reset, a clear pulse or ``bist_mode`` until the clear is done
+   * - ``bist_idle``
+     - out
+     - composer only, nothing in flight, one of the drain conditions before ``bist_mode`` is set
+
+A partition clears its tables by itself after a core reset. The top reads
+``bist_ready`` of every partition, waits until each has been low and is high
+again, and only then accepts beats.
+
 March C-
 ~~~~~~~~
 
