@@ -1,10 +1,10 @@
 Floorplan
 =========
 
-The die holds the key composer as a strip along the west edge, centred on
-the spine, and the four index slices as a 2 x 2 array east of it. A horizontal
-spine between the two slice rows holds the top's own logic: the crossbar at
-its west end, the allocator and the register block in the middle, and the
+The die holds the key composer as a strip along the west edge, centred on the
+spine, and the four index slices as a 2 x 2 array east of it. A horizontal
+spine between the two slice rows holds the top's own logic, with the crossbar
+at its west end, the allocator and the register block in the middle, and the
 reorder buffer at its east end beside the result pins. Slices 0 and 1 stand
 above the spine, and slices 2 and 3 below it, mirrored about the x axis, so
 that every slice's pins face the spine. A strip of top area 5.4 um wide runs
@@ -108,16 +108,16 @@ a trial global route at 66% (runs/slice-congestion.rst). Since its compare and
 row writes moved beside each macro (runs/slice-macro-units.rst) its trial
 global route has had no overflow.
 
-The die of the top is a longest path through the floorplan in each
-direction, monotone in every partition's width and height, so its range
-follows from the two ends of the partitions' intervals. The width is the sum
-of the composer, the two slice columns, the channels and the strips, rounded
-up to the site grid. The height is the two slice rows, the strips and the
-spine. The spine is as tall as an aspect ratio of 1.145 lets it be (1.15 is
-the limit), since it is the only place where the top's wires run
-horizontally. The composer's width therefore buys spine: each micron of it
-gives 1.145 um of spine, and the composer is only as tall as its two macro
-stacks and its room for cells make it (runs/top-spine.rst).
+The die of the top is a longest path through the floorplan in each direction,
+monotone in every partition's width and height, so its range follows from the
+two ends of the partitions' intervals. The width is the sum of the composer,
+the two slice columns, the channels and the strips, rounded up to the site
+grid. The height is the two slice rows, the strips and the spine. The spine is
+as tall as an aspect ratio of 1.145 lets it be (1.15 is the limit), since it
+is the only place where the top's wires run horizontally. The composer's width
+therefore buys spine, since each micron of it gives 1.145 um of spine, and the
+composer is only as tall as its two macro stacks and its room for cells make
+it (runs/top-spine.rst).
 
 At two lanes the spine is 43.47 um and the die 459.65 x 526.23 um. The
 number of top nets that span each vertical cut of the die

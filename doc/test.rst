@@ -459,24 +459,24 @@ third ``reg_clk`` edge.
 BIST at gate level
 ~~~~~~~~~~~~~~~~~~
 
-``make bist-sim`` runs tb/bist/sidx_bist_tb.sv on the top with its
-partitions. tb/bist/bist_macros.py finds the 88 macros in the netlists and
-puts a watch on the pins of each. After the reset the bench reads ID and
-STATUS, then starts four runs by writing BIST_START through the register
-port: a clean run, and one each with a stuck bit in a strike macro
-(``u_slice2.u_strike_b3_w1``), a root macro (``u_composer.u_root_b1_w0``) and an
-expiry macro (``u_slice1.u_expiry3``). For every run it polls STATUS until
-READY and requires CLEAR_BUSY to have been seen high, STATUS to read READY and
-BIST_DONE with BIST_FAIL and the partition's fail bit exactly when a bit was
-planted, and every macro to have seen the whole March at its pins (10
-operations a row) with no pin error. A macro with a planted bit must read it
-wrong and raise its compare flag, and every other macro must read nothing
-wrong and leave its flag low. ``BIST_SIM_ARGS=+every_macro`` adds a run with a
-stuck bit in each macro in turn, and ``+plant_unexpected=INSTANCE`` plants a
-bit that the clean run does not expect, which must fail.
+``make bist-sim`` runs tb/bist/sidx_bist_tb.sv on the top with its partitions.
+tb/bist/bist_macros.py finds the 88 macros in the netlists and puts a watch on
+the pins of each. After the reset the bench reads ID and STATUS, then starts
+four runs by writing BIST_START through the register port. The first is a
+clean run, and the others have a stuck bit in a strike macro
+(``u_slice2.u_strike_b3_w1``), a root macro (``u_composer.u_root_b1_w0``) and
+an expiry macro (``u_slice1.u_expiry3``) in turn. For every run it polls
+STATUS until READY and requires CLEAR_BUSY to have been seen high, STATUS to
+read READY and BIST_DONE with BIST_FAIL and the partition's fail bit exactly
+when a bit was planted, and every macro to have seen the whole March at its
+pins (10 operations a row) with no pin error. A macro with a planted bit must
+read it wrong and raise its compare flag, and every other macro must read
+nothing wrong and leave its flag low. ``BIST_SIM_ARGS=+every_macro`` adds a
+run with a stuck bit in each macro in turn, and ``+plant_unexpected=INSTANCE``
+plants a bit that the clean run does not expect, which must fail.
 
-Runs behind this description
-----------------------------
+Runs behind this document
+-------------------------
 
 The last gate-level runs were made on the routed two-lane netlists of c87571f
 (``SIM_STAGE=6_final``). ``make bist-sim`` passed on all 88 macros with 367
