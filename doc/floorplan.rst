@@ -86,22 +86,24 @@ at placement, and the upper end stays routable. The upper end is taken at
 
 The synthesized figures are those of the trial synthesis at two lanes
 (runs/lane-count.rst), whose cell area includes the macros. The area outside
-the macros is that figure less the macros' Liberty areas (687.971 um2 for
-``fakeram_256x64``, 1,375.941 um2 for ``fakeram_256x128`` and 1,517.411 um2 for
-``fakeram7_64x256``). The routed cell area is the sign-off figure
-``cell_area_um2`` of each whole run, which counts standard cells without
-macros, taps, fill and decap cells. The share and the growth are computed from
-these figures. The floorplan check counts taps among the cells, so its share
-of the same layout is somewhat higher. No placed utilization at two lanes is
-kept in a run record.
+the macros is that cell area less the macros' areas in the kit's Liberty views
+(687.971 um2 for ``fakeram_256x64``, 1,375.941 um2 for ``fakeram_256x128`` and
+1,517.411 um2 for ``fakeram7_64x256``). The whole runs synthesized the present
+RTL to 56,785 cells for the slice and 47,111 for the composer, and record no
+area for it. The routed cell area is the sign-off figure ``cell_area_um2`` of
+each whole run, which counts standard cells without macros, taps, fill and
+decap cells. The share and the growth are computed from these figures. The
+floorplan check counts taps among the cells, so its share of the same layout
+is somewhat higher. No placed utilization at two lanes is kept in a run
+record.
 
-The composer was sized from these figures. At four lanes it placed at 66.9%
-of a room of 16,036 um2 with 9,001 um2 of synthesized cells outside its
-macros, a growth of 1.19 from synthesis to placement (runs/top-spine.rst,
-runs/lane-count.rst). At two lanes the same growth gives about 8,900 um2
-placed from 7,459 um2, so its room for cells is set for 67% at placement,
-13,207 um2. At the same height of 363.42 um that makes it 54.27 um wide
-(ce39800).
+The composer was sized from these figures. At four lanes it placed at 66.9% of
+a room of 16,036 um2 (taps included) with 9,001 um2 of synthesized cells
+outside its macros, a growth of 1.19 from synthesis to placement
+(runs/top-spine.rst, runs/lane-count.rst). At two lanes the same growth gives
+about 8,900 um2 placed from 7,459 um2, so its room for cells is set for 67% at
+placement, 13,207 um2. At the same height of 363.42 um that makes it 54.27 um
+wide (ce39800).
 
 The slice keeps the outline that its macros set. Its first RTL overflowed in
 a trial global route at 66% (runs/slice-congestion.rst). Since its compare and
