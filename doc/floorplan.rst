@@ -98,12 +98,12 @@ is somewhat higher. No placed utilization at two lanes is kept in a run
 record.
 
 The composer was sized from these figures. At four lanes it placed at 66.9% of
-a room of 16,036 um2 (taps included) with 9,001 um2 of synthesized cells
-outside its macros, a growth of 1.19 from synthesis to placement
-(runs/top-spine.rst, runs/lane-count.rst). At two lanes the same growth gives
-about 8,900 um2 placed from 7,459 um2, so its room for cells is set for 67% at
-placement, 13,207 um2. At the same height of 363.42 um that makes it 54.27 um
-wide (ce39800).
+a room of 16,036 um2 (the floorplan check's share, taps included) with 9,001
+um2 of synthesized cells outside its macros, a growth of 1.19 from synthesis
+to placement (runs/top-spine.rst, runs/lane-count.rst). At two lanes the same
+growth gives about 8,900 um2 placed from 7,459 um2, so its room for cells is
+set for 67% at placement, 13,207 um2. At the same height of 363.42 um that
+makes it 54.27 um wide (ce39800).
 
 The slice keeps the outline that its macros set. Its first RTL overflowed in
 a trial global route at 66% (runs/slice-congestion.rst). Since its compare and
