@@ -52,7 +52,7 @@ if {[dict size $strikes] != 16 || [dict size $expiries] != 4} {
 set pitch [expr {2 * $strike_width + $channel}]
 set m5_pitch 5.4
 set m5_offset 0.3
-set sram_halo_below $halo_y
+set sram_halo_below 0
 # two rows between the expiry macro and the strike macro above it, since the expiry's
 # top pin lies at its edge and its wire otherwise shorts to the strike macro
 set lower_row [expr {$margin + $band + $expiry_height + $stack_gap}]
