@@ -80,11 +80,6 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata*"]
 reason = "word registers at byte addresses leave reg_addr[1:0] undecoded, and the only writable register, control, reads reg_wdata[2:0] alone (the 'Option series index interface', section Registers)"
 
-# each slice counts with the power of its own whole run on 080f9c1, whose layout this is; that run
-# read an older GDS, so sign-off does not take its report as the slice's own
-[power]
-macro_mw.sidx_slice = 57.44
-
 # coverage
 [[coverage.exclude]]
 module = "sidx_top_seq"
