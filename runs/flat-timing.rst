@@ -62,3 +62,66 @@ confirmed, and func, read from the same file, holds at +2.6 ps; the setup miss o
 ``rst_n`` is an input budget of an asynchronous pin timed into a
 synchronizer's first stage. Both are listed in signoff/pending until the top
 is routed and the run is repeated on its own views.
+
+Two lanes, layouts of f383a15
+-----------------------------
+
+``make flat-timing clock-report`` on the routed layouts of f383a15 (the
+composer of c87571f, the slice with the SRAM grid reaching the row under its
+expiry macros, and the top built on that slice) gives setup -64.8 ps in func
+and bist at the slow corner, hold +5.1 ps at SS and +10.1 ps at FF, and shift
+met. Full report: runs/flat/timing-f383a15.txt. On the layouts of c87571f the
+same run read setup -66.8 ps and hold -7.7 ps at SS (runs/flat/timing-c87571f.txt).
+Rebuilt from a clean build folder, the layouts of c87571f gave the same figures
+again, to the tenth of a picosecond.
+
+None of the 100 worst setup paths crosses a partition's edge. Every one runs
+from the reorder buffer's result registers (``u_rob.res_seq``, ``u_rob.res_id``)
+to the top's result outputs, whose budget is 340 ps. In the top's own timing
+(the layout tool's extraction of the same layout, with the partitions as
+views) ``res_seq[49]`` has +25.6 ps. The 90 ps between the two come from the
+point that the output budget counts from. The constraint takes it at a
+register near the mean clock arrival. With the partitions as views, that is a
+top register, whose clock shares the top's padded trunk (eleven BUFx8 pads,
+about 340 ps at SS) with the result registers, so most of the derate on that
+trunk falls away as common path. In the flat netlist it is a slice register,
+whose clock shares only the split beside the ``clk`` port with the top's
+registers, so the derates of both whole paths count. The slices also stand
+ahead of the top at SS after routing (table below), which pulls the mean
+arrival down by 22 ps, while the feed was levelled to 15 ps on estimated wires
+when the tree was built.
+
+.. list-table:: Mean clock arrival at the registers, SS, layouts of f383a15
+   :header-rows: 1
+
+   * - Level
+     - Mean
+     - From the top
+   * - top
+     - 778.2 ps
+     - 0.0 ps
+   * - composer
+     - 761.6 ps
+     - -16.6 ps
+   * - slice 0
+     - 766.0 ps
+     - -12.2 ps
+   * - slice 1
+     - 731.3 ps
+     - -46.9 ps
+   * - slice 2
+     - 749.6 ps
+     - -28.7 ps
+   * - slice 3
+     - 752.1 ps
+     - -26.1 ps
+   * - all registers
+     - 756.4 ps
+     - -21.8 ps
+
+At FF the levels stand within 13 ps of each other, since the feed chains are
+long wires and the top's trunk is pad cells, whose delay grows more from FF to
+SS. Levelling the feed on extracted wires after routing would take back at
+most the 22 ps of the mean. The rest needs the result outputs' budget in the
+top's own run to count the derate of the whole trunk. Neither fix is made, and
+the miss stays listed (flat-top-setup in signoff/pending).

@@ -212,3 +212,49 @@ changed only by the halo below its macros. The composer was not laid out
 again, so its IR drop, route and DRC under that change are unchecked. The
 rows of both levels' IR drop in ``signoff/pending`` now fail as
 stale, because nothing fails under them.
+
+Two lanes: the slice's grid without a halo below the macros
+------------------------------------------------------------
+
+The whole run on the layout of c87571f read the slice's VDD drop at 4.40%
+(30.8 mV at ``rebuffer2614``, 181.98, 4.05 um), in the row under the expiry
+macros whose rail the halo below each macro cut off from the core's M5 straps,
+as found on the four-lane layout above. f383a15 takes only that part of the
+fix: the SRAM grid keeps no halo below a macro. The M5 pitch stays at 5.4 um.
+
+.. list-table:: The slice's static IR drop and setup at two lanes
+   :header-rows: 1
+
+   * - Layout
+     - VDD
+     - VSS
+     - Setup (sign-off)
+     - Run
+   * - c87571f, halo below the macros
+     - 4.40%
+     - 1.11%
+     - -24.4 ps
+     - whole run (runs/signoff/sidx_slice-whole.txt of 37b3d6e)
+   * - f383a15, no halo below
+     - 1.02%
+     - met
+     - -15.6 ps
+     - whole run (runs/signoff/sidx_slice-whole.txt)
+   * - no halo below, with an slvt port buffer and a flow-only request minimum (not adopted)
+     - 1.11%
+     - 1.04%
+     - -25.6 ps
+     - ``signoff run --only power,ir,slack`` in a scratch build
+
+The report lines of f383a15::
+
+    fail drop/VDD: 1.0177 % (at most 1), 7.12 mV at clkbuf_6_17__f_clk (170.37, 125.55)
+    PASS drop/VSS
+
+The worst VDD cells now start a row beside the right edge of a strike macro
+(x = 169.83 to 170.53 um, at y = 125.55 and 231.39 um). The core's M5 strap
+pairs of the 5.4 um pitch stand at x = 167.7 um, under the macro, and at
+173.1 um, so these cells are fed through 2.6 to 3.3 um of M1 and M2 rail. That
+is the cause that the 5.255 um pitch above was chosen for. It was not taken,
+since that grid had not closed its route on the four-lane slice and its
+two-lane placement read -76.2 ps at global route. The miss stays listed.

@@ -112,3 +112,38 @@ The slice's whole run on this layout (runs/signoff/sidx_slice-whole.txt)
 passed LVS and DRC and read its IR drop at VDD 4.40%, worse than the 2.00% of
 the layout of 5a0f91c and in the same place (the band row under the expiry
 macros). Flat timing on these layouts is in runs/flat/timing-c87571f.txt.
+
+Request inputs on the rebuilt layouts
+-------------------------------------
+
+On the layout of c87571f, rebuilt from a clean build folder, the layout
+tool's timer gives the request path as follows (SS, extracted)::
+
+    req_type[0] (in)                          7.4
+    port_buffer23976/Y (BUFx4_ASAP7_75t_R)   58.9
+    remap87891/Y (NAND2x2_ASAP7_75t_SL)      16.6
+    remap87892/Y (NOR2x1_ASAP7_75t_SL)       13.2
+    remap40588/Y (AO21x1_ASAP7_75t_SL)       26.0
+    hold92794/Y (BUFx6f_ASAP7_75t_R)         27.3
+    hold93300/Y (BUFx6f_ASAP7_75t_R)         23.9
+    u_fifo.incoming[0][10] D                 slack -29.1
+
+Two hold buffers take 51 ps at SS, and the same ends keep 7.9 to 10.2 ps of
+hold at FF, which is the margin that hold repair aims for. The capture
+register's clock comes 36 ps ahead of the mean arrival at SS and 20 ps after
+it at FF, since its branch runs long wires to the pin band, whose delay grows
+less from FF to SS than that of the cells.
+
+A fourth attempt (scratch build on f383a15's grid) took the port buffer to
+slvt and let the flow's hold repair count 16 ps as the request minimum, which
+leaves those pins 4 ps past sign-off's zero. The layout tool read -19.3 ps
+against -27.6 ps on the same grid without them. Sign-off read -25.6 ps at
+another path (``message_13[0][1]`` into ``rsp_id[1]``), against -15.6 ps, and IR
+drop VDD 1.11% and VSS 1.04%, so it was not adopted. On f383a15 sign-off's worst path is internal (a
+strike macro's read register into its way's row-valid flip, -15.6 ps). The
+request inputs still miss there: the layout tool's timer reads -11.2 ps at
+``req_uid[3]`` into ``u_fifo.incoming[0][6]``, against -29.1 ps for the worst
+request input on c87571f, and sign-off's report names only the six worst
+paths, none of them a request input. The placement moves with
+each change of the grid or the constraints by more than these fixes gain,
+which the table of attempts above shows as well.
