@@ -182,13 +182,13 @@ model or flow run that checks it.
    * - C2
      - The slice's routed setup was -110.9 ps against -16.8 ps placed, and the stage 14 path ran from the middle band to the pin band.
      - serious
-     - At two lanes the request registers stand in a region along the pins (7e2cc37, 5a0f91c), routed -34.5 ps at sign-off. Open: the port registers' clocks 56 to 63 ps off the mean, and the SEC-DED correction's depth. No stage is free at two lanes, since a beat of four messages already takes 17 edges.
-     - runs/two-lanes.rst, open in signoff/pending
+     - At two lanes the request registers stand in a region along the pins (7e2cc37, 5a0f91c), routed -34.5 ps at sign-off, then -24.4 ps with a request minimum of 10 ps (609439f), and -15.6 ps once the SRAM grid reached the row under the expiry macros (f383a15), where the worst path is a strike macro's read register into its way's row-valid flip. Four attempts on the request inputs are recorded. No stage is free at two lanes, since a beat of four messages already takes 17 edges. Open.
+     - the slice's whole run on f383a15 (runs/signoff/sidx_slice-whole.txt), runs/port-minimum.rst, open in signoff/pending
    * - C3
      - The top's hold repair on global routes put in 5,662 buffers, and 1,026 of 1,405 failing endpoints carried one.
      - serious
-     - Each partition's clock pin is fed by the insertion of its own routed view (839cd40), and the two-lane top routes with hold met and setup -32.5 ps at sign-off.
-     - runs/two-lanes.rst
+     - Each partition's clock pin is fed by the insertion of its own routed view (839cd40). Hold is repaired only after the tree, and the two-lane top routes with hold met. Flat timing on f383a15 meets hold at SS and FF.
+     - runs/two-lanes.rst, ``make flat-timing`` on f383a15 (runs/flat/timing-f383a15.txt)
    * - C4
      - The top's IR drop was 3.82% on VDD and 5.74% on VSS against 2.0%, worst over a mirrored slice.
      - serious
@@ -197,8 +197,8 @@ model or flow run that checks it.
    * - C5
      - Flat setup was -111.0 ps in func, -124.7 ps in bist and -94.4 ps in shift on rst_n.
      - serious
-     - rst_n is bounded to 457.9 ps at each partition pin at the top (cd832f3). Budgets not derived again. Flat timing on the two-lane layouts of c87571f meets setup in shift (+126.6 ps at SS), and reads setup -66.8 ps in func and bist at SS (composer into the top) and hold -7.7 ps at SS.
-     - ``make flat-timing`` on c87571f (runs/flat/timing-c87571f.txt), open in signoff/pending (flat-top-setup)
+     - rst_n is bounded to 457.9 ps at each partition pin at the top (cd832f3), and the partitions' request and beat budgets were derived again from the routed top (609439f, doc/budgets.rst). On the layouts of f383a15 flat timing meets hold at SS and FF and setup in shift, and misses setup by 64.8 ps in func and bist at the top's result outputs. Their budget counts from a slice register in the flat run and from a top register on the same padded trunk in the top's own run, and the slices stand 12 to 47 ps ahead of the top at SS. Open.
+     - ``make flat-timing`` on f383a15 (runs/flat/timing-f383a15.txt, runs/flat-timing.rst), open in signoff/pending (flat-top-setup)
    * - C6
      - The slice runs two March sequencers where the requirements ask for one controller per partition.
      - minor

@@ -48,3 +48,7 @@ sidx_top,route + ECO (two lanes; sign-off --only slack: -32.5 ps),-26.0,,12.3,0,
 sidx_composer,route + ECO (two lanes; whole run SIGNOFF PASS: setup +8.1 hold +10.6),3.0,0,10.8,0,0,,c87571f
 sidx_slice,route + ECO (two lanes; request minimum 10 ps; whole run: setup -24.4),-22.7,,8.4,0,0,,c87571f
 sidx_top,route + ECO (two lanes; composer beats at 340 ps; sign-off --only slack: -1.9),7.2,0,7.0,0,0,,c87571f
+sidx_composer,route + ECO (rebuilt from a clean build folder; the same slack and insertion; whole run SIGNOFF PASS again),3.0,0,10.8,0,0,,a97eb8c
+sidx_slice,route + ECO (SRAM grid without a halo below the macros; whole run: setup -15.6 IR VDD 1.02%),-27.6,,7.5,0,0,,f383a15
+sidx_slice,route + ECO (scratch: also an slvt port buffer and a flow request minimum of 16 ps; sign-off --only: setup -25.6),-19.3,,10.0,0,0,,scratch on f383a15
+sidx_top,route + ECO (on the slice of f383a15),-1.0,-1.2,9.6,0,0,,f383a15

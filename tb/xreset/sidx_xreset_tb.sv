@@ -57,7 +57,7 @@ module sidx_xreset_tb;
 
   // Control outputs are the handshakes, valids, credits, BIST status and counter events. A data
   // output is defined only while its valid is high, and a scan output only while scan_en is
-  // (Option series index interface, Top-level ports).
+  // (Option series index interface, Ports).
   task automatic sample_core();
 `ifdef SIDX_SLICE
     `SIDX_CONTROL(req_credit)
