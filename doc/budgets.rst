@@ -296,7 +296,7 @@ Checks of the budgets
 Each side of a budget is checked on its own, and only flat timing checks the
 two sides together.
 
-.. list-table:: Where the budgets are checked, layouts of c87571f
+.. list-table:: Where the budgets are checked, layouts of f383a15
    :header-rows: 1
 
    * - Check
@@ -304,16 +304,23 @@ two sides together.
      - Run
    * - the composer's ports against its limits
      - met (setup +8.1 ps and hold +10.6 ps over the whole composer)
-     - whole sign-off run (runs/signoff/sidx_composer-whole.txt)
+     - ``signoff run signoff/sidx_composer.toml -j 6 --record`` on a97eb8c, the layout of c87571f that f383a15 keeps (runs/signoff/sidx_composer-whole.txt)
    * - the slice's ports against its limits
-     - outputs met, and setup -24.4 ps from ``req_type[0]`` into the request register ``u_fifo.incoming`` (39 endpoints, open)
-     - whole sign-off run (runs/signoff/sidx_slice-whole.txt)
+     - setup -15.6 ps inside the slice, from ``u_strike_b2_w3.rd_data[59]`` into ``u_way_b2_w3.row_valid_flip[0]`` (27 endpoints, open). The layout tool's timer reads the request inputs at -11.2 ps (``req_uid[3]`` into ``u_fifo.incoming[0][6]``). Sign-off names only its six worst paths, none of them a request input, so its own figure for the ports is not known.
+     - ``signoff run signoff/sidx_slice.toml -j 6 --record`` on f383a15 (runs/signoff/sidx_slice-whole.txt, runs/port-minimum.rst)
    * - the top's side, on the partitions' views
-     - setup -1.9 ps from ``u_slice3/rsp_tag[5]`` into the reorder buffer's head clock gate, and the slices' minimum period -12.6 ps, which is the slices' own setup miss
-     - ``signoff run --only slack,clocks,electrical`` (runs/signoff/sidx_top-c87571f-parts.txt)
+     - setup +3.1 ps and hold +26.0 ps in func at SS, read by the layout tool's timer on the hand-off views. The top's sign-off timing on these layouts is not recorded yet.
+     - ``make handoff`` on f383a15 (readback log)
    * - flat timing across the levels
-     - setup -66.8 ps in func and bist at SS (composer into the top), hold -7.7 ps at SS (top into the composer), shift met
-     - ``make flat-timing`` (runs/flat/timing-c87571f.txt)
+     - setup -64.8 ps in func and bist at SS (the reorder buffer's result registers to the top's result outputs, open), hold +5.1 ps at SS and +10.1 ps at FF, shift met
+     - ``make flat-timing clock-report`` on f383a15 (runs/flat/timing-f383a15.txt)
+
+The flat miss lies at the top's result outputs and crosses no partition edge.
+Their 340 ps budget counts from a register near the mean clock arrival, which
+in the flat run is a slice register that shares only the split beside the
+``clk`` port with the result registers. In the top's own timing it is a top
+register on the same padded trunk, and ``res_seq[49]`` has +25.6 ps there
+(runs/flat-timing.rst).
 
 Before the minimum delay of 10 ps and the composer's beat and BIST control
 budgets (609439f), the top missed setup by 32.5 ps at ``beat_data[404]`` into
