@@ -142,38 +142,43 @@ Results
 
 The routed insertions that the first two-lane views were written with were
 405.4 ps for the composer and 388.7 ps for the slice (runs/two-lanes.rst).
-The table gives the clock as routed on the two-lane layouts of c87571f, read
-flat across the levels (``make clock-report``). Each figure is the mean
-arrival at a level's registers from the top's ``clk`` pin.
+The table gives the clock as routed on the two-lane layouts of f383a15, read
+flat across the levels (``make flat-timing clock-report`` on f383a15). Each
+figure is the mean arrival at a level's registers from the top's ``clk`` pin.
 
-.. list-table:: Mean clock arrival at the registers, func mode, layouts of c87571f (runs/flat/timing-c87571f.txt)
+.. list-table:: Mean clock arrival at the registers, func mode, layouts of f383a15 (runs/flat/timing-f383a15.txt)
    :header-rows: 1
 
    * - Level
      - Slow corner
      - Fast corner
    * - top
-     - 773.8 ps
-     - 427.6 ps
+     - 778.2 ps
+     - 428.4 ps
    * - composer
-     - 761.8 ps
-     - 424.1 ps
+     - 761.6 ps
+     - 424.0 ps
    * - slice 0
-     - 753.4 ps
-     - 431.5 ps
+     - 766.0 ps
+     - 439.2 ps
    * - slice 1
-     - 714.9 ps
-     - 417.3 ps
+     - 731.3 ps
+     - 428.4 ps
    * - slice 2
-     - 732.0 ps
-     - 415.7 ps
+     - 749.6 ps
+     - 427.2 ps
    * - slice 3
-     - 732.4 ps
-     - 423.8 ps
+     - 752.1 ps
+     - 437.3 ps
+   * - all registers
+     - 756.4 ps
+     - 430.6 ps
    * - skew between the levels' means
-     - 58.9 ps
-     - 15.9 ps
+     - 46.9 ps
+     - 15.2 ps
 
-At the slow corner the routed feed leaves the composer 11.9 ps and the slices
-20.3 to 58.9 ps ahead of the top's registers, against the 15 ps to which the
-tree step levels them on estimated wires.
+At the slow corner the routed feed leaves the composer 16.6 ps and the slices
+12.2 to 46.9 ps ahead of the top's registers, against the 15 ps to which the
+tree step levels them on estimated wires. At the fast corner the levels stand
+within 15.2 ps, since the feed chains are long wires and the top's trunk is
+pad cells, whose delay grows more from FF to SS.
