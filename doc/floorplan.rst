@@ -38,10 +38,11 @@ separate the partitions.
 The core of a partition is its die less a margin of 1.08 um (four rows). The
 macro area is that of the macros' LEF outlines. The room for cells is the
 core area less the macro area, and it is the denominator of the utilization
-limit. The whole sign-off runs of the two-lane layouts (c87571f) read the same
-die and core areas: 44,218 and 43,308 um2 for the slice, 19,723 and
-18,825 um2 for the composer (runs/signoff/sidx_slice-whole.txt,
-runs/signoff/sidx_composer-whole.txt).
+limit. The whole sign-off runs of the two-lane layouts read the same die and
+core areas: 44,218 and 43,308 um2 for the slice (f383a15), 19,723 and
+18,825 um2 for the composer (a97eb8c, the layout of c87571f that f383a15
+keeps). Their excerpts are runs/signoff/sidx_slice-whole.txt and
+runs/signoff/sidx_composer-whole.txt.
 
 Sizing
 ------
@@ -62,15 +63,15 @@ at placement, and the upper end stays routable. The upper end is taken at
    * - Level
      - Synthesized cells
      - Synthesized cell area outside the macros
-     - Routed cell area (c87571f)
+     - Routed cell area (f383a15)
      - Share of the room for cells, routed
      - Growth
    * - slice
      - 56,805
      - 8,071 um2
-     - 10,419 um2
-     - 71.3%
-     - 1.29
+     - 10,490 um2
+     - 71.8%
+     - 1.30
    * - composer
      - 47,296
      - 7,459 um2
@@ -91,11 +92,13 @@ the macros is that cell area less the macros' areas in the kit's Liberty views
 1,517.411 um2 for ``fakeram7_64x256``). The whole runs synthesized the present
 RTL to 56,785 cells for the slice and 47,111 for the composer, and record no
 area for it. The routed cell area is the sign-off figure ``cell_area_um2`` of
-each whole run, which counts standard cells without macros, taps, fill and
-decap cells. The share and the growth are computed from these figures. The
-floorplan check counts taps among the cells, so its share of the same layout
-is somewhat higher. No placed utilization at two lanes is kept in a run
-record.
+each whole run on f383a15 (the composer's on a97eb8c), which counts standard
+cells without macros, taps, fill and decap cells. The share and the growth are
+computed from these figures. The floorplan check counts taps among the cells,
+so its share of the same layout is somewhat higher. On the routed layouts of
+f383a15 it reads 73.4% for the slice (10,724 of 14,612 um2) and 72.8% for the
+composer (9,620 of 13,207 um2). No placed utilization at two lanes is kept in
+a run record.
 
 The composer was sized from these figures. At four lanes it placed at 66.9% of
 a room of 16,036 um2 (the floorplan check's share, taps included) with 9,001
@@ -124,8 +127,9 @@ it (runs/top-spine.rst).
 At two lanes the spine is 43.47 um and the die 459.65 x 526.23 um. The
 number of top nets that span each vertical cut of the die
 (``flow/cut_count.tcl``) was used to judge the spine, and its two-lane figures
-are not kept in a run record. The routed two-lane tops of 2315f91 and c87571f
-have no global-route overflow and no router violations (runs/runs.csv).
+are not kept in a run record. The routed two-lane tops of 2315f91, c87571f and
+f383a15 have no global-route overflow and no router violations
+(runs/runs.csv).
 
 Slice
 -----
@@ -325,6 +329,12 @@ Power grid
      -
      - 1.6 um every 40 um, under the bumps
 
+The grid over an SRAM macro stops at the macro's halo above it and beside it.
+Below the macro it stops at the halo in the composer, and at the macro's edge
+in the slice (f383a15). In the slice the core's M5 straps therefore reach the
+row under each expiry macro, whose rail they had fed only from the macro's
+ends (runs/ir-grid.rst).
+
 The vias between M6 and M7 use a cut pitch of 0.34 um by 0.08 um, and those
 between M8 and M9 one of 0.114 um, because the default arrays break the cut
 spacing rules of the kit.
@@ -342,3 +352,28 @@ M9), the scan chains and the one-gate rule at the SRAM inputs. The last two
 are described in BIST and scan. ``make check-LEVEL`` runs it on the placed
 DEF in continuous integration, and ``make signoff`` runs it on each level's
 routed ``6_final.def``.
+
+.. list-table:: scripts/check_floorplan.py on the routed layouts of f383a15 (``6_final.def`` of each level)
+   :header-rows: 1
+
+   * - Level
+     - Utilization
+     - SLVT share
+     - Scan chains
+   * - slice
+     - 73.4%
+     - 18.1%
+     - 32, of 341 to 362 flip-flops, 11,563 in all
+   * - composer
+     - 72.8%
+     - 18.6%
+     - 40, of 314 to 318 flip-flops, 12,716 in all
+   * - top
+     - not checked at the top
+     - 5.9%
+     - 32, of 59 to 362 flip-flops, 11,280 in all
+
+On the routed top the check reads an aspect ratio of 1.145 (459.65 x
+526.23 um) and channels of 9.90 to 9.93 um. Its 32 chains are the top's own,
+and the partitions' chains pass through it. The one-gate rule is given in BIST
+and scan (section One gate at each macro input).
