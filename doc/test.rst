@@ -290,7 +290,9 @@ signoff`` runs it on each routed ``6_final.def``. The check was seen to fail
 on the first placed slice, where 3,258 of its 3,264 inputs stood behind two to
 four gates (runs/slice-one-gate.rst). From the clock tree on, the layout flow
 keeps the gate in front of each SRAM input from repair (Clocking, section
-Repair after the tree).
+Repair after the tree). On the routed layouts of f383a15 the check found each
+of the 3,264 slice inputs and the 592 composer inputs behind exactly one gate
+(scripts/check_floorplan.py on each ``6_final.def``).
 
 Scan
 ----
@@ -340,12 +342,14 @@ passes the partitions' chains through to its ports.
 The chains of one clock are cut from one ordering of its flip-flops, so every
 chain but the last holds the flip-flop count divided by the chains and
 rounded up, and the last holds the rest. The flip-flop counts are those of
-the clock report on the routed layouts of c87571f
-(runs/flat/timing-c87571f.txt), which counts the rising-edge registers of each
-level and leaves out clock gates and macros. The lengths are computed from
-those counts by this rule. The floorplan check reports the lengths of each
-level's DEF, and the shift simulation traces them from each netlist, but
-neither report at two lanes is kept in a run record.
+the clock report on the routed layouts of f383a15 (``make flat-timing
+clock-report``, runs/flat/timing-f383a15.txt), which counts the rising-edge
+registers of each level and leaves out clock gates and macros. The lengths are
+computed from those counts by this rule. On the same layouts the floorplan
+check found these lengths in each level's ``6_final.def`` (Floorplan, section
+Checks), and the shift simulation traced 40, 32 and 200 chains from the
+composer's, the slice's and the top's final netlists. Neither report is kept
+in a run record.
 
 Shift clock and modes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -478,13 +482,36 @@ plants a bit that the clean run does not expect, which must fail.
 Runs behind this document
 -------------------------
 
-The last gate-level runs were made on the routed two-lane netlists of c87571f
-(``SIM_STAGE=6_final``). ``make bist-sim`` passed on all 88 macros with 367
-checks passed and none failed, and ``make scan-sim-LEVEL`` and ``make
-xreset-LEVEL`` passed at every level. Their logs are not kept in a run record,
-and the project's status gives these results (Option series index, section
-Open items). The whole sign-off runs of the composer and the slice on the
-same layouts passed their bench, which includes ``+test=bist``, and their
-gate-level bench runs (runs/signoff/sidx_composer-whole.txt,
-runs/signoff/sidx_slice-whole.txt). The top's bench and gate-level bench runs
-have not been run on the two-lane layouts.
+The last gate-level runs were made on the routed two-lane netlists of f383a15
+(``6_final.v`` of each level), with the composer's netlist that of the layout
+of c87571f, which f383a15 keeps. Every run passed.
+
+.. list-table:: Gate-level runs on the netlists of f383a15
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Result
+   * - ``make scan-sim-LEVEL SIM_STAGE=6_final``
+     - composer
+     - 40 chains, 700 shift cycles
+   * - ``make scan-sim-LEVEL SIM_STAGE=6_final``
+     - slice
+     - 32 chains, 788 shift cycles
+   * - ``make scan-sim-LEVEL SIM_STAGE=6_final``
+     - top
+     - 200 chains, 788 shift cycles
+   * - ``make xreset-LEVEL SIM_STAGE=6_final``
+     - composer, slice, top
+     - 29, 15 and 8 outputs checked, none failed
+   * - ``make bist-sim SIM_STAGE=6_final``
+     - top with its partitions
+     - 367 passed, 0 failed, on all 88 macros
+
+Their logs are not kept in a run record, and the project's status gives these
+results (Option series index, section Open items). The whole sign-off runs of
+the composer (on a97eb8c) and the slice (on f383a15) passed their bench,
+which includes ``+test=bist``, and their gate-level bench runs
+(runs/signoff/sidx_composer-whole.txt, runs/signoff/sidx_slice-whole.txt). The
+top's bench and gate-level bench runs have not been run on the two-lane
+layouts.
