@@ -893,7 +893,7 @@ utilization at placement, and the top follows from the two.
    * - ``sidx_slice``
      - 187.38 x 235.98 um
      - 44,218 um2
-     - 10,419 um2, 71.3% of the room for cells
+     - 10,490 um2, 71.8% of the room for cells
    * - ``sidx_composer``
      - 54.27 x 363.42 um
      - 19,723 um2
@@ -904,11 +904,14 @@ utilization at placement, and the top follows from the two.
      - aspect ratio 1.145, channels 9.9 um, spine 43.47 um
 
 The partitions' die areas and cell areas are the figures of their whole
-sign-off runs on the layouts of c87571f (runs/signoff/sidx_slice-whole.txt,
-runs/signoff/sidx_composer-whole.txt). The cell area counts standard cells
-without macros, taps, fill and decap cells, and its share is taken of the
-room for cells given in Floorplan. The top's outline follows from its
-floorplan script, since the two-lane top has had no whole run.
+sign-off runs on the layouts of f383a15, the slice's on f383a15 and the
+composer's on a97eb8c, whose layout is that of c87571f
+(runs/signoff/sidx_slice-whole.txt, runs/signoff/sidx_composer-whole.txt).
+The cell area counts standard cells without macros, taps, fill and decap
+cells, and its share is taken of the room for cells given in Floorplan. The
+top's outline follows from its floorplan script, since the two-lane top has
+had no whole run. The floorplan check reads the same outline on the routed
+top of f383a15, with channels of 9.90 to 9.93 um (Floorplan, section Checks).
 
 The RTL has changed once since the freeze:
 
