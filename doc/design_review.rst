@@ -61,8 +61,9 @@ model or flow run that checks it.
        index specification, section Pipeline). At two lanes a beat of three or
        four messages issues over two cycles and takes 17 edges, the limit.
      - ``workload``, whose latency_cycles is the largest latency of its
-       window. It reads 17 in the whole runs of the composer and the slice on
-       c87571f (runs/signoff/sidx_composer-whole.txt,
+       window. It reads 17 in the whole runs of the composer on a97eb8c (the
+       layout of c87571f) and of the slice on f383a15
+       (runs/signoff/sidx_composer-whole.txt,
        runs/signoff/sidx_slice-whole.txt).
    * - R6
      - Correct-and-replay looped on a stuck bit while holding its bank, and a
@@ -98,8 +99,9 @@ model or flow run that checks it.
        a 16 um pad, with the straps of each net 40 um apart
        (scripts/gen_power_sources.py writes signoff/sidx_top.power.toml).
      - sign-off power and ir at every level. At two lanes the composer passes
-       its 1.0% share and the slice reads VDD 4.40% (open) in their whole runs
-       on c87571f. The top's power and ir have not been run at two lanes.
+       its 1.0% share (VDD 0.96%, VSS 0.82%) in its whole run on a97eb8c, and
+       the slice reads VDD 1.02% (open) and VSS 0.84% in its whole run on
+       f383a15. The top's power and ir have not been run at two lanes.
    * - R10
      - With ``LANES`` below 4 a beat could not leave on four lanes in one cycle.
      - minor
@@ -155,16 +157,14 @@ model or flow run that checks it.
      - serious
      - The top's sign-off configuration names each partition's own whole-run
        report (``build/signoff-run/LEVEL/report.json``), whose power holds that
-       partition's SRAM estimates. It also fixes each slice at 57.44 mW, the
-       power of the four-lane slice's whole run on 080f9c1. No check compares
-       the top's power with the 92.0 mW of SRAM estimates.
+       partition's SRAM estimates, and counts each slice at the power of the
+       slice's whole run on the same GDS (53.40 mW on f383a15). No check
+       compares the top's power with the 92.0 mW of SRAM estimates.
      - top sign-off power and ir. At four lanes they counted the composer at
        60.75 mW from its report and each slice at 57.44 mW
        (``signoff run --only power,ir`` on 8d65f64,
        runs/signoff/sidx_top-whole.txt). The top's whole run, power and ir have
-       not been run at two lanes, and the fixed slice power is still the
-       four-lane figure (the two-lane slice's whole run reads 53.6 mW), so this
-       case stays open.
+       not been run at two lanes, so this case stays open.
    * - M1
      - Found by model/composer_pipe.m after the S2 fix. Root definitions issued
        while no walk ran filled the stash, a walk then started, and a later root
