@@ -31,19 +31,19 @@ sidx_slice,setup_slack_ns,-0.015643
 sidx_slice,synth_cells,56785
 sidx_slice,timed_endpoints,79362
 sidx_slice,wire_length_um,859003
-sidx_top,bench_cycles,3581
-sidx_top,bench_keys_per_lane_cycle,1
-sidx_top,bench_latency_cycles,16
-sidx_top,cell_area_um2,10461.3
-sidx_top,core_area_um2,248005
-sidx_top,die_area_um2,250166
-sidx_top,excepted_endpoints,926
-sidx_top,exceptions,18
-sidx_top,hold_slack_ns,0.002327
-sidx_top,max_delays_ns,14.0337
+sidx_top,bench_cycles,4873
+sidx_top,bench_keys_per_lane_cycle,1.0003
+sidx_top,bench_latency_cycles,17
+sidx_top,cell_area_um2,7491.48
+sidx_top,core_area_um2,239756
+sidx_top,die_area_um2,241881
+sidx_top,excepted_endpoints,941
+sidx_top,exceptions,19
+sidx_top,hold_slack_ns,0.009715
+sidx_top,max_delays_ns,14.4916
 sidx_top,period_ns,0.6779
-sidx_top,power_mw,85.7075
-sidx_top,setup_slack_ns,-0.088129
-sidx_top,synth_cells,44744
-sidx_top,timed_endpoints,79714
-sidx_top,wire_length_um,787470
+sidx_top,power_mw,277.018
+sidx_top,setup_slack_ns,-0.002254
+sidx_top,synth_cells,28747
+sidx_top,timed_endpoints,72100
+sidx_top,wire_length_um,557373
