@@ -309,8 +309,8 @@ two sides together.
      - setup -15.6 ps inside the slice, from ``u_strike_b2_w3.rd_data[59]`` into ``u_way_b2_w3.row_valid_flip[0]`` (27 endpoints, open). The layout tool's timer reads the request inputs at -11.2 ps (``req_uid[3]`` into ``u_fifo.incoming[0][6]``). Sign-off names only its six worst paths, none of them a request input, so its own figure for the ports is not known.
      - ``signoff run signoff/sidx_slice.toml -j 6 --record`` on f383a15 (runs/signoff/sidx_slice-whole.txt, runs/port-minimum.rst)
    * - the top's side, on the partitions' views
-     - setup +3.1 ps and hold +26.0 ps in func at SS, read by the layout tool's timer on the hand-off views. The top's sign-off timing on these layouts is not recorded yet.
-     - ``make handoff`` on f383a15 (readback log)
+     - setup -2.3 ps in func and bist at SS (6 of 23,794 endpoints, open), the top's input ``beat_msg_valid[3]`` through its port buffer and wire into the composer's pin. Setup is met at TT (+119.1 ps) and FF (+181.7 ps), hold at SS (+26.3 ps) and FF (+9.7 ps), and shift is met. The slices' clock pins miss their minimum period by 20.5 ps, which is the slices' own setup miss (-15.6 ps) carried by their timing views. The layout tool's timer read setup +3.1 ps and hold +26.0 ps in func at SS on the same views.
+     - ``signoff run signoff/sidx_top.toml -j 8 --record`` on 28cc900, the layouts of f383a15 (runs/signoff/sidx_top-whole.txt), and ``make handoff`` on f383a15 (readback log)
    * - flat timing across the levels
      - setup -64.8 ps in func and bist at SS (the reorder buffer's result registers to the top's result outputs, open), hold +5.1 ps at SS and +10.1 ps at FF, shift met
      - ``make flat-timing clock-report`` on f383a15 (runs/flat/timing-f383a15.txt)
