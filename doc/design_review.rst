@@ -101,7 +101,9 @@ model or flow run that checks it.
      - sign-off power and ir at every level. At two lanes the composer passes
        its 1.0% share (VDD 0.96%, VSS 0.82%) in its whole run on a97eb8c, and
        the slice reads VDD 1.02% (open) and VSS 0.84% in its whole run on
-       f383a15. The top's power and ir have not been run at two lanes.
+       f383a15. The top passes its 2.0% share (VDD 1.56%, VSS 1.38%) in its
+       whole run on 28cc900, on the layouts of f383a15
+       (runs/signoff/sidx_top-whole.txt).
    * - R10
      - With ``LANES`` below 4 a beat could not leave on four lanes in one cycle.
      - minor
@@ -159,12 +161,17 @@ model or flow run that checks it.
        report (``build/signoff-run/LEVEL/report.json``), whose power holds that
        partition's SRAM estimates, and counts each slice at the power of the
        slice's whole run on the same GDS (53.40 mW on f383a15). No check
-       compares the top's power with the 92.0 mW of SRAM estimates.
+       compares the top's power with the 92.0 mW of SRAM estimates, but the
+       top's run record gives the SRAM power inside its total.
      - top sign-off power and ir. At four lanes they counted the composer at
        60.75 mW from its report and each slice at 57.44 mW
        (``signoff run --only power,ir`` on 8d65f64,
-       runs/signoff/sidx_top-whole.txt). The top's whole run, power and ir have
-       not been run at two lanes, so this case stays open.
+       runs/signoff/sidx_top-whole.txt as of 55a20a7). At two lanes the top's
+       whole run on 28cc900 counts the composer at the 46.76 mW of its
+       signed-off run on a97eb8c and each slice at the 53.40 mW of its whole
+       run on f383a15, 260.37 mW of the top's 277.0 mW. The SRAM power inside
+       it is 94.8 mW (5.84 mW in the composer, 22.24 mW in each slice) against
+       the 92.0 mW of estimates (runs/signoff/sidx_top-whole.txt). Closed.
    * - M1
      - Found by model/composer_pipe.m after the S2 fix. Root definitions issued
        while no walk ran filled the stash, a walk then started, and a later root
@@ -192,8 +199,8 @@ model or flow run that checks it.
    * - C4
      - The top's IR drop was 3.82% on VDD and 5.74% on VSS against 2.0%, worst over a mirrored slice.
      - serious
-     - M8 at 10 um and each partition's own M7 straps astride its middle (a514e3f). Not yet judged at two lanes, since power needs the bench's activity.
-     - open in signoff/pending
+     - M8 at 10 um and each partition's own M7 straps astride its middle (a514e3f). At two lanes the top reads VDD 1.56% and VSS 1.38% on the layouts of f383a15, within its 2.0% share.
+     - the top's whole run on 28cc900 (runs/signoff/sidx_top-whole.txt)
    * - C5
      - Flat setup was -111.0 ps in func, -124.7 ps in bist and -94.4 ps in shift on rst_n.
      - serious
