@@ -909,9 +909,12 @@ composer's on a97eb8c, whose layout is that of c87571f
 (runs/signoff/sidx_slice-whole.txt, runs/signoff/sidx_composer-whole.txt).
 The cell area counts standard cells without macros, taps, fill and decap
 cells, and its share is taken of the room for cells given in Floorplan. The
-top's outline follows from its floorplan script, since the two-lane top has
-had no whole run. The floorplan check reads the same outline on the routed
-top of f383a15, with channels of 9.90 to 9.93 um (Floorplan, section Checks).
+top's outline follows from its floorplan script. The top's whole run on
+28cc900 (``signoff run signoff/sidx_top.toml -j 8 --record``, layouts of
+f383a15, runs/signoff/sidx_top-whole.txt) reads the same die, with 43,049
+cells placed at the top level, 302,580 in all levels and 557,373 um of wire
+at the top. The floorplan check reads channels of 9.90 to 9.93 um on the
+routed top of f383a15 (Floorplan, section Checks).
 
 The RTL has changed once since the freeze:
 
