@@ -513,5 +513,6 @@ results (Option series index, section Open items). The whole sign-off runs of
 the composer (on a97eb8c) and the slice (on f383a15) passed their bench,
 which includes ``+test=bist``, and their gate-level bench runs
 (runs/signoff/sidx_composer-whole.txt, runs/signoff/sidx_slice-whole.txt). The
-top's bench and gate-level bench runs have not been run on the two-lane
-layouts.
+top's whole run on 28cc900, on the layouts of f383a15, passed its bench and
+its gate-level bench runs as well (``signoff run signoff/sidx_top.toml -j 8
+--record``, runs/signoff/sidx_top-whole.txt).
