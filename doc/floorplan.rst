@@ -81,9 +81,9 @@ at placement, and the upper end stays routable. The upper end is taken at
    * - top
      - 28,752
      - 5,390 um2
-     - not run at two lanes
+     - 7,491.5 um2
      -
-     -
+     - 1.39
 
 The synthesized figures are those of the trial synthesis at two lanes
 (runs/lane-count.rst), whose cell area includes the macros. The area outside
@@ -92,9 +92,12 @@ the macros is that cell area less the macros' areas in the kit's Liberty views
 1,517.411 um2 for ``fakeram7_64x256``). The whole runs synthesized the present
 RTL to 56,785 cells for the slice and 47,111 for the composer, and record no
 area for it. The routed cell area is the sign-off figure ``cell_area_um2`` of
-each whole run on f383a15 (the composer's on a97eb8c), which counts standard
-cells without macros, taps, fill and decap cells. The share and the growth are
-computed from these figures. The floorplan check counts taps among the cells,
+each whole run on the layouts of f383a15 (the composer's on a97eb8c, the
+top's on 28cc900), which counts standard cells without macros, taps, fill and
+decap cells. The top's figure counts only the cells placed at the top level.
+The share and the growth are computed from these figures. The top has no
+share, because its room for cells is the area left between the partitions and
+is not given as one figure. The floorplan check counts taps among the cells,
 so its share of the same layout is somewhat higher. On the routed layouts of
 f383a15 it reads 73.4% for the slice (10,724 of 14,612 um2) and 72.8% for the
 composer (9,620 of 13,207 um2). No placed utilization at two lanes is kept in
