@@ -182,3 +182,10 @@ At the slow corner the routed feed leaves the composer 16.6 ps and the slices
 tree step levels them on estimated wires. At the fast corner the levels stand
 within 15.2 ps, since the feed chains are long wires and the top's trunk is
 pad cells, whose delay grows more from FF to SS.
+
+The top's own sign-off timing reads the partitions' timing views in place of
+their trees. In the top's whole run on 28cc900 (``signoff run
+signoff/sidx_top.toml -j 8 --record``, layouts of f383a15,
+runs/signoff/sidx_top-whole.txt) the mean arrival at the top's registers is
+791.0 ps at SS, with a skew of 21.8 ps and a port skew of 13.1 ps, and the
+clocks check passed.
