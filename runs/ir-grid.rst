@@ -245,6 +245,11 @@ fix: the SRAM grid keeps no halo below a macro. The M5 pitch stays at 5.4 um.
      - 1.04%
      - -25.6 ps
      - ``signoff run --only power,ir,slack`` in a scratch build
+   * - no halo below, M5 at 5.255 um (an eighth of the channel pitch, first pair 0.25 um clear of the left macro's halo; not adopted)
+     - 0.63%
+     - 0.66%
+     - -40.5 ps
+     - ``signoff run --only power,ir,slack`` in a scratch build on 5026951
 
 The report lines of f383a15::
 
@@ -258,3 +263,11 @@ pairs of the 5.4 um pitch stand at x = 167.7 um, under the macro, and at
 is the cause that the 5.255 um pitch above was chosen for. It was not taken,
 since that grid had not closed its route on the four-lane slice and its
 two-lane placement read -76.2 ps at global route. The miss stays listed.
+
+The third row's grid is the one found on the four-lane slice above. At two
+lanes it routed with no router violations, and its IR drop passes on both
+nets (VDD 0.63% at ``clkbuf_leaf_141_clk``, VSS 0.66% at ``clkbuf_leaf_332_clk``).
+Its placement came out different again, and setup read -40.5 ps at
+``req_type[0]`` into ``u_fifo.incoming[0][9]`` (55 endpoints), against -15.6 ps
+on f383a15, so it was not adopted in this round. It is the grid to take
+once the request inputs have the margin to stand a new placement.

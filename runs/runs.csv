@@ -52,3 +52,4 @@ sidx_composer,route + ECO (rebuilt from a clean build folder; the same slack and
 sidx_slice,route + ECO (SRAM grid without a halo below the macros; whole run: setup -15.6 IR VDD 1.02%),-27.6,,7.5,0,0,,f383a15
 sidx_slice,route + ECO (scratch: also an slvt port buffer and a flow request minimum of 16 ps; sign-off --only: setup -25.6),-19.3,,10.0,0,0,,scratch on f383a15
 sidx_top,route + ECO (on the slice of f383a15),-1.0,-1.2,9.6,0,0,,f383a15
+sidx_slice,route + ECO (scratch: M5 at 5.255 um and no halo below; sign-off --only: setup -40.5 IR VDD 0.63% VSS 0.66%),-39.3,,,0,0,,scratch on 5026951
