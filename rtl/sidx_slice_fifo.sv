@@ -29,8 +29,24 @@ module sidx_slice_fifo
   localparam int WIDTH = $bits(message_t);
   localparam int COPIES = 4;
 
-  message_t                arriving [PORTS];
+  // a request's fields as the input register holds them, before its accesses are decoded
+  typedef struct packed {
+    logic [6:0]  tag;
+    logic [1:0]  kind;
+    logic        pass;
+    logic        hit;
+    logic [13:0] id;
+    logic [9:0]  uid;
+    logic [14:0] expiry;
+    logic [26:0] strike;
+    logic        put;
+    logic [1:0]  sbank;
+    logic [31:0] srow;
+  } fields_t;
+
+  fields_t                 arriving [PORTS];
   logic [PORTS-1:0]        arriving_valid;
+  fields_t                 incoming_fields [PORTS];
   message_t                incoming [PORTS];
   logic [PORTS-1:0]        incoming_valid;
   logic [1:0]              incoming_count;
@@ -46,10 +62,9 @@ module sidx_slice_fifo
   logic [DEPTH-1:0]        read_at [PORTS][COPIES];
   message_t                stored [PORTS];
 
-  // decode each request port
+  // each request port as it arrives; the input register takes it as it is
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      logic passes;
       arriving_valid[p] = req_valid[p];
       arriving[p].tag = req_tag[7*p +: 7];
       arriving[p].kind = req_type[2*p +: 2];
@@ -62,21 +77,43 @@ module sidx_slice_fifo
       arriving[p].put = req_put[p];
       arriving[p].sbank = req_sbank[2*p +: 2];
       arriving[p].srow = req_srow[32*p +: 32];
-
-      // a root definition is always a pass-through message
-      passes = req_pass[p] || (arriving[p].kind == TYPE_ROOT);
-      arriving[p].reads_expiry = !passes;
-      arriving[p].reads_strike = !passes && (arriving[p].kind == TYPE_LOOKUP || arriving[p].kind == TYPE_SERIES);
-      arriving[p].writes_expiry = !passes && (arriving[p].kind == TYPE_EXPIRY);
-      arriving[p].writes_strike = !passes && (arriving[p].kind == TYPE_SERIES);
-      arriving[p].macro_select = 4'b0001 << arriving[p].uid[3:2];
-      arriving[p].bank_select = 4'b0001 << arriving[p].sbank;
     end
   end
 
   // input register, a lone message comes on port 0
   always_ff @(posedge clk) begin
-    incoming <= arriving;
+    for (int p = 0; p < PORTS; p++) begin
+      incoming_fields[p] <= arriving[p];
+    end
+  end
+
+  // The accesses of each message are decoded behind the input register,
+  // which leaves the request pins a register and nothing else.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      logic passes;
+      incoming[p] = '0;
+      incoming[p].tag = incoming_fields[p].tag;
+      incoming[p].kind = incoming_fields[p].kind;
+      incoming[p].pass = incoming_fields[p].pass;
+      incoming[p].hit = incoming_fields[p].hit;
+      incoming[p].id = incoming_fields[p].id;
+      incoming[p].uid = incoming_fields[p].uid;
+      incoming[p].expiry = incoming_fields[p].expiry;
+      incoming[p].strike = incoming_fields[p].strike;
+      incoming[p].put = incoming_fields[p].put;
+      incoming[p].sbank = incoming_fields[p].sbank;
+      incoming[p].srow = incoming_fields[p].srow;
+
+      // a root definition is always a pass-through message
+      passes = incoming[p].pass || (incoming[p].kind == TYPE_ROOT);
+      incoming[p].reads_expiry = !passes;
+      incoming[p].reads_strike = !passes && (incoming[p].kind == TYPE_LOOKUP || incoming[p].kind == TYPE_SERIES);
+      incoming[p].writes_expiry = !passes && (incoming[p].kind == TYPE_EXPIRY);
+      incoming[p].writes_strike = !passes && (incoming[p].kind == TYPE_SERIES);
+      incoming[p].macro_select = 4'b0001 << incoming[p].uid[3:2];
+      incoming[p].bank_select = 4'b0001 << incoming[p].sbank;
+    end
   end
 
   always_ff @(posedge clk) begin
