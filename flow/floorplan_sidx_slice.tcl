@@ -50,8 +50,8 @@ if {[dict size $strikes] != 16 || [dict size $expiries] != 4} {
 # banks 2 and 3 in the upper one, and the left macro of a pair mirrored so that
 # both pin edges face the channel; a band between the rows carries wires across the channels
 set pitch [expr {2 * $strike_width + $channel}]
-set m5_pitch 5.4
-set m5_offset 0.3
+set m5_pitch [expr {$pitch / 8.0}]
+set m5_offset [expr {fmod($strike_width + $halo_x + 0.25, $m5_pitch)}]
 set sram_halo_below 0
 # two rows between the expiry macro and the strike macro above it, since the expiry's
 # top pin lies at its edge and its wire otherwise shorts to the strike macro
