@@ -916,10 +916,16 @@ cells placed at the top level, 302,580 in all levels and 557,373 um of wire
 at the top. The floorplan check reads channels of 9.90 to 9.93 um on the
 routed top of f383a15 (Floorplan, section Checks).
 
-The RTL has changed once since the freeze:
+The RTL has changed twice since the freeze:
 
 - The composer counted a bank wait in CONFLICTS for the first slot of a beat
   past the lane limit, which waits for the next issue cycle and not for its
   bank, and the bench's forwarding test failed on it at two lanes. Such a slot
   no longer counts (165c6c2, ``sidx_composer_issue``, the conflict term of the
   slot loop). The outlines stay as above.
+- The slice's input register held the access bits decoded from the request
+  pins, and the slice's whole run on f383a15 missed setup at those bits
+  (-7.9 ps at ``req_uid[3]``). The register now holds the request fields as
+  they arrive, and the access bits are decoded behind it (0b5d42f,
+  ``sidx_slice_fifo``). Latency and throughput are unchanged, and the outlines
+  stay as above (runs/slice-request-decode.rst).
