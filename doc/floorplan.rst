@@ -317,7 +317,7 @@ Power grid
      - rails on every row
      - rails on every row of the spine, channels and strips
    * - M5
-     - 0.12 um every 5.4 um, and the same across every SRAM down to its M4 rails
+     - 0.12 um every 5.4 um in the composer; in the slice every 5.255 um (an eighth of the macro pitch), offset to start beside each strike macro's right edge (a53913f); and 0.12 um every 5.4 um across every SRAM down to its M4 rails
      - 0.12 um every 5.4 um outside the partitions
    * - M6
      - 0.288 um every 5.4 um, the supply pins
@@ -337,6 +337,10 @@ Below the macro it stops at the halo in the composer, and at the macro's edge
 in the slice (f383a15). In the slice the core's M5 straps therefore reach the
 row under each expiry macro, whose rail they had fed only from the macro's
 ends (runs/ir-grid.rst).
+Since a53913f the slice's core M5 straps stand every 5.255 um, an eighth of
+the macro pitch, offset so that a strap stands beside the right edge of every
+strike macro; the rows there had been fed through up to 3.3 um of rail, and
+the drop fell from 1.02% to 0.57% (runs/slice-request-decode.rst).
 
 The vias between M6 and M7 use a cut pitch of 0.34 um by 0.08 um, and those
 between M8 and M9 one of 0.114 um, because the default arrays break the cut
