@@ -158,3 +158,19 @@ proc feed_partitions {instances} {
     set feeds [get_cells -quiet {*_clock_feed* *_clock_level* clock_split*}]
     set_dont_touch [concat $feeds $pads]
 }
+
+# the beat inputs cross the west side to the composer's pins over about 12 fF of wire, which a BUFx4
+# port buffer drove in 58 ps: sign-off read -4.7 ps at beat_msg_offset[21] into the composer on the
+# layout of 512e3f9, where the layout tool, stopped by that kept buffer, had -0.6 ps. These ports get
+# a BUFx12f as their own buffer, which the step below then finds in place.
+set beat_buffers {}
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || ![string match beat_* [$port getName]] || $net eq "NULL"} {
+        continue
+    }
+    lappend beat_buffers [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$net getName] \
+        -buffer_name port_buffer -net_name port_buffer]
+}
+set_dont_touch $beat_buffers
+puts "beat inputs with a BUFx12f port buffer: [llength $beat_buffers]"
