@@ -53,3 +53,6 @@ sidx_slice,route + ECO (SRAM grid without a halo below the macros; whole run: se
 sidx_slice,route + ECO (scratch: also an slvt port buffer and a flow request minimum of 16 ps; sign-off --only: setup -25.6),-19.3,,10.0,0,0,,scratch on f383a15
 sidx_top,route + ECO (on the slice of f383a15),-1.0,-1.2,9.6,0,0,,f383a15
 sidx_slice,route + ECO (scratch: M5 at 5.255 um and no halo below; sign-off --only: setup -40.5 IR VDD 0.63% VSS 0.66%),-39.3,,,0,0,,scratch on 5026951
+sidx_slice,route + ECO (content of 29f6455: request decode behind the input register; sign-off --only: two outputs -0.8 IR VDD 0.57%),-1.0,,,0,0,,29f6455
+sidx_slice,route + ECO (scratch: output registers moved onto their pins; their D pins -25.3 in the layout tool),-25.3,-249.8,7.4,0,0,,scratch on 512e3f9
+sidx_slice,route + ECO (output registers 35 um toward their pins; whole run SIGNOFF PASS: setup +9.6 hold +8.1 IR VDD 0.79%),7.2,0,8.7,0,0,,2c10c79

@@ -18,19 +18,19 @@ sidx_composer,wire_length_um,544272
 sidx_slice,bench_cycles,4873
 sidx_slice,bench_keys_per_lane_cycle,1.0003
 sidx_slice,bench_latency_cycles,17
-sidx_slice,cell_area_um2,10489.7
+sidx_slice,cell_area_um2,10481.3
 sidx_slice,core_area_um2,43308.1
 sidx_slice,die_area_um2,44217.9
 sidx_slice,excepted_endpoints,134
 sidx_slice,exceptions,8
-sidx_slice,hold_slack_ns,0.004571
+sidx_slice,hold_slack_ns,0.008141
 sidx_slice,max_delays_ns,0.22
 sidx_slice,period_ns,0.6779
-sidx_slice,power_mw,53.4042
-sidx_slice,setup_slack_ns,-0.015643
-sidx_slice,synth_cells,56785
-sidx_slice,timed_endpoints,79362
-sidx_slice,wire_length_um,859003
+sidx_slice,power_mw,52.9731
+sidx_slice,setup_slack_ns,0.009565
+sidx_slice,synth_cells,56795
+sidx_slice,timed_endpoints,79320
+sidx_slice,wire_length_um,871317
 sidx_top,bench_cycles,4873
 sidx_top,bench_keys_per_lane_cycle,1.0003
 sidx_top,bench_latency_cycles,17
