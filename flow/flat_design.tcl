@@ -177,6 +177,35 @@ dict for {level nets} $samples {
     puts "wire capacitance of fifty nets of $level in every scene: [format %.2f [lindex $totals 0]] fF"
 }
 
+# sign-off counts a late port budget from the late clock arrival at the reference register, with no
+# reconvergence credit, where a budget given with -reference_pin counts from that register's early
+# arrival for outputs and takes the credit. Each mode's budgets on clk are stated again so, as numbers
+# from the late arrival at the flat design's reference register in this corner
+proc budgets_as_sign_off {mode} {
+    foreach name {beat_budget result_budget} {
+        if {![info exists ::$name]} {
+            error "flat design: the top's constraints set no $name in $mode"
+        }
+    }
+    set reference [lindex [at_mean_arrival clk] end]
+    set late [get_property $reference arrival_max_rise]
+    if {![string is double -strict $late]} {
+        error "flat design: no late clock arrival at [get_full_name $reference] in $mode"
+    }
+    puts [format "%s: late port budgets count from %s at %.1f ps" $mode [get_full_name $reference] $late]
+    foreach {direction budget patterns} [list input $::beat_budget {beat_valid beat_data* beat_msg_*} \
+        output $::beat_budget {beat_ready} output $::result_budget {res_*}] {
+        set ports [get_ports $patterns]
+        if {$direction eq "input"} {
+            unset_input_delay -max -clock [get_clocks clk] $ports
+            set_input_delay -clock clk -max -add_delay [expr {$budget + $late}] $ports
+        } else {
+            unset_output_delay -max -clock [get_clocks clk] $ports
+            set_output_delay -clock clk -max -add_delay [expr {$budget - $late}] $ports
+        }
+    }
+}
+
 set ::clock_tree_built 1
 foreach mode $modes {
     set ::SIGNOFF_MODE $mode
@@ -184,6 +213,7 @@ foreach mode $modes {
     read_sdc -mode $mode constraints/sidx_top.sdc
     set_mode $mode
     set_propagated_clock [all_clocks]
+    budgets_as_sign_off $mode
 }
 set_mode [lindex $modes 0]
 
