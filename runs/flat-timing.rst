@@ -125,3 +125,50 @@ SS. Levelling the feed on extracted wires after routing would take back at
 most the 22 ps of the mean. The rest needs the result outputs' budget in the
 top's own run to count the derate of the whole trunk. Neither fix is made, and
 the miss stays listed (flat-top-setup in signoff/pending).
+
+Budgets counted as sign-off counts them, layouts of 7343688
+-----------------------------------------------------------
+
+Cause. Sign-off counts a late port budget from the late clock arrival at the
+reference register, with no reconvergence credit (runs/slice-request-decode.rst).
+The flat run gave the top's budgets with ``-reference_pin``, which counts an
+output's budget from that register's early arrival, about 10% of its 730 ps
+insertion earlier at SS; with a slice register as the reference that shares
+only the clock split with the result registers, that was most of the -64.8 ps.
+flow/flat_design.tcl now states each mode's late budgets on ``clk`` again as
+numbers from the late arrival at the flat reference register in the corner of
+the session (777.4 ps at SS, ``u_slice0/u_way_b2_w3.wdata[87]``). The early
+budgets stay as the constraints give them.
+
+``make flat-timing clock-report`` on the layouts of 7343688 (the slice of
+2c10c79, the composer of c87571f, the top with the BUFx12f beat port buffers
+of runs/top-beat-buffers.rst), full report runs/flat/timing-7343688.txt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - Setup
+     - Hold
+   * - func, SS
+     - +3.6 ps
+     - -7.3 ps (100 worst all from the top's beat inputs into composer registers)
+   * - bist, SS
+     - -3.9 ps (``u_xbar.g_entry[23].stored[72]`` to ``u_xbar.east[72]``, top registers)
+     - -7.3 ps
+   * - func and bist, FF
+     - +181.3 ps
+     - +3.7 ps
+   * - shift
+     - +84.3 ps at SS
+     - as func
+
+Open. The hold misses run from a beat input, whose early budget (0 ps) counts
+from the reference register's early arrival (675.7 ps), to composer registers
+behind the composer's beat clock gate (789.4 ps): the early and late derates on
+two clock paths that share only the split leave some 8 ps short. The BUFx12f
+port buffers took about 12 ps out of these paths; the top's own sign-off reads
+hold +5.8 ps there on the composer's view. The bist setup miss is a register
+path inside the top that the top's whole run meets; the flat run's extraction
+and clock paths differ from sign-off's by a few ps. Both stay listed in
+signoff/pending (flat-top-setup, flat-top-hold).
