@@ -56,3 +56,7 @@ sidx_slice,route + ECO (scratch: M5 at 5.255 um and no halo below; sign-off --on
 sidx_slice,route + ECO (content of 29f6455: request decode behind the input register; sign-off --only: two outputs -0.8 IR VDD 0.57%),-1.0,,,0,0,,29f6455
 sidx_slice,route + ECO (scratch: output registers moved onto their pins; their D pins -25.3 in the layout tool),-25.3,-249.8,7.4,0,0,,scratch on 512e3f9
 sidx_slice,route + ECO (output registers 35 um toward their pins; whole run SIGNOFF PASS: setup +9.6 hold +8.1 IR VDD 0.79%),7.2,0,8.7,0,0,,2c10c79
+sidx_top,route + ECO (on the slice views of 512e3f9; sign-off --only: setup -4.7 at the composer's beat pins; the slices' minimum period met),-0.6,,10.0,0,0,,512e3f9
+sidx_top,route + ECO (scratch: late beat input budgets as numbers from the SS arrival; -191 at FF in the layout tool),-190.2,,10.7,0,0,,scratch on 512e3f9
+sidx_top,route + ECO (BUFx12f beat port buffers on the slice views of 512e3f9; sign-off --only: setup +1.6 hold +5.8),0.3,0,12.5,0,0,,7343688 with the slice of 512e3f9
+sidx_top,route + ECO (BUFx12f beat port buffers on the slice of 2c10c79; sign-off --only: setup +6.7 hold +4.9),0.04,0,10.6,0,0,,7343688
