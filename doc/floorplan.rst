@@ -340,7 +340,14 @@ ends (runs/ir-grid.rst).
 Since a53913f the slice's core M5 straps stand every 5.255 um, an eighth of
 the macro pitch, offset so that a strap stands beside the right edge of every
 strike macro; the rows there had been fed through up to 3.3 um of rail, and
-the drop fell from 1.02% to 0.57% (runs/slice-request-decode.rst).
+the drop fell from 1.02% to 0.57% (runs/slice-request-decode.rst); on the
+layout of 2c10c79 the slice's whole run reads VDD 0.79% and VSS 0.76%.
+
+Every output of the slice leaves by its bottom edge, beside the expiry macros.
+Before the clock tree is built, each output register that drives its pin
+through buffers and inverters alone and stands over 40 um from it moves 35 um
+toward the pin, with those of its repeaters that would stand behind it
+(flow/cts_sidx_slice.tcl, since 2c10c79; runs/slice-output-registers.rst).
 
 The vias between M6 and M7 use a cut pitch of 0.34 um by 0.08 um, and those
 between M8 and M9 one of 0.114 um, because the default arrays break the cut
@@ -360,7 +367,7 @@ are described in BIST and scan. ``make check-LEVEL`` runs it on the placed
 DEF in continuous integration, and ``make signoff`` runs it on each level's
 routed ``6_final.def``.
 
-.. list-table:: scripts/check_floorplan.py on the routed layouts of f383a15 (``6_final.def`` of each level)
+.. list-table:: scripts/check_floorplan.py on the routed layouts of 7343688 (``6_final.def`` of each level)
    :header-rows: 1
 
    * - Level
@@ -368,16 +375,16 @@ routed ``6_final.def``.
      - SLVT share
      - Scan chains
    * - slice
-     - 73.4%
-     - 18.1%
-     - 32, of 341 to 362 flip-flops, 11,563 in all
+     - 73.3%
+     - 17.1%
+     - 32, of 334 to 362 flip-flops, 11,556 in all
    * - composer
      - 72.8%
      - 18.6%
      - 40, of 314 to 318 flip-flops, 12,716 in all
    * - top
      - not checked at the top
-     - 5.9%
+     - 5.6%
      - 32, of 59 to 362 flip-flops, 11,280 in all
 
 On the routed top the check reads an aspect ratio of 1.145 (459.65 x

@@ -290,7 +290,7 @@ signoff`` runs it on each routed ``6_final.def``. The check was seen to fail
 on the first placed slice, where 3,258 of its 3,264 inputs stood behind two to
 four gates (runs/slice-one-gate.rst). From the clock tree on, the layout flow
 keeps the gate in front of each SRAM input from repair (Clocking, section
-Repair after the tree). On the routed layouts of f383a15 the check found each
+Repair after the tree). On the routed layouts of 7343688 the check found each
 of the 3,264 slice inputs and the 592 composer inputs behind exactly one gate
 (scripts/check_floorplan.py on each ``6_final.def``).
 
@@ -324,8 +324,8 @@ passes the partitions' chains through to its ports.
      - 32 (``SLICE_CHAINS``)
      - ``40 + 32*n`` to ``71 + 32*n``
      - ``clk``
-     - 11,563
-     - 362, the last 341
+     - 11,556
+     - 362, the last 334
    * - top
      - 31 of its 32 (``TOP_CHAINS``)
      - 168 to 198
@@ -342,8 +342,8 @@ passes the partitions' chains through to its ports.
 The chains of one clock are cut from one ordering of its flip-flops, so every
 chain but the last holds the flip-flop count divided by the chains and
 rounded up, and the last holds the rest. The flip-flop counts are those of
-the clock report on the routed layouts of f383a15 (``make flat-timing
-clock-report``, runs/flat/timing-f383a15.txt), which counts the rising-edge
+the clock report on the routed layouts of 7343688 (``make flat-timing
+clock-report``, runs/flat/timing-7343688.txt), which counts the rising-edge
 registers of each level and leaves out clock gates and macros. The lengths are
 computed from those counts by this rule. On the same layouts the floorplan
 check found these lengths in each level's ``6_final.def`` (Floorplan, section
@@ -482,11 +482,12 @@ plants a bit that the clean run does not expect, which must fail.
 Runs behind this document
 -------------------------
 
-The last gate-level runs were made on the routed two-lane netlists of f383a15
-(``6_final.v`` of each level), with the composer's netlist that of the layout
-of c87571f, which f383a15 keeps. Every run passed.
+The last gate-level runs were made on the routed two-lane netlists of 7343688
+(``6_final.v`` of each level): the slice of 2c10c79, the composer's netlist
+that of the layout of c87571f, which 7343688 keeps, and the top built on them.
+Every run passed, as it did on the netlists of f383a15.
 
-.. list-table:: Gate-level runs on the netlists of f383a15
+.. list-table:: Gate-level runs on the netlists of 7343688
    :header-rows: 1
 
    * - Run
@@ -510,7 +511,7 @@ of c87571f, which f383a15 keeps. Every run passed.
 
 Their logs are not kept in a run record, and the project's status gives these
 results (Option series index, section Open items). The whole sign-off runs of
-the composer (on a97eb8c) and the slice (on f383a15) passed their bench,
+the composer (on a97eb8c) and the slice (on the content of 17f2b5c) passed their bench,
 which includes ``+test=bist``, and their gate-level bench runs
 (runs/signoff/sidx_composer-whole.txt, runs/signoff/sidx_slice-whole.txt). The
 top's whole run on 28cc900, on the layouts of f383a15, passed its bench and
