@@ -296,7 +296,7 @@ Checks of the budgets
 Each side of a budget is checked on its own, and only flat timing checks the
 two sides together.
 
-.. list-table:: Where the budgets are checked, layouts of f383a15
+.. list-table:: Where the budgets are checked, layouts of 7343688
    :header-rows: 1
 
    * - Check
@@ -304,22 +304,26 @@ two sides together.
      - Run
    * - the composer's ports against its limits
      - met (setup +8.1 ps and hold +10.6 ps over the whole composer)
-     - ``signoff run signoff/sidx_composer.toml -j 6 --record`` on a97eb8c, the layout of c87571f that f383a15 keeps (runs/signoff/sidx_composer-whole.txt)
+     - ``signoff run signoff/sidx_composer.toml -j 6 --record`` on a97eb8c, the layout of c87571f that 7343688 keeps (runs/signoff/sidx_composer-whole.txt)
    * - the slice's ports against its limits
-     - setup -15.6 ps inside the slice, from ``u_strike_b2_w3.rd_data[59]`` into ``u_way_b2_w3.row_valid_flip[0]`` (27 endpoints, open). The layout tool's timer reads the request inputs at -11.2 ps (``req_uid[3]`` into ``u_fifo.incoming[0][6]``). Sign-off names only its six worst paths, none of them a request input, so its own figure for the ports is not known.
-     - ``signoff run signoff/sidx_slice.toml -j 6 --record`` on f383a15 (runs/signoff/sidx_slice-whole.txt, runs/port-minimum.rst)
+     - met (setup +9.6 ps and hold +8.1 ps over the whole slice). The outputs had missed by 0.8 ps on the content of 29f6455, where the output registers stood up to 179 um from their pins (runs/slice-output-registers.rst)
+     - ``signoff run signoff/sidx_slice.toml -j 8 --record`` on the content of 17f2b5c, the layout of 2c10c79 (runs/signoff/sidx_slice-whole.txt)
    * - the top's side, on the partitions' views
-     - setup -2.3 ps in func and bist at SS (6 of 23,794 endpoints, open), the top's input ``beat_msg_valid[3]`` through its port buffer and wire into the composer's pin. Setup is met at TT (+119.1 ps) and FF (+181.7 ps), hold at SS (+26.3 ps) and FF (+9.7 ps), and shift is met. The slices' clock pins miss their minimum period by 20.5 ps, which is the slices' own setup miss (-15.6 ps) carried by their timing views. The layout tool's timer read setup +3.1 ps and hold +26.0 ps in func at SS on the same views.
-     - ``signoff run signoff/sidx_top.toml -j 8 --record`` on 28cc900, the layouts of f383a15 (runs/signoff/sidx_top-whole.txt), and ``make handoff`` on f383a15 (readback log)
+     - met in func, bist and shift: setup +6.7 ps and hold +4.9 ps at SS; the slices' clock pins meet their minimum period. The beat inputs into the composer's pins had missed by 4.7 ps behind BUFx4 port buffers (runs/top-beat-buffers.rst)
+     - ``signoff run signoff/sidx_top.toml --only slack,electrical`` on the layouts of 7343688 (runs/signoff/sidx_top-7343688-parts.txt), and ``make handoff`` on 7343688 (readback log)
    * - flat timing across the levels
-     - setup -64.8 ps in func and bist at SS (the reorder buffer's result registers to the top's result outputs, open), hold +5.1 ps at SS and +10.1 ps at FF, shift met
-     - ``make flat-timing clock-report`` on f383a15 (runs/flat/timing-f383a15.txt)
+     - setup +3.6 ps in func and -3.9 ps in bist at SS (a register path inside the top, open), hold -7.3 ps at SS (the beat inputs into composer registers, open) and +3.7 ps at FF, shift met
+     - ``make flat-timing clock-report`` on 7343688 (runs/flat/timing-7343688.txt)
 
-The flat miss lies at the top's result outputs and crosses no partition edge.
-Their 340 ps budget counts from a register near the mean clock arrival, which
-in the flat run is a slice register that shares only the split beside the
-``clk`` port with the result registers. In the top's own timing it is a top
-register on the same padded trunk, and ``res_seq[49]`` has +25.6 ps there
+Flat timing counts the late budgets from the late clock arrival at the flat
+design's reference register, a slice register, as sign-off counts them at
+each level (3f0e44a). Counted from that register's early arrival with
+reconvergence credit, as before, the result outputs read -64.8 ps on the
+layouts of f383a15. The flat hold miss runs from a beat input, whose early
+budget of 0 ps counts from the reference register's early arrival (675.7 ps
+at SS), to composer registers behind the composer's beat clock gate (789.4 ps);
+the BUFx12f port buffers of 7343688 took about 12 ps out of these paths, and
+the top's own sign-off reads hold +4.9 ps there on the composer's view
 (runs/flat-timing.rst).
 
 Before the minimum delay of 10 ps and the composer's beat and BIST control
