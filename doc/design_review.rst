@@ -62,7 +62,7 @@ model or flow run that checks it.
        four messages issues over two cycles and takes 17 edges, the limit.
      - ``workload``, whose latency_cycles is the largest latency of its
        window. It reads 17 in the whole runs of the composer on a97eb8c (the
-       layout of c87571f) and of the slice on f383a15
+       layout of c87571f) and of the slice on the content of 17f2b5c
        (runs/signoff/sidx_composer-whole.txt,
        runs/signoff/sidx_slice-whole.txt).
    * - R6
@@ -100,8 +100,8 @@ model or flow run that checks it.
        (scripts/gen_power_sources.py writes signoff/sidx_top.power.toml).
      - sign-off power and ir at every level. At two lanes the composer passes
        its 1.0% share (VDD 0.96%, VSS 0.82%) in its whole run on a97eb8c, and
-       the slice reads VDD 1.02% (open) and VSS 0.84% in its whole run on
-       f383a15. The top passes its 2.0% share (VDD 1.56%, VSS 1.38%) in its
+       the slice reads VDD 0.79% and VSS 0.76% in its whole run on the
+       content of 17f2b5c (VDD 1.02% on f383a15). The top passes its 2.0% share (VDD 1.56%, VSS 1.38%) in its
        whole run on 28cc900, on the layouts of f383a15
        (runs/signoff/sidx_top-whole.txt).
    * - R10
@@ -189,13 +189,13 @@ model or flow run that checks it.
    * - C2
      - The slice's routed setup was -110.9 ps against -16.8 ps placed, and the stage 14 path ran from the middle band to the pin band.
      - serious
-     - At two lanes the request registers stand in a region along the pins (7e2cc37, 5a0f91c), routed -34.5 ps at sign-off, then -24.4 ps with a request minimum of 10 ps (609439f), and -15.6 ps once the SRAM grid reached the row under the expiry macros (f383a15), where the worst path is a strike macro's read register into its way's row-valid flip. Four attempts on the request inputs are recorded. No stage is free at two lanes, since a beat of four messages already takes 17 edges. Open.
-     - the slice's whole run on f383a15 (runs/signoff/sidx_slice-whole.txt), runs/port-minimum.rst, open in signoff/pending
+     - At two lanes the request registers stand in a region along the pins (7e2cc37, 5a0f91c), routed -34.5 ps at sign-off, then -24.4 ps with a request minimum of 10 ps (609439f), and -15.6 ps once the SRAM grid reached the row under the expiry macros (f383a15), where the worst path is a strike macro's read register into its way's row-valid flip. The request decode then moved behind the input register (0b5d42f), the ECO counts the output budgets as sign-off does (4ee7c86), and the output registers move 35 um toward their pins in the tree step (2c10c79): the slice's whole run then passes with setup +9.6 ps. No stage is free at two lanes, since a beat of four messages already takes 17 edges. Closed.
+     - the slice's whole run on the content of 17f2b5c (runs/signoff/sidx_slice-whole.txt), runs/slice-request-decode.rst, runs/slice-output-registers.rst
    * - C3
      - The top's hold repair on global routes put in 5,662 buffers, and 1,026 of 1,405 failing endpoints carried one.
      - serious
-     - Each partition's clock pin is fed by the insertion of its own routed view (839cd40). Hold is repaired only after the tree, and the two-lane top routes with hold met. Flat timing on f383a15 meets hold at SS and FF.
-     - runs/two-lanes.rst, ``make flat-timing`` on f383a15 (runs/flat/timing-f383a15.txt)
+     - Each partition's clock pin is fed by the insertion of its own routed view (839cd40). Hold is repaired only after the tree, and the two-lane top routes with hold met. Flat timing on f383a15 met hold at SS and FF; on 7343688, whose beat port buffers are BUFx12f cells, it misses hold by 7.3 ps at SS at the beat inputs into composer registers (listed) and meets it at FF.
+     - runs/two-lanes.rst, ``make flat-timing`` on f383a15 and 7343688 (runs/flat/timing-f383a15.txt, runs/flat/timing-7343688.txt), open in signoff/pending (flat-top-hold)
    * - C4
      - The top's IR drop was 3.82% on VDD and 5.74% on VSS against 2.0%, worst over a mirrored slice.
      - serious
@@ -204,8 +204,8 @@ model or flow run that checks it.
    * - C5
      - Flat setup was -111.0 ps in func, -124.7 ps in bist and -94.4 ps in shift on rst_n.
      - serious
-     - rst_n is bounded to 457.9 ps at each partition pin at the top (cd832f3), and the partitions' request and beat budgets were derived again from the routed top (609439f, doc/budgets.rst). On the layouts of f383a15 flat timing meets hold at SS and FF and setup in shift, and misses setup by 64.8 ps in func and bist at the top's result outputs. Their budget counts from a slice register in the flat run and from a top register on the same padded trunk in the top's own run, and the slices stand 12 to 47 ps ahead of the top at SS. Open.
-     - ``make flat-timing`` on f383a15 (runs/flat/timing-f383a15.txt, runs/flat-timing.rst), open in signoff/pending (flat-top-setup)
+     - rst_n is bounded to 457.9 ps at each partition pin at the top (cd832f3), and the partitions' request and beat budgets were derived again from the routed top (609439f, doc/budgets.rst). On the layouts of f383a15 flat timing missed setup by 64.8 ps in func and bist at the top's result outputs, whose budget it counted from a slice register's early arrival with reconvergence credit. Counted as sign-off counts it, from the late arrival (3f0e44a), setup on the layouts of 7343688 reads +3.6 ps in func and -3.9 ps in bist at SS, the latter a register path inside the top that the top's own sign-off meets. Open.
+     - ``make flat-timing`` on f383a15 and 7343688 (runs/flat/timing-7343688.txt, runs/flat-timing.rst), open in signoff/pending (flat-top-setup)
    * - C6
      - The slice runs two March sequencers where the requirements ask for one controller per partition.
      - minor
