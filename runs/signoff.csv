@@ -34,16 +34,16 @@ sidx_slice,wire_length_um,871317
 sidx_top,bench_cycles,4873
 sidx_top,bench_keys_per_lane_cycle,1.0003
 sidx_top,bench_latency_cycles,17
-sidx_top,cell_area_um2,7491.48
+sidx_top,cell_area_um2,7996.12
 sidx_top,core_area_um2,239756
 sidx_top,die_area_um2,241881
 sidx_top,excepted_endpoints,941
 sidx_top,exceptions,19
-sidx_top,hold_slack_ns,0.009715
+sidx_top,hold_slack_ns,0.004901
 sidx_top,max_delays_ns,14.4916
 sidx_top,period_ns,0.6779
-sidx_top,power_mw,277.018
-sidx_top,setup_slack_ns,-0.002254
+sidx_top,power_mw,276.407
+sidx_top,setup_slack_ns,0.006734
 sidx_top,synth_cells,28747
 sidx_top,timed_endpoints,72100
-sidx_top,wire_length_um,557373
+sidx_top,wire_length_um,560252
