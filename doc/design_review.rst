@@ -101,9 +101,9 @@ model or flow run that checks it.
      - sign-off power and ir at every level. At two lanes the composer passes
        its 1.0% share (VDD 0.96%, VSS 0.82%) in its whole run on a97eb8c, and
        the slice reads VDD 0.79% and VSS 0.76% in its whole run on the
-       content of 17f2b5c (VDD 1.02% on f383a15). The top passes its 2.0% share (VDD 1.56%, VSS 1.38%) in its
-       whole run on 28cc900, on the layouts of f383a15
-       (runs/signoff/sidx_top-whole.txt).
+       content of 17f2b5c (VDD 1.02% on f383a15). The top passes its 2.0% share (VDD 1.55%, VSS 1.36%) in its
+       whole run on 85c1ee0, on the layouts of 7343688
+       (runs/signoff/sidx_top-whole.txt; VDD 1.56% on f383a15).
    * - R10
      - With ``LANES`` below 4 a beat could not leave on four lanes in one cycle.
      - minor
@@ -171,7 +171,10 @@ model or flow run that checks it.
        signed-off run on a97eb8c and each slice at the 53.40 mW of its whole
        run on f383a15, 260.37 mW of the top's 277.0 mW. The SRAM power inside
        it is 94.8 mW (5.84 mW in the composer, 22.24 mW in each slice) against
-       the 92.0 mW of estimates (runs/signoff/sidx_top-whole.txt). Closed.
+       the 92.0 mW of estimates (runs/signoff/sidx_top-whole.txt as of
+       28cc900). On the layouts of 7343688 the top's whole run on 85c1ee0
+       counts each slice at the 52.97 mW of its whole run on the same GDS, for
+       276.4 mW in all. Closed.
    * - M1
      - Found by model/composer_pipe.m after the S2 fix. Root definitions issued
        while no walk ran filled the stash, a walk then started, and a later root
@@ -199,8 +202,8 @@ model or flow run that checks it.
    * - C4
      - The top's IR drop was 3.82% on VDD and 5.74% on VSS against 2.0%, worst over a mirrored slice.
      - serious
-     - M8 at 10 um and each partition's own M7 straps astride its middle (a514e3f). At two lanes the top reads VDD 1.56% and VSS 1.38% on the layouts of f383a15, within its 2.0% share.
-     - the top's whole run on 28cc900 (runs/signoff/sidx_top-whole.txt)
+     - M8 at 10 um and each partition's own M7 straps astride its middle (a514e3f). At two lanes the top reads VDD 1.56% and VSS 1.38% on the layouts of f383a15, and VDD 1.55% and VSS 1.36% on those of 7343688, within its 2.0% share.
+     - the top's whole runs on 28cc900 and 85c1ee0 (runs/signoff/sidx_top-whole.txt)
    * - C5
      - Flat setup was -111.0 ps in func, -124.7 ps in bist and -94.4 ps in shift on rst_n.
      - serious
