@@ -310,7 +310,7 @@ two sides together.
      - ``signoff run signoff/sidx_slice.toml -j 8 --record`` on the content of 17f2b5c, the layout of 2c10c79 (runs/signoff/sidx_slice-whole.txt)
    * - the top's side, on the partitions' views
      - met in func, bist and shift: setup +6.7 ps and hold +4.9 ps at SS; the slices' clock pins meet their minimum period. The beat inputs into the composer's pins had missed by 4.7 ps behind BUFx4 port buffers (runs/top-beat-buffers.rst)
-     - ``signoff run signoff/sidx_top.toml --only slack,electrical`` on the layouts of 7343688 (runs/signoff/sidx_top-7343688-parts.txt), and ``make handoff`` on 7343688 (readback log)
+     - ``signoff run signoff/sidx_top.toml -j 8 --record`` on 85c1ee0, the layouts of 7343688 (SIGNOFF PASS, runs/signoff/sidx_top-whole.txt), and ``make handoff`` on 7343688 (readback log)
    * - flat timing across the levels
      - setup +3.6 ps in func and -3.9 ps in bist at SS (a register path inside the top, open), hold -7.3 ps at SS (the beat inputs into composer registers, open) and +3.7 ps at FF, shift met
      - ``make flat-timing clock-report`` on 7343688 (runs/flat/timing-7343688.txt)
