@@ -172,3 +172,10 @@ hold +5.8 ps there on the composer's view. The bist setup miss is a register
 path inside the top that the top's whole run meets; the flat run's extraction
 and clock paths differ from sign-off's by a few ps. Both stay listed in
 signoff/pending (flat-top-setup, flat-top-hold).
+
+That the restated budgets bind was seen on a bad input: with the result
+budget of the top's constraints raised from 340 to 600 ps in a scratch
+worktree of 14ca1a0, the flat run at SS on the same netlists and parasitics
+read setup -230.4 ps in func at ``res_seq[25]``, where the run above read
++3.6 ps (``flow/flat_timing.tcl`` with CORNER=SS, run by hand). The constraint
+was put back, and the scratch results were not kept.
