@@ -4,6 +4,8 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAY_OUT = env LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -exit -no_init -threads 4
 LAY_OUT_ECO = env LAYOUT_HOOKS=tools/layout_hooks.tcl ECO_HOOKS=tools/eco_hooks.tcl laypnr -exit -no_init -threads 4
 ECO_HOOKS_FILE := tools/eco_hooks.tcl
+TIME_FLAT = env TIMING_HOOKS=tools/timing_hooks.tcl laypnr -exit -no_init -threads 4
+TIMING_HOOKS_FILE := tools/timing_hooks.tcl
 VIEW = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 4
 
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
