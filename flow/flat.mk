@@ -9,7 +9,7 @@ FLAT_STAGE_sidx_slice := 6_final
 FLAT_STAGE_sidx_composer := 6_final
 FLAT_SPEFS = $(foreach level,$(LEVELS),$(FLAT)/$(level)_$(FLAT_STAGE_$(level)).spef)
 FLAT_NETLISTS = $(foreach level,$(LEVELS),build/$(level)/$(FLAT_STAGE_$(level)).v)
-FLAT_INPUTS = $(FLAT_SPEFS) $(FLAT)/netlists.stamp flow/flat_design.tcl constraints/sidx_top.sdc $(SRAM_VIEWS)
+FLAT_INPUTS = $(FLAT_SPEFS) $(FLAT)/netlists.stamp flow/flat_design.tcl constraints/sidx_top.sdc $(SRAM_VIEWS) $(TIMING_HOOKS_FILE)
 
 .PHONY: flat-timing clock-report flat-top-stage $(LEVELS:%=spef-%)
 
@@ -49,7 +49,7 @@ flat-timing: flat-top-stage $(FLAT_CORNERS:%=$(FLAT)/timing_%.txt)
 
 $(FLAT)/timing_%.txt: $(FLAT_INPUTS) flow/flat_timing.tcl
 	@rm -f $@
-	CORNER=$* TOP_STAGE=$(FLAT_TOP_STAGE) $(TIMED) $(LAY_OUT) flow/flat_timing.tcl > $(FLAT)/timing_$*.log 2>&1 || \
+	CORNER=$* TOP_STAGE=$(FLAT_TOP_STAGE) $(TIMED) $(TIME_FLAT) flow/flat_timing.tcl > $(FLAT)/timing_$*.log 2>&1 || \
 	    (tail -20 $(FLAT)/timing_$*.log; false)
 	@$(call flat_log_check,$(FLAT)/timing_$*.log,$@)
 
@@ -61,6 +61,6 @@ $(FLAT)/clock_report.txt: $(FLAT_CORNERS:%=$(FLAT)/clock_%.txt)
 
 $(FLAT)/clock_%.txt: $(FLAT_INPUTS) flow/clock_report.tcl
 	@rm -f $@
-	CORNER=$* TOP_STAGE=$(FLAT_TOP_STAGE) $(TIMED) $(LAY_OUT) flow/clock_report.tcl > $(FLAT)/clock_$*.log 2>&1 || \
+	CORNER=$* TOP_STAGE=$(FLAT_TOP_STAGE) $(TIMED) $(TIME_FLAT) flow/clock_report.tcl > $(FLAT)/clock_$*.log 2>&1 || \
 	    (tail -20 $(FLAT)/clock_$*.log; false)
 	@$(call flat_log_check,$(FLAT)/clock_$*.log,$@)

@@ -56,6 +56,12 @@ foreach file $netlists {
 }
 link_design -hier sidx_top
 
+# the timer's settings, which sign-off's delays ask for
+if {![info exists ::env(TIMING_HOOKS)] || ![file exists $::env(TIMING_HOOKS)]} {
+    error "flat design: TIMING_HOOKS names no file"
+}
+source $::env(TIMING_HOOKS)
+
 # linking gives each further copy of a module a name of its own, such as sidx_slice_u_slice1
 set instances [dict create]
 foreach cell [get_cells -quiet -filter "is_hierarchical == 1" *] {
@@ -177,31 +183,64 @@ dict for {level nets} $samples {
     puts "wire capacitance of fifty nets of $level in every scene: [format %.2f [lindex $totals 0]] fF"
 }
 
+# the port budgets count from the top's own register nearest the mean arrival of clk at the top's
+# registers, since the top's sign-off and its hand-off constraints see the partitions as macros and
+# take their reference so. The constraints, read on the flat design, would take it from the mean over
+# every register, a slice register 35 ps earlier at SS
+proc top_reference {} {
+    set pins {}
+    set times {}
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[level_of $name] ne "sidx_top" || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            error "flat design: $name has no arrival of clk"
+        }
+        lappend pins $pin
+        lappend times [expr {($early + $late) / 2}]
+    }
+    if {![llength $pins]} {
+        error "flat design: clk reaches no register of the top"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set nearest [lindex [lsort -real -index 1 [lmap pin $pins time $times {list $pin [expr {abs($time - $mean)}]}]] 0 0]
+    return [list $nearest $mean]
+}
+
 # sign-off counts a late port budget from the late clock arrival at the reference register, with no
 # reconvergence credit, where a budget given with -reference_pin counts from that register's early
 # arrival for outputs and takes the credit. Each mode's budgets on clk are stated again so, as numbers
-# from the late arrival at the flat design's reference register in this corner
+# from the late arrival at the reference register in this corner. The early budgets, all 0, keep
+# -reference_pin as the constraints give it. The scan ports keep the constraints' reference, since
+# their budgets leave microseconds
 proc budgets_as_sign_off {mode} {
     foreach name {beat_budget result_budget} {
         if {![info exists ::$name]} {
             error "flat design: the top's constraints set no $name in $mode"
         }
     }
-    set reference [lindex [at_mean_arrival clk] end]
+    lassign [top_reference] reference mean
     set late [get_property $reference arrival_max_rise]
     if {![string is double -strict $late]} {
         error "flat design: no late clock arrival at [get_full_name $reference] in $mode"
     }
-    puts [format "%s: late port budgets count from %s at %.1f ps" $mode [get_full_name $reference] $late]
+    puts [format "%s: port budgets count from %s (the top's mean arrival %.1f ps), late at %.1f ps" \
+        $mode [get_full_name $reference] $mean $late]
     foreach {direction budget patterns} [list input $::beat_budget {beat_valid beat_data* beat_msg_*} \
         output $::beat_budget {beat_ready} output $::result_budget {res_*}] {
         set ports [get_ports $patterns]
         if {$direction eq "input"} {
-            unset_input_delay -max -clock [get_clocks clk] $ports
+            unset_input_delay -clock [get_clocks clk] $ports
             set_input_delay -clock clk -max -add_delay [expr {$budget + $late}] $ports
+            set_input_delay -clock clk -min -add_delay 0 -reference_pin $reference $ports
         } else {
-            unset_output_delay -max -clock [get_clocks clk] $ports
+            unset_output_delay -clock [get_clocks clk] $ports
             set_output_delay -clock clk -max -add_delay [expr {$budget - $late}] $ports
+            set_output_delay -clock clk -min -add_delay 0 -reference_pin $reference $ports
         }
     }
 }
