@@ -50,7 +50,7 @@ flat-timing: flat-top-stage $(FLAT_CORNERS:%=$(FLAT)/timing_%.txt)
 $(FLAT)/timing_%.txt: $(FLAT_INPUTS) flow/flat_timing.tcl
 	@rm -f $@
 	CORNER=$* TOP_STAGE=$(FLAT_TOP_STAGE) $(TIMED) $(TIME_FLAT) flow/flat_timing.tcl > $(FLAT)/timing_$*.log 2>&1 || \
-	    (tail -20 $(FLAT)/timing_$*.log; false)
+	    (tail -20 $(FLAT)/timing_$*.log; rm -f $@; false)
 	@$(call flat_log_check,$(FLAT)/timing_$*.log,$@)
 
 clock-report: flat-top-stage $(FLAT)/clock_report.txt

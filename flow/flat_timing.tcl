@@ -6,6 +6,7 @@ proc worst_paths {scene side count} {
     return [lmap pair [lrange [lsort -real -index 0 $ranked] 0 [expr {$count - 1}]] {lindex $pair 1}]
 }
 
+set misses {}
 set rows [list "flat timing at $corner, top netlist $top_stage, partitions 6_final, top parasitics $top_parasitics" \
     [format "%-9s %-5s %9s %11s %9s %12s %s" scene check wns tns 10th crossing "start>end levels"]]
 
@@ -14,6 +15,9 @@ foreach scene [get_scenes] {
     foreach side {max min} {
         set check [expr {$side eq "max" ? "setup" : "hold"}]
         set wns [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        if {$wns < 0} {
+            lappend misses [format "%s %s %.1f ps" $name $check $wns]
+        }
         set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
 
         # the ten worst paths, each to its own endpoint
@@ -49,3 +53,8 @@ set summary [open $out/timing_$corner.txt w]
 puts $summary [join $rows "\n"]
 close $summary
 puts [join $rows "\n"]
+
+# flat timing closes only where every scene meets setup and hold
+if {[llength $misses]} {
+    error "flat timing: [join $misses {, }]"
+}
