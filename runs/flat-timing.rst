@@ -179,3 +179,79 @@ worktree of 14ca1a0, the flat run at SS on the same netlists and parasitics
 read setup -230.4 ps in func at ``res_seq[25]``, where the run above read
 +3.6 ps (``flow/flat_timing.tcl`` with CORNER=SS, run by hand). The constraint
 was put back, and the scratch results were not kept.
+
+Timer settings and the top's reference register, layouts of 7343688
+-------------------------------------------------------------------
+
+Cause of the bist setup miss. On ``u_xbar.g_entry[23].stored[72]`` to
+``u_xbar.east[72]`` the flat run read -3.9 ps where the top's whole run on
+85c1ee0 read +35.0 ps. Timed again with sign-off's Liberty views and its own
+parasitics of that run, the path read +35.0 ps; with the flow's parasitics
+of the top in their place it read +24.5 ps. The flat run's own timer took the
+rest on one arc: ``_34965_`` (OA332x1), C1 falling to Y, 74.1 ps against
+52.2 ps. The table gives 49.6 ps there, and the layout tool's timer added
+21.0 ps because two inputs of the gate carry one signal and were taken to
+switch together. Sign-off times each arc by its table alone. The flat runs
+now read a hook file that turns that delay off (tools/timing_hooks.tcl).
+
+Cause of the hold miss. The top's constraints take the register nearest the
+mean clock arrival as ``-reference_pin``. In the top's sign-off and in the
+hand-off constraints (``make handoff``), where the partitions are macros, that
+is a top register, ``u_rob.g_entry[20].g_slot[3].stored_result[0]``, at the
+top's mean of 761.8 ps at SS. Read on the flat design, the same constraints
+took the mean over every register (726.6 ps) and a slice register, so the
+flat run checked the beat inputs against a chip register 35 ps earlier than
+the one that was signed off and handed over. flow/flat_design.tcl now takes
+the top register nearest the top's own mean for the beat and result ports,
+the late budgets as numbers from its late arrival (817.0 ps at SS) and the
+early budgets of 0 ps with it as ``-reference_pin``. The scan ports keep the
+constraints' reference, since their budgets leave microseconds.
+
+.. list-table:: Flat timing at SS, worst slack, layouts of 7343688
+   :header-rows: 1
+
+   * - Timer and reference
+     - Setup, func
+     - Setup, bist
+     - Hold
+   * - as before (runs/flat/timing-7343688.txt)
+     - +3.6 ps
+     - -3.9 ps
+     - -7.3 ps (beat inputs into the composer)
+   * - tables alone, reference over every register
+     - +10.1 ps
+     - +10.1 ps
+     - -7.3 ps
+   * - joint switching counted, the top's reference
+     - +3.6 ps
+     - -3.9 ps
+     - +18.1 ps
+   * - tables alone, the top's reference (taken)
+     - +7.2 ps (beat inputs into the composer)
+     - +7.2 ps
+     - +18.1 ps (inside the slices)
+
+The three trials ran by hand on scratch copies of the scripts (flow/flat_timing.tcl
+with CORNER=SS). ``make flat-timing clock-report`` on a623713 gives the last
+row and, at FF, setup +179.3 ps and hold +7.8 ps, with shift met at both
+corners (+84.3 ps and +331.2 ps): runs/flat/timing-a623713.txt. The top's
+own sign-off reads setup +7.6 ps and hold +19.3 ps at SS on the same beat
+inputs, on the composer's view.
+
+That the restated budgets bind was seen on bad inputs, each in a scratch copy
+at SS with the other inputs unchanged: the beat budget raised from 240 to
+300 ps read setup -52.8 ps at the beat inputs, and an early beat budget of
+-40 ps in place of 0 read hold -16.3 ps there. flow/flat_timing.tcl now also
+ends with an error when any scene misses; with the beat budget of 300 ps it
+did so (exit status 1, ``flat timing: func_SS setup -52.8 ps, bist_SS setup
+-52.8 ps``).
+
+Not covered. Neither sign-off nor flat timing counts the delay of inputs that
+switch together; at the OA332x1 above it takes 21 ps, and with it the bist
+setup reads -3.9 ps. The flow's parasitics of the top read that path 10.5 ps
+slower than sign-off's extraction, so flat setup inside the top stays
+pessimistic against sign-off. The result outputs' early budget is stated with
+``-reference_pin`` as in the constraints, and the layout tool warns that an
+output's early budget then lies above its late one (STA-3438); on
+``res_seq[6]`` the flat run reads hold +92.7 ps at SS where sign-off reads
++128.4 ps.
