@@ -312,19 +312,19 @@ two sides together.
      - met in func, bist and shift: setup +6.7 ps and hold +4.9 ps at SS; the slices' clock pins meet their minimum period. The beat inputs into the composer's pins had missed by 4.7 ps behind BUFx4 port buffers (runs/top-beat-buffers.rst)
      - ``signoff run signoff/sidx_top.toml -j 8 --record`` on 85c1ee0, the layouts of 7343688 (SIGNOFF PASS, runs/signoff/sidx_top-whole.txt), and ``make handoff`` on 7343688 (readback log)
    * - flat timing across the levels
-     - setup +3.6 ps in func and -3.9 ps in bist at SS (a register path inside the top, open), hold -7.3 ps at SS (the beat inputs into composer registers, open) and +3.7 ps at FF, shift met
-     - ``make flat-timing clock-report`` on 7343688 (runs/flat/timing-7343688.txt)
+     - met in func, bist and shift: setup +7.2 ps (the beat inputs into the composer) and hold +18.1 ps at SS, setup +179.3 ps and hold +7.8 ps at FF
+     - ``make flat-timing clock-report`` on a623713, the layouts of 7343688 (runs/flat/timing-a623713.txt)
 
-Flat timing counts the late budgets from the late clock arrival at the flat
-design's reference register, a slice register, as sign-off counts them at
-each level (3f0e44a). Counted from that register's early arrival with
-reconvergence credit, as before, the result outputs read -64.8 ps on the
-layouts of f383a15. The flat hold miss runs from a beat input, whose early
-budget of 0 ps counts from the reference register's early arrival (675.7 ps
-at SS), to composer registers behind the composer's beat clock gate (789.4 ps);
-the BUFx12f port buffers of 7343688 took about 12 ps out of these paths, and
-the top's own sign-off reads hold +4.9 ps there on the composer's view
-(runs/flat-timing.rst).
+Flat timing counts the top's port budgets from the register that the top's
+sign-off and the hand-off constraints take, the top register nearest the mean
+arrival at the top's own registers (761.8 ps at SS), the late budgets from its
+late arrival as sign-off counts them (3f0e44a, a623713). Read on the flat
+design, the constraints alone would take the mean over every register and a
+slice register 35 ps earlier; counted so, the beat inputs read hold -7.3 ps at
+SS. Flat timing also times each arc by its table alone, as sign-off does
+(runs/flat-timing.rst). The flat figures at the beat inputs, setup +7.2 ps and
+hold +23.7 ps at SS, stand within 5 ps of the top's own sign-off on the
+composer's view (+7.6 ps and +19.3 ps).
 
 Before the minimum delay of 10 ps and the composer's beat and BIST control
 budgets (609439f), the top missed setup by 32.5 ps at ``beat_data[404]`` into

@@ -197,8 +197,8 @@ model or flow run that checks it.
    * - C3
      - The top's hold repair on global routes put in 5,662 buffers, and 1,026 of 1,405 failing endpoints carried one.
      - serious
-     - Each partition's clock pin is fed by the insertion of its own routed view (839cd40). Hold is repaired only after the tree, and the two-lane top routes with hold met. Flat timing on f383a15 met hold at SS and FF; on 7343688, whose beat port buffers are BUFx12f cells, it misses hold by 7.3 ps at SS at the beat inputs into composer registers (listed) and meets it at FF.
-     - runs/two-lanes.rst, ``make flat-timing`` on f383a15 and 7343688 (runs/flat/timing-f383a15.txt, runs/flat/timing-7343688.txt), open in signoff/pending (flat-top-hold)
+     - Each partition's clock pin is fed by the insertion of its own routed view (839cd40). Hold is repaired only after the tree, and the two-lane top routes with hold met. Flat timing on f383a15 met hold at SS and FF. On 7343688, with the budgets counted from the top's own reference register as in the top's sign-off and hand-off constraints (a623713), it meets hold by +18.1 ps at SS and +7.8 ps at FF; counted from a slice register, the beat inputs had read -7.3 ps at SS. Closed.
+     - runs/two-lanes.rst, ``make flat-timing`` on f383a15, 7343688 and a623713 (runs/flat/timing-f383a15.txt, runs/flat/timing-7343688.txt, runs/flat/timing-a623713.txt, runs/flat-timing.rst)
    * - C4
      - The top's IR drop was 3.82% on VDD and 5.74% on VSS against 2.0%, worst over a mirrored slice.
      - serious
@@ -207,8 +207,8 @@ model or flow run that checks it.
    * - C5
      - Flat setup was -111.0 ps in func, -124.7 ps in bist and -94.4 ps in shift on rst_n.
      - serious
-     - rst_n is bounded to 457.9 ps at each partition pin at the top (cd832f3), and the partitions' request and beat budgets were derived again from the routed top (609439f, doc/budgets.rst). On the layouts of f383a15 flat timing missed setup by 64.8 ps in func and bist at the top's result outputs, whose budget it counted from a slice register's early arrival with reconvergence credit. Counted as sign-off counts it, from the late arrival (3f0e44a), setup on the layouts of 7343688 reads +3.6 ps in func and -3.9 ps in bist at SS, the latter a register path inside the top that the top's own sign-off meets. Open.
-     - ``make flat-timing`` on f383a15 and 7343688 (runs/flat/timing-7343688.txt, runs/flat-timing.rst), open in signoff/pending (flat-top-setup)
+     - rst_n is bounded to 457.9 ps at each partition pin at the top (cd832f3), and the partitions' request and beat budgets were derived again from the routed top (609439f, doc/budgets.rst). On the layouts of f383a15 flat timing missed setup by 64.8 ps in func and bist at the top's result outputs, whose budget it counted from a slice register's early arrival with reconvergence credit. Counted as sign-off counts it, from the late arrival (3f0e44a), setup on the layouts of 7343688 read +3.6 ps in func and -3.9 ps in bist at SS, the latter a register path inside the top where the layout tool's timer added 21 ps for two inputs of one gate switching together, which sign-off does not count. Timed by the tables alone and from the top's reference register (a623713), flat timing closes in every mode: setup +7.2 ps and hold +18.1 ps at SS, +179.3 ps and +7.8 ps at FF. Closed; the joint-switching delay stays a listed weakness.
+     - ``make flat-timing`` on f383a15, 7343688 and a623713 (runs/flat/timing-a623713.txt, runs/flat-timing.rst)
    * - C6
      - The slice runs two March sequencers where the requirements ask for one controller per partition.
      - minor
