@@ -4383,6 +4383,85 @@ package sidx_tb_pkg;
       end
     endtask
 
+    // Key of the root and expiry of base on strike bank bank whose rows in ways 0 and 1 are those of full_key and
+    // whose row in way 2 is row, so that a series definition of it, with ways 0 and 1 full, takes way 2 of row.
+    function sidx_key_t way2_twin(sidx_key_t base, sidx_key_t full_key, int bank, int row);
+      bit [90:0] masks[$];
+      bit [63:0] target;
+      bit [90:0] value;
+      sidx_key_t key;
+      for (int j = 0; j < 26; j++) begin
+        masks.push_back(STRIKE_MASK[j]);
+      end
+      target = '0;
+      target[1:0] = 2'(bank);
+      target[9:2] = strike_row(full_key, 0);
+      target[17:10] = strike_row(full_key, 1);
+      target[25:18] = 8'(row);
+      value = 91'(base);
+      if (!solve_masks(masks, 28, target, value)) begin
+        fail($sformatf("no strike and put of %s reach bank %0d with way 2 row %0d", key_text(base), bank, row));
+      end
+      key = sidx_key_t'(value);
+      if (int'(strike_bank(key)) != bank || strike_row(key, 0) != strike_row(full_key, 0)
+          || strike_row(key, 1) != strike_row(full_key, 1) || int'(strike_row(key, 2)) != row) begin
+        fail($sformatf("key %s misses the rows it was solved for", key_text(key)));
+      end
+      return key;
+    endfunction
+
+    // A flipped entry in way 2 of a full set, read 1 to 4 cycles behind a series definition into the same row of
+    // way 2 in another bank of the slice. The definition's ways 0 and 1 are the rows of the full set of that bank,
+    // so it inserts into way 2. That row is another, so the corrected row must be taken and written back, and the
+    // read after it must find the row clean: CORRECTED moves by one for each slice. Every slice sees every
+    // distance, each with the flipped set of another bank.
+    task writeback_beside_same_row();
+      sidx_beat beat;
+      bit [31:0] corrected;
+      sidx_key_t flipped[4];
+      sidx_key_t twins[4];
+      int slice;
+      int bank;
+      int way;
+      int row;
+      int slot;
+      int other;
+      reg_read(REG_CORRECTED, corrected);
+      for (int distance = 1; distance <= 4; distance++) begin
+        for (int s = 0; s < 4; s++) begin
+          flipped[s] = scrub_key[s + 4 * ((distance + s) % 4)][4];
+          other = (distance + s + 1) % 4;
+          void'(model.series_place(flipped[s], slice, bank, way, row, slot));
+          if (way != 2) begin
+            fail($sformatf("series %s of a full set is in way %0d", key_text(flipped[s]), way));
+          end
+          twins[s] = way2_twin(scrub_key[s + 4 * other][0], scrub_key[s + 4 * other][0], other, row);
+          if (model.entry[s][other][2][row][0].valid && model.entry[s][other][2][row][1].valid) begin
+            fail($sformatf("row %0d of way 2 in bank %0d of slice %0d is full", row, other, s));
+          end
+          flip_entry(flipped[s], secded_position(12 + random.below(28)));
+        end
+        wait_cycles(4);
+        for (int s = 0; s < 4; s++) begin
+          insert_then_read(s, twins[s], flipped[s], distance, 0, 0);
+        end
+        beat = new_beat($sformatf("after the write-back beside way 2 of another bank, %0d behind", distance), 12);
+        for (int s = 0; s < 4; s++) begin
+          message(beat, s, LOOKUP, flipped[s]);
+        end
+        send(beat);
+        quiesce(8);
+        for (int s = 0; s < 4; s++) begin
+          void'(model.series_place(twins[s], slice, bank, way, row, slot));
+          if (way != 2) begin
+            fail($sformatf("series %s went to way %0d, the case was built for way 2", key_text(twins[s]), way));
+          end
+        end
+        corrected_step(corrected, 4, $sformatf("write-backs of way 2 rows %0d cycles behind inserts into the same row of another bank",
+                                               distance));
+      end
+    endtask
+
     // reads on one port that alternate between two sets of a bank, so that a stale row cannot pass, each beside a
     // read of the slice on the other port or in the other issue cycle of the beat
     task alternate_rows();
@@ -4652,6 +4731,7 @@ package sidx_tb_pkg;
       writeback_beside_inserts();
       writeback_under_reads();
       writeback_beside_other_bank();
+      writeback_beside_same_row();
       alternate_rows();
       root_sweep();
       reg_read(REG_CORRECTED, corrected);
