@@ -2915,6 +2915,28 @@ package sidx_tb_pkg;
       end
       reg_read(REG_CORRECTED, counter);
       check_counters("reads behind inserts into other rows", int'(counter), uncorrected);
+
+      // In every root bank, a new root defined into an empty way 0 slot that holds a flipped bit, and a lookup of it
+      // 2 to 5 cycles behind, which may read the flipped empty word before the definition's write lands. The
+      // write-back of that word must be dropped, since the slot was written after the read, so the root is still
+      // there: defined again, it is answered as present with its ID.
+      for (int distance = 2; distance <= 5; distance++) begin
+        for (int b = 0; b < 4; b++) begin
+          root = roomy_root(b);
+          fault_add_flip(macro_root(b, 0), int'(root_row(root, 0)), secded_position(random.below(57)));
+          wait_cycles(4);
+          single($sformatf("root into a flipped empty slot, bank %0d", b), ROOT_DEF, make_key(root, 0, 0, 0), 4);
+          single($sformatf("lookup %0d behind a root into a flipped empty slot", distance), LOOKUP,
+                 make_key(root, 23500, 7_000_000, 1'b0), distance - 1);
+          quiesce(8);
+          beat = lone_beat($sformatf("root defined again after a write-back %0d behind, bank %0d", distance, b), ROOT_DEF,
+                           make_key(root, 0, 0, 0), 4);
+          quiesce(4);
+          expect_reason(beat, 0, "root present");
+        end
+      end
+      reg_read(REG_CORRECTED, counter);
+      check_counters("roots defined into flipped empty slots", int'(counter), uncorrected);
     endtask
 
     task test_bist();
