@@ -3582,6 +3582,31 @@ package sidx_tb_pkg;
         note($sformatf("CLEAR behind a backlog: %0d beats accepted before it", accepted_before));
         check_counters("after a CLEAR behind a backlog");
       end
+
+      // A clear sends no message. With a stuck bit in row 0 of strike bank 0, way 0, and in field 0 of row 0 of
+      // expiry macro 0 in every slice, which a read of those rows would count in CORRECTED and PARITY, a CLEAR
+      // without traffic leaves both counters as they were. The bits are then released and a second CLEAR writes
+      // the rows clean.
+      begin
+        bit [31:0] corrected_before;
+        bit [31:0] parity_before;
+        reg_read(REG_CORRECTED, corrected_before);
+        reg_read(REG_PARITY, parity_before);
+        for (int s = 0; s < 4; s++) begin
+          fault_add_stuck(macro_strike(s, 0, 0), 0, secded_position(20), 1'b1);
+          fault_add_stuck(macro_expiry(s, 0), 0, 0, 1'b1);
+        end
+        reg_write(REG_CONTROL, CLEAR);
+        clear_due = 1'b1;
+        wait_ready("CLEAR with stuck bits in row 0 of every slice");
+        wait_cycles(40);
+        reg_expect(REG_CORRECTED, corrected_before, "CORRECTED after a CLEAR without traffic");
+        reg_expect(REG_PARITY, parity_before, "PARITY after a CLEAR without traffic");
+        fault_clear();
+        reg_write(REG_CONTROL, CLEAR);
+        wait_ready("CLEAR after the stuck bits are released");
+        check_counters("after a CLEAR without traffic");
+      end
     endtask
 
     function bit candidates_empty(sidx_key_t key, int uid);
