@@ -2916,7 +2916,7 @@ package sidx_tb_pkg;
       reg_read(REG_CORRECTED, counter);
       check_counters("reads behind inserts into other rows", int'(counter), uncorrected);
 
-      // In every root bank, a new root defined into an empty way 0 slot that holds a flipped bit, and a lookup of it
+      // in every root bank, a new root defined into an empty way 0 slot that holds a flipped bit, and a lookup of it
       // 2 to 5 cycles behind, which may read the flipped empty word before the definition's write lands. The
       // write-back of that word must be dropped, since the slot was written after the read, so the root is still
       // there: defined again, it is answered as present with its ID.
@@ -3583,7 +3583,7 @@ package sidx_tb_pkg;
         check_counters("after a CLEAR behind a backlog");
       end
 
-      // A clear sends no message. With a stuck bit in row 0 of strike bank 0, way 0, and in field 0 of row 0 of
+      // a clear sends no message. With a stuck bit in row 0 of strike bank 0, way 0, and in field 0 of row 0 of
       // expiry macro 0 in every slice, which a read of those rows would count in CORRECTED and PARITY, a CLEAR
       // without traffic leaves both counters as they were. The bits are then released and a second CLEAR writes
       // the rows clean.
@@ -4430,7 +4430,7 @@ package sidx_tb_pkg;
       end
     endtask
 
-    // Key of the root and expiry of base on strike bank bank whose rows in ways 0 and 1 are those of full_key and
+    // key of the root and expiry of base on strike bank bank whose rows in ways 0 and 1 are those of full_key and
     // whose row in way 2 is row, so that a series definition of it, with ways 0 and 1 full, takes way 2 of row.
     function sidx_key_t way2_twin(sidx_key_t base, sidx_key_t full_key, int bank, int row);
       bit [90:0] masks[$];
@@ -4457,7 +4457,7 @@ package sidx_tb_pkg;
       return key;
     endfunction
 
-    // A flipped entry in way 2 of a full set, read 1 to 4 cycles behind a series definition into the same row of
+    // a flipped entry in way 2 of a full set, read 1 to 4 cycles behind a series definition into the same row of
     // way 2 in another bank of the slice. The definition's ways 0 and 1 are the rows of the full set of that bank,
     // so it inserts into way 2. That row is another, so the corrected row must be taken and written back, and the
     // read after it must find the row clean: CORRECTED moves by one for each slice. Every slice sees every
