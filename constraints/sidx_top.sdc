@@ -102,20 +102,29 @@ set_false_path -hold -from [get_cells {u_reg_port.request_*}] -to [get_clocks cl
 # the acknowledge level is caught by the first flop of a two-flop synchronizer
 set_max_delay 4000 -ignore_clock_latency -from [get_clocks clk] -to [get_pins {u_reg_port.u_acknowledge_sync.stage1*/D}]
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_reg_port.u_acknowledge_sync.stage1*/D}]
-# read data is loaded with the acknowledge and held while it is high, and the register port
-# takes it two reg_clk edges after the synchronizer's first flop has caught the acknowledge
+# read data is loaded with the acknowledge and changes only at the core's next access, which
+# waits for the request to fall. The register port takes it two reg_clk edges after the
+# synchronizer's first flop has caught the acknowledge, and from the reset notice until the
+# synchronizer has been cleared after the core reset it takes none
 set_max_delay 8000 -ignore_clock_latency -from [get_cells {u_regs.read_data*}] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_cells {u_regs.read_data*}] -to [get_clocks reg_clk]
 
+# the reset notice level is caught by the first flop of a two-flop synchronizer. The register
+# port must hold it three reg_clk periods after it rises, within the 21 cycles before the core
+# reset acts, so its wire is bounded to a core cycle
+set_max_delay 677.9 -ignore_clock_latency -from [get_cells reset_notice] -to [get_pins {u_reg_port.u_notice_sync.stage1*/D}]
+set_false_path -hold -from [get_cells reset_notice] -to [get_pins {u_reg_port.u_notice_sync.stage1*/D}]
+
 # resets
-# rst_n is asynchronous at the pin and feeds only reset synchronizers, here and in every
-# partition, so its wire is bounded to a core cycle and its hold check is dropped
+# rst_n is asynchronous at the pin and feeds only the core reset's synchronizer, so its wire is
+# bounded to a core cycle and its hold check is dropped
 set_max_delay 677.9 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# a partition bounds its own part to 220 ps, so where the partitions are timed by their views the
-# top delivers rst_n to their pins within the rest of the cycle; flat timing covers the whole path
+# a partition bounds the path from its rst_n pin to its own synchronizer to 220 ps, so where the
+# partitions are timed by their views the top delivers the delayed reset to their pins within the
+# rest of the cycle; flat timing covers the whole path
 if {[llength [get_lib_cells -quiet */sidx_slice]]} {
-    set_max_delay 457.9 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_composer/rst_n u_slice*/rst_n}]
+    set_max_delay 457.9 -ignore_clock_latency -from [get_cells {partition_rst_n*}] -to [get_pins {u_composer/rst_n u_slice*/rst_n}]
 }
 # reg_rst_n is asynchronous at the pin and feeds only the register port's reset synchronizer
 set_max_delay 4000 -ignore_clock_latency -from [get_ports reg_rst_n]

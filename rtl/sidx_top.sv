@@ -31,31 +31,38 @@ module sidx_top
 );
 
   // resets
-  logic core_rst_n;
-  logic reg_side_rst_n;
-  logic core_rst_n_at_reg;
+  // the core reset acts 21 cycles after its synchronizer, longer than three reg_clk periods, so
+  // the register port has seen reset_notice before any core register is reset
+  localparam int RESET_DELAY = 21;
 
-  sidx_reset_sync u_core_reset (
-    .clk         (clk),
-    .rst_n_async (rst_n),
-    .scan_en     (scan_en),
-    .rst_n_sync  (core_rst_n)
+  logic                   reset_level;
+  logic [RESET_DELAY-1:0] reset_line;
+  logic [4:0]             partition_rst_n;
+  logic                   reset_notice;
+  logic                   core_rst_n;
+  logic                   reg_side_rst_n;
+
+  sidx_sync u_core_reset (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (reset_level)
   );
+
+  // each partition synchronizes its pin again, two edges that the line leaves out
+  always_ff @(posedge clk) begin
+    reset_line <= {reset_line[RESET_DELAY-2:0], reset_level};
+    partition_rst_n <= {5{reset_line[RESET_DELAY-4]}};
+    reset_notice <= !(reset_level && (&reset_line));
+  end
+
+  assign core_rst_n = reset_line[RESET_DELAY-1] || scan_en;
 
   sidx_reset_sync u_reg_reset (
     .clk         (reg_clk),
     .rst_n_async (reg_rst_n),
     .scan_en     (scan_en),
     .rst_n_sync  (reg_side_rst_n)
-  );
-
-  // the register port sees the core reset through its own synchronizer, so it
-  // never acknowledges while the core side is held in reset
-  sidx_reset_sync u_core_reset_at_reg (
-    .clk         (reg_clk),
-    .rst_n_async (rst_n),
-    .scan_en     (scan_en),
-    .rst_n_sync  (core_rst_n_at_reg)
   );
 
   // composer
@@ -100,7 +107,7 @@ module sidx_top
 
   sidx_composer u_composer (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (partition_rst_n[0]),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
     .beat_msg_valid   (beat_msg_valid),
@@ -175,7 +182,7 @@ module sidx_top
 
   sidx_slice u_slice0 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (partition_rst_n[1]),
     .req_valid        (req_valid[0]),
     .req_tag          (req_tag[0]),
     .req_type         (req_type[0]),
@@ -212,7 +219,7 @@ module sidx_top
 
   sidx_slice u_slice1 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (partition_rst_n[2]),
     .req_valid        (req_valid[1]),
     .req_tag          (req_tag[1]),
     .req_type         (req_type[1]),
@@ -249,7 +256,7 @@ module sidx_top
 
   sidx_slice u_slice2 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (partition_rst_n[3]),
     .req_valid        (req_valid[2]),
     .req_tag          (req_tag[2]),
     .req_type         (req_type[2]),
@@ -286,7 +293,7 @@ module sidx_top
 
   sidx_slice u_slice3 (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (partition_rst_n[4]),
     .req_valid        (req_valid[3]),
     .req_tag          (req_tag[3]),
     .req_type         (req_type[3]),
@@ -485,7 +492,7 @@ module sidx_top
   sidx_top_reg_port u_reg_port (
     .reg_clk       (reg_clk),
     .rst_n         (reg_side_rst_n),
-    .core_rst_n    (core_rst_n_at_reg),
+    .reset_notice  (reset_notice),
     .reg_req       (reg_req),
     .reg_we        (reg_we),
     .reg_addr      (reg_addr),

@@ -1,7 +1,7 @@
 module sidx_top_reg_port (
   input  logic        reg_clk,
   input  logic        rst_n,
-  input  logic        core_rst_n,
+  input  logic        reset_notice,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -18,28 +18,36 @@ module sidx_top_reg_port (
   input  logic [31:0] read_data
 );
 
+  logic core_resetting;
   logic acknowledge_sync;
-  logic done;
   logic start;
   logic finish;
   logic done_next;
 
+  sidx_sync u_notice_sync (
+    .clk   (reg_clk),
+    .rst_n (1'b1),
+    .d     (reset_notice),
+    .q     (core_resetting)
+  );
+
+  // an acknowledge caught before the core reset acted is flushed, so that only one raised
+  // after the reset can complete a request still held across it
   sidx_sync u_acknowledge_sync (
     .clk   (reg_clk),
-    .rst_n (rst_n),
+    .rst_n (rst_n && !core_resetting),
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
 
   // four-phase towards the core
-  assign start = reg_req & ~request & ~done & ~acknowledge_sync;
-  assign finish = request & acknowledge_sync & core_rst_n;
-  assign done_next = (done | finish) & reg_req;
+  assign start = reg_req & ~request & ~reg_ack & ~acknowledge_sync;
+  assign finish = request & acknowledge_sync & ~core_resetting;
+  assign done_next = (reg_ack | finish) & reg_req;
 
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       request <= 1'b0;
-      done <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       if (start) begin
@@ -47,8 +55,7 @@ module sidx_top_reg_port (
       end else if (finish) begin
         request <= 1'b0;
       end
-      done <= done_next;
-      reg_ack <= done_next & core_rst_n;
+      reg_ack <= done_next;
     end
   end
 
@@ -62,8 +69,8 @@ module sidx_top_reg_port (
     end
   end
 
-  // the core holds read_data while its acknowledge is high, and that
-  // acknowledge has passed two flops here
+  // the core holds read_data until its next access, which needs the request to
+  // fall, and this acknowledge has passed two flops here
   always_ff @(posedge reg_clk) begin
     if (finish) begin
       reg_rdata <= read_data;

@@ -88,15 +88,9 @@ reason = "the state register is loaded only with the seven named states, at rese
 
 # clock domain crossings
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_composer.rst_n", "u_slice*.rst_n"]
-reason = "each partition takes rst_n straight into its own two-flop synchronizer on clk, which the partition's sign-off checks"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-reason = "both resets are asynchronous at their pins and enter through two-flop synchronizers, rst_n on each clock"
+reason = "both resets are asynchronous at their pins and enter through two-flop synchronizers, rst_n on clk and reg_rst_n on reg_clk. The partitions' rst_n pins are driven from the delayed core reset on clk"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -106,7 +100,13 @@ reason = "the four-phase request level from reg_clk, caught by two flops on clk"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.acknowledge"]
-reason = "the four-phase acknowledge level from clk, caught by two flops on reg_clk"
+gated_by = ["u_reg_port.u_notice_sync.stage2"]
+reason = "the four-phase acknowledge level from clk, caught by two flops on reg_clk, which the synchronized reset notice clears so that no acknowledge from before a core reset completes a request after it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["reset_notice"]
+reason = "the core reset's notice level from clk, caught by two flops on reg_clk. The core reset acts 21 cycles after it rises, after more than three reg_clk periods"
 
 [[crossing]]
 scheme = "qualified"
@@ -116,4 +116,4 @@ reason = "loaded on reg_clk before the request rises and held until the acknowle
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.read_data"]
-reason = "loaded on clk with the acknowledge and held while it is high, and taken on reg_clk only behind the synchronized acknowledge"
+reason = "loaded on clk with the acknowledge and changed only by the next access, which waits for the request to fall, and taken on reg_clk only behind the synchronized acknowledge, which the reset notice clears from before a core reset acts until after it has ended"
