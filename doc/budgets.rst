@@ -210,15 +210,15 @@ composer and 240 ps at the top.
 Reset and scan
 --------------
 
-``rst_n`` is asynchronous at the pin and feeds only reset synchronizers. The
-top bounds it to one core cycle (677.9 ps) from its pin to the first stage of
-every synchronizer, its own and the partitions'. Each partition bounds its own
-part, from its ``rst_n`` pin to its synchronizer, to 220 ps. Where the
-partitions are timed by their views, the top bounds ``rst_n`` to the rest of
-the cycle, 457.9 ps, at each partition pin (cd832f3), and flat timing covers
-the whole path. Every one of these bounds ignores clock latency, and the hold
-check of ``rst_n`` is dropped. The farthest partition pin is that of slice 1, about
-600 um of wire from the ``rst_n`` pin on the south edge.
+``rst_n`` is asynchronous at the pin and feeds only the top's core reset
+synchronizer, to whose first stage the top bounds it to one core cycle
+(677.9 ps). The partitions' ``rst_n`` pins are driven by the top's
+``partition_rst_n`` registers on ``clk``. Each partition bounds its own part,
+from its ``rst_n`` pin to its synchronizer, to 220 ps. Where the partitions
+are timed by their views, the top bounds the path from those registers to the
+partition pins to the rest of the cycle, 457.9 ps, and flat timing covers the
+whole path as one of ``clk``. Every one of these bounds ignores clock latency,
+and the hold check of the ``rst_n`` pin is dropped.
 
 Scan ports are used only in shift, at 5 ns with 150 ps of setup uncertainty.
 The top gives its scan ports 2 ns each way, and a partition's scan ports get

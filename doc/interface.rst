@@ -150,16 +150,27 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and act through two-flop
-synchronizers. The core logic is reset from the third rising edge of ``clk``
-after ``rst_n`` falls, and from then until the tables are clear after
-``rst_n`` rises, ``beat_ready`` is low and ``res_valid`` is zero. A beat taken
-in the two edges before the reset acts is dropped with the rest of the traffic
-in flight, and produces no result. The clear after a reset writes 256 rows,
-and STATUS.CLEAR_BUSY is high while it runs.
+synchronizers. The core logic is reset from the 24th rising edge of ``clk``
+after ``rst_n`` falls, and runs again from the 24th rising edge after
+``rst_n`` rises. ``rst_n`` may be held low for as few as three rising edges.
+From the edge at which the reset acts until the tables are clear after it,
+``beat_ready`` is low and ``res_valid`` is zero. A beat whose result has not
+left by that edge is dropped with the rest of the traffic in flight, and
+produces no result. The clear after a reset writes 256 rows, and
+STATUS.CLEAR_BUSY is high while it runs.
 
-``reg_rst_n`` acts in the same way on ``reg_clk``. It resets only the register
-port, so that traffic goes on and no register changes. While either reset is
-in effect, ``reg_ack`` stays low.
+The core reset acts 21 cycles after its synchronizer so that the register
+port learns of it first. ``reg_ack`` does not rise from the edge at which the
+core reset acts until the reset has ended, and an acknowledge that is already
+high then stays high until ``reg_req`` falls. The port learns of the reset
+within three ``reg_clk`` periods, so this holds for a ``reg_clk`` period of up
+to 4.5 ns.
+
+``reg_rst_n`` acts on ``reg_clk`` from the third rising edge after it falls.
+It resets only the register port, so that traffic goes on and no register
+changes. While it is in effect ``reg_ack`` stays low, and the access under way
+is abandoned. A request still held when the register port reset ends is
+performed as a new access, so a write can act twice.
 
 Beat port
 ---------
@@ -167,7 +178,7 @@ Beat port
 A beat is taken at a rising edge of ``clk`` with ``beat_valid`` and
 ``beat_ready`` both high. The record format of a message and its key are given
 in the Option series index specification (section Messages). A beat with no
-valid slot is taken and produces no result.
+valid slot is taken, produces no result and takes no issue cycle.
 
 ``beat_ready`` is a register and does not depend on ``beat_valid`` in the same
 cycle. It is low:
@@ -232,10 +243,14 @@ The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 stable, and holds them until ``reg_ack`` is high. It then drops ``reg_req``,
 and the index drops ``reg_ack``. A new request may start once ``reg_ack`` is
 low. The request is carried into the core through a two-flop synchronizer,
-performed at one core edge, and acknowledged back through another. A request
-held across the end of a core reset completes after it, and is performed after
-the reset even if the core had performed it before, so a write held across a
-core reset can act twice.
+performed at one core edge, and acknowledged back through another.
+``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are low.
+
+A request that is not acknowledged before the core reset acts completes after
+the reset has ended. It is performed after the reset even if the core had
+performed it before, so it returns the value after the reset (ROOTS reads 0,
+for example), and a write held across a core reset can act twice. A request
+acknowledged before the reset acts was performed before it.
 
 Registers
 ---------

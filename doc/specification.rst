@@ -278,8 +278,10 @@ entry 1, way 1 entry 0 and so on.
 Hashes
 ~~~~~~
 
-Every hash is linear over GF(2): bit ``j`` of a hash is the parity of the input
-ANDed with mask ``j``. The masks come from the 64-bit xorshift generator
+Every hash is linear over GF(2). Each bit is the parity of the input ANDed
+with one mask. Bit ``j`` of a bank takes mask ``j``, and bit ``j`` of the row of
+way ``w`` takes mask ``2+8*w+j``, of the root masks for the root hashes and of
+the strike masks for the strike hashes. The masks come from the 64-bit xorshift generator
 ``s ^= s << 13; s ^= s >> 7; s ^= s << 17`` (all modulo 2^64), started at
 ``s = 0x9E3779B97F4A7C15`` and stepped before each output. The first 18
 outputs, each ANDed with 2^42-1, are the root masks. Each of the next 34 pairs
@@ -294,16 +296,16 @@ with 2^91-1.
      - Masks
    * - root bank, bits 1:0
      - 42-bit root
-     - root masks 0 and 1
+     - root mask ``j`` for bit ``j``
    * - root row of way ``w``, bits 7:0
      - 42-bit root
-     - root masks ``2+8*w`` to ``9+8*w``
+     - root mask ``2+8*w+j`` for bit ``j``
    * - strike bank, bits 1:0
      - 91-bit key
-     - strike masks 0 and 1
+     - strike mask ``j`` for bit ``j``
    * - strike row of way ``w``, bits 7:0
      - 91-bit key
-     - strike masks ``2+8*w`` to ``9+8*w``
+     - strike mask ``2+8*w+j`` for bit ``j``
 
 scripts/gen_hash_pkg.py writes the masks into rtl/sidx_hash_pkg.sv.
 
@@ -605,12 +607,16 @@ of its own. Setup uncertainty is 3% of the period (20.4 ps at 677.9 ps, 120 ps
 for ``reg_clk`` at 4 ns, 150 ps at 5 ns in shift) and hold uncertainty 8 ps.
 
 The only crossings between ``clk`` and ``reg_clk`` are the register port's
-request and acknowledge levels, each through a two-flop synchronizer
-(``sidx_sync``), and the held address, data and read data, which are stable
-while the level that qualifies them is high. Both resets are asynchronous at
-the pins and are synchronized by two flip-flops in every domain of every level,
-since scan flip-flops have no asynchronous reset. ``scan_en`` forces the
-synchronized resets inactive so that shift is not reset.
+request and acknowledge levels and the core reset's notice, each through a
+two-flop synchronizer (``sidx_sync``), and the held address, data and read
+data. The address and data are stable while the request is high. The read
+data is loaded with the acknowledge and changes only at the core's next
+access, which waits for the request to fall, and the port takes none from
+before a core reset (section Clear, reset and BIST). Both resets are
+asynchronous at the pins and are synchronized by two flip-flops, ``rst_n`` on
+``clk`` in the top and again in each partition, and ``reg_rst_n`` on
+``reg_clk``, since scan flip-flops have no asynchronous reset. ``scan_en``
+forces the synchronized resets inactive so that shift is not reset.
 
 Clear, reset and BIST
 ---------------------
@@ -623,11 +629,25 @@ every partition reports its clear done. STATUS.CLEAR_BUSY is high during
 every clear, after a core reset, after a BIST run and on CLEAR.
 
 Core reset alone (``rst_n``)
-   The reset takes effect at the third rising edge of ``clk`` after ``rst_n``
-   falls, through each level's two-flop reset synchronizer. Every message in
-   flight is dropped and produces no result. The register
-   port does not acknowledge a request until the core's reset has ended, and
-   then completes it. Counters are zeroed.
+   The top synchronizes ``rst_n`` with two flip-flops on ``clk`` and delays it
+   by 21 cycles in a shift register. The end of the line resets the top's core
+   logic, and a tap two stages earlier drives the ``rst_n`` pins of the
+   partitions, whose own synchronizers take up the two edges. The reset
+   therefore takes effect at the 24th rising edge of ``clk`` after ``rst_n``
+   falls in every level at once, and lasts as many edges as ``rst_n`` was seen
+   low. Every message in flight is dropped and produces no result. Counters
+   are zeroed.
+
+   While the reset is anywhere in the line, the top holds its reset notice
+   high, from the third edge after ``rst_n`` falls until the edge at which the
+   core runs again. The register port catches the notice through a two-flop
+   synchronizer on ``reg_clk`` within three of its periods, which is before
+   the reset acts, since 21 cycles at 677.9 ps take 14.2 ns. While the port
+   sees the notice it completes no request and holds its acknowledge
+   synchronizer clear, so an acknowledge given before the reset cannot
+   complete a request after it. A request still outstanding is performed by
+   the core once its reset has ended and completes after the notice has
+   fallen, with the value after the reset.
 
 Register port reset alone (``reg_rst_n``)
    A register access under way is abandoned: ``reg_ack`` goes low and stays

@@ -249,7 +249,7 @@ lengthens the drain, and every later edge moves by the same amount.
    * - 2,868
      - ``beat_ready`` high
 
-A run with nothing in flight therefore takes 2,868 cycles (1.944 us at
+A run with nothing in flight therefore takes 2,869 cycles (1.945 us at
 677.9 ps) from the write to the first beat accepted after it, of which 2,560
 are the March itself.
 
