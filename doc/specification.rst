@@ -489,8 +489,9 @@ no stall crosses more than one stage.
   only when it holds crossbar credits for ``LANES`` messages, since a message
   cannot stop between stages 3 and 8. Arriving messages go straight to the
   slice ports only when the FIFO is empty, every slice has ``PORTS`` credits,
-  there is room and there are IDs for ``LANES`` series definitions, and no
-  slice would need more than ``PORTS`` ports. At two lanes the cycle's two
+  there is room for the series definitions among them, and no slice would
+  need more than ``PORTS`` ports. A series definition needs no ID to go
+  straight, since one that finds no ID is refused. At two lanes the cycle's two
   messages must therefore go to different slices. Otherwise the cycle's
   messages enter the FIFO and are taken from it in order from the next cycle.
   Per cycle the crossbar takes messages in order, at most ``LANES``, stopping

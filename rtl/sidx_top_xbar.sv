@@ -353,16 +353,17 @@ module sidx_top_xbar
   end
 
   // the arriving lanes go straight to the slice ports only when the fifo is
-  // empty, every slice has credits for both its ports, four series
-  // definitions have room and ids on offer, and no slice is asked for a third
-  // port; any other case waits a cycle in the fifo for the exact window
-  // decision, which keeps the decision on the arriving lanes short
+  // empty, every slice has credits for both its ports, the lanes' series
+  // definitions have room, and no slice is asked for a third port; any other
+  // case waits a cycle in the fifo for the exact window decision, which keeps
+  // the decision on the arriving lanes short; a definition with no id on offer
+  // is refused here as in the window, so it needs none
   logic [LANES-1:0][SLICES-1:0]  lane_slice;
   logic [LANES-1:0]              lane_series;
   logic [LANES-1:0]              lane_define;
   logic [LANES-1:0]              lane_second;
   logic [LANES-1:0][LANES-1:0]   lane_define_rank;
-  logic [LANES:0]                lane_define_count;
+  logic [LANES:0]                lane_used_count;
   logic [LANES:0]                lane_series_count;
   logic                          crowded;
   logic                          ample;
@@ -411,11 +412,11 @@ module sidx_top_xbar
       series = count_up(series, lane_series[i]);
     end
     for (int j = 0; j <= LANES; j++) begin
-      lane_define_count[j] = is_count(defines, j);
+      lane_used_count[j] = is_count(defines & series_available, j);
       lane_series_count[j] = is_count(series, j);
     end
 
-    ample = room_above[LANES-1] & (&series_available);
+    ample = &(room_above | ~series);
     for (int n = 0; n < SLICES; n++) begin
       ample = ample & credit_above[n][PORTS-1];
     end
@@ -477,7 +478,7 @@ module sidx_top_xbar
     used_count[LANES] = used_above[LANES];
     series_count[LANES] = series_above[LANES];
     if (bypass) begin
-      used_count = lanes_go ? lane_define_count : (LANES + 1)'(1);
+      used_count = lanes_go ? lane_used_count : (LANES + 1)'(1);
       series_count = lanes_go ? lane_series_count : (LANES + 1)'(1);
     end
     conflict_next = ~bypass & window_issue.conflict;
@@ -506,16 +507,9 @@ module sidx_top_xbar
   result_t [LANES-1:0]           lane_result;
   result_t [LANES-1:0]           window_attached;
 
-  // the lanes go only with ids on offer for every definition
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      lane_result[i] = lane[i].result;
-      if (lane_define[i]) begin
-        lane_result[i].id = '0;
-        for (int j = 0; j < LANES; j++) begin
-          lane_result[i].id = lane_result[i].id | ({14{lane_define_rank[i][j]}} & series_option[j]);
-        end
-      end
+      lane_result[i] = attach(lane[i].result, lane_define[i], lane_define_rank[i], series_option, series_available);
       window_attached[i] = attach(window_result[i], window_define[i], window_issue.define_rank[i], series_option, series_available);
     end
   end
