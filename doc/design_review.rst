@@ -149,8 +149,8 @@ model or flow run that checks it.
        16 filled and about 45 roots were refused although the table had room.
      - serious
      - While a walk is under way and the stash holds 12 or more roots (counting
-       root definitions in flight), the issue stage holds new messages and gives
-       every bank cycle to the engine.
+       root definitions in flight), the issue stage holds root definitions and
+       gives the engine the bank it tries in each cycle.
      - ``roots``, model/composer_pipe.m
    * - S3
      - The top's IR-drop check had no stated source for the SRAM current. The

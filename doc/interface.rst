@@ -339,13 +339,15 @@ The counters (0x0020 to 0x003C) are 32 bits and wrap. A core reset and
 COUNTERS_CLEAR zero them, and CLEAR and a BIST run do not. Each counter adds
 every event of a cycle, for example up to four lookups in one result cycle.
 CONFLICTS counts at three wait points. The composer's issue counts when a
-root bank is in use that cycle, reserved for a write, or held in the cycle
-after a root definition or relocation step. The crossbar counts when a slice's
+root bank is in use that cycle, reserved for a write, held in the cycle
+after a root definition or relocation step, or given to a relocation step
+while the stash is held. The crossbar counts when a slice's
 port is taken that cycle or the slice has no credit. Each slice's issue counts
 when an expiry macro or strike bank is reserved for a write or its strike unit
 holds a series definition. A message that waits in the composer for a later
-issue cycle of its beat, for crossbar credits or for the stash hold, or at
-the crossbar for room for series definitions, is not counted.
+issue cycle of its beat or for crossbar credits, a root definition that waits
+for the stash hold, and a message that waits at the crossbar for room for
+series definitions are not counted.
 
 .. list-table:: CONTROL (0x0004)
    :header-rows: 1

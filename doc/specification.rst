@@ -354,13 +354,16 @@ searches, and its walk is not tried again before the next clear.
 
 Each step is a read and a write of one bank, issued like a message. Steps use
 bank cycles that messages leave free, one step a cycle, at most one in flight
-per stash entry. While the stash holds 12 or more roots (counting root
+per stash entry. The engine tries one bank a cycle, in turn among the banks
+with a step waiting. While the stash holds 12 or more roots (counting root
 definitions between issue and decision) and either a walk is under way or a
-root definition is in flight, the issue stage holds back new messages and
-gives every bank cycle to the engine. The hold is not tied to walks alone,
+root definition is in flight, the issue stage holds back root definitions and
+gives the engine the bank it tries, so a message for that bank waits for the
+step. Other messages issue as usual, because only a root definition can add
+to the stash and a step takes one bank. The hold is not tied to walks alone,
 because definitions issued while no walk runs could then fill the stash
 behind a walk that starts later, and a root would be refused while the engine
-still had moves (found by model/composer_pipe.m). The level of 12 leaves room
+still had moves. The level of 12 leaves room
 for the definitions that can issue in the cycle the hold takes to act. Root
 writes by the engine go through the composer's bypass under the same rule as inserts, and each step decides on its
 read merged with the bypass, so a walk and a definition in flight cannot
@@ -484,7 +487,7 @@ no stall crosses more than one stage.
   messages is accepted at the edge that loads it. Per cycle the issue stage
   takes messages of the head beat in slot order, at most ``LANES`` and never
   from two beats, stopping at the first message whose root bank is already
-  used this cycle or reserved for a write.
+  used this cycle or reserved for a write, or that the stash hold keeps back.
 * Crossbar: a FIFO of 32 messages in the top. The composer issues in a cycle
   only when it holds crossbar credits for ``LANES`` messages, since a message
   cannot stop between stages 3 and 8. Arriving messages go straight to the
@@ -510,9 +513,10 @@ no stall crosses more than one stage.
 A wait because of a bank, a macro, a slice port or a slice's credit counts in
 CONFLICTS, once per wait point and cycle. At the crossbar only waits of the
 FIFO's head window count, not the cycle in which arriving messages are put
-into the FIFO. A wait for the second issue cycle of a beat, for crossbar
-credits, for the stash hold or for room for series definitions does not
-count.
+into the FIFO. A wait for the bank of a relocation step counts as a bank
+wait. A wait for the second issue cycle of a beat, for crossbar credits, of a
+root definition for the stash hold or for room for series definitions does
+not count.
 
 The protocol models (model/README.rst) fixed these further rules. The
 reorder-buffer entry is taken when the beat is accepted. Returned series IDs

@@ -58,10 +58,14 @@ module sidx_composer_issue
   logic [3:0]                  pending;
   logic [3:0][3:0]             slot_bank;
   logic [3:0]                  blocked;
+  logic [3:0]                  stepped;
+  logic [3:0]                  held;
   logic [3:0]                  ok;
   logic [3:0]                  go;
-  logic                        run;
   logic                        hold;
+  logic [3:0]                  step_bank;
+  logic [3:0]                  step_bank_next;
+  logic [3:0]                  engine_bank;
   logic                        conflict_next;
   logic                        credit_ok;
   logic [CREDIT_BITS-1:0]      credit;
@@ -82,9 +86,10 @@ module sidx_composer_issue
     end
   end
 
-  // The stash is kept from overflowing while walks can still empty it, or
-  // while a root definition in flight can still start one. The definitions
-  // issued at the last edge are added here, the rest is in claim.
+  // Near the stash limit root definitions wait while walks can still empty
+  // the stash, or while a root definition in flight can still start one, and
+  // the bank of the step tried this cycle is kept for the engine. The
+  // definitions issued at the last edge are added here, the rest is in claim.
   always_comb begin
     logic [2:0] defines;
     defines = '0;
@@ -98,17 +103,20 @@ module sidx_composer_issue
     hold = hold && (walk_any || define_any || defines != 3'd0);
   end
 
+  assign engine_bank = {4{hold}} & step_bank;
+
   // A cycle issues only with credits for a full set of lanes, which keeps
   // the credit count off the slot order.
   assign credit_now = credit + CREDIT_BITS'(credit_return) - CREDIT_BITS'($countones(issued_last));
   assign credit_ok = credit_now >= CREDIT_BITS'(LANES);
-  assign run = enable && !hold;
 
-  // in slot order, stopping at the first message that cannot go
+  // in slot order, stopping at the first message that cannot go; a root
+  // definition held for the stash is no conflict, a message kept off the
+  // engine's bank is
   always_comb begin
     logic       open;
     logic [2:0] rank;
-    open = run;
+    open = enable;
     rank = '0;
     conflict_next = 1'b0;
     for (int s = 0; s < 4; s++) begin
@@ -116,10 +124,12 @@ module sidx_composer_issue
       for (int j = 0; j < s; j++) begin
         blocked[s] = blocked[s] || (pending[j] && head.same_bank[j][s]);
       end
-      ok[s] = !pending[s] || (!blocked[s] && rank < 3'(LANES));
+      stepped[s] = head.slot[s].lookup && |(slot_bank[s] & step_bank);
+      held[s] = hold && (stepped[s] || head.slot[s].define);
+      ok[s] = !pending[s] || (!blocked[s] && !held[s] && rank < 3'(LANES));
       go[s] = open && pending[s] && ok[s] && credit_ok;
       // a slot past the lane limit waits for the next issue cycle, which is no conflict
-      conflict_next = conflict_next || (open && pending[s] && blocked[s] && rank < 3'(LANES));
+      conflict_next = conflict_next || (open && pending[s] && (blocked[s] || (hold && stepped[s])) && rank < 3'(LANES));
       open = open && ok[s];
       rank = rank + 3'(pending[s]);
     end
@@ -137,7 +147,7 @@ module sidx_composer_issue
     for (int b = 0; b < 4; b++) begin
       logic seen;
       seen = 1'b0;
-      bank_message[b] = run && head_valid && head.banks[b];
+      bank_message[b] = enable && head_valid && head.banks[b] && !engine_bank[b];
       for (int s = 0; s < 4; s++) begin
         if (pending[s] && head.slot[s].lookup && slot_bank[s][b] && !seen) begin
           bank_row0[b] = head.slot[s].row0;
@@ -173,6 +183,11 @@ module sidx_composer_issue
         found = 1'b1;
       end
     end
+
+    // The bank tried next cycle, registered so that issue reads no stash
+    // search. A bank whose step issues at this edge is left out, so a second
+    // step waiting there is kept from messages a cycle late.
+    step_bank_next = {3'b000, found && !(step_take && prefer_next == prefer)} << prefer_next;
   end
 
   always_comb begin
@@ -210,6 +225,7 @@ module sidx_composer_issue
       reserved <= '0;
       spaced <= '0;
       prefer <= '0;
+      step_bank <= '0;
       slot_valid <= '0;
       step_valid <= 1'b0;
       conflict <= 1'b0;
@@ -223,6 +239,7 @@ module sidx_composer_issue
       reserved[WRITE_DELAY-1] <= claim_write | bank_step;
       spaced <= claim_write | bank_step;
       prefer <= prefer_next;
+      step_bank <= step_bank_next;
       slot_valid <= go;
       step_valid <= step_take;
       conflict <= conflict_next;
