@@ -112,7 +112,7 @@ Every beat with at least one valid slot produces exactly one result cycle, in
 which ``res_valid`` equals the beat's ``beat_msg_valid``. Lane ``s`` carries
 the result of slot ``s``: ``res_hit[s]``, ``res_id[14*s+13:14*s]`` and
 ``res_seq[16*s+15:16*s]`` (the record's sequence tag). Beats with no valid slot
-are accepted and produce nothing. Results leave in the order in which their
+are accepted, produce nothing and take no issue cycle. Results leave in the order in which their
 beats were accepted. The result ports have no flow control.
 
 .. list-table:: Result of each message type
@@ -490,14 +490,18 @@ no stall crosses more than one stage.
   takes messages of the head beat in slot order, at most ``LANES`` and never
   from two beats, stopping at the first message whose root bank is already
   used this cycle or reserved for a write, or that the stash hold keeps back.
+  A message with a non-ASCII root, and a lookup, expiry or series definition
+  with expiry zero, reads no root bank, so it neither waits for one nor holds
+  one. A root definition with an ASCII root reads its bank whatever its
+  expiry.
 * Crossbar: a FIFO of 32 messages in the top. The composer issues in a cycle
   only when it holds crossbar credits for ``LANES`` messages, since a message
   cannot stop between stages 3 and 8. Arriving messages go straight to the
   slice ports only when the FIFO is empty, every slice has ``PORTS`` credits,
   there is room for the series definitions among them, and no slice would
-  need more than ``PORTS`` ports. A series definition needs no ID to go
-  straight, since one that finds no ID is refused. At two lanes the cycle's two
-  messages must therefore go to different slices. Otherwise the cycle's
+  need more than ``PORTS`` ports. At two lanes the cycle's two messages must
+  therefore go to different slices. A series definition needs no ID to go
+  straight, since one that finds no ID is refused. Otherwise the cycle's
   messages enter the FIFO and are taken from it in order from the next cycle.
   Per cycle the crossbar takes messages in order, at most ``LANES``, stopping
   at the first whose slice has no free port or no credit left. At most 48
