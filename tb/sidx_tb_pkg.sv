@@ -20,7 +20,8 @@ package sidx_tb_pkg;
   localparam int STRIKE_WRITE = 5;
   localparam int STRIKE_HOLD = 2;
   localparam int EXPIRY_WRITE = 3;
-  localparam int RESET_EDGE = 3;
+  localparam int RESET_EDGE = 24;
+  localparam int REG_RESET_EDGE = 3;
   localparam int HANG_CYCLES = 4000;
   localparam int CLEAR_CYCLES = 256;
   localparam int MARCH_CYCLES = 2560;
@@ -350,12 +351,18 @@ package sidx_tb_pkg;
     int         window_stage_latency;
     longint     stall_cycles;
     longint     pace_cycle;
-    int         reset_edges;
+    bit         rst_low_history[$];
+    bit         core_in_reset;
+    longint     core_run_cycle;
+    realtime    core_reset_from;
+    realtime    core_reset_until;
     int         reg_reset_edges;
-    int         core_reset_reg_edges;
     bit         reg_ack_seen;
     bit         reg_req_seen;
     int         reg_accesses;
+    realtime    reg_edge_now;
+    realtime    reg_edge_before;
+    realtime    reg_request_time;
     realtime    reg_ack_time;
     bit [15:0]  next_seq;
 
@@ -436,15 +443,25 @@ package sidx_tb_pkg;
     endfunction
 
     function void on_clock(bit ready, bit [3:0] valid, bit [3:0] hit, bit [55:0] id, bit [63:0] seq);
+      bit core_low;
       cycle = cycle + 1;
       beat_ready_now = ready;
       result_valid = valid;
       result_hit = hit;
       result_id = id;
       result_seq = seq;
-      reset_edges = vif.rst_n ? 0 : reset_edges + 1;
+
+      // the core follows rst_n as sampled RESET_EDGE - 1 edges earlier
+      rst_low_history.push_back(!vif.rst_n);
+      core_low = (rst_low_history.size() >= RESET_EDGE) ? rst_low_history.pop_front() : 1'b0;
+      if (core_in_reset && !core_low) begin
+        core_in_reset = 1'b0;
+        core_run_cycle = cycle;
+        core_reset_until = $realtime;
+      end
+
       if (checking && !finished) begin
-        if (reset_edges > RESET_EDGE) begin
+        if (core_in_reset) begin
           if (beat_ready_now) begin
             fail("beat_ready high while the core reset is in effect");
           end
@@ -452,6 +469,10 @@ package sidx_tb_pkg;
             fail($sformatf("res_valid %b while the core reset is in effect", result_valid));
           end
         end else begin
+          if (beat_ready_now && cycle - core_run_cycle < CLEAR_CYCLES) begin
+            fail($sformatf("beat_ready high %0d edges after the core reset ended, before the clear could finish",
+                           cycle - core_run_cycle));
+          end
           if (vif.beat_valid && beat_ready_now) begin
             accept_offered();
           end
@@ -472,8 +493,10 @@ package sidx_tb_pkg;
           finish_run();
         end
       end
-      if (reset_edges == RESET_EDGE) begin
+      if (core_low && !core_in_reset) begin
         reset_takes_effect();
+        core_in_reset = 1'b1;
+        core_reset_from = $realtime;
       end
       -> clock_tick;
     endfunction
@@ -584,19 +607,24 @@ package sidx_tb_pkg;
     function void on_reg_clock(bit ack, bit [31:0] rdata);
       reg_ack_now = ack;
       reg_rdata_now = rdata;
+      reg_edge_before = reg_edge_now;
+      reg_edge_now = $realtime;
       reg_reset_edges = vif.reg_rst_n ? 0 : reg_reset_edges + 1;
-      core_reset_reg_edges = vif.rst_n ? 0 : core_reset_reg_edges + 1;
       if (checking && !finished) begin
-        if (reg_reset_edges > RESET_EDGE && reg_ack_now) begin
+        if (reg_reset_edges > REG_RESET_EDGE && reg_ack_now) begin
           fail("reg_ack high while reg_rst_n is in effect");
         end
-        if (core_reset_reg_edges > RESET_EDGE && reg_ack_now) begin
-          fail("reg_ack high while rst_n is low");
+
+        // reg_ack is a register, so a rise seen now was launched at the edge before
+        if (reg_ack_now && !reg_ack_seen && reg_edge_before > core_reset_from
+            && (core_in_reset || reg_edge_before < core_reset_until)) begin
+          fail($sformatf("reg_ack rose at %0.3f ns, while the core reset was in effect (from %0.3f ns)",
+                         reg_edge_before, core_reset_from));
         end
         if (vif.reg_rst_n && reg_ack_now && !reg_ack_seen && !reg_req_seen) begin
           fail("reg_ack rose with no request");
         end
-        if (vif.reg_rst_n && !reg_ack_now && reg_ack_seen && reg_req_seen && vif.rst_n) begin
+        if (vif.reg_rst_n && !reg_ack_now && reg_ack_seen && reg_req_seen) begin
           fail("reg_ack fell while reg_req was still high");
         end
       end
@@ -614,12 +642,13 @@ package sidx_tb_pkg;
       vif.reg_addr = address;
       vif.reg_wdata = data;
       vif.reg_req = 1'b1;
+      reg_request_time = $realtime;
       waited = 0;
       do begin
         @(reg_tick);
         waited++;
       end while (!reg_ack_now && waited < timeout);
-      reg_ack_time = $realtime;
+      reg_ack_time = reg_edge_before;
       read_data = reg_rdata_now;
       if (!reg_ack_now) begin
         fail($sformatf("no reg_ack within %0d reg_clk cycles for %s of %04h", timeout, write ? "write" : "read", address));
@@ -3076,26 +3105,120 @@ package sidx_tb_pkg;
       fault_clear();
     endtask
 
-    // core reset, effective at the third edge
+    // core reset, from the fall of rst_n to the edge at which it acts
     task core_reset_begin();
       vif.rst_n = 1'b0;
-      while (reset_edges < RESET_EDGE) begin
+      while (!core_in_reset) begin
         @(clock_tick);
       end
     endtask
 
-    // an access acknowledged while the reset was on its way into reg_clk was not held across it
-    function void check_held_access(string what, realtime access_end, realtime reset_start, realtime reset_end);
-      if (access_end >= reset_end) begin
-        return;
+    // release between two edges, then wait until the core runs again
+    task core_reset_end();
+      #(period_ns * 0.4);
+      vif.rst_n = 1'b1;
+      repeat (RESET_EDGE) @(clock_tick);
+      if (core_in_reset) begin
+        fail($sformatf("the bench still holds the core in reset %0d edges after rst_n rose", RESET_EDGE));
       end
-      if (access_end <= reset_start + (RESET_EDGE + 1) * reg_period_ns) begin
-        note($sformatf("%s acknowledged at %0.1f ns, before the core reset reached reg_clk", what, access_end));
-      end else begin
-        fail($sformatf("%s acknowledged at %0.1f ns, during the core reset (%0.1f to %0.1f ns)", what, access_end,
-                       reset_start, reset_end));
+    endtask
+
+    // an access held across the last core reset is done before it when acknowledged before the reset acted
+    function bit held_done_before(string what, realtime acknowledged);
+      if (acknowledged < core_reset_from) begin
+        return 1'b1;
+      end
+      if (acknowledged < core_reset_until) begin
+        fail($sformatf("%s acknowledged at %0.3f ns, during the core reset (%0.3f to %0.3f ns)", what, acknowledged,
+                       core_reset_from, core_reset_until));
+      end
+      return 1'b0;
+    endfunction
+
+    function void check_held_read(string what, realtime acknowledged, bit [31:0] value, bit [31:0] earlier,
+                                  bit [31:0] later);
+      bit done_before;
+      done_before = held_done_before(what, acknowledged);
+      if (done_before && value != earlier) begin
+        fail($sformatf("%s acknowledged before the core reset returned %0d, expected %0d", what, value, earlier));
+      end else if (!done_before && value != later) begin
+        fail($sformatf("%s acknowledged after the core reset returned %0d, expected %0d", what, value, later));
       end
     endfunction
+
+    // a time kept 20 ps clear of the edges of both clocks, so that no edge samples rst_n as it moves
+    function realtime off_edges(realtime at);
+      realtime clk_half;
+      realtime reg_half;
+      clk_half = real'(longint'(period_ns * 500.0)) / 1000.0;
+      reg_half = reg_period_ns / 2.0;
+      for (int i = 0; i < 4; i++) begin
+        realtime clk_phase;
+        realtime reg_phase;
+        clk_phase = at - clk_half * $floor(at / clk_half);
+        reg_phase = (at - reg_phase_ns) - reg_half * $floor((at - reg_phase_ns) / reg_half);
+        if (clk_phase < 0.02 || clk_phase > clk_half - 0.02 || reg_phase < 0.02 || reg_phase > reg_half - 0.02) begin
+          at += 0.045;
+        end
+      end
+      return at;
+    endfunction
+
+    // Five roots, then a ROOTS read with rst_n falling at offset from the request and held low for edges.
+    // A read acknowledged before the reset acts returns 5, any other is acknowledged after it and returns 0.
+    task read_across_reset(input int edges, input realtime offset, input realtime latency);
+      sidx_beat beat;
+      bit [31:0] roots_before;
+      bit [31:0] data;
+      realtime request;
+      realtime fall;
+      bit done;
+
+      beat = new_beat($sformatf("roots ahead of a %0d-edge reset", edges));
+      for (int s = 0; s < 4; s++) begin
+        message(beat, s, ROOT_DEF, make_key(fresh_root(), 0, 0, 0));
+      end
+      send(beat);
+      single($sformatf("fifth root ahead of a %0d-edge reset", edges), ROOT_DEF, make_key(fresh_root(), 0, 0, 0));
+      quiesce(2);
+      roots_before = 32'(model.roots);
+
+      @(negedge vif.reg_clk);
+      request = $realtime + 2 * reg_period_ns;
+      fall = off_edges(request + offset);
+      done = 1'b0;
+      fork
+        begin
+          bit [31:0] value;
+          #(request - reg_period_ns / 4 - $realtime);
+          reg_read(REG_ROOTS, value);
+          data = value;
+          done = 1'b1;
+        end
+      join_none
+      #(fall - $realtime);
+      vif.rst_n = 1'b0;
+      repeat (edges) @(clock_tick);
+      core_reset_end();
+      while (!done) begin
+        @(reg_tick);
+      end
+      note($sformatf("%0d-edge reset, rst_n at %0.3f ns from the request, acts %0.3f ns after it: ROOTS %0d acknowledged %0.3f ns after the request (latency %0.3f ns)",
+                     edges, fall - request, core_reset_from - request, data, reg_ack_time - request, latency));
+      check_held_read($sformatf("ROOTS read with a %0d-edge reset acting %0.3f ns after its request", edges,
+                                core_reset_from - request), reg_ack_time, data, roots_before, 0);
+    endtask
+
+    // rst_n falling at every point of the read's crossing, from a clk period ahead of the request to one after
+    // reg_ack would rise, in steps of a clk period and 137 ps so that the fall turns against both clocks
+    task reset_sweep(input int edges, input realtime latency);
+      realtime offset;
+      offset = -period_ns;
+      while (offset < latency + period_ns && !finished) begin
+        read_across_reset(edges, offset, latency);
+        offset += period_ns + 0.137;
+      end
+    endtask
 
     function void grid_forget();
       grid_root.delete();
@@ -3110,37 +3233,39 @@ package sidx_tb_pkg;
 
     task test_resets();
       bit [31:0] data;
+      bit [31:0] roots_before;
       longint release_cycle;
       longint accepted_before;
       longint stalls_before;
       bit access_done;
       bit [31:0] access_data;
       realtime access_end;
-      realtime reset_start;
-      realtime reset_end;
+      realtime request;
+      realtime latency;
 
       setup_grid(16, 2, 2);
 
-      // core reset in mid-traffic, with a register read across it
+      // core reset in mid-traffic, acting while a ROOTS read crosses into the core
       for (int b = 0; b < 200; b++) begin
         send(lookup_beat($sformatf("before core reset %0d", b), 10, 1'b0));
       end
       wait_accepted(accepted_beats + 60);
+      @(clock_tick);
+      #(period_ns * 0.3);
+      accepted_before = accepted_beats;
+      roots_before = 32'(model.roots);
+      vif.rst_n = 1'b0;
+      repeat (RESET_EDGE - 10) @(clock_tick);
       access_done = 1'b0;
       fork
         begin
           bit [31:0] value;
-          reg_read(REG_ID, value);
+          reg_read(REG_ROOTS, value);
           access_data = value;
           access_end = reg_ack_time;
           access_done = 1'b1;
         end
       join_none
-      @(reg_tick);
-      @(clock_tick);
-      #(period_ns * 0.3);
-      accepted_before = accepted_beats;
-      reset_start = $realtime;
       core_reset_begin();
       note($sformatf("%0d beats taken in the edges before the core reset took effect", accepted_beats - accepted_before));
       pending.delete();
@@ -3148,18 +3273,13 @@ package sidx_tb_pkg;
         send(lookup_beat("offered across core reset", 0, 1'b0));
       end
       repeat (24) @(clock_tick);
-      #(period_ns * 0.4);
-      vif.rst_n = 1'b1;
-      reset_end = $realtime;
-      release_cycle = cycle;
+      core_reset_end();
+      release_cycle = core_run_cycle;
       first_accept_after = 0;
       while (!access_done) begin
         @(clock_tick);
       end
-      if (access_data != ID_VALUE) begin
-        fail($sformatf("register read across the core reset returned %08h", access_data));
-      end
-      check_held_access("register read across the core reset", access_end, reset_start, reset_end);
+      check_held_read("ROOTS read across the core reset", access_end, access_data, roots_before, 0);
       reg_read(REG_STATUS, data);
       if ((data & (STATUS_READY | STATUS_CLEAR_BUSY)) != STATUS_CLEAR_BUSY) begin
         fail($sformatf("STATUS %08h while the tables clear after a core reset, expected CLEAR_BUSY without READY", data));
@@ -3173,37 +3293,38 @@ package sidx_tb_pkg;
       end
       check_counters("after core reset");
 
-      // CLEAR held across a core reset
+      // CLEAR held across a core reset that acts about 3 ns after the request, as the core takes the write
       grid_forget();
       setup_grid(16, 2, 2);
       access_done = 1'b0;
+      @(negedge vif.reg_clk);
+      request = $realtime + 4 * reg_period_ns;
       fork
         begin
           bit [31:0] value;
+          #(request - reg_period_ns / 4 - $realtime);
           reg_write(REG_CONTROL, CLEAR);
           access_end = reg_ack_time;
-          reg_read(REG_ID, value);
+          reg_read(REG_ROOTS, value);
           access_data = value;
           access_done = 1'b1;
         end
       join_none
-      @(posedge vif.reg_req);
-      #(period_ns * 4.3);
-      reset_start = $realtime;
+      #(off_edges(request + 3.0 - (RESET_EDGE - 0.5) * period_ns) - $realtime);
       core_reset_begin();
       repeat (40) @(clock_tick);
-      #(period_ns * 0.4);
-      vif.rst_n = 1'b1;
-      reset_end = $realtime;
-      release_cycle = cycle;
+      core_reset_end();
+      release_cycle = core_run_cycle;
       first_accept_after = 0;
       single("offered as the core reset ends", LOOKUP, grid_series[0]);
       while (!access_done) begin
         @(clock_tick);
       end
-      check_held_access("CLEAR written across the core reset", access_end, reset_start, reset_end);
-      if (access_data != ID_VALUE) begin
-        fail($sformatf("read right after the CLEAR held across the core reset returned %08h", access_data));
+      if (held_done_before("CLEAR written across the core reset", access_end)) begin
+        note("CLEAR acknowledged before the core reset acted");
+      end
+      if (access_data != 0) begin
+        fail($sformatf("ROOTS read right after the CLEAR held across the core reset returned %0d", access_data));
       end
       wait_ready("after the CLEAR held across the core reset");
       quiesce();
@@ -3217,29 +3338,27 @@ package sidx_tb_pkg;
       grid_forget();
       setup_grid(16, 2, 2);
       access_done = 1'b0;
+      @(clock_tick);
+      #(period_ns * 0.6);
+      core_reset_begin();
       fork
         begin
           bit [31:0] value;
           #(period_ns * 2.3);
-          reg_read(REG_ID, value);
+          reg_read(REG_ROOTS, value);
           access_data = value;
-          access_end = $realtime;
+          access_end = reg_ack_time;
           access_done = 1'b1;
         end
       join_none
-      @(clock_tick);
-      #(period_ns * 0.6);
-      core_reset_begin();
       repeat (80) @(clock_tick);
-      #(period_ns * 0.2);
-      vif.rst_n = 1'b1;
-      reset_end = $realtime;
+      core_reset_end();
       while (!access_done) begin
         @(clock_tick);
       end
-      if (access_data != ID_VALUE || access_end < reset_end) begin
-        fail($sformatf("read held during the core reset returned %08h at %0.1f ns, reset ended at %0.1f ns",
-                       access_data, access_end, reset_end));
+      if (access_data != 0 || access_end < core_reset_until) begin
+        fail($sformatf("ROOTS read held during the core reset returned %0d, acknowledged at %0.3f ns, reset ended at %0.3f ns",
+                       access_data, access_end, core_reset_until));
       end
       wait_ready("after the third core reset");
       grid_forget();
@@ -3279,8 +3398,7 @@ package sidx_tb_pkg;
       wait_cycles(1200);
       core_reset_begin();
       repeat (20) @(clock_tick);
-      #(period_ns * 0.4);
-      vif.rst_n = 1'b1;
+      core_reset_end();
       wait_ready("after a core reset during a BIST run");
       reg_write(REG_CONTROL, BIST_START);
       clear_due = 1'b1;
@@ -3289,6 +3407,12 @@ package sidx_tb_pkg;
       single("after the BIST runs", LOOKUP, grid_series[0]);
       quiesce();
       check_counters("after a core reset during a BIST run");
+
+      // ROOTS reads across the shortest legal reset and a long one
+      reg_read(REG_ROOTS, data);
+      latency = reg_ack_time - reg_request_time;
+      reset_sweep(3, latency);
+      reset_sweep(40, latency);
     endtask
 
     task test_regs();
@@ -4831,9 +4955,12 @@ package sidx_tb_pkg;
       normal_latency = 0;
       stall_cycles = 0;
       pace_cycle = -1;
-      reset_edges = 0;
+      rst_low_history.delete();
+      core_in_reset = 1'b0;
+      core_run_cycle = 0;
+      core_reset_from = 0;
+      core_reset_until = 0;
       reg_reset_edges = 0;
-      core_reset_reg_edges = 0;
       reg_ack_seen = 1'b0;
       reg_req_seen = 1'b0;
       reg_accesses = 0;
@@ -4856,15 +4983,20 @@ package sidx_tb_pkg;
       #0.1;
       vif.rst_n = 1'b0;
       vif.reg_rst_n = 1'b0;
-      repeat (RESET_EDGE) @(clock_tick);
+      while (!core_in_reset) begin
+        @(clock_tick);
+      end
       checking = 1'b1;
       repeat (8) @(clock_tick);
       #(period_ns * 0.4);
       vif.rst_n = 1'b1;
-      release_cycle = cycle;
       repeat (2) @(reg_tick);
       #(reg_period_ns * 0.3);
       vif.reg_rst_n = 1'b1;
+      while (core_in_reset) begin
+        @(clock_tick);
+      end
+      release_cycle = core_run_cycle;
       while (!beat_ready_now && cycle - release_cycle < 4000) begin
         @(clock_tick);
       end
