@@ -2260,6 +2260,49 @@ package sidx_tb_pkg;
       quiesce(8);
     endtask
 
+    // a stored series whose root is not on the given root bank
+    function sidx_key_t series_off_bank(int bank);
+      sidx_key_t key;
+      do begin
+        key = grid_series[random.below(grid_series.size())];
+      end while (int'(root_bank(key.root)) == bank);
+      return key;
+    endfunction
+
+    // Roots of one collision, one at a time and 200 cycles apart, until the stash holds count. Then a stored
+    // root defined again with a lookup of another bank 0 to 5 cycles behind, and a new root of the collision
+    // with a lookup of another bank every other cycle while it walks. Every lookup takes 16 edges.
+    task lookups_beside_stash(input bit [47:0] roots[$], inout int defined, input int count);
+      sidx_beat beat;
+      int bank;
+      bank = int'(root_bank(roots[0]));
+      while (defined < count + 2) begin
+        single($sformatf("collision root %0d", defined), ROOT_DEF, make_key(roots[defined], 0, 0, 0),
+               (defined < 2) ? 8 : 200);
+        defined++;
+      end
+      quiesce(184);
+      reg_expect(REG_STASH, count, "STASH ahead of the lookups beside it");
+
+      normal_latency = STAGES;
+      for (int distance = 0; distance <= 5; distance++) begin
+        single($sformatf("stored root %0d again beside a stash of %0d", distance, count), ROOT_DEF,
+               make_key(roots[distance], 0, 0, 0), 8);
+        timed_lookup($sformatf("lookup %0d cycles behind a stored root, stash of %0d", distance, count),
+                     series_off_bank(bank), distance);
+      end
+      quiesce(8);
+
+      beat = lone_beat($sformatf("new collision root beside a stash of %0d", count), ROOT_DEF,
+                       make_key(roots[defined], 0, 0, 0), 8);
+      defined++;
+      for (int i = 0; i < ((count < 16) ? 60 : 8); i++) begin
+        timed_lookup($sformatf("lookup %0d beside a walk, stash of %0d", i, count), series_off_bank(bank), (i == 0) ? 0 : 1);
+      end
+      quiesce(8);
+      expect_reason(beat, 0, (count < 16) ? "root inserted" : "stash full");
+    endtask
+
     // twenty roots on the same two slots: two in the table, sixteen in the stash, two refused
     task test_stash();
       sidx_beat beat;
@@ -2269,6 +2312,7 @@ package sidx_tb_pkg;
       bit [47:0] raced[$];
       sidx_key_t key;
       bit [31:0] data;
+      int defined;
 
       setup_grid(16, 1, 1);
       colliding_roots(20, roots);
@@ -2489,6 +2533,39 @@ package sidx_tb_pkg;
       end
       quiesce();
       reg_expect(REG_STASH, 16, "STASH after the lookups beside a full stash");
+
+      // a collision filled one root at a time from a clear, with lookups of other banks beside it
+      reg_write(REG_CONTROL, CLEAR);
+      clear_due = 1'b1;
+      wait_ready("CLEAR ahead of the lookups beside a stash");
+      grid_forget();
+      setup_grid(16, 1, 1);
+      colliding_roots(19, roots);
+      defined = 0;
+      lookups_beside_stash(roots, defined, 11);
+      lookups_beside_stash(roots, defined, 12);
+      lookups_beside_stash(roots, defined, 16);
+      reg_expect(REG_STASH, 16, "STASH after the lookups beside it");
+
+      // every root still placed
+      for (int i = 0; i < 18; i += 4) begin
+        beat = new_beat($sformatf("collision roots again %0d", i));
+        for (int s = 0; s < 4 && i + s < 18; s++) begin
+          message(beat, s, ROOT_DEF, make_key(roots[i + s], 0, 0, 0));
+        end
+        send(beat);
+      end
+      for (int i = 0; i < 18; i++) begin
+        key = make_key(roots[i], 14000 + i, 7000 + i, i[0]);
+        beat = new_beat($sformatf("collision root use %0d", i));
+        message(beat, 0, EXPIRY_DEF, key);
+        message(beat, 1, SERIES_DEF, key);
+        message(beat, 2, LOOKUP, key);
+        send(beat);
+      end
+      quiesce(40);
+      check_counters("after the lookups beside a stash");
+      reg_expect(REG_STASH, 16, "STASH after the collision roots were used");
     endtask
 
     // faults at the positions the table formats give
@@ -3889,6 +3966,61 @@ package sidx_tb_pkg;
       check_counters("after the candidate sweep", corrections);
     endtask
 
+    // series definitions until target IDs are in use, free of bank conflicts
+    task fill_series(int target);
+      sidx_beat beat;
+      sidx_key_t key;
+      int remaining;
+      int banks[4];
+      int slots[4];
+      int uid;
+      int macro;
+      int tries;
+      remaining = target - model.series_inserted;
+      while (remaining > 0 && !finished) begin
+        history_clear();
+        for (int b = 0; b < (remaining + 3) / 4; b++) begin
+          int first;
+          beat = new_beat($sformatf("fill %0d", b));
+          for (int i = 0; i < 4; i++) begin
+            banks[i] = i;
+            slots[i] = i;
+          end
+          shuffle4(banks);
+          shuffle4(slots);
+          first = history_open(BEAT_CYCLES);
+          for (int s = 0; s < 4; s++) begin
+            if (4 * b + s >= remaining) begin
+              continue;
+            end
+            uid = s + 4 * ((banks[s] - s + 8) % 4);
+            macro = (uid >> 2) % 4;
+            tries = 0;
+            do begin
+              key = grid_key(uid, random.below(4), random.below(1 << 27), random.below(2));
+              tries++;
+            end while (!history_allows(s, int'(strike_bank(key)), macro, 1'b1, first + slots[s] / LANES) && tries < 100);
+            message(beat, slots[s], SERIES_DEF, key);
+            history_mark(s, int'(strike_bank(key)), -1, first + slots[s] / LANES);
+          end
+          send(beat);
+        end
+        quiesce();
+        remaining = target - model.series_inserted;
+      end
+    endtask
+
+    // lone beats of four and of two lookups on distinct root banks and slices, 17 and 16 edges
+    task lookups_beside_full_ids(string what);
+      sidx_beat beat;
+      for (int i = 0; i < 8; i++) begin
+        beat = lookup_beat($sformatf("lookup beat %0d %s", i, what), 0, 1'b1, (i % 2 == 0) ? 4 : LANES);
+        beat.gap = 20;
+        send(beat);
+      end
+      quiesce(8);
+    endtask
+
     task test_full();
       sidx_beat beat;
       sidx_beat row_full;
@@ -3902,12 +4034,7 @@ package sidx_tb_pkg;
       bit [31:0] next;
       bit [31:0] returned;
       int expiries[int];
-      int uid;
-      int remaining;
       int banks[4];
-      int slots[4];
-      int macro;
-      int tries;
       int first_id;
       int corrections;
 
@@ -4029,41 +4156,15 @@ package sidx_tb_pkg;
       reg_expect(REG_SERIES_RETURNED, 0, "SERIES_RETURNED after the returned IDs were used");
       check_series("after reuse");
 
-      // every series ID taken
-      remaining = SERIES_IDS - model.series_inserted;
-      while (remaining > 0 && !finished) begin
-        history_clear();
-        for (int b = 0; b < (remaining + 3) / 4; b++) begin
-          int first;
-          beat = new_beat($sformatf("fill %0d", b));
-          for (int i = 0; i < 4; i++) begin
-            banks[i] = i;
-            slots[i] = i;
-          end
-          shuffle4(banks);
-          shuffle4(slots);
-          first = history_open(BEAT_CYCLES);
-          for (int s = 0; s < 4; s++) begin
-            if (4 * b + s >= remaining) begin
-              continue;
-            end
-            uid = s + 4 * ((banks[s] - s + 8) % 4);
-            macro = (uid >> 2) % 4;
-            tries = 0;
-            do begin
-              key = grid_key(uid, random.below(4), random.below(1 << 27), random.below(2));
-              tries++;
-            end while (!history_allows(s, int'(strike_bank(key)), macro, 1'b1, first + slots[s] / LANES) && tries < 100);
-            message(beat, slots[s], SERIES_DEF, key);
-            history_mark(s, int'(strike_bank(key)), -1, first + slots[s] / LANES);
-          end
-          send(beat);
-        end
-        quiesce();
-        remaining = SERIES_IDS - model.series_inserted;
-      end
+      // every series ID taken but one, then every one, with lookups beside each
+      fill_series(SERIES_IDS - 1);
+      reg_expect(REG_SERIES_NEXT, SERIES_IDS - 1, "SERIES_NEXT with one ID left");
+      reg_expect(REG_SERIES_RETURNED, 0, "SERIES_RETURNED with one ID left");
+      lookups_beside_full_ids("with one series ID left");
+      fill_series(SERIES_IDS);
       reg_expect(REG_SERIES_NEXT, SERIES_IDS, "SERIES_NEXT with every ID taken");
       reg_expect(REG_SERIES_RETURNED, 0, "SERIES_RETURNED with every ID taken");
+      lookups_beside_full_ids("with every series ID taken");
       key = grid_series[1];
       key.strike = 27'(120_000_000);
       beat = lone_beat("series 16385", SERIES_DEF, key, 10);
