@@ -10,7 +10,13 @@ module sidx_xreset_tb;
   localparam real PERIOD_NS = 0.6779;
   localparam real REG_PERIOD_NS = 4.0;
   localparam real REG_PHASE_NS = 1.37;
+  // the top delays its core reset 21 cycles behind the synchronizer, and a partition alone resets at its own third edge
+`ifdef SIDX_TOP
+  localparam int EFFECT_EDGES = 24;
+`else
   localparam int EFFECT_EDGES = 3;
+`endif
+  localparam int REG_EFFECT_EDGES = 3;
   localparam int HELD_EDGES = 64;
   localparam int AFTER_EDGES = 1200;
 
@@ -145,7 +151,7 @@ module sidx_xreset_tb;
   end
 
   always @(negedge reg_clk) begin
-    if (reg_edges >= EFFECT_EDGES) begin
+    if (reg_edges >= REG_EFFECT_EDGES) begin
       `SIDX_CONTROL(reg_ack)
       `SIDX_DATA_UNDEFINED(reg_rdata, reg_ack)
     end
