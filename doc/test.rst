@@ -450,10 +450,11 @@ Four-state reset
 
 ``make xreset-LEVEL`` runs tb/xreset/sidx_xreset_tb.sv with every register
 unknown at time 0 and the clocks running (``clk`` at 677.9 ps, and at the top
-``reg_clk`` at 4 ns). Both resets are held low for 67 core edges with the
-inputs idle and ``scan_en`` low, then released, and the run goes on for 1,200
-edges. From the third edge on, the bench samples every output at each
-falling edge. The handshakes, valids, credits, BIST status and counter events
+``reg_clk`` at 4 ns). Both resets are held low from the start with the
+inputs idle and ``scan_en`` low, for 64 core edges after the reset has taken
+effect, then released, and the run goes on for 1,200 edges. From the edge at
+which the reset takes effect (the 24th at the top, the third in a partition
+alone), the bench samples every output at each falling edge. The handshakes, valids, credits, BIST status and counter events
 must never be unknown, and a data output may be unknown only while its valid
 is low (a scan output while ``scan_en`` is low). The level's ready
 (``beat_ready``, or ``bist_ready`` of the slice) must rise after the release.
