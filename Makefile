@@ -7,12 +7,12 @@ include flow/flow.mk
 
 SIGNOFF_OUT := build/signoff-ci
 
-# the stage that continuous integration takes each level to: place, cts or route. The top is
-# then laid out on the abstracts of the placed partitions
-test: export ABSTRACT_STAGE = 3_place
-STAGE_sidx_slice := place
-STAGE_sidx_composer := place
-STAGE_sidx_top := place
+# continuous integration takes every level through detailed routing and the ECO stage to its
+# final layout, on which the flow checks and equivalence run. The top is laid out on the
+# abstracts of the final partitions, as in the sign-off build
+STAGE_sidx_slice := final
+STAGE_sidx_composer := final
+STAGE_sidx_top := final
 
 # the bench passes, so coverage and mutants run with it
 BENCH_CHECKS := lock,design,bench,coverage,mutants

@@ -10,7 +10,7 @@ RTL_sidx_composer := $(filter-out rtl/sidx_slice% rtl/sidx_top%,$(RTL)) $(wildca
 RTL_sidx_top := $(filter-out rtl/sidx_slice_% rtl/sidx_composer_%,$(RTL)) $(wildcard rtl/*_pkg.sv)
 STAGE_SCRIPTS := flow/common.tcl
 MODES := func bist shift
-STAGE_FILES := place:3_place cts:4_cts route:5_route
+STAGE_FILES := place:3_place cts:4_cts route:5_route final:6_final
 stage_file = $(patsubst $(1):%,%,$(filter $(1):%,$(STAGE_FILES)))
 TIMED = /usr/bin/time -f 'elapsed %e s, peak %M kB'
 

@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 puts $summary "supply pins without a net [llength $open_supply] [lrange $open_supply 0 9]"
 
 # signal nets without wires
-if {$stage eq "5_route"} {
+if {$stage in {5_route 6_final}} {
     set unrouted {}
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {

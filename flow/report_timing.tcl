@@ -20,7 +20,7 @@ if {$clocked} {
     set_propagated_clock [all_clocks]
 }
 set_layer_values
-if {$stage eq "5_route"} {
+if {$stage in {5_route 6_final}} {
     # extracted wires reach timing through a parasitics file
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $build/${stage}_$mode.spef

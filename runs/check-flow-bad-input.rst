@@ -75,3 +75,27 @@ Unchecked
 No level is routed yet, so the checks of unrouted nets and router DRC
 violations, which read the routed database and the router's report, have not
 run on a real or a damaged route. The damaged copies are not kept.
+
+Final stage
+-----------
+
+Continuous integration judges each level on its final layout (``6_final``),
+where the check also reads the unrouted nets and the router's DRC report of
+the ECO stage, falling back to the route stage's report where the ECO did not
+route. The reports of the slice's final layout of 4d19172 were copied outside
+the build folder and the check was run on the copy with a list of open items
+that held only the final stage's setup row (the layout tool reads -2.4 ps at
+the slice's ``rsp_id`` outputs there).
+
+1. Unchanged, the copy passed every check but setup, which was pending.
+2. A short was written into ``6_eco_drc.rpt`` and one net was reported
+   unrouted in ``6_final_checks.txt``::
+
+       FAIL unrouted: 1 signal nets without wires u_fifo.planted_net
+       FAIL drc: 1 router DRC violations in 6_eco_drc.rpt
+       sidx_slice final: 2 check(s) failed
+
+3. With both DRC reports deleted, the missing route-stage report failed the
+   check::
+
+       FAIL reports: missing: .../sidx_slice/5_route_drc.rpt

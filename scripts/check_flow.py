@@ -7,7 +7,7 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = {"place": "3_place", "cts": "4_cts", "route": "5_route"}
+STAGES = {"place": "3_place", "cts": "4_cts", "route": "5_route", "final": "6_final"}
 MODES = ["func", "bist", "shift"]
 UNMATCHED = re.compile(r"\[WARNING (STA-\d+)\] (.*(?:not found|does nothing|is dropped|matches nothing).*)")
 SLACK = re.compile(r"^worst slack (max|min) (\S+)")
@@ -135,17 +135,21 @@ def main():
     findings["supply"] = (
         bool(supply) and supply.group(1) == "0",
         f"{supply.group(1)} supply pins without a net {supply.group(2).strip()}".strip() if supply else "no result")
-    if args.stage == "route":
+    if args.stage in ("route", "final"):
         routed = re.match(r"unrouted nets (\d+)(.*)", summary.get("unrouted", ""))
         findings["unrouted"] = (
             bool(routed) and routed.group(1) == "0",
             f"{routed.group(1)} signal nets without wires {routed.group(2).strip()}".strip() if routed else "no result")
-        report = read_text(folder / f"{prefix}_drc.rpt", missing)
+        # the final layout's wires are those of the ECO's last routing where it routed, else the route stage's
+        drc = folder / "6_eco_drc.rpt"
+        if args.stage == "route" or not drc.is_file():
+            drc = folder / "5_route_drc.rpt"
+        report = read_text(drc, missing)
         count = violations(report)
         if report.strip() and not count:
-            findings["drc"] = (False, f"{prefix}_drc.rpt holds no violation in a known form, so it was not read")
+            findings["drc"] = (False, f"{drc.name} holds no violation in a known form, so it was not read")
         else:
-            findings["drc"] = (count == 0, f"{count} router DRC violations")
+            findings["drc"] = (count == 0, f"{count} router DRC violations in {drc.name}")
 
     # a missing report fails the check
     if missing:
