@@ -2269,11 +2269,21 @@ package sidx_tb_pkg;
       return key;
     endfunction
 
+    function sidx_key_t series_on_bank(int bank);
+      sidx_key_t key;
+      do begin
+        key = grid_series[random.below(grid_series.size())];
+      end while (int'(root_bank(key.root)) != bank);
+      return key;
+    endfunction
+
     // Roots of one collision, one at a time and 200 cycles apart, until the stash holds count. Then a stored
     // root defined again with a lookup of another bank 0 to 5 cycles behind, and a new root of the collision
-    // with a lookup of another bank every other cycle while it walks. Every lookup takes 16 edges.
+    // with a lookup of another bank every other cycle while it walks. Every lookup takes 16 edges, and none
+    // counts in CONFLICTS.
     task lookups_beside_stash(input bit [47:0] roots[$], inout int defined, input int count);
       sidx_beat beat;
+      bit [31:0] conflicts;
       int bank;
       bank = int'(root_bank(roots[0]));
       while (defined < count + 2) begin
@@ -2283,6 +2293,7 @@ package sidx_tb_pkg;
       end
       quiesce(184);
       reg_expect(REG_STASH, count, "STASH ahead of the lookups beside it");
+      reg_read(REG_CONFLICTS, conflicts);
 
       normal_latency = STAGES;
       for (int distance = 0; distance <= 5; distance++) begin
@@ -2301,6 +2312,48 @@ package sidx_tb_pkg;
       end
       quiesce(8);
       expect_reason(beat, 0, (count < 16) ? "root inserted" : "stash full");
+      expect_conflicts(conflicts, $sformatf("lookups of other banks beside a stash of %0d", count));
+    endtask
+
+    // A new root of the collision walks above the hold level while its own root bank is looked up every other
+    // cycle. The lookups wait for the steps that the engine is given, and those waits count in CONFLICTS.
+    task lookups_on_walking_bank(input bit [47:0] roots[$], inout int defined);
+      sidx_beat beat;
+      sidx_beat lookups[$];
+      bit [31:0] conflicts;
+      bit [31:0] now;
+      int bank;
+      int latency;
+      int shortest;
+      int longest;
+      bank = int'(root_bank(roots[0]));
+      reg_expect(REG_STASH, defined - 2, "STASH ahead of the lookups on the walking bank");
+      reg_read(REG_CONFLICTS, conflicts);
+
+      // first lookup clear of the root's own bank hold and write
+      beat = lone_beat($sformatf("new collision root beside a stash of %0d", defined - 2), ROOT_DEF,
+                       make_key(roots[defined], 0, 0, 0), 8);
+      defined++;
+      for (int i = 0; i < 60; i++) begin
+        lookups.push_back(lone_beat($sformatf("lookup %0d of the walking bank", i), LOOKUP, series_on_bank(bank),
+                                    (i == 0) ? 8 : 1));
+      end
+      quiesce(8);
+      expect_reason(beat, 0, "root inserted");
+
+      shortest = 1 << 30;
+      longest = 0;
+      foreach (lookups[i]) begin
+        latency = int'(lookups[i].result_cycle - lookups[i].accept_cycle);
+        shortest = (latency < shortest) ? latency : shortest;
+        longest = (latency > longest) ? latency : longest;
+      end
+      reg_read(REG_CONFLICTS, now);
+      note($sformatf("lookups on the walking bank: %0d to %0d edges, CONFLICTS %0d to %0d", shortest, longest,
+                     conflicts, now));
+      if (now == conflicts) begin
+        fail("CONFLICTS did not move over lookups of the root bank given to the relocation engine");
+      end
     endtask
 
     // twenty roots on the same two slots: two in the table, sixteen in the stash, two refused
@@ -2544,6 +2597,7 @@ package sidx_tb_pkg;
       defined = 0;
       lookups_beside_stash(roots, defined, 11);
       lookups_beside_stash(roots, defined, 12);
+      lookups_on_walking_bank(roots, defined);
       lookups_beside_stash(roots, defined, 16);
       reg_expect(REG_STASH, 16, "STASH after the lookups beside it");
 
