@@ -74,6 +74,9 @@ var
   root_write: write_t;
   bypass: array [0..ROOT_BYPASS-1] of bypass_t;
 
+  -- a step waits for the bank, registered as in the issue stage
+  step_waiting: boolean;
+
 -- way 0 hashes every root to row 0, way 1 splits odd and even roots
 
 function row_of(root: root_t; way: way_t): row_t;
@@ -145,7 +148,8 @@ begin
   return count;
 end;
 
--- a definition in flight may still need a stash entry, so it holds issue like a walk does
+-- a definition in flight may still need a stash entry, so the hold keeps back definitions
+-- as long as a walk can still empty the stash or a definition can still start one
 function held(): boolean;
 begin
   return stash_count() + definitions_in_flight() >= HOLD_LEVEL
@@ -351,7 +355,8 @@ begin
   end;
   issued := false;
   idle(issue_reg);
-  if candidate.kind != IDLE & !reserved & !hold then
+  -- under the hold root definitions wait, and the engine's bank is kept for a waiting step
+  if candidate.kind != IDLE & !reserved & !(hold & (candidate.kind = ROOT_DEF | step_waiting)) then
     issue_reg := candidate;
     issued := true;
   end;
@@ -382,6 +387,8 @@ begin
       end;
     end;
   end;
+  step_waiting := !stepped
+                  & exists i: stash_index_t do stash[i].valid & stash[i].walking & !stash[i].stepping end;
 end;
 
 -- the table as the write in its register will leave it, and the stash
@@ -434,6 +441,7 @@ begin
   idle(compare_reg);
   undefine root_write;
   root_write.valid := false;
+  step_waiting := false;
   for i := 0 to ROOT_BYPASS-1 do
     undefine bypass[i];
     bypass[i].valid := false;
@@ -492,8 +500,14 @@ cover "walk step finds its slot changed by the bypass"
     != merge(correct_reg.way, row_of(stash[correct_reg.entry].root, correct_reg.way),
              correct_reg.read[correct_reg.way]);
 
-cover "issue held for the engine"
-  held() & fifo_count > 0;
+cover "definition held for the stash"
+  held() & fifo_count > 0 & fifo[0].kind = ROOT_DEF;
+
+cover "lookup kept off the engine's bank"
+  held() & step_waiting & fifo_count > 0 & fifo[0].kind = LOOKUP;
+
+cover "lookup issued under the hold"
+  held() & issue_reg.kind = LOOKUP;
 
 cover "walk given up"
   exists i: stash_index_t do stash[i].valid & !stash[i].walking end;
