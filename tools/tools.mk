@@ -2,8 +2,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 SYNTHESIZE = gatesyn tools/synth.tcl
 LAY_OUT = env LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -exit -no_init -threads 4
-LAY_OUT_ECO = env LAYOUT_HOOKS=tools/layout_hooks.tcl ECO_HOOKS=tools/eco_hooks.tcl laypnr -exit -no_init -threads 4
+LAY_OUT_ECO = env LAYOUT_HOOKS=tools/layout_hooks.tcl ECO_HOOKS=$(ECO_HOOKS_FILE) laypnr -exit -no_init -threads 4
 ECO_HOOKS_FILE := tools/eco_hooks.tcl
+# the composer's ECO also counts its late input budgets as sign-off does
+build/sidx_composer/6_final.odb: ECO_HOOKS_FILE := tools/eco_hooks_composer.tcl
+ECO_HOOKS_INPUTS = $(sort tools/eco_hooks.tcl $(ECO_HOOKS_FILE))
 TIME_FLAT = env TIMING_HOOKS=tools/timing_hooks.tcl laypnr -exit -no_init -threads 4
 TIMING_HOOKS_FILE := tools/timing_hooks.tcl
 VIEW = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads 4
