@@ -112,8 +112,8 @@ set_false_path -hold -from [get_cells {u_regs.read_data*}] -to [get_clocks reg_c
 # the reset notice level is caught by the first flop of a two-flop synchronizer. The register
 # port must hold it three reg_clk periods after it rises, within the 21 cycles before the core
 # reset acts, so its wire is bounded to a core cycle
-set_max_delay 677.9 -ignore_clock_latency -from [get_cells reset_notice] -to [get_pins {u_reg_port.u_notice_sync.stage1*/D}]
-set_false_path -hold -from [get_cells reset_notice] -to [get_pins {u_reg_port.u_notice_sync.stage1*/D}]
+set_max_delay 677.9 -ignore_clock_latency -from [get_cells {reset_notice*}] -to [get_pins {u_reg_port.u_notice_sync.stage1*/D}]
+set_false_path -hold -from [get_cells {reset_notice*}] -to [get_pins {u_reg_port.u_notice_sync.stage1*/D}]
 
 # resets
 # rst_n is asynchronous at the pin and feeds only the core reset's synchronizer, so its wire is
