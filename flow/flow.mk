@@ -54,7 +54,7 @@ build/%/cts.stamp: build/%/3_place.odb FORCE
 	    $(call partition_views,$*) "$(LAYOUT_VERSION)"
 
 build/%/eco.stamp: build/%/5_route.odb FORCE
-	@python3 scripts/stamp.py $@ build/$*/5_route.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/scenes.tcl flow/eco.tcl tools/layout_hooks.tcl $(ECO_HOOKS_FILE) \
+	@python3 scripts/stamp.py $@ build/$*/5_route.def constraints/$*.sdc $(STAGE_SCRIPTS) flow/scenes.tcl flow/eco.tcl tools/layout_hooks.tcl $(ECO_HOOKS_INPUTS) \
 	    $(call partition_views,$*) "$(LAYOUT_VERSION)"
 
 build/%/route.stamp: build/%/4_cts.odb FORCE

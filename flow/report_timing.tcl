@@ -42,8 +42,8 @@ report_worst_slack -min
 set setup_report $build/${stage}_setup_$mode.txt
 check_setup -verbose > $setup_report
 
-# check_setup also lists endpoints that only a set_max_delay from an unclocked port times,
-# so those with a slack are written apart for the flow check
+# check_setup also lists endpoints that only a set_max_delay from an unclocked port times, and
+# inputs that drive nothing, so those are written apart for the flow check
 set gaps [open $setup_report]
 set listed [split [read $gaps] "\n"]
 close $gaps
@@ -60,6 +60,12 @@ foreach line $listed {
             set endpoint [get_ports -quiet $escaped]
         }
         if {![llength $endpoint]} {
+            continue
+        }
+        # an input that the level does not read drives no pin, so it is no endpoint
+        set port [[ord::get_db_block] findBTerm $name]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ([$port getNet] eq "NULL" || ![llength [[$port getNet] getITerms]])} {
+            puts $bounded "$name unloaded"
             continue
         }
         set slack [get_property $endpoint slack_max]
