@@ -1,12 +1,11 @@
 source tools/eco_hooks.tcl
 
 # sign-off counts an input's late budget from the late clock arrival at the reference register,
-# where the layout tool counts it from an earlier one: on the composer's routed layout of fee4acc
-# sign-off read beat_hold into ready at -0.1 ps where the ECO had left +0.7 ps. In the composer's
-# ECO the late input budgets count from the late arrival at the reference register as numbers,
-# so that the repair ranks the inputs as sign-off does; the early budgets stay as given
-proc input_budgets_as_sign_off {rules} {
-    extract_parasitics -for_timing -ext_model_file $rules
+# where the layout tool counts it from the mean: on the composer's routed layout of fee4acc
+# sign-off read beat_hold into ready at -0.1 ps where the tool read +2.6 ps after the ECO. The
+# composer's ECO repairs against late input budgets 10 ps tighter than the constraints', from the
+# same reference register, and the early budgets stay as given
+proc input_budgets_tightened {margin} {
     set budgets {
         340 {beat_valid beat_data* beat_msg_*}
         428 {beat_hold beat_retire key_credit* alloc_root_valid* alloc_root_id* alloc_root_last}
@@ -14,13 +13,11 @@ proc input_budgets_as_sign_off {rules} {
     }
     foreach mode {func bist free} {
         set_mode $mode
-        set reference [lindex [at_mean_arrival clk] end]
-        set late [get_property $reference arrival_max_rise]
-        puts "eco: $mode late input budgets count from [get_full_name $reference] at $late"
+        set outside [at_mean_arrival clk]
         foreach {budget names} $budgets {
             set inputs [get_ports $names]
             unset_input_delay -max -clock [get_clocks clk] $inputs
-            set_input_delay -clock clk -max -add_delay [expr {$budget + $late}] $inputs
+            set_input_delay {*}$outside -max -add_delay [expr {$budget + $margin}] $inputs
         }
     }
     set_mode func
@@ -29,6 +26,6 @@ proc input_budgets_as_sign_off {rules} {
 
 rename repair_eco repair_eco_common
 proc repair_eco {rules report} {
-    input_budgets_as_sign_off $rules
+    input_budgets_tightened 10
     repair_eco_common $rules $report
 }
