@@ -15,7 +15,7 @@ sidx_composer,setup_slack_ns,0.008093
 sidx_composer,synth_cells,47111
 sidx_composer,timed_endpoints,79027
 sidx_composer,wire_length_um,544272
-sidx_slice,bench_cycles,4873
+sidx_slice,bench_cycles,4915
 sidx_slice,bench_keys_per_lane_cycle,1.0003
 sidx_slice,bench_latency_cycles,17
 sidx_slice,cell_area_um2,10481.3
@@ -26,7 +26,7 @@ sidx_slice,exceptions,8
 sidx_slice,hold_slack_ns,0.008141
 sidx_slice,max_delays_ns,0.22
 sidx_slice,period_ns,0.6779
-sidx_slice,power_mw,52.9731
+sidx_slice,power_mw,52.8818
 sidx_slice,setup_slack_ns,0.009565
 sidx_slice,synth_cells,56795
 sidx_slice,timed_endpoints,79320
