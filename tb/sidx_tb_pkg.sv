@@ -2356,6 +2356,108 @@ package sidx_tb_pkg;
       end
     endtask
 
+    // Roots of a walk that ends at its second step. The walker finds the resident in way 0 and the second root in
+    // way 1, and the resident moves on into its empty way 1 slot.
+    function void freeing_walk_roots(input int bank, inout bit [47:0] residents[$], inout bit [47:0] blockers[$],
+                                     inout bit [47:0] seconds[$], inout bit [47:0] walkers[$]);
+      int row_a;
+      int row_b;
+      int row_c;
+      row_a = free_row(bank, 0);
+      row_b = free_row(bank, 1);
+      row_c = free_row(bank, 0);
+      residents.push_back(root_at(bank, row_a, free_row(bank, 1)));
+      blockers.push_back(root_at(bank, row_c, free_row(bank, 1)));
+      seconds.push_back(root_at(bank, row_c, row_b));
+      walkers.push_back(root_at(bank, row_a, row_b));
+    endfunction
+
+    // a lone root definition that must take the normal latency
+    function void timed_root(string label, bit [47:0] root, int gap);
+      sidx_beat beat;
+      beat = lone_beat(label, ROOT_DEF, make_key(root, 0, 0, 0), gap, 1'b1);
+      beat.timed = 1'b1;
+    endfunction
+
+    // Sixteen walks that free their stash entries, one at a time, then new roots alone, in pairs on two banks one
+    // to four cycles apart and four in one beat. The stash is empty again, so none of them may wait at the issue.
+    task roots_after_freeing_walks(inout bit [47:0] placed[$]);
+      sidx_beat beat;
+      sidx_beat walks[$];
+      bit [47:0] residents[$];
+      bit [47:0] blockers[$];
+      bit [47:0] seconds[$];
+      bit [47:0] walkers[$];
+      bit [47:0] fresh[$];
+      int both_taken;
+
+      for (int i = 0; i < 16; i++) begin
+        freeing_walk_roots(i % 4, residents, blockers, seconds, walkers);
+      end
+      for (int i = 0; i < 16; i++) begin
+        fresh.push_back(roomy_root(i % 4));
+      end
+
+      // residents and blockers in way 0, then the second roots in way 1
+      foreach (residents[i]) begin
+        single($sformatf("freeing walk resident %0d", i), ROOT_DEF, make_key(residents[i], 0, 0, 0));
+        single($sformatf("freeing walk blocker %0d", i), ROOT_DEF, make_key(blockers[i], 0, 0, 0));
+      end
+      quiesce(4);
+      foreach (seconds[i]) begin
+        single($sformatf("freeing walk second %0d", i), ROOT_DEF, make_key(seconds[i], 0, 0, 0));
+      end
+      quiesce(4);
+
+      // walkers one at a time
+      both_taken = model.both_taken;
+      foreach (walkers[i]) begin
+        walks.push_back(lone_beat($sformatf("freeing walk %0d", i), ROOT_DEF, make_key(walkers[i], 0, 0, 0), 24));
+      end
+      quiesce(24);
+      foreach (walks[i]) begin
+        expect_reason(walks[i], 0, "root inserted");
+      end
+      if (model.both_taken - both_taken != 16 || model.stash.size() != 0) begin
+        fail($sformatf("%0d of the freeing walks found both slots taken, %0d roots stay in the stash",
+                       model.both_taken - both_taken, model.stash.size()));
+      end
+      foreach (residents[i]) begin
+        if (model.slot_root[i % 4][1][root_row(residents[i], 1)] != residents[i]) begin
+          fail($sformatf("freeing walk %0d did not end in the resident's way 1 slot", i));
+        end
+      end
+      reg_expect(REG_STASH, 0, "STASH after the freeing walks");
+
+      // new roots alone, in pairs and in one beat
+      normal_latency = STAGES;
+      for (int i = 0; i < 4; i++) begin
+        timed_root($sformatf("root alone after the freeing walks %0d", i), fresh[i], 8);
+      end
+      for (int distance = 1; distance <= 4; distance++) begin
+        timed_root($sformatf("first root of a pair %0d apart after the freeing walks", distance),
+                   fresh[2 * distance + 2], 8);
+        timed_root($sformatf("second root of a pair %0d apart after the freeing walks", distance),
+                   fresh[2 * distance + 3], distance - 1);
+      end
+      beat = new_beat("four roots in one beat after the freeing walks", 8, 1'b1);
+      for (int s = 0; s < 4; s++) begin
+        message(beat, s, ROOT_DEF, make_key(fresh[12 + s], 0, 0, 0));
+      end
+      send(beat);
+      quiesce(8);
+
+      foreach (residents[i]) begin
+        placed.push_back(residents[i]);
+        placed.push_back(blockers[i]);
+        placed.push_back(seconds[i]);
+        placed.push_back(walkers[i]);
+      end
+      foreach (fresh[i]) begin
+        placed.push_back(fresh[i]);
+      end
+    endtask
+
     // twenty roots on the same two slots: two in the table, sixteen in the stash, two refused
     task test_stash();
       sidx_beat beat;
@@ -2380,6 +2482,9 @@ package sidx_tb_pkg;
         send(beat);
       end
       quiesce(8);
+
+      // walks that free their stash entries, then new roots
+      roots_after_freeing_walks(raced);
 
       // relocation against a definition in flight, and halfway, when the walks have freed their stash entries,
       // nothing holds the issue stage
