@@ -8,7 +8,10 @@ set root_height 42.0
 set site_width 0.054
 set row_height 0.27
 set m5_pitch 5.4
-set m5_offset 0.3
+# the first M5 strap stands just past the macro column's halo, as in the slice, so that the rails of
+# the rows beside the macros reach it within a site or two: with the old offset of 0.3 um the rows
+# began 4.6 um short of a strap, and an SRAM clock buffer there dropped VDD by 1.07%
+set m5_offset [expr {fmod($root_width + $halo_x + 0.25, $m5_pitch)}]
 set sram_halo_below $halo_y
 set core_width [expr {ceil(52.06 / $site_width) * $site_width}]
 set core_height [expr {ceil(361.26 / $row_height) * $row_height}]
