@@ -60,3 +60,7 @@ sidx_top,route + ECO (on the slice views of 512e3f9; sign-off --only: setup -4.7
 sidx_top,route + ECO (scratch: late beat input budgets as numbers from the SS arrival; -191 at FF in the layout tool),-190.2,,10.7,0,0,,scratch on 512e3f9
 sidx_top,route + ECO (BUFx12f beat port buffers on the slice views of 512e3f9; sign-off --only: setup +1.6 hold +5.8),0.3,0,12.5,0,0,,7343688 with the slice of 512e3f9
 sidx_top,route + ECO (BUFx12f beat port buffers on the slice of 2c10c79; sign-off --only: setup +6.7 hold +4.9),0.04,0,10.6,0,0,,7343688
+sidx_slice,final (flow check; layout identical to 2c10c79's; sign-off setup +9.6 hold +8.1),-2.4,,8.8,0,0,10481,fee4acc
+sidx_composer,final (issue hold mend; sign-off setup -0.1 at beat_hold into ready),-1.4,,7.6,0,0,,1350f53
+sidx_composer,final (first M5 strap past the macro halo; sign-off setup +3.0 hold +8.8 IR 0.51%),-9.2,,7.0,0,0,,c95c3f4
+sidx_top,final (reset notice and crossbar mend; on the composer of c95c3f4),4.8,0,9.7,0,0,,c95c3f4
