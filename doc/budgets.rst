@@ -296,35 +296,34 @@ Checks of the budgets
 Each side of a budget is checked on its own, and only flat timing checks the
 two sides together.
 
-.. list-table:: Where the budgets are checked, layouts of 7343688
+.. list-table:: Where the budgets are checked, layouts of c95c3f4
    :header-rows: 1
 
    * - Check
      - Result
      - Run
    * - the composer's ports against its limits
-     - met (setup +8.1 ps and hold +10.6 ps over the whole composer)
-     - ``signoff run signoff/sidx_composer.toml -j 6 --record`` on a97eb8c, the layout of c87571f that 7343688 keeps (runs/signoff/sidx_composer-whole.txt)
+     - met (setup +3.0 ps and hold +8.8 ps over the whole composer)
+     - ``signoff run signoff/sidx_composer.toml -j 6 --record`` on 0a0a0a9, the composer's layout of c95c3f4 (runs/signoff/sidx_composer-whole.txt)
    * - the slice's ports against its limits
      - met (setup +9.6 ps and hold +8.1 ps over the whole slice). The outputs had missed by 0.8 ps on the content of 29f6455, where the output registers stood up to 179 um from their pins (runs/slice-output-registers.rst)
-     - ``signoff run signoff/sidx_slice.toml -j 8 --record`` on the content of 17f2b5c, the layout of 2c10c79 (runs/signoff/sidx_slice-whole.txt)
+     - ``signoff run signoff/sidx_slice.toml -j 6 --record`` on fee4acc, the slice's layout built from its unchanged RTL (runs/signoff/sidx_slice-whole.txt)
    * - the top's side, on the partitions' views
-     - met in func, bist and shift: setup +6.7 ps and hold +4.9 ps at SS; the slices' clock pins meet their minimum period. The beat inputs into the composer's pins had missed by 4.7 ps behind BUFx4 port buffers (runs/top-beat-buffers.rst)
-     - ``signoff run signoff/sidx_top.toml -j 8 --record`` on 85c1ee0, the layouts of 7343688 (SIGNOFF PASS, runs/signoff/sidx_top-whole.txt), and ``make handoff`` on 7343688 (readback log)
+     - not met: setup -4.0 ps at SS in func and bist, at 3 endpoints from slice 3's ``rsp_id[9]`` into the reorder buffer (listed in signoff/pending), and hold +7.3 ps. The beat inputs into the composer's pins had missed by 4.7 ps behind BUFx4 port buffers (runs/top-beat-buffers.rst)
+     - ``signoff run signoff/sidx_top.toml -j 8 --record`` on 2f24c04, the layouts of c95c3f4 (runs/signoff/sidx_top-whole.txt), and ``make handoff`` on the same layouts (readback log)
    * - flat timing across the levels
-     - met in func, bist and shift: setup +7.2 ps (the beat inputs into the composer) and hold +18.1 ps at SS, setup +179.3 ps and hold +7.8 ps at FF
-     - ``make flat-timing clock-report`` on a623713, the layouts of 7343688 (runs/flat/timing-a623713.txt)
+     - met in func, bist and shift: setup +4.6 ps (``u_composer/coarse_1[44]`` to ``u_composer/u_fifo.head[203]``) and hold +14.0 ps at SS, setup +188.4 ps and hold +9.6 ps at FF
+     - ``make flat-timing clock-report`` on 2f24c04, the layouts of c95c3f4 (runs/flat/timing-c95c3f4.txt)
 
 Flat timing counts the top's port budgets from the register that the top's
 sign-off and the hand-off constraints take, the top register nearest the mean
-arrival at the top's own registers (761.8 ps at SS), the late budgets from its
-late arrival as sign-off counts them (3f0e44a, a623713). Read on the flat
+arrival at the top's own registers (735.5 ps at SS), the late budgets from its
+late arrival as sign-off counts them (0fe5b64, 3f0e44a). Read on the flat
 design, the constraints alone would take the mean over every register and a
-slice register 35 ps earlier; counted so, the beat inputs read hold -7.3 ps at
-SS. Flat timing also times each arc by its table alone, as sign-off does
-(runs/flat-timing.rst). The flat figures at the beat inputs, setup +7.2 ps and
-hold +23.7 ps at SS, stand within 5 ps of the top's own sign-off on the
-composer's view (+7.6 ps and +19.3 ps).
+slice register well ahead of the top's. Counted so on the layouts of 7343688,
+the beat inputs had read hold -7.3 ps at SS. Flat timing also times each arc
+by its table alone, as sign-off does (runs/flat-timing.rst). The beat inputs
+into the composer read setup +5.1 ps at SS.
 
 Before the minimum delay of 10 ps and the composer's beat and BIST control
 budgets (609439f), the top missed setup by 32.5 ps at ``beat_data[404]`` into

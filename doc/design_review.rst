@@ -61,8 +61,8 @@ model or flow run that checks it.
        index specification, section Pipeline). At two lanes a beat of three or
        four messages issues over two cycles and takes 17 edges, the limit.
      - ``workload``, whose latency_cycles is the largest latency of its
-       window. It reads 17 in the whole runs of the composer on a97eb8c (the
-       layout of c87571f) and of the slice on the content of 17f2b5c
+       window. It reads 17 in the whole runs of the composer on 0a0a0a9 and
+       of the slice on fee4acc, on the layouts of c95c3f4
        (runs/signoff/sidx_composer-whole.txt,
        runs/signoff/sidx_slice-whole.txt).
    * - R6
@@ -98,12 +98,13 @@ model or flow run that checks it.
        a bump every 40 um along each M9 strap, taken as three feed points under
        a 16 um pad, with the straps of each net 40 um apart
        (scripts/gen_power_sources.py writes signoff/sidx_top.power.toml).
-     - sign-off power and ir at every level. At two lanes the composer passes
-       its 1.0% share (VDD 0.96%, VSS 0.82%) in its whole run on a97eb8c, and
-       the slice reads VDD 0.79% and VSS 0.76% in its whole run on the
-       content of 17f2b5c (VDD 1.02% on f383a15). The top passes its 2.0% share (VDD 1.55%, VSS 1.36%) in its
-       whole run on 85c1ee0, on the layouts of 7343688
-       (runs/signoff/sidx_top-whole.txt; VDD 1.56% on f383a15).
+     - sign-off power and ir at every level. On the layouts of c95c3f4 the
+       composer passes its 1.0% share (VDD 0.51%, VSS 0.51%) in its whole run
+       on 0a0a0a9, where it had read VDD 1.07% and VSS 1.03% before its first
+       M5 strap was moved beside the macro column (c95c3f4), and the slice
+       reads VDD 0.78% and VSS 0.76% in its whole run on fee4acc. The top
+       reads VDD 1.55% and VSS 1.36% against its 2.0% share in its
+       whole run on 2f24c04 (runs/signoff/sidx_top-whole.txt).
    * - R10
      - With ``LANES`` below 4 a beat could not leave on four lanes in one cycle.
      - minor
@@ -160,21 +161,20 @@ model or flow run that checks it.
      - The top's sign-off configuration names each partition's own whole-run
        report (``build/signoff-run/LEVEL/report.json``), whose power holds that
        partition's SRAM estimates, and counts each slice at the power of the
-       slice's whole run on the same GDS (53.40 mW on f383a15). No check
+       slice's whole run on the same GDS (52.88 mW on fee4acc). No check
        compares the top's power with the 92.0 mW of SRAM estimates, but the
        top's run record gives the SRAM power inside its total.
      - top sign-off power and ir. At four lanes they counted the composer at
        60.75 mW from its report and each slice at 57.44 mW
        (``signoff run --only power,ir`` on 8d65f64,
-       runs/signoff/sidx_top-whole.txt as of 55a20a7). At two lanes the top's
-       whole run on 28cc900 counts the composer at the 46.76 mW of its
-       signed-off run on a97eb8c and each slice at the 53.40 mW of its whole
-       run on f383a15, 260.37 mW of the top's 277.0 mW. The SRAM power inside
-       it is 94.8 mW (5.84 mW in the composer, 22.24 mW in each slice) against
-       the 92.0 mW of estimates (runs/signoff/sidx_top-whole.txt as of
-       28cc900). On the layouts of 7343688 the top's whole run on 85c1ee0
-       counts each slice at the 52.97 mW of its whole run on the same GDS, for
-       276.4 mW in all. Closed.
+       runs/signoff/sidx_top-whole.txt as of 55a20a7). The first two-lane
+       whole run of the top, on 28cc900, found 94.8 mW of SRAM power inside
+       its total (5.84 mW in the composer, 22.24 mW in each slice) against the
+       92.0 mW of estimates (runs/signoff/sidx_top-whole.txt as of 28cc900).
+       On the layouts of c95c3f4 the top's whole run on 2f24c04 counts the
+       composer at the 46.66 mW of its whole run on 0a0a0a9 and each slice at
+       the 52.88 mW of its whole run on fee4acc, for 275.73 mW in all.
+       Closed.
    * - M1
      - Found by model/composer_pipe.m after the S2 fix. Root definitions issued
        while no walk ran filled the stash, a walk then started, and a later root
@@ -193,22 +193,22 @@ model or flow run that checks it.
      - The slice's routed setup was -110.9 ps against -16.8 ps placed, and the stage 14 path ran from the middle band to the pin band.
      - serious
      - At two lanes the request registers stand in a region along the pins (7e2cc37, 5a0f91c), routed -34.5 ps at sign-off, then -24.4 ps with a request minimum of 10 ps (609439f), and -15.6 ps once the SRAM grid reached the row under the expiry macros (f383a15), where the worst path is a strike macro's read register into its way's row-valid flip. The request decode then moved behind the input register (0b5d42f), the ECO counts the output budgets as sign-off does (4ee7c86), and the output registers move 35 um toward their pins in the tree step (2c10c79): the slice's whole run then passes with setup +9.6 ps. No stage is free at two lanes, since a beat of four messages already takes 17 edges. Closed.
-     - the slice's whole run on the content of 17f2b5c (runs/signoff/sidx_slice-whole.txt), runs/slice-request-decode.rst, runs/slice-output-registers.rst
+     - the slice's whole run on fee4acc (runs/signoff/sidx_slice-whole.txt), runs/slice-request-decode.rst, runs/slice-output-registers.rst
    * - C3
      - The top's hold repair on global routes put in 5,662 buffers, and 1,026 of 1,405 failing endpoints carried one.
      - serious
-     - Each partition's clock pin is fed by the insertion of its own routed view (839cd40). Hold is repaired only after the tree, and the two-lane top routes with hold met. Flat timing on f383a15 met hold at SS and FF. On 7343688, with the budgets counted from the top's own reference register as in the top's sign-off and hand-off constraints (a623713), it meets hold by +18.1 ps at SS and +7.8 ps at FF; counted from a slice register, the beat inputs had read -7.3 ps at SS. Closed.
-     - runs/two-lanes.rst, ``make flat-timing`` on f383a15, 7343688 and a623713 (runs/flat/timing-f383a15.txt, runs/flat/timing-7343688.txt, runs/flat/timing-a623713.txt, runs/flat-timing.rst)
+     - Each partition's clock pin is fed by the insertion of its own routed view (839cd40). Hold is repaired only after the tree, and the two-lane top routes with hold met. With the budgets counted from the top's own reference register as in the top's sign-off and hand-off constraints (0fe5b64), flat timing on the layouts of c95c3f4 meets hold by +14.0 ps at SS and +9.6 ps at FF. Counted from a slice register on the layouts of 7343688, the beat inputs had read -7.3 ps at SS. Closed.
+     - runs/two-lanes.rst, ``make flat-timing clock-report`` on 2f24c04 (runs/flat/timing-c95c3f4.txt, runs/flat-timing.rst)
    * - C4
      - The top's IR drop was 3.82% on VDD and 5.74% on VSS against 2.0%, worst over a mirrored slice.
      - serious
-     - M8 at 10 um and each partition's own M7 straps astride its middle (a514e3f). At two lanes the top reads VDD 1.56% and VSS 1.38% on the layouts of f383a15, and VDD 1.55% and VSS 1.36% on those of 7343688, within its 2.0% share.
-     - the top's whole runs on 28cc900 and 85c1ee0 (runs/signoff/sidx_top-whole.txt)
+     - M8 at 10 um and each partition's own M7 straps astride its middle (a514e3f). On the layouts of c95c3f4 the top reads VDD 1.55% and VSS 1.36% against its 2.0% share.
+     - the top's whole run on 2f24c04 (runs/signoff/sidx_top-whole.txt)
    * - C5
      - Flat setup was -111.0 ps in func, -124.7 ps in bist and -94.4 ps in shift on rst_n.
      - serious
-     - rst_n is bounded to 457.9 ps at each partition pin at the top (cd832f3), and the partitions' request and beat budgets were derived again from the routed top (609439f, doc/budgets.rst). On the layouts of f383a15 flat timing missed setup by 64.8 ps in func and bist at the top's result outputs, whose budget it counted from a slice register's early arrival with reconvergence credit. Counted as sign-off counts it, from the late arrival (3f0e44a), setup on the layouts of 7343688 read +3.6 ps in func and -3.9 ps in bist at SS, the latter a register path inside the top where the layout tool's timer added 21 ps for two inputs of one gate switching together, which sign-off does not count. Timed by the tables alone and from the top's reference register (a623713), flat timing closes in every mode: setup +7.2 ps and hold +18.1 ps at SS, +179.3 ps and +7.8 ps at FF. Closed; the joint-switching delay stays a listed weakness.
-     - ``make flat-timing`` on f383a15, 7343688 and a623713 (runs/flat/timing-a623713.txt, runs/flat-timing.rst)
+     - The partitions' reset pins are bounded to 457.9 ps at the top (cd832f3), from the top's partition_rst_n registers that drive them since 4d19172, and the partitions' request and beat budgets were derived again from the routed top (609439f, doc/budgets.rst). On the layouts of f383a15 flat timing missed setup by 64.8 ps in func and bist at the top's result outputs, whose budget it counted from a slice register's early arrival with reconvergence credit. Counted as sign-off counts it, from the late arrival (3f0e44a), setup on the layouts of 7343688 read -3.9 ps in bist at SS at a register path inside the top where the layout tool's timer added 21 ps for two inputs of one gate switching together, which sign-off does not count. Timed by the tables alone and from the top's reference register (0fe5b64), flat timing on the layouts of c95c3f4 closes in every mode: setup +4.6 ps and hold +14.0 ps at SS, +188.4 ps and +9.6 ps at FF. Closed; the joint-switching delay stays a listed weakness.
+     - ``make flat-timing clock-report`` on 2f24c04 (runs/flat/timing-c95c3f4.txt, runs/flat-timing.rst)
    * - C6
      - The slice runs two March sequencers where the requirements ask for one controller per partition.
      - minor

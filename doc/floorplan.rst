@@ -38,10 +38,10 @@ separate the partitions.
 The core of a partition is its die less a margin of 1.08 um (four rows). The
 macro area is that of the macros' LEF outlines. The room for cells is the
 core area less the macro area, and it is the denominator of the utilization
-limit. The whole sign-off runs of the two-lane layouts read the same die and
-core areas: 44,218 and 43,308 um2 for the slice (f383a15), 19,723 and
-18,825 um2 for the composer (a97eb8c, the layout of c87571f that f383a15
-keeps). Their excerpts are runs/signoff/sidx_slice-whole.txt and
+limit. The whole sign-off runs on the layouts of c95c3f4 read the same die and
+core areas: 44,218 and 43,308 um2 for the slice (fee4acc), 19,723 and
+18,825 um2 for the composer (0a0a0a9). Their excerpts are
+runs/signoff/sidx_slice-whole.txt and
 runs/signoff/sidx_composer-whole.txt.
 
 Sizing
@@ -89,18 +89,19 @@ The synthesized figures are those of the trial synthesis at two lanes
 (runs/lane-count.rst), whose cell area includes the macros. The area outside
 the macros is that cell area less the macros' areas in the kit's Liberty views
 (687.971 um2 for ``fakeram_256x64``, 1,375.941 um2 for ``fakeram_256x128`` and
-1,517.411 um2 for ``fakeram7_64x256``). The whole runs synthesized the present
-RTL to 56,785 cells for the slice and 47,111 for the composer, and record no
-area for it. The routed cell area is the sign-off figure ``cell_area_um2`` of
+1,517.411 um2 for ``fakeram7_64x256``). The whole runs on the layouts of
+c95c3f4 synthesized the present RTL to 56,795 cells for the slice and 47,506
+for the composer, and record no area for it. The routed cell area is the
+sign-off figure ``cell_area_um2`` of
 each whole run on the layouts of f383a15 (the composer's on a97eb8c, the
 top's on 28cc900), which counts standard cells without macros, taps, fill and
 decap cells. The top's figure counts only the cells placed at the top level.
 The share and the growth are computed from these figures. The top has no
 share, because its room for cells is the area left between the partitions and
 is not given as one figure. The floorplan check counts taps among the cells,
-so its share of the same layout is somewhat higher. On the routed layouts of
-f383a15 it reads 73.4% for the slice (10,724 of 14,612 um2) and 72.8% for the
-composer (9,620 of 13,207 um2). No placed utilization at two lanes is kept in
+so its share of a layout is somewhat higher. On the routed layouts of c95c3f4
+it reads 73.3% for the slice and 73.2% for the composer (Checks). No placed
+utilization at two lanes is kept in
 a run record.
 
 The composer was sized from these figures. At four lanes it placed at 66.9% of
@@ -317,7 +318,7 @@ Power grid
      - rails on every row
      - rails on every row of the spine, channels and strips
    * - M5
-     - 0.12 um every 5.4 um in the composer; in the slice every 5.255 um (an eighth of the macro pitch), offset to start beside each strike macro's right edge (a53913f); and 0.12 um every 5.4 um across every SRAM down to its M4 rails
+     - 0.12 um every 5.4 um in the composer, offset to start just past the macro column's halo (c95c3f4); in the slice every 5.255 um (an eighth of the macro pitch), offset to start beside each strike macro's right edge (a53913f); and 0.12 um every 5.4 um across every SRAM down to its M4 rails
      - 0.12 um every 5.4 um outside the partitions
    * - M6
      - 0.288 um every 5.4 um, the supply pins
@@ -340,8 +341,14 @@ ends (runs/ir-grid.rst).
 Since a53913f the slice's core M5 straps stand every 5.255 um, an eighth of
 the macro pitch, offset so that a strap stands beside the right edge of every
 strike macro; the rows there had been fed through up to 3.3 um of rail, and
-the drop fell from 1.02% to 0.57% (runs/slice-request-decode.rst); on the
-layout of 2c10c79 the slice's whole run reads VDD 0.79% and VSS 0.76%.
+the drop fell from 1.02% to 0.57% (runs/slice-request-decode.rst). The
+slice's whole run on fee4acc reads VDD 0.78% and VSS 0.76%.
+
+The composer's first M5 strap stands 0.25 um past the halo of its macro
+column (c95c3f4). With the straps offset 0.3 um from the core edge, the first
+one past the halo stood 4.6 um into the rows, and the drop reached VDD 1.07%
+and VSS 1.03% at a buffer that clocks a root macro from the west end of a row.
+The composer's whole run on 0a0a0a9 reads VDD 0.51% and VSS 0.51%.
 
 Every output of the slice leaves by its bottom edge, beside the expiry macros.
 Before the clock tree is built, each output register that drives its pin
@@ -367,7 +374,7 @@ are described in BIST and scan. ``make check-LEVEL`` runs it on the placed
 DEF in continuous integration, and ``make signoff`` runs it on each level's
 routed ``6_final.def``.
 
-.. list-table:: scripts/check_floorplan.py on the routed layouts of 7343688 (``6_final.def`` of each level)
+.. list-table:: scripts/check_floorplan.py on the routed layouts of c95c3f4 (``6_final.def`` of each level)
    :header-rows: 1
 
    * - Level
@@ -379,13 +386,13 @@ routed ``6_final.def``.
      - 17.1%
      - 32, of 334 to 362 flip-flops, 11,556 in all
    * - composer
-     - 72.8%
-     - 18.6%
-     - 40, of 314 to 318 flip-flops, 12,716 in all
+     - 73.2%
+     - 19.5%
+     - 40, of 318 flip-flops, 12,720 in all
    * - top
      - not checked at the top
-     - 5.6%
-     - 32, of 59 to 362 flip-flops, 11,280 in all
+     - 5.4%
+     - 32, of 58 to 363 flip-flops, 11,306 in all
 
 On the routed top the check reads an aspect ratio of 1.145 (459.65 x
 526.23 um) and channels of 9.90 to 9.93 um. Its 32 chains are the top's own,

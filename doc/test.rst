@@ -290,7 +290,7 @@ signoff`` runs it on each routed ``6_final.def``. The check was seen to fail
 on the first placed slice, where 3,258 of its 3,264 inputs stood behind two to
 four gates (runs/slice-one-gate.rst). From the clock tree on, the layout flow
 keeps the gate in front of each SRAM input from repair (Clocking, section
-Repair after the tree). On the routed layouts of 7343688 the check found each
+Repair after the tree). On the routed layouts of c95c3f4 the check found each
 of the 3,264 slice inputs and the 592 composer inputs behind exactly one gate
 (scripts/check_floorplan.py on each ``6_final.def``).
 
@@ -318,8 +318,8 @@ passes the partitions' chains through to its ports.
      - 40 (``COMPOSER_CHAINS``)
      - 0 to 39
      - ``clk``
-     - 12,716
-     - 318, the last 314
+     - 12,720
+     - 318
    * - slice ``n``
      - 32 (``SLICE_CHAINS``)
      - ``40 + 32*n`` to ``71 + 32*n``
@@ -330,20 +330,20 @@ passes the partitions' chains through to its ports.
      - 31 of its 32 (``TOP_CHAINS``)
      - 168 to 198
      - ``clk``
-     - 11,221
-     - 362, the last 361
+     - 11,248
+     - 363, the last 358
    * - top
      - the last of its 32
      - 199
      - ``reg_clk``
-     - 59
-     - 59
+     - 58
+     - 58
 
 The chains of one clock are cut from one ordering of its flip-flops, so every
 chain but the last holds the flip-flop count divided by the chains and
 rounded up, and the last holds the rest. The flip-flop counts are those of
-the clock report on the routed layouts of 7343688 (``make flat-timing
-clock-report``, runs/flat/timing-7343688.txt), which counts the rising-edge
+the clock report on the routed layouts of c95c3f4 (``make flat-timing
+clock-report`` on 2f24c04, runs/flat/timing-c95c3f4.txt), which counts the rising-edge
 registers of each level and leaves out clock gates and macros. The lengths are
 computed from those counts by this rule. On the same layouts the floorplan
 check found these lengths in each level's ``6_final.def`` (Floorplan, section
@@ -483,12 +483,11 @@ plants a bit that the clean run does not expect, which must fail.
 Runs behind this document
 -------------------------
 
-The last gate-level runs were made on the routed two-lane netlists of 7343688
-(``6_final.v`` of each level): the slice of 2c10c79, the composer's netlist
-that of the layout of c87571f, which 7343688 keeps, and the top built on them.
-Every run passed, as it did on the netlists of f383a15.
+The last gate-level runs were made on the final netlists of the layouts of
+c95c3f4 (``6_final.v`` of each level): the slice built on fee4acc from its
+unchanged RTL, the composer of c95c3f4 and the top built on them.
 
-.. list-table:: Gate-level runs on the netlists of 7343688
+.. list-table:: Gate-level runs on the netlists of c95c3f4
    :header-rows: 1
 
    * - Run
@@ -496,25 +495,26 @@ Every run passed, as it did on the netlists of f383a15.
      - Result
    * - ``make scan-sim-LEVEL SIM_STAGE=6_final``
      - composer
-     - 40 chains, 700 shift cycles
+     - 40 chains, passed
    * - ``make scan-sim-LEVEL SIM_STAGE=6_final``
      - slice
-     - 32 chains, 788 shift cycles
+     - 32 chains, passed
    * - ``make scan-sim-LEVEL SIM_STAGE=6_final``
      - top
-     - 200 chains, 788 shift cycles
+     - 200 chains, passed
    * - ``make xreset-LEVEL SIM_STAGE=6_final``
      - composer, slice, top
-     - 29, 15 and 8 outputs checked, none failed
+     - passed, the top judged from the 24th edge
    * - ``make bist-sim SIM_STAGE=6_final``
      - top with its partitions
-     - 367 passed, 0 failed, on all 88 macros
+     - all 88 macros, 367 checks passed, 0 failed
 
 Their logs are not kept in a run record, and the project's status gives these
 results (Option series index, section Open items). The whole sign-off runs of
-the composer (on a97eb8c) and the slice (on the content of 17f2b5c) passed their bench,
-which includes ``+test=bist``, and their gate-level bench runs
-(runs/signoff/sidx_composer-whole.txt, runs/signoff/sidx_slice-whole.txt). The
-top's whole run on 28cc900, on the layouts of f383a15, passed its bench and
-its gate-level bench runs as well (``signoff run signoff/sidx_top.toml -j 8
---record``, runs/signoff/sidx_top-whole.txt).
+the composer on 0a0a0a9 and the slice on fee4acc passed their bench, which
+includes ``+test=bist``, and their gate-level bench runs
+(runs/signoff/sidx_composer-whole.txt, runs/signoff/sidx_slice-whole.txt).
+The slice's bench checks passed again on 380688d, the last bench
+(runs/signoff/sidx_slice-bench-380688d.txt). The top's whole run on
+2f24c04 runs its bench and gate-level bench runs on the layouts of c95c3f4
+(runs/signoff/sidx_top-whole.txt).
