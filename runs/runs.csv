@@ -64,3 +64,4 @@ sidx_slice,final (flow check; layout identical to 2c10c79's; sign-off setup +9.6
 sidx_composer,final (issue hold mend; sign-off setup -0.1 at beat_hold into ready),-1.4,,7.6,0,0,,1350f53
 sidx_composer,final (first M5 strap past the macro halo; sign-off setup +3.0 hold +8.8 IR 0.51%),-9.2,,7.0,0,0,,c95c3f4
 sidx_top,final (reset notice and crossbar mend; on the composer of c95c3f4),4.8,0,9.7,0,0,,c95c3f4
+sidx_top,final (ECO with the clock feeds to the partitions timed late as sign-off times them; sign-off --only: setup +4.2 hold +6.7),4.9,0,9.5,0,0,,595d73e
