@@ -92,8 +92,10 @@ package sidx_composer_pkg;
 
   localparam int WALK_STEPS = 16;
 
-  // one beat issues at most four root definitions, so the stash never overflows
-  localparam int HOLD_LEVEL = STASH_DEPTH - 4;
+  // The hold counts every root definition issued up to the last edge, and at
+  // most LANES more issue in the cycle it acts, so the claim never passes the
+  // stash size. This is the highest level that keeps that bound.
+  localparam int HOLD_LEVEL = STASH_DEPTH - LANES + 1;
 
   // codeword positions of the check bits, overall parity first
   localparam int CHECK_BITS = 7;
