@@ -945,16 +945,20 @@ cells placed at the top level, 302,580 in all levels and 557,373 um of wire
 at the top. The floorplan check reads channels of 9.90 to 9.93 um on the
 routed top of f383a15 (Floorplan, section Checks).
 
-The RTL has changed twice since the freeze:
+The RTL has changed since the freeze as listed below. Each change names its
+reason, a failing test or a sign-off report, in its commit. None of them moves
+an outline, so the outlines above still stand.
 
-- The composer counted a bank wait in CONFLICTS for the first slot of a beat
-  past the lane limit, which waits for the next issue cycle and not for its
-  bank, and the bench's forwarding test failed on it at two lanes. Such a slot
-  no longer counts (165c6c2, ``sidx_composer_issue``, the conflict term of the
-  slot loop). The outlines stay as above.
-- The slice's input register held the access bits decoded from the request
-  pins, and the slice's whole run on f383a15 missed setup at those bits
-  (-7.9 ps at ``req_uid[3]``). The register now holds the request fields as
-  they arrive, and the access bits are decoded behind it (0b5d42f,
-  ``sidx_slice_fifo``). Latency and throughput are unchanged, and the outlines
-  stay as above (runs/slice-request-decode.rst).
+- ``sidx_composer_issue`` (165c6c2): a slot that the lane limit keeps for the
+  next issue cycle no longer counts a bank wait in CONFLICTS.
+- ``sidx_slice_fifo`` (0b5d42f): the slice's input register holds the request
+  fields as they arrive, and the access bits are decoded behind it
+  (runs/slice-request-decode.rst).
+- ``sidx_top`` and ``sidx_top_reg_port`` (4d19172): the core reset acts at
+  the 24th edge after ``rst_n`` falls, behind a reset notice that the
+  register port sees first (section Clocks, runs/register-port-reset.rst).
+- ``sidx_top_xbar`` (3d33454): the crossbar's straight path asks for IDs and
+  room only for the series definitions that the arriving lanes hold.
+- ``sidx_composer_issue`` (58796ec): the stash hold keeps back only root
+  definitions and the relocation engine's bank (section Root stash and
+  relocation, runs/full-table-latency.rst).
