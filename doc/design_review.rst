@@ -149,7 +149,7 @@ model or flow run that checks it.
        relocation limited to bank cycles that messages leave free, the stash of
        16 filled and about 45 roots were refused although the table had room.
      - serious
-     - While a walk is under way and the stash holds 12 or more roots (counting
+     - While a walk is under way and the stash holds 15 or more roots (counting
        root definitions in flight), the issue stage holds root definitions and
        gives the engine the bank it tries in each cycle.
      - ``roots``, model/composer_pipe.m

@@ -357,19 +357,24 @@ searches, and its walk is not tried again before the next clear.
 Each step is a read and a write of one bank, issued like a message. Steps use
 bank cycles that messages leave free, one step a cycle, at most one in flight
 per stash entry. The engine tries one bank a cycle, in turn among the banks
-with a step waiting. While the stash holds 12 or more roots (counting root
-definitions between issue and decision) and either a walk is under way or a
-root definition is in flight, the issue stage holds back root definitions and
-gives the engine the bank it tries, so a message for that bank waits for the
-step. Other messages issue as usual, because only a root definition can add
-to the stash and a step takes one bank. The hold is not tied to walks alone,
-because definitions issued while no walk runs could then fill the stash
-behind a walk that starts later, and a root would be refused while the engine
-still had moves. The level of 12 leaves room
-for the definitions that can issue in the cycle the hold takes to act. Root
-writes by the engine go through the composer's bypass under the same rule as inserts, and each step decides on its
-read merged with the bypass, so a walk and a definition in flight cannot
-overwrite each other.
+with a step waiting. While the stash holds 15 or more roots, counting each
+root definition from its issue to the cycle after its decision, and either a
+walk is under way or a root definition is in flight, the issue stage holds
+back root definitions and gives the engine the bank it tries, so a message
+for that bank waits for the step. Issue keeps beat and slot order, so a held
+root definition also delays the messages behind it. The hold is not tied to
+walks alone, because definitions issued while no walk runs could then fill
+the stash behind a walk that starts later, and a root would be refused while
+the engine still had moves. The count includes every definition issued up to
+the last edge, and at most ``LANES`` more issue in the cycle the hold acts, so
+15 (the stash size less ``LANES``, plus one) is the highest level at which the
+stash cannot overflow. A definition counts for six cycles, so at most 12 are
+counted at two lanes. A full table's stash of up to 11 roots (below) therefore
+holds a root definition only when four others have issued within the six
+cycles before it, and a stash of 12 when three have. Root writes by the
+engine go through the composer's bypass under the same rule as inserts, and
+each step decides on its read merged with the bypass, so a walk and a
+definition in flight cannot overwrite each other.
 
 The sizes come from a Monte Carlo run of this placement (model/root_fill.py)
 over 2,000 sets of 1,024 distinct roots, each drawn uniformly from all strings
@@ -959,6 +964,7 @@ an outline, so the outlines above still stand.
   register port sees first (section Clocks, runs/register-port-reset.rst).
 - ``sidx_top_xbar`` (3d33454): the crossbar's straight path asks for IDs and
   room only for the series definitions that the arriving lanes hold.
-- ``sidx_composer_issue`` (58796ec): the stash hold keeps back only root
-  definitions and the relocation engine's bank (section Root stash and
-  relocation, runs/full-table-latency.rst).
+- ``sidx_composer_issue`` (58796ec) and ``sidx_composer_pkg`` (269b3b8): the
+  stash hold keeps back only root definitions and the relocation engine's
+  bank, at the level of 15 (section Root stash and relocation,
+  runs/full-table-latency.rst).
