@@ -107,6 +107,7 @@ module sidx_composer
   logic [CLAIM_BITS-1:0]            define_flight;
   logic [CLAIM_BITS-1:0]            define_flight_next;
   logic                             define_any;
+  logic                             define_decided;
   logic [4:0]                       claim_above;
   logic [LANES-1:0]                 settled;
   logic                             freed;
@@ -454,7 +455,7 @@ module sidx_composer
       credit_return <= key_credit;
       claim <= claim_next;
       define_flight <= define_flight_next;
-      define_any <= define_flight_next != '0;
+      define_any <= define_flight_next != '0 || define_decided;
       for (int j = 0; j <= 4; j++) begin
         claim_above[j] <= claim_next >= CLAIM_BITS'(HOLD_LEVEL - j);
       end
@@ -480,6 +481,16 @@ module sidx_composer
     end
     for (int k = 0; k < LANES; k++) begin
       define_flight_next = define_flight_next - CLAIM_BITS'(valid_7[k] && lane_7[k].define);
+    end
+  end
+
+  // A root that enters the stash shows as a walk one edge after its
+  // definition leaves the flight count, so the hold sees the definition for
+  // one more cycle. Otherwise two more could issue in that cycle at the level.
+  always_comb begin
+    define_decided = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      define_decided = define_decided || (valid_7[k] && lane_7[k].define);
     end
   end
 
