@@ -2277,15 +2277,8 @@ package sidx_tb_pkg;
       return key;
     endfunction
 
-    // Roots of one collision, one at a time and 200 cycles apart, until the stash holds count. Then a stored
-    // root defined again with a lookup of another bank 0 to 5 cycles behind, and a new root of the collision
-    // with a lookup of another bank every other cycle while it walks. Every lookup takes 16 edges, and none
-    // counts in CONFLICTS.
-    task lookups_beside_stash(input bit [47:0] roots[$], inout int defined, input int count);
-      sidx_beat beat;
-      bit [31:0] conflicts;
-      int bank;
-      bank = int'(root_bank(roots[0]));
+    // roots of one collision, one at a time and 200 cycles apart, until the stash holds count
+    task collision_fill(input bit [47:0] roots[$], inout int defined, input int count);
       while (defined < count + 2) begin
         single($sformatf("collision root %0d", defined), ROOT_DEF, make_key(roots[defined], 0, 0, 0),
                (defined < 2) ? 8 : 200);
@@ -2293,6 +2286,18 @@ package sidx_tb_pkg;
       end
       quiesce(184);
       reg_expect(REG_STASH, count, "STASH ahead of the lookups beside it");
+    endtask
+
+    // Roots of one collision until the stash holds count. Then a stored root defined again with a lookup of
+    // another bank 0 to 5 cycles behind, and below a full stash the definitions of two banks. Last, a new root
+    // of the collision with a lookup of another bank every other cycle while it walks. Every lookup takes 16
+    // edges, and none counts in CONFLICTS.
+    task lookups_beside_stash(input bit [47:0] roots[$], inout int defined, input int count);
+      sidx_beat beat;
+      bit [31:0] conflicts;
+      int bank;
+      bank = int'(root_bank(roots[0]));
+      collision_fill(roots, defined, count);
       reg_read(REG_CONFLICTS, conflicts);
 
       normal_latency = STAGES;
@@ -2303,6 +2308,9 @@ package sidx_tb_pkg;
                      series_off_bank(bank), distance);
       end
       quiesce(8);
+      if (count < 16) begin
+        definitions_beside_stash(roots, defined, count);
+      end
 
       beat = lone_beat($sformatf("new collision root beside a stash of %0d", count), ROOT_DEF,
                        make_key(roots[defined], 0, 0, 0), 8);
@@ -2315,8 +2323,223 @@ package sidx_tb_pkg;
       expect_conflicts(conflicts, $sformatf("lookups of other banks beside a stash of %0d", count));
     endtask
 
-    // A new root of the collision walks above the hold level while its own root bank is looked up every other
-    // cycle. The lookups wait for the steps that the engine is given, and those waits count in CONFLICTS.
+    // a stored series on one of the given root banks, its root's ID on none of the given slices
+    function sidx_key_t series_for(bit [3:0] banks, bit [3:0] slices = 4'b0000);
+      sidx_key_t key;
+      do begin
+        key = grid_series[random.below(grid_series.size())];
+      end while (!banks[root_bank(key.root)] || slices[slice_of(key.root)]);
+      return key;
+    endfunction
+
+    function int slice_of(bit [47:0] root);
+      int uid;
+      if (!model.find_root(root, uid)) begin
+        fail($sformatf("root %s is not stored", root_text(root)));
+      end
+      return uid % 4;
+    endfunction
+
+    // a stored grid root on the bank, its ID on none of the given slices
+    function bit [47:0] grid_root_on(int bank, bit [3:0] slices = 4'b0000);
+      int start;
+      start = random.below(grid_root.size());
+      for (int i = 0; i < grid_root.size(); i++) begin
+        if (int'(root_bank(grid_root[(start + i) % grid_root.size()])) == bank
+            && !slices[slice_of(grid_root[(start + i) % grid_root.size()])]) begin
+          return grid_root[(start + i) % grid_root.size()];
+        end
+      end
+      fail($sformatf("no stored root on bank %0d off slices %b", bank, slices));
+      return grid_root[0];
+    endfunction
+
+    function void expect_stage_latency(sidx_beat beats[$], string what);
+      int latency;
+      int shortest;
+      int longest;
+      foreach (beats[i]) begin
+        if (beats[i].result_cycle - beats[i].accept_cycle != stage_latency(beats[i])) begin
+          fail($sformatf("beat %s: latency %0d edges, the stage table gives %0d", beats[i].label,
+                         beats[i].result_cycle - beats[i].accept_cycle, stage_latency(beats[i])));
+        end
+      end
+      shortest = 1 << 30;
+      longest = 0;
+      foreach (beats[i]) begin
+        latency = int'(beats[i].result_cycle - beats[i].accept_cycle);
+        shortest = (latency < shortest) ? latency : shortest;
+        longest = (latency > longest) ? latency : longest;
+      end
+      note($sformatf("%s: %0d beats, %0d to %0d edges", what, beats.size(), shortest, longest));
+    endfunction
+
+    // A root definition of the collision, one of a stored root on a second bank distance cycles behind it, and
+    // six lookups of the other two banks every other cycle behind both.
+    task definition_pair(input bit [47:0] first_root, input string first_reason, input int second_bank,
+                         input int distance, input string what);
+      sidx_beat first;
+      sidx_beat second;
+      sidx_beat beats[$];
+      bit [3:0] others;
+      others = 4'b1111 & ~(4'b0001 << root_bank(first_root)) & ~(4'b0001 << second_bank);
+      first = lone_beat({what, ", collision root"}, ROOT_DEF, make_key(first_root, 0, 0, 0), 8, 1'b1);
+      second = lone_beat({what, ", root of the second bank"}, ROOT_DEF,
+                         make_key(grid_root_on(second_bank), 0, 0, 0), distance - 1, 1'b1);
+      beats.push_back(first);
+      beats.push_back(second);
+      for (int i = 0; i < 6; i++) begin
+        beats.push_back(lone_beat($sformatf("%s, lookup %0d", what, i), LOOKUP, series_for(others), 1, 1'b1));
+      end
+      quiesce(8);
+
+      expect_reason(first, 0, first_reason);
+      expect_reason(second, 0, "root present");
+      if (second.accept_cycle - first.accept_cycle != distance) begin
+        fail($sformatf("%s: the second definition was accepted %0d cycles behind the first", what,
+                       second.accept_cycle - first.accept_cycle));
+      end
+      expect_stage_latency(beats, what);
+    endtask
+
+    // A stored root of the collision, then 2 cycles behind it one beat with a stored root of the collision, a
+    // stored root of a second bank and up to two lookups of the other banks, every message on its own slice.
+    task definitions_in_one_beat(input bit [47:0] first_root, input bit [47:0] root, input int second_bank,
+                                 input int messages, input string what);
+      sidx_beat first;
+      sidx_beat beat;
+      sidx_beat beats[$];
+      bit [47:0] second_root;
+      sidx_key_t third;
+      sidx_key_t fourth;
+      bit [3:0] others;
+      bit [3:0] slices;
+
+      // banks and slices
+      others = 4'b1111 & ~(4'b0001 << root_bank(root)) & ~(4'b0001 << second_bank);
+      slices = 4'b0001 << slice_of(root);
+      second_root = grid_root_on(second_bank, slices);
+      slices |= 4'b0001 << slice_of(second_root);
+      third = series_for(others, slices);
+      slices |= 4'b0001 << slice_of(third.root);
+      fourth = series_for(others & ~(4'b0001 << root_bank(third.root)), slices);
+      slices |= 4'b0001 << slice_of(fourth.root);
+      if (slices != 4'b1111 || root_bank(second_root) != 2'(second_bank)
+          || ((4'b0001 << root_bank(root)) | (4'b0001 << second_bank) | (4'b0001 << root_bank(third.root))
+              | (4'b0001 << root_bank(fourth.root))) != 4'b1111) begin
+        fail($sformatf("%s: the messages do not take four banks and four slices", what));
+      end
+
+      first = lone_beat({what, ", definition in flight"}, ROOT_DEF, make_key(first_root, 0, 0, 0), 8, 1'b1);
+      beat = new_beat(what, 1, 1'b1);
+      message(beat, 0, ROOT_DEF, make_key(root, 0, 0, 0));
+      message(beat, 1, ROOT_DEF, make_key(second_root, 0, 0, 0));
+      if (messages > 2) begin
+        message(beat, 2, LOOKUP, third);
+      end
+      if (messages > 3) begin
+        message(beat, 3, LOOKUP, fourth);
+      end
+      send(beat);
+      beats.push_back(first);
+      beats.push_back(beat);
+      for (int i = 0; i < 4; i++) begin
+        beats.push_back(lone_beat($sformatf("%s, lookup %0d behind", what, i), LOOKUP, series_for(others), 1, 1'b1));
+      end
+      quiesce(8);
+
+      expect_reason(first, 0, "root present");
+      expect_reason(beat, 0, "root present");
+      expect_reason(beat, 1, "root present");
+      if (beat.accept_cycle - first.accept_cycle != 2) begin
+        fail($sformatf("%s: the beat was accepted %0d cycles behind the definition in flight", what,
+                       beat.accept_cycle - first.accept_cycle));
+      end
+      expect_stage_latency(beats, what);
+    endtask
+
+    // Below the hold level the claim of a stored root in flight leaves definitions of other roots and the
+    // messages behind them at the latency of the stage table.
+    task definitions_beside_stash(input bit [47:0] roots[$], input int defined, input int count);
+      bit [31:0] conflicts;
+      int bank;
+      bank = int'(root_bank(roots[0]));
+      reg_read(REG_CONFLICTS, conflicts);
+      for (int distance = 1; distance <= 4; distance++) begin
+        definition_pair(roots[(3 * distance) % defined], "root present", (bank + 1 + (distance - 1) % 3) % 4, distance,
+                        $sformatf("stored roots of two banks %0d apart, stash of %0d", distance, count));
+      end
+      expect_conflicts(conflicts, $sformatf("stored roots of two banks, stash of %0d", count));
+      for (int messages = 2; messages <= 4; messages++) begin
+        definitions_in_one_beat(roots[(messages + 5) % defined], roots[(messages + 8) % defined],
+                                (bank + messages - 1) % 4,
+                                messages, $sformatf("definitions of two banks in a beat of %0d, stash of %0d", messages, count));
+      end
+      expect_conflicts(conflicts, $sformatf("definitions of two banks in one beat, stash of %0d", count));
+    endtask
+
+    // A new root of the collision, which goes to the stash and walks, with a stored root of a second bank distance
+    // cycles behind it. The walk ends before the next case, since its steps would hold the collision's bank.
+    task new_root_beside_definition(input bit [47:0] roots[$], inout int defined, input int distance,
+                                    inout bit [31:0] conflicts);
+      int bank;
+      bank = int'(root_bank(roots[0]));
+      reg_expect(REG_STASH, defined - 2, "STASH ahead of a new root beside a definition");
+      definition_pair(roots[defined], "root inserted", (bank + 1 + (distance - 1) % 3) % 4, distance,
+                      $sformatf("new root and a stored root %0d apart, stash of %0d", distance, defined - 2));
+      defined++;
+      quiesce(200);
+      reg_expect(REG_STASH, defined - 2, "STASH after a new root beside a definition");
+      expect_conflicts(conflicts, $sformatf("new root and a stored root %0d apart", distance));
+    endtask
+
+    // After a clear, new roots of a collision at 10 to 13 roots in the stash, each with a stored root of a
+    // second bank 1 to 4 cycles behind it. The claim stays below the hold level while the new root walks.
+    task new_roots_beside_definitions();
+      sidx_beat beat;
+      sidx_key_t key;
+      bit [47:0] roots[$];
+      bit [31:0] conflicts;
+      int defined;
+
+      reg_write(REG_CONTROL, CLEAR);
+      clear_due = 1'b1;
+      wait_ready("CLEAR ahead of the new roots beside definitions");
+      grid_forget();
+      setup_grid(16, 1, 1);
+      colliding_roots(16, roots);
+      defined = 0;
+      collision_fill(roots, defined, 10);
+      reg_read(REG_CONFLICTS, conflicts);
+
+      new_root_beside_definition(roots, defined, 1, conflicts);
+      new_root_beside_definition(roots, defined, 2, conflicts);
+      new_root_beside_definition(roots, defined, 3, conflicts);
+      new_root_beside_definition(roots, defined, 4, conflicts);
+
+      // every root still placed
+      for (int i = 0; i < defined; i += 4) begin
+        beat = new_beat($sformatf("new collision roots again %0d", i));
+        for (int s = 0; s < 4 && i + s < defined; s++) begin
+          message(beat, s, ROOT_DEF, make_key(roots[i + s], 0, 0, 0));
+        end
+        send(beat);
+      end
+      for (int i = 0; i < defined; i++) begin
+        key = make_key(roots[i], 13000 + i, 6000 + i, i[0]);
+        beat = new_beat($sformatf("new collision root use %0d", i));
+        message(beat, 0, EXPIRY_DEF, key);
+        message(beat, 1, SERIES_DEF, key);
+        message(beat, 2, LOOKUP, key);
+        send(beat);
+      end
+      quiesce(40);
+      check_counters("after the new roots beside definitions");
+      reg_expect(REG_STASH, 14, "STASH after the new roots beside definitions");
+    endtask
+
+    // A new root of the collision walks at 13 roots in the stash while its own root bank is looked up every other
+    // cycle. The lookups wait for the bank cycles of the engine's steps, and those waits count in CONFLICTS.
     task lookups_on_walking_bank(input bit [47:0] roots[$], inout int defined);
       sidx_beat beat;
       sidx_beat lookups[$];
@@ -2725,6 +2948,8 @@ package sidx_tb_pkg;
       quiesce(40);
       check_counters("after the lookups beside a stash");
       reg_expect(REG_STASH, 16, "STASH after the collision roots were used");
+
+      new_roots_beside_definitions();
     endtask
 
     // faults at the positions the table formats give
