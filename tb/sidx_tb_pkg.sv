@@ -396,7 +396,7 @@ package sidx_tb_pkg;
         reg_period_ns = 4.0;
       end
       reg_phase_ns = 1.37;
-      cycle_limit = (test_name == "full" || test_name == "bist") ? 60000 : 30000;
+      cycle_limit = (test_name == "full" || test_name == "bist") ? 60000 : (test_name == "stash") ? 40000 : 30000;
       random = new(seed);
       model = new();
     endfunction
@@ -2494,7 +2494,8 @@ package sidx_tb_pkg;
     endtask
 
     // After a clear, new roots of a collision at 10 to 13 roots in the stash, each with a stored root of a
-    // second bank 1 to 4 cycles behind it. The claim stays below the hold level while the new root walks.
+    // second bank 1 to 4 cycles behind it. The claim stays below the hold level while the new root walks. A last
+    // new root at 14 brings the claim to the hold level, and the stored root behind it waits for its walk.
     task new_roots_beside_definitions();
       sidx_beat beat;
       sidx_key_t key;
@@ -2507,7 +2508,7 @@ package sidx_tb_pkg;
       wait_ready("CLEAR ahead of the new roots beside definitions");
       grid_forget();
       setup_grid(16, 1, 1);
-      colliding_roots(16, roots);
+      colliding_roots(17, roots);
       defined = 0;
       collision_fill(roots, defined, 10);
       reg_read(REG_CONFLICTS, conflicts);
@@ -2536,6 +2537,218 @@ package sidx_tb_pkg;
       quiesce(40);
       check_counters("after the new roots beside definitions");
       reg_expect(REG_STASH, 14, "STASH after the new roots beside definitions");
+
+      definition_behind_walk(roots, defined, 1);
+    endtask
+
+    // CLEAR, then the grid again
+    task clear_with_grid(string what);
+      reg_write(REG_CONTROL, CLEAR);
+      clear_due = 1'b1;
+      wait_ready({"CLEAR ahead of ", what});
+      grid_forget();
+      setup_grid(16, 1, 1);
+    endtask
+
+    // Roots of one collision in beats of four until the stash holds count. Walks of 14 roots take turns on the
+    // collision's bank and end some 470 cycles after the last result. The wait of 600 lets them end, because a walk
+    // still under way would hold the issue stage in the case that follows.
+    task collision_burst(input bit [47:0] roots[$], inout int defined, input int count);
+      sidx_beat beat;
+      for (int i = 0; i < count + 2; i += 4) begin
+        beat = new_beat($sformatf("collision burst %0d", i), (i == 0) ? 8 : 0);
+        for (int s = 0; s < 4 && i + s < count + 2; s++) begin
+          message(beat, s, ROOT_DEF, make_key(roots[i + s], 0, 0, 0));
+        end
+        send(beat);
+      end
+      defined = count + 2;
+      quiesce(600);
+      reg_expect(REG_STASH, count, "STASH after a collision burst");
+    endtask
+
+    // Beats queued behind a held one issue after it in order, one a cycle, so each comes a cycle after the one
+    // ahead of it or at the latency of the stage table, whichever is later.
+    function void expect_behind(sidx_beat held, sidx_beat beats[$]);
+      foreach (beats[i]) begin
+        longint ahead;
+        longint due;
+        ahead = (i == 0) ? held.result_cycle : beats[i - 1].result_cycle;
+        due = beats[i].accept_cycle + stage_latency(beats[i]);
+        due = (ahead + 1 > due) ? ahead + 1 : due;
+        if (beats[i].result_cycle != due) begin
+          fail($sformatf("beat %s: latency %0d edges, %0d behind %s", beats[i].label,
+                         beats[i].result_cycle - beats[i].accept_cycle, due - beats[i].accept_cycle, held.label));
+        end
+      end
+    endfunction
+
+    function string latency_range(sidx_beat beats[$]);
+      longint shortest;
+      longint longest;
+      shortest = 1 << 30;
+      longest = 0;
+      foreach (beats[i]) begin
+        shortest = (beats[i].result_cycle - beats[i].accept_cycle < shortest)
+                   ? beats[i].result_cycle - beats[i].accept_cycle : shortest;
+        longest = (beats[i].result_cycle - beats[i].accept_cycle > longest)
+                  ? beats[i].result_cycle - beats[i].accept_cycle : longest;
+      end
+      return $sformatf("%0d to %0d", shortest, longest);
+    endfunction
+
+    // A new root of the collision at 14 roots in the stash, which brings the claim to the hold level, with a
+    // stored root of a second bank distance cycles behind it and six lookups of the other banks behind both. The
+    // stored root must wait until the walk has given up, which takes at least a cycle for each of its 16 steps.
+    task definition_behind_walk(input bit [47:0] roots[$], inout int defined, input int distance);
+      sidx_beat first;
+      sidx_beat second;
+      sidx_beat lookups[$];
+      bit [31:0] conflicts;
+      bit [3:0] others;
+      int bank;
+      int second_bank;
+      string what;
+
+      bank = int'(root_bank(roots[0]));
+      second_bank = (bank + 1 + (distance - 1) % 3) % 4;
+      others = 4'b1111 & ~(4'b0001 << bank) & ~(4'b0001 << second_bank);
+      what = $sformatf("new root and a stored root %0d apart, stash of 14", distance);
+      reg_expect(REG_STASH, 14, {what, ", STASH ahead"});
+      reg_read(REG_CONFLICTS, conflicts);
+
+      first = lone_beat({what, ", collision root"}, ROOT_DEF, make_key(roots[defined], 0, 0, 0), 8, 1'b1);
+      second = lone_beat({what, ", root of the second bank"}, ROOT_DEF,
+                         make_key(grid_root_on(second_bank), 0, 0, 0), distance - 1);
+      for (int i = 0; i < 6; i++) begin
+        lookups.push_back(lone_beat($sformatf("%s, lookup %0d", what, i), LOOKUP, series_for(others), 1));
+      end
+      defined++;
+      quiesce(8);
+
+      expect_reason(first, 0, "root inserted");
+      expect_reason(second, 0, "root present");
+      if (second.accept_cycle - first.accept_cycle != distance) begin
+        fail($sformatf("%s: the second definition was accepted %0d cycles behind the first", what,
+                       second.accept_cycle - first.accept_cycle));
+      end
+      if (first.result_cycle - first.accept_cycle != stage_latency(first)) begin
+        fail($sformatf("beat %s: latency %0d edges, the stage table gives %0d", first.label,
+                       first.result_cycle - first.accept_cycle, stage_latency(first)));
+      end
+      if (second.result_cycle - second.accept_cycle < STAGES + WALK_STEPS) begin
+        fail($sformatf("beat %s: latency %0d edges, the walk of %0d steps must end first (at least %0d)",
+                       second.label, second.result_cycle - second.accept_cycle, WALK_STEPS, STAGES + WALK_STEPS));
+      end
+      expect_behind(second, lookups);
+      note($sformatf("%s: collision root %0d edges, root of the second bank %0d, lookups behind it %s", what,
+                     first.result_cycle - first.accept_cycle, second.result_cycle - second.accept_cycle,
+                     latency_range(lookups)));
+      reg_expect(REG_STASH, 15, {what, ", STASH after"});
+      expect_conflicts(conflicts, what);
+    endtask
+
+    task definition_behind_walk_after_clear(input int distance);
+      bit [47:0] roots[$];
+      int defined;
+      clear_with_grid($sformatf("a stored root %0d behind a walk", distance));
+      colliding_roots(17, roots);
+      defined = 0;
+      collision_burst(roots, defined, 14);
+      definition_behind_walk(roots, defined, distance);
+    endtask
+
+    // At 14 roots in the stash, a new root of the collision and, distance cycles behind it, two new roots of a
+    // second collision on another bank, one a cycle, whose two slots are taken. The first of them must wait for
+    // the walk and then takes the last entry. The second must wait for that root's walk too, and is then refused.
+    task collision_behind_walk(input int distance);
+      sidx_beat first;
+      sidx_beat taken;
+      sidx_beat refused;
+      sidx_beat beat;
+      bit [47:0] roots[$];
+      bit [47:0] others[$];
+      int defined;
+      int bank;
+      int other_bank;
+      int row0;
+      int row1;
+      string what;
+
+      clear_with_grid("a second collision behind a walk");
+      colliding_roots(17, roots);
+      bank = int'(root_bank(roots[0]));
+      other_bank = (bank + 2) % 4;
+      row0 = free_row(other_bank, 0);
+      row1 = free_row(other_bank, 1);
+      others.push_back(root_at(other_bank, row0, row1));
+      others.push_back(root_at(other_bank, row0, row1));
+      others.push_back(root_at(other_bank, row0, row1));
+      others.push_back(root_at(other_bank, row0, row1));
+      single("second collision in the table", ROOT_DEF, make_key(others[0], 0, 0, 0), 8);
+      single("second collision in the table", ROOT_DEF, make_key(others[1], 0, 0, 0), 2);
+      defined = 0;
+      collision_burst(roots, defined, 14);
+
+      what = $sformatf("new root and a second collision %0d apart, stash of 14", distance);
+      first = lone_beat({what, ", collision root"}, ROOT_DEF, make_key(roots[defined], 0, 0, 0), 8, 1'b1);
+      taken = lone_beat({what, ", first root of the second collision"}, ROOT_DEF, make_key(others[2], 0, 0, 0),
+                        distance - 1);
+      refused = lone_beat({what, ", second root of the second collision"}, ROOT_DEF, make_key(others[3], 0, 0, 0));
+      defined++;
+      quiesce(8);
+
+      expect_reason(first, 0, "root inserted");
+      expect_reason(taken, 0, "root inserted");
+      expect_reason(refused, 0, "stash full");
+      if (taken.accept_cycle - first.accept_cycle != distance || refused.accept_cycle - taken.accept_cycle != 1) begin
+        fail($sformatf("%s: the roots of the second collision were accepted %0d and %0d cycles behind the first",
+                       what, taken.accept_cycle - first.accept_cycle, refused.accept_cycle - first.accept_cycle));
+      end
+      if (first.result_cycle - first.accept_cycle != stage_latency(first)) begin
+        fail($sformatf("beat %s: latency %0d edges, the stage table gives %0d", first.label,
+                       first.result_cycle - first.accept_cycle, stage_latency(first)));
+      end
+      if (taken.result_cycle - taken.accept_cycle < STAGES + WALK_STEPS) begin
+        fail($sformatf("beat %s: latency %0d edges, the walk of %0d steps must end first (at least %0d)",
+                       taken.label, taken.result_cycle - taken.accept_cycle, WALK_STEPS, STAGES + WALK_STEPS));
+      end
+      if (refused.result_cycle - taken.result_cycle < WALK_STEPS) begin
+        fail($sformatf("beat %s: refused %0d edges after the root ahead of it, before that root's walk of %0d steps could end",
+                       refused.label, refused.result_cycle - taken.result_cycle, WALK_STEPS));
+      end
+      note($sformatf("%s: collision root %0d edges, roots of the second collision %0d and %0d", what,
+                     first.result_cycle - first.accept_cycle, taken.result_cycle - taken.accept_cycle,
+                     refused.result_cycle - refused.accept_cycle));
+      reg_expect(REG_STASH, 16, {what, ", STASH after"});
+
+      // both collisions found again
+      for (int i = 0; i < defined; i += 4) begin
+        beat = new_beat($sformatf("collision behind a walk again %0d", i));
+        for (int s = 0; s < 4 && i + s < defined; s++) begin
+          message(beat, s, ROOT_DEF, make_key(roots[i + s], 0, 0, 0));
+        end
+        send(beat);
+      end
+      beat = new_beat("second collision again");
+      for (int s = 0; s < 4; s++) begin
+        message(beat, s, ROOT_DEF, make_key(others[s], 0, 0, 0));
+      end
+      send(beat);
+      quiesce(8);
+      expect_reason(beat, 2, "root present");
+      expect_reason(beat, 3, "stash full");
+      check_counters("after a second collision behind a walk");
+    endtask
+
+    // After a clear for each, a collision filled to 14 roots in the stash, then a new root of it with a stored
+    // root of a second bank 2 to 6 cycles behind, and last the roots of a second collision 2 and 6 cycles behind.
+    task definitions_behind_walks();
+      for (int distance = 2; distance <= 6; distance++) begin
+        definition_behind_walk_after_clear(distance);
+      end
+      collision_behind_walk(2);
+      collision_behind_walk(6);
     endtask
 
     // A new root of the collision walks at 13 roots in the stash while its own root bank is looked up every other
@@ -2950,6 +3163,7 @@ package sidx_tb_pkg;
       reg_expect(REG_STASH, 16, "STASH after the collision roots were used");
 
       new_roots_beside_definitions();
+      definitions_behind_walks();
     endtask
 
     // faults at the positions the table formats give
