@@ -2600,7 +2600,9 @@ package sidx_tb_pkg;
     // A new root of the collision at 14 roots in the stash, which brings the claim to the hold level, with a
     // stored root of a second bank distance cycles behind it and six lookups of the other banks behind both. The
     // stored root must wait until the walk has given up, which takes at least a cycle for each of its 16 steps.
-    task definition_behind_walk(input bit [47:0] roots[$], inout int defined, input int distance);
+    // With lane 1 the new root is the second message of a beat behind a lookup of a third bank on another slice,
+    // so that its decision comes on lane 1.
+    task definition_behind_walk(input bit [47:0] roots[$], inout int defined, input int distance, input int lane = 0);
       sidx_beat first;
       sidx_beat second;
       sidx_beat lookups[$];
@@ -2608,16 +2610,25 @@ package sidx_tb_pkg;
       bit [3:0] others;
       int bank;
       int second_bank;
+      int third_bank;
       string what;
 
       bank = int'(root_bank(roots[0]));
       second_bank = (bank + 1 + (distance - 1) % 3) % 4;
       others = 4'b1111 & ~(4'b0001 << bank) & ~(4'b0001 << second_bank);
-      what = $sformatf("new root and a stored root %0d apart, stash of 14", distance);
+      third_bank = ((second_bank + 1) % 4 == bank) ? (second_bank + 2) % 4 : (second_bank + 1) % 4;
+      what = (lane == 0) ? $sformatf("new root and a stored root %0d apart, stash of 14", distance)
+                         : $sformatf("new root on lane 1 and a stored root %0d apart, stash of 14", distance);
       reg_expect(REG_STASH, 14, {what, ", STASH ahead"});
       reg_read(REG_CONFLICTS, conflicts);
 
-      first = lone_beat({what, ", collision root"}, ROOT_DEF, make_key(roots[defined], 0, 0, 0), 8, 1'b1);
+      // lookup of a third bank off the new root's slice
+      first = new_beat({what, ", collision root"}, 8, 1'b1);
+      if (lane == 1) begin
+        message(first, 0, LOOKUP, series_for(4'b0001 << third_bank, 4'b0001 << (model.roots % 4)));
+      end
+      message(first, lane, ROOT_DEF, make_key(roots[defined], 0, 0, 0));
+      send(first);
       second = lone_beat({what, ", root of the second bank"}, ROOT_DEF,
                          make_key(grid_root_on(second_bank), 0, 0, 0), distance - 1);
       for (int i = 0; i < 6; i++) begin
@@ -2626,7 +2637,10 @@ package sidx_tb_pkg;
       defined++;
       quiesce(8);
 
-      expect_reason(first, 0, "root inserted");
+      expect_reason(first, lane, "root inserted");
+      if (lane == 1) begin
+        expect_reason(first, 0, "series present");
+      end
       expect_reason(second, 0, "root present");
       if (second.accept_cycle - first.accept_cycle != distance) begin
         fail($sformatf("%s: the second definition was accepted %0d cycles behind the first", what,
@@ -2648,14 +2662,14 @@ package sidx_tb_pkg;
       expect_conflicts(conflicts, what);
     endtask
 
-    task definition_behind_walk_after_clear(input int distance);
+    task definition_behind_walk_after_clear(input int distance, input int lane = 0);
       bit [47:0] roots[$];
       int defined;
       clear_with_grid($sformatf("a stored root %0d behind a walk", distance));
       colliding_roots(17, roots);
       defined = 0;
       collision_burst(roots, defined, 14);
-      definition_behind_walk(roots, defined, distance);
+      definition_behind_walk(roots, defined, distance, lane);
     endtask
 
     // At 14 roots in the stash, a new root of the collision and, distance cycles behind it, two new roots of a
@@ -2742,13 +2756,17 @@ package sidx_tb_pkg;
     endtask
 
     // After a clear for each, a collision filled to 14 roots in the stash, then a new root of it with a stored
-    // root of a second bank 2 to 6 cycles behind, and last the roots of a second collision 2 and 6 cycles behind.
+    // root of a second bank 2 to 6 cycles behind, the roots of a second collision 2 and 6 cycles behind, and
+    // last the new root on lane 1 with the stored root 1 and 6 cycles behind. At 6 the stored root reaches
+    // issue in the cycle after the new root's decision.
     task definitions_behind_walks();
       for (int distance = 2; distance <= 6; distance++) begin
         definition_behind_walk_after_clear(distance);
       end
       collision_behind_walk(2);
       collision_behind_walk(6);
+      definition_behind_walk_after_clear(1, 1);
+      definition_behind_walk_after_clear(6, 1);
     endtask
 
     // A new root of the collision walks at 13 roots in the stash while its own root bank is looked up every other
