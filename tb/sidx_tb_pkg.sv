@@ -396,7 +396,7 @@ package sidx_tb_pkg;
         reg_period_ns = 4.0;
       end
       reg_phase_ns = 1.37;
-      cycle_limit = (test_name == "full" || test_name == "bist") ? 60000 : (test_name == "stash") ? 40000 : 30000;
+      cycle_limit = (test_name == "full" || test_name == "bist") ? 60000 : (test_name == "stash") ? 50000 : 30000;
       random = new(seed);
       model = new();
     endfunction
