@@ -68,3 +68,58 @@ bench with only ``sidx_composer`` of 269b3b8.
 
 CONFLICTS does not move in the first three cases. The ``forwarding`` and
 ``workload`` runs pass unchanged (1.0003 keys per lane and cycle).
+
+The composer's whole run on 64ec95f left one control mutant alive,
+``valid_7[1]`` inverted in ``define_decided``, since every new root of the
+14 case was a lone message on lane 0. The case was repeated with the new root
+as the second message of a beat (1d19fcb), and it fails with that mutant
+planted by hand (latency 21 and 16 edges where at least 32 are due). The
+``stash`` run now takes 39,587 cycles, and its watchdog was raised to 50,000.
+
+Layout
+------
+
+The composer and the top were laid out again from the committed files, and
+the slice keeps its layout. Synthesis gave 47,626 composer cells against
+47,514 before, and the top's netlist is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, check
+     - layouts of 595d73e
+     - layouts of 2071759
+   * - composer, sign-off setup / hold
+     - +3.0 / +8.8 ps
+     - +4.7 / +9.4 ps (whole run on 64ec95f, SIGNOFF PASS)
+   * - composer, layout tool at the outputs
+     - -9.2 ps
+     - -7.2 ps (listed in signoff/pending)
+   * - composer, IR drop VDD / VSS, power
+     - 0.51% / 0.51%, 46.66 mW
+     - 0.72% / 0.57%, 46.31 mW
+   * - top, sign-off setup / hold
+     - +4.2 / +6.7 ps
+     - +1.8 / +9.4 ps (``signoff run --only slack``)
+   * - flat timing at SS, setup / hold
+     - +4.6 / +14.0 ps
+     - +2.3 / +18.1 ps
+   * - flat timing at FF, setup / hold
+     - +189.3 / +8.1 ps
+     - +188.1 / +9.8 ps
+
+The top's worst setup path in sign-off is now a beat input into the
+composer's pins (``beat_data[181]``, +1.8 ps), which the layout tool reads at
++0.2 ps. The mean clock arrival at the top's own registers moved from 735.4
+to 757.6 ps at SS, while those of the partitions moved by less than 4 ps.
+Its cause in the top's tree was not traced.
+
+Not checked
+-----------
+
+The protocol model was not run again, because it issues one root definition
+a cycle and already uses the level that the stash size gives at that rate.
+With 15 roots in the stash whose walks have given up and nothing in flight,
+two new roots can still issue in one cycle, and the second is then refused
+before the first one's walk has run. The hold rule allows it, and no case
+covers it.
