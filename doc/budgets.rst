@@ -296,28 +296,28 @@ Checks of the budgets
 Each side of a budget is checked on its own, and only flat timing checks the
 two sides together.
 
-.. list-table:: Where the budgets are checked, layouts of 595d73e
+.. list-table:: Where the budgets are checked, layouts of 2071759
    :header-rows: 1
 
    * - Check
      - Result
      - Run
    * - the composer's ports against its limits
-     - met (setup +3.0 ps and hold +8.8 ps over the whole composer)
-     - ``signoff run signoff/sidx_composer.toml -j 6 --record`` on 7eeb86b, the composer's layout of c95c3f4 built again (runs/signoff/sidx_composer-whole.txt)
+     - met (setup +4.7 ps and hold +9.4 ps over the whole composer)
+     - ``signoff run signoff/sidx_composer.toml -j 6 --record`` on 64ec95f, the composer's layout of 2071759 (runs/signoff/sidx_composer-whole.txt)
    * - the slice's ports against its limits
      - met (setup +9.6 ps and hold +8.1 ps over the whole slice). The outputs had missed by 0.8 ps on the content of 29f6455, where the output registers stood up to 179 um from their pins (runs/slice-output-registers.rst)
      - ``signoff run signoff/sidx_slice.toml -j 6 --record`` on 7eeb86b, the slice's layout built again from its unchanged RTL (runs/signoff/sidx_slice-whole.txt)
    * - the top's side, on the partitions' views
-     - met (setup +4.2 ps and hold +6.7 ps). The paths out of slice 3 into the reorder buffer had missed by 4.0 ps until the top's ECO timed the clock feeds to the partitions as sign-off does (runs/top-feed-timing.rst), and the beat inputs into the composer's pins by 4.7 ps behind BUFx4 port buffers (runs/top-beat-buffers.rst)
-     - ``signoff run signoff/sidx_top.toml -j 6 --record`` on 9f0bdcd, the layouts of 595d73e (runs/signoff/sidx_top-whole.txt), and ``make handoff`` on the same layouts (readback log)
+     - met in sign-off's slack check (setup +1.8 ps and hold +9.4 ps); the whole run has not finished at this commit. The paths out of slice 3 into the reorder buffer had missed by 4.0 ps until the top's ECO timed the clock feeds to the partitions as sign-off does (runs/top-feed-timing.rst), and the beat inputs into the composer's pins by 4.7 ps behind BUFx4 port buffers (runs/top-beat-buffers.rst)
+     - ``signoff run signoff/sidx_top.toml --only slack`` on the layouts of 2071759, and ``make handoff`` on the same layouts (readback log), and ``make handoff`` on the same layouts (readback log)
    * - flat timing across the levels
-     - met in func, bist and shift: setup +4.6 ps (``u_composer/coarse_1[44]`` to ``u_composer/u_fifo.head[203]``) and hold +14.0 ps at SS, setup +189.3 ps and hold +8.1 ps at FF
-     - ``make flat-timing clock-report`` on 595d73e (runs/flat/timing-595d73e.txt)
+     - met in func, bist and shift: setup +2.3 ps (``u_composer/u_root_b3_w1.rd_data[27]`` to ``u_composer/g_bank[3].u_bank.word_data[96]``) and hold +18.1 ps at SS, setup +188.1 ps and hold +9.8 ps at FF
+     - ``make flat-timing clock-report`` on 2071759 (runs/flat/timing-2071759.txt)
 
 Flat timing counts the top's port budgets from the register that the top's
 sign-off and the hand-off constraints take, the top register nearest the mean
-arrival at the top's own registers (735.4 ps at SS), the late budgets from its
+arrival at the top's own registers (757.6 ps at SS), the late budgets from its
 late arrival as sign-off counts them (0fe5b64, 3f0e44a). Read on the flat
 design, the constraints alone would take the mean over every register and a
 slice register well ahead of the top's. Counted so on the layouts of 7343688,

@@ -99,12 +99,13 @@ model or flow run that checks it.
        a 16 um pad, with the straps of each net 40 um apart
        (scripts/gen_power_sources.py writes signoff/sidx_top.power.toml).
      - sign-off power and ir at every level. On the layouts of c95c3f4 the
-       composer passes its 1.0% share (VDD 0.51%, VSS 0.51%) in its whole run
+       composer passed its 1.0% share (VDD 0.51%, VSS 0.51%) in its whole run
        on 0a0a0a9, where it had read VDD 1.07% and VSS 1.03% before its first
-       M5 strap was moved beside the macro column (c95c3f4), and the slice
+       M5 strap was moved beside the macro column (c95c3f4), and reads VDD
+       0.72% and VSS 0.57% on its layout of 2071759 (whole run on 64ec95f), and the slice
        reads VDD 0.78% and VSS 0.76% in its whole run on fee4acc. The top
-       reads VDD 1.55% and VSS 1.36% against its 2.0% share in its whole run on
-       9f0bdcd, on the layouts of 595d73e (runs/signoff/sidx_top-whole.txt).
+       read VDD 1.55% and VSS 1.36% against its 2.0% share in its whole run on
+       9f0bdcd, on the layouts of 595d73e; its run on the layouts of 2071759 has not finished at this commit.
    * - R10
      - With ``LANES`` below 4 a beat could not leave on four lanes in one cycle.
      - minor
@@ -171,9 +172,9 @@ model or flow run that checks it.
        whole run of the top, on 28cc900, found 94.8 mW of SRAM power inside
        its total (5.84 mW in the composer, 22.24 mW in each slice) against the
        92.0 mW of estimates (runs/signoff/sidx_top-whole.txt as of 28cc900).
-       On the layouts of 595d73e the top's whole run on 9f0bdcd counts the
-       composer at the 46.66 mW of its whole run on 7eeb86b and each slice at
-       the 52.88 mW of its whole run on 7eeb86b, for 275.74 mW in all.
+       On the layouts of 595d73e the top's whole run on 9f0bdcd counted the
+       composer at 46.66 mW and each slice at 52.88 mW, for 275.74 mW in all;
+       the run on the layouts of 2071759 has not finished at this commit.
        Closed.
    * - M1
      - Found by model/composer_pipe.m after the S2 fix. Root definitions issued
@@ -197,18 +198,18 @@ model or flow run that checks it.
    * - C3
      - The top's hold repair on global routes put in 5,662 buffers, and 1,026 of 1,405 failing endpoints carried one.
      - serious
-     - Each partition's clock pin is fed by the insertion of its own routed view (839cd40). Hold is repaired only after the tree, and the two-lane top routes with hold met. With the budgets counted from the top's own reference register as in the top's sign-off and hand-off constraints (0fe5b64), flat timing on the layouts of 595d73e meets hold by +14.0 ps at SS and +8.1 ps at FF. Counted from a slice register on the layouts of 7343688, the beat inputs had read -7.3 ps at SS. Closed.
-     - runs/two-lanes.rst, ``make flat-timing clock-report`` on 595d73e (runs/flat/timing-595d73e.txt, runs/flat-timing.rst)
+     - Each partition's clock pin is fed by the insertion of its own routed view (839cd40). Hold is repaired only after the tree, and the two-lane top routes with hold met. With the budgets counted from the top's own reference register as in the top's sign-off and hand-off constraints (0fe5b64), flat timing on the layouts of 2071759 meets hold by +18.1 ps at SS and +9.8 ps at FF. Counted from a slice register on the layouts of 7343688, the beat inputs had read -7.3 ps at SS. Closed.
+     - runs/two-lanes.rst, ``make flat-timing clock-report`` on 2071759 (runs/flat/timing-2071759.txt, runs/flat-timing.rst)
    * - C4
      - The top's IR drop was 3.82% on VDD and 5.74% on VSS against 2.0%, worst over a mirrored slice.
      - serious
-     - M8 at 10 um and each partition's own M7 straps astride its middle (a514e3f). On the layouts of 595d73e the top reads VDD 1.55% and VSS 1.36% against its 2.0% share.
+     - M8 at 10 um and each partition's own M7 straps astride its middle (a514e3f). On the layouts of 595d73e the top read VDD 1.55% and VSS 1.36% against its 2.0% share; its run on the layouts of 2071759 has not finished at this commit.
      - the top's whole run on 9f0bdcd (runs/signoff/sidx_top-whole.txt)
    * - C5
      - Flat setup was -111.0 ps in func, -124.7 ps in bist and -94.4 ps in shift on rst_n.
      - serious
-     - The partitions' reset pins are bounded to 457.9 ps at the top (cd832f3), from the top's partition_rst_n registers that drive them since 4d19172, and the partitions' request and beat budgets were derived again from the routed top (609439f, doc/budgets.rst). On the layouts of f383a15 flat timing missed setup by 64.8 ps in func and bist at the top's result outputs, whose budget it counted from a slice register's early arrival with reconvergence credit. Counted as sign-off counts it, from the late arrival (3f0e44a), setup on the layouts of 7343688 read -3.9 ps in bist at SS at a register path inside the top where the layout tool's timer added 21 ps for two inputs of one gate switching together, which sign-off does not count. Timed by the tables alone and from the top's reference register (0fe5b64), flat timing on the layouts of 595d73e closes in every mode: setup +4.6 ps and hold +14.0 ps at SS, +189.3 ps and +8.1 ps at FF. Closed; the joint-switching delay stays a listed weakness.
-     - ``make flat-timing clock-report`` on 595d73e (runs/flat/timing-595d73e.txt, runs/flat-timing.rst)
+     - The partitions' reset pins are bounded to 457.9 ps at the top (cd832f3), from the top's partition_rst_n registers that drive them since 4d19172, and the partitions' request and beat budgets were derived again from the routed top (609439f, doc/budgets.rst). On the layouts of f383a15 flat timing missed setup by 64.8 ps in func and bist at the top's result outputs, whose budget it counted from a slice register's early arrival with reconvergence credit. Counted as sign-off counts it, from the late arrival (3f0e44a), setup on the layouts of 7343688 read -3.9 ps in bist at SS at a register path inside the top where the layout tool's timer added 21 ps for two inputs of one gate switching together, which sign-off does not count. Timed by the tables alone and from the top's reference register (0fe5b64), flat timing on the layouts of 2071759 closes in every mode: setup +2.3 ps and hold +18.1 ps at SS, +188.1 ps and +9.8 ps at FF. Closed; the joint-switching delay stays a listed weakness.
+     - ``make flat-timing clock-report`` on 2071759 (runs/flat/timing-2071759.txt, runs/flat-timing.rst)
    * - C6
      - The slice runs two March sequencers where the requirements ask for one controller per partition.
      - minor

@@ -348,7 +348,7 @@ The composer's first M5 strap stands 0.25 um past the halo of its macro
 column (c95c3f4). With the straps offset 0.3 um from the core edge, the first
 one past the halo stood 4.6 um into the rows, and the drop reached VDD 1.07%
 and VSS 1.03% at a buffer that clocks a root macro from the west end of a row.
-The composer's whole run on 0a0a0a9 reads VDD 0.51% and VSS 0.51%.
+The composer's whole run on 0a0a0a9 read VDD 0.51% and VSS 0.51%, and its run on 64ec95f reads VDD 0.72% and VSS 0.57% on the layout of 2071759.
 
 Every output of the slice leaves by its bottom edge, beside the expiry macros.
 Before the clock tree is built, each output register that drives its pin

@@ -290,7 +290,7 @@ signoff`` runs it on each routed ``6_final.def``. The check was seen to fail
 on the first placed slice, where 3,258 of its 3,264 inputs stood behind two to
 four gates (runs/slice-one-gate.rst). From the clock tree on, the layout flow
 keeps the gate in front of each SRAM input from repair (Clocking, section
-Repair after the tree). On the routed layouts of 595d73e the check found each
+Repair after the tree). On the routed layouts of 2071759 the check found each
 of the 3,264 slice inputs and the 592 composer inputs behind exactly one gate
 (scripts/check_floorplan.py on each ``6_final.def``).
 
@@ -342,8 +342,8 @@ passes the partitions' chains through to its ports.
 The chains of one clock are cut from one ordering of its flip-flops, so every
 chain but the last holds the flip-flop count divided by the chains and
 rounded up, and the last holds the rest. The flip-flop counts are those of
-the clock report on the routed layouts of 595d73e (``make flat-timing
-clock-report`` on 595d73e, runs/flat/timing-595d73e.txt), which counts the rising-edge
+the clock report on the routed layouts of 2071759 (``make flat-timing
+clock-report`` on 2071759, runs/flat/timing-2071759.txt), which counts the rising-edge
 registers of each level and leaves out clock gates and macros. The lengths are
 computed from those counts by this rule. On the same layouts the floorplan
 check found these lengths in each level's ``6_final.def`` (Floorplan, section
@@ -484,10 +484,11 @@ Runs behind this document
 -------------------------
 
 The last gate-level runs were made on the final netlists of the layouts of
-595d73e (``6_final.v`` of each level): the partitions built again with the
-layouts of c95c3f4, and the top built on them.
+2071759 (``6_final.v`` of each level): the composer and the top laid out
+again for the stash hold, and the slice's netlist that of c95c3f4, whose
+scan and reset runs on 595d73e stand.
 
-.. list-table:: Gate-level runs on the netlists of 595d73e
+.. list-table:: Gate-level runs on the netlists of 2071759
    :header-rows: 1
 
    * - Run
@@ -511,8 +512,8 @@ layouts of c95c3f4, and the top built on them.
 
 Their logs are not kept in a run record, and the project's status gives these
 results (Option series index, section Open items). The whole sign-off runs of
-the composer and the slice on 7eeb86b passed their bench, which includes
-``+test=bist``, and their gate-level bench runs
+the slice on 7eeb86b and of the composer on 64ec95f passed their bench,
+which includes ``+test=bist``, and their gate-level bench runs
 (runs/signoff/sidx_composer-whole.txt, runs/signoff/sidx_slice-whole.txt).
 The top's whole run on 9f0bdcd ran its bench and gate-level bench runs on the
-layouts of 595d73e (runs/signoff/sidx_top-whole.txt).
+layouts of 595d73e (runs/signoff/sidx_top-whole.txt); its run on the layouts of 2071759 has not finished at this commit.
