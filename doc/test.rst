@@ -515,5 +515,5 @@ results (Option series index, section Open items). The whole sign-off runs of
 the slice on 7eeb86b and of the composer on 64ec95f passed their bench,
 which includes ``+test=bist``, and their gate-level bench runs
 (runs/signoff/sidx_composer-whole.txt, runs/signoff/sidx_slice-whole.txt).
-The top's whole run on 9f0bdcd ran its bench and gate-level bench runs on the
-layouts of 595d73e (runs/signoff/sidx_top-whole.txt); its run on the layouts of 2071759 has not finished at this commit.
+The top's whole run on 7750faa ran its bench and gate-level bench runs on the
+layouts of 2071759 (runs/signoff/sidx_top-whole.txt).

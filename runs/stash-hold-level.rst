@@ -100,7 +100,7 @@ the slice keeps its layout. Synthesis gave 47,626 composer cells against
      - 0.72% / 0.57%, 46.31 mW
    * - top, sign-off setup / hold
      - +4.2 / +6.7 ps
-     - +1.8 / +9.4 ps (``signoff run --only slack``)
+     - +1.8 / +9.4 ps (whole run on 7750faa, which fails its levels check alone)
    * - flat timing at SS, setup / hold
      - +4.6 / +14.0 ps
      - +2.3 / +18.1 ps
@@ -123,3 +123,12 @@ With 15 roots in the stash whose walks have given up and nothing in flight,
 two new roots can still issue in one cycle, and the second is then refused
 before the first one's walk has run. The hold rule allows it, and no case
 covers it.
+
+The top's whole run on 7750faa passes 28 checks and fails its levels check.
+The top's build had written the slice's GDS again from its unchanged layout,
+because the slice's synthesis had rewritten its netlist with the same
+content, and the new file's time stamps give it a checksum that no slice run
+has judged. For the same reason the run counts the slices only at their
+Liberty and macro estimates, so its 64.03 mW and IR drop of 0.87% understate
+the load. The slice's whole run on the new file and the top's levels check
+after it were not run.
