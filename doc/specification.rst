@@ -964,7 +964,9 @@ an outline, so the outlines above still stand.
   register port sees first (section Clocks, runs/register-port-reset.rst).
 - ``sidx_top_xbar`` (3d33454): the crossbar's straight path asks for IDs and
   room only for the series definitions that the arriving lanes hold.
-- ``sidx_composer_issue`` (58796ec) and ``sidx_composer_pkg`` (269b3b8): the
-  stash hold keeps back only root definitions and the relocation engine's
-  bank, at the level of 15 (section Root stash and relocation,
-  runs/full-table-latency.rst).
+- ``sidx_composer_issue`` (58796ec), ``sidx_composer_pkg`` (269b3b8) and
+  ``sidx_composer`` (2071759): the stash hold keeps back only root
+  definitions and the relocation engine's bank, at the level of 15, and a
+  root definition counts as in flight for the hold until its walk shows in
+  the stash (section Root stash and relocation, runs/full-table-latency.rst,
+  runs/stash-hold-level.rst).
