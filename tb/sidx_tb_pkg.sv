@@ -2919,19 +2919,23 @@ package sidx_tb_pkg;
       int checked;
       bit [47:0] roots[$];
       bit [47:0] raced[$];
+      bit [47:0] opening[$];
       sidx_key_t key;
       bit [31:0] data;
       int defined;
 
       setup_grid(16, 1, 1);
       colliding_roots(20, roots);
+      for (int k = 0; k < 16; k++) begin
+        opening.push_back(roomy_root(k % 4));
+      end
 
       // roots at the full rate of each bank, the banks in one order in every beat, which keeps the most root
       // definitions between issue and decision
       for (int b = 0; b < 4; b++) begin
         beat = new_beat($sformatf("roots at the full rate of each bank %0d", b), (b == 0) ? 8 : (BEAT_CYCLES == 1) ? 1 : 0);
         for (int s = 0; s < 4; s++) begin
-          message(beat, s, ROOT_DEF, make_key(roomy_root(s), 0, 0, 0));
+          message(beat, s, ROOT_DEF, make_key(opening[4 * b + s], 0, 0, 0));
         end
         send(beat);
       end
@@ -3047,6 +3051,18 @@ package sidx_tb_pkg;
         fail($sformatf("%0d roots stay in the stash after the relocation races", model.stash.size()));
       end
       roots_beside_lookups("after the walks");
+
+      // The opening roots are defined again at the full rate of each bank, so that the most definitions are in
+      // flight once more with no clear before the stash fills. A flight count that loses any of them keeps the
+      // stash hold on after the walks have given up, and the colliding roots behind them then get no result.
+      for (int b = 0; b < 4; b++) begin
+        beat = new_beat($sformatf("opening roots again %0d", b), (b == 0) ? 8 : (BEAT_CYCLES == 1) ? 1 : 0);
+        for (int s = 0; s < 4; s++) begin
+          message(beat, s, ROOT_DEF, make_key(opening[4 * b + s], 0, 0, 0));
+        end
+        send(beat);
+      end
+      quiesce(8);
 
       // colliding roots that stay in the stash, with four more entering at once beside them
       checked = raced.size();
