@@ -42,7 +42,7 @@ sidx_top,exceptions,21
 sidx_top,hold_slack_ns,0.009367
 sidx_top,max_delays_ns,14.4916
 sidx_top,period_ns,0.6779
-sidx_top,power_mw,64.0331
+sidx_top,power_mw,275.56
 sidx_top,setup_slack_ns,0.001758
 sidx_top,synth_cells,28580
 sidx_top,timed_endpoints,72256
