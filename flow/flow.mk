@@ -32,7 +32,7 @@ build/sram/%.lib: scripts/strip_sram_power.py
 	python3 scripts/strip_sram_power.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
 
 # stamps change only when the content of a stage's inputs does
-build/%/synth.stamp: FORCE
+build/%/synth.stamp: $(SRAM_VIEWS) FORCE
 	@python3 scripts/stamp.py $@ $(sort $(RTL_$*)) constraints/$*.sdc tools/synth.tcl $(SRAM_VIEWS) "$(SYNTH_VERSION)"
 
 build/%/floorplan.stamp: build/%/synth.v FORCE
@@ -69,7 +69,7 @@ build/%/abstract.stamp: build/%/$(ABSTRACT_SOURCE).odb FORCE
 	@python3 scripts/stamp.py $@ build/$*/$(ABSTRACT_STAGE).def constraints/$*.sdc $(STAGE_SCRIPTS) flow/abstract.tcl "$(LAYOUT_VERSION)" $(ABSTRACT_STAGE)
 
 # stages
-build/%/synth.v: build/%/synth.stamp $(SRAM_VIEWS)
+build/%/synth.v: build/%/synth.stamp
 	mkdir -p build/$*
 	$(TIMED) $(SYNTHESIZE) $* build/$* > build/$*/synth.log 2>&1 || (tail -20 build/$*/synth.log; false)
 
@@ -112,7 +112,11 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SRAMS:%=$(PLATFORM)/lef/%.lef)
 LAYOUT_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
-build/%/6_final.gds: build/%/6_final.odb flow/merge_gds.py
+build/%/gds.stamp: build/%/6_final.odb FORCE
+	@python3 scripts/stamp.py $@ build/$*/6_final.def flow/merge_gds.py $(LAYOUT_LEFS) $(LAYOUT_GDS) \
+	    $(if $(filter sidx_top,$*),$(foreach partition,$(PARTITIONS),$(ABSTRACTS)/$(partition)/$(partition).lef build/$(partition)/6_final.gds))
+
+build/%/6_final.gds: build/%/gds.stamp
 	python3 flow/merge_gds.py build/$*/6_final.def $@.part --lyt $(PLATFORM)/KLayout/asap7.lyt --empty fakeram \
 	    $(foreach file,$(LAYOUT_LEFS),--lef $(file)) $(foreach file,$(LAYOUT_GDS),--gds $(file)) \
 	    $(if $(filter sidx_top,$*),$(foreach partition,$(PARTITIONS),--lef $(ABSTRACTS)/$(partition)/$(partition).lef --gds build/$(partition)/6_final.gds)) \
@@ -120,7 +124,7 @@ build/%/6_final.gds: build/%/6_final.odb flow/merge_gds.py
 	mv $@.part $@
 
 # the top merges the partitions' final GDS
-build/sidx_top/6_final.gds: $(foreach partition,$(PARTITIONS),build/$(partition)/6_final.gds)
+build/sidx_top/gds.stamp: $(foreach partition,$(PARTITIONS),build/$(partition)/6_final.gds)
 
 # timing of a stage in one mode, with its constraint gaps, and the layout checks of a stage
 define report_rules
@@ -147,7 +151,7 @@ $(foreach level,$(LEVELS),$(foreach pair,$(STAGE_FILES), \
 build/sidx_top/floorplan.stamp: $(foreach partition,$(PARTITIONS),$(ABSTRACTS)/$(partition)/$(partition).lef)
 
 .PRECIOUS: build/%/synth.stamp build/%/floorplan.stamp build/%/place.stamp build/%/cts.stamp build/%/route.stamp build/%/abstract.stamp \
-    build/%/synth.v build/%/2_floorplan.odb build/%/3_place.odb build/%/4_cts.odb build/%/5_route.odb build/%/eco.stamp build/%/6_final.odb
+    build/%/synth.v build/%/2_floorplan.odb build/%/3_place.odb build/%/4_cts.odb build/%/5_route.odb build/%/eco.stamp build/%/6_final.odb build/%/gds.stamp
 
 # the top's supply feed points for sign-off, a bump pad on every M9 strap every 40 um, taken from
 # its final layout into a file of sign-off settings that is committed with this generator

@@ -121,7 +121,9 @@ for index in layout.layer_indexes():
         drawn = layout.layer(info.layer, 0)
         top.shapes(drawn).insert(top.shapes(index))
 
+# no time stamps, so that the same layout always gives the same file and the same checksum
 written = db.SaveLayoutOptions()
 written.format = "GDS2"
+written.gds2_write_timestamps = False
 layout.write(arguments.gds_file, written)
 print(f"wrote {arguments.gds_file}: top {top.name}, {len(used)} masters, without a layout: {', '.join(empty) or 'none'}")
