@@ -307,10 +307,10 @@ two sides together.
      - ``signoff run signoff/sidx_composer.toml -j 6 --record`` on 64ec95f, the composer's layout of 2071759 (runs/signoff/sidx_composer-whole.txt)
    * - the slice's ports against its limits
      - met (setup +9.6 ps and hold +8.1 ps over the whole slice). The outputs had missed by 0.8 ps on the content of 29f6455, where the output registers stood up to 179 um from their pins (runs/slice-output-registers.rst)
-     - ``signoff run signoff/sidx_slice.toml -j 6 --record`` on 7eeb86b, the slice's layout built again from its unchanged RTL (runs/signoff/sidx_slice-whole.txt)
+     - ``signoff run signoff/sidx_slice.toml -j 8 --record`` on 46fc37c, the slice's layout of c95c3f4 (runs/signoff/sidx_slice-whole.txt)
    * - the top's side, on the partitions' views
      - met (setup +1.8 ps and hold +9.4 ps). The paths out of slice 3 into the reorder buffer had missed by 4.0 ps until the top's ECO timed the clock feeds to the partitions as sign-off does (runs/top-feed-timing.rst), and the beat inputs into the composer's pins by 4.7 ps behind BUFx4 port buffers (runs/top-beat-buffers.rst)
-     - ``signoff run signoff/sidx_top.toml -j 8 --record`` on 7750faa, the layouts of 2071759 (runs/signoff/sidx_top-whole.txt), and ``make handoff`` on the same layouts (readback log)
+     - ``signoff run signoff/sidx_top.toml -j 8 --record`` on f3afb54, the layouts of 2071759 (runs/signoff/sidx_top-whole.txt), and ``make handoff`` on the same layouts (readback log)
    * - flat timing across the levels
      - met in func, bist and shift: setup +2.3 ps (``u_composer/u_root_b3_w1.rd_data[27]`` to ``u_composer/g_bank[3].u_bank.word_data[96]``) and hold +18.1 ps at SS, setup +188.1 ps and hold +9.8 ps at FF
      - ``make flat-timing clock-report`` on 2071759 (runs/flat/timing-2071759.txt)

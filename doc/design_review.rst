@@ -104,8 +104,8 @@ model or flow run that checks it.
        M5 strap was moved beside the macro column (c95c3f4), and reads VDD
        0.72% and VSS 0.57% on its layout of 2071759 (whole run on 64ec95f), and the slice
        reads VDD 0.78% and VSS 0.76% in its whole run on fee4acc. The top
-       reads VDD 0.87% and VSS 0.87% (the slices counted only at their Liberty and macro estimates, because the levels check found no slice run on their GDS, so these understate the load) against its 2.0% share in its whole run on
-       7750faa, on the layouts of 2071759 (runs/signoff/sidx_top-whole.txt).
+       reads VDD 1.55% and VSS 1.36% against its 2.0% share in its whole run
+       on f3afb54, on the layouts of 2071759 (runs/signoff/sidx_top-whole.txt).
    * - R10
      - With ``LANES`` below 4 a beat could not leave on four lanes in one cycle.
      - minor
@@ -162,7 +162,7 @@ model or flow run that checks it.
      - The top's sign-off configuration names each partition's own whole-run
        report (``build/signoff-run/LEVEL/report.json``), whose power holds that
        partition's SRAM estimates, and counts each slice at the power of the
-       slice's whole run on the same GDS (52.88 mW on fee4acc). No check
+       slice's whole run on the same GDS (52.88 mW on 46fc37c). No check
        compares the top's power with the 92.0 mW of SRAM estimates, but the
        top's run record gives the SRAM power inside its total.
      - top sign-off power and ir. At four lanes they counted the composer at
@@ -172,9 +172,9 @@ model or flow run that checks it.
        whole run of the top, on 28cc900, found 94.8 mW of SRAM power inside
        its total (5.84 mW in the composer, 22.24 mW in each slice) against the
        92.0 mW of estimates (runs/signoff/sidx_top-whole.txt as of 28cc900).
-       On the layouts of 2071759 the top's whole run on 7750faa counts the
+       On the layouts of 2071759 the top's whole run on f3afb54 counts the
        composer at the 46.31 mW of its whole run on 64ec95f and each slice at
-       the 52.88 mW of its whole run on 7eeb86b, for 275.74 mW in all on the layouts of 595d73e; on those of 2071759 the slices' runs did not match their GDS, and the run counts 64.03 mW.
+       the 52.88 mW of its whole run on 46fc37c, for 275.56 mW in all.
        Closed.
    * - M1
      - Found by model/composer_pipe.m after the S2 fix. Root definitions issued
@@ -203,8 +203,8 @@ model or flow run that checks it.
    * - C4
      - The top's IR drop was 3.82% on VDD and 5.74% on VSS against 2.0%, worst over a mirrored slice.
      - serious
-     - M8 at 10 um and each partition's own M7 straps astride its middle (a514e3f). On the layouts of 595d73e the top read VDD 1.55% and VSS 1.36% against its 2.0% share, and on those of 2071759 VDD 0.87% and VSS 0.87% (the slices counted only at their Liberty and macro estimates, because the levels check found no slice run on their GDS, so these understate the load).
-     - the top's whole run on 7750faa (runs/signoff/sidx_top-whole.txt)
+     - M8 at 10 um and each partition's own M7 straps astride its middle (a514e3f). On the layouts of 2071759 the top reads VDD 1.55% and VSS 1.36% against its 2.0% share.
+     - the top's whole run on f3afb54 (runs/signoff/sidx_top-whole.txt)
    * - C5
      - Flat setup was -111.0 ps in func, -124.7 ps in bist and -94.4 ps in shift on rst_n.
      - serious

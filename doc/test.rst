@@ -512,8 +512,8 @@ scan and reset runs on 595d73e stand.
 
 Their logs are not kept in a run record, and the project's status gives these
 results (Option series index, section Open items). The whole sign-off runs of
-the slice on 7eeb86b and of the composer on 64ec95f passed their bench,
+the slice on 46fc37c and of the composer on 64ec95f passed their bench,
 which includes ``+test=bist``, and their gate-level bench runs
 (runs/signoff/sidx_composer-whole.txt, runs/signoff/sidx_slice-whole.txt).
-The top's whole run on 7750faa ran its bench and gate-level bench runs on the
-layouts of 2071759 (runs/signoff/sidx_top-whole.txt).
+The top's whole run on f3afb54 passed its bench and gate-level bench runs
+on the layouts of 2071759 (runs/signoff/sidx_top-whole.txt).

@@ -66,4 +66,4 @@ sidx_composer,final (first M5 strap past the macro halo; sign-off setup +3.0 hol
 sidx_top,final (reset notice and crossbar mend; on the composer of c95c3f4),4.8,0,9.7,0,0,,c95c3f4
 sidx_top,final (ECO with the clock feeds to the partitions timed late as sign-off times them; sign-off --only: setup +4.2 hold +6.7),4.9,0,9.5,0,0,,595d73e
 sidx_composer,final (stash hold at 15 and the hold's decision cycle; sign-off setup +4.7 hold +9.4 IR 0.72%),-7.2,-25.3,9.8,0,0,,2071759
-sidx_top,final (on the composer of 2071759; whole run on 7750faa setup +1.8 hold +9.4, levels failed on the rewritten slice GDS),0.2,0,10.4,0,0,,2071759
+sidx_top,final (on the composer of 2071759; whole run on 7750faa setup +1.8 hold +9.4, levels failed on the rewritten slice GDS; whole run on f3afb54 SIGNOFF PASS 29 checks IR 1.55% 275.56 mW),0.2,0,10.4,0,0,,2071759

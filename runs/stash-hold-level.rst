@@ -100,7 +100,10 @@ the slice keeps its layout. Synthesis gave 47,626 composer cells against
      - 0.72% / 0.57%, 46.31 mW
    * - top, sign-off setup / hold
      - +4.2 / +6.7 ps
-     - +1.8 / +9.4 ps (whole run on 7750faa, which fails its levels check alone)
+     - +1.8 / +9.4 ps (whole run on f3afb54, SIGNOFF PASS)
+   * - top, IR drop VDD / VSS, power
+     - 1.55% / 1.36%, 275.74 mW
+     - 1.55% / 1.36%, 275.56 mW
    * - flat timing at SS, setup / hold
      - +4.6 / +14.0 ps
      - +2.3 / +18.1 ps
@@ -124,11 +127,35 @@ two new roots can still issue in one cycle, and the second is then refused
 before the first one's walk has run. The hold rule allows it, and no case
 covers it.
 
-The top's whole run on 7750faa passes 28 checks and fails its levels check.
-The top's build had written the slice's GDS again from its unchanged layout,
-because the slice's synthesis had rewritten its netlist with the same
-content, and the new file's time stamps give it a checksum that no slice run
-has judged. For the same reason the run counts the slices only at their
-Liberty and macro estimates, so its 64.03 mW and IR drop of 0.87% understate
-the load. The slice's whole run on the new file and the top's levels check
-after it were not run.
+Sign-off of the top
+-------------------
+
+The top's first whole run on these layouts, on 7750faa, passed 28 checks and
+failed its levels check, because no slice run had judged the slice's GDS. A
+fresh checkout had given every flow file a new date, and the GDS stage,
+which went by the dates of the final database and the merge script, wrote
+every level's GDS again from unchanged layouts with new time stamps. The
+SRAM views were written again for the same reason, and synthesis ran again
+on their dates, writing the same netlists. That run counted the slices at
+their Liberty and macro estimates alone (64.03 mW, IR drop 0.87%).
+
+The slice's whole run on 46fc37c then judged the rewritten file and gave
+the figures of its run on 7eeb86b (SIGNOFF PASS, 28 checks, setup +9.6 ps,
+hold +8.1 ps, 52.88 mW). The top's whole run on b7a0f80 found every partition
+judged and failed only on the open row that had listed the miss. With the
+row removed, the top's whole run on f3afb54 says SIGNOFF PASS with 29 checks.
+
+From 633d113 the GDS stage waits on a stamp of its inputs' content and
+writes no time stamps, and synthesis no longer waits on the SRAM views'
+dates. On a clean clone built through the final layouts the three GDS files
+equal the signed-off files with their dates cleared, a second make wrote
+nothing, and with every source file touched it wrote only the SRAM views
+again.
+
+The top's run on 7750faa had also left alive a composer mutant,
+``define_flight_next[3]`` stuck at 0, which loses eight definitions in flight
+from the count and then keeps the hold on after the walks have given up. The
+``stash`` run now defines its opening roots again at the full rate of each
+bank just before the stash fills (b7a0f80, 39,623 cycles). With the mutant
+planted by hand the run fails (four beats never answered, caught by the
+watchdog), and the top's runs on b7a0f80 and f3afb54 catch it (28 of 30).
