@@ -357,21 +357,38 @@ searches, and its walk is not tried again before the next clear.
 Each step is a read and a write of one bank, issued like a message. Steps use
 bank cycles that messages leave free, one step a cycle, at most one in flight
 per stash entry. The engine tries one bank a cycle, in turn among the banks
-with a step waiting. While the stash holds 15 or more roots, counting each
-root definition from its issue to the cycle after its decision, and either a
+with a step waiting.
+
+The stash has ``STASH_DEPTH = 12 + 6 * LANES`` entries, 24 at two lanes. The
+claim counts the roots in the stash and every root definition that may still
+take an entry: a definition counts from its issue until its decision, and a
+definition that wanted an entry and took none counts for one cycle more. A
+definition whose root is found, or that finds one of its slots empty, can
+take no entry, and leaves the claim in its decision cycle, so a stored root's
+definition counts in five cycles, that of its issue and four more, and at
+most ``5 * LANES`` definitions count at once. While the claim is at the hold
+level ``STASH_DEPTH - LANES + 1`` (23 at two lanes) or above, and either a
 walk is under way or a root definition is in flight, the issue stage holds
 back root definitions and gives the engine the bank it tries, so a message
 for that bank waits for the step. Issue keeps beat and slot order, so a held
 root definition also delays the messages behind it. The hold is not tied to
 walks alone, because definitions issued while no walk runs could then fill
 the stash behind a walk that starts later, and a root would be refused while
-the engine still had moves. The count includes every definition issued up to
-the last edge, and at most ``LANES`` more issue in the cycle the hold acts, so
-15 (the stash size less ``LANES``, plus one) is the highest level at which the
-stash cannot overflow. A definition counts for six cycles, so at most 12 are
-counted at two lanes. A full table's stash of up to 11 roots (below) therefore
-holds a root definition only when four others have issued within the six
-cycles before it, and a stash of 12 when three have. Root writes by the
+the engine still had moves. At the level with no walk under way and no root
+definition in flight, every root in the stash has given up its walk. A cycle
+then issues at most one root definition, the first in slot order, since a
+second could find the stash full behind the walk that the first starts. The
+count includes every definition issued up to the last edge, and at most
+``LANES`` more issue in the cycle the hold acts, so ``STASH_DEPTH - LANES + 1``
+is the highest level at which the stash cannot overflow.
+
+The size keeps a full table's stash (at most 11 roots, below) clear of the
+hold with one root to spare: 12 roots, ``5 * LANES`` definitions counted at
+once and ``LANES`` more issuing stay below the level, so beside a stash of up
+to 12 roots no root definition waits, at the full rate of every lane. Beside
+a stash of 13 roots or more, root definitions at the full rate of every lane
+can reach the level while one is in flight, and then wait, with the messages
+behind them, until the definitions ahead have been decided. Root writes by the
 engine go through the composer's bypass under the same rule as inserts, and
 each step decides on its read merged with the bypass, so a walk and a
 definition in flight cannot overwrite each other.
@@ -381,7 +398,8 @@ over 2,000 sets of 1,024 distinct roots, each drawn uniformly from all strings
 of one to six capital letters, with every walk finished before the next insert:
 without relocation a mean of 61.4 roots and at most 83 find both slots taken,
 and after walks of at most 16 steps at most 11 stay in the stash (9 to 11 over
-other seeds). A stash of 16 therefore places every root of such sets.
+other seeds). A stash of 12 therefore places every root of such sets with one entry to
+spare, and the stash size above adds the definitions in flight.
 
 Pipeline
 --------
