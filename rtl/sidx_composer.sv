@@ -51,7 +51,7 @@ module sidx_composer
   output logic [2:0]                 stat_corrected,
   output logic [2:0]                 stat_uncorrected,
   output logic [2:0]                 stat_nonascii,
-  output logic [4:0]                 stat_stash,
+  output logic [STASH_COUNT_BITS-1:0] stat_stash,
 
   input  logic                       scan_en,
   input  logic [COMPOSER_CHAINS-1:0] scan_in,
@@ -61,7 +61,6 @@ module sidx_composer
   localparam int FIFO_COUNT_BITS = $clog2(BEAT_FIFO_DEPTH + 1);
   localparam int ROB_BITS = $clog2(ROB_DEPTH + 1);
   localparam int CLAIM_BITS = $clog2(STASH_DEPTH + 4 * LANES + 5);
-  localparam int STASH_COUNT_BITS = $clog2(STASH_DEPTH + 1);
   localparam int TAKE_BITS = $clog2(LANES + 1);
 
   logic                             rst_n_sync;
@@ -110,6 +109,7 @@ module sidx_composer
   logic                             define_decided;
   logic [4:0]                       claim_above;
   logic [LANES-1:0]                 settled;
+  logic [LANES-1:0]                 unclaimed;
   logic                             freed;
   logic [3:0]                       nonascii_2;
   logic                             start;
@@ -438,10 +438,12 @@ module sidx_composer
     end
   end
 
-  // The claim counts stash roots and root definitions past stage 3, as of
-  // this edge. A definition joins when it leaves stage 3, and one that took
-  // no stash entry leaves a cycle after its decision, as does a freed entry,
-  // so the count is never low.
+  // The claim counts stash roots and root definitions past stage 3 that may
+  // still take an entry, as of this edge. A definition joins when it leaves
+  // stage 3. One whose root was found or that has an empty slot can take no
+  // entry and leaves in its decision cycle. One that wanted an entry and took
+  // none leaves a cycle later, as does a freed entry, so the count is never
+  // low.
   always_ff @(posedge clk) begin
     if (flush) begin
       credit_return <= '0;
@@ -460,14 +462,15 @@ module sidx_composer
         claim_above[j] <= claim_next >= CLAIM_BITS'(HOLD_LEVEL - j);
       end
       for (int k = 0; k < LANES; k++) begin
-        settled[k] <= valid_7[k] && lane_7[k].define && !stash_write[k];
+        settled[k] <= stash_need[k] && !stash_write[k];
       end
       freed <= step_valid_7 && !evicted;
     end
   end
 
   always_comb begin
-    claim_next = claim - CLAIM_BITS'($countones(settled)) - CLAIM_BITS'(freed);
+    claim_next = claim - CLAIM_BITS'($countones(settled)) - CLAIM_BITS'(freed)
+               - CLAIM_BITS'($countones(unclaimed));
     for (int s = 0; s < 4; s++) begin
       claim_next = claim_next + CLAIM_BITS'(slot_valid_3[s] && slot_message_3[s].define);
     end
@@ -936,6 +939,7 @@ module sidx_composer
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       stash_need[k] = valid_7[k] && lane_7[k].define && !found_7[k] && taken_7[k][0] && taken_7[k][1];
+      unclaimed[k] = valid_7[k] && lane_7[k].define && !stash_need[k];
     end
   end
 
@@ -1089,7 +1093,7 @@ module sidx_composer
     end else begin
       // a second flop lets the port flop stand at its pin
       stash_count_q <= stash_count;
-      stat_stash <= 5'(stash_count_q);
+      stat_stash <= stash_count_q;
       bist_idle <= !valid_1 && !head_valid && slot_valid_3 == '0 && valid_4 == '0
                 && valid_5 == '0 && valid_6 == '0 && valid_7 == '0 && key_valid == '0
                 && !step_valid_3 && !step_valid_4 && !step_valid_5 && !step_valid_6 && !step_valid_7;

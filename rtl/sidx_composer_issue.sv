@@ -62,7 +62,9 @@ module sidx_composer_issue
   logic [3:0]                  held;
   logic [3:0]                  ok;
   logic [3:0]                  go;
+  logic                        level;
   logic                        hold;
+  logic                        single;
   logic [3:0]                  step_bank;
   logic [3:0]                  step_bank_next;
   logic [3:0]                  engine_bank;
@@ -90,17 +92,20 @@ module sidx_composer_issue
   // the stash, or while a root definition in flight can still start one, and
   // the bank of the step tried this cycle is kept for the engine. The
   // definitions issued at the last edge are added here, the rest is in claim.
+  // With neither, every stash root has given up, and one definition may go:
+  // a second could find the stash full behind the walk the first one starts.
   always_comb begin
     logic [2:0] defines;
     defines = '0;
     for (int s = 0; s < 4; s++) begin
       defines = defines + 3'(slot_valid[s] && slot_message[s].define);
     end
-    hold = 1'b0;
+    level = 1'b0;
     for (int j = 0; j <= 4; j++) begin
-      hold = hold || (claim_above[j] && defines >= 3'(j));
+      level = level || (claim_above[j] && defines >= 3'(j));
     end
-    hold = hold && (walk_any || define_any || defines != 3'd0);
+    hold = level && (walk_any || define_any || defines != 3'd0);
+    single = level && !hold;
   end
 
   assign engine_bank = {4{hold}} & step_bank;
@@ -116,8 +121,10 @@ module sidx_composer_issue
   always_comb begin
     logic       open;
     logic [2:0] rank;
+    logic       define_ahead;
     open = enable;
     rank = '0;
+    define_ahead = 1'b0;
     conflict_next = 1'b0;
     for (int s = 0; s < 4; s++) begin
       blocked[s] = head.slot[s].lookup && |(slot_bank[s] & (reserved[0] | spaced));
@@ -125,13 +132,14 @@ module sidx_composer_issue
         blocked[s] = blocked[s] || (pending[j] && head.same_bank[j][s]);
       end
       stepped[s] = head.slot[s].lookup && |(slot_bank[s] & step_bank);
-      held[s] = hold && (stepped[s] || head.slot[s].define);
+      held[s] = (hold && (stepped[s] || head.slot[s].define)) || (single && define_ahead && head.slot[s].define);
       ok[s] = !pending[s] || (!blocked[s] && !held[s] && rank < 3'(LANES));
       go[s] = open && pending[s] && ok[s] && credit_ok;
       // a slot past the lane limit waits for the next issue cycle, which is no conflict
       conflict_next = conflict_next || (open && pending[s] && (blocked[s] || (hold && stepped[s])) && rank < 3'(LANES));
       open = open && ok[s];
       rank = rank + 3'(pending[s]);
+      define_ahead = define_ahead || (pending[s] && head.slot[s].define);
     end
   end
 

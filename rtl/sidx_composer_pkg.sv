@@ -49,9 +49,11 @@ package sidx_composer_pkg;
     logic        put;
   } message_t;
 
+  localparam int ENTRY_BITS = $clog2(STASH_DEPTH);
+
   // relocation step from issue to its decision
   typedef struct packed {
-    logic [3:0] entry;
+    logic [ENTRY_BITS-1:0] entry;
     logic [1:0] bank;
     logic       way;
     logic [7:0] row;
@@ -76,7 +78,6 @@ package sidx_composer_pkg;
     logic [41:0] root;
   } bypass_t;
 
-  localparam int ENTRY_BITS = $clog2(STASH_DEPTH);
   localparam int RANK_BITS = $clog2(LANES);
 
   // A write is decided at edge c and lands in the macro at c+1. The last
@@ -92,9 +93,10 @@ package sidx_composer_pkg;
 
   localparam int WALK_STEPS = 16;
 
-  // The hold counts every root definition issued up to the last edge, and at
-  // most LANES more issue in the cycle it acts, so the claim never passes the
-  // stash size. This is the highest level that keeps that bound.
+  // The hold counts every root definition issued up to the last edge that may
+  // still take an entry, and at most LANES more issue in the cycle it acts, so
+  // the claim never passes the stash size. This is the highest level that
+  // keeps that bound.
   localparam int HOLD_LEVEL = STASH_DEPTH - LANES + 1;
 
   // codeword positions of the check bits, overall parity first

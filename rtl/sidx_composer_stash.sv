@@ -59,8 +59,8 @@ module sidx_composer_stash
   logic [STASH_DEPTH-1:0][7:0]            other_row;
   logic [STASH_DEPTH-1:0][STEP_BITS-1:0]  steps;
 
-  logic [ENTRY_BITS:0]                    head;
-  logic [ENTRY_BITS:0]                    tail;
+  logic [ENTRY_BITS-1:0]                  head;
+  logic [ENTRY_BITS-1:0]                  tail;
   logic [ENTRY_BITS:0]                    free_count;
   logic [ENTRY_BITS:0]                    free_next;
   logic [ENTRY_BITS-1:0]                  alloc_count;
@@ -78,20 +78,25 @@ module sidx_composer_stash
   // Free entries wait in a list. Each edge's allocations take the entries
   // from the head in rank order, picked a cycle ahead, and a freed entry
   // joins at the tail a cycle after its step. The length of the list has a
-  // register of its own, so room need not subtract the pointers.
+  // register of its own, so room need not subtract the pointers. The depth
+  // need not be a power of two, so positions wrap by a subtraction.
+  function automatic logic [ENTRY_BITS-1:0] wrap(logic [ENTRY_BITS:0] position);
+    return ENTRY_BITS'(position >= (ENTRY_BITS + 1)'(STASH_DEPTH) ? position - (ENTRY_BITS + 1)'(STASH_DEPTH) : position);
+  endfunction
+
   assign alloc_count = ENTRY_BITS'($countones(alloc));
   assign free_next = free_count + (ENTRY_BITS + 1)'(freed) - (ENTRY_BITS + 1)'(alloc_count);
 
   always_ff @(posedge clk) begin
     if (flush) begin
       head <= '0;
-      tail <= (ENTRY_BITS + 1)'(STASH_DEPTH);
+      tail <= '0;
       free_count <= (ENTRY_BITS + 1)'(STASH_DEPTH);
       freed <= 1'b0;
     end else begin
-      head <= head + (ENTRY_BITS + 1)'(alloc_count);
+      head <= wrap((ENTRY_BITS + 1)'(head) + (ENTRY_BITS + 1)'(alloc_count));
       if (freed) begin
-        tail <= tail + 1'b1;
+        tail <= wrap((ENTRY_BITS + 1)'(tail) + 1'b1);
       end
       free_count <= free_next;
       freed <= step_done && !step_evicted;
@@ -102,7 +107,7 @@ module sidx_composer_stash
     for (int e = 0; e < STASH_DEPTH; e++) begin
       if (flush) begin
         free_list[e] <= ENTRY_BITS'(e);
-      end else if (freed && tail[ENTRY_BITS-1:0] == ENTRY_BITS'(e)) begin
+      end else if (freed && tail == ENTRY_BITS'(e)) begin
         free_list[e] <= freed_entry;
       end
     end
@@ -111,7 +116,7 @@ module sidx_composer_stash
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < LANES; n++) begin
-      free_pick[n] <= free_list[head[ENTRY_BITS-1:0] + ENTRY_BITS'(alloc_count) + ENTRY_BITS'(n)];
+      free_pick[n] <= free_list[wrap((ENTRY_BITS + 1)'(head) + (ENTRY_BITS + 1)'(alloc_count) + (ENTRY_BITS + 1)'(n))];
     end
   end
 

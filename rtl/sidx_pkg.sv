@@ -22,6 +22,11 @@ package sidx_pkg;
   localparam int SLICE_FIFO_DEPTH = 12;
   localparam int ROB_DEPTH = 32;
   localparam int ROOT_QUEUE_DEPTH = 16;
-  localparam int STASH_DEPTH = 16;
+
+  // A full table leaves at most 11 roots in the stash. Twelve of them, the
+  // root definitions counted at once (five cycles of LANES) and LANES more
+  // issuing stay below the hold level, so no definition waits beside them.
+  localparam int STASH_DEPTH = 12 + 6 * LANES;
+  localparam int STASH_COUNT_BITS = $clog2(STASH_DEPTH + 1);
 
 endpackage

@@ -103,7 +103,7 @@ module sidx_top
   logic [2:0]             composer_corrected;
   logic [2:0]             composer_uncorrected;
   logic [2:0]             composer_nonascii;
-  logic [4:0]             composer_stash;
+  logic [STASH_COUNT_BITS-1:0] composer_stash;
 
   sidx_composer u_composer (
     .clk              (clk),

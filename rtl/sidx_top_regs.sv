@@ -20,7 +20,7 @@ module sidx_top_regs (
   input  logic [10:0]      roots,
   input  logic [14:0]      series_next,
   input  logic [6:0]       series_returned,
-  input  logic [4:0]       stat_stash,
+  input  logic [sidx_pkg::STASH_COUNT_BITS-1:0] stat_stash,
 
   input  logic [2:0]       lookup_count,
   input  logic [2:0]       hit_count,
@@ -181,8 +181,8 @@ module sidx_top_regs (
   // read data
   logic [31:0] status_word;
   logic [31:0] read_value;
-  logic [4:0]  stash;
-  logic [4:0]  stash_arrived;
+  logic [sidx_pkg::STASH_COUNT_BITS-1:0] stash;
+  logic [sidx_pkg::STASH_COUNT_BITS-1:0] stash_arrived;
   logic [14:0] series_next_sampled;
   logic [6:0]  series_returned_sampled;
 
