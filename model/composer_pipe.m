@@ -6,7 +6,7 @@ const
   WALK_STEPS: 3;
   FIFO_DEPTH: 1;
 
-  -- issue is held from this many stash entries and root definitions in flight
+  -- issue is held from this many stash roots and root definitions that may still take an entry
   HOLD_LEVEL: STASH;
 
   -- decision five cycles after issue, write one cycle later
@@ -135,6 +135,19 @@ begin
   return operation.kind = ROOT_DEF | operation.kind = STEP;
 end;
 
+-- the compare has merged the bypass, so these decide as shown
+function takes_no_entry(operation: operation_t): boolean;
+begin
+  return operation.hit | exists w: way_t do operation.read[w] = 0 end;
+end;
+
+function root_definition_in_flight(): boolean;
+begin
+  return is_definition(issue_reg) | is_definition(access_reg) | is_definition(read_reg)
+         | is_definition(correct_reg) | is_definition(compare_reg);
+end;
+
+-- definitions that may still take a stash entry
 function definitions_in_flight(): 0..5;
 var
   count: 0..5;
@@ -144,16 +157,16 @@ begin
   if is_definition(access_reg) then count := count + 1; end;
   if is_definition(read_reg) then count := count + 1; end;
   if is_definition(correct_reg) then count := count + 1; end;
-  if is_definition(compare_reg) then count := count + 1; end;
+  if is_definition(compare_reg) & !takes_no_entry(compare_reg) then count := count + 1; end;
   return count;
 end;
 
--- a definition in flight may still need a stash entry, so the hold keeps back definitions
--- as long as a walk can still empty the stash or a definition can still start one
+-- the hold keeps back definitions as long as a walk can still empty the stash
+-- or a definition can still start one
 function held(): boolean;
 begin
   return stash_count() + definitions_in_flight() >= HOLD_LEVEL
-         & (walk_under_way() | definitions_in_flight() > 0);
+         & (walk_under_way() | root_definition_in_flight());
 end;
 
 -- bypass
