@@ -3,6 +3,7 @@ package sidx_tb_pkg;
   import sidx_pkg::LANES;
   import sidx_pkg::PORTS;
   import sidx_pkg::ROOT_QUEUE_DEPTH;
+  import sidx_pkg::STASH_DEPTH;
   import sidx_hash_pkg::*;
   import sidx_model_pkg::*;
   import sidx_fault_pkg::*;
@@ -12,6 +13,7 @@ package sidx_tb_pkg;
 
   localparam int LATENCY_LIMIT = 17;
   localparam int STAGES = 16;
+  localparam int HOLD_LEVEL = STASH_DEPTH - LANES + 1;
 
   // issue cycles of a beat of four messages
   localparam int BEAT_CYCLES = (4 + LANES - 1) / LANES;
@@ -713,8 +715,8 @@ package sidx_tb_pkg;
       reg_expect(REG_ROOTS, 32'(model.roots), {what, ", ROOTS"});
       check_series(what);
       reg_read(REG_STASH, data);
-      if (data > 16) begin
-        fail($sformatf("%s: STASH reads %0d, more than 16 entries", what, data));
+      if (data > STASH_DEPTH) begin
+        fail($sformatf("%s: STASH reads %0d, more than %0d entries", what, data, STASH_DEPTH));
       end else if (model.both_taken == 0 && data != 0) begin
         fail($sformatf("%s: STASH reads %0d though no root found both its slots taken", what, data));
       end
@@ -2277,14 +2279,16 @@ package sidx_tb_pkg;
       return key;
     endfunction
 
-    // roots of one collision, one at a time and 200 cycles apart, until the stash holds count
+    // Roots of one collision, one at a time, until the stash holds count. A lone walk issues a step every six
+    // cycles, from the step before it to that step's write, and gives up some 104 cycles after its root was
+    // accepted, so each root comes 113 cycles after the one before, once that one's walk has given up.
     task collision_fill(input bit [47:0] roots[$], inout int defined, input int count);
       while (defined < count + 2) begin
         single($sformatf("collision root %0d", defined), ROOT_DEF, make_key(roots[defined], 0, 0, 0),
-               (defined < 2) ? 8 : 200);
+               (defined < 2) ? 8 : 112);
         defined++;
       end
-      quiesce(184);
+      quiesce(96);
       reg_expect(REG_STASH, count, "STASH ahead of the lookups beside it");
     endtask
 
@@ -2308,18 +2312,18 @@ package sidx_tb_pkg;
                      series_off_bank(bank), distance);
       end
       quiesce(8);
-      if (count < 16) begin
+      if (count < STASH_DEPTH) begin
         definitions_beside_stash(roots, defined, count);
       end
 
       beat = lone_beat($sformatf("new collision root beside a stash of %0d", count), ROOT_DEF,
                        make_key(roots[defined], 0, 0, 0), 8);
       defined++;
-      for (int i = 0; i < ((count < 16) ? 60 : 8); i++) begin
+      for (int i = 0; i < ((count < STASH_DEPTH) ? 60 : 8); i++) begin
         timed_lookup($sformatf("lookup %0d beside a walk, stash of %0d", i, count), series_off_bank(bank), (i == 0) ? 0 : 1);
       end
       quiesce(8);
-      expect_reason(beat, 0, (count < 16) ? "root inserted" : "stash full");
+      expect_reason(beat, 0, (count < STASH_DEPTH) ? "root inserted" : "stash full");
       expect_conflicts(conflicts, $sformatf("lookups of other banks beside a stash of %0d", count));
     endtask
 
@@ -2488,14 +2492,15 @@ package sidx_tb_pkg;
       definition_pair(roots[defined], "root inserted", (bank + 1 + (distance - 1) % 3) % 4, distance,
                       $sformatf("new root and a stored root %0d apart, stash of %0d", distance, defined - 2));
       defined++;
-      quiesce(200);
+      quiesce(96);
       reg_expect(REG_STASH, defined - 2, "STASH after a new root beside a definition");
       expect_conflicts(conflicts, $sformatf("new root and a stored root %0d apart", distance));
     endtask
 
-    // After a clear, new roots of a collision at 10 to 13 roots in the stash, each with a stored root of a
-    // second bank 1 to 4 cycles behind it. The claim stays below the hold level while the new root walks. A last
-    // new root at 14 brings the claim to the hold level, and the stored root behind it waits for its walk.
+    // After a clear, new roots of a collision at 5 to 2 roots below the hold level in the stash, each with a
+    // stored root of a second bank 1 to 4 cycles behind it. The claim stays below the level while the new root
+    // walks. A last new root one below the level brings the claim to it, and the stored root behind it waits for
+    // its walk.
     task new_roots_beside_definitions();
       sidx_beat beat;
       sidx_key_t key;
@@ -2508,9 +2513,9 @@ package sidx_tb_pkg;
       wait_ready("CLEAR ahead of the new roots beside definitions");
       grid_forget();
       setup_grid(16, 1, 1);
-      colliding_roots(17, roots);
+      colliding_roots(HOLD_LEVEL + 2, roots);
       defined = 0;
-      collision_fill(roots, defined, 10);
+      collision_fill(roots, defined, HOLD_LEVEL - 5);
       reg_read(REG_CONFLICTS, conflicts);
 
       new_root_beside_definition(roots, defined, 1, conflicts);
@@ -2536,7 +2541,7 @@ package sidx_tb_pkg;
       end
       quiesce(40);
       check_counters("after the new roots beside definitions");
-      reg_expect(REG_STASH, 14, "STASH after the new roots beside definitions");
+      reg_expect(REG_STASH, HOLD_LEVEL - 1, "STASH after the new roots beside definitions");
 
       definition_behind_walk(roots, defined, 1);
     endtask
@@ -2597,7 +2602,7 @@ package sidx_tb_pkg;
       return $sformatf("%0d to %0d", shortest, longest);
     endfunction
 
-    // A new root of the collision at 14 roots in the stash, which brings the claim to the hold level, with a
+    // A new root of the collision one below the hold level, which brings the claim to the level, with a
     // stored root of a second bank distance cycles behind it and six lookups of the other banks behind both. The
     // stored root must wait until the walk has given up, which takes at least a cycle for each of its 16 steps.
     // With lane 1 the new root is the second message of a beat behind a lookup of a third bank on another slice,
@@ -2617,9 +2622,9 @@ package sidx_tb_pkg;
       second_bank = (bank + 1 + (distance - 1) % 3) % 4;
       others = 4'b1111 & ~(4'b0001 << bank) & ~(4'b0001 << second_bank);
       third_bank = ((second_bank + 1) % 4 == bank) ? (second_bank + 2) % 4 : (second_bank + 1) % 4;
-      what = (lane == 0) ? $sformatf("new root and a stored root %0d apart, stash of 14", distance)
-                         : $sformatf("new root on lane 1 and a stored root %0d apart, stash of 14", distance);
-      reg_expect(REG_STASH, 14, {what, ", STASH ahead"});
+      what = (lane == 0) ? $sformatf("new root and a stored root %0d apart, stash of %0d", distance, HOLD_LEVEL - 1)
+                         : $sformatf("new root on lane 1 and a stored root %0d apart, stash of %0d", distance, HOLD_LEVEL - 1);
+      reg_expect(REG_STASH, HOLD_LEVEL - 1, {what, ", STASH ahead"});
       reg_read(REG_CONFLICTS, conflicts);
 
       // lookup of a third bank off the new root's slice
@@ -2658,7 +2663,7 @@ package sidx_tb_pkg;
       note($sformatf("%s: collision root %0d edges, root of the second bank %0d, lookups behind it %s", what,
                      first.result_cycle - first.accept_cycle, second.result_cycle - second.accept_cycle,
                      latency_range(lookups)));
-      reg_expect(REG_STASH, 15, {what, ", STASH after"});
+      reg_expect(REG_STASH, HOLD_LEVEL, {what, ", STASH after"});
       expect_conflicts(conflicts, what);
     endtask
 
@@ -2666,15 +2671,16 @@ package sidx_tb_pkg;
       bit [47:0] roots[$];
       int defined;
       clear_with_grid($sformatf("a stored root %0d behind a walk", distance));
-      colliding_roots(17, roots);
+      colliding_roots(HOLD_LEVEL + 2, roots);
       defined = 0;
-      collision_burst(roots, defined, 14);
+      collision_burst(roots, defined, HOLD_LEVEL - 1);
       definition_behind_walk(roots, defined, distance, lane);
     endtask
 
-    // At 14 roots in the stash, a new root of the collision and, distance cycles behind it, two new roots of a
+    // One below the hold level, a new root of the collision and, distance cycles behind it, two new roots of a
     // second collision on another bank, one a cycle, whose two slots are taken. The first of them must wait for
-    // the walk and then takes the last entry. The second must wait for that root's walk too, and is then refused.
+    // the walk and then takes the last entry (at two lanes the level is one below the stash size). The second
+    // must wait for that root's walk too, and is then refused.
     task collision_behind_walk(input int distance);
       sidx_beat first;
       sidx_beat taken;
@@ -2690,7 +2696,7 @@ package sidx_tb_pkg;
       string what;
 
       clear_with_grid("a second collision behind a walk");
-      colliding_roots(17, roots);
+      colliding_roots(HOLD_LEVEL + 2, roots);
       bank = int'(root_bank(roots[0]));
       other_bank = (bank + 2) % 4;
       row0 = free_row(other_bank, 0);
@@ -2702,9 +2708,9 @@ package sidx_tb_pkg;
       single("second collision in the table", ROOT_DEF, make_key(others[0], 0, 0, 0), 8);
       single("second collision in the table", ROOT_DEF, make_key(others[1], 0, 0, 0), 2);
       defined = 0;
-      collision_burst(roots, defined, 14);
+      collision_burst(roots, defined, HOLD_LEVEL - 1);
 
-      what = $sformatf("new root and a second collision %0d apart, stash of 14", distance);
+      what = $sformatf("new root and a second collision %0d apart, stash of %0d", distance, HOLD_LEVEL - 1);
       first = lone_beat({what, ", collision root"}, ROOT_DEF, make_key(roots[defined], 0, 0, 0), 8, 1'b1);
       taken = lone_beat({what, ", first root of the second collision"}, ROOT_DEF, make_key(others[2], 0, 0, 0),
                         distance - 1);
@@ -2734,7 +2740,7 @@ package sidx_tb_pkg;
       note($sformatf("%s: collision root %0d edges, roots of the second collision %0d and %0d", what,
                      first.result_cycle - first.accept_cycle, taken.result_cycle - taken.accept_cycle,
                      refused.result_cycle - refused.accept_cycle));
-      reg_expect(REG_STASH, 16, {what, ", STASH after"});
+      reg_expect(REG_STASH, STASH_DEPTH, {what, ", STASH after"});
 
       // both collisions found again
       for (int i = 0; i < defined; i += 4) begin
@@ -2755,7 +2761,7 @@ package sidx_tb_pkg;
       check_counters("after a second collision behind a walk");
     endtask
 
-    // After a clear for each, a collision filled to 14 roots in the stash, then a new root of it with a stored
+    // After a clear for each, a collision filled to one below the hold level, then a new root of it with a stored
     // root of a second bank 2 to 6 cycles behind, the roots of a second collision 2 and 6 cycles behind, and
     // last the new root on lane 1 with the stored root 1 and 6 cycles behind. At 6 the stored root reaches
     // issue in the cycle after the new root's decision.
@@ -2769,7 +2775,7 @@ package sidx_tb_pkg;
       definition_behind_walk_after_clear(6, 1);
     endtask
 
-    // A new root of the collision walks at 13 roots in the stash while its own root bank is looked up every other
+    // A new root of the collision walks two below the hold level while its own root bank is looked up every other
     // cycle. The lookups wait for the bank cycles of the engine's steps, and those waits count in CONFLICTS.
     task lookups_on_walking_bank(input bit [47:0] roots[$], inout int defined);
       sidx_beat beat;
@@ -2912,7 +2918,7 @@ package sidx_tb_pkg;
       end
     endtask
 
-    // twenty roots on the same two slots: two in the table, sixteen in the stash, two refused
+    // roots on the same two slots: two in the table, a full stash, two refused
     task test_stash();
       sidx_beat beat;
       sidx_beat last;
@@ -2925,7 +2931,7 @@ package sidx_tb_pkg;
       int defined;
 
       setup_grid(16, 1, 1);
-      colliding_roots(20, roots);
+      colliding_roots(STASH_DEPTH + 4, roots);
       for (int k = 0; k < 16; k++) begin
         opening.push_back(roomy_root(k % 4));
       end
@@ -3074,15 +3080,18 @@ package sidx_tb_pkg;
         end
       end
 
-      // the rest at full rate, so that walks and new roots meet
-      for (int i = 10; i < 20; i += 4) begin
+      // the rest at full rate, so that walks and new roots meet, the last two in a beat of their own
+      for (int i = 10; i < roots.size() - 2; i += 4) begin
         beat = new_beat($sformatf("colliding roots %0d", i));
-        for (int s = 0; s < 4 && i + s < 20; s++) begin
+        for (int s = 0; s < 4 && i + s < roots.size() - 2; s++) begin
           message(beat, s, ROOT_DEF, make_key(roots[i + s], 0, 0, 0));
         end
         send(beat);
       end
-      last = beat;
+      last = new_beat("last colliding roots");
+      message(last, 0, ROOT_DEF, make_key(roots[$ - 1], 0, 0, 0));
+      message(last, 1, ROOT_DEF, make_key(roots[$], 0, 0, 0));
+      send(last);
       // these wait while the walks hold the issue stage
       for (int i = 0; i < 16; i++) begin
         beat = lookup_beat($sformatf("lookups beside the walks %0d", i), 10, 1'b0);
@@ -3093,19 +3102,19 @@ package sidx_tb_pkg;
       expect_reason(last, 0, "stash full");
       expect_reason(last, 1, "stash full");
       reg_expect(REG_STASH, 32'(model.stash.size()), "STASH with the colliding roots");
-      if (model.stash.size() != 16) begin
-        fail($sformatf("model holds %0d roots in the stash, expected 16", model.stash.size()));
+      if (model.stash.size() != STASH_DEPTH) begin
+        fail($sformatf("model holds %0d roots in the stash, expected %0d", model.stash.size(), STASH_DEPTH));
       end
 
       // every placed root found again, in the stash or the table
-      for (int i = 0; i < 20; i += 4) begin
+      for (int i = 0; i < roots.size(); i += 4) begin
         beat = new_beat($sformatf("colliding roots again %0d", i));
-        for (int s = 0; s < 4; s++) begin
-          message(beat, s, ROOT_DEF, make_key(roots[19 - i - s], 0, 0, 0));
+        for (int s = 0; s < 4 && i + s < roots.size(); s++) begin
+          message(beat, s, ROOT_DEF, make_key(roots[roots.size() - 1 - i - s], 0, 0, 0));
         end
         send(beat);
       end
-      for (int i = 0; i < 18; i++) begin
+      for (int i = 0; i < roots.size() - 2; i++) begin
         key = make_key(roots[i], 15000 + i, 3000 + i, i[0]);
         beat = new_beat($sformatf("colliding root use %0d", i));
         message(beat, 0, EXPIRY_DEF, key);
@@ -3129,11 +3138,11 @@ package sidx_tb_pkg;
       end
       quiesce(200);
       check_counters("with a full stash");
-      reg_expect(REG_STASH, 16, "STASH stays full");
+      reg_expect(REG_STASH, STASH_DEPTH, "STASH stays full");
 
       // given-up walks hold nothing, and the stash answers on every lane, behind lookups of other banks and slices
       normal_latency = STAGES;
-      for (int i = 0; i < 18; i++) begin
+      for (int i = 0; i < roots.size() - 2; i++) begin
         for (int lane = 0; lane < LANES; lane++) begin
           int uid;
           int banks_used;
@@ -3160,7 +3169,7 @@ package sidx_tb_pkg;
         timed_lookup($sformatf("grid lookup beside a full stash %0d", i), grid_series[i], 8);
       end
       quiesce();
-      reg_expect(REG_STASH, 16, "STASH after the lookups beside a full stash");
+      reg_expect(REG_STASH, STASH_DEPTH, "STASH after the lookups beside a full stash");
 
       // a collision filled one root at a time from a clear, with lookups of other banks beside it
       reg_write(REG_CONTROL, CLEAR);
@@ -3168,23 +3177,23 @@ package sidx_tb_pkg;
       wait_ready("CLEAR ahead of the lookups beside a stash");
       grid_forget();
       setup_grid(16, 1, 1);
-      colliding_roots(19, roots);
+      colliding_roots(STASH_DEPTH + 3, roots);
       defined = 0;
-      lookups_beside_stash(roots, defined, 11);
-      lookups_beside_stash(roots, defined, 12);
+      lookups_beside_stash(roots, defined, HOLD_LEVEL - 4);
+      lookups_beside_stash(roots, defined, HOLD_LEVEL - 3);
       lookups_on_walking_bank(roots, defined);
-      lookups_beside_stash(roots, defined, 16);
-      reg_expect(REG_STASH, 16, "STASH after the lookups beside it");
+      lookups_beside_stash(roots, defined, STASH_DEPTH);
+      reg_expect(REG_STASH, STASH_DEPTH, "STASH after the lookups beside it");
 
       // every root still placed
-      for (int i = 0; i < 18; i += 4) begin
+      for (int i = 0; i < STASH_DEPTH + 2; i += 4) begin
         beat = new_beat($sformatf("collision roots again %0d", i));
-        for (int s = 0; s < 4 && i + s < 18; s++) begin
+        for (int s = 0; s < 4 && i + s < STASH_DEPTH + 2; s++) begin
           message(beat, s, ROOT_DEF, make_key(roots[i + s], 0, 0, 0));
         end
         send(beat);
       end
-      for (int i = 0; i < 18; i++) begin
+      for (int i = 0; i < STASH_DEPTH + 2; i++) begin
         key = make_key(roots[i], 14000 + i, 7000 + i, i[0]);
         beat = new_beat($sformatf("collision root use %0d", i));
         message(beat, 0, EXPIRY_DEF, key);
@@ -3194,7 +3203,7 @@ package sidx_tb_pkg;
       end
       quiesce(40);
       check_counters("after the lookups beside a stash");
-      reg_expect(REG_STASH, 16, "STASH after the collision roots were used");
+      reg_expect(REG_STASH, STASH_DEPTH, "STASH after the collision roots were used");
 
       new_roots_beside_definitions();
       definitions_behind_walks();
@@ -3705,10 +3714,10 @@ package sidx_tb_pkg;
         end
         send(beat);
       end
-      colliding_roots(16, walk_roots);
-      for (int i = 0; i < 16; i += 4) begin
+      colliding_roots(HOLD_LEVEL + 2, walk_roots);
+      for (int i = 0; i < walk_roots.size(); i += 4) begin
         beat = new_beat($sformatf("bist colliding roots %0d", i));
-        for (int s = 0; s < 4; s++) begin
+        for (int s = 0; s < 4 && i + s < walk_roots.size(); s++) begin
           message(beat, s, ROOT_DEF, make_key(walk_roots[i + s], 0, 0, 0));
         end
         send(beat);
