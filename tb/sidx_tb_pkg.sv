@@ -2555,9 +2555,10 @@ package sidx_tb_pkg;
       setup_grid(16, 1, 1);
     endtask
 
-    // Roots of one collision in beats of four until the stash holds count. Walks of 14 roots take turns on the
-    // collision's bank and end some 470 cycles after the last result. The wait of 600 lets them end, because a walk
-    // still under way would hold the issue stage in the case that follows.
+    // Roots of one collision in beats of four until the stash holds count. Their walks take turns on the
+    // collision's bank at some 2.5 cycles a step and end up to 40 cycles a root after the last result (836 at 22
+    // roots). The wait of 44 cycles a root lets them end, because a step still under way would take the bank from
+    // the new root in the case that follows.
     task collision_burst(input bit [47:0] roots[$], inout int defined, input int count);
       sidx_beat beat;
       for (int i = 0; i < count + 2; i += 4) begin
@@ -2568,7 +2569,7 @@ package sidx_tb_pkg;
         send(beat);
       end
       defined = count + 2;
-      quiesce(600);
+      quiesce(44 * count);
       reg_expect(REG_STASH, count, "STASH after a collision burst");
     endtask
 
@@ -3729,7 +3730,7 @@ package sidx_tb_pkg;
         end
         send(beat);
       end
-      wait_accepted(accepted_beats + 132);
+      wait_accepted(accepted_beats + 130 + (walk_roots.size() + 3) / 4);
       reg_write(REG_CONTROL, BIST_START);
       ack_cycle = cycle;
       clear_due = 1'b1;
