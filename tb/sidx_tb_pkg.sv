@@ -2279,9 +2279,10 @@ package sidx_tb_pkg;
       return key;
     endfunction
 
-    // Roots of one collision, one at a time, until the stash holds count. A lone walk issues a step every six
-    // cycles, from the step before it to that step's write, and gives up some 104 cycles after its root was
-    // accepted, so each root comes 113 cycles after the one before, once that one's walk has given up.
+    // Roots of one collision, one at a time, until the stash holds count. A lone walk takes a step every six
+    // cycles, since each step waits for the decision and the write of the one before, and gives up 104 cycles
+    // after its root was accepted. Each root is offered 112 cycles after the one before was taken, once that
+    // walk has given up.
     task collision_fill(input bit [47:0] roots[$], inout int defined, input int count);
       while (defined < count + 2) begin
         single($sformatf("collision root %0d", defined), ROOT_DEF, make_key(roots[defined], 0, 0, 0),
@@ -2556,9 +2557,9 @@ package sidx_tb_pkg;
     endtask
 
     // Roots of one collision in beats of four until the stash holds count. Their walks take turns on the
-    // collision's bank at some 2.5 cycles a step and end up to 40 cycles a root after the last result (836 at 22
+    // collision's bank, some 2.5 cycles a step, and end up to 40 cycles a root after the last result (836 at 22
     // roots). The wait of 44 cycles a root lets them end, because a step still under way would take the bank from
-    // the new root in the case that follows.
+    // the new root of the case that follows.
     task collision_burst(input bit [47:0] roots[$], inout int defined, input int count);
       sidx_beat beat;
       for (int i = 0; i < count + 2; i += 4) begin
