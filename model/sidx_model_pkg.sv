@@ -7,7 +7,7 @@ package sidx_model_pkg;
   localparam int SERIES_IDS = 16384;
   localparam int FIELDS = 16;
   localparam int ROOT_ROWS = 256;
-  localparam int STASH_ENTRIES = 16;
+  localparam int STASH_ENTRIES = sidx_pkg::STASH_DEPTH;
   localparam int WALK_STEPS = 16;
   localparam int STRIKE_ROWS = 256;
 
