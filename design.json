@@ -97,7 +97,8 @@
       "+test=full",
       "+test=stash",
       "+test=random",
-      "+test=scrub"
+      "+test=scrub",
+      "+test=hold"
     ],
     "timescale": "1ns/1ps"
   },

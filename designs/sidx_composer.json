@@ -86,7 +86,8 @@
       "+test=full",
       "+test=stash",
       "+test=random",
-      "+test=scrub"
+      "+test=scrub",
+      "+test=hold"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_composer"

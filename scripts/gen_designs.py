@@ -26,6 +26,7 @@ PLUSARGS = [
     "+test=stash",
     "+test=random",
     "+test=scrub",
+    "+test=hold",
 ]
 
 

@@ -399,6 +399,9 @@ package sidx_tb_pkg;
       cycle_limit = (test_name == "full" || test_name == "bist") ? 60000 : (test_name == "stash") ? 50000 : 30000;
       random = new(seed);
       model = new();
+      if (test_name == "hold") begin
+        cycle_limit = 20000;
+      end
     endfunction
 
     function void fail(string text);
@@ -5645,6 +5648,248 @@ package sidx_tb_pkg;
       check_counters("after the scrub run", int'(corrected), int'(uncorrected));
     endtask
 
+    // stash hold
+
+    // a stored root of the bank off the given slices, from the grid or from the collision
+    function bit [47:0] stored_root_on(int bank, bit [47:0] collision[$], bit [3:0] slices = 4'b0000);
+      bit [47:0] choices[$];
+      foreach (grid_root[i]) begin
+        if (int'(root_bank(grid_root[i])) == bank && !slices[slice_of(grid_root[i])]) begin
+          choices.push_back(grid_root[i]);
+        end
+      end
+      foreach (collision[i]) begin
+        if (int'(root_bank(collision[i])) == bank && !slices[slice_of(collision[i])]) begin
+          choices.push_back(collision[i]);
+        end
+      end
+      if (choices.size() == 0) begin
+        fail($sformatf("no stored root on bank %0d off slices %b", bank, slices));
+        return grid_root[0];
+      end
+      return choices[random.below(choices.size())];
+    endfunction
+
+    // Beats offered back to back must each be taken one edge after the one before, with beat_ready low only in
+    // the cycle after a beat of more than LANES messages.
+    function void expect_back_to_back(sidx_beat beats[$], longint stalls, string what);
+      foreach (beats[i]) begin
+        if (i > 0 && beats[i].accept_cycle != beats[i - 1].accept_cycle + 1 + (beats[i - 1].issue_cycles() - 1)) begin
+          fail($sformatf("beat %s: taken %0d edges after the beat ahead of it", beats[i].label,
+                         beats[i].accept_cycle - beats[i - 1].accept_cycle));
+        end
+      end
+      if (stall_cycles != stalls) begin
+        fail($sformatf("%s: beat_ready low for %0d cycles", what, stall_cycles - stalls));
+      end
+    endfunction
+
+    // The collision's bank takes the role given by its rank, and the other banks follow it in turn.
+    function int bank_role(bit [47:0] collision_root, int rank, int role);
+      return (int'(root_bank(collision_root)) + 4 - rank + role) % 4;
+    endfunction
+
+    // Stored roots defined one a beat, alternating between banks A and B, then a stored root of bank C and eight
+    // lookups of bank D, back to back. The definitions ahead of C bring the stash and the claim to 15, the hold
+    // level of a 16-entry stash, where C used to wait. Every beat takes the 16 edges of the stage table.
+    task stored_roots_beside_stash(input bit [47:0] roots[$], input int defined, input int level, input int rank,
+                                   inout bit [31:0] conflicts);
+      sidx_beat beats[$];
+      sidx_beat beat;
+      bit [47:0] collision[$];
+      longint stalls;
+      int ahead;
+      string what;
+
+      collision = roots[0:defined - 1];
+      ahead = 15 - level;
+      what = $sformatf("%0d stored roots of two banks and one of a third beside a stash of %0d", ahead, level);
+      reg_expect(REG_STASH, level, {what, ", STASH ahead"});
+      stalls = stall_cycles;
+      for (int i = 0; i < ahead; i++) begin
+        beats.push_back(lone_beat($sformatf("%s, root %0d", what, i), ROOT_DEF,
+                                  make_key(stored_root_on(bank_role(roots[0], rank, i % 2), collision), 0, 0, 0),
+                                  (i == 0) ? 8 : 0, 1'b1));
+      end
+      beat = lone_beat({what, ", root of bank C"}, ROOT_DEF,
+                       make_key(stored_root_on(bank_role(roots[0], rank, 2), collision), 0, 0, 0), 0, 1'b1);
+      beats.push_back(beat);
+      for (int i = 0; i < 8; i++) begin
+        beats.push_back(lone_beat($sformatf("%s, lookup %0d of bank D", what, i), LOOKUP,
+                                  series_on_bank(bank_role(roots[0], rank, 3)), 0, 1'b1));
+      end
+      quiesce(8);
+
+      foreach (beats[i]) begin
+        expect_reason(beats[i], 0, (i <= ahead) ? "root present" : "series present");
+      end
+      note($sformatf("%s: root of bank C %0d edges, lookups behind it %s, beat_ready low for %0d cycles", what,
+                     beat.result_cycle - beat.accept_cycle, latency_range(beats[ahead + 1:ahead + 8]),
+                     stall_cycles - stalls));
+      expect_back_to_back(beats, stalls, what);
+      expect_stage_latency(beats, what);
+      expect_conflicts(conflicts, what);
+      reg_expect(REG_STASH, level, {what, ", STASH after"});
+    endtask
+
+    // Beats of two stored roots on two banks, the pairs alternating between banks A and B and banks C and D,
+    // then lookups in the same turn, so that no bank takes a message in the cycle after a root definition or
+    // when its write lands. The two messages of a beat go to different slices.
+    task stored_pairs_beside_stash(input bit [47:0] roots[$], input int defined, input int level,
+                                   inout bit [31:0] conflicts);
+      sidx_beat beats[$];
+      sidx_beat beat;
+      bit [47:0] collision[$];
+      bit [47:0] first;
+      sidx_key_t key;
+      longint stalls;
+      string what;
+
+      collision = roots[0:defined - 1];
+      what = $sformatf("pairs of stored roots at the full rate of both lanes beside a stash of %0d", level);
+      reg_expect(REG_STASH, level, {what, ", STASH ahead"});
+      stalls = stall_cycles;
+      for (int i = 0; i < 16; i++) begin
+        beat = new_beat($sformatf("%s, beat %0d", what, i), (i == 0) ? 8 : 0, 1'b1);
+        if (i < 8) begin
+          first = stored_root_on(bank_role(roots[0], 0, 2 * (i % 2)), collision);
+          message(beat, 0, ROOT_DEF, make_key(first, 0, 0, 0));
+          message(beat, 1, ROOT_DEF, make_key(stored_root_on(bank_role(roots[0], 0, 2 * (i % 2) + 1), collision,
+                                                              4'b0001 << slice_of(first)), 0, 0, 0));
+        end else begin
+          key = series_for(4'b0001 << bank_role(roots[0], 0, 2 * (i % 2)));
+          message(beat, 0, LOOKUP, key);
+          message(beat, 1, LOOKUP, series_for(4'b0001 << bank_role(roots[0], 0, 2 * (i % 2) + 1),
+                                              4'b0001 << slice_of(key.root)));
+        end
+        send(beat);
+        beats.push_back(beat);
+      end
+      quiesce(8);
+
+      foreach (beats[i]) begin
+        expect_reason(beats[i], 0, (i < 8) ? "root present" : "series present");
+        expect_reason(beats[i], 1, (i < 8) ? "root present" : "series present");
+      end
+      note($sformatf("%s: root pairs %s edges, lookups behind them %s, beat_ready low for %0d cycles", what,
+                     latency_range(beats[0:7]), latency_range(beats[8:15]), stall_cycles - stalls));
+      expect_back_to_back(beats, stalls, what);
+      expect_stage_latency(beats, what);
+      expect_conflicts(conflicts, what);
+      reg_expect(REG_STASH, level, {what, ", STASH after"});
+    endtask
+
+    // Two new roots in one beat beside a stash one short of full, whose roots have all given up their walks. Each
+    // finds both its slots taken, and its walk, run alone, ends at its second step in a free slot. The first
+    // takes the last entry and the second must wait for its walk, so both are inserted and the stash is back
+    // one short of full.
+    task new_pair_beside_stash(input int bank_x, input int bank_y, input string what);
+      sidx_beat beat;
+      sidx_beat again;
+      sidx_beat uses[$];
+      bit [47:0] residents[$];
+      bit [47:0] blockers[$];
+      bit [47:0] seconds[$];
+      bit [47:0] walkers[$];
+      sidx_key_t key;
+      int both_taken;
+
+      // residents and blockers in way 0, second roots in way 1
+      freeing_walk_roots(bank_x, residents, blockers, seconds, walkers);
+      freeing_walk_roots(bank_y, residents, blockers, seconds, walkers);
+      foreach (residents[i]) begin
+        single({what, ", resident"}, ROOT_DEF, make_key(residents[i], 0, 0, 0), 8);
+        single({what, ", blocker"}, ROOT_DEF, make_key(blockers[i], 0, 0, 0));
+      end
+      quiesce(4);
+      foreach (seconds[i]) begin
+        single({what, ", second root"}, ROOT_DEF, make_key(seconds[i], 0, 0, 0));
+      end
+      quiesce(24);
+      foreach (seconds[i]) begin
+        if (model.slot_root[root_bank(seconds[i])][1][root_row(seconds[i], 1)] != seconds[i]) begin
+          fail($sformatf("%s: second root %0d is not in its way 1 slot", what, i));
+        end
+      end
+      reg_expect(REG_STASH, sidx_pkg::STASH_DEPTH - 1, {what, ", STASH ahead"});
+      reg_expect(REG_REFUSED, 32'(model.refused), {what, ", REFUSED ahead"});
+
+      both_taken = model.both_taken;
+      beat = new_beat(what, 8);
+      message(beat, 0, ROOT_DEF, make_key(walkers[0], 0, 0, 0));
+      message(beat, 1, ROOT_DEF, make_key(walkers[1], 0, 0, 0));
+      send(beat);
+      quiesce(200);
+      expect_reason(beat, 0, "root inserted");
+      expect_reason(beat, 1, "root inserted");
+      if (model.both_taken - both_taken != 2 || model.stash.size() != sidx_pkg::STASH_DEPTH - 1) begin
+        fail($sformatf("%s: %0d of the two roots found both slots taken, %0d roots stay in the stash", what,
+                       model.both_taken - both_taken, model.stash.size()));
+      end
+      note($sformatf("%s: answered %0d edges after the beat was taken", what, beat.result_cycle - beat.accept_cycle));
+      reg_expect(REG_STASH, sidx_pkg::STASH_DEPTH - 1, {what, ", STASH after the walks"});
+      reg_expect(REG_REFUSED, 32'(model.refused), {what, ", REFUSED after the walks"});
+      reg_expect(REG_ROOTS, 32'(model.roots), {what, ", ROOTS after the walks"});
+
+      // both found again, and used through an expiry, a series and a lookup
+      again = new_beat({what, ", roots again"}, 8);
+      message(again, 0, ROOT_DEF, make_key(walkers[1], 0, 0, 0));
+      message(again, 1, ROOT_DEF, make_key(walkers[0], 0, 0, 0));
+      send(again);
+      foreach (walkers[i]) begin
+        key = make_key(walkers[i], 12000 + i, 4000 + i, i[0]);
+        beat = new_beat($sformatf("%s, root use %0d", what, i));
+        message(beat, 0, EXPIRY_DEF, key);
+        message(beat, 1, SERIES_DEF, key);
+        message(beat, 2, LOOKUP, key);
+        send(beat);
+        uses.push_back(beat);
+      end
+      quiesce(8);
+      expect_reason(again, 0, "root present");
+      expect_reason(again, 1, "root present");
+      foreach (uses[i]) begin
+        expect_reason(uses[i], 1, "series inserted");
+        expect_reason(uses[i], 2, "series present");
+      end
+      reg_expect(REG_STASH, sidx_pkg::STASH_DEPTH - 1, {what, ", STASH after the roots were used"});
+      reg_expect(REG_REFUSED, 32'(model.refused), {what, ", REFUSED after the roots were used"});
+    endtask
+
+    task test_hold();
+      bit [47:0] roots[$];
+      bit [31:0] conflicts;
+      int defined;
+      int bank;
+
+      // beside a stash of 10 to 12 given-up roots
+      setup_grid(12, 1, 1);
+      colliding_roots(14, roots);
+      defined = 0;
+      collision_fill(roots, defined, 10);
+      reg_read(REG_CONFLICTS, conflicts);
+      stored_roots_beside_stash(roots, defined, 10, 0, conflicts);
+      collision_fill(roots, defined, 11);
+      stored_roots_beside_stash(roots, defined, 11, 1, conflicts);
+      collision_fill(roots, defined, 12);
+      stored_roots_beside_stash(roots, defined, 12, 2, conflicts);
+      stored_pairs_beside_stash(roots, defined, 12, conflicts);
+      reg_expect(REG_REFUSED, 32'(model.refused), "REFUSED beside a stash of 12");
+
+      // beside a stash one short of full
+      reg_write(REG_CONTROL, CLEAR);
+      clear_due = 1'b1;
+      wait_ready("CLEAR ahead of new roots beside a stash one short of full");
+      grid_forget();
+      colliding_roots(sidx_pkg::STASH_DEPTH + 1, roots);
+      defined = 0;
+      collision_fill(roots, defined, sidx_pkg::STASH_DEPTH - 1);
+      bank = int'(root_bank(roots[0]));
+      new_pair_beside_stash((bank + 1) % 4, (bank + 2) % 4, "new roots of two banks beside a stash one short of full");
+      new_pair_beside_stash((bank + 3) % 4, (bank + 3) % 4, "new roots of one bank beside a stash one short of full");
+      new_pair_beside_stash((bank + 2) % 4, (bank + 1) % 4, "new roots of two banks again beside a stash one short of full");
+    endtask
+
     // end of a run
     function void finish_run();
       if (finished) begin
@@ -5754,6 +5999,7 @@ package sidx_tb_pkg;
         "full": test_full();
         "random": test_random();
         "scrub": test_scrub();
+        "hold": test_hold();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       quiesce(8);
