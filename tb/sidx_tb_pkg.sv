@@ -5691,7 +5691,7 @@ package sidx_tb_pkg;
 
     // Stored roots defined one a beat, alternating between banks A and B, then a stored root of bank C and eight
     // lookups of bank D, back to back. The definitions ahead of C bring the stash and the claim to 15, the hold
-    // level of a 16-entry stash, where C used to wait. Every beat takes the 16 edges of the stage table.
+    // level of a 16-entry stash. Every beat takes the 16 edges of the stage table.
     task stored_roots_beside_stash(input bit [47:0] roots[$], input int defined, input int level, input int rank,
                                    inout bit [31:0] conflicts);
       sidx_beat beats[$];
