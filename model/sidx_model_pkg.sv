@@ -2,12 +2,12 @@ package sidx_model_pkg;
 
   import sidx_hash_pkg::*;
   import sidx_pkg::LANES;
+  import sidx_pkg::STASH_DEPTH;
 
   localparam int UNDERLYINGS = 1024;
   localparam int SERIES_IDS = 16384;
   localparam int FIELDS = 16;
   localparam int ROOT_ROWS = 256;
-  localparam int STASH_ENTRIES = sidx_pkg::STASH_DEPTH;
   localparam int WALK_STEPS = 16;
   localparam int STRIKE_ROWS = 256;
 
@@ -411,7 +411,7 @@ package sidx_model_pkg;
           return 1'b1;
         end
       end
-      if (stash.size() >= STASH_ENTRIES) begin
+      if (stash.size() >= STASH_DEPTH) begin
         return 1'b0;
       end
       both_taken++;
@@ -437,7 +437,7 @@ package sidx_model_pkg;
       int bank;
       bank = int'(root_bank(root));
       return !slot_used[bank][0][root_row(root, 0)] || !slot_used[bank][1][root_row(root, 1)]
-             || stash.size() < STASH_ENTRIES;
+             || stash.size() < STASH_DEPTH;
     endfunction
 
     // where a root or a series is held, while that is known exactly
