@@ -97,8 +97,7 @@
       "+test=full",
       "+test=stash",
       "+test=random",
-      "+test=scrub",
-      "+test=hold"
+      "+test=scrub"
     ],
     "timescale": "1ns/1ps"
   },

@@ -86,8 +86,7 @@
       "+test=full",
       "+test=stash",
       "+test=random",
-      "+test=scrub",
-      "+test=hold"
+      "+test=scrub"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_composer"

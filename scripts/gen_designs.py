@@ -26,7 +26,6 @@ PLUSARGS = [
     "+test=stash",
     "+test=random",
     "+test=scrub",
-    "+test=hold",
 ]
 
 

@@ -401,9 +401,6 @@ package sidx_tb_pkg;
       cycle_limit = (test_name == "full" || test_name == "bist") ? 60000 : (test_name == "stash") ? 50000 : 30000;
       random = new(seed);
       model = new();
-      if (test_name == "hold") begin
-        cycle_limit = 20000;
-      end
     endfunction
 
     function void fail(string text);
@@ -2003,6 +2000,12 @@ package sidx_tb_pkg;
         fail($sformatf("model refused %0d roots at the end, expected 2", model.refused));
       end
       check_counters("after 1,025 roots");
+
+      // definitions beside a stash of given-up roots
+      reg_write(REG_CONTROL, CLEAR);
+      clear_due = 1'b1;
+      wait_ready("CLEAR ahead of the roots beside a stash");
+      roots_beside_stash();
     endtask
 
     // roots that share the root bank and both rows
@@ -5867,7 +5870,7 @@ package sidx_tb_pkg;
       reg_expect(REG_REFUSED, 32'(model.refused), {what, ", REFUSED after the roots were used"});
     endtask
 
-    task test_hold();
+    task roots_beside_stash();
       bit [47:0] roots[$];
       bit [31:0] conflicts;
       int defined;
@@ -6010,7 +6013,6 @@ package sidx_tb_pkg;
         "full": test_full();
         "random": test_random();
         "scrub": test_scrub();
-        "hold": test_hold();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       quiesce(8);
