@@ -5825,8 +5825,8 @@ package sidx_tb_pkg;
           fail($sformatf("%s: second root %0d is not in its way 1 slot", what, i));
         end
       end
-      reg_expect(REG_STASH, sidx_pkg::STASH_DEPTH - 1, {what, ", STASH ahead"});
-      reg_expect(REG_REFUSED, 32'(model.refused), {what, ", REFUSED ahead"});
+      reg_expect(REG_STASH, STASH_DEPTH - 1, {what, ", STASH ahead"});
+      check_counters({what, ", ahead"});
 
       both_taken = model.both_taken;
       beat = new_beat(what, 8);
@@ -5836,14 +5836,13 @@ package sidx_tb_pkg;
       quiesce(200);
       expect_reason(beat, 0, "root inserted");
       expect_reason(beat, 1, "root inserted");
-      if (model.both_taken - both_taken != 2 || model.stash.size() != sidx_pkg::STASH_DEPTH - 1) begin
+      if (model.both_taken - both_taken != 2 || model.stash.size() != STASH_DEPTH - 1) begin
         fail($sformatf("%s: %0d of the two roots found both slots taken, %0d roots stay in the stash", what,
                        model.both_taken - both_taken, model.stash.size()));
       end
       note($sformatf("%s: answered %0d edges after the beat was taken", what, beat.result_cycle - beat.accept_cycle));
-      reg_expect(REG_STASH, sidx_pkg::STASH_DEPTH - 1, {what, ", STASH after the walks"});
-      reg_expect(REG_REFUSED, 32'(model.refused), {what, ", REFUSED after the walks"});
-      reg_expect(REG_ROOTS, 32'(model.roots), {what, ", ROOTS after the walks"});
+      reg_expect(REG_STASH, STASH_DEPTH - 1, {what, ", STASH after the walks"});
+      check_counters({what, ", after the walks"});
 
       // both found again, and used through an expiry, a series and a lookup
       again = new_beat({what, ", roots again"}, 8);
@@ -5866,8 +5865,8 @@ package sidx_tb_pkg;
         expect_reason(uses[i], 1, "series inserted");
         expect_reason(uses[i], 2, "series present");
       end
-      reg_expect(REG_STASH, sidx_pkg::STASH_DEPTH - 1, {what, ", STASH after the roots were used"});
-      reg_expect(REG_REFUSED, 32'(model.refused), {what, ", REFUSED after the roots were used"});
+      reg_expect(REG_STASH, STASH_DEPTH - 1, {what, ", STASH after the roots were used"});
+      check_counters({what, ", after the roots were used"});
     endtask
 
     task roots_beside_stash();
@@ -5888,16 +5887,16 @@ package sidx_tb_pkg;
       collision_fill(roots, defined, 12);
       stored_roots_beside_stash(roots, defined, 12, 2, conflicts);
       stored_pairs_beside_stash(roots, defined, 12, conflicts);
-      reg_expect(REG_REFUSED, 32'(model.refused), "REFUSED beside a stash of 12");
+      check_counters("beside a stash of 12");
 
       // beside a stash one short of full
       reg_write(REG_CONTROL, CLEAR);
       clear_due = 1'b1;
       wait_ready("CLEAR ahead of new roots beside a stash one short of full");
       grid_forget();
-      colliding_roots(sidx_pkg::STASH_DEPTH + 1, roots);
+      colliding_roots(STASH_DEPTH + 1, roots);
       defined = 0;
-      collision_fill(roots, defined, sidx_pkg::STASH_DEPTH - 1);
+      collision_fill(roots, defined, STASH_DEPTH - 1);
       bank = int'(root_bank(roots[0]));
       new_pair_beside_stash((bank + 1) % 4, (bank + 2) % 4, "new roots of two banks beside a stash one short of full");
       new_pair_beside_stash((bank + 3) % 4, (bank + 3) % 4, "new roots of one bank beside a stash one short of full");
