@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. A second review of the plan added cases
 S1 to S3, and a reading of the committed reports, pictures and scripts after
-the first full pass added C1 to C6. Each row gives the failing case, its
+the first full pass added C1 to C6. Directed runs on the design signed off at
+8d98aa2 added H1 and H2. Each row gives the failing case, its
 severity, the fix now in the specification and the bench run (``+test=NAME``),
 model or flow run that checks it.
 
@@ -39,8 +40,9 @@ model or flow run that checks it.
      - With one hash for bank and row, 1,024 roots in 1,024 buckets of two left
        about 106 roots without a place.
      - serious
-     - A row hash per way, a stash of 16, and a cuckoo-walk relocation engine of
-       up to 16 steps, sized by model/root_fill.py.
+     - A row hash per way, a stash of ``12 + 6 * LANES`` (24 at two lanes), and
+       a cuckoo-walk relocation engine of up to 16 steps, sized by
+       model/root_fill.py and the hold level.
      - ``roots``
    * - R4
      - An insert's bypass entry was dropped when its write landed, but a
@@ -150,9 +152,10 @@ model or flow run that checks it.
        relocation limited to bank cycles that messages leave free, the stash of
        16 filled and about 45 roots were refused although the table had room.
      - serious
-     - While a walk is under way and the stash holds 15 or more roots (counting
-       root definitions in flight), the issue stage holds root definitions and
-       gives the engine the bank it tries in each cycle.
+     - While a walk is under way and the stash roots and the root definitions
+       that may still take an entry reach the level ``STASH_DEPTH - LANES + 1``
+       (23 at two lanes), the issue stage holds root definitions and gives the
+       engine the bank it tries in each cycle.
      - ``roots``, model/composer_pipe.m
    * - S3
      - The top's IR-drop check had no stated source for the SRAM current. The
@@ -183,8 +186,31 @@ model or flow run that checks it.
        still had moves.
      - serious
      - The issue hold also applies while a root definition is in flight, not
-       only while a walk is under way.
+       only while a walk is under way. With neither, at most one root
+       definition issues a cycle at the level (H2).
      - model/composer_pipe.m (``ROOTS=5,STASH=1``), ``roots``, ``stash``
+   * - H1
+     - Root definitions of stored roots beside a stash of 10 to 12 given-up
+       roots brought a claim that counted every definition for six cycles to
+       the level of 15 (stash of 16). The definition held there delayed the
+       conflict-free messages behind it to 18 to 20 edges, with ``beat_ready``
+       low for 2 to 4 cycles.
+     - serious
+     - A definition whose root is found, or that finds a slot empty, leaves the
+       claim at its decision, so a definition counts for five cycles. The stash
+       holds ``12 + 6 * LANES`` roots, so a stash of up to 12 roots, every
+       definition counted at once and a cycle's issue stay below the level at
+       the full rate of every lane.
+     - ``hold``, ``stash``
+   * - H2
+     - With 15 given-up roots in the stash and nothing in flight, two new
+       roots in one beat issued together. The first took the last entry and
+       started a walk, and the second found the stash full and was refused
+       while that walk could still free an entry.
+     - serious
+     - At the level with no walk under way and no root definition in flight,
+       a cycle issues only the first root definition in slot order.
+     - ``hold``
    * - C1
      - The synthesized total at four lanes was 383,004 cells, 37% over the plan's 280,000, with no synthesis at two or three lanes recorded.
      - serious

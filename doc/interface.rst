@@ -303,7 +303,7 @@ after a core reset, and a register port reset changes no register.
      - STASH
      - RO
      - 0
-     - bits 4:0, roots in the stash (0 to 16)
+     - bits 4:0, roots in the stash (0 to 24)
    * - 0x0020
      - LOOKUPS
      - RO

@@ -213,7 +213,8 @@ Root table (composer)
 ~~~~~~~~~~~~~~~~~~~~~
 
 Four banks of two ways of 256 rows, held in eight ``fakeram_256x64`` macros
-(macro ``2*bank + way``), and a stash of 16 roots in flip-flops. The bank comes
+(macro ``2*bank + way``), and a stash of 24 roots in flip-flops (section Root
+stash and relocation). The bank comes
 from one hash of the root and each way's row from its own hash. A root word is
 a SEC-DED (64,57) codeword of these data bits:
 
@@ -482,7 +483,7 @@ the macro registers its inputs. Edge E0 is the edge that accepts the beat.
 The receiver samples the output register at E16, so a conflict-free
 message takes 16 edges against the limit of 17. The composer's compare and
 insert decision take two stages (7 and 8), since one root is compared against
-both ways, 16 stash entries and the bypass, and the decision then orders the
+both ways, 24 stash entries and the bypass, and the decision then orders the
 lanes' inserts. This uses one of the two spare stages of the plan.
 
 A beat of more than ``LANES`` messages issues its later messages one edge
@@ -984,7 +985,13 @@ an outline, so the outlines above still stand.
   room only for the series definitions that the arriving lanes hold.
 - ``sidx_composer_issue`` (58796ec), ``sidx_composer_pkg`` (269b3b8) and
   ``sidx_composer`` (2071759): the stash hold keeps back only root
-  definitions and the relocation engine's bank, at the level of 15, and a
-  root definition counts as in flight for the hold until its walk shows in
-  the stash (section Root stash and relocation, runs/full-table-latency.rst,
-  runs/stash-hold-level.rst).
+  definitions and the relocation engine's bank, and a root definition counts
+  as in flight for the hold until its walk shows in the stash
+  (runs/full-table-latency.rst, runs/stash-hold-level.rst).
+- ``sidx_pkg``, ``sidx_composer_pkg``, ``sidx_composer``,
+  ``sidx_composer_issue``, ``sidx_composer_stash``, ``sidx_top`` and
+  ``sidx_top_regs`` (3255c05): the stash holds ``12 + 6 * LANES`` roots, a
+  root definition that can take no stash entry leaves the claim at its
+  decision, and at the hold level with no walk and no definition in flight
+  one root definition issues a cycle (section Root stash and relocation,
+  runs/stash-depth.rst).
