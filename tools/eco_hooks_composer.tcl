@@ -24,8 +24,26 @@ proc input_budgets_tightened {margin} {
     report_checks -path_delay max -from [get_ports beat_hold] -digits 1 -format end
 }
 
+# On the layout of 3255c05 the key outputs read up to 15 ps worse in the layout tool than in
+# sign-off, and the repair spent its rounds on them and gave up, which left a stage 2 path into the
+# beat FIFO 1.6 ps short in sign-off. The late output budgets therefore count from the late arrival
+# at the reference register, as in the slice's ECO
+proc output_budgets_late {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+    set outputs [get_ports {key_* alloc_root_taken* bist_done bist_fail bist_ready bist_idle stat_*}]
+    foreach mode {func bist free} {
+        set_mode $mode
+        set late [get_property [lindex [at_mean_arrival clk] end] arrival_max_rise]
+        unset_output_delay -max -clock [get_clocks clk] $outputs
+        set_output_delay -clock clk -max -add_delay [expr {478.0 - $late}] $outputs
+    }
+    set_mode func
+    report_checks -path_delay max -to [get_ports {key_beat_seq[32]}] -digits 1 -format end
+}
+
 rename repair_eco repair_eco_common
 proc repair_eco {rules report} {
+    output_budgets_late $rules
     input_budgets_tightened 10
     repair_eco_common $rules $report
 }
