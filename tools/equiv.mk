@@ -26,3 +26,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level))))
 
 .PHONY: $(LEVELS:%=equiv-%)
+
+# the stash with bit 0 of the tail's wrap compare input forced to 1 against the stash as written, and
+# with bit 3 forced, which must fail; neither runs under make test
+MUTANT_EQUIV_BUDGET ?= 300
+mutant-equiv: MUTANT_BIT := 0
+mutant-equiv-bad: MUTANT_BIT := 3
+mutant-equiv mutant-equiv-bad: tools/mutant_equiv.py rtl/sidx_composer_stash.sv designs/sidx_composer.json
+	rm -rf build/mutant_equiv/bit$(MUTANT_BIT)
+	$(TIMED) python3 tools/mutant_equiv.py --bit $(MUTANT_BIT) --folder build/mutant_equiv/bit$(MUTANT_BIT) \
+	    --budget $(MUTANT_EQUIV_BUDGET)
+
+.PHONY: mutant-equiv mutant-equiv-bad
