@@ -2841,14 +2841,16 @@ package sidx_tb_pkg;
     endfunction
 
     // a lone root definition that must take the normal latency
-    function void timed_root(string label, bit [47:0] root, int gap);
+    function sidx_beat timed_root(string label, bit [47:0] root, int gap);
       sidx_beat beat;
       beat = lone_beat(label, ROOT_DEF, make_key(root, 0, 0, 0), gap, 1'b1);
       beat.timed = 1'b1;
+      return beat;
     endfunction
 
-    // Sixteen walks that free their stash entries, one at a time, then new roots alone, in pairs on two banks one
-    // to four cycles apart and four in one beat. The stash is empty again, so none of them may wait at the issue.
+    // Walks that free their stash entries, one at a time, then new roots alone, in pairs on two banks one to four
+    // cycles apart and four in one beat. The stash is empty again, so none of them may wait at the issue. There are
+    // HOLD_LEVEL walks, so that a claim that kept the freed entries would reach the level and hold the new roots.
     task roots_after_freeing_walks(inout bit [47:0] placed[$]);
       sidx_beat beat;
       sidx_beat walks[$];
@@ -2857,9 +2859,13 @@ package sidx_tb_pkg;
       bit [47:0] seconds[$];
       bit [47:0] walkers[$];
       bit [47:0] fresh[$];
+      sidx_beat timed[$];
       int both_taken;
+      int latency;
+      int shortest;
+      int longest;
 
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < HOLD_LEVEL; i++) begin
         freeing_walk_roots(i % 4, residents, blockers, seconds, walkers);
       end
       for (int i = 0; i < 16; i++) begin
@@ -2886,7 +2892,7 @@ package sidx_tb_pkg;
       foreach (walks[i]) begin
         expect_reason(walks[i], 0, "root inserted");
       end
-      if (model.both_taken - both_taken != 16 || model.stash.size() != 0) begin
+      if (model.both_taken - both_taken != HOLD_LEVEL || model.stash.size() != 0) begin
         fail($sformatf("%0d of the freeing walks found both slots taken, %0d roots stay in the stash",
                        model.both_taken - both_taken, model.stash.size()));
       end
@@ -2900,13 +2906,13 @@ package sidx_tb_pkg;
       // new roots alone, in pairs and in one beat
       normal_latency = STAGES;
       for (int i = 0; i < 4; i++) begin
-        timed_root($sformatf("root alone after the freeing walks %0d", i), fresh[i], 8);
+        timed.push_back(timed_root($sformatf("root alone after the freeing walks %0d", i), fresh[i], 8));
       end
       for (int distance = 1; distance <= 4; distance++) begin
-        timed_root($sformatf("first root of a pair %0d apart after the freeing walks", distance),
-                   fresh[2 * distance + 2], 8);
-        timed_root($sformatf("second root of a pair %0d apart after the freeing walks", distance),
-                   fresh[2 * distance + 3], distance - 1);
+        timed.push_back(timed_root($sformatf("first root of a pair %0d apart after the freeing walks", distance),
+                                   fresh[2 * distance + 2], 8));
+        timed.push_back(timed_root($sformatf("second root of a pair %0d apart after the freeing walks", distance),
+                                   fresh[2 * distance + 3], distance - 1));
       end
       beat = new_beat("four roots in one beat after the freeing walks", 8, 1'b1);
       for (int s = 0; s < 4; s++) begin
@@ -2914,6 +2920,16 @@ package sidx_tb_pkg;
       end
       send(beat);
       quiesce(8);
+
+      shortest = 1 << 30;
+      longest = 0;
+      foreach (timed[i]) begin
+        latency = int'(timed[i].result_cycle - timed[i].accept_cycle);
+        shortest = (latency < shortest) ? latency : shortest;
+        longest = (latency > longest) ? latency : longest;
+      end
+      note($sformatf("roots after %0d freeing walks: alone and in pairs %0d to %0d edges, four in one beat %0d",
+                     walks.size(), shortest, longest, int'(beat.result_cycle - beat.accept_cycle)));
 
       foreach (residents[i]) begin
         placed.push_back(residents[i]);
