@@ -41,9 +41,44 @@ proc output_budgets_late {rules} {
     report_checks -path_delay max -to [get_ports {key_beat_seq[32]}] -digits 1 -format end
 }
 
+# The stage 2 offset registers drive some 40 loads each, and on the layout of b8d7d82 their slow
+# edges left paths into the beat FIFO's head 5.6 ps short in the layout tool's timer, which the
+# composer's timing view then gives the top as its minimum period. The repair would not split such
+# a net, so a buffer takes every load but those on the register paths within the margin
+proc split_launch_fanout {limit margin} {
+    set_mode func
+    set kept [dict create]
+    foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 50 -slack_max $margin] {
+        set output [get_property $end startpoint]
+        if {[get_property [$end pin] is_port] || [get_property $output is_port]} {
+            continue
+        }
+        set pins [[$end path] pins]
+        set load [lindex $pins [expr {[lsearch -exact $pins $output] - 1}]]
+        dict lappend kept [get_full_name $output] [get_full_name $load]
+    }
+    set count 0
+    dict for {output loads} $kept {
+        set net [get_nets -of_objects [get_pins $output]]
+        set others [get_pins -of_objects $net -filter "direction == input"]
+        if {[llength $others] <= $limit} {
+            continue
+        }
+        set others [lmap pin $others {get_full_name $pin}]
+        foreach load [lsort -unique $loads] {
+            set others [lsearch -all -inline -not -exact $others $load]
+        }
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $others] -buffer_name fanout_split -net_name fanout_split
+        incr count
+    }
+    puts "eco: [dict size $kept] register outputs on failing paths, $count split"
+    detailed_placement
+}
+
 rename repair_eco repair_eco_common
 proc repair_eco {rules report} {
     output_budgets_late $rules
     input_budgets_tightened 10
+    split_launch_fanout 20 5.0
     repair_eco_common $rules $report
 }
