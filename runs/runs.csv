@@ -67,3 +67,8 @@ sidx_top,final (reset notice and crossbar mend; on the composer of c95c3f4),4.8,
 sidx_top,final (ECO with the clock feeds to the partitions timed late as sign-off times them; sign-off --only: setup +4.2 hold +6.7),4.9,0,9.5,0,0,,595d73e
 sidx_composer,final (stash hold at 15 and the hold's decision cycle; sign-off setup +4.7 hold +9.4 IR 0.72%),-7.2,-25.3,9.8,0,0,,2071759
 sidx_top,final (on the composer of 2071759; whole run on 7750faa setup +1.8 hold +9.4, levels failed on the rewritten slice GDS; whole run on f3afb54 SIGNOFF PASS 29 checks IR 1.55% 275.56 mW),0.2,0,10.4,0,0,,2071759
+sidx_composer,final (stash of 24 and the hold's count; ECO as before; sign-off setup -1.6 at coarse_1[66] into u_fifo.head[302]),-15.7,,7.5,0,0,,3255c05
+sidx_composer,final (late output budgets in the ECO; sign-off --only slack setup +0.9 hold +4.5; register paths -5.6 in the layout tool),-15.7,,7.5,0,0,,b8d7d82
+sidx_top,final (on the composer of b8d7d82; sign-off --only slack setup -3.1 at beat_data[85] and the composer's view's minimum period 683.5 ps),-1.6,,10.9,0,0,,b8d7d82
+sidx_composer,final (offset registers' loads split in the ECO; sign-off --only slack setup +0.6 hold +4.5; register paths met in the layout tool),-15.7,,7.5,0,0,,9445743
+sidx_top,final (on the composer of 9445743),4.3,0,10.5,0,0,,9445743
