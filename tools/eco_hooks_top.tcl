@@ -20,10 +20,26 @@ proc feeds_as_sign_off {factor} {
     set_mode func
 }
 
+# sign-off counts the beat inputs' late budget from the late clock arrival at the reference register,
+# where the layout tool counts it from the mean: on the top's layout of 9445743 sign-off read
+# beat_data[471] into the composer's pin at -4.5 ps where the tool read the top at +4.3 ps. The
+# top's ECO repairs the beat inputs against a late budget 10 ps tighter, from the same reference
+proc beat_budgets_tightened {margin} {
+    set inputs [get_ports {beat_valid beat_data* beat_msg_*}]
+    foreach mode {func bist free} {
+        set_mode $mode
+        unset_input_delay -max -clock [get_clocks clk] $inputs
+        set_input_delay {*}[at_mean_arrival clk] -max -add_delay [expr {240 + $margin}] $inputs
+    }
+    set_mode func
+    report_checks -path_delay max -from [get_ports {beat_data[471]}] -digits 1 -format end
+}
+
 rename repair_eco repair_eco_common
 proc repair_eco {rules report} {
     feeds_as_sign_off 1.08
     extract_parasitics -for_timing -ext_model_file $rules
+    beat_budgets_tightened 10
     report_checks -path_delay max -through [get_pins {u_slice3/rsp_id[9]}] -digits 1
     repair_eco_common $rules $report
 }
