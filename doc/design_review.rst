@@ -201,7 +201,7 @@ model or flow run that checks it.
        holds ``12 + 6 * LANES`` roots, so a stash of up to 12 roots, every
        definition counted at once and a cycle's issue stay below the level at
        the full rate of every lane.
-     - ``hold``, ``stash``
+     - ``roots``, ``stash``
    * - H2
      - With 15 given-up roots in the stash and nothing in flight, two new
        roots in one beat issued together. The first took the last entry and
@@ -210,7 +210,7 @@ model or flow run that checks it.
      - serious
      - At the level with no walk under way and no root definition in flight,
        a cycle issues only the first root definition in slot order.
-     - ``hold``
+     - ``roots``
    * - C1
      - The synthesized total at four lanes was 383,004 cells, 37% over the plan's 280,000, with no synthesis at two or three lanes recorded.
      - serious
