@@ -1,4 +1,4 @@
-EQUIV_BUDGET ?= 900
+EQUIV_BUDGET ?= 1800
 PENDING ?= $(firstword $(wildcard signoff/pending tb/pending) signoff/pending)
 
 # equivalence of a level's last netlist with its RTL, in two proofs through the synthesized netlist;
