@@ -2,19 +2,19 @@ name,figure,value
 sidx_composer,bench_cycles,4915
 sidx_composer,bench_keys_per_lane_cycle,1.0003
 sidx_composer,bench_latency_cycles,17
-sidx_composer,cell_area_um2,9734.66
+sidx_composer,cell_area_um2,10251.7
 sidx_composer,core_area_um2,18825.3
 sidx_composer,die_area_um2,19722.8
 sidx_composer,excepted_endpoints,166
 sidx_composer,exceptions,8
-sidx_composer,hold_slack_ns,0.009372
+sidx_composer,hold_slack_ns,0.004492
 sidx_composer,max_delays_ns,0.22
 sidx_composer,period_ns,0.6779
-sidx_composer,power_mw,46.308
-sidx_composer,setup_slack_ns,0.004742
-sidx_composer,synth_cells,47506
-sidx_composer,timed_endpoints,79051
-sidx_composer,wire_length_um,564182
+sidx_composer,power_mw,47.2431
+sidx_composer,setup_slack_ns,0.000586
+sidx_composer,synth_cells,51313
+sidx_composer,timed_endpoints,83521
+sidx_composer,wire_length_um,579017
 sidx_slice,bench_cycles,4915
 sidx_slice,bench_keys_per_lane_cycle,1.0003
 sidx_slice,bench_latency_cycles,17
