@@ -180,17 +180,17 @@ mutated stash equal to the stash as written with the equivalence tool, and
 ``make mutant-equiv-bad`` fails with bit 3 forced (tail 15 then steps to 24).
 The item stands in signoff/pending under a ``tool:`` reason.
 
-The slice and the top have no whole run on this RTL. The bench, coverage and
-mutants parts pass at both (``make bench-sidx_slice`` 28 of 30 and 18 of 20,
-``make bench-sidx_top`` 28 of 30 and 19 of 20).
+The slice's whole run on c88b66e (layout of c95c3f4) says SIGNOFF PASS with
+28 checks: setup +9.6 ps, hold +8.1 ps, IR drop VDD 0.78% and VSS 0.76%,
+52.88 mW (runs/signoff/sidx_slice-whole.txt). The top has no whole run on
+these layouts. Its bench, coverage and mutants parts pass (``make
+bench-sidx_top``, 28 of 30 and 19 of 20).
 
 Not checked
 -----------
 
-* No whole run of the top or the slice was made on this RTL. The slice's RTL
-  gained the stash size through ``sidx_pkg``, so its run on 46fc37c no
-  longer stands for the top's levels check, and the top's IR drop, power,
-  DRC and LVS on the merged GDS are not judged on these layouts.
+* No whole run of the top was made on these layouts, so its levels check and
+  its IR drop, power, DRC and LVS on the merged GDS are not judged on them.
 * The protocol model cannot tell the narrower count from the wider one, nor
   exercise the one definition a cycle at the level, since it has one lane
   and one bank (model/README.rst).
