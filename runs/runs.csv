@@ -73,3 +73,4 @@ sidx_top,final (on the composer of b8d7d82; sign-off --only slack setup -3.1 at 
 sidx_composer,final (offset registers' loads split in the ECO; sign-off --only slack setup +0.6 hold +4.5; register paths met in the layout tool),-15.7,,7.5,0,0,,9445743
 sidx_top,final (on the composer of 9445743),4.3,0,10.5,0,0,,9445743
 sidx_top,final (beat inputs repaired against a late budget 10 ps tighter; sign-off --only slack setup -2.2 at beat_data[86] into the composer's pin, 2 endpoints, hold +11.0),6.5,0,10.4,0,0,,8c4a12d
+sidx_top,final (padding buffers behind 184 beat ports taken out in the ECO; sign-off --only slack setup +4.9 hold +10.8),9.7,0,10.3,0,0,,969d69d

@@ -149,11 +149,11 @@ read 119 beat inputs short at the composer's pins, worst ``beat_data[471]``
 at -4.5 ps, where the layout tool read +4.3 ps: sign-off counts the late
 input budget from the late clock arrival at the reference register, the tool
 from the mean. The top's ECO now repairs the beat inputs against a budget
-10 ps tighter (8c4a12d). Two beat inputs still miss by up to 2.2 ps, each
-behind two hold buffers that the composer pin's hold requirement keeps,
-ahead of a pin whose setup time in the composer's view is 168.2 ps. Mending
-them needs faster input paths inside the composer, and a new composer layout
-and whole run, which did not fit this pass.
+10 ps tighter (8c4a12d). Two beat inputs still missed by up to 2.2 ps on
+that layout, each behind two hold buffers from the route stage, ahead of a
+pin whose setup time in the composer's view is 168.2 ps. The top's ECO of
+969d69d takes such padding out where hold allows, and meets them
+(runs/top-beat-padding.rst).
 
 Sign-off figures on b8d7d82, 9445743 and 8c4a12d come from ``signoff run
 --only slack``, the layout tool's from ``make check-flow-LEVEL-final``, flat
