@@ -34,16 +34,16 @@ sidx_slice,wire_length_um,871317
 sidx_top,bench_cycles,4915
 sidx_top,bench_keys_per_lane_cycle,1.0003
 sidx_top,bench_latency_cycles,17
-sidx_top,cell_area_um2,7883.62
+sidx_top,cell_area_um2,7792.38
 sidx_top,core_area_um2,239756
 sidx_top,die_area_um2,241881
 sidx_top,excepted_endpoints,911
 sidx_top,exceptions,21
-sidx_top,hold_slack_ns,0.009367
+sidx_top,hold_slack_ns,0.010772
 sidx_top,max_delays_ns,14.4916
 sidx_top,period_ns,0.6779
-sidx_top,power_mw,275.56
-sidx_top,setup_slack_ns,0.001758
+sidx_top,power_mw,276.235
+sidx_top,setup_slack_ns,0.004895
 sidx_top,synth_cells,28580
 sidx_top,timed_endpoints,72256
-sidx_top,wire_length_um,556420
+sidx_top,wire_length_um,560516

@@ -66,6 +66,19 @@ On the new top, equivalence of the final netlist with the RTL
 scan shift on all 200 chains and the four-state reset check on the final
 netlists pass.
 
+Whole runs
+----------
+
+On the rebuilt partitions, the composer's whole run on fc03ff5 says SIGNOFF
+OPEN on its mutants item under its ``tool:`` row, with every figure as on
+bd8434c, and the slice's on d54728e says SIGNOFF PASS with its figures of
+c88b66e. The top's whole run on d54728e (``signoff run signoff/sidx_top.toml
+-j 8 --record``, layout of 969d69d) says SIGNOFF OPEN: 28 checks pass, setup
++4.9 ps, hold +10.8 ps, IR drop VDD 1.55% and VSS 1.36%, 276.23 mW, DRC and
+LVS on the merged GDS, and mutants 28 of 30 and 19 of 20. The open item is
+levels, which reads the composer's run as OPEN
+(runs/signoff/sidx_top-whole-d54728e.txt).
+
 Weaknesses
 ----------
 
